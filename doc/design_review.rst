@@ -1,0 +1,152 @@
+Design review
+=============
+
+Before design work the plan was reviewed independently of its writing, by
+working concrete cases through it. Every fault they could show is listed
+with its failing case, and the plan was fixed without easing a requirement. A
+second review of the fixed plan added DR-13 to DR-18. Testbench runs are named
+by their plusarg (``test=NAME``), and a run that does not exist yet is marked
+planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Copy A of a recovered frame has a bit error. Recovery accepts it at its
+       tags, the listener drops it at its bad FCS, and the intact copy B from
+       the other ring is then discarded as a duplicate.
+     - high
+     - Acceptance is provisional. An FCS error or RX_ER at frame end undoes the
+       sequence bit. A copy decided before the first copy ends is still
+       discarded, a stated limit.
+     - ``recovery`` run (planned), recovery message model
+   * - DR-2
+     - Chip select high, used as the SPI domain's reset, flips the request
+       toggle back, so the core repeats a write with cleared data and read
+       acknowledges fall out of step.
+     - high
+     - Chip select clears only the bit counter and shift register. The toggles
+       and held request are cleared by ``rst_n`` alone, with no SCLK reset
+       synchronizer. Minimum times are stated and constrained.
+     - ``spi`` run (planned), sign-off crossings check
+   * - DR-3
+     - Admission counted descriptors. A port with closed gates filled the
+       buffer, and a cut-through frame on the ring ran out of cells mid-frame.
+     - high
+     - A frame reserves 96 cells at its first cell and returns the rest at its
+       end, or is dropped before writing. Queues have cell quotas.
+     - ``buffer`` run (planned)
+   * - DR-4
+     - A talker restarts its sequence from 0 at 40,000. Every frame is out of
+       the window and the stream stays blocked.
+     - medium
+     - The entry keeps its last accept time, and an entry older than the reset
+       time returns to take-any.
+     - ``recovery`` run (planned), recovery message model
+   * - DR-5
+     - A table read right after reset meets the 10 us sweep, and the
+       turnaround shifts out stale data.
+     - high
+     - The status byte reports busy, refused or ready. Table access during the
+       sweep is refused, and outside it every access fits the turnaround.
+     - ``resets`` and ``spi`` runs (planned)
+   * - DR-6
+     - A runt ends in its first cell, where the byte count and reference count
+       collide, and an R-tagged runt is freed before its enqueue and freed
+       again.
+     - medium
+     - Such a frame gets an empty last cell with the error flag. A frame is
+       freed only after its enqueue outcome is known.
+     - ``buffer`` run (planned), FREE_CELLS at 1,024 after every run
+   * - DR-7
+     - A capture pulse follows the last shift pulse by 10 ns while the scan
+       enable pad fans out to 10,800 pins, and group gates with scan enable as
+       test enable would shift every flop at 100 MHz.
+     - medium
+     - Scan enable is registered with four quiet cycles after each change, the
+       group gates tie their test enable low, and the tree is timed against the
+       window.
+     - test controller testbench, shift and capture constraints, scan shift
+       simulation
+   * - DR-8
+     - A hardware guard band holds a 64-byte frame for an idle port for
+       thousands of cycles.
+     - high
+     - No length check in hardware. Guard bands are entries in the gate
+       control lists.
+     - ``cutthrough`` run (planned), bound asserted on every uncontended frame
+   * - DR-9
+     - A 30 mA reference pad, a 16 mA data pad, a scan mux and 0.6 ns of skew
+       use up the whole 12 ns transmit budget.
+     - medium
+     - Same pad cell and load for reference and data, divider and transmit
+       registers on one leaf, no logic after the transmit registers.
+     - sign-off timing of the RMII outputs, func mode, slow and fast
+   * - DR-10
+     - The core was sized with scan flops, but the netlist at floorplan has
+       plain flops and measures 49.4%.
+     - medium
+     - Utilization is measured on the netlist entering global placement, after
+       the scan swap.
+     - utilization script in CI
+   * - DR-11
+     - The bank row took the north edge, leaving ports 5 and 6 without rows
+       along their pads.
+     - low
+     - A 150 um band of rows runs along the north edge above the banks.
+     - first placement density map, floorplan check in CI
+   * - DR-12
+     - Four sets share each recovery handle. With 64 streams three share one
+       with a probability of 47%, and their states mix silently.
+     - low
+     - The entry keeps set[9:8] as a tag, and a mismatch passes the frame
+       unrecovered and counts it.
+     - ``recovery`` run (planned)
+   * - DR-13
+     - Frames that bypass recovery (floods, unchecked streams) circulate the
+       ring forever.
+     - high
+     - Ring block register. Exactly one bridge of the ring blocks unchecked
+       frames at one ring port.
+     - ``recovery`` run (planned)
+   * - DR-14
+     - After an FCS error clears the sequence bit, the damaged copy returns on
+       its own port each lap and is accepted every time.
+     - high
+     - Rollback memory of four records. The number is accepted again only from
+       another port, and once.
+     - ``recovery`` run (planned), recovery message model
+   * - DR-15
+     - All ports receive back-to-back 1,522-byte frames for their neighbour,
+       aligned in time. With whole-frame release 256 cells are free when the
+       next frames start, and six ports drop.
+     - high
+     - Unicast frames return each cell as soon as it has been sent.
+     - ``workload`` and ``buffer`` runs (planned)
+   * - DR-16
+     - ``rst_n`` pulses during an SPI frame, and the remaining bits are taken
+       as a new command.
+     - high
+     - A flag set only by chip select high after reset enables requests.
+     - ``resets`` and ``spi`` runs (planned)
+   * - DR-17
+     - The first frame after take-any is damaged, possibly in its sequence
+       number. Its undo clears only the bit, rec_seq keeps the damaged number,
+       and the following frames fall outside the window until the reset time.
+     - medium
+     - An undo of a frame accepted in take-any restores take-any.
+     - ``recovery`` run (planned), recovery message model
+   * - DR-18
+     - The 12-bit millisecond stamp wraps after 4.1 s without a frame, so an
+       old entry looks fresh and is not reset.
+     - medium
+     - A background scan sets take-any on every entry whose age has reached
+       the reset time, visiting each entry at least once per millisecond.
+     - ``recovery`` run with the millisecond count preset near its wrap
+       (planned)

@@ -1,0 +1,513 @@
+kowhai-tsn specification
+========================
+
+kowhai-tsn is an eight-port TSN ring bridge for a zonal vehicle network, built
+in IHP SG13G2 and clocked at 100 MHz. Two ports close a 100BASE-T1 ring through
+the neighbouring zones and six serve local ECUs, all through external PHYs on
+RMII. Frames are forwarded cut-through from a static forwarding table, the
+second copy of a redundant stream is discarded by 802.1CB vector recovery, and
+each egress port schedules its queues with an 802.1Qbv gate control list. The
+chip holds about 31,000 standard cells and nine single-port SRAMs inside a
+90-pad ring with seal ring and fill. It is laid out as one flat level,
+``kowhai_chip``, whose RTL top instantiates the pads and the core
+``kowhai_core``.
+
+The pins, registers, tables and frame rules are specified in
+:doc:`interface`, and the recovery function is described in detail in
+:doc:`stream_recovery`. This document gives the structure, floorplan, clocking
+and budgets. Figures taken from typical-only or abstract models, and every
+figure of this document made before the first synthesis, are estimates.
+
+Units
+-----
+
+Each port has a receive side and a transmit side. Shared units serve all
+ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Module
+     - Copies
+     - Function
+   * - ``rx_port``
+     - 8
+     - RMII receive, header parser, CRC-32 check, ingress stamp, cell writer
+   * - ``tx_port``
+     - 8
+     - queues, gate state, strict priority, frame reader, RMII transmit
+   * - ``fwd_lookup``
+     - 1
+     - round-robin lookup, hash, two-way table, VLAN table, contains ``frer``
+   * - ``frer``
+     - 1
+     - stream recovery state, rollback memory, background age scan
+   * - ``cell_buffer``
+     - 1
+     - bank arbiters, free list, link memory, reference counts, admission
+   * - ``gcl_reader``
+     - 1
+     - fetches gate control entries for the eight ports and the SPI side
+   * - ``tod``
+     - 1
+     - time of day, PPS, millisecond count
+   * - ``regs``, ``spi_slave``, ``mdio_master``
+     - 1
+     - register file, counters, interrupts, host and PHY management
+   * - ``test_clock_controller``
+     - 1
+     - four group clocks, registered scan enable
+   * - ``rmii_clock_divider``
+     - 4
+     - 50 MHz reference, sample and launch strobes of one side
+
+Each egress port has QUEUES_PER_PORT queues of four frame descriptors in flops.
+The count is planned at 8 and is set from the first synthesis to come nearest
+31,000 cells. The parser maps PCP to a queue by a shift, so only 4 and 8 are
+supported, and 4 saves about 2,400 cells. Line rate does not depend on it.
+
+Pipeline
+--------
+
+Line rate is one byte per port every eight core cycles. Cycle 0 is the first
+cycle in which the parser's registered tag result is valid and the lookup
+request is raised. Without contention a frame then reaches the transmit
+register within 12 cycles.
+
+=========  ====================================================
+Cycle      Step
+=========  ====================================================
+1          lookup grant, hash, read of both forwarding ways
+2          DOUT of both ways registered
+3          compare, VLAN mask, ring block, result registered
+4          recovery read
+5          recovery DOUT registered
+6          update, write-back and accept, result broadcast
+7          enqueue
+8          egress selects the queue
+9 to 10    first preamble dibit loaded on the next launch strobe
+=========  ====================================================
+
+The launch strobe comes every second cycle, so the last step takes one or two
+cycles, and the bound of 12 leaves two cycles spare. The bridge generates the
+preamble, and nothing of the frame leaves before the lookup has chosen its
+ports. A frame without recovery passes cycles 4 to 6 unchanged, so the latency
+does not depend on recovery.
+
+Recovery requests are strictly serial (read at edge t, DOUT registered at t+1,
+write-back at t+2, next read at t+3 at the earliest). The update path from the
+registered DOUT through the 16-bit subtract, the 32-bit window shift and the
+accept test to the DIN pins is one cycle, and there is no bypass. A second copy
+arriving on the next cycle waits for the write-back and reads the update.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 16 24
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Contents
+   * - ``u_fdb_way0``, ``u_fdb_way1``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 784.48 x 336.46
+     - forwarding table, one way each
+   * - ``u_frer_table``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - recovery entries
+   * - ``u_buf_bank0`` to ``u_buf_bank3``
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - 416.64 x 336.46
+     - cell buffer, word k of every cell in bank k
+   * - ``u_cell_link``
+     - RM_IHPSG13_1P_1024x16_c2_bm_bist
+     - 236.80 x 336.46
+     - next-cell links and reference counts
+   * - ``u_gcl``
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - 416.64 x 336.46
+     - gate control lists, 128 entries per port
+
+Every macro sits behind a wrapper with A_DLY tied high and the BIST pins tied
+off. Bank and link bandwidth is about a quarter used with every port at line
+rate.
+
+Read path. At the slow corner the kit gives a clock-to-output of 6.4 ns for the
+512x64 macro and 7.3 ns for the 1024x64 macro at a light load. With 5% OCV
+(0.37 ns), 0.3 ns uncertainty, a register setup of 0.15 ns and 0.15 ns of wire,
+7.3 ns leaves about 1.7 ns of the 10 ns period. Every DOUT bit is therefore
+loaded by a register beside the pin with no logic in front, and read data is
+used one cycle after it leaves the macro.
+
+Write path and hold. Address, data and mask pins have negative setup at the
+slow corner, but hold of 0.85 to 1.05 ns at the usual slews (the kit's table
+runs from 0.31 to 1.38 ns). A register's clock-to-output is about 0.4 ns, so a
+pin fed straight from a register needs about 0.6 ns more, one delay cell
+(sg13g2_dlygate4sd3_1, 16.3 um2). About 850 macro input pins need it, 14,000
+um2 or 1.5% of the cell area. With the inter-group paths in capture mode the
+hold buffers are estimated at 3% of the cell area against the 8% limit.
+
+Area and die size
+-----------------
+
+The cell estimate below stands until the first synthesis replaces it.
+
+============================================  ======  ===========  ======
+Unit                                          Copies  Cells each   Total
+============================================  ======  ===========  ======
+rx_port                                       8       1,100        8,800
+tx_port without queues                        8       1,150        9,200
+egress queues (8 per port, 4 deep)            8       600          4,800
+fwd_lookup with VLAN table                    1       1,800        1,800
+frer                                          1       900          900
+cell_buffer and gcl_reader                    1       1,800        1,800
+regs, counters, SPI, MDIO                     1       2,800        2,800
+tod, test clock controller, resets, pads      1       900          900
+total                                                              31,000
+============================================  ======  ===========  ======
+
+About 10,800 of these are flops. A scan flop (sg13g2_sdfrbpq_1) takes 63.5 um2,
+and other cells average about 11 um2, so the standard cells take 0.908 mm2. The
+nine macros take 1.459 mm2, together 2.367 mm2. At 53% starting utilization the
+core needs 4.47 mm2, a square of 2,114 um.
+
+Starting utilization is the area of standard cells and macros over the core
+area, measured on the netlist that enters global placement, after the flops
+have been swapped for scan flops and before the clock tree and repair. Measured
+on the netlist at floorplan, whose flops take 49 um2, the same core would read
+49.4%. The core is re-sized from the first netlist that reaches global
+placement.
+
+Around the core, each side has 48 um for the core power ring and the pad
+connections, 180 um of pad height and 40 um for the seal ring (25 um edge box,
+the ring itself and 4.9 um spacing to active area). The die is therefore
+2,114 + 2 x 268 = 2,650 um square.
+
+The west and east sides hold 26 pads. Abutted at their 80 um width with two
+180 um corners and the seal ring, they need 2,520 um, so the die is core-limited
+and the pads are spread. Between the corners each side has 2,210 um, which
+gives a pad pitch of 85 um on the west and east, 92 um on the north and 158 um
+on the south.
+
+Pad ring
+--------
+
+Each side is listed from the die corner named first. A port's seven pads are,
+in order, ``rxd[0]``, ``rxd[1]``, ``crs_dv``, ``rx_er``, ``txd[0]``, ``txd[1]``,
+``tx_en``. Pad instances are named ``u_pad_<pin>``, with bus bits as in
+``u_pad_rmii3_rxd0``.
+
+=====================  =====  ======================================================
+Side                   Pads   Order
+=====================  =====  ======================================================
+south, west to east    14     clk, rst_n, test_mode, scan_en, iovdd_s, vdd_s,
+                              spi_sclk, spi_cs_n, spi_mosi, spi_miso, vss_s,
+                              iovss_s, irq, pps
+west, south to north   26     iovdd_w, rmii1 x7, vdd_w, rmii0 x7, rmii_refclk_w,
+                              rmii2 x7, vss_w, iovss_w
+east, south to north   26     iovdd_e, rmii3 x7, vdd_e, rmii7 x7, rmii_refclk_e,
+                              rmii4 x7, vss_e, iovss_e
+north, west to east    24     iovdd_n, vdd_n0, rmii5 x7, rmii_refclk_n5, vss_n0,
+                              mdc, mdio, vdd_n1, rmii_refclk_n6, rmii6 x7, vss_n1,
+                              iovss_n
+=====================  =====  ======================================================
+
+The ring holds 72 signal pads, five core VDD and five core VSS pads (two of
+each on the north side, one of each elsewhere) and one IOVDD and one IOVSS pad
+per side. The oscillator is on the pad next to the south-west corner because
+the package and board are kept from the previous generation.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from the pads through the lookup and the
+buffer back to the pads.
+
+- A band of rows 150 um deep runs along the north edge of the core for ports 5
+  and 6, their dividers and the MDIO master.
+- Below it the four buffer banks stand side by side with their pins facing
+  south (1,787 um with three 40 um channels). The link memory sits below them
+  with its pins facing north, and the buffer logic fills the channel between.
+- Both forwarding ways stand on the south edge with their pins facing north.
+  The recovery table and the gate control memory sit above them with their
+  pins facing south, and the lookup, recovery and gate control logic fill the
+  channel between.
+- Between the link memory and the recovery row lies a free band of rows at the
+  core centre. It holds the test clock controller, the registers and the queue
+  logic.
+- The receive and transmit logic of each port lies along its pad side. The west
+  and east pockets beside the macros are 164 to 252 um wide.
+
+From the south edge the rows stack as the forwarding ways (336 um), the lookup
+channel (about 170 um), the recovery row (336 um), the central band (about
+300 um), the link memory (336 um), the buffer channel (about 150 um), the banks
+(336 um) and the north band (150 um), which fills the 2,114 um of the core.
+Channels between macros are at least 40 um. Macros are placed R0 or MX only,
+flush with the core edge where they touch it. Signals use Metal1 to Metal5 and
+never cross a macro. The SPI pads face the forwarding ways, so their wires use
+the channel between the two ways, and the SPI shift logic sits at its north
+end. The floorplan is revised from the first placement's congestion and
+timing.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 10 20
+
+   * - Clock
+     - Source
+     - Period
+     - Modes
+   * - ``clk``
+     - pad ``clk``
+     - 10 ns
+     - func, shift, capture
+   * - ``rmii_div_w``, ``_e``, ``_n5``, ``_n6``
+     - divide-by-two register of the side
+     - 20 ns
+     - func
+   * - ``rmii_refclk_w``, ``_e``, ``_n5``, ``_n6``
+     - generated at the reference output pin
+     - 20 ns
+     - func
+   * - ``spi_sclk``
+     - pad ``spi_sclk``, falling edge used
+     - 80 ns
+     - func
+   * - ``scan_g0`` to ``scan_g3``
+     - the four group clock gates
+     - 40 ns
+     - shift, capture
+
+Clock tree. The clock enters at the south-west corner. A trunk on Metal4 and
+Metal5, with double width and spacing, runs north through the west pocket to
+the central band and east along it to the core centre, about 2.2 mm in all. The
+test clock controller there drives four clock gates, one per flop group, and
+each gate drives one subtree over its own group.
+
+=====  =====================================================  ===================
+Group  Contents                                               Region
+=====  =====================================================  ===================
+g0     ports 0, 1, 2 and ``u_rmii_div_w``                     west
+g1     ports 7, 3, 4 and ``u_rmii_div_e``                     east
+g2     ports 5, 6, both north dividers, registers, SPI core   north band, centre
+       side, MDIO, time of day, reset control
+g3     cell buffer, lookup with recovery, gate control        macro channels
+=====  =====================================================  ===================
+
+Each group is a contiguous region, so its subtree stays local. The SPI shift
+logic runs on the inverted ``spi_sclk`` in func mode and on g2's clock in test
+mode, through a clock mux.
+
+Insertion and skew. Insertion is capped at 3.5 ns from the pad and skew at
+0.6 ns over every sink, SRAM clock pins included. The estimate at the slow
+corner is 0.2 ns in the pad, 1.0 ns in the buffered trunk, 0.35 ns in the
+group gate and 1.3 ns in a subtree of about 2,700 sinks, 2.85 ns in all. This
+leaves 0.65 ns, which the trunk must not spend on detours around the macros.
+The four gates stand together at the centre, so the subtrees start at one
+point and skew between groups comes from the subtrees alone.
+
+Reference clocks. Each divider is a register toggling every core cycle, reset
+to 0. The four dividers share the reset, toggle in phase and are kept from
+merging in synthesis. Each drives its reference pad through one clock buffer,
+on which the generated clock is defined. The receive registers load on the edge
+that makes the divider rise and the transmit registers on the edge that makes
+it fall.
+
+Resets and modes
+----------------
+
+``rst_n`` is asserted asynchronously and released through a two-register
+synchronizer in the core. The SPI domain has no reset synchronizer because SCLK
+does not run freely. ``spi_cs_n`` high or ``rst_n`` low clears its bit counter
+and shift register, and ``rst_n`` alone clears its request toggle and held
+request. The minimum lengths and what each reset clears are given in the
+:doc:`interface`. Reset release is timed as recovery and removal in the
+core and, against the stated minimum times, in the SPI domain.
+
+====================  =============  ===========  =========================================
+Mode                  ``test_mode``  ``scan_en``  Group clocks
+====================  =============  ===========  =========================================
+func                  0              ignored      all four gates open
+shift                 1              1            gate g passes the pulse of cycle 4k + g
+capture               1              0            all four pass one pulse every four cycles
+====================  =============  ===========  =========================================
+
+Each group shifts at 25 MHz, 10 ns after the previous one, which spreads the
+shift current across the cycle for the tester supply and the package. The
+controller registers ``scan_en`` and drives every scan enable pin from that
+register through a buffer tree. After each change it gives at least four core
+cycles with no pulse on any group, so the scan enable tree has 40 ns to settle
+and the last shift, the capture and the next shift pulse are at least 40 ns
+apart. The group gates tie their test enable low, because shift must pulse one
+group at a time. Each mode has its own constraints.
+
+Pin timing
+----------
+
+RMII. The PHY launches receive data on the reference rising edge at the bridge
+pin and holds it valid from 10 ns after the edge to 2 ns after the next. The
+bridge must have its transmit data valid within 12 ns of the reference rising
+edge. The kit's Liberty gives at the slow corner (1.08 V, 125 C):
+
+==================================================  ========  ========
+Pad and load                                        Slow      Fast
+==================================================  ========  ========
+sg13g2_IOPadOut16mA into 10 pF, rising output       4.31 ns   1.88 ns
+sg13g2_IOPadOut16mA into 10 pF, falling output      4.05 ns   1.51 ns
+sg13g2_IOPadOut30mA into 10 pF, rising output       4.15 ns   1.87 ns
+sg13g2_IOPadIn, rising input, 2.4 ns input slew     0.16 ns   0.07 ns
+sg13g2_IOPadIn, falling input, 2.4 ns input slew    1.87 ns   1.52 ns
+sg13g2_IOPadOut4mA into 10 pF, rising output        8.67 ns   3.80 ns
+==================================================  ========  ========
+
+Transmit budget. Data is launched one core cycle after the divider's rising
+edge, half a reference period. Measured from the reference edge at the pin,
+with late data and early reference at 5% OCV, the slow corner gives
+
+.. code-block:: text
+
+   data:       register 0.42 + wire 0.05 + pad 4.31          = 4.78 ns x 1.05 = 5.02 ns
+   reference:  register 0.42 + buffer 0.25 + wire 0.05 + pad 4.31 = 5.03 ns x 0.95 = 4.78 ns
+   valid after the reference edge: 10 + 5.02 - 4.78 + leaf skew 0.1 + uncertainty 0.3 = 10.64 ns
+
+which leaves 1.36 ns of the 12 ns. The common clock path up to the shared leaf
+is removed by path pessimism removal. The budget holds only while the
+reference and data paths match. A 30 mA reference pad with a 16 mA data pad, a
+scan mux after the ``txd[0]`` register and 0.6 ns of skew between the divider
+and the transmit register add up to the full 12 ns. Three rules keep the
+margin.
+
+- The reference and data pads of a side use the same cell
+  (sg13g2_IOPadOut16mA) and the same modelled load of 10 pF.
+- The divider and the transmit output registers of a side hang on one clock
+  leaf. The registers sit beside their pads, and the leaf net runs along the
+  pad row.
+- Each data pad is driven straight from its register. The chain of port k ends
+  in the ``txd[0]`` register, so no scan mux follows it.
+
+Data changes about 9.3 ns after the reference edge at the fast corner, far
+from the PHY's hold window.
+
+Receive budget. A receive register samples on the core edge that launches the
+next reference rising edge, so it captures the dibit launched one reference
+period earlier. At the slow corner, with the reference path late and the
+register on another leaf (0.6 ns skew),
+
+.. code-block:: text
+
+   arrival:   1.05 x (0.42 + 0.25 + 4.31) + 10 + 1.05 x (1.87 + 0.1) = 17.30 ns
+   required:  20 - skew 0.6 - setup 0.2 - uncertainty 0.3            = 18.90 ns
+
+so setup has 1.6 ns of slack, and 2.1 ns when the receive registers share the
+side's leaf. Data changes no earlier than 2 ns after the edge that launched the
+reference, which gives hold about 3.4 ns at the fast corner. Board delay of the
+reference to the PHY and of the data back counts against the setup slack.
+
+SPI. The master makes MOSI and CS_N valid 32 ns after SCLK rises, and the
+bridge samples them on the falling edge, 40 ns after the rise at 12.5 MHz with
+a 50% duty cycle. MISO is launched on the falling edge and must be valid 30 ns
+later.
+
+.. code-block:: text
+
+   MOSI setup:  40 + 0.95 x (pad 0.86 + inverter 0.1 + mux 0.2 + tree 0.8)
+                - (32 + 1.05 x (pad 1.87 + wire 0.2)) - setup 0.2 - 0.3 = 7.2 ns
+   MISO valid:  1.05 x (1.87 + 0.1 + 0.2 + 0.8) + 0.45 + 1.05 x 8.67 = 12.7 ns after the edge
+
+MOSI holds until the next rising edge, 40 ns after the sample. MISO is modelled
+at 10 pF, and leaves 17 ns of its 30 ns.
+
+MDIO. ``mdc`` runs at 2.5 MHz from a core register, and ``mdio`` changes at
+the falling edge of ``mdc``, giving the PHY 200 ns of setup and hold. Read data
+from the PHY is valid 300 ns after ``mdc`` rises. It passes a two-register
+synchronizer and is used about 370 ns after the rise, after the 8.7 ns of the
+``mdc`` pad and 1.9 ns of the ``mdio`` input pad.
+
+Test
+----
+
+The design has full scan with clock gating. The flow swaps the flops for scan
+flops after the floorplan and stitches eight chains by location after global
+placement, two in each group, with lengths within 5% of each other (about
+1,350 flops, so 1,283 to 1,418). Chain k takes its scan input from
+``rmiik_rxd[0]`` and ends in the register that drives ``rmiik_txd[0]``.
+
+Ports 2 and 7 have their pads on the west and east sides, but the hub group g3
+has no pads of its own. Chains 2 and 7 therefore run through g3 and cross into
+g0 and g1 for their last flop. Within a shift step the groups pulse in the
+order g0, g1, g2, g3, so a chain may cross only from a group that pulses later
+to one that pulses earlier (for example g3 to g0). The downstream flop then
+captures before the upstream flop changes, and the path has 30 ns of hold and
+at least 5 ns of setup (the lockup latch below opens when the upstream pulse
+ends). A crossing the other way would pass a bit through two flops in
+one step, and a lockup latch cannot prevent that with staggered pulses. Every
+crossing also passes a lockup latch, transparent while the upstream group's
+clock is low, so it would stay correct even with both groups pulsed on one
+edge. Further crossings in
+the same direction balance the chains when the groups hold unequal flop
+counts.
+
+Functional clock gates are the kit's latch-based gate (sg13g2_slgcp_1) behind a
+wrapper, with the core scan enable as test enable. ``rst_n`` bypasses its
+synchronizer in test mode, so capture can test the reset tree.
+
+Power
+-----
+
+The port datapaths idle most of the time even at line rate. A dibit arrives
+every second core cycle and a byte every eighth, so most registers of the
+receive and transmit sides need to load in one cycle of eight. Their clocks are
+gated whenever they need not load, from a single register group up to a whole
+idle port. This follows the clock gating of blocks that need not operate in "A
+Design of Low-Power 8-bit Microcontroller" (section II.4) and the gated clocks
+of pipeline registers in "Power-Minimized Embedded Core Generation from MDL"
+(section 3.3). The operands of idle units are held by load-enabled registers,
+as in section 3.2.1 of the latter, so the CRC tree, the hash and the gate time
+compares see no spurious toggles. These are the CRC input register, which
+loads on a new dibit, the hash operands, which load at a lookup grant, and the
+compare operands of the gate lists, which load when an entry changes.
+
+Supply. Five core VDD and five core VSS pads feed a core ring on TopMetal1 and
+TopMetal2. A mesh of TopMetal1 straps (vertical) and TopMetal2 straps
+(horizontal) covers the core, with via stacks down to the Metal1 rails of the
+rows. Over the SRAMs, which block Metal1 to Metal4, Metal5 and TopMetal1 straps
+reach the macros' Metal4 supply pins.
+
+IR budget. The limit is a static drop of 2% per rail at 1.25 times the higher
+load of full line rate on all ports and random-pattern shift. Static drop is
+linear in load current, so the limit is 1.6% at the measured load, 19 mV at
+1.2 V. The core load is estimated from the typical Liberty at about 50 mW at
+full line rate. The clock pins of 10,800 flops take about 28 fJ per cycle,
+30 mW at 100 MHz before gating, the clock tree adds about a third, and the
+SRAMs and logic about 10 mW. In shift each flop is clocked at 25 MHz, which
+gives an estimated 15 mW even with most flops toggling. The functional load is
+therefore expected to set the figure, and the shift figure is measured as
+well. At 1.25 times 50 mW the five VDD pads carry about 10 mA each. A mesh of
+10 um straps at a 100 um pitch on TopMetal1 (0.021 ohm/sq) and TopMetal2
+(0.0145 ohm/sq) drops under 1 mV from the ring to the core centre at that load,
+so most of the budget is left for the ring, the pad connections and the via
+stacks. The sign-off drop check uses the functional workload at the slow
+corner. The shift figure applies the activity of a random-pattern shift
+simulation to the same grid.
+
+Limits
+------
+
+- A copy of a recovered frame whose recovery request is served before the
+  first copy has ended is discarded even when the first copy later fails its
+  FCS. This is the price of cut-through recovery.
+- The bridge never checks a frame's length against the time left in a gate
+  window. Guard bands are entries in the gate control lists.
+- At most 512 streams can be recovered, and at most one per handle
+  {way, set[7:0]}. A second stream on a handle passes without recovery and is
+  counted.
+- Ports run at 100 Mb/s only, and the forwarding table is written by software
+  with no address learning.
