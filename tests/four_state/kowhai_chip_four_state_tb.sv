@@ -1,0 +1,138 @@
+`timescale 1ns / 1ps
+
+module kowhai_chip_four_state_tb;
+
+  localparam realtime CLOCK_PERIOD = 10ns;
+  localparam int RESET_CYCLES = 30;
+  localparam int SETTLE_CYCLES = 20;
+  localparam int CHECK_CYCLES = 3000;
+
+  logic clk = 1'b0;
+  logic rst_n;
+  logic [7:0][1:0] rxd = '0;
+  logic [7:0] crs_dv = '0;
+  logic [7:0] rx_er = '0;
+  wire [7:0][1:0] txd;
+  wire [7:0] tx_en;
+  wire rmii_refclk_w;
+  wire rmii_refclk_e;
+  wire rmii_refclk_n5;
+  wire rmii_refclk_n6;
+  wire mdc;
+  wire mdio;
+  wire spi_miso;
+  wire irq;
+  wire pps;
+  int errors = 0;
+
+  // the PHY side pulls MDIO up
+  pullup (mdio);
+
+  kowhai_chip dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .rmii0_rxd(rxd[0]),
+    .rmii0_crs_dv(crs_dv[0]),
+    .rmii0_rx_er(rx_er[0]),
+    .rmii0_txd(txd[0]),
+    .rmii0_tx_en(tx_en[0]),
+    .rmii1_rxd(rxd[1]),
+    .rmii1_crs_dv(crs_dv[1]),
+    .rmii1_rx_er(rx_er[1]),
+    .rmii1_txd(txd[1]),
+    .rmii1_tx_en(tx_en[1]),
+    .rmii2_rxd(rxd[2]),
+    .rmii2_crs_dv(crs_dv[2]),
+    .rmii2_rx_er(rx_er[2]),
+    .rmii2_txd(txd[2]),
+    .rmii2_tx_en(tx_en[2]),
+    .rmii3_rxd(rxd[3]),
+    .rmii3_crs_dv(crs_dv[3]),
+    .rmii3_rx_er(rx_er[3]),
+    .rmii3_txd(txd[3]),
+    .rmii3_tx_en(tx_en[3]),
+    .rmii4_rxd(rxd[4]),
+    .rmii4_crs_dv(crs_dv[4]),
+    .rmii4_rx_er(rx_er[4]),
+    .rmii4_txd(txd[4]),
+    .rmii4_tx_en(tx_en[4]),
+    .rmii5_rxd(rxd[5]),
+    .rmii5_crs_dv(crs_dv[5]),
+    .rmii5_rx_er(rx_er[5]),
+    .rmii5_txd(txd[5]),
+    .rmii5_tx_en(tx_en[5]),
+    .rmii6_rxd(rxd[6]),
+    .rmii6_crs_dv(crs_dv[6]),
+    .rmii6_rx_er(rx_er[6]),
+    .rmii6_txd(txd[6]),
+    .rmii6_tx_en(tx_en[6]),
+    .rmii7_rxd(rxd[7]),
+    .rmii7_crs_dv(crs_dv[7]),
+    .rmii7_rx_er(rx_er[7]),
+    .rmii7_txd(txd[7]),
+    .rmii7_tx_en(tx_en[7]),
+    .rmii_refclk_w(rmii_refclk_w),
+    .rmii_refclk_e(rmii_refclk_e),
+    .rmii_refclk_n5(rmii_refclk_n5),
+    .rmii_refclk_n6(rmii_refclk_n6),
+    .mdc(mdc),
+    .mdio(mdio),
+    .spi_sclk(1'b0),
+    .spi_cs_n(1'b1),
+    .spi_mosi(1'b0),
+    .spi_miso(spi_miso),
+    .irq(irq),
+    .pps(pps)
+  );
+
+  always #(CLOCK_PERIOD / 2) clk = ~clk;
+
+  task automatic check(input string name, input logic value);
+    if ($isunknown(value)) begin
+      errors++;
+      if (errors <= 20) begin
+        $error("%s is %b at %0t", name, value, $realtime);
+      end
+    end
+  endtask
+
+  initial begin
+    $timeformat(-9, 1, " ns", 10);
+
+    // rst_n starts unknown and then falls, so every asynchronous reset sees an edge
+    #1ns;
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (SETTLE_CYCLES) @(posedge clk);
+
+    // control outputs, sampled between core edges
+    repeat (CHECK_CYCLES) begin
+      @(negedge clk);
+      check("irq", irq);
+      check("pps", pps);
+      check("spi_miso", spi_miso);
+      check("mdc", mdc);
+      check("mdio output enable", dut.mdio_oe);
+      check("mdio", mdio);
+      check("rmii_refclk_w", rmii_refclk_w);
+      check("rmii_refclk_e", rmii_refclk_e);
+      check("rmii_refclk_n5", rmii_refclk_n5);
+      check("rmii_refclk_n6", rmii_refclk_n6);
+      for (int port = 0; port < 8; port++) begin
+        check($sformatf("rmii%0d_tx_en", port), tx_en[port]);
+      end
+    end
+
+    if (errors == 0) begin
+      $display("FOUR STATE PASS: no unknown control output for %0d cycles after reset", CHECK_CYCLES);
+    end else begin
+      $display("FOUR STATE FAIL: %0d unknown samples", errors);
+      $fatal(1);
+    end
+    $finish;
+  end
+
+endmodule
