@@ -1,0 +1,46 @@
+# An included file must not take the default goal of the top Makefile, so the
+# goal is saved here and put back at the end.
+simulate_saved_goal := $(.DEFAULT_GOAL)
+
+.PHONY: test-clock four-state
+
+PDK_ROOT ?= /opt/pdk
+SIM_BUILD ?= build/sim
+SIM ?= poppy
+SIM_OPTIONS := --timescale 1ns/1ps -nospecify -DFUNCTIONAL --threads 4 --build-threads 4
+SIM_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SIM_STDCELL_MODELS := $(SIM_CELLS)/sg13g2_udp.v $(SIM_CELLS)/sg13g2_stdcell.v
+
+# test clock controller against its pulse rules
+test-clock:
+	@mkdir -p $(SIM_BUILD)/test_clock
+	$(SIM) sim $(SIM_OPTIONS) --seed 1 --top test_clock_controller_tb \
+	  tests/test_clock/test_clock_controller_tb.sv rtl/test_clock_controller.sv rtl/kowhai_clock_gate.sv \
+	  $(SIM_STDCELL_MODELS) > $(SIM_BUILD)/test_clock/sim.log 2>&1 \
+	  || { tail -n 30 $(SIM_BUILD)/test_clock/sim.log; exit 1; }
+	@grep -q '^TEST PASS' $(SIM_BUILD)/test_clock/sim.log \
+	  || { tail -n 30 $(SIM_BUILD)/test_clock/sim.log; echo 'test-clock: no pass line'; exit 1; }
+	@tail -n 2 $(SIM_BUILD)/test_clock/sim.log
+
+# chip from reset in four states
+SIM_IO_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
+SIM_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_SRAM_MODELS := $(SIM_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SIM_SRAM_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+  $(SIM_SRAM_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(SIM_SRAM_DIR)/RM_IHPSG13_1P_1024x32_c2_bm_bist.v \
+  $(SIM_SRAM_DIR)/RM_IHPSG13_1P_1024x16_c2_bm_bist.v
+SIM_CHIP_RTL := rtl/kowhai_pkg.sv $(filter-out rtl/kowhai_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+four-state:
+	@mkdir -p $(SIM_BUILD)/four_state
+	@test -f rtl/kowhai_core.sv || { echo 'four-state: rtl/kowhai_core.sv is missing'; exit 1; }
+	$(SIM) sim $(SIM_OPTIONS) --seed 1 --top kowhai_chip_four_state_tb \
+	  tests/four_state/kowhai_chip_four_state_tb.sv $(SIM_CHIP_RTL) \
+	  $(SIM_STDCELL_MODELS) $(SIM_IO_MODELS) $(SIM_SRAM_MODELS) > $(SIM_BUILD)/four_state/sim.log 2>&1 \
+	  || { tail -n 30 $(SIM_BUILD)/four_state/sim.log; exit 1; }
+	@grep -q '^FOUR STATE PASS' $(SIM_BUILD)/four_state/sim.log \
+	  || { tail -n 30 $(SIM_BUILD)/four_state/sim.log; echo 'four-state: no pass line'; exit 1; }
+	@tail -n 1 $(SIM_BUILD)/four_state/sim.log
+
+.DEFAULT_GOAL := $(simulate_saved_goal)
