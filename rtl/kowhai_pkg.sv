@@ -6,7 +6,7 @@ package kowhai_pkg;
   localparam int RING_B_PORT = 7;
 
   // queues per egress port, 4 to 8
-  localparam int QUEUES_PER_PORT = 8;
+  localparam int QUEUES_PER_PORT = 4;
   localparam int QUEUE_DEPTH = 4;
 
   // shared cell buffer

@@ -1,0 +1,43 @@
+module crc32_checker (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic clear,
+  input  logic dibit_valid,
+  input  logic [1:0] dibit,
+  input  logic byte_end,
+  output logic crc_ok
+);
+
+  localparam logic [31:0] POLYNOMIAL = 32'hEDB88320;
+  localparam logic [31:0] RESIDUE = 32'hDEBB20E3;
+
+  logic [31:0] remainder;
+  logic [31:0] after_first;
+  logic [31:0] after_second;
+
+  // two bits per sample, first bit in dibit[0]
+  always_comb begin
+    after_first = {1'b0, remainder[31:1]} ^ ((remainder[0] ^ dibit[0]) ? POLYNOMIAL : 32'h0);
+    after_second = {1'b0, after_first[31:1]} ^ ((after_first[0] ^ dibit[1]) ? POLYNOMIAL : 32'h0);
+  end
+
+  // the remainder is held between samples, so its logic only toggles on
+  // frame dibits ("Power-Minimized Embedded Core Generation from MDL",
+  // section 3.2.1); the match flag is taken at byte boundaries because a
+  // trailing partial byte is dropped
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remainder <= '1;
+      crc_ok <= 1'b0;
+    end else if (clear) begin
+      remainder <= '1;
+      crc_ok <= 1'b0;
+    end else if (dibit_valid) begin
+      remainder <= after_second;
+      if (byte_end) begin
+        crc_ok <= after_second == RESIDUE;
+      end
+    end
+  end
+
+endmodule

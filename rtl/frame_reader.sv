@@ -1,0 +1,329 @@
+module frame_reader
+  import kowhai_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_enable,
+  input  logic start,
+  input  logic [CELL_BITS-1:0] start_cell,
+  input  logic [2:0] start_source,
+  output logic busy,
+  // receive side progress
+  input  logic [NUM_PORTS-1:0] write_active,
+  input  logic [NUM_PORTS-1:0][CELL_BITS-1:0] write_cell,
+  // link reads
+  output logic link_req,
+  output logic [CELL_BITS-1:0] link_cell,
+  input  logic link_grant,
+  input  logic [15:0] link_data,
+  // word reads
+  output logic read_req,
+  output logic [1:0] read_bank,
+  output logic [CELL_BITS-1:0] read_cell,
+  input  logic read_grant,
+  input  logic [31:0] read_data,
+  // data_cell release
+  output logic release_req,
+  output logic release_count,
+  output logic [CELL_BITS-1:0] release_first,
+  output logic [CELL_BITS-1:0] release_last,
+  output logic [6:0] release_cells,
+  input  logic release_grant,
+  // bytes to the transmitter
+  output logic byte_ready,
+  output logic [7:0] byte_data,
+  output logic byte_last,
+  input  logic byte_take,
+  // frame complete, for the queue data_cell count
+  output logic finish_valid,
+  output logic [6:0] finish_cells
+);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    LINK,
+    LINK_WAIT,
+    TRAILER,
+    TRAILER_WAIT,
+    WORDS,
+    RELEASE,
+    RELEASE_TRAILER,
+    FINISH
+  } state_t;
+
+  state_t state;
+  logic [2:0] source;
+  logic [CELL_BITS-1:0] first_cell;
+  logic [CELL_BITS-1:0] data_cell;
+  logic [CELL_BITS-1:0] next_cell;
+  logic [CELL_BITS-1:0] trailer_cell;
+  logic first_flag;
+  logic trailer_mode;
+  logic unicast;
+  logic last_cell;
+  logic frame_error;
+  logic [4:0] last_bytes;
+  logic [2:0] word_index;
+  logic [2:0] word_total;
+  logic [6:0] cells;
+  logic [1:0] link_pipe;
+  logic [1:0] read_pipe;
+  logic [1:0][3:0] read_tag;
+  logic [1:0] outstanding;
+
+  // word buffer, two entries
+  logic [1:0][31:0] buffer_data;
+  logic [1:0][1:0] buffer_last_lane;
+  logic [1:0] buffer_last;
+  logic [1:0] buffer_error;
+  logic [1:0] buffer_count;
+  logic buffer_head;
+  logic buffer_tail;
+  logic [1:0] lane;
+
+  logic blocked;
+  logic [CELL_BITS-1:0] check_cell;
+  logic [4:0] link_bytes;
+  logic [2:0] link_words;
+  logic [4:0] word_bytes;
+  logic final_word;
+  logic head_final_byte;
+
+  // never pass the receive side: a data_cell is read only after its writer has
+  // moved on and its link entry is final
+  assign check_cell = state == TRAILER ? trailer_cell : data_cell;
+  assign blocked = write_active[source] && write_cell[source] == check_cell;
+
+  assign link_req = (state == LINK || state == TRAILER) && !blocked;
+  assign link_cell = check_cell;
+
+  // byte count 0 stands for a full data_cell
+  assign link_bytes = link_data[15:12] == 4'd0 ? 5'd16 : {1'b0, link_data[15:12]};
+  assign link_words = link_bytes[4:2] + {2'd0, link_bytes[1:0] != 2'd0};
+
+  assign read_req = state == WORDS && word_index != word_total && ({1'b0, buffer_count} + {1'b0, outstanding}) < 3'd2;
+  assign read_bank = word_index[1:0];
+  assign read_cell = data_cell;
+  assign word_bytes = last_bytes - {word_index[1:0], 2'b00};
+  assign final_word = last_cell && word_index == word_total - 3'd1;
+
+  assign release_req = state == RELEASE || state == RELEASE_TRAILER || (state == FINISH && !unicast);
+  assign release_count = state == FINISH;
+  assign release_first = state == RELEASE_TRAILER ? trailer_cell : (state == FINISH ? first_cell : data_cell);
+  assign release_last = state == RELEASE ? data_cell : (trailer_mode ? trailer_cell : data_cell);
+  assign release_cells = state == FINISH ? cells : 7'd1;
+
+  assign finish_valid = state == FINISH && (unicast || release_grant);
+  assign finish_cells = cells;
+
+  assign busy = state != IDLE || outstanding != 2'd0 || buffer_count != 2'd0;
+
+  // byte output from the head word; the last byte of an errored frame is
+  // inverted so that the listener sees a bad FCS
+  assign byte_ready = buffer_count != 2'd0;
+  assign head_final_byte = buffer_last[buffer_head] && lane == buffer_last_lane[buffer_head];
+  assign byte_last = head_final_byte;
+  assign byte_data = buffer_data[buffer_head][8*lane +: 8] ^ {8{head_final_byte && buffer_error[buffer_head]}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      source <= 3'd0;
+      first_cell <= '0;
+      data_cell <= '0;
+      next_cell <= '0;
+      trailer_cell <= '0;
+      first_flag <= 1'b0;
+      trailer_mode <= 1'b0;
+      unicast <= 1'b0;
+      last_cell <= 1'b0;
+      frame_error <= 1'b0;
+      last_bytes <= 5'd0;
+      word_index <= 3'd0;
+      word_total <= 3'd0;
+      cells <= 7'd0;
+      link_pipe <= 2'd0;
+      read_pipe <= 2'd0;
+      read_tag <= '0;
+      outstanding <= 2'd0;
+      buffer_count <= 2'd0;
+      buffer_head <= 1'b0;
+      buffer_tail <= 1'b0;
+      lane <= 2'd0;
+    end else begin
+      link_pipe <= {link_pipe[0], link_grant};
+      read_pipe <= {read_pipe[0], read_grant};
+
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= LINK;
+            source <= start_source;
+            first_cell <= start_cell;
+            data_cell <= start_cell;
+            first_flag <= 1'b1;
+            trailer_mode <= 1'b0;
+            unicast <= 1'b0;
+            cells <= 7'd0;
+          end
+        end
+
+        LINK: begin
+          if (link_grant) begin
+            state <= LINK_WAIT;
+          end
+        end
+
+        LINK_WAIT: begin
+          if (link_pipe[1]) begin
+            cells <= cells + 7'd1;
+            if (first_flag) begin
+              unicast <= link_data[15:12] == 4'd1;
+            end
+            if (first_flag && link_data[11]) begin
+              trailer_cell <= link_data[CELL_BITS-1:0];
+              trailer_mode <= 1'b1;
+              state <= TRAILER;
+            end else begin
+              next_cell <= link_data[CELL_BITS-1:0];
+              last_cell <= link_data[10];
+              frame_error <= link_data[11];
+              last_bytes <= link_data[10] ? link_bytes : 5'd16;
+              word_total <= link_data[10] ? link_words : 3'd4;
+              word_index <= 3'd0;
+              state <= WORDS;
+            end
+          end
+        end
+
+        // the frame ended inside its first data_cell: the byte count sits in
+        // the empty last data_cell
+        TRAILER: begin
+          if (link_grant) begin
+            state <= TRAILER_WAIT;
+          end
+        end
+
+        TRAILER_WAIT: begin
+          if (link_pipe[1]) begin
+            cells <= cells + 7'd1;
+            last_cell <= 1'b1;
+            frame_error <= 1'b1;
+            last_bytes <= link_bytes;
+            word_total <= link_words;
+            word_index <= 3'd0;
+            state <= WORDS;
+          end
+        end
+
+        WORDS: begin
+          if (read_req && read_grant) begin
+            word_index <= word_index + 3'd1;
+          end
+          if (word_index == word_total) begin
+            if (unicast) begin
+              state <= RELEASE;
+            end else if (last_cell) begin
+              state <= FINISH;
+            end else begin
+              data_cell <= next_cell;
+              first_flag <= 1'b0;
+              state <= LINK;
+            end
+          end
+        end
+
+        // unicast frames give back every data_cell once its words are read
+        RELEASE: begin
+          if (release_grant) begin
+            if (trailer_mode) begin
+              state <= RELEASE_TRAILER;
+            end else if (last_cell) begin
+              state <= FINISH;
+            end else begin
+              data_cell <= next_cell;
+              first_flag <= 1'b0;
+              state <= LINK;
+            end
+          end
+        end
+
+        RELEASE_TRAILER: begin
+          if (release_grant) begin
+            state <= FINISH;
+          end
+        end
+
+        // a frame with several queues drops its reference; the last one
+        // returns the chain
+        FINISH: begin
+          if (unicast || release_grant) begin
+            state <= IDLE;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+
+      // word reads in flight, tagged with their byte count and end flags
+      if (read_req && read_grant) begin
+        read_tag[0] <= {final_word && frame_error, final_word, word_bytes > 5'd3 || !final_word ? 2'd3 : word_bytes[1:0] - 2'd1};
+      end
+      read_tag[1] <= read_tag[0];
+
+      if (read_req && read_grant && !read_pipe[1]) begin
+        outstanding <= outstanding + 2'd1;
+      end else if (!(read_req && read_grant) && read_pipe[1]) begin
+        outstanding <= outstanding - 2'd1;
+      end
+
+      if (read_pipe[1]) begin
+        buffer_tail <= !buffer_tail;
+      end
+
+      if (byte_take) begin
+        if (lane == buffer_last_lane[buffer_head]) begin
+          lane <= 2'd0;
+          buffer_head <= !buffer_head;
+        end else begin
+          lane <= lane + 2'd1;
+        end
+      end
+
+      if (read_pipe[1] && !(byte_take && lane == buffer_last_lane[buffer_head])) begin
+        buffer_count <= buffer_count + 2'd1;
+      end else if (!read_pipe[1] && byte_take && lane == buffer_last_lane[buffer_head]) begin
+        buffer_count <= buffer_count - 2'd1;
+      end
+    end
+  end
+
+  // word buffer entries load on clocks of their own
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic entry_clk;
+    logic [35:0] entry_stored;
+
+    kowhai_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(read_pipe[1] && buffer_tail == 1'(entry)),
+      .test_enable(scan_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_stored <= 36'd0;
+      end else begin
+        entry_stored <= {read_tag[1], read_data};
+      end
+    end
+
+    assign buffer_data[entry] = entry_stored[31:0];
+    assign buffer_last_lane[entry] = entry_stored[33:32];
+    assign buffer_last[entry] = entry_stored[34];
+    assign buffer_error[entry] = entry_stored[35];
+  end
+
+endmodule
