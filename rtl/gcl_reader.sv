@@ -42,17 +42,26 @@ module gcl_reader
   logic [NUM_PORTS-1:0] zero_cached;
   logic second_bit;
   logic second_tick;
+  logic [2:0] visit_port;
 
   // base time compare, shared
   logic operand_clk;
   logic [NUM_PORTS-1:0] waiting;
-  logic [2:0] scan_port;
   logic operand_valid;
   logic [2:0] operand_port;
   logic [31:0] operand_sec;
   logic [32:0] seconds_left;
   logic base_past;
   logic arm_now;
+
+  // restart compare, shared
+  logic restart_clk;
+  logic restart_valid;
+  logic [2:0] restart_port;
+  logic [29:0] restart_target;
+  logic restart_reached;
+  logic restart_due;
+  logic [29:0] target_next;
 
   // next restart time, shared
   logic [NUM_PORTS-1:0] update_grant;
@@ -94,21 +103,21 @@ module gcl_reader
 
   assign second_tick = tod[32] != second_bit;
 
-  // each armed port compares the nanoseconds itself, so that a restart
-  // reaches the gates within a few cycles even when all lists restart
-  // together; seconds are counted as rollovers still to come
-  always_comb begin
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      due[port] = armed[port] && gcl_enable[port]
-                  && (overdue[port] || (seconds_ahead[port] == 3'd0 && tod[31:0] >= {2'b00, target_ns[port]}));
+  // The ports share one seconds subtractor and one nanoseconds comparator,
+  // which visit one port per cycle. A restart therefore reaches the gates up
+  // to nine cycles after its time. The operands are held in registers that
+  // load only while a list waits or runs ("Power-Minimized Embedded Core
+  // Generation from MDL", section 3.2.1).
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      visit_port <= 3'd0;
+    end else begin
+      visit_port <= visit_port + 3'd1;
     end
   end
 
-  // the first restart waits for the base time; one subtraction of the
-  // seconds visits the waiting ports in turn and arms a port once its base
-  // time is less than eight seconds ahead, and its operand is a
-  // load-enabled register that holds while no list waits
-  // ("Power-Minimized Embedded Core Generation from MDL", section 3.2.1)
+  // A port is armed once its base time is less than eight seconds ahead, and
+  // the seconds still to come are then counted as rollovers.
   always_comb begin
     for (int port = 0; port < NUM_PORTS; port++) begin
       waiting[port] = gcl_enable[port] && !started[port];
@@ -124,21 +133,50 @@ module gcl_reader
 
   always_ff @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
-      scan_port <= 3'd0;
       operand_valid <= 1'b0;
       operand_port <= 3'd0;
       operand_sec <= 32'd0;
     end else begin
-      scan_port <= scan_port + 3'd1;
-      operand_valid <= waiting[scan_port];
-      operand_port <= scan_port;
-      operand_sec <= gcl_base_time[scan_port][63:32];
+      operand_valid <= waiting[visit_port];
+      operand_port <= visit_port;
+      operand_sec <= gcl_base_time[visit_port][63:32];
     end
   end
 
   assign seconds_left = {1'b0, operand_sec} - {1'b0, tod[63:32]};
   assign base_past = seconds_left[32];
   assign arm_now = operand_valid && waiting[operand_port] && !second_tick && (base_past || seconds_left[31:3] == 29'd0);
+
+  // The target of a port changes only while the port is not armed, so an
+  // operand loaded from an armed port is still current when it is compared.
+  kowhai_clock_gate u_restart_gate (
+    .clk(clk),
+    .enable(|armed || restart_valid),
+    .test_enable(scan_enable),
+    .gated_clk(restart_clk)
+  );
+
+  always_ff @(posedge restart_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_valid <= 1'b0;
+      restart_port <= 3'd0;
+      restart_target <= 30'd0;
+    end else begin
+      restart_valid <= armed[visit_port];
+      restart_port <= visit_port;
+      restart_target <= target_ns[visit_port];
+    end
+  end
+
+  assign restart_reached = seconds_ahead[restart_port] == 3'd0 && tod[31:0] >= {2'b00, restart_target};
+  assign restart_due = restart_valid && armed[restart_port] && gcl_enable[restart_port]
+                       && (overdue[restart_port] || restart_reached);
+
+  always_comb begin
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      due[port] = restart_due && restart_port == 3'(port);
+    end
+  end
 
   // next restart = last restart + cycle time, brought below 1e9 ns one
   // subtraction per cycle
@@ -162,7 +200,7 @@ module gcl_reader
   assign update_start = !update_busy && |updating;
   assign update_less = {1'b0, update_sum} - {1'b0, SECOND_NS};
   assign update_reduce = !update_less[33];
-  assign update_finish = update_busy && !update_load && !update_reduce && !second_tick;
+  assign update_finish = update_busy && !update_load && !update_reduce && !second_tick && !arm_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -246,18 +284,18 @@ module gcl_reader
     end
   end
 
-  // restart times load on clocks of their own: the base time when the list
-  // is armed, the sum when the next restart is known
+  // restart times, each on a clock of its own
+  // An update that would end in the cycle a port is armed waits one cycle,
+  // because both load through the same input.
+  assign target_next = arm_now ? gcl_base_time[operand_port][29:0] : update_sum[29:0];
+
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_target
     logic target_clk;
     logic [29:0] target_stored;
-    logic target_arm;
-
-    assign target_arm = arm_now && operand_port == 3'(port);
 
     kowhai_clock_gate u_target_gate (
       .clk(clk),
-      .enable(target_arm || (update_finish && update_port == 3'(port))),
+      .enable((arm_now && operand_port == 3'(port)) || (update_finish && update_port == 3'(port))),
       .test_enable(scan_enable),
       .gated_clk(target_clk)
     );
@@ -266,7 +304,7 @@ module gcl_reader
       if (!rst_n) begin
         target_stored <= 30'd0;
       end else begin
-        target_stored <= target_arm ? gcl_base_time[port][29:0] : update_sum[29:0];
+        target_stored <= target_next;
       end
     end
 

@@ -342,6 +342,7 @@ module kowhai_core
   regs u_regs (
     .clk(group_clk[2]),
     .rst_n(core_rst_n),
+    .scan_enable(scan_enable),
     .req_valid(req_valid),
     .req_write(req_write),
     .req_addr(req_addr),

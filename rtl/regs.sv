@@ -3,6 +3,7 @@ module regs
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_enable,
   input  logic req_valid,
   input  logic req_write,
   input  logic [15:0] req_addr,
@@ -59,6 +60,7 @@ module regs
 );
 
   localparam logic [31:0] CHIP_ID = 32'h4B54_5301;
+  localparam int QUEUE_BITS = $clog2(QUEUES_PER_PORT);
 
   logic register_hit;
   logic fdb_hit;
@@ -68,7 +70,13 @@ module regs
   logic register_read;
   logic [2:0] port;
   logic [3:0] port_offset;
-  logic [31:0] read_data;
+
+  logic global_write;
+  logic time_write;
+  logic vlan_write;
+  logic config_write;
+  logic quota_write;
+  logic gate_write;
 
   logic [11:0] irq_status;
   logic [11:0] irq_enable;
@@ -84,17 +92,32 @@ module regs
   logic [7:0][15:0] rx_drops;
   logic [7:0][15:0] tx_frames;
   logic [7:0][63:0] ptp_time;
-  logic [15:0] vlan_valid;
-  logic [15:0][11:0] vlan_vid;
-  logic [15:0][7:0] vlan_members;
-  logic [7:0][31:0] gcl_base_sec;
-  logic [7:0][31:0] gcl_base_ns;
+
+  logic [31:0] global_word;
+  logic [31:0] time_word;
+  logic [31:0] vlan_word;
+  logic [31:0] config_word;
+  logic [31:0] port_word;
+  logic [31:0] gate_word;
+  logic [31:0] read_data;
 
   logic wait_fdb;
   logic wait_frer;
   logic wait_gcl;
   logic table_done;
   logic [31:0] table_rdata;
+  logic answer_clk;
+  logic reset_active;
+
+  logic irq_enable_clk;
+  logic port_enable_clk;
+  logic ring_clk;
+  logic frer_clk;
+  logic mdio_clk;
+  logic tod_latch_clk;
+  logic tod_set_sec_clk;
+  logic tod_set_ns_clk;
+  logic tod_increment_clk;
 
   // decode
   register_decoder u_decoder (
@@ -110,53 +133,72 @@ module regs
   assign port = req_addr[6:4];
   assign port_offset = req_addr[3:0];
 
-  // read multiplexer
+  assign global_write = register_write && req_addr[15:4] == 12'h000;
+  assign time_write = register_write && req_addr[15:4] == 12'h001;
+  assign vlan_write = register_write && req_addr[15:4] == 12'h002;
+  assign config_write = register_write && req_addr[15:3] == 13'h0006;
+  assign quota_write = register_write && req_addr[15:8] == 8'h01 && port_offset[3];
+  assign gate_write = register_write && req_addr[15:8] == 8'h02;
+
+  // read back
   always_comb begin
-    read_data = '0;
+    case (req_addr[3:0])
+      4'h0: global_word = CHIP_ID;
+      4'h1: global_word = {31'd0, sweep_done};
+      4'h2: global_word = {20'd0, irq_status};
+      4'h3: global_word = {20'd0, irq_enable};
+      4'h4: global_word = {16'd0, tx_enable, rx_enable};
+      4'h5: global_word = {30'd0, ring_block_port, ring_block_enable};
+      4'h6: global_word = {frer_enable, 19'd0, frer_reset_ms};
+      4'h7: global_word = {16'd0, frer_discards};
+      4'h8: global_word = {16'd0, frer_aliases};
+      4'h9: global_word = {21'd0, free_cells};
+      4'hB: global_word = {mdio_busy, 15'd0, mdio_rdata};
+      default: global_word = '0;
+    endcase
+
+    case (req_addr[2:0])
+      3'd0: time_word = tod_sec_latched;
+      3'd1: time_word = tod[31:0];
+      3'd2: time_word = tod_set_sec;
+      3'd4: time_word = {24'd0, tod_increment_ns};
+      default: time_word = '0;
+    endcase
+
+    vlan_word = vlan_table[req_addr[3:0]];
+    config_word = {17'd0, default_pcp[req_addr[2:0]], default_vid[req_addr[2:0]]};
+
+    case (port_offset)
+      4'h0: port_word = {16'd0, rx_frames[port]};
+      4'h1: port_word = {16'd0, rx_crc_errors[port]};
+      4'h2: port_word = {16'd0, rx_drops[port]};
+      4'h3: port_word = {16'd0, tx_frames[port]};
+      4'h4: port_word = ptp_time[port][63:32];
+      4'h5: port_word = ptp_time[port][31:0];
+      default: port_word = {21'd0, queue_quota[port][port_offset[QUEUE_BITS-1:0]]};
+    endcase
+
+    case (req_addr[1:0])
+      2'd0: gate_word = {17'd0, gcl_last_index[req_addr[5:3]], 7'd0, gcl_enable[req_addr[5:3]]};
+      2'd1: gate_word = gcl_base_time[req_addr[5:3]][63:32];
+      2'd2: gate_word = gcl_base_time[req_addr[5:3]][31:0];
+      default: gate_word = gcl_cycle_ns[req_addr[5:3]];
+    endcase
+  end
+
+  always_comb begin
     if (req_addr[15:4] == 12'h000) begin
-      case (req_addr[3:0])
-        4'h0: read_data = CHIP_ID;
-        4'h1: read_data = {31'd0, sweep_done};
-        4'h2: read_data = {20'd0, irq_status};
-        4'h3: read_data = {20'd0, irq_enable};
-        4'h4: read_data = {16'd0, tx_enable, rx_enable};
-        4'h5: read_data = {30'd0, ring_block_port, ring_block_enable};
-        4'h6: read_data = {frer_enable, 19'd0, frer_reset_ms};
-        4'h7: read_data = {16'd0, frer_discards};
-        4'h8: read_data = {16'd0, frer_aliases};
-        4'h9: read_data = {21'd0, free_cells};
-        4'hB: read_data = {mdio_busy, 15'd0, mdio_rdata};
-        default: read_data = '0;
-      endcase
+      read_data = global_word;
     end else if (req_addr[15:4] == 12'h001) begin
-      case (req_addr[3:0])
-        4'h0: read_data = tod_sec_latched;
-        4'h1: read_data = tod[31:0];
-        4'h2: read_data = tod_set_sec;
-        4'h4: read_data = {24'd0, tod_increment_ns};
-        default: read_data = '0;
-      endcase
+      read_data = time_word;
     end else if (req_addr[15:4] == 12'h002) begin
-      read_data = vlan_table[req_addr[3:0]];
+      read_data = vlan_word;
     end else if (req_addr[15:4] == 12'h003) begin
-      read_data = {17'd0, default_pcp[req_addr[2:0]], default_vid[req_addr[2:0]]};
+      read_data = config_word;
     end else if (req_addr[15:8] == 8'h01) begin
-      case (port_offset)
-        4'h0: read_data = {16'd0, rx_frames[port]};
-        4'h1: read_data = {16'd0, rx_crc_errors[port]};
-        4'h2: read_data = {16'd0, rx_drops[port]};
-        4'h3: read_data = {16'd0, tx_frames[port]};
-        4'h4: read_data = ptp_time[port][63:32];
-        4'h5: read_data = ptp_time[port][31:0];
-        default: read_data = {21'd0, queue_quota[port][port_offset[2:0]]};
-      endcase
+      read_data = port_word;
     end else begin
-      case (req_addr[1:0])
-        2'd0: read_data = {17'd0, gcl_last_index[req_addr[5:3]], 7'd0, gcl_enable[req_addr[5:3]]};
-        2'd1: read_data = gcl_base_sec[req_addr[5:3]];
-        2'd2: read_data = gcl_base_ns[req_addr[5:3]];
-        default: read_data = gcl_cycle_ns[req_addr[5:3]];
-      endcase
+      read_data = gate_word;
     end
   end
 
@@ -183,8 +225,6 @@ module regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_done <= 1'b0;
-      req_rdata <= '0;
-      req_refused <= 1'b0;
       wait_fdb <= 1'b0;
       wait_frer <= 1'b0;
       wait_gcl <= 1'b0;
@@ -196,22 +236,46 @@ module regs
         wait_gcl <= gcl_hit;
       end else if (req_valid) begin
         req_done <= 1'b1;
-        req_refused <= !register_hit;
-        req_rdata <= register_read ? read_data : '0;
       end else if (table_done) begin
         wait_fdb <= 1'b0;
         wait_frer <= 1'b0;
         wait_gcl <= 1'b0;
         req_done <= 1'b1;
-        req_refused <= 1'b0;
-        req_rdata <= tbl_write ? '0 : table_rdata;
       end
+    end
+  end
+
+  // Every register that loads only now and then, or group of fields written
+  // together, has a clock of its own, which replaces the hold multiplexer of
+  // each flop ("A Design of Low-Power 8-bit Microcontroller", section II.4).
+  // The gates also open while rst_n is low, because a simulator that sees no
+  // edge of the reset at time zero would otherwise never clear these flops.
+  assign reset_active = !rst_n;
+
+  // answer
+  kowhai_clock_gate u_answer_gate (
+    .clk(clk),
+    .enable(reset_active || (!tbl_valid && (req_valid || table_done))),
+    .test_enable(scan_enable),
+    .gated_clk(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_rdata <= '0;
+      req_refused <= 1'b0;
+    end else if (req_valid) begin
+      req_refused <= !register_hit;
+      req_rdata <= register_read ? read_data : '0;
+    end else begin
+      req_refused <= 1'b0;
+      req_rdata <= tbl_write ? '0 : table_rdata;
     end
   end
 
   // interrupts
   assign irq_set = {pps_pulse, mdio_done, ev_admission_drop, ev_frer_alias, ptp_valid};
-  assign irq_clear = (register_write && req_addr == 16'h0002) ? req_wdata[11:0] : '0;
+  assign irq_clear = (global_write && req_addr[3:0] == 4'h2) ? req_wdata[11:0] : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -223,110 +287,320 @@ module regs
     end
   end
 
-  // global control registers
-  always_ff @(posedge clk or negedge rst_n) begin
+
+  // global control
+  kowhai_clock_gate u_irq_enable_gate (
+    .clk(clk),
+    .enable(reset_active || (global_write && req_addr[3:0] == 4'h3)),
+    .test_enable(scan_enable),
+    .gated_clk(irq_enable_clk)
+  );
+
+  kowhai_clock_gate u_port_enable_gate (
+    .clk(clk),
+    .enable(reset_active || (global_write && req_addr[3:0] == 4'h4)),
+    .test_enable(scan_enable),
+    .gated_clk(port_enable_clk)
+  );
+
+  kowhai_clock_gate u_ring_gate (
+    .clk(clk),
+    .enable(reset_active || (global_write && req_addr[3:0] == 4'h5)),
+    .test_enable(scan_enable),
+    .gated_clk(ring_clk)
+  );
+
+  kowhai_clock_gate u_frer_gate (
+    .clk(clk),
+    .enable(reset_active || (global_write && req_addr[3:0] == 4'h6)),
+    .test_enable(scan_enable),
+    .gated_clk(frer_clk)
+  );
+
+  kowhai_clock_gate u_mdio_gate (
+    .clk(clk),
+    .enable(reset_active || (global_write && req_addr[3:0] == 4'hA)),
+    .test_enable(scan_enable),
+    .gated_clk(mdio_clk)
+  );
+
+  always_ff @(posedge irq_enable_clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_enable <= '0;
+    end else begin
+      irq_enable <= req_wdata[11:0];
+    end
+  end
+
+  always_ff @(posedge port_enable_clk or negedge rst_n) begin
+    if (!rst_n) begin
       rx_enable <= 8'hFF;
       tx_enable <= 8'hFF;
+    end else begin
+      rx_enable <= req_wdata[7:0];
+      tx_enable <= req_wdata[15:8];
+    end
+  end
+
+  always_ff @(posedge ring_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ring_block_enable <= 1'b0;
       ring_block_port <= 1'b0;
+    end else begin
+      ring_block_enable <= req_wdata[0];
+      ring_block_port <= req_wdata[1];
+    end
+  end
+
+  always_ff @(posedge frer_clk or negedge rst_n) begin
+    if (!rst_n) begin
       frer_enable <= 1'b1;
       frer_reset_ms <= 12'd1000;
-      mdio_start <= 1'b0;
+    end else begin
+      frer_enable <= req_wdata[31];
+      frer_reset_ms <= req_wdata[11:0];
+    end
+  end
+
+  always_ff @(posedge mdio_clk or negedge rst_n) begin
+    if (!rst_n) begin
       mdio_command <= '0;
     end else begin
+      mdio_command <= req_wdata;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       mdio_start <= 1'b0;
-      if (register_write && req_addr[15:4] == 12'h000) begin
-        case (req_addr[3:0])
-          4'h3: irq_enable <= req_wdata[11:0];
-          4'h4: begin
-            rx_enable <= req_wdata[7:0];
-            tx_enable <= req_wdata[15:8];
-          end
-          4'h5: begin
-            ring_block_enable <= req_wdata[0];
-            ring_block_port <= req_wdata[1];
-          end
-          4'h6: begin
-            frer_enable <= req_wdata[31];
-            frer_reset_ms <= req_wdata[11:0];
-          end
-          4'hA: begin
-            mdio_start <= 1'b1;
-            mdio_command <= req_wdata;
-          end
-          default: ;
-        endcase
-      end
+      tod_set <= 1'b0;
+    end else begin
+      mdio_start <= global_write && req_addr[3:0] == 4'hA;
+      tod_set <= time_write && req_addr[3:0] == 4'h3;
     end
   end
 
   // time of day access
-  always_ff @(posedge clk or negedge rst_n) begin
+  kowhai_clock_gate u_tod_latch_gate (
+    .clk(clk),
+    .enable(reset_active || (register_read && req_addr == 16'h0011)),
+    .test_enable(scan_enable),
+    .gated_clk(tod_latch_clk)
+  );
+
+  kowhai_clock_gate u_tod_set_sec_gate (
+    .clk(clk),
+    .enable(reset_active || (time_write && req_addr[3:0] == 4'h2)),
+    .test_enable(scan_enable),
+    .gated_clk(tod_set_sec_clk)
+  );
+
+  kowhai_clock_gate u_tod_set_ns_gate (
+    .clk(clk),
+    .enable(reset_active || (time_write && req_addr[3:0] == 4'h3)),
+    .test_enable(scan_enable),
+    .gated_clk(tod_set_ns_clk)
+  );
+
+  kowhai_clock_gate u_tod_increment_gate (
+    .clk(clk),
+    .enable(reset_active || (time_write && req_addr[3:0] == 4'h4)),
+    .test_enable(scan_enable),
+    .gated_clk(tod_increment_clk)
+  );
+
+  always_ff @(posedge tod_latch_clk or negedge rst_n) begin
     if (!rst_n) begin
       tod_sec_latched <= '0;
+    end else begin
+      tod_sec_latched <= tod[63:32];
+    end
+  end
+
+  always_ff @(posedge tod_set_sec_clk or negedge rst_n) begin
+    if (!rst_n) begin
       tod_set_sec <= '0;
+    end else begin
+      tod_set_sec <= req_wdata;
+    end
+  end
+
+  always_ff @(posedge tod_set_ns_clk or negedge rst_n) begin
+    if (!rst_n) begin
       tod_set_ns <= '0;
-      tod_set <= 1'b0;
+    end else begin
+      tod_set_ns <= req_wdata;
+    end
+  end
+
+  always_ff @(posedge tod_increment_clk or negedge rst_n) begin
+    if (!rst_n) begin
       tod_increment_ns <= 8'd10;
     end else begin
-      tod_set <= 1'b0;
-      if (register_read && req_addr == 16'h0011) begin
-        tod_sec_latched <= tod[63:32];
-      end
-      if (register_write && req_addr == 16'h0012) begin
-        tod_set_sec <= req_wdata;
-      end
-      if (register_write && req_addr == 16'h0013) begin
-        tod_set_ns <= req_wdata;
-        tod_set <= 1'b1;
-      end
-      if (register_write && req_addr == 16'h0014) begin
-        tod_increment_ns <= req_wdata[7:0];
-      end
+      tod_increment_ns <= req_wdata[7:0];
     end
   end
 
   assign tod_set_value = {tod_set_sec, tod_set_ns};
 
-  // vlan table and port defaults
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      vlan_valid <= '0;
-      vlan_vid <= '0;
-      vlan_members <= '0;
-      for (int index = 0; index < 8; index++) begin
-        default_vid[index] <= 12'd1;
-        default_pcp[index] <= 3'd0;
-      end
-    end else if (register_write) begin
-      if (req_addr[15:4] == 12'h002) begin
-        vlan_valid[req_addr[3:0]] <= req_wdata[31];
-        vlan_vid[req_addr[3:0]] <= req_wdata[27:16];
-        vlan_members[req_addr[3:0]] <= req_wdata[7:0];
-      end
-      if (req_addr[15:3] == 13'h0006) begin
-        default_vid[req_addr[2:0]] <= req_wdata[11:0];
-        default_pcp[req_addr[2:0]] <= req_wdata[14:12];
+  // vlan table
+  for (genvar index = 0; index < 16; index++) begin : g_vlan
+    logic vlan_clk;
+    logic valid;
+    logic [11:0] vid;
+    logic [7:0] members;
+
+    kowhai_clock_gate u_gate (
+      .clk(clk),
+      .enable(reset_active || (vlan_write && req_addr[3:0] == 4'(index))),
+      .test_enable(scan_enable),
+      .gated_clk(vlan_clk)
+    );
+
+    always_ff @(posedge vlan_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+        vid <= '0;
+        members <= '0;
+      end else begin
+        valid <= req_wdata[31];
+        vid <= req_wdata[27:16];
+        members <= req_wdata[7:0];
       end
     end
+
+    assign vlan_table[index] = {valid, 3'd0, vid, 8'd0, members};
   end
 
-  always_comb begin
-    for (int index = 0; index < 16; index++) begin
-      vlan_table[index] = {vlan_valid[index], 3'd0, vlan_vid[index], 8'd0, vlan_members[index]};
+  // per-port registers
+  for (genvar index = 0; index < 8; index++) begin : g_port
+    logic config_clk;
+    logic [11:0] vid;
+    logic [2:0] pcp;
+    logic ptp_clk;
+    logic [63:0] stamp;
+    logic [3:0] gate_clk;
+    logic enable;
+    logic [6:0] last_index;
+    logic [31:0] base_sec;
+    logic [31:0] base_ns;
+    logic [31:0] cycle_ns;
+
+    kowhai_clock_gate u_config_gate (
+      .clk(clk),
+      .enable(reset_active || (config_write && req_addr[2:0] == 3'(index))),
+      .test_enable(scan_enable),
+      .gated_clk(config_clk)
+    );
+
+    always_ff @(posedge config_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        vid <= 12'd1;
+        pcp <= 3'd0;
+      end else begin
+        vid <= req_wdata[11:0];
+        pcp <= req_wdata[14:12];
+      end
     end
+
+    assign default_vid[index] = vid;
+    assign default_pcp[index] = pcp;
+
+    kowhai_clock_gate u_ptp_gate (
+      .clk(clk),
+      .enable(reset_active || ptp_valid[index]),
+      .test_enable(scan_enable),
+      .gated_clk(ptp_clk)
+    );
+
+    always_ff @(posedge ptp_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stamp <= '0;
+      end else begin
+        stamp <= ptp_stamp[index];
+      end
+    end
+
+    assign ptp_time[index] = stamp;
+
+    for (genvar queue = 0; queue < QUEUES_PER_PORT; queue++) begin : g_quota
+      logic quota_clk;
+      logic [10:0] quota;
+
+      kowhai_clock_gate u_gate (
+        .clk(clk),
+        .enable(reset_active || (quota_write && port == 3'(index) && port_offset[2:0] == 3'(queue))),
+        .test_enable(scan_enable),
+        .gated_clk(quota_clk)
+      );
+
+      always_ff @(posedge quota_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          quota <= 11'd128;
+        end else begin
+          quota <= req_wdata[10:0];
+        end
+      end
+
+      assign queue_quota[index][queue] = quota;
+    end
+
+    for (genvar register = 0; register < 4; register++) begin : g_gate
+      kowhai_clock_gate u_gate (
+        .clk(clk),
+        .enable(reset_active || (gate_write && req_addr[5:3] == 3'(index) && req_addr[1:0] == 2'(register))),
+        .test_enable(scan_enable),
+        .gated_clk(gate_clk[register])
+      );
+    end
+
+    always_ff @(posedge gate_clk[0] or negedge rst_n) begin
+      if (!rst_n) begin
+        enable <= 1'b0;
+        last_index <= '0;
+      end else begin
+        enable <= req_wdata[0];
+        last_index <= req_wdata[14:8];
+      end
+    end
+
+    always_ff @(posedge gate_clk[1] or negedge rst_n) begin
+      if (!rst_n) begin
+        base_sec <= '0;
+      end else begin
+        base_sec <= req_wdata;
+      end
+    end
+
+    always_ff @(posedge gate_clk[2] or negedge rst_n) begin
+      if (!rst_n) begin
+        base_ns <= '0;
+      end else begin
+        base_ns <= req_wdata;
+      end
+    end
+
+    always_ff @(posedge gate_clk[3] or negedge rst_n) begin
+      if (!rst_n) begin
+        cycle_ns <= '0;
+      end else begin
+        cycle_ns <= req_wdata;
+      end
+    end
+
+    assign gcl_enable[index] = enable;
+    assign gcl_last_index[index] = last_index;
+    assign gcl_base_time[index] = {base_sec, base_ns};
+    assign gcl_cycle_ns[index] = cycle_ns;
   end
 
-  // per-port counters and stamps
+  // counters
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_frames <= '0;
       rx_crc_errors <= '0;
       rx_drops <= '0;
       tx_frames <= '0;
-      ptp_time <= '0;
       frer_discards <= '0;
       frer_aliases <= '0;
     end else begin
@@ -335,52 +609,9 @@ module regs
         rx_crc_errors[index] <= rx_crc_errors[index] + {15'd0, ev_rx_crc_error[index]};
         rx_drops[index] <= rx_drops[index] + {15'd0, ev_rx_drop[index]};
         tx_frames[index] <= tx_frames[index] + {15'd0, ev_tx_frame[index]};
-        if (ptp_valid[index]) begin
-          ptp_time[index] <= ptp_stamp[index];
-        end
       end
       frer_discards <= frer_discards + {15'd0, ev_frer_discard};
       frer_aliases <= frer_aliases + {15'd0, ev_frer_alias};
-    end
-  end
-
-  // queue quotas
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int index = 0; index < 8; index++) begin
-        for (int queue = 0; queue < QUEUES_PER_PORT; queue++) begin
-          queue_quota[index][queue] <= 11'd128;
-        end
-      end
-    end else if (register_write && req_addr[15:8] == 8'h01 && port_offset[3]) begin
-      queue_quota[port][port_offset[2:0]] <= req_wdata[10:0];
-    end
-  end
-
-  // gate control registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gcl_enable <= '0;
-      gcl_last_index <= '0;
-      gcl_base_sec <= '0;
-      gcl_base_ns <= '0;
-      gcl_cycle_ns <= '0;
-    end else if (register_write && req_addr[15:8] == 8'h02) begin
-      case (req_addr[1:0])
-        2'd0: begin
-          gcl_enable[req_addr[5:3]] <= req_wdata[0];
-          gcl_last_index[req_addr[5:3]] <= req_wdata[14:8];
-        end
-        2'd1: gcl_base_sec[req_addr[5:3]] <= req_wdata;
-        2'd2: gcl_base_ns[req_addr[5:3]] <= req_wdata;
-        default: gcl_cycle_ns[req_addr[5:3]] <= req_wdata;
-      endcase
-    end
-  end
-
-  always_comb begin
-    for (int index = 0; index < 8; index++) begin
-      gcl_base_time[index] = {gcl_base_sec[index], gcl_base_ns[index]};
     end
   end
 
