@@ -1,0 +1,122 @@
+PNR_DIR := $(BUILD)/pnr
+PNR_LOGS := $(BUILD)/logs
+PICTURES := $(BUILD)/pictures
+FLOW_COMMON := flow/settings.tcl
+FLOW_ENV := RESULTS_DIR=$(abspath $(BUILD)) NETLIST=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC))
+
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+SRAM_SIZES := 1024x64 512x64 1024x32 1024x16
+LAYOUT_LEFS := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(KIT_PLATFORM)/lef/sg13g2_io.lef $(KIT_PLATFORM)/lef/bondpad_70x70.lef \
+  $(foreach size,$(SRAM_SIZES),$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
+LAYOUT_GDS := $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(KIT_PLATFORM)/gds/sg13g2_io.gds \
+  $(KIT_PLATFORM)/gds/bondpad_70x70.gds \
+  $(foreach size,$(SRAM_SIZES),$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_$(size)_c2_bm_bist.gds)
+KLAYOUT := klayout
+KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2
+OPENROAD := openroad
+
+.PHONY: floorplan place cts global_route route finish gds pictures eco
+
+# one stage: its script reads the database of the stage before
+define pnr_stage
+@mkdir -p $(PNR_DIR) $(PNR_LOGS)
+$(FLOW_ENV) $(call run_pnr,flow/$(1).tcl) > $(PNR_LOGS)/$(1).log 2>&1 || { tail -30 $(PNR_LOGS)/$(1).log; exit 1; }
+endef
+
+# floorplan, pads, macros, scan swap and power grid
+$(PNR_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON)
+	$(call pnr_stage,floorplan)
+
+$(PNR_DIR)/2_pads.odb: $(PNR_DIR)/1_floorplan.odb flow/pads.tcl $(FLOW_COMMON)
+	$(call pnr_stage,pads)
+
+$(PNR_DIR)/3_macros.odb: $(PNR_DIR)/2_pads.odb flow/macros.tcl $(FLOW_COMMON)
+	$(call pnr_stage,macros)
+
+$(PNR_DIR)/4_scan_swap.odb: $(PNR_DIR)/3_macros.odb flow/scan_swap.tcl $(FLOW_COMMON)
+	$(call pnr_stage,scan_swap)
+
+$(PNR_DIR)/5_pdn.odb: $(PNR_DIR)/4_scan_swap.odb flow/pdn.tcl $(FLOW_COMMON)
+	$(call pnr_stage,pdn)
+
+floorplan: $(PNR_DIR)/5_pdn.odb
+
+# placement and scan stitch
+$(PNR_DIR)/6_place_global.odb: $(PNR_DIR)/5_pdn.odb flow/place_global.tcl $(FLOW_COMMON) $(SDC)
+	$(call pnr_stage,place_global)
+
+$(PNR_DIR)/7_scan_stitch.odb: $(PNR_DIR)/6_place_global.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+	$(call pnr_stage,scan_stitch)
+
+$(BUILD)/scan_chains.tsv: $(PNR_DIR)/7_scan_stitch.odb
+
+$(PNR_DIR)/8_place.odb: $(PNR_DIR)/7_scan_stitch.odb flow/place.tcl $(FLOW_COMMON) $(SDC)
+	$(call pnr_stage,place)
+
+$(PNR_DIR)/8_place.def: $(PNR_DIR)/8_place.odb
+
+place: $(PNR_DIR)/8_place.odb
+
+# clock tree and routing
+$(PNR_DIR)/9_cts.odb: $(PNR_DIR)/8_place.odb flow/cts.tcl $(FLOW_COMMON) $(SDC)
+	$(call pnr_stage,cts)
+
+cts: $(PNR_DIR)/9_cts.odb
+
+$(PNR_DIR)/10_global_route.odb: $(PNR_DIR)/9_cts.odb flow/global_route.tcl $(FLOW_COMMON) $(SDC)
+	$(call pnr_stage,global_route)
+
+global_route: $(PNR_DIR)/10_global_route.odb
+
+$(PNR_DIR)/11_route.odb: $(PNR_DIR)/10_global_route.odb flow/route.tcl $(FLOW_COMMON) $(SDC)
+	$(call pnr_stage,route)
+
+route: $(PNR_DIR)/11_route.odb
+
+$(PNR_DIR)/12_finish.odb: $(PNR_DIR)/11_route.odb flow/finish.tcl $(FLOW_COMMON)
+	$(call pnr_stage,finish)
+
+$(FINAL)/$(TOP).def $(FINAL)/$(TOP).v: $(PNR_DIR)/12_finish.odb
+
+finish: $(PNR_DIR)/12_finish.odb
+
+# GDS: cell layouts, seal ring, then fill
+$(FINAL)/$(TOP).merged.gds: $(FINAL)/$(TOP).def flow/merge_gds.py
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$< -rd out_file=$@ \
+	  -rd tech_file=$(KIT_PLATFORM)/sg13g2.lyt -rd map_file=$(KIT_PLATFORM)/sg13g2.map \
+	  -rd lef_files="$(LAYOUT_LEFS)" -rd gds_files="$(LAYOUT_GDS)" > $(PNR_LOGS)/merge_gds.log 2>&1 \
+	  || { tail -20 $(PNR_LOGS)/merge_gds.log; exit 1; }
+
+$(FINAL)/$(TOP).sealed.gds: $(FINAL)/$(TOP).merged.gds
+	side=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(FINAL)/$(TOP).def); \
+	$(KLAYOUT_KIT) -zz -r $(KIT_SCRIPTS)/sealring.py -rd width=$$side -rd height=$$side \
+	  -rd input=$(abspath $<) -rd output=$(abspath $@) > $(PNR_LOGS)/seal_ring.log 2>&1 \
+	  || { tail -20 $(PNR_LOGS)/seal_ring.log; exit 1; }
+
+# The kit's Activ and poly fill had not ended after 12 minutes on this die
+# and held 31 GB, so only its metal fill is run here (5 minutes, 4.4 GB).
+$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).sealed.gds
+	$(KLAYOUT_KIT) -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(abspath $@) -rd no_activ \
+	  $(abspath $<) > $(PNR_LOGS)/fill.log 2>&1 || { tail -20 $(PNR_LOGS)/fill.log; exit 1; }
+
+gds: $(FINAL)/$(TOP).gds
+
+# pictures of the placed and the routed chip
+$(PICTURES)/placed.png: $(PNR_DIR)/8_place.def flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PNR_LOGS)/picture_placed.log 2>&1
+
+$(PICTURES)/routed.png: $(FINAL)/$(TOP).def flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PNR_LOGS)/picture_routed.log 2>&1
+
+pictures: $(PICTURES)/placed.png $(PICTURES)/routed.png
+
+# scripted change on the routed database
+$(PNR_DIR)/13_eco.odb: $(PNR_DIR)/12_finish.odb flow/eco.tcl $(FLOW_COMMON) $(SDC)
+	$(call pnr_stage,eco)
+
+eco: $(PNR_DIR)/13_eco.odb

@@ -1,0 +1,176 @@
+set design_name kowhai_chip
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set results_dir [env_or RESULTS_DIR $project_dir/build/$design_name]
+set pnr_dir $results_dir/pnr
+set reports_dir $results_dir/reports
+set netlist [env_or NETLIST $results_dir/synth/$design_name.v]
+set sdc_file [env_or SDC_FILE $project_dir/constraints/${design_name}_func.sdc]
+file mkdir $pnr_dir $reports_dir
+
+set_thread_count [env_or THREADS 4]
+
+# kit views
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs [list \
+  $platform_dir/lef/sg13g2_stdcell.lef \
+  $platform_dir/lef/sg13g2_io.lef \
+  $platform_dir/lef/bondpad_70x70.lef]
+
+# Setup is repaired at the slow corner and hold at both, since the SRAM
+# inputs need the most hold time at the fast one. A session for the views
+# of one corner names it in CORNER.
+set corners [env_or CORNER {slow_1p08V_125C fast_1p32V_m40C}]
+set corner [lindex $corners 0]
+set io_corners {
+  slow_1p08V_125C slow_1p08V_3p0V_125C
+  typ_1p20V_25C typ_1p2V_3p3V_25C
+  fast_1p32V_m40C fast_1p32V_3p6V_m40C
+}
+
+set sram_masters {
+  RM_IHPSG13_1P_1024x64_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_1024x32_c2_bm_bist
+  RM_IHPSG13_1P_1024x16_c2_bm_bist
+}
+
+# The platform's copies of the SRAM Liberty files give the output pins a
+# capacitance limit a thousand times too small, so the kit's are read.
+proc sram_view {master kind {corner ""}} {
+  if {$kind eq "lef"} {
+    return $::kit_dir/sg13g2_sram/lef/$master.lef
+  }
+  return $::kit_dir/sg13g2_sram/lib/${master}_[string map {m40C m55C} $corner].lib
+}
+
+proc corner_libraries {corner} {
+  set libraries [list \
+    $::kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib \
+    $::kit_dir/sg13g2_io/lib/sg13g2_io_[dict get $::io_corners $corner].lib]
+  foreach master $::sram_masters {
+    lappend libraries [sram_view $master lib $corner]
+  }
+  return $libraries
+}
+
+# Libraries of all corners are read alike, and read_constraints then makes
+# a timing scene of every mode and corner from them.
+proc read_libraries {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  foreach master $::sram_masters {
+    read_lef [sram_view $master lef]
+  }
+  foreach corner $::corners {
+    foreach library [corner_libraries $corner] {
+      read_liberty $library
+    }
+  }
+}
+
+proc load_stage {name} {
+  read_libraries
+  read_db $::pnr_dir/$name.odb
+}
+
+proc save_stage {name} {
+  write_db $::pnr_dir/$name.odb
+}
+
+# Placement and the tree are timed in the functional mode alone. Repairs
+# from the tree on also see the test modes, whose shift paths need hold
+# buffers that the functional mode never times.
+set scenes {}
+proc read_constraints {{modes func}} {
+  foreach mode $modes {
+    if {$mode eq "func"} {
+      read_sdc -mode func $::sdc_file
+    } else {
+      read_sdc -mode $mode [file dirname $::sdc_file]/${::design_name}_$mode.sdc
+    }
+  }
+  foreach mode $modes {
+    foreach corner $::corners {
+      set scene ${mode}_[lindex [split $corner _] 0]
+      if {$scene ni $::scenes} {
+        define_scene $scene -mode $mode -liberty [corner_libraries $corner]
+        lappend ::scenes $scene
+      }
+    }
+  }
+  set_mode [lindex $modes 0]
+  source $::platform_dir/setRC.tcl
+}
+
+# floorplan
+set target_utilization 0.53
+set site_width 0.48
+set row_height 3.78
+set core_margin 40.0
+set pad_depth 180.0
+set bondpad_depth 70.0
+set seal_ring_space 70.0
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# macros
+set north_band_depth 150.0
+set macro_channel 42.0
+set hub_channel 180.0
+set lookup_channel 110.0
+set macro_halo 10.0
+
+# power grid
+set ring_width 10.0
+set ring_spacing 2.0
+set ring_core_offset 4.0
+set rail_width 0.44
+set top_strap_width 6.0
+set top_strap_pitch 75.6
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# placement
+set place_density 0.62
+set controller_region 60.0
+set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
+
+# scan
+set chain_count 8
+set lockup_master sg13g2_dllrq_1
+set tie_high_master sg13g2_tiehi
+set scan_in_buffer sg13g2_buf_1
+set scan_enable_fanout 8
+set scan_enable_leaf_buffer sg13g2_buf_4
+set scan_enable_tree_buffer sg13g2_buf_8
+
+# clock tree
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_max_skew 0
+set repair_modes {func shift capture}
+set hold_margin 0.1
+
+# routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal4-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
