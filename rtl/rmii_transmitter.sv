@@ -1,5 +1,6 @@
 module rmii_transmitter (
   input  logic clk,
+  input  logic output_clk,
   input  logic rst_n,
   input  logic rmii_launch,
   input  logic start,
@@ -28,12 +29,13 @@ module rmii_transmitter (
   logic [7:0] shift;
   logic [1:0] lane;
   logic last_byte;
+  logic [1:0] txd_next;
+  logic tx_en_next;
 
   assign busy = state != IDLE;
   assign byte_take = state == DATA && rmii_launch && lane == 2'd0 && byte_ready;
 
-  // seven bytes of 0x55 and the SFD 0xD5 are 32 dibits, the last one 11;
-  // txd and tx_en change only on launch edges and drive the pads directly
+  // seven bytes of 0x55 and the SFD 0xD5 are 32 dibits, the last one 11
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -41,8 +43,6 @@ module rmii_transmitter (
       shift <= 8'd0;
       lane <= 2'd0;
       last_byte <= 1'b0;
-      rmii_txd <= 2'b00;
-      rmii_tx_en <= 1'b0;
       frame_sent <= 1'b0;
     end else begin
       frame_sent <= 1'b0;
@@ -52,8 +52,6 @@ module rmii_transmitter (
             state <= PREAMBLE;
             count <= 6'd0;
             if (rmii_launch) begin
-              rmii_txd <= 2'b01;
-              rmii_tx_en <= 1'b1;
               count <= 6'd1;
             end
           end
@@ -61,8 +59,6 @@ module rmii_transmitter (
 
         PREAMBLE: begin
           if (rmii_launch) begin
-            rmii_txd <= count == SFD_DIBIT ? 2'b11 : 2'b01;
-            rmii_tx_en <= 1'b1;
             count <= count + 6'd1;
             if (count == SFD_DIBIT) begin
               state <= DATA;
@@ -75,10 +71,7 @@ module rmii_transmitter (
           if (rmii_launch) begin
             if (lane == 2'd0) begin
               shift <= byte_data;
-              rmii_txd <= byte_data[1:0];
               last_byte <= byte_last;
-            end else begin
-              rmii_txd <= shift[2*lane +: 2];
             end
             lane <= lane + 2'd1;
             if (lane == 2'd3 && last_byte) begin
@@ -91,8 +84,6 @@ module rmii_transmitter (
 
         GAP: begin
           if (rmii_launch) begin
-            rmii_txd <= 2'b00;
-            rmii_tx_en <= 1'b0;
             count <= count + 6'd1;
             if (count == GAP_DIBITS) begin
               state <= IDLE;
@@ -104,6 +95,47 @@ module rmii_transmitter (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // dibit for the next launch edge
+  always_comb begin
+    txd_next = 2'b00;
+    tx_en_next = 1'b0;
+    case (state)
+      IDLE: begin
+        if (start) begin
+          txd_next = 2'b01;
+          tx_en_next = 1'b1;
+        end
+      end
+
+      PREAMBLE: begin
+        txd_next = count == SFD_DIBIT ? 2'b11 : 2'b01;
+        tx_en_next = 1'b1;
+      end
+
+      DATA: begin
+        txd_next = lane == 2'd0 ? byte_data[1:0] : shift[2*lane +: 2];
+        tx_en_next = 1'b1;
+      end
+
+      default: begin
+        txd_next = 2'b00;
+        tx_en_next = 1'b0;
+      end
+    endcase
+  end
+
+  // the output registers run on the ungated port clock, so they can share the
+  // clock leaf of the side's reference divider, and drive the pads directly
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rmii_txd <= 2'b00;
+      rmii_tx_en <= 1'b0;
+    end else if (rmii_launch) begin
+      rmii_txd <= txd_next;
+      rmii_tx_en <= tx_en_next;
     end
   end
 

@@ -179,6 +179,7 @@ module tx_port
 
   rmii_transmitter u_transmitter (
     .clk(frame_clk),
+    .output_clk(clk),
     .rst_n(rst_n),
     .rmii_launch(rmii_launch),
     .start(start),
