@@ -1,0 +1,115 @@
+TOP := kowhai_chip
+BUILD := build/$(TOP)
+STAMPS := $(BUILD)/stamps
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+RTL := rtl/kowhai_pkg.sv $(filter-out rtl/kowhai_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC := $(sort $(wildcard constraints/*.sdc))
+FUNC_SDC := constraints/$(TOP)_func.sdc
+FLOW_SETTINGS := flow/settings.tcl
+
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+ENTRY_STAGE := 5_pdn
+PLACED_STAGE := 7_scan_stitch
+PLACED := $(BUILD)/placed
+FINAL := $(BUILD)/final
+VIEWS := $(BUILD)/views
+
+.DEFAULT_GOAL := views
+.PHONY: synth placed equivalence early floorplan-check ci signoff views FORCE
+FORCE:
+
+include tools/tools.mk
+include tools/simulate.mk
+-include tools/own_checks.mk
+-include flow/flow.mk
+-include model/model.mk
+
+# content stamps
+# a stage depends on the stamp of its inputs. The stamp is rewritten only when
+# the hash of their content and settings changes, so a new date alone redoes
+# nothing
+.SECONDEXPANSION:
+$(STAMPS)/%.sha256: FORCE $$($$*_inputs)
+	@mkdir -p $(@D)
+	@{ sha256sum $($*_inputs) /dev/null; printf '%s\n' "$($*_settings)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# synthesis
+synth_inputs := $(RTL) $(FUNC_SDC) constraints/$(TOP)_common.sdc $(SYNTH_SCRIPT) tools/tools.mk
+synth_settings := $(TOP) $(FUNC_SDC)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha256
+	@mkdir -p $(@D)
+	$(call synthesize,$(TOP),$(@D),$(FUNC_SDC),$(RTL)) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	@grep -A3 '^cells ' $(@D)/synth.log || true
+
+synth: $(SYNTH_NETLIST)
+
+# placed design for the checks
+entry_inputs := $(BUILD)/pnr/$(ENTRY_STAGE).odb scripts/export_stage.tcl $(FLOW_SETTINGS)
+placed_inputs := $(BUILD)/pnr/$(PLACED_STAGE).odb scripts/export_stage.tcl $(FLOW_SETTINGS)
+
+$(PLACED)/entry.def: $(STAMPS)/entry.sha256
+	@mkdir -p $(@D)
+	RESULTS_DIR=$(abspath $(BUILD)) STAGE=$(ENTRY_STAGE) OUT_DEF=$@ $(call run_pnr,scripts/export_stage.tcl) > $(@D)/entry.log 2>&1 || { tail -20 $(@D)/entry.log; exit 1; }
+
+$(PLACED)/$(TOP).def: $(STAMPS)/placed.sha256
+	@mkdir -p $(@D)
+	RESULTS_DIR=$(abspath $(BUILD)) STAGE=$(PLACED_STAGE) OUT_DEF=$@ OUT_NETLIST=$(PLACED)/$(TOP).v $(call run_pnr,scripts/export_stage.tcl) > $(@D)/placed.log 2>&1 || { tail -20 $(@D)/placed.log; exit 1; }
+
+$(PLACED)/$(TOP).v: $(PLACED)/$(TOP).def
+
+placed: $(PLACED)/entry.def $(PLACED)/$(TOP).def
+
+# equivalence of the placed netlist with the RTL
+REFERENCE := $(BUILD)/equiv/reference/$(TOP).v
+reference_inputs := $(RTL) tools/tools.mk
+
+$(REFERENCE): $(STAMPS)/reference.sha256
+	@mkdir -p $(@D)
+	$(call reference,$(TOP),$@,$(RTL)) > $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
+
+equivalence_inputs := $(REFERENCE) $(PLACED)/$(TOP).v $(EQUIV_JOB) tools/tools.mk
+
+$(BUILD)/equiv/placed.pass: $(STAMPS)/equivalence.sha256
+	$(call check_equivalence,$(BUILD)/equiv/placed,$(REFERENCE),$(PLACED)/$(TOP).v,$(BUILD)/synth/stages)
+	touch $@
+
+equivalence: $(BUILD)/equiv/placed.pass
+
+# constraints and floorplan of the placed design
+early: $(PLACED)/$(TOP).def
+	signoff run $(SIGNOFF_CONFIG) --early $<
+
+floorplan-check: $(PLACED)/entry.def $(PLACED)/$(TOP).def
+	RESULTS_DIR=$(abspath $(BUILD)) ENTRY_DEF=$(PLACED)/entry.def PLACED_DEF=$(PLACED)/$(TOP).def $(call run_pnr,scripts/check_floorplan.tcl)
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) placed
+	$(MAKE) early
+	$(MAKE) floorplan-check
+	$(MAKE) equivalence
+
+# sign-off of the routed design and the project's own checks
+OWN_CHECKS := floorplan-check test-clock four-state clock-tree-check scan-shift-sim shift-ir
+
+signoff: $(SYNTH_NETLIST) $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) $(OWN_CHECKS)
+
+# hand-off views
+views_inputs := $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds scripts/write_views.tcl $(FLOW_SETTINGS) $(SDC)
+
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+$(VIEWS)/$(TOP).lef: $(STAMPS)/views.sha256
+	@mkdir -p $(@D)
+	cp $(FINAL)/$(TOP).gds $(SDC) $(@D)/
+	for corner in $(VIEW_CORNERS); do \
+	  RESULTS_DIR=$(abspath $(BUILD)) CORNER=$$corner DEF=$(FINAL)/$(TOP).def OUT=$(@D) $(call run_pnr,scripts/write_views.tcl) > $(@D)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+
+views: $(VIEWS)/$(TOP).lef

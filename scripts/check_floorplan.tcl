@@ -1,0 +1,233 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+read_libraries
+read_def $::env(PLACED_DEF)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc result {ok text} {
+  if {$ok} {
+    puts "pass: $text"
+  } else {
+    puts "FAIL: $text"
+    incr ::failures
+  }
+}
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+result [expr {[$die dx] == [$die dy]}] [format "die %.1f x %.1f um is square" [microns [$die dx]] [microns [$die dy]]]
+
+# starting utilization
+# it is taken on the netlist that enters global placement, after the scan swap,
+# whose cells are read from that stage's DEF
+set utilization_target 53.0
+set utilization_tolerance 1.0
+set cell_area 0.0
+set entry [open $::env(ENTRY_DEF)]
+set in_components 0
+while {[gets $entry line] >= 0} {
+  if {[regexp {^COMPONENTS } $line]} {
+    set in_components 1
+  } elseif {[regexp {^END COMPONENTS} $line]} {
+    break
+  } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> name]} {
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} {
+      result 0 "entering netlist: no view of $name"
+      continue
+    }
+    if {[$master isPad] || [$master getType] eq "COVER"} {
+      continue
+    }
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+close $entry
+set utilization [expr {100.0 * $cell_area / $core_area}]
+result [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+  [format "starting utilization %.2f%% (cells and macros %.0f um2, core %.0f um2), target %.0f%% +- %.1f" \
+    $utilization $cell_area $core_area $utilization_target $utilization_tolerance]
+result [expr {abs($target_utilization * 100.0 - $utilization_target) < 0.01}] \
+  "flow target utilization $target_utilization"
+
+# macros
+set macro_channel_least 40.0
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+result [expr {[llength $macros] == 9}] "[llength $macros] macros placed, 9 expected"
+result [expr {$macro_channel >= $macro_channel_least}] "flow macro channel $macro_channel um"
+
+set grid [[$db getTech] getManufacturingGrid]
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set orientation [$inst getOrient]
+  result [expr {$orientation in {R0 MX}}] "$name orientation $orientation"
+  result [expr {[$inst isFixed]}] "$name is fixed"
+  result [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}] "$name lies on the manufacturing grid"
+  result [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}] \
+    "$name lies inside the core"
+
+  # a macro is flush with a core edge or keeps a full channel from it
+  foreach {edge gap} [list \
+      west [microns [expr {[$box xMin] - [$core xMin]}]] east [microns [expr {[$core xMax] - [$box xMax]}]] \
+      south [microns [expr {[$box yMin] - [$core yMin]}]] north [microns [expr {[$core yMax] - [$box yMax]}]]] {
+    if {$gap > 0.0 && $gap < $macro_channel_least} {
+      result 0 [format "%s is %.2f um from the %s core edge" $name $gap $edge]
+    }
+  }
+}
+
+foreach first $macros {
+  foreach second [lrange $macros [expr {[lsearch -exact $macros $first] + 1}] end] {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    set apart_x [microns [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]]
+    set apart_y [microns [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]]
+    set pair "[$first getName] and [$second getName]"
+    if {$apart_x < 0 && $apart_y < 0} {
+      result 0 "$pair overlap"
+    } elseif {$apart_x < 0 && $apart_y < $macro_channel_least} {
+      result 0 [format "%s have a %.2f um channel" $pair $apart_y]
+    } elseif {$apart_y < 0 && $apart_x < $macro_channel_least} {
+      result 0 [format "%s have a %.2f um channel" $pair $apart_x]
+    }
+  }
+}
+
+# pad order
+# each side is listed from the corner named first, as the pins are assigned
+set port_pads {rxd0 rxd1 crs_dv rx_er txd0 txd1 tx_en}
+proc port_pads {port} {
+  return [lmap pin $::port_pads { string cat rmii$port _ $pin }]
+}
+set sides [dict create \
+  south [list clk rst_n test_mode scan_en iovdd_s vdd_s spi_sclk spi_cs_n spi_mosi spi_miso vss_s iovss_s irq pps] \
+  west [concat iovdd_w [port_pads 1] vdd_w [port_pads 0] rmii_refclk_w [port_pads 2] vss_w iovss_w] \
+  east [concat iovdd_e [port_pads 3] vdd_e [port_pads 7] rmii_refclk_e [port_pads 4] vss_e iovss_e] \
+  north [concat iovdd_n vdd_n0 [port_pads 5] rmii_refclk_n5 vss_n0 mdc mdio vdd_n1 rmii_refclk_n6 [port_pads 6] vss_n1 iovss_n]]
+
+set found [dict create south {} west {} east {} north {}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isPad] || ![regexp {^u_pad_(\w+?)(\.u_cell)?$} [$inst getName] -> pad]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances [list \
+    [expr {$y - [$die yMin]}] south $x \
+    [expr {$x - [$die xMin]}] west $y \
+    [expr {[$die xMax] - $x}] east $y \
+    [expr {[$die yMax] - $y}] north $x]
+  lassign [lsort -integer -stride 3 -index 0 $distances] distance side position
+  dict lappend found $side [list $position $pad]
+}
+dict for {side expected} $sides {
+  set placed [lmap item [lsort -integer -index 0 [dict get $found $side]] { lindex $item 1 }]
+  result [expr {$placed eq $expected}] "$side pads in order ([llength $placed] of [llength $expected])"
+  if {$placed ne $expected} {
+    puts "  expected: $expected"
+    puts "  placed:   $placed"
+  }
+}
+
+# supplies
+set open_supplies {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend open_supplies [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+result [expr {[llength $open_supplies] == 0}] "[llength $open_supplies] supply pins unconnected [lrange $open_supplies 0 4]"
+
+# routing layers
+foreach {name value} [list signal $signal_layers clock $clock_layers] {
+  set ok [regexp {^Metal([1-5])-Metal([1-5])$} $value -> lowest highest]
+  result [expr {$ok && $highest == 5}] "flow $name layers $value within Metal1 to Metal5, up to Metal5"
+}
+
+# scan chains
+# chain k enters at the pad of rmiik_rxd[0] and leaves from the register that
+# drives the pad of rmiik_txd[0]. Lockup latches may join groups on the way
+proc pad_net {name pin} {
+  foreach candidate [list u_pad_$name.u_cell u_pad_$name] {
+    set inst [$::block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return [[$inst findITerm $pin] getNet]
+    }
+  }
+  return NULL
+}
+
+proc scan_sinks {net} {
+  set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {($pin eq "SCD" && [string match sg13g2_sdf* $master]) || ($pin eq "D" && $master eq $::lockup_master)} {
+      lappend sinks [$iterm getInst]
+    } elseif {$pin eq "A" && [string match sg13g2_buf_* $master]} {
+      lappend sinks {*}[scan_sinks [[[$iterm getInst] findITerm X] getNet]]
+    }
+  }
+  return $sinks
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+
+set lengths {}
+set stitched 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length 0
+  set last NULL
+  set visited {}
+  set sinks [scan_sinks [pad_net rmii${chain}_rxd0 p2c]]
+  while {[llength $sinks] == 1} {
+    set inst [lindex $sinks 0]
+    if {[dict exists $visited $inst]} {
+      break
+    }
+    dict set visited $inst 1
+    if {[[$inst getMaster] getName] ne $lockup_master} {
+      incr length
+      set last $inst
+    }
+    set sinks [scan_sinks [[$inst findITerm Q] getNet]]
+  }
+  set ends_at_pad [expr {$last ne "NULL" && [[$last findITerm Q] getNet] eq [pad_net rmii${chain}_txd0 c2p]}]
+  result [expr {[llength $sinks] == 0 && $ends_at_pad}] "chain $chain: $length flops from rmii${chain}_rxd\[0\] to the rmii${chain}_txd\[0\] register"
+  lappend lengths $length
+  incr stitched $length
+}
+result [expr {$stitched == $scan_flops}] "$stitched of $scan_flops scan flops on the chains"
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+result [expr {$shortest > 0 && $longest <= 1.05 * $shortest}] "chains of $shortest to $longest flops, within 5%"
+
+puts "floorplan check: $failures failed"
+exit [expr {$failures > 0}]
