@@ -17,7 +17,12 @@ module reset_sync (
     .q(released)
   );
 
-  // In test mode the pad drives the reset directly, so that scan controls it.
-  assign rst_n_out = test_mode ? rst_n_in : released;
+  // in test mode the pad drives the reset directly, so that scan controls it
+  kowhai_reset_mux u_bypass (
+    .functional_reset_n(released),
+    .test_reset_n(rst_n_in),
+    .test_mode(test_mode),
+    .reset_n(rst_n_out)
+  );
 
 endmodule

@@ -1,0 +1,72 @@
+include = "signoff/kowhai_chip.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/kowhai_chip/synth/kowhai_chip.v"
+def = "build/kowhai_chip/final/kowhai_chip.def"
+gds = "build/kowhai_chip/final/kowhai_chip.gds"
+
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kowhai_chip_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kowhai_chip_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/kowhai_chip_capture.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+
+# the flow reads the platform's technology, cell and bond pad views
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
+
+# scan chains go in and out through the RMII pads of the same port
+[[timing.port]]
+name = "rmii*_rxd*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "rmii*_txd*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 10.0]
+
+# every output pad drives a board load of 10 pF
+[[timing.port]]
+name = "*"
+load_ff = 10000
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted by the flow after the floorplan"
