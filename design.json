@@ -80,16 +80,10 @@
     "top": "kowhai_tb",
     "files": [
       "tb/kowhai_tb_pkg.sv",
-      "tb/kowhai_decision.sv",
-      "tb/kowhai_egress_record.sv",
-      "tb/kowhai_expectation.sv",
-      "tb/kowhai_frame.sv",
-      "tb/kowhai_model.sv",
-      "tb/kowhai_scoreboard.sv",
-      "tb/kowhai_tb.sv",
-      "tb/mdio_phy.sv",
       "tb/rmii_phy.sv",
-      "tb/spi_master.sv"
+      "tb/spi_master.sv",
+      "tb/mdio_phy.sv",
+      "tb/kowhai_tb.sv"
     ],
     "inc": [
       "tb"
