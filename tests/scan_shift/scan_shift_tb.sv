@@ -1,0 +1,158 @@
+`timescale 1ns / 1ps
+
+module scan_shift_tb;
+
+  `include "scan_shift_probes.svh"
+
+  localparam int CHAINS = 8;
+  localparam int MAX_FRAMES = 16384;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic test_mode = 1'b1;
+  logic scan_en = 1'b1;
+  logic [CHAINS-1:0] scan_in = '0;
+  wire [CHAINS-1:0] scan_out;
+  wire [CHAINS-1:0] open_txd1;
+  wire mdio;
+
+  logic [CHAINS-1:0] pattern [MAX_FRAMES];
+  int frames;
+  string pattern_file;
+
+  always #5 clk = ~clk;
+
+  pulldown (mdio);
+
+  kowhai_chip dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .spi_sclk(1'b0),
+    // spi_cs_n high clears the SPI shift register and bit counter in any
+    // mode, so it is held low for the whole shift.
+    .spi_cs_n(1'b0),
+    .spi_mosi(1'b0),
+    .spi_miso(),
+    .irq(),
+    .pps(),
+    .mdc(),
+    .mdio(mdio),
+    .rmii_refclk_w(),
+    .rmii_refclk_e(),
+    .rmii_refclk_n5(),
+    .rmii_refclk_n6(),
+    .rmii0_rxd({1'b0, scan_in[0]}),
+    .rmii0_crs_dv(1'b0),
+    .rmii0_rx_er(1'b0),
+    .rmii0_txd({open_txd1[0], scan_out[0]}),
+    .rmii0_tx_en(),
+    .rmii1_rxd({1'b0, scan_in[1]}),
+    .rmii1_crs_dv(1'b0),
+    .rmii1_rx_er(1'b0),
+    .rmii1_txd({open_txd1[1], scan_out[1]}),
+    .rmii1_tx_en(),
+    .rmii2_rxd({1'b0, scan_in[2]}),
+    .rmii2_crs_dv(1'b0),
+    .rmii2_rx_er(1'b0),
+    .rmii2_txd({open_txd1[2], scan_out[2]}),
+    .rmii2_tx_en(),
+    .rmii3_rxd({1'b0, scan_in[3]}),
+    .rmii3_crs_dv(1'b0),
+    .rmii3_rx_er(1'b0),
+    .rmii3_txd({open_txd1[3], scan_out[3]}),
+    .rmii3_tx_en(),
+    .rmii4_rxd({1'b0, scan_in[4]}),
+    .rmii4_crs_dv(1'b0),
+    .rmii4_rx_er(1'b0),
+    .rmii4_txd({open_txd1[4], scan_out[4]}),
+    .rmii4_tx_en(),
+    .rmii5_rxd({1'b0, scan_in[5]}),
+    .rmii5_crs_dv(1'b0),
+    .rmii5_rx_er(1'b0),
+    .rmii5_txd({open_txd1[5], scan_out[5]}),
+    .rmii5_tx_en(),
+    .rmii6_rxd({1'b0, scan_in[6]}),
+    .rmii6_crs_dv(1'b0),
+    .rmii6_rx_er(1'b0),
+    .rmii6_txd({open_txd1[6], scan_out[6]}),
+    .rmii6_tx_en(),
+    .rmii7_rxd({1'b0, scan_in[7]}),
+    .rmii7_crs_dv(1'b0),
+    .rmii7_rx_er(1'b0),
+    .rmii7_txd({open_txd1[7], scan_out[7]}),
+    .rmii7_tx_en()
+  );
+
+  wire [3:0] group_clock = {`GROUP_CLOCK3, `GROUP_CLOCK2, `GROUP_CLOCK1, `GROUP_CLOCK0};
+
+  // group pulse order
+  // Each group must rise 10 ns after the one before it, g0 first, once per
+  // 40 ns shift cycle.
+  realtime last_rise [4];
+  realtime frame_start;
+  int stagger_errors = 0;
+
+  for (genvar group = 0; group < 4; group++) begin : g_watch
+    always @(posedge group_clock[group]) begin
+      last_rise[group] = $realtime;
+    end
+  end
+
+  task automatic check_stagger(int frame, realtime frame_start);
+    if (frame > 0 && last_rise[3] - frame_start != 40.0) begin
+      stagger_errors++;
+      $display("STAGGER frame %0d g3 rose %0t after the frame before", frame, last_rise[3] - frame_start);
+    end
+    for (int group = 0; group < 3; group++) begin
+      if (last_rise[3] - last_rise[group] != 10.0 * (3 - group)) begin
+        stagger_errors++;
+        if (stagger_errors <= 10) begin
+          $display("STAGGER frame %0d g%0d rose at %0t, g3 at %0t", frame, group, last_rise[group], last_rise[3]);
+        end
+      end
+    end
+  endtask
+
+  // shift
+  // A frame ends with the g3 pulse. The outputs are strobed 1 ns after it and
+  // the next scan inputs applied, so every group sees each bit for a whole
+  // frame.
+  initial begin
+    if (!$value$plusargs("frames=%d", frames) || !$value$plusargs("patterns=%s", pattern_file)) begin
+      $fatal(1, "scan_shift_tb: +frames=N and +patterns=FILE are needed");
+    end
+    if (frames > MAX_FRAMES) begin
+      $fatal(1, "scan_shift_tb: %0d frames, at most %0d", frames, MAX_FRAMES);
+    end
+    $readmemb(pattern_file, pattern, 0, frames - 1);
+
+    repeat (8) @(posedge clk);
+    rst_n = 1'b1;
+    @(posedge group_clock[3]);
+    #1;
+    scan_in = pattern[0];
+    $display("SHIFT START %0t", $realtime);
+
+    for (int frame = 0; frame < frames; frame++) begin
+      frame_start = last_rise[3];
+      @(posedge group_clock[3]);
+      #1;
+      check_stagger(frame, frame_start);
+      $display("FRAME %0d %b", frame, scan_out);
+      if (frame + 1 < frames) begin
+        scan_in = pattern[frame + 1];
+      end
+    end
+
+    $display("SHIFT END %0t stagger errors %0d", $realtime, stagger_errors);
+    $finish;
+  end
+
+  initial begin
+    #(2ms);
+    $fatal(1, "scan_shift_tb: no end of shift after 2 ms");
+  end
+
+endmodule
