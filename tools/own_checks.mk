@@ -1,0 +1,108 @@
+# An included file must not take the default goal of the top Makefile, so the
+# goal is saved here and put back at the end.
+own_checks_saved_goal := $(.DEFAULT_GOAL)
+
+.PHONY: clock-tree-check clock-tree-self-test scan-shift-sim scan-shift-run scan-shift-self-test shift-ir shift-ir-self-test
+
+ifndef run_pnr
+include tools/tools.mk
+endif
+
+TOP ?= kowhai_chip
+BUILD ?= build/$(TOP)
+FINAL ?= $(BUILD)/final
+PDK_ROOT ?= /opt/pdk
+OWN_BUILD ?= $(BUILD)/own_checks
+OWN_DEF ?= $(FINAL)/$(TOP).def
+OWN_NETLIST ?= $(FINAL)/$(TOP).v
+OWN_CHAINS ?= $(BUILD)/scan_chains.tsv
+OWN_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
+OWN_TIMEOUT := timeout 1800
+OWN_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+OWN_MODES := func shift capture
+
+# clock tree, one session per mode and corner
+clock-tree-check:
+	@mkdir -p $(OWN_BUILD)/clock_tree
+	@failed=0; for mode in $(OWN_MODES); do for corner in $(OWN_CORNERS); do \
+	  log=$(OWN_BUILD)/clock_tree/$${mode}_$${corner}.log; \
+	  MODE=$$mode CORNER=$$corner DEF=$(OWN_DEF) SPEF=$(OWN_SPEF_DIR)/$$corner.spef \
+	    $(OWN_TIMEOUT) $(call run_pnr,scripts/clock_tree_check.tcl) > $$log 2>&1 || failed=1; \
+	  grep -E '^(clock_insertion|clock_skew|clock_slew|hold_buffer_|miss )' $$log || true; \
+	  tail -n 1 $$log; \
+	done; done; exit $$failed
+
+# The damaged copy slows one clock leaf and adds unconnected hold buffers, and
+# the extra constraint limits the clock slew, so the check must report all
+# four kinds of miss and exit 1.
+clock-tree-self-test:
+	@mkdir -p $(OWN_BUILD)/clock_tree
+	python3 tests/clock_tree/bad_layout.py $(OWN_DEF) $(OWN_BUILD)/clock_tree/damaged.def
+	@log=$(OWN_BUILD)/clock_tree/self_test.log; \
+	MODE=func CORNER=slow_1p08V_125C DEF=$(OWN_BUILD)/clock_tree/damaged.def SPEF=$(OWN_SPEF_DIR)/slow_1p08V_125C.spef \
+	  SDC="constraints/$(TOP)_func.sdc tests/cases/clock_tree_slew_limit.sdc" \
+	  $(OWN_TIMEOUT) $(call run_pnr,scripts/clock_tree_check.tcl) > $$log 2>&1; status=$$?; \
+	grep '^miss ' $$log; \
+	test $$status -eq 1 && grep -q '^miss .* insertion ' $$log && grep -q '^miss .* skew ' $$log \
+	  && grep -q '^miss .* slew limit' $$log && grep -q '^miss hold buffers take' $$log \
+	  || { echo 'clock-tree-self-test: the damaged layout was not refused as expected'; exit 1; }; \
+	echo 'clock-tree-self-test: the damaged layout was refused'
+
+# scan shift through every chain
+SCAN_SIM ?= poppy
+SCAN_SIM_OPTIONS := --timescale 1ns/1ps -nospecify -DFUNCTIONAL --threads 4 --build-threads 4 --seed 1
+SCAN_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SCAN_CELL_LIB := $(SCAN_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SCAN_SRAM_DIR := $(SCAN_LIBS)/sg13g2_sram/verilog
+SCAN_MODELS := tests/scan_shift/clock_gate_models.v $(SCAN_LIBS)/sg13g2_io/verilog/sg13g2_io.v \
+  $(SCAN_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach size,1024x64 512x64 1024x32 1024x16,$(SCAN_SRAM_DIR)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
+
+scan-shift-sim:
+	python3 scripts/scan_shift_sim --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) --work $(OWN_BUILD)/scan_shift
+
+# The activity of the second half, where every flop holds random data, is
+# written for the shift drop. Standard cells are modelled from Liberty, since
+# the kit's own models race behind a clock tree without delays.
+scan-shift-run:
+	@test -n "$(SCAN_WORK)" -a -n "$(SCAN_NETLIST)" -a -n "$(SCAN_FRAMES)" || { echo 'scan-shift-run: SCAN_WORK, SCAN_NETLIST and SCAN_FRAMES are set by scripts/scan_shift_sim'; exit 1; }
+	gatesyn models --lib $(SCAN_CELL_LIB) -o $(SCAN_WORK)/cells.v
+	$(OWN_TIMEOUT) $(SCAN_SIM) sim $(SCAN_SIM_OPTIONS) --top scan_shift_tb -I $(SCAN_WORK) \
+	  tests/scan_shift/scan_shift_tb.sv $(SCAN_MODELS) $(SCAN_WORK)/cells.v $(SCAN_NETLIST) \
+	  +frames=$(SCAN_FRAMES) +patterns=$(SCAN_WORK)/patterns.txt \
+	  --activity $(SCAN_WORK)/shift.saif --activity-scope scan_shift_tb.dut \
+	  --activity-from $$(cat $(SCAN_WORK)/activity_from_ps)
+
+scan-shift-self-test:
+	python3 tests/scan_shift/self_test.py --netlist $(OWN_NETLIST) --work $(OWN_BUILD)/scan_shift_self_test
+
+# shift drop from the activity of the scan shift simulation
+shift-ir:
+	@mkdir -p $(OWN_BUILD)/shift_ir
+	@log=$(OWN_BUILD)/shift_ir/shift_ir.log; \
+	DEF=$(OWN_DEF) SPEF=$(OWN_SPEF_DIR)/slow_1p08V_125C.spef SAIF=$(OWN_BUILD)/scan_shift/shift.saif \
+	  WORK_DIR=$(OWN_BUILD)/shift_ir $(OWN_TIMEOUT) $(call run_pnr,scripts/shift_ir.tcl) > $$log 2>&1; status=$$?; \
+	sed -n '/^net /,$$p' $$log | grep -v '^\[\|^wrote ' ; exit $$status
+
+# Three damaged inputs: a supply pad cut from the grid, thirty times the
+# toggles, and activity that names no pin of the design. Each must fail.
+shift-ir-self-test:
+	@mkdir -p $(OWN_BUILD)/shift_ir_self_test
+	DEF=$(OWN_DEF) PAD=u_pad_vss_e.u_cell OUT_DEF=$(OWN_BUILD)/shift_ir_self_test/damaged.def \
+	  $(OWN_TIMEOUT) $(call run_pnr,tests/shift_ir/damage_layout.tcl) > $(OWN_BUILD)/shift_ir_self_test/damage.log 2>&1
+	python3 tests/shift_ir/bad_activity.py $(OWN_BUILD)/scan_shift/shift.saif \
+	  $(OWN_BUILD)/shift_ir_self_test/busy.saif $(OWN_BUILD)/shift_ir_self_test/blind.saif
+	@cd $(OWN_BUILD)/shift_ir_self_test && failed=0; \
+	for case in 'damaged.def shift.saif u_pad_vss_e.u_cell does not reach' \
+	    'good busy.saif the shift drop fed from every pad' \
+	    'good blind.saif has no instance'; do \
+	  set -- $$case; def=$$1; saif=$$2; shift 2; \
+	  test $$def = good && def=$(abspath $(OWN_DEF)); \
+	  test $$saif = shift.saif && saif=$(abspath $(OWN_BUILD)/scan_shift/shift.saif); \
+	  DEF=$$def SPEF=$(abspath $(OWN_SPEF_DIR))/slow_1p08V_125C.spef SAIF=$$saif WORK_DIR=$$PWD/run \
+	    $(OWN_TIMEOUT) $(call run_pnr,$(abspath scripts/shift_ir.tcl)) > case.log 2>&1; status=$$?; \
+	  if test $$status -ne 0 && grep -q "$$*" case.log; then echo "refused as expected: $$*"; \
+	  else echo "not refused: $$*"; failed=1; fi; \
+	done; exit $$failed
+
+.DEFAULT_GOAL := $(own_checks_saved_goal)
