@@ -1,0 +1,100 @@
+module frer_rollback (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [8:0]  query_handle,
+  input  logic [15:0] query_seq,
+  input  logic [2:0]  query_port,
+  output logic        hit,
+  output logic [1:0]  hit_slot,
+  output logic        block,
+  output logic        again,
+
+  input  logic        mark_used,
+  input  logic [1:0]  mark_slot,
+
+  input  logic        record,
+  input  logic        record_hit,
+  input  logic [1:0]  record_slot,
+  input  logic [8:0]  record_handle,
+  input  logic [15:0] record_seq,
+  input  logic [2:0]  record_port,
+
+  input  logic        expire_enable,
+  input  logic [11:0] ms_now,
+  input  logic [11:0] reset_ms
+);
+
+  localparam int SLOTS = 4;
+
+  logic [SLOTS-1:0]       slot_valid;
+  logic [SLOTS-1:0]       slot_used;
+  logic [SLOTS-1:0][8:0]  slot_handle;
+  logic [SLOTS-1:0][15:0] slot_seq;
+  logic [SLOTS-1:0][2:0]  slot_port;
+  logic [SLOTS-1:0][11:0] slot_stamp;
+  logic [1:0]             replace_slot;
+  logic [1:0]             expire_slot;
+
+  logic [1:0]  target_slot;
+  logic [11:0] expire_age;
+
+  // query
+  always_comb begin
+    hit = 1'b0;
+    hit_slot = 2'd0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (slot_valid[slot] && slot_handle[slot] == query_handle && slot_seq[slot] == query_seq) begin
+        hit = 1'b1;
+        hit_slot = 2'(slot);
+      end
+    end
+  end
+
+  assign block = hit & ((slot_port[hit_slot] == query_port) | slot_used[hit_slot]);
+  assign again = hit & slot_used[hit_slot];
+
+  // new record over the oldest
+  assign target_slot = record_hit ? record_slot : replace_slot;
+
+  assign expire_age = ms_now - slot_stamp[expire_slot];
+
+  // records live for the reset time, checked one slot per free cycle so the
+  // 12-bit stamp can't wrap unseen
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      slot_used <= '0;
+      slot_handle <= '0;
+      slot_seq <= '0;
+      slot_port <= '0;
+      slot_stamp <= '0;
+      replace_slot <= 2'd0;
+      expire_slot <= 2'd0;
+    end else begin
+      if (record) begin
+        slot_valid[target_slot] <= 1'b1;
+        slot_used[target_slot] <= 1'b0;
+        slot_handle[target_slot] <= record_handle;
+        slot_seq[target_slot] <= record_seq;
+        slot_port[target_slot] <= record_port;
+        slot_stamp[target_slot] <= ms_now;
+        if (!record_hit) begin
+          replace_slot <= replace_slot + 2'd1;
+        end
+      end
+
+      if (mark_used) begin
+        slot_used[mark_slot] <= 1'b1;
+      end
+
+      if (expire_enable) begin
+        expire_slot <= expire_slot + 2'd1;
+        if (slot_valid[expire_slot] && expire_age >= reset_ms) begin
+          slot_valid[expire_slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule
