@@ -1,0 +1,374 @@
+Stream recovery
+===============
+
+Stream recovery (``frer``, inside ``fwd_lookup``) removes the second copy of
+every frame that reaches the bridge on both ring ports. It runs the vector
+recovery algorithm of IEEE 802.1CB with a 32-frame history, one entry per
+stream in ``u_frer_table`` (512 x 64). A frame is checked when its destination
+hits a forwarding entry with the recovery flag, the frame carries an R-tag and
+FRER_CTRL.enable is set. The entry is chosen by the handle {way, set[7:0]} of
+the hit, and set[9:8] is kept in the entry as its tag. The entry layout is
+given in :doc:`interface` (Recovery entries).
+
+A checked frame is either accepted, and then forwarded to the destinations of
+its lookup, or discarded for every destination. Acceptance is provisional until
+the frame ends. A frame that ends with a bad FCS or ``rx_er`` is undone by a
+second access, so that the intact copy from the other ring can still be
+accepted.
+
+Recovery decision
+-----------------
+
+Every request reads the entry, decides and writes it back before the next
+request reads. A request carries the handle, the tag, the sequence number s,
+the ingress port and the millisecond count now. The entry is fresh when it is
+invalid, when take_any is set, or when its age (now - last_ms) mod 4,096 has
+reached FRER_CTRL.reset_ms. The decision is taken in this order.
+
+1. A valid entry with another tag passes the frame without recovery. The frame
+   is treated as unchecked, FRER_ALIASES counts it and the entry is unchanged.
+2. If (handle, s) matches a rollback record, the frame is discarded when it
+   comes from the recorded ingress port or when the record is marked used.
+   Otherwise the record is marked used and the next steps decide.
+3. A fresh entry accepts the frame and restarts with the request's tag,
+   rec_seq = s, history = 1, take_any = 0 and last_ms = now.
+4. Otherwise d = s - rec_seq is taken as a signed 16-bit number. For d from 1
+   to 31 the history shifts left by d, bit 0 is set, rec_seq = s and the frame
+   is accepted. For d from -31 to 0 the frame is accepted and bit -d is set if
+   that bit was clear, and discarded if it was set. Any other d is rogue and
+   discarded.
+5. An accepted frame sets last_ms = now. A discarded frame changes nothing and
+   counts in FRER_DISCARDS.
+
+The lookup result reports an accepted frame with ``lk_res_recovered`` and
+``lk_res_handle``, and ``lk_res_takeany`` tells that the entry was fresh.
+
+Undo and rollback memory
+------------------------
+
+The undo request of a port carries the handle and the sequence number s of the
+errored frame. It is served in the same serial order as lookups.
+
+1. If (handle, s) matches a rollback record that is marked used, the number has
+   already been opened once. The history bit is left set, so that the laps of
+   both damaged copies stop, and the record is kept.
+2. Otherwise the record (handle, s, ingress port, now) is written over a record
+   of the same (handle, s), or else over the oldest of the four records.
+3. On a valid entry that is not in take-any, the bit of s (rec_seq - s, when
+   that lies from 0 to 31) is cleared, except in case 1.
+4. If no history bit other than that of s is then set, take_any is set.
+
+An undo on an entry that is invalid or in take-any changes only the rollback
+memory. A record lives for the reset time. The four records are checked in
+turn, one in each cycle in which the table is free, and a record whose age
+has reached FRER_CTRL.reset_ms is dropped. The ``undo_takeany`` input of
+``fwd_lookup`` is not used, because rule 4 covers every case in which it would
+apply.
+
+Reset timer and background scan
+-------------------------------
+
+An entry whose last accepted frame is older than the reset time is fresh, so a
+talker that restarts its numbering is accepted again. The stamp is 12 bits of
+milliseconds, so an age of 4,200 ms would read as 104 ms. A background scan
+therefore visits the entries in turn, one every 128 cycles, and sets take_any
+on a valid entry that is not in take-any and whose age has reached the reset
+time. Each entry is visited at least once every 65,536 + 128 cycles, which is
+less than the 100,000 cycles of one step of the millisecond count, so every age
+value of every entry is seen. A due visit waits only while the table serves
+other requests. Even with all eight ports ending and starting frames together,
+their 16 lookups and undos take less than the 128 cycles before the next visit
+is due.
+
+The scan starts only when no lookup is reading or about to read the table, so
+it never delays a lookup.
+
+Pipeline
+--------
+
+Requests are arbitrated in the cycle in which they are raised, and the grant is
+registered, so ``lk_req_grant`` is high in the next cycle g and the ports see
+no logic of the lookup between their request and grant registers. The undo
+grant is registered in the same way. Every result appears six cycles after its
+grant, whether the frame goes to recovery or not.
+
+=========  =================================================================
+Cycle      Step
+=========  =================================================================
+g-1        arbitration
+g          grant, hash, read of both forwarding ways
+g+1        DOUT of both ways registered, VLAN match and flood set
+g+2        compare, VLAN mask, ring block, result registered
+g+3        recovery read
+g+4        recovery DOUT registered
+g+5        update from the registered DOUT, write-back, accept
+g+6        ``lk_res_valid``
+=========  =================================================================
+
+The table serves one access at a time (read at edge t, DOUT registered at t+1,
+write-back at t+2, next read at t+3 at the earliest) and there is no bypass.
+The following rules keep every lookup on its fixed read cycle.
+
+- A request with an R-tag is granted only if no R-tag request was granted in
+  the two cycles before. Two ring copies raised together are therefore granted
+  three cycles apart, and the second reads the update of the first. Requests
+  without an R-tag are granted in any cycle. A waiting table access to the
+  forwarding ways holds back new grants and takes the first cycle without a
+  lookup read.
+- An undo, a table access or a scan visit starts only when no access is in
+  progress, no lookup reads in that cycle, and no R-tag request was granted in
+  the two cycles before. Its write-back then comes before the read of any
+  lookup granted in its start cycle or later.
+- While an undo or a recovery table access waits, R-tag requests are held back
+  until it starts. After each undo or table access one R-tag request may be
+  granted before the next is held back, and a table access and an undo that
+  wait together take turns.
+
+A frame that meets no other lookup request, no R-tag grant in the two cycles
+before, and no waiting undo or table access is granted in the cycle after its
+request and reaches the result six cycles later, in cycle 7 of the cut-through
+count.
+
+The update path from the registered DOUT to the DIN pins compares the upper 11
+bits of the sequence numbers only for equality, and checks the age against a
+window of stamps computed a cycle earlier, so no carry chain of the entry
+fields lies on it. After synthesis at the slow corner, with
+ideal clocks and wires estimated from fanout, the path reaches the macro's
+enable at 3.7 ns and its DIN pins at 3.9 ns, against 9.1 ns required at the
+enable. These figures are estimates before placement.
+
+The pipeline model gives these bounds in cycles with two ports, counted from
+the cycle of ``tbl_valid`` to the done pulse, and from the request to its grant
+for lookups and undos. Each is the smallest limit at which the model passes.
+
+=============================  ======  ==========================================
+Request                        Bound   Note
+=============================  ======  ==========================================
+recovery table access          18      the specification's limit is 24
+lookup                         13      both ports requesting all the time
+undo                           20      both ports, one undo each
+=============================  ======  ==========================================
+
+The recovery table bound does not depend on the number of ports, because each
+turn admits one access. An undo can wait behind the undos of the other seven
+ports, with one lookup and one table access between each pair. A forwarding
+table access starts in the cycle after ``tbl_valid``, or one cycle later when a
+lookup reads in that cycle. A write is done one cycle after it starts and a
+read three cycles after.
+
+Table access and sweep
+----------------------
+
+A table request for 0x5000-0x53FF is held until it can start as above. A write
+changes one word with the bit mask and is done in the following cycle. A read
+returns its word three cycles after it starts. An SPI access is therefore
+served between two requests and never between a read and its write-back.
+Software must write both words of an entry to change it, so it clears valid in
+the high word first and sets it last.
+
+After ``rst_n`` the 512 entries are written to zero, one per cycle, and the
+rollback memory is cleared. ``sweep_done`` rises when this sweep and the
+1,024-cycle sweep of the forwarding ways have both ended, and no lookup is
+granted before.
+
+Limits
+------
+
+- A copy whose recovery decision is made before the other copy has ended, or
+  before its undo has been served, is discarded even when the other copy fails
+  its FCS. The window runs from the decision to the end of the undo.
+- A damaged copy whose sequence number was corrupted to a larger number within
+  the window moves rec_seq forward. The undo clears its bit but cannot move the
+  window back, so copies more than 31 numbers behind the corrupted number are
+  rogue. If the corrupted number equals a later frame's, that frame is
+  discarded on the damaged copy's port for the reset time and accepted from
+  the other ring.
+- The rollback memory holds four records. A fifth damaged frame within one
+  reset time replaces the oldest record, whose damaged copy can then be
+  accepted once more on its next lap.
+- SPI writes to an entry leave the rollback memory unchanged.
+
+Protocol models
+---------------
+
+Two Murphi models in ``model/`` check the recovery rules and their pipeline
+before and alongside the RTL. ``make model`` generates each verifier with
+rumur, compiles it with ``-O2 -mcx16``, runs it on four threads with a limit of
+five minutes, and then runs each model once more with one rule switched off,
+which must produce the named error. Unused fields are undefined, so that states
+differing only in them are merged.
+
+The message model (``frer_messages.m``) has one stream, one bridge and its two
+ring ports. Three frames are sent on both rings. A copy can arrive in any
+order, be lost, or arrive damaged with its own number, a far number or, as a
+separate case, a near number. A damaged accepted copy is undone after its end.
+Every copy the bridge forwards may come back on the same port after a lap. The
+talker may restart after the reset time, at its old number or a far one, and
+the millisecond count may advance between epochs. A frame without recovery
+enters from a ring port or a local port. The model checks:
+
+- no frame is delivered twice (data),
+- an intact first copy of an undelivered frame is accepted unless an accepted
+  copy of it, or an accepted damaged copy, is still in flight (data, order),
+- no copy is forwarded on a second lap (data),
+- an undo finds the bit of its number set (a message the state does not
+  expect),
+- each ring port holds at most one copy at a time (ownership),
+- no state is left without a way forward (deadlock).
+
+The pipeline model (``frer_pipeline.m``) runs the lookup stages, the recovery
+access stages and the table macro cycle by cycle, with two ports, one entry,
+the table port and the scan timer, and with only the stalls given above. Each
+entry value is a version number. It checks:
+
+- at most one access per macro per cycle, and no read before the previous
+  write-back (ownership),
+- no change of the entry between a read and its write-back (data),
+- each recovery decision lines up with its lookup, and each result reaches a
+  waiting port (order),
+- an uncontended request is granted in its first cycle, table accesses finish
+  within 24 cycles, lookups within 13 and undos within 20, and the scan starts
+  within three cycles once due and free (deadlock).
+
+Results
+-------
+
+=================  ==========  ========  ========
+Model              States      Time      Result
+=================  ==========  ========  ========
+frer_messages      7,253,618   37-58 s   no error
+frer_pipeline      1,051,703   35 s      no error
+=================  ==========  ========  ========
+
+The times are with four threads. With two recovery entries instead of one the
+pipeline model explores 13,651,172 states in 783 s with no error. That is past
+the five-minute limit, so ``make model`` runs it with one entry.
+
+What the models found
+---------------------
+
+The models were written from the first form of the rules. Each of the following
+was found as a counterexample and the rule above was changed.
+
+- Setting take_any on the undo of a copy that was accepted in take-any lets a
+  duplicate through. Copy A of frame n is taken in take-any, copy B of frame
+  n+1 is accepted before A ends, A is undone, and A's frame n+1 is then taken in
+  take-any again. The undo now sets take_any only when no other bit is left.
+- Setting take_any only for copies taken in take-any blocks the stream. Two
+  damaged copies with far numbers are both accepted, one of them in take-any,
+  and after both undos rec_seq holds a corrupted number with an empty history.
+  The empty history alone now decides.
+- Dropping a rollback record when the other port's copy is accepted lets two
+  damaged copies of one frame circulate for ever, each accepted on the lap of
+  the other. The record is now marked used, and a second undo of the number
+  leaves its bit set.
+- A record that lives until it is replaced blocks a talker that restarts at the
+  corrupted number of an old damaged copy. Records now expire after the reset
+  time.
+- An undo or table access that waits for an idle table, with R-tag grants
+  going on, starves, and so does an undo behind repeated table accesses. The
+  turns above were added.
+
+The models also show each protection at work. Without provisional acceptance,
+without the rollback memory, without the ring block, without the scan, or
+without the R-tag spacing and the start rule for undo, table and scan accesses,
+the named error of the table below is found.
+
+What the models leave out
+-------------------------
+
+- Sizes are reduced: sequence numbers modulo 16, a 4-bit history, a stamp
+  modulo 4 ms with a reset time of 3 ms, two damaged copies, two rollback
+  records and one restart. The rollback memory never overflows.
+- The millisecond count advances only between epochs, so no tick falls inside a
+  frame.
+- Tags, aliased streams and SPI writes to an entry are not in the message
+  model. An aliased frame is represented by the frame without recovery.
+- The pipeline model computes no decision. Every lookup writes back, which is
+  the worst case for ownership, and an undo may follow any recovered result.
+  It has two of the eight ports, one entry, and sweeps shortened to two cycles
+  and one.
+- Other bridges of the ring are not modelled. A forwarded copy simply may come
+  back on its ingress port.
+
+Testbench cases
+---------------
+
+Each counterexample is a case for the testbench. Unless stated, one recovered
+stream with a window of 32 and a reset time of 1,000 ms is used, ring A is port
+0 and ring B port 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Model error, rule off
+     - Stimulus
+     - Expected
+   * - intact copy discarded, provisional acceptance
+     - Copy of n on port 7 with a bad FCS, then the intact copy of n on port 0
+       after the undo.
+     - The copy on port 0 is accepted.
+   * - frame forwarded again, rollback memory
+     - Copy of n on port 0 with a bad FCS, undone, then the same damaged copy
+       again on port 0, twice.
+     - Both returns are discarded. The intact copy of n on port 7 is then
+       accepted once.
+   * - frame forwarded again, rollback used mark
+     - Both copies of n damaged, on ports 0 and 7, each undone, then each
+       returns on its own port twice.
+     - The second copy is accepted and undone, every return is discarded and
+       the entry keeps the bit of n.
+   * - intact copy discarded, rollback expiry
+     - The first frame of a stream arrives on port 7 damaged, numbered 30000,
+       and is undone. After 1,000 ms of silence the talker restarts at 30000
+       on port 7.
+     - The restarted frame is accepted in take-any.
+   * - intact copy discarded, undo take-any
+     - The first frame of a new stream arrives on port 0 damaged, its number
+       12 corrupted to 30000, and is undone. Then frame 12 on port 7.
+     - Frame 12 is accepted in take-any.
+   * - frame delivered twice, take-any flag rule
+     - Copy of n on port 0 taken in take-any and damaged, copy of n+1 on port 7
+       accepted before it ends, the undo, then copy n+1 on port 0.
+     - Copy n+1 on port 0 is discarded and the entry is not in take-any.
+   * - intact copy discarded, take-any flag with empty window
+     - Two damaged copies with far numbers, the first taken in take-any and the
+       second one number above it, both undone, then an intact copy with the
+       stream's real number.
+     - The intact copy is accepted in take-any.
+   * - intact copy discarded, background scan
+     - A stream accepted at ms 0, then 4,200 ms of silence (the stamp reads
+       104 ms), then a frame 20,000 numbers on.
+     - The frame is accepted in take-any, and the entry reads take_any before
+       it arrives.
+   * - unchecked frame forwarded again, ring block
+     - RING_CTRL blocks port 7. A flood without R-tag from port 0, the same
+       from port 7, and a recovered frame from port 7.
+     - The first leaves out port 7, the second is dropped, the third is
+       forwarded as its lookup gives.
+   * - intact copy discarded, near corruption (a stated limit)
+     - Copy n on port 0 accepted, copy n on port 7 damaged to n+2 and undone,
+       then frame n+2 on port 7 and on port 0.
+     - n+2 from port 7 is discarded and n+2 from port 0 is accepted.
+   * - read before write-back, R-tag spacing
+     - Requests with R-tags for one stream on ports 0 and 7 in the same cycle,
+       and on consecutive cycles.
+     - Grants three cycles apart, one copy accepted, both results six cycles
+       after their grants.
+   * - read before write-back, start rule
+     - An undo and a recovery table read raised one and two cycles after an
+       R-tag grant, and in the grant cycle itself.
+     - The lookup result still comes six cycles after its grant, the undo and
+       the read are served, the read within 24 cycles.
+   * - lookup starved, lookup turn
+     - Undos raised on all eight ports as fast as they are granted, with R-tag
+       requests waiting.
+     - Every lookup is granted and every undo served.
+   * - undo starved, undo turn
+     - Recovery table reads issued back to back with an undo waiting.
+     - The undo is served after at most one table read.
+
+A case for the scan itself raises an uncontended R-tag request in each cycle
+around a scan visit, and expects every grant in the cycle after the request and
+every result six cycles after its grant.

@@ -1,0 +1,554 @@
+-- sizes reduced from sequence numbers modulo 65,536, a 32-bit window and a
+-- 4,096 ms stamp
+
+const
+  SEQ_RANGE : 16;
+  HISTORY : 4;
+  FRAMES : 3;
+  STAMP_RANGE : 4;
+  RESET_TIME : 3;
+  SILENCE_LIMIT : 5;
+  ERRORS : 2;
+  ROLLBACK_SLOTS : 2;
+  RESTARTS : 1;
+  LAP_LIMIT : 2;
+
+  -- each fix can be turned off to reproduce the case it answers
+  RING_BLOCK : true;
+  ROLLBACK_MEMORY : true;
+  ROLLBACK_ONCE : true;
+  ROLLBACK_EXPIRY : true;
+  -- take-any after an undo: 0 never, 1 when the undone copy was taken in
+  -- take-any, 2 when that copy was taken in take-any and the window is empty,
+  -- 3 whenever the window is empty
+  UNDO_TAKE_ANY : 3;
+  BACKGROUND_SCAN : true;
+  PROVISIONAL_ACCEPT : true;
+
+  -- a damaged sequence number may land inside the window, a stated limit
+  NEAR_CORRUPTION : false;
+
+type
+  seq_t : 0..SEQ_RANGE - 1;
+  stamp_t : 0..STAMP_RANGE - 1;
+  frame_t : 0..FRAMES - 1;
+  ring_t : 0..1;
+  lap_t : 0..LAP_LIMIT;
+  slot_t : 0..ROLLBACK_SLOTS - 1;
+
+  copy_state_t : enum { READY, IN_PORT, UNDOING, GONE };
+
+  copy_t : record
+    state : copy_state_t;
+    damaged : boolean;
+    seq : seq_t;
+    lap : lap_t;
+    accepted : boolean;
+    take_any : boolean;
+  end;
+
+  entry_t : record
+    valid : boolean;
+    take_any : boolean;
+    rec_seq : seq_t;
+    window : array [0..HISTORY - 1] of boolean;
+    stamp : stamp_t;
+  end;
+
+  rollback_t : record
+    valid : boolean;
+    seq : seq_t;
+    port : ring_t;
+    used : boolean;
+    age : 0..RESET_TIME - 1;
+  end;
+
+  -- a frame that frer does not check (no R-tag after a bit error, an aliased
+  -- stream, a flood), entering on a ring port or a local port
+  unchecked_state_t : enum { NOT_SENT, AT_RING_PORT, FINISHED };
+
+var
+  copies : array [frame_t] of array [ring_t] of copy_t;
+  port_busy : array [ring_t] of boolean;
+  entry : entry_t;
+  rollback : array [slot_t] of rollback_t;
+  rollback_next : slot_t;
+  base : seq_t;
+  delivered : array [frame_t] of boolean;
+  errors_left : 0..ERRORS;
+  restarts_left : 0..RESTARTS;
+  now : stamp_t;
+  silence : 0..SILENCE_LIMIT;
+  scanned : boolean;
+  unchecked : unchecked_state_t;
+  unchecked_port : ring_t;
+  unchecked_lap : lap_t;
+
+function age() : stamp_t;
+begin
+  return (now - entry.stamp + STAMP_RANGE) % STAMP_RANGE;
+end;
+
+function rollback_match(seq : seq_t) : 0..ROLLBACK_SLOTS;
+begin
+  for k : slot_t do
+    if rollback[k].valid & rollback[k].seq = seq then
+      return k;
+    end;
+  end;
+  return ROLLBACK_SLOTS;
+end;
+
+function window_empty() : boolean;
+begin
+  for i : 0..HISTORY - 1 do
+    if entry.window[i] then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+procedure clear_rollback(k : slot_t);
+begin
+  rollback[k].valid := false;
+  undefine rollback[k].seq;
+  undefine rollback[k].port;
+  undefine rollback[k].used;
+  undefine rollback[k].age;
+end;
+
+procedure enter_take_any();
+begin
+  entry.take_any := true;
+  undefine entry.rec_seq;
+  undefine entry.window;
+  undefine entry.stamp;
+end;
+
+procedure start_entry(seq : seq_t);
+begin
+  entry.valid := true;
+  entry.take_any := false;
+  entry.rec_seq := seq;
+  for i : 0..HISTORY - 1 do
+    entry.window[i] := (i = 0);
+  end;
+  entry.stamp := now;
+end;
+
+-- recovery decision for one copy, as the write-back cycle makes it
+procedure recover(f : frame_t; r : ring_t);
+var
+  seq : seq_t;
+  ahead : 0..SEQ_RANGE - 1;
+  behind : 0..SEQ_RANGE - 1;
+  k : 0..ROLLBACK_SLOTS;
+  aged : boolean;
+  fresh : boolean;
+  accept : boolean;
+begin
+  seq := copies[f][r].seq;
+  accept := false;
+  aged := false;
+  if entry.valid & !entry.take_any then
+    aged := age() >= RESET_TIME;
+  end;
+  fresh := !entry.valid | entry.take_any | aged;
+  if !fresh then
+    ahead := (seq - entry.rec_seq + SEQ_RANGE) % SEQ_RANGE;
+    behind := (entry.rec_seq - seq + SEQ_RANGE) % SEQ_RANGE;
+  end;
+
+  k := ROLLBACK_SLOTS;
+  if ROLLBACK_MEMORY then
+    k := rollback_match(seq);
+  end;
+
+  if k < ROLLBACK_SLOTS & rollback[k].port = r then
+    accept := false;
+  elsif k < ROLLBACK_SLOTS & ROLLBACK_ONCE & rollback[k].used then
+    accept := false;
+  elsif fresh then
+    start_entry(seq);
+    accept := true;
+  elsif ahead >= 1 & ahead < HISTORY then
+    for i := HISTORY - 1 to 0 by -1 do
+      if i >= ahead then
+        entry.window[i] := entry.window[i - ahead];
+      else
+        entry.window[i] := false;
+      end;
+    end;
+    entry.window[0] := true;
+    entry.rec_seq := seq;
+    entry.stamp := now;
+    accept := true;
+  elsif behind < HISTORY then
+    if !entry.window[behind] then
+      entry.window[behind] := true;
+      entry.stamp := now;
+      accept := true;
+    end;
+  end;
+
+  if accept & k < ROLLBACK_SLOTS then
+    if ROLLBACK_ONCE then
+      rollback[k].used := true;
+    else
+      clear_rollback(k);
+    end;
+  end;
+
+  copies[f][r].accepted := accept;
+  copies[f][r].take_any := accept & fresh;
+end;
+
+-- undo access after a provisionally accepted copy ended damaged
+procedure undo(f : frame_t; r : ring_t);
+var
+  seq : seq_t;
+  behind : 0..SEQ_RANGE - 1;
+  k : 0..ROLLBACK_SLOTS;
+  again : boolean;
+  empty : boolean;
+begin
+  seq := copies[f][r].seq;
+  again := false;
+  assert entry.valid "undo for an entry that never accepted a copy";
+
+  if ROLLBACK_MEMORY then
+    k := rollback_match(seq);
+    if k < ROLLBACK_SLOTS then
+      again := rollback[k].used & ROLLBACK_ONCE;
+    else
+      k := rollback_next;
+      rollback_next := (rollback_next + 1) % ROLLBACK_SLOTS;
+    end;
+    if !again then
+      rollback[k].valid := true;
+      rollback[k].seq := seq;
+      rollback[k].port := r;
+      rollback[k].used := false;
+      rollback[k].age := 0;
+    end;
+  end;
+
+  -- a number taken again after an undo keeps its bit, so the laps of both
+  -- damaged copies stop, but the entry may still return to take-any
+  if entry.valid & !entry.take_any then
+    behind := (entry.rec_seq - seq + SEQ_RANGE) % SEQ_RANGE;
+    empty := true;
+    for i : 0..HISTORY - 1 do
+      if entry.window[i] & i != behind then
+        empty := false;
+      end;
+    end;
+    if behind < HISTORY & !again then
+      assert entry.window[behind] "undo of a sequence bit that is not set";
+      entry.window[behind] := false;
+    end;
+    if UNDO_TAKE_ANY = 1 & copies[f][r].take_any
+       | UNDO_TAKE_ANY = 2 & copies[f][r].take_any & empty
+       | UNDO_TAKE_ANY = 3 & empty then
+      enter_take_any();
+    end;
+  end;
+end;
+
+function damaged_in_port() : boolean;
+begin
+  return exists f : frame_t do exists r : ring_t do
+    (copies[f][r].state = IN_PORT | copies[f][r].state = UNDOING)
+    & copies[f][r].damaged & copies[f][r].accepted
+  end end;
+end;
+
+function provisional_copy(f : frame_t) : boolean;
+begin
+  return exists r : ring_t do
+    copies[f][r].state = IN_PORT & copies[f][r].accepted
+  end;
+end;
+
+function stream_untouched() : boolean;
+begin
+  return !entry.valid & forall f : frame_t do forall r : ring_t do
+    copies[f][r].state = READY & copies[f][r].lap = 0 & !copies[f][r].damaged
+  end end;
+end;
+
+function epoch_over() : boolean;
+begin
+  return forall f : frame_t do forall r : ring_t do
+    copies[f][r].state = GONE
+  end end;
+end;
+
+procedure arrive(f : frame_t; r : ring_t);
+var
+  must_accept : boolean;
+begin
+  must_accept := copies[f][r].lap = 0 & !copies[f][r].damaged & !delivered[f]
+    & !provisional_copy(f) & !damaged_in_port();
+  port_busy[r] := true;
+  copies[f][r].state := IN_PORT;
+  recover(f, r);
+  if must_accept & !copies[f][r].accepted then
+    error "intact copy of an undelivered frame discarded";
+  end;
+  if copies[f][r].accepted & copies[f][r].lap = LAP_LIMIT then
+    error "frame forwarded around the ring again";
+  end;
+end;
+
+startstate
+begin
+  for f : frame_t do
+    for r : ring_t do
+      copies[f][r].state := READY;
+      copies[f][r].damaged := false;
+      copies[f][r].seq := f;
+      copies[f][r].lap := 0;
+      undefine copies[f][r].accepted;
+      undefine copies[f][r].take_any;
+    end;
+    delivered[f] := false;
+  end;
+  for r : ring_t do
+    port_busy[r] := false;
+  end;
+  entry.valid := false;
+  entry.take_any := false;
+  undefine entry.rec_seq;
+  undefine entry.window;
+  undefine entry.stamp;
+  for k : slot_t do
+    clear_rollback(k);
+  end;
+  rollback_next := 0;
+  base := 0;
+  errors_left := ERRORS;
+  restarts_left := RESTARTS;
+  now := 0;
+  silence := 0;
+  scanned := false;
+  unchecked := NOT_SENT;
+  undefine unchecked_port;
+  unchecked_lap := 0;
+end;
+
+-- copies reaching the bridge
+ruleset f : frame_t; r : ring_t do
+  rule "copy arrives"
+    copies[f][r].state = READY & !port_busy[r] & unchecked != AT_RING_PORT
+  ==>
+  begin
+    arrive(f, r);
+  end;
+
+  rule "damaged copy arrives"
+    copies[f][r].state = READY & copies[f][r].lap = 0 & !port_busy[r]
+    & errors_left > 0 & unchecked != AT_RING_PORT
+  ==>
+  begin
+    errors_left := errors_left - 1;
+    copies[f][r].damaged := true;
+    arrive(f, r);
+  end;
+
+  rule "damaged copy with a far sequence number arrives"
+    copies[f][r].state = READY & copies[f][r].lap = 0 & !port_busy[r]
+    & errors_left > 0 & unchecked != AT_RING_PORT
+  ==>
+  begin
+    errors_left := errors_left - 1;
+    copies[f][r].damaged := true;
+    copies[f][r].seq := (copies[f][r].seq + SEQ_RANGE / 2) % SEQ_RANGE;
+    arrive(f, r);
+  end;
+
+  rule "damaged copy with a near sequence number arrives"
+    NEAR_CORRUPTION & copies[f][r].state = READY & copies[f][r].lap = 0
+    & !port_busy[r] & errors_left > 0 & unchecked != AT_RING_PORT
+  ==>
+  begin
+    errors_left := errors_left - 1;
+    copies[f][r].damaged := true;
+    copies[f][r].seq := (copies[f][r].seq + 2) % SEQ_RANGE;
+    arrive(f, r);
+  end;
+
+  rule "copy lost on the ring"
+    copies[f][r].state = READY & unchecked != AT_RING_PORT
+  ==>
+  begin
+    copies[f][r].state := GONE;
+    undefine copies[f][r].accepted;
+    undefine copies[f][r].take_any;
+  end;
+
+  -- frame end
+  rule "copy ends"
+    copies[f][r].state = IN_PORT
+  ==>
+  begin
+    if copies[f][r].damaged & copies[f][r].accepted & PROVISIONAL_ACCEPT then
+      copies[f][r].state := UNDOING;
+    else
+      if copies[f][r].accepted & !copies[f][r].damaged then
+        if delivered[f] then
+          error "frame delivered twice";
+        end;
+        delivered[f] := true;
+      end;
+      if copies[f][r].accepted & copies[f][r].lap < LAP_LIMIT then
+        copies[f][r].state := READY;
+        copies[f][r].lap := copies[f][r].lap + 1;
+      else
+        copies[f][r].state := GONE;
+      end;
+      port_busy[r] := false;
+      undefine copies[f][r].accepted;
+      undefine copies[f][r].take_any;
+    end;
+  end;
+
+  rule "undo access"
+    copies[f][r].state = UNDOING
+  ==>
+  begin
+    undo(f, r);
+    if copies[f][r].lap < LAP_LIMIT then
+      copies[f][r].state := READY;
+      copies[f][r].lap := copies[f][r].lap + 1;
+    else
+      copies[f][r].state := GONE;
+    end;
+    port_busy[r] := false;
+    undefine copies[f][r].accepted;
+    undefine copies[f][r].take_any;
+  end;
+end;
+
+-- time passes only between epochs, so no frame is in flight across a tick
+rule "millisecond tick"
+  epoch_over() & silence < SILENCE_LIMIT & (scanned | !BACKGROUND_SCAN)
+==>
+begin
+  now := (now + 1) % STAMP_RANGE;
+  silence := silence + 1;
+  scanned := false;
+  if ROLLBACK_EXPIRY then
+    for k : slot_t do
+      if rollback[k].valid then
+        if rollback[k].age = RESET_TIME - 1 then
+          clear_rollback(k);
+        else
+          rollback[k].age := rollback[k].age + 1;
+        end;
+      end;
+    end;
+  end;
+end;
+
+rule "background scan visit"
+  BACKGROUND_SCAN & !scanned
+==>
+begin
+  if entry.valid & !entry.take_any then
+    if age() >= RESET_TIME then
+      enter_take_any();
+    end;
+  end;
+  scanned := true;
+end;
+
+-- the talker restarts after the reset time, at the same or a far number,
+-- and sends one frame
+
+ruleset jump : 0..1 do
+  rule "talker restarts"
+    epoch_over() & restarts_left > 0 & silence >= RESET_TIME
+  ==>
+  begin
+    restarts_left := restarts_left - 1;
+    base := (base + jump * SEQ_RANGE / 2) % SEQ_RANGE;
+    for r : ring_t do
+      copies[0][r].state := READY;
+      copies[0][r].damaged := false;
+      copies[0][r].seq := base;
+      copies[0][r].lap := 0;
+    end;
+    for f : frame_t do
+      delivered[f] := false;
+    end;
+    silence := 0;
+  end;
+end;
+
+-- unchecked frame, sent from a ring port or a local port
+ruleset r : ring_t do
+  rule "unchecked frame enters on a ring port"
+    unchecked = NOT_SENT & stream_untouched()
+  ==>
+  begin
+    unchecked := AT_RING_PORT;
+    unchecked_port := r;
+  end;
+end;
+
+ruleset r : ring_t do
+  rule "unchecked frame flooded from a local port"
+    unchecked = NOT_SENT & stream_untouched()
+  ==>
+  begin
+    if RING_BLOCK & r = 1 then
+      unchecked := FINISHED;
+      undefine unchecked_port;
+    else
+      unchecked := AT_RING_PORT;
+      unchecked_port := 1 - r;
+      unchecked_lap := 1;
+    end;
+  end;
+end;
+
+-- with the block on port 7, a frame from port 7 is dropped and a frame from
+-- port 0 is not sent to port 7
+rule "unchecked frame forwarded"
+  unchecked = AT_RING_PORT
+==>
+begin
+  if RING_BLOCK then
+    unchecked := FINISHED;
+    undefine unchecked_port;
+    unchecked_lap := 0;
+  elsif unchecked_lap = LAP_LIMIT then
+    error "unchecked frame forwarded around the ring again";
+  else
+    unchecked_lap := unchecked_lap + 1;
+  end;
+end;
+
+rule "unchecked frame lost"
+  unchecked = AT_RING_PORT
+==>
+begin
+  unchecked := FINISHED;
+  undefine unchecked_port;
+  unchecked_lap := 0;
+end;
+
+invariant "one copy in progress per ring port"
+  forall r : ring_t do forall f : frame_t do forall g : frame_t do
+    (copies[f][r].state = IN_PORT | copies[f][r].state = UNDOING)
+    & (copies[g][r].state = IN_PORT | copies[g][r].state = UNDOING)
+    -> f = g & port_busy[r]
+  end end end;
+
+rule "all frames handled"
+  epoch_over() & restarts_left = 0 & unchecked != AT_RING_PORT
+==>
+begin
+end;
