@@ -286,7 +286,8 @@ module fwd_lookup
     fdb_write = 1'b0;
     fdb_addr = grant_set;
     fdb_wdata = {table_wdata, table_wdata};
-    fdb_wmask = table_half ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+    // bits 63:62 of an entry are not stored and read as zero
+    fdb_wmask = table_half ? {2'b00, {30{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
     if (fdb_sweeping) begin
       fdb_enable = 2'b11;
       fdb_write = 1'b1;
@@ -326,9 +327,9 @@ module fwd_lookup
       if (fdb_read_2) begin
         case ({fdb_read_way_2, fdb_read_half_2})
           2'b00: table_rdata <= way0_rdata[31:0];
-          2'b01: table_rdata <= way0_rdata[63:32];
+          2'b01: table_rdata <= {2'b00, way0_rdata[61:32]};
           2'b10: table_rdata <= way1_rdata[31:0];
-          default: table_rdata <= way1_rdata[63:32];
+          default: table_rdata <= {2'b00, way1_rdata[61:32]};
         endcase
       end else if (table_frer_read_done) begin
         table_rdata <= table_frer_read_data;
