@@ -1,0 +1,424 @@
+class kowhai_model;
+
+  localparam int CYCLES_PER_MS = 100_000;
+  localparam int HISTORY = 32;
+  localparam int ROLLBACK_DEPTH = 4;
+
+  // register and table image
+  bit [31:0] registers[int];
+  bit [63:0] forwarding[2][1024];
+  bit [63:0] recovery[512];
+  bit [31:0] gate_list[8][128];
+
+  // rollback memory, oldest first
+  int        rollback_handle[$];
+  int        rollback_sequence[$];
+  int        rollback_port[$];
+
+  // counters and events
+  int        rx_frames[8];
+  int        rx_crc_errors[8];
+  int        rx_drops[8];
+  int        tx_frames[8];
+  int        frer_discards;
+  int        frer_aliases;
+  bit [11:0] irq_status;
+
+  // time base
+  realtime   period = 10.0;
+  realtime   reset_release;
+  bit        receiving;
+  bit        counted[8];
+
+  function new();
+    reset(0.0);
+  endfunction
+
+  function void reset(realtime released);
+    registers.delete();
+    registers[16'h0000] = 32'h4B54_5301;
+    registers[16'h0001] = 32'h0000_0000;
+    registers[16'h0003] = 32'h0000_0000;
+    registers[16'h0004] = 32'h0000_FFFF;
+    registers[16'h0005] = 32'h0000_0000;
+    registers[16'h0006] = 32'h8000_03E8;
+    registers[16'h0012] = 32'h0000_0000;
+    registers[16'h0014] = 32'h0000_000A;
+    for (int i = 0; i < 16; i++)
+      registers[16'h0020 + i] = 32'h0;
+    for (int p = 0; p < 8; p++) begin
+      registers[16'h0030 + p] = 32'h0000_0001;
+      for (int q = 0; q < QUEUES_PER_PORT; q++)
+        registers[16'h0100 + 16 * p + 8 + q] = 32'd128;
+      for (int k = 0; k < 4; k++)
+        registers[16'h0200 + 8 * p + k] = 32'h0;
+    end
+
+    foreach (forwarding[w, e])
+      forwarding[w][e][61] = 1'b0;
+    foreach (recovery[e])
+      recovery[e][63] = 1'b0;
+
+    rollback_handle.delete();
+    rollback_sequence.delete();
+    rollback_port.delete();
+    rx_frames = '{default: 0};
+    rx_crc_errors = '{default: 0};
+    rx_drops = '{default: 0};
+    tx_frames = '{default: 0};
+    frer_discards = 0;
+    frer_aliases = 0;
+    irq_status = '0;
+    reset_release = released;
+    receiving = 1'b0;
+    counted = '{default: 0};
+  endfunction
+
+  // address map
+
+  function bit table_address(int address);
+    return address >= 16'h4000 && address < 16'h5400 || address >= 16'h6000 && address < 16'h6400;
+  endfunction
+
+  function bit mapped(int address);
+    int offset;
+    if (table_address(address))
+      return 1'b1;
+    if (address <= 16'h000B || address >= 16'h0010 && address <= 16'h0014)
+      return 1'b1;
+    if (address >= 16'h0020 && address <= 16'h0037)
+      return 1'b1;
+    if (address >= 16'h0100 && address < 16'h0180) begin
+      offset = address & 15;
+      return offset <= 5 || offset >= 8 && offset < 8 + QUEUES_PER_PORT;
+    end
+    if (address >= 16'h0200 && address < 16'h0240)
+      return (address & 7) < 4;
+    return 1'b0;
+  endfunction
+
+  // implemented bits; the others read as zero
+  function bit [31:0] read_mask(int address);
+    if (address >= 16'h4000 && address < 16'h5000)
+      return address[0] ? 32'h3FFF_FFFF : 32'hFFFF_FFFF;
+    if (address >= 16'h5000 && address < 16'h5400 || address >= 16'h6000 && address < 16'h6400)
+      return 32'hFFFF_FFFF;
+    case (address)
+      16'h0000: return 32'hFFFF_FFFF;
+      16'h0001: return 32'h0000_0001;
+      16'h0002, 16'h0003: return 32'h0000_0FFF;
+      16'h0004: return 32'h0000_FFFF;
+      16'h0005: return 32'h0000_0003;
+      16'h0006: return 32'h8000_0FFF;
+      16'h0007, 16'h0008: return 32'h0000_FFFF;
+      16'h0009: return 32'h0000_07FF;
+      16'h000B: return 32'h8000_FFFF;
+      16'h0010, 16'h0011, 16'h0012: return 32'hFFFF_FFFF;
+      16'h0014: return 32'h0000_00FF;
+      default: ;
+    endcase
+    if (address >= 16'h0020 && address < 16'h0030)
+      return 32'h8FFF_00FF;
+    if (address >= 16'h0030 && address < 16'h0038)
+      return 32'h0000_7FFF;
+    if (address >= 16'h0100 && address < 16'h0180) begin
+      if ((address & 15) < 4)
+        return 32'h0000_FFFF;
+      if ((address & 15) < 6)
+        return 32'hFFFF_FFFF;
+      return 32'h0000_07FF;
+    end
+    if (address >= 16'h0200 && address < 16'h0240)
+      return (address & 7) == 0 ? 32'h0000_7F01 : 32'hFFFF_FFFF;
+    return 32'h0;
+  endfunction
+
+  // registers whose value the model does not follow
+  function bit volatile_register(int address);
+    return address == 16'h000B || address == 16'h0010 || address == 16'h0011
+        || address >= 16'h0100 && address < 16'h0180 && ((address & 15) == 4 || (address & 15) == 5);
+  endfunction
+
+  function void write(int address, bit [31:0] data);
+    int entry;
+    if (address >= 16'h4000 && address < 16'h5000) begin
+      entry = (address >> 1) & 1023;
+      if (address[0])
+        forwarding[address >= 16'h4800][entry][63:32] = data & 32'h3FFF_FFFF;
+      else
+        forwarding[address >= 16'h4800][entry][31:0] = data;
+    end else if (address >= 16'h5000 && address < 16'h5400) begin
+      entry = (address >> 1) & 511;
+      if (address[0])
+        recovery[entry][63:32] = data;
+      else
+        recovery[entry][31:0] = data;
+    end else if (address >= 16'h6000 && address < 16'h6400) begin
+      gate_list[(address >> 7) & 7][address & 127] = data;
+    end else if (address == 16'h0002) begin
+      irq_status = irq_status & ~data[11:0];
+    end else if (address == 16'h0013) begin
+      // loads the time of day, kept nowhere in the image
+    end else if (address == 16'h000A) begin
+    end else if (registers.exists(address)) begin
+      if (address != 16'h0000 && address != 16'h0001)
+        registers[address] = data & read_mask(address);
+    end
+  endfunction
+
+  // value a read returns; counters and status come from the model's own state
+  function bit [31:0] read(int address, realtime when);
+    int offset;
+    if (address >= 16'h4000 && address < 16'h5000)
+      return address[0] ? forwarding[address >= 16'h4800][(address >> 1) & 1023][63:32]
+                        : forwarding[address >= 16'h4800][(address >> 1) & 1023][31:0];
+    if (address >= 16'h5000 && address < 16'h5400)
+      return address[0] ? recovery[(address >> 1) & 511][63:32] : recovery[(address >> 1) & 511][31:0];
+    if (address >= 16'h6000 && address < 16'h6400)
+      return gate_list[(address >> 7) & 7][address & 127];
+    case (address)
+      16'h0001: return 32'(receiving);
+      16'h0002: return 32'(irq_status);
+      16'h0007: return 32'(frer_discards & 16'hFFFF);
+      16'h0008: return 32'(frer_aliases & 16'hFFFF);
+      16'h0009: return 32'd1024;
+      default: ;
+    endcase
+    if (address >= 16'h0100 && address < 16'h0180) begin
+      offset = address & 15;
+      case (offset)
+        0: return 32'(rx_frames[(address >> 4) & 7] & 16'hFFFF);
+        1: return 32'(rx_crc_errors[(address >> 4) & 7] & 16'hFFFF);
+        2: return 32'(rx_drops[(address >> 4) & 7] & 16'hFFFF);
+        3: return 32'(tx_frames[(address >> 4) & 7] & 16'hFFFF);
+        default: ;
+      endcase
+    end
+    if (registers.exists(address))
+      return registers[address] & read_mask(address);
+    return 32'h0;
+  endfunction
+
+  // configuration fields
+
+  function bit [31:0] vlan(int index);
+    return registers[16'h0020 + index];
+  endfunction
+
+  function bit frer_enable();
+    return registers[16'h0006][31];
+  endfunction
+
+  function int frer_reset_ms();
+    return registers[16'h0006][11:0];
+  endfunction
+
+  function bit gcl_enabled(int port);
+    return registers[16'h0200 + 8 * port][0];
+  endfunction
+
+  function int queue_of(int code);
+    return code >> (3 - $clog2(QUEUES_PER_PORT));
+  endfunction
+
+  function int ms_at(realtime when);
+    return int'($floor((when - reset_release) / period / CYCLES_PER_MS));
+  endfunction
+
+  static function int hash(bit [47:0] mac, bit [11:0] vid);
+    bit [9:0] set;
+    set = mac[9:0] ^ mac[19:10] ^ mac[29:20] ^ mac[39:30] ^ {2'b00, mac[47:40]} ^ vid[9:0] ^ {8'b0, vid[11:10]};
+    return set;
+  endfunction
+
+  // lookup and stream recovery, in the order the tags complete
+
+  function kowhai_decision lookup(int port, kowhai_frame frame, realtime when);
+    kowhai_decision decision = new();
+    bit [2:0] code;
+    bit [31:0] entry_vlan;
+    bit [63:0] entry;
+    bit [7:0] ring_bit;
+    bit block_enable;
+
+    if (!counted[port]) begin
+      decision.dropped = 1'b1;
+      return decision;
+    end
+
+    decision.vlan_id = frame.vlan_tagged ? frame.vlan_id : registers[16'h0030 + port][11:0];
+    code = frame.vlan_tagged ? frame.priority_code : registers[16'h0030 + port][14:12];
+    decision.queue = queue_of(code);
+    decision.set = hash(frame.destination, decision.vlan_id);
+
+    for (int way = 1; way >= 0; way--) begin
+      entry = forwarding[way][decision.set];
+      entry_vlan = vlan(entry[51:48]);
+      if (entry[61] && entry[47:0] == frame.destination && entry_vlan[31] && entry_vlan[27:16] == decision.vlan_id) begin
+        decision.hit = 1'b1;
+        decision.way = way;
+        decision.mask = entry[59:52] & entry_vlan[7:0];
+        decision.to_recovery = entry[60] && frame.redundancy_tagged && frer_enable();
+      end
+    end
+    if (!decision.hit) begin
+      for (int i = 15; i >= 0; i--)
+        if (vlan(i)[31] && vlan(i)[27:16] == decision.vlan_id)
+          decision.mask = vlan(i)[7:0];
+    end
+    decision.mask[port] = 1'b0;
+
+    if (decision.to_recovery)
+      recover(port, frame, decision, when);
+
+    block_enable = registers[16'h0005][0];
+    if (block_enable && !decision.recovered && !decision.discarded) begin
+      ring_bit = registers[16'h0005][1] ? 8'h80 : 8'h01;
+      if (ring_bit[port]) begin
+        decision.mask = '0;
+        decision.ring_blocked = 1'b1;
+      end else
+        decision.mask = decision.mask & ~ring_bit;
+    end
+
+    if (decision.discarded)
+      decision.mask = '0;
+    return decision;
+  endfunction
+
+  function void recover(int port, kowhai_frame frame, kowhai_decision decision, realtime when);
+    int handle;
+    bit [63:0] entry;
+    bit [15:0] ahead;
+    bit [15:0] back;
+    bit [11:0] now;
+    bit [11:0] age;
+    int slot;
+
+    handle = {decision.way[0], decision.set[7:0]};
+    now = 12'(ms_at(when));
+    entry = recovery[handle];
+
+    if (entry[63] && entry[62:61] != decision.set[9:8]) begin
+      decision.aliased = 1'b1;
+      frer_aliases++;
+      irq_status[8] = 1'b1;
+      return;
+    end
+
+    if (entry[63]) begin
+      slot = -1;
+      foreach (rollback_handle[i])
+        if (rollback_handle[i] == handle && rollback_sequence[i] == frame.sequence_number)
+          slot = i;
+      if (slot >= 0) begin
+        if (rollback_port[slot] == port) begin
+          discard(decision);
+          return;
+        end
+        rollback_handle.delete(slot);
+        rollback_sequence.delete(slot);
+        rollback_port.delete(slot);
+      end
+    end
+
+    age = now - entry[60:49];
+    if (!entry[63] || entry[48] || age >= frer_reset_ms()) begin
+      entry = '0;
+      entry[63] = 1'b1;
+      entry[62:61] = decision.set[9:8];
+      entry[15:0] = frame.sequence_number;
+      entry[16] = 1'b1;
+      decision.take_any = 1'b1;
+    end else begin
+      ahead = frame.sequence_number - entry[15:0];
+      back = entry[15:0] - frame.sequence_number;
+      if (ahead != 0 && ahead < HISTORY) begin
+        entry[47:16] = (entry[47:16] << ahead) | 32'h1;
+        entry[15:0] = frame.sequence_number;
+      end else if (back < HISTORY) begin
+        if (entry[16 + int'(back)]) begin
+          discard(decision);
+          return;
+        end
+        entry[16 + int'(back)] = 1'b1;
+      end else begin
+        discard(decision);
+        return;
+      end
+    end
+
+    entry[60:49] = now;
+    recovery[handle] = entry;
+    decision.recovered = 1'b1;
+  endfunction
+
+  function void discard(kowhai_decision decision);
+    decision.discarded = 1'b1;
+    frer_discards++;
+  endfunction
+
+  // an errored frame that recovery accepted gives its sequence number back
+  function void undo(int port, kowhai_frame frame, kowhai_decision decision);
+    int handle;
+    bit [15:0] position;
+
+    handle = {decision.way[0], decision.set[7:0]};
+    if (recovery[handle][63]) begin
+      position = recovery[handle][15:0] - frame.sequence_number;
+      if (decision.take_any)
+        recovery[handle][48] = 1'b1;
+      else if (position < HISTORY)
+        recovery[handle][16 + int'(position)] = 1'b0;
+    end
+
+    rollback_handle.push_back(handle);
+    rollback_sequence.push_back(frame.sequence_number);
+    rollback_port.push_back(port);
+    if (rollback_handle.size() > ROLLBACK_DEPTH) begin
+      void'(rollback_handle.pop_front());
+      void'(rollback_sequence.pop_front());
+      void'(rollback_port.pop_front());
+    end
+  endfunction
+
+  // a frame counts if its SFD arrives while the port receives
+  function void frame_start(int port);
+    counted[port] = receiving && registers[16'h0004][port];
+  endfunction
+
+  // receive counters at the end of a frame
+  function void frame_end(int port, kowhai_frame frame, kowhai_decision decision);
+    if (!counted[port])
+      return;
+    counted[port] = 1'b0;
+    rx_frames[port]++;
+    if (frame.errored())
+      rx_crc_errors[port]++;
+    if (decision == null || decision.mask == 0)
+      rx_drops[port]++;
+    if (decision != null && decision.recovered && frame.errored())
+      undo(port, frame, decision);
+    if (frame.ether_type == 16'h88F7 && !frame.errored())
+      irq_status[port] = 1'b1;
+  endfunction
+
+  // gate control list state in a given cycle after the list's first restart
+  function bit [7:0] gates_at(int port, longint cycles_since_base, longint cycle_length);
+    longint offset;
+    int last;
+    if (!gcl_enabled(port))
+      return 8'hFF;
+    if (cycles_since_base < 0)
+      return 8'h00;
+    offset = cycles_since_base % cycle_length;
+    last = registers[16'h0200 + 8 * port][14:8];
+    for (int i = 0; i <= last; i++) begin
+      if (offset < gate_list[port][i][23:0])
+        return gate_list[port][i][31:24];
+      offset -= gate_list[port][i][23:0];
+    end
+    return gate_list[port][last][31:24];
+  endfunction
+
+endclass

@@ -1,0 +1,1147 @@
+// workload: line rate on every port
+
+task automatic report_throughput();
+  real worst;
+  real ratio;
+  realtime first;
+  realtime last;
+  longint bytes;
+  int previous;
+  int frames;
+
+  worst = 0.0;
+  for (int p = 0; p < 8; p++) begin
+    frames = 0;
+    bytes = 0;
+    foreach (scoreboard.egress_log[i])
+      if (scoreboard.egress_log[i].port == p) begin
+        if (frames == 0)
+          first = scoreboard.egress_log[i].start;
+        else
+          bytes += previous + 20;
+        last = scoreboard.egress_log[i].start;
+        previous = scoreboard.egress_log[i].length;
+        frames++;
+      end
+    if (frames < 8)
+      error($sformatf("port %0d sent only %0d frames under full load", p, frames));
+    else begin
+      ratio = (last - first) / period / bytes;
+      $display("port %0d: %0d frames, %0.4f cycles per byte", p, frames, ratio);
+      if (ratio > worst)
+        worst = ratio;
+    end
+  end
+  $display("FIGURE cycles_per_byte %0.3f", worst);
+endtask
+
+task automatic run_workload();
+  int lengths[8] = '{1522, 64, 300, 1522, 128, 700, 90, 400};
+  realtime start;
+  kowhai_frame frame;
+  bit vlan_tagged;
+
+  wait_sweep();
+  configure_stations();
+
+  // each port streams to its neighbour, staggered so that lookups rarely meet
+  scoreboard.clear_statistics();
+  start = $realtime + 400.0;
+  $display("FIGURE load_start_ns %0d", int'(start));
+  for (int p = 0; p < 8; p++)
+    for (int k = 0; k < 8; k++) begin
+      vlan_tagged = lengths[k] > 1518 || k % 3 != 1;
+      frame = make_frame(p, station((p + 1) % 8), lengths[k], vlan_tagged, vlan_tagged ? 10 : 1, (p + k) % 8);
+      send(p, frame, start + 370.0 * p);
+    end
+  drain();
+  report_throughput();
+
+  // aligned back-to-back 1,522-byte frames, port p to port p+1, none may be lost
+  start = $realtime + 400.0;
+  for (int p = 0; p < 8; p++)
+    repeat (2)
+      send(p, make_frame(p, station((p + 1) % 8), 1522, 1'b1, 10, 0), start);
+  drain();
+  $display("FIGURE load_end_ns %0d", int'($realtime));
+  final_checks(8'hFF, 1'b0);
+endtask
+
+// cut-through bound on uncontended frames of every kind
+
+task automatic run_cutthrough();
+  bit [47:0] group = 48'h01_33_00_00_00_00;
+  int sources[2] = '{0, 5};
+  bit [7:0] members = 8'b0110_0110;
+  realtime start;
+  kowhai_frame frame;
+  int expected_checks;
+
+  wait_sweep();
+  configure_stations();
+  set_vlan(2, 20, 8'hFF);
+  for (int p = 0; p < 8; p++) begin
+    add_entry(stream(p), 2, 8'(1 << ((p + 3) % 8)), 1'b1);
+    add_entry(stream(p), 0, 8'(1 << ((p + 5) % 8)), 1'b1);
+  end
+  add_entry(group, 1, members);
+  scoreboard.clear_statistics();
+
+  // four rounds, one frame per port, lookups 40 cycles apart
+  for (int round = 0; round < 4; round++) begin
+    start = $realtime + 400.0;
+    for (int p = 0; p < 8; p++) begin
+      case (round)
+        0: frame = make_frame(p, station((p + 3) % 8), 64, 1'b0, 1, 0);
+        1: frame = make_frame(p, station((p + 5) % 8), 128, 1'b1, 10, 5);
+        2: frame = make_stream_frame(p, p, 100, 100, 1'b1, 20);
+        default: frame = make_stream_frame(p, p, 7, 80, 1'b0);
+      endcase
+      send(p, frame, start + 400.0 * p);
+      expected_checks++;
+    end
+    drain();
+  end
+
+  // multicast and flooding, one frame at a time
+  foreach (sources[i]) begin
+    send(sources[i], make_frame(sources[i], group, 200, 1'b1, 10, 3));
+    expected_checks += $countones(members & ~(8'(1 << sources[i])));
+    drain();
+    send(7 - sources[i], make_frame(7 - sources[i], 48'h02_00_00_00_99_00 | 48'(i), 64, 1'b1, 10, 1));
+    expected_checks += 7;
+    drain();
+  end
+
+  if (scoreboard.latency_checked != expected_checks)
+    error($sformatf("cut-through bound checked on %0d frames, expected %0d", scoreboard.latency_checked,
+                    expected_checks));
+  $display("FIGURE cut_through_cycles %0.1f", scoreboard.latency_worst - 1.0);
+  final_checks(8'hFF, 1'b0);
+endtask
+
+// resets
+
+// a table read timed across the end of the sweep is refused or answered, never stale
+task automatic reset_sweep_boundary();
+  int offsets[5] = '{1012, 1020, 1028, 1036, 1048};
+  bit [7:0] status;
+  bit [31:0] value;
+  bit answered;
+
+  foreach (offsets[k]) begin
+    wait_sweep();
+    write_register(FORWARDING_WAY0 + 6, 32'hDEAD_BEEF);
+    apply_reset(200.0);
+
+    // bit 23 is sampled 1,920 ns after chip select falls
+    spi.wait_until(released + offsets[k] * period - 1920.0);
+    spi_frame(8'h00, FORWARDING_WAY0 + 6, 0, status, value);
+    if (status == READY && value != 0 || status != READY && status != REFUSED)
+      error($sformatf("table read %0d cycles after reset: status 0x%02x, data 0x%08x", offsets[k], status, value));
+    if (answered && status != READY)
+      error($sformatf("table read %0d cycles after reset refused after an earlier one was answered", offsets[k]));
+    answered = status == READY;
+  end
+  if (!answered)
+    error("table reads were still refused 1,048 cycles after reset");
+endtask
+
+// a frame across the sweep end is ignored whole, frames after it are received
+task automatic reset_first_frames();
+  realtime sweep_end;
+
+  wait_sweep();
+  apply_reset(200.0);
+  spi.wait_until(released + 1000.0);
+  write_register(VLAN + 0, {1'b1, 3'b000, 12'd1, 8'h00, 8'hFF});
+  sweep_end = released + 1060 * period;
+  send(1, make_frame(1, station(4), 300, 1'b0), released + 880 * period);
+  send(2, make_frame(2, station(5), 64, 1'b0), sweep_end + 60 * period);
+  send(1, make_frame(1, station(6), 64, 1'b0));
+  #(sweep_end - $realtime);
+  model.receiving = 1'b1;
+  sweeping = 1'b0;
+  settle("first frames after reset");
+  check_register(PORT_BLOCK + 16 * 1, "RX_FRAMES[1]");
+  check_register(PORT_BLOCK + 16 * 2, "RX_FRAMES[2]");
+endtask
+
+task automatic reset_mid_traffic();
+  bit [7:0] status;
+  bit [31:0] value;
+
+  wait_sweep();
+  configure_stations(1'b0);
+  write_register(IRQ_ENABLE, 32'h0000_0400);
+  for (int p = 0; p < 8; p++)
+    repeat (2)
+      send(p, make_frame(p, station((p + 1 + $urandom % 7) % 8), 64 + $urandom % 640, 1'b1, 10, $urandom % 8));
+  write_register(MDIO_CMD, {2'b10, 5'd3, 5'd1, 4'b0000, 16'h0000});
+
+  // the reset lands in an SPI frame, an MDIO frame and frames on every port
+  fork
+    spi.transfer(8'h80, 16'(PORT_CFG + 2), 32'h0000_5005, status, value);
+    begin
+      #(2000.0 + $urandom % 2000);
+      apply_reset(200.0);
+    end
+  join
+
+  spi.wait_until(released + 1000.0);
+  check_register(PORT_CFG + 2, "PORT_CFG[2] after an interrupted write");
+  check_register(IRQ_ENABLE, "IRQ_ENABLE after reset");
+  check_register(MDIO_STATUS, "MDIO_STATUS after reset");
+  wait_sweep();
+  check_register(FREE_CELLS, "FREE_CELLS after reset");
+  check_counters(8'b1000_0001, 1'b0);
+
+  // frames after the reset flood to every port
+  set_vlan(1, 10, 8'hFF);
+  send(3, make_frame(3, station(4), 100, 1'b1, 10, 2));
+  send(6, make_frame(6, station(2), 200, 1'b1, 10, 2), $realtime + 500.0);
+  settle("traffic after reset");
+endtask
+
+// rst_n in each core cycle after the SPI request edge, for a write and a read
+task automatic reset_spi_crossing();
+  bit [7:0] status;
+  bit [31:0] value;
+
+  for (int write = 1; write >= 0; write--)
+    for (int k = 0; k < 6; k++) begin
+      fork
+        spi.transfer(write ? 8'h80 : 8'h00, 16'(TOD_SET_SEC), 32'h100 + k, status, value);
+        begin
+          wait_falling_edges(write ? 64 : 24);
+          #(k * period + 1.0);
+          apply_reset(200.0);
+        end
+      join
+      spi.wait_until(released + 1000.0);
+      write_register(IRQ_ENABLE, k + 1);
+      check_register(IRQ_ENABLE, "IRQ_ENABLE after a reset in a request crossing");
+    end
+  wait_sweep();
+endtask
+
+// chip select high in each core cycle after a frame's last edge, from the 40 ns minimum on
+task automatic select_crossing();
+  bit [7:0] status;
+  bit [31:0] value;
+  realtime lag;
+
+  for (int k = 0; k < 6; k++) begin
+    lag = 40.0 + k * period;
+    spi_frame(8'h80, TOD_SET_SEC, 32'h2000 + k, status, value, 64, lag);
+    if (status == READY)
+      model.write(TOD_SET_SEC, 32'h2000 + k);
+    else
+      error($sformatf("write with a %0.0f ns chip select lag gave status 0x%02x", lag, status));
+    spi_frame(8'h00, TOD_SET_SEC, 0, status, value, 64, lag);
+    if (status != READY || value != 32'h2000 + k)
+      error($sformatf("read with a %0.0f ns chip select lag gave 0x%02x, 0x%08x", lag, status, value));
+  end
+
+  // a read cut after its address is still performed, so TOD_NS latches TOD_SEC
+  for (int k = 0; k < 3; k++) begin
+    lag = 40.0 + 2 * k * period;
+    write_register(TOD_SET_SEC, 50 + k);
+    write_register(TOD_SET_NS, 0);
+    spi_frame(8'h00, TOD_NS, 0, status, value, 24 + k, lag);
+    read_register(TOD_SEC, value);
+    if (value != 50 + k)
+      error($sformatf("TOD_SEC reads %0d after a TOD_NS read cut at bit %0d, expected %0d", value, 24 + k, 50 + k));
+  end
+
+  // exactly one MDIO frame after a write at the minimum lag
+  spi_frame(8'h80, MDIO_CMD, {2'b01, 5'd3, 5'd6, 4'b0000, 16'hC0DE}, status, value);
+  #(30_000.0);
+  if (management_phy.writes != 1 || management_phy.registers[6] != 16'hC0DE)
+    error($sformatf("MDIO saw %0d writes, register 6 = 0x%04x", management_phy.writes, management_phy.registers[6]));
+  model.irq_status[10] = 1'b1;
+endtask
+
+// rst_n pulses while the host keeps clocking, and the rest holds a whole write frame
+task automatic reset_host_clocking();
+  bit [127:0] outgoing;
+  bit [127:0] incoming;
+  int restart;
+
+  wait_sweep();
+
+  // the reset ends between falling edges 12 and 13, where a slave that restarted would see a new frame
+  restart = 13;
+  outgoing = '0;
+  outgoing[127 -: 64] = {8'h80, 16'(TOD_SET_SEC), 8'h00, 32'hAAAA_5555};
+  outgoing[127 - restart -: 64] = {8'h80, 16'(IRQ_ENABLE), 8'h00, 32'h0000_0FFF};
+  fork
+    spi.shift(outgoing, 128, incoming);
+    begin
+      wait_falling_edges(11);
+      #(10.0);
+      apply_reset(200.0);
+    end
+  join
+  if (incoming[127 - 11:0] != 0)
+    error($sformatf("spi_miso not low after a reset inside a frame, rising edges 11 to 127 gave 0x%029x",
+                    incoming[116:0]));
+  spi.wait_until(released + 1000.0);
+  check_register(IRQ_ENABLE, "IRQ_ENABLE after a reset inside a frame");
+  check_register(TOD_SET_SEC, "TOD_SET_SEC after a reset inside a frame");
+endtask
+
+// both resets at their minimum together
+task automatic reset_together();
+  bit [7:0] status;
+  bit [31:0] value;
+
+  wait_sweep();
+  write_register(TOD_SET_SEC, 32'h1234);
+  fork
+    spi.transfer(8'h00, 16'(TOD_SET_SEC), 0, status, value);
+    begin
+      wait_falling_edges(64);
+      #(40.0);
+      apply_reset(200.0);
+    end
+  join
+  spi.wait_until(released + 1000.0);
+  check_register(ID, "ID after both resets");
+  check_register(TOD_SET_SEC, "TOD_SET_SEC after both resets");
+endtask
+
+task automatic run_resets();
+  bit [7:0] status;
+  bit [31:0] value;
+
+  // the first frames after the power-up reset, at the minimum delay
+  spi.wait_until(released + 1000.0);
+  spi_frame(8'h00, ID, 0, status, value);
+  if (status != READY || value != ID_VALUE)
+    error($sformatf("first read after reset gave 0x%02x, 0x%08x", status, value));
+  spi_frame(8'h00, FORWARDING_WAY1 + 1, 0, status, value);
+  if (status != REFUSED)
+    error($sformatf("table read during the sweep gave status 0x%02x", status));
+
+  reset_sweep_boundary();
+  reset_first_frames();
+  reset_mid_traffic();
+  reset_spi_crossing();
+  select_crossing();
+  reset_host_clocking();
+  reset_together();
+  wait_sweep();
+  final_checks(8'h00, 1'b0);
+endtask
+
+// register access
+
+// the pattern also sets every unlisted bit, which must read back as zero
+task automatic check_read_write(int address, bit [31:0] pattern, string name);
+  check_register(address, {name, " at reset"});
+  write_register(address, pattern | ~model.read_mask(address));
+  check_register(address, {name, " after a write"});
+endtask
+
+task automatic run_spi();
+  bit [7:0] status;
+  bit [31:0] value;
+  int unmapped[8] = '{16'h000C, 16'h0015, 16'h0038, 16'h0106, 16'h0204, 16'h3FFF, 16'h5400, 16'hFFFF};
+  bit [7:0] commands[4] = '{8'h40, 8'h81, 8'h01, 8'hFF};
+
+  // table access during the sweep is refused; the gate memory keeps its words through reset
+  wait_sweep();
+  write_register(GATE_TABLE + 5, 32'hAAAA_5555);
+  apply_reset(200.0);
+  spi.wait_until(released + 1000.0);
+  write_register(GATE_TABLE + 5, 32'h1234_5678);
+  read_register(FORWARDING_WAY0 + 20, value);
+  wait_sweep();
+  model.write(GATE_TABLE + 5, 32'hAAAA_5555);
+  check_register(GATE_TABLE + 5, "gate entry written during the sweep");
+
+  // registers of every kind
+  check_register(ID, "ID");
+  check_register(STATUS, "STATUS");
+  check_read_write(IRQ_ENABLE, 32'h0000_0A5A, "IRQ_ENABLE");
+  check_read_write(PORT_ENABLE, 32'h0000_C3A5, "PORT_ENABLE");
+  check_read_write(RING_CTRL, 32'h0000_0002, "RING_CTRL");
+  check_read_write(FRER_CTRL, 32'h0000_0123, "FRER_CTRL");
+  check_read_write(TOD_SET_SEC, 32'h5A5A_A5A5, "TOD_SET_SEC");
+  check_read_write(TOD_INCR, 32'h0000_0014, "TOD_INCR");
+  check_read_write(VLAN + 0, 32'h8123_0081, "VLAN[0]");
+  check_read_write(VLAN + 15, 32'h0FFE_00F0, "VLAN[15]");
+  check_read_write(PORT_CFG + 0, 32'h0000_5ABC, "PORT_CFG[0]");
+  check_read_write(PORT_CFG + 7, 32'h0000_2001, "PORT_CFG[7]");
+  check_read_write(PORT_BLOCK + 8, 32'h0000_0155, "QUEUE_QUOTA[0][0]");
+  check_read_write(PORT_BLOCK + 16 * 7 + 8 + QUEUES_PER_PORT - 1, 32'h0000_02AA, "QUEUE_QUOTA[7][last]");
+  for (int k = 0; k < 4; k++)
+    check_read_write(GATE_CONTROL + 8 * (k == 0 ? 0 : 7) + k, 32'h8765_4321 - k, $sformatf("gate register %0d", k));
+
+  // read-only registers ignore writes, write-only ones read zero
+  write_register(ID, 32'h0);
+  write_register(FREE_CELLS, 32'h0);
+  write_register(PORT_BLOCK + 16 * 3, 32'h1234);
+  check_register(ID, "ID after a write");
+  check_register(FREE_CELLS, "FREE_CELLS after a write");
+  check_register(PORT_BLOCK + 16 * 3, "RX_FRAMES[3] after a write");
+  check_register(TOD_SET_NS, "TOD_SET_NS");
+  check_register(MDIO_CMD, "MDIO_CMD");
+
+  // write-one-to-clear status, set by the end of an MDIO frame
+  write_register(MDIO_CMD, {2'b01, 5'd3, 5'd4, 4'b0000, 16'h00A5});
+  #(30_000.0);
+  model.irq_status[10] = 1'b1;
+  check_register(IRQ_STATUS, "IRQ_STATUS after an MDIO frame");
+  write_register(IRQ_STATUS, 32'hFFFF_FBFF);
+  check_register(IRQ_STATUS, "IRQ_STATUS after writing zero to bit 10");
+  write_register(IRQ_STATUS, 32'h0000_0400);
+  check_register(IRQ_STATUS, "IRQ_STATUS after clearing bit 10");
+
+  // tables
+  write_register(FORWARDING_WAY0 + 2 * 1023, 32'hCAFE_F00D);
+  write_register(FORWARDING_WAY0 + 2 * 1023 + 1, 32'hFFFF_FFFF);
+  write_register(FORWARDING_WAY1, 32'h0102_0304);
+  write_register(FORWARDING_WAY1 + 1, 32'h1A5A_0506);
+  write_register(RECOVERY_TABLE + 2 * 511, 32'h8765_4321);
+  write_register(RECOVERY_TABLE + 2 * 511 + 1, 32'h7FED_CBA9);
+  write_register(GATE_TABLE + 128 * 7 + 127, 32'hFF00_0010);
+  write_register(GATE_TABLE, 32'h0F12_3456);
+  check_register(FORWARDING_WAY0 + 2 * 1023, "forwarding way 0 entry 1023 low");
+  check_register(FORWARDING_WAY0 + 2 * 1023 + 1, "forwarding way 0 entry 1023 high");
+  check_register(FORWARDING_WAY1, "forwarding way 1 entry 0 low");
+  check_register(FORWARDING_WAY1 + 1, "forwarding way 1 entry 0 high");
+  check_register(RECOVERY_TABLE + 2 * 511, "recovery entry 511 low");
+  check_register(RECOVERY_TABLE + 2 * 511 + 1, "recovery entry 511 high");
+  check_register(GATE_TABLE + 128 * 7 + 127, "gate entry 127 of port 7");
+  check_register(GATE_TABLE, "gate entry 0 of port 0");
+
+  // odd and even counts of reads between writes
+  for (int count = 1; count <= 3; count++) begin
+    write_register(TOD_SET_SEC, 32'h0C00 + count);
+    repeat (count)
+      check_register(TOD_SET_SEC, "TOD_SET_SEC read after a write");
+    check_register(ID, "ID between reads");
+  end
+
+  // chip select aborts: a write cut before bit 63 is never performed
+  spi_frame(8'h80, TOD_SET_SEC, 32'hDEAD_0001, status, value, 63);
+  spi_frame(8'h80, TOD_SET_SEC, 32'hDEAD_0002, status, value, 40);
+  spi_frame(8'h80, TOD_SET_SEC, 32'hDEAD_0003, status, value, 10);
+  check_register(TOD_SET_SEC, "TOD_SET_SEC after aborted writes");
+
+  // a read cut after its address is performed, one cut inside it is not
+  write_register(TOD_SET_SEC, 77);
+  write_register(TOD_SET_NS, 0);
+  spi_frame(8'h00, TOD_NS, 0, status, value, 24);
+  write_register(TOD_SET_SEC, 99);
+  write_register(TOD_SET_NS, 0);
+  spi_frame(8'h00, TOD_NS, 0, status, value, 20);
+  read_register(TOD_SEC, value);
+  if (value != 77)
+    error($sformatf("TOD_SEC reads %0d after reads of TOD_NS cut at bits 24 and 20, expected 77", value));
+
+  // bad commands and unmapped addresses
+  foreach (commands[i]) begin
+    spi_frame(commands[i], TOD_SET_SEC, 32'h0BAD_0000 + i, status, value);
+    if (status != REFUSED)
+      error($sformatf("command 0x%02x gave status 0x%02x", commands[i], status));
+  end
+  check_register(TOD_SET_SEC, "TOD_SET_SEC after bad commands");
+  foreach (unmapped[i])
+    if (i % 2)
+      write_register(unmapped[i], 32'hFFFF_FFFF);
+    else
+      read_register(unmapped[i], value);
+
+  // SCLK cycles beyond 64 are ignored
+  spi_frame(8'h80, TOD_SET_SEC, 32'h0000_7070, status, value, 72);
+  if (status == READY)
+    model.write(TOD_SET_SEC, 32'h0000_7070);
+  check_register(TOD_SET_SEC, "TOD_SET_SEC after a frame of 72 cycles");
+  check_register(ID, "ID after a frame of 72 cycles");
+
+  final_checks(8'h00, 1'b0);
+endtask
+
+// stream recovery
+
+task automatic check_recovery_entry(int handle, string name);
+  bit [31:0] low;
+  bit [31:0] high;
+  bit [63:0] expected;
+  bit [11:0] stamp;
+  bit [11:0] age;
+  int now;
+
+  read_register(RECOVERY_TABLE + 2 * handle, low);
+  read_register(RECOVERY_TABLE + 2 * handle + 1, high);
+  expected = model.recovery[handle];
+  now = model.ms_at($realtime);
+  stamp = high[28:17];
+  age = 12'(now) - expected[60:49];
+
+  // the background scan has set take-any once the age is past the reset time
+  if (expected[63] && age > model.frer_reset_ms())
+    expected[48] = 1'b1;
+  if (expected[63] && age == model.frer_reset_ms())
+    expected[48] = high[16];
+  if (({high, low} & ~(64'hFFF << 49)) != (expected & ~(64'hFFF << 49)))
+    error($sformatf("%s: recovery entry %0d reads 0x%08x_%08x, expected 0x%016x", name, handle, high, low, expected));
+  if (expected[63] && stamp != expected[60:49] && stamp != expected[60:49] + 12'd1 && stamp + 12'd1 != expected[60:49])
+    error($sformatf("%s: recovery entry %0d last_ms %0d, expected %0d", name, handle, stamp, expected[60:49]));
+endtask
+
+function automatic int handle_of(bit [47:0] mac, int vid);
+  int set;
+  set = kowhai_model::hash(mac, 12'(vid));
+  return model.forwarding[0][set][61] && model.forwarding[0][set][47:0] == mac ? set & 255 : 256 | set & 255;
+endfunction
+
+task automatic wait_port_idle(int port, int extra = 40);
+  while (!phy_idle(port))
+    @(posedge clk);
+  wait_cycles(extra);
+endtask
+
+task automatic recovery_basics();
+  int handle;
+  kowhai_frame first;
+  kowhai_frame second;
+
+  handle = handle_of(stream(1), 20);
+
+  // copies from both rings, the second after the first has ended
+  for (int s = 1; s <= 4; s++) begin
+    send(0, make_stream_frame(0, 1, s));
+    wait_port_idle(0);
+    send(7, make_stream_frame(7, 1, s));
+    wait_port_idle(7);
+  end
+
+  // an errored first copy, then an intact second copy after it ends
+  first = make_stream_frame(0, 1, 5);
+  first.bad_fcs = 1'b1;
+  first.build();
+  send(0, first);
+  wait_port_idle(0);
+  send(7, make_stream_frame(7, 1, 5));
+  wait_port_idle(7);
+
+  // rx_er instead of a bad FCS, ring B first
+  first = make_stream_frame(7, 1, 6);
+  first.receive_error_at = 60;
+  send(7, first);
+  wait_port_idle(7);
+  send(0, make_stream_frame(0, 1, 6));
+  wait_port_idle(0);
+
+  // the second copy decided before the errored first copy ends is still discarded
+  first = make_stream_frame(0, 1, 7, 600);
+  first.bad_fcs = 1'b1;
+  first.build();
+  send(0, first);
+  send(7, make_stream_frame(7, 1, 7, 600), $realtime + 1000.0);
+  wait_port_idle(0);
+  wait_port_idle(7);
+
+  // copies on consecutive cycles: exactly one is accepted
+  for (int s = 8; s <= 10; s++) begin
+    first = make_stream_frame(0, 1, s);
+    second = make_stream_frame(7, 1, s);
+    send(0, first, $realtime + 100.0);
+    send(7, second, $realtime + 100.0);
+    wait_port_idle(0);
+    wait_port_idle(7);
+  end
+
+  // out of order within the window, duplicates, and a rogue number
+  send(0, make_stream_frame(0, 1, 14));
+  wait_port_idle(0);
+  send(0, make_stream_frame(0, 1, 12));
+  wait_port_idle(0);
+  send(7, make_stream_frame(7, 1, 12));
+  wait_port_idle(7);
+  send(7, make_stream_frame(7, 1, 14 + 40));
+  wait_port_idle(7);
+  send(0, make_stream_frame(0, 1, 14 - 40));
+  wait_port_idle(0);
+  settle("recovery basics");
+  check_recovery_entry(handle, "after the basic cases");
+endtask
+
+// a damaged frame returning on its own port is discarded, from the other port accepted once
+task automatic recovery_rollback();
+  int handle;
+  kowhai_frame damaged;
+
+  handle = handle_of(stream(1), 20);
+  damaged = make_stream_frame(0, 1, 30);
+  damaged.bad_fcs = 1'b1;
+  damaged.build();
+  send(0, damaged);
+  wait_port_idle(0);
+  send(0, make_stream_frame(0, 1, 30));
+  wait_port_idle(0);
+  send(7, make_stream_frame(7, 1, 30));
+  wait_port_idle(7);
+  send(7, make_stream_frame(7, 1, 30));
+  wait_port_idle(7);
+  send(0, make_stream_frame(0, 1, 30));
+  wait_port_idle(0);
+
+  // five rollbacks push the first record out
+  for (int s = 31; s <= 35; s++) begin
+    damaged = make_stream_frame(0, 1, s);
+    damaged.bad_fcs = 1'b1;
+    damaged.build();
+    send(0, damaged);
+    wait_port_idle(0);
+  end
+  for (int s = 31; s <= 35; s++) begin
+    send(0, make_stream_frame(0, 1, s));
+    wait_port_idle(0);
+  end
+  settle("rollback");
+  check_recovery_entry(handle, "after the rollback cases");
+endtask
+
+// an undo of a frame accepted in take-any restores take-any
+task automatic recovery_take_any();
+  int handle;
+  kowhai_frame damaged;
+
+  handle = handle_of(stream(2), 20);
+  damaged = make_stream_frame(0, 2, 500);
+  damaged.sequence_number = 16'd900;
+  damaged.bad_fcs = 1'b1;
+  damaged.build();
+  send(0, damaged);
+  wait_port_idle(0);
+  check_recovery_entry(handle, "after a damaged first frame");
+  send(7, make_stream_frame(7, 2, 500));
+  wait_port_idle(7);
+  send(0, make_stream_frame(0, 2, 501));
+  wait_port_idle(0);
+  send(7, make_stream_frame(7, 2, 501));
+  wait_port_idle(7);
+  settle("take-any undo");
+  check_recovery_entry(handle, "after take-any was restored");
+endtask
+
+// two streams on one handle: the second passes without recovery and counts as an alias
+task automatic recovery_alias(bit [47:0] other);
+  int handle;
+
+  handle = handle_of(stream(3), 20);
+  for (int s = 1; s <= 3; s++) begin
+    send(0, make_stream_frame(0, 3, s));
+    wait_port_idle(0);
+    send(7, make_stream_frame(7, 3, s));
+    wait_port_idle(7);
+  end
+  for (int s = 1; s <= 3; s++) begin
+    kowhai_frame frame = make_stream_frame(0, 3, s);
+    frame.destination = other;
+    frame.serial = 32'h6000_0000 + s;
+    frame.build();
+    send(0, frame);
+    wait_port_idle(0);
+    frame = frame.copy();
+    send(7, frame);
+    wait_port_idle(7);
+  end
+  settle("aliased streams");
+  check_recovery_entry(handle, "after aliased streams");
+  check_register(IRQ_STATUS, "IRQ_STATUS after aliases");
+  write_register(IRQ_STATUS, 32'h0000_0100);
+endtask
+
+// the ring block drops unchecked frames at ring B, recovered streams ignore it
+task automatic recovery_ring_block();
+  kowhai_frame frame;
+
+  write_register(RING_CTRL, 32'h0000_0003);
+  send(7, make_frame(7, station(3), 80));
+  send(1, make_frame(1, station(7), 80), $realtime + 2000.0);
+  wait_port_idle(7);
+  wait_port_idle(1);
+  send(1, make_frame(1, 48'h02_00_00_00_77_01, 80));
+  wait_port_idle(1);
+  send(7, make_frame(7, 48'h02_00_00_00_77_02, 80));
+  wait_port_idle(7);
+  send(7, make_stream_frame(7, 1, 40));
+  wait_port_idle(7);
+  send(0, make_stream_frame(0, 1, 40));
+  wait_port_idle(0);
+
+  // an R-tagged frame to an entry without the recovery flag is unchecked
+  frame = make_stream_frame(7, 4, 1);
+  send(7, frame);
+  wait_port_idle(7);
+
+  // with recovery disabled the stream is unchecked too
+  write_register(FRER_CTRL, 32'h0000_0003);
+  send(7, make_stream_frame(7, 1, 41));
+  wait_port_idle(7);
+  send(0, make_stream_frame(0, 1, 41));
+  wait_port_idle(0);
+  write_register(FRER_CTRL, 32'h8000_0003);
+  write_register(RING_CTRL, 32'h0000_0000);
+  send(7, make_frame(7, station(3), 80));
+  wait_port_idle(7);
+  settle("ring block");
+endtask
+
+// a restart before the reset time is discarded, the first stream keeps aging
+task automatic recovery_timer_start(output realtime last_accept);
+  write_register(FRER_CTRL, 32'h8000_0003);
+  send(7, make_stream_frame(7, 6, 100));
+  for (int s = 40000; s < 40003; s++) begin
+    send(0, make_stream_frame(0, 5, s));
+    wait_port_idle(0);
+  end
+  last_accept = $realtime;
+  wait_cycles(5000);
+  send(0, make_stream_frame(0, 5, 0));
+  wait_port_idle(0);
+  send(7, make_stream_frame(7, 5, 40003));
+  wait_port_idle(7);
+endtask
+
+// with a 1 ms reset time a restart is accepted, and the background scan marks old entries
+task automatic recovery_timer_end(realtime first_accept);
+  realtime scan_from;
+
+  if ($realtime < first_accept + 105_000 * period)
+    #(first_accept + 105_000 * period - $realtime);
+  write_register(FRER_CTRL, 32'h8000_0001);
+  scan_from = $realtime;
+  send(7, make_stream_frame(7, 5, 7));
+  wait_port_idle(7);
+  send(0, make_stream_frame(0, 5, 8));
+  wait_port_idle(0);
+  settle("reset time");
+  check_register(FREE_CELLS, "FREE_CELLS");
+  check_counters(8'b1000_1001, 1'b1, 1'b1);
+
+  // after a full scan period every entry two ticks old must be in take-any
+  if ($realtime < scan_from + 105_000 * period)
+    #(scan_from + 105_000 * period - $realtime);
+  if ($realtime < first_accept + 205_000 * period)
+    #(first_accept + 205_000 * period - $realtime);
+  check_recovery_entry(handle_of(stream(6), 20), "stream 6 after 2 ms of silence");
+  check_recovery_entry(handle_of(stream(1), 20), "stream 1 after its silence");
+  send(0, make_stream_frame(0, 6, 30000));
+  wait_port_idle(0);
+  settle("after the scan");
+  check_recovery_entry(handle_of(stream(6), 20), "stream 6 after its restart");
+  check_register(FRER_DISCARDS, "FRER_DISCARDS");
+  check_register(PORT_BLOCK + 16 * 3 + 3, "TX_FRAMES[3]");
+  check_register(FREE_CELLS, "FREE_CELLS at the end");
+endtask
+
+task automatic run_recovery();
+  bit [47:0] other;
+  int set;
+  realtime first_accept;
+
+  wait_sweep();
+  configure_stations(1'b0);
+  set_vlan(2, 20, 8'b1000_1011);
+  for (int number = 1; number <= 6; number++)
+    add_entry(stream(number), 2, 8'b0000_1000, number != 4, 0);
+
+  // the aliased address shares way 0 and set[7:0] with stream 3
+  other = stream(3) ^ 48'h0000_0000_0100;
+  set = kowhai_model::hash(other, 20);
+  if ((set & 255) != (kowhai_model::hash(stream(3), 20) & 255))
+    error("bench: aliased address does not share the handle");
+  add_entry(other, 2, 8'b0000_1000, 1'b1, 0);
+
+  // FRER_CTRL holds a 3 ms reset time until the end
+  recovery_timer_start(first_accept);
+  recovery_basics();
+  recovery_rollback();
+  recovery_take_any();
+  recovery_alias(other);
+  recovery_ring_block();
+  recovery_timer_end(first_accept);
+endtask
+
+// buffer
+
+task automatic close_gates(int port);
+  write_register(GATE_TABLE + 128 * port, {8'h00, 24'hFF_FFFF});
+  write_register(GATE_CONTROL + 8 * port + 1, 32'd1000);
+  write_register(GATE_CONTROL + 8 * port + 2, 32'd0);
+  write_register(GATE_CONTROL + 8 * port + 3, 32'd1_000_000);
+  write_register(GATE_CONTROL + 8 * port, 32'h0000_0001);
+endtask
+
+task automatic run_buffer();
+  kowhai_frame frame;
+  realtime start;
+  int target;
+
+  wait_sweep();
+  configure_stations();
+  for (int p = 0; p < 8; p++)
+    add_entry(stream(p), 0, 8'b0001_0000, 1'b1);
+
+  // port 3 has its gates shut and takes one frame per queue, the ring carries traffic through
+  close_gates(3);
+  write_register(PORT_BLOCK + 16 * 3 + 8, 32'd44);
+  write_register(PORT_BLOCK + 16 * 3 + 8 + QUEUES_PER_PORT - 1, 32'd44);
+  scoreboard.drop_ports = 8'b0000_1000;
+  for (int k = 0; k < 2; k++) begin
+    send(1, make_frame(1, station(3), 700, 1'b1, 10, 0));
+    send(2, make_frame(2, station(3), 700, 1'b1, 10, 7));
+  end
+  for (int k = 0; k < 10; k++) begin
+    send(0, make_frame(0, station(7), 100, 1'b1, 10, k % 8));
+    send(7, make_frame(7, station(0), 100, 1'b1, 10, k % 8));
+  end
+  wait_idle();
+  wait_cycles(500);
+  check_register(IRQ_STATUS, "IRQ_STATUS with quota drops only");
+
+  // every local port stops sending and the buffer runs out: frames are dropped whole, never cut short
+  write_register(PORT_ENABLE, 32'h0000_81FF);
+  scoreboard.allow_drops = 1'b1;
+  start = $realtime + 200.0;
+  for (int k = 0; k < 3; k++)
+    for (int p = 1; p <= 6; p++) begin
+      target = 1 + (p + k) % 6;
+      if (target == p)
+        target = 1 + (p + k + 1) % 6;
+      send(p, make_frame(p, station(target), 700, 1'b1, 10, (p + 3 * k) % 8), start);
+    end
+  for (int k = 0; k < 20; k++) begin
+    send(0, make_frame(0, station(7), 100, 1'b1, 10, 2));
+    send(7, make_frame(7, station(0), 100, 1'b1, 10, 2));
+  end
+  wait_idle();
+  wait_cycles(500);
+  model.irq_status[9] = 1'b1;
+  check_register(IRQ_STATUS, "IRQ_STATUS after admission drops");
+  write_register(IRQ_STATUS, 32'h0000_0200);
+
+  // the local ports start again and port 3 opens its gates
+  write_register(PORT_ENABLE, 32'h0000_FFFF);
+  write_register(GATE_CONTROL + 8 * 3, 32'h0);
+  settle("congestion");
+  scoreboard.allow_drops = 1'b0;
+  scoreboard.drop_ports = 8'h00;
+  check_register(FREE_CELLS, "FREE_CELLS after congestion");
+
+  // runts of 16 and 60 bytes, tagged and untagged, and a frame that is too long
+  frame = make_frame(1, station(4), 64, 1'b0);
+  frame.truncate_at = 16;
+  frame.build();
+  send(1, frame);
+  drain();
+  frame = make_frame(1, station(4), 64, 1'b1);
+  frame.truncate_at = 16;
+  frame.build();
+  send(1, frame);
+  drain();
+  send(2, make_frame(2, station(5), 60, 1'b0));
+  drain();
+  send(2, make_frame(2, station(5), 60, 1'b1));
+  drain();
+  send(6, make_frame(6, station(1), 1540, 1'b1));
+  drain();
+
+  // R-tagged runts on seven ports at once, so that recovery requests queue up, then intact copies
+  start = $realtime + 200.0;
+  for (int p = 0; p < 8; p++) begin
+    if (p == 4)
+      continue;
+    frame = make_stream_frame(p, p, 3, 64, 1'b0);
+    frame.truncate_at = 20 + p;
+    frame.build();
+    send(p, frame, start);
+  end
+  drain();
+  for (int p = 0; p < 8; p++)
+    if (p != 4)
+      send(p, make_stream_frame(p, p, 3, 100, 1'b0), $realtime + 400.0 * p);
+  final_checks(8'hFF, 1'b1, 1'b1);
+endtask
+
+// egress
+
+task automatic strict_priority();
+  int order[$];
+  int expected[6] = '{5, 4, 0, 6, 2, 7};
+
+  scoreboard.clear_statistics();
+  send(1, make_frame(1, station(3), 700, 1'b1, 10, 0));
+  wait_cycles(1000);
+  send(2, make_frame(2, station(3), 64, 1'b1, 10, 1));
+  send(4, make_frame(4, station(3), 64, 1'b1, 10, 5), $realtime + 400.0);
+  send(5, make_frame(5, station(3), 64, 1'b1, 10, 7), $realtime + 800.0);
+  send(6, make_frame(6, station(3), 64, 1'b1, 10, 3), $realtime + 1200.0);
+  send(0, make_frame(0, station(3), 64, 1'b1, 10, 5), $realtime + 1600.0);
+  send(7, make_frame(7, station(3), 64, 1'b1, 10, 0), $realtime + 2000.0);
+  settle("strict priority");
+  foreach (scoreboard.egress_log[i])
+    if (scoreboard.egress_log[i].port == 3 && scoreboard.egress_log[i].ingress != 1)
+      order.push_back(scoreboard.egress_log[i].ingress);
+  if (order.size() != 6)
+    error($sformatf("port 3 sent %0d waiting frames, expected 6", order.size()));
+  else
+    foreach (expected[i])
+      if (order[i] != expected[i])
+        error($sformatf("strict priority: frame %0d came from port %0d, expected port %0d", i, order[i], expected[i]));
+endtask
+
+// the queue's gate must be open somewhere in the decision window before the start
+function automatic bit gate_was_open(int port, int queue, realtime start, realtime base, longint cycle_length);
+  longint since;
+  for (int back = -2; back <= 14; back++) begin
+    since = longint'((start - base) / period) - back;
+    if (model.gates_at(port, since, cycle_length)[queue])
+      return 1'b1;
+  end
+  return 1'b0;
+endfunction
+
+task automatic gate_lists();
+  realtime anchor;
+  realtime base;
+  longint cycle_length;
+  longint since;
+  longint position;
+  int checked;
+
+  // pps rises at the second rollover, which anchors the time of day to the bench clock
+  write_register(TOD_SET_SEC, 5);
+  write_register(TOD_SET_NS, 999_980_000);
+  @(posedge pps);
+  anchor = $realtime;
+
+  // a 40 us cycle: a window for queue 7, an open window, then a guard band before the next cycle
+  cycle_length = 4000;
+  write_register(GATE_TABLE + 128 * 4 + 0, {8'h80, 24'd1000});
+  write_register(GATE_TABLE + 128 * 4 + 1, {8'hFF, 24'd2000});
+  write_register(GATE_TABLE + 128 * 4 + 2, {8'h80, 24'd1000});
+  write_register(GATE_CONTROL + 8 * 4 + 1, 6);
+  write_register(GATE_CONTROL + 8 * 4 + 2, 100_000);
+  write_register(GATE_CONTROL + 8 * 4 + 3, 40_000);
+  write_register(GATE_CONTROL + 8 * 4, 32'h0000_0201);
+  base = anchor + 100_000.0;
+
+  // low priority at half the window's capacity, so that its queue never overflows
+  scoreboard.clear_statistics();
+  for (int k = 0; k < 12; k++)
+    send(1, make_frame(1, station(4), 100, 1'b1, 10, 1), base + 1000.0 + 20_000.0 * k);
+  for (int k = 0; k < 6; k++)
+    send(2, make_frame(2, station(4), 64, 1'b1, 10, 7), base + 5000.0 + 37_000.0 * k);
+  settle("gate lists");
+
+  foreach (scoreboard.egress_log[i]) begin
+    if (scoreboard.egress_log[i].port != 4)
+      continue;
+    checked++;
+    if (!gate_was_open(4, scoreboard.egress_log[i].queue, scoreboard.egress_log[i].start, base, cycle_length))
+      error($sformatf("port 4 started a queue %0d frame at %0.1f ns with its gate closed",
+                      scoreboard.egress_log[i].queue, scoreboard.egress_log[i].start));
+
+    // the guard band keeps low priorities out of the queue 7 window
+    since = longint'((scoreboard.egress_log[i].stop - base) / period);
+    position = since % cycle_length;
+    if (scoreboard.egress_log[i].queue != 7 && position < 1000 - 16)
+      error($sformatf("port 4 was still sending a queue %0d frame %0d cycles into the protected window",
+                      scoreboard.egress_log[i].queue, position));
+  end
+  if (checked != 18)
+    error($sformatf("port 4 sent %0d frames through its gate list, expected 18", checked));
+  write_register(GATE_CONTROL + 8 * 4, 32'h0);
+endtask
+
+task automatic run_egress();
+  bit [47:0] group = 48'h01_17_00_00_00_00;
+  kowhai_frame frame;
+  int sent_before;
+
+  wait_sweep();
+  configure_stations(1'b0);
+  add_entry(group, 1, 8'b0110_0111);
+  strict_priority();
+  gate_lists();
+
+  // multicast, then errored frames sent with the last byte inverted
+  send(0, make_frame(0, group, 300, 1'b1, 10, 2));
+  send(3, make_frame(3, group, 64, 1'b1, 10, 2), $realtime + 5000.0);
+  drain();
+  frame = make_frame(1, station(2), 200, 1'b1, 10, 4);
+  frame.bad_fcs = 1'b1;
+  frame.build();
+  send(1, frame);
+  drain();
+  frame = make_frame(5, station(6), 300, 1'b1, 10, 0);
+  frame.receive_error_at = 100;
+  send(5, frame);
+  drain();
+  frame = make_frame(3, group, 128, 1'b1, 10, 6);
+  frame.bad_fcs = 1'b1;
+  frame.build();
+  send(3, frame);
+  drain();
+
+  // a port with transmit disabled keeps its frames until it is enabled again
+  sent_before = phy6.received_frames;
+  write_register(PORT_ENABLE, 32'h0000_BFFF);
+  send(1, make_frame(1, station(6), 200, 1'b1, 10, 1));
+  send(2, make_frame(2, station(6), 100, 1'b1, 10, 1), $realtime + 3000.0);
+  while (!(phy_idle(1) && phy_idle(2)))
+    @(posedge clk);
+  wait_cycles(3000);
+  if (scoreboard.expected[6].size() != 2 || phy6.received_frames != sent_before)
+    error("port 6 sent frames while its transmit was disabled");
+  write_register(PORT_ENABLE, 32'h0000_FFFF);
+  final_checks(8'b0111_1111);
+endtask
+
+// management
+
+task automatic run_management();
+  bit [31:0] value;
+  bit [31:0] later;
+  realtime rise;
+  realtime anchor;
+  realtime sfd;
+  real expected_ns;
+  kowhai_frame frame;
+
+  wait_sweep();
+  set_vlan(0, 1, 8'hFF);
+  add_entry(station(5), 0, 8'b0010_0000);
+
+  // MDIO write, then a read with a second command ignored while busy
+  write_register(MDIO_CMD, {2'b01, 5'd3, 5'd9, 4'b0000, 16'h1234});
+  read_register(MDIO_STATUS, value);
+  if (!value[31])
+    error("MDIO_STATUS.busy is clear during a frame");
+  #(30_000.0);
+  if (management_phy.writes != 1 || management_phy.registers[9] != 16'h1234)
+    error($sformatf("MDIO write: the PHY saw %0d writes, register 9 = 0x%04x", management_phy.writes,
+                    management_phy.registers[9]));
+  model.irq_status[10] = 1'b1;
+  check_register(IRQ_STATUS, "IRQ_STATUS after an MDIO write");
+  write_register(IRQ_STATUS, 32'h0000_0400);
+
+  management_phy.registers[2] = 16'hABCD;
+  write_register(MDIO_CMD, {2'b10, 5'd3, 5'd2, 4'b0000, 16'h0000});
+  write_register(MDIO_CMD, {2'b01, 5'd3, 5'd5, 4'b0000, 16'h5555});
+  #(30_000.0);
+  read_register(MDIO_STATUS, value);
+  if (value != 32'h0000_ABCD || management_phy.writes != 1 || management_phy.reads != 1)
+    error($sformatf("MDIO read: MDIO_STATUS 0x%08x, PHY writes %0d, reads %0d", value, management_phy.writes,
+                    management_phy.reads));
+
+  // a PHY address nobody answers reads as ones through the pull-up
+  write_register(MDIO_CMD, {2'b10, 5'd7, 5'd2, 4'b0000, 16'h0000});
+  #(30_000.0);
+  read_register(MDIO_STATUS, value);
+  if (value != 32'h0000_FFFF)
+    error($sformatf("MDIO read of an absent PHY: MDIO_STATUS 0x%08x", value));
+
+  // interrupt pin follows status and enable
+  model.irq_status[10] = 1'b1;
+  check_register(IRQ_STATUS, "IRQ_STATUS after MDIO reads");
+  if (irq !== 1'b0)
+    error("irq is high with IRQ_ENABLE clear");
+  write_register(IRQ_ENABLE, 32'h0000_0400);
+  wait_cycles(3);
+  if (irq !== 1'b1)
+    error("irq is low with an enabled status bit set");
+  write_register(IRQ_STATUS, 32'h0000_0400);
+  wait_cycles(3);
+  if (irq !== 1'b0)
+    error("irq stays high after its status bit was cleared");
+  model.irq_status[10] = 1'b0;
+
+  // time of day: load, read back, and the rate of TOD_INCR
+  write_register(TOD_SET_SEC, 100);
+  write_register(TOD_SET_NS, 500_000_000);
+  rise = spi.last_fall;
+  read_register(TOD_NS, value);
+  expected_ns = 500_000_000.0 + (spi.fall_time[30] - rise) / period * 10.0;
+  if (value < expected_ns - 2000.0 || value > expected_ns + 100.0)
+    error($sformatf("TOD_NS reads %0d, expected about %0.0f", value, expected_ns));
+  check_register(TOD_SET_SEC, "TOD_SET_SEC");
+  read_register(TOD_SEC, value);
+  if (value != 100)
+    error($sformatf("TOD_SEC reads %0d after a load of 100 s", value));
+  write_register(TOD_INCR, 20);
+  read_register(TOD_NS, value);
+  rise = spi.fall_time[30];
+  read_register(TOD_NS, later);
+  expected_ns = (spi.fall_time[30] - rise) / period * 20.0;
+  if (later - value < expected_ns - 400.0 || later - value > expected_ns + 400.0)
+    error($sformatf("TOD_NS advanced %0d ns at 20 ns per cycle, expected about %0.0f", later - value, expected_ns));
+
+  // pps: high for the first millisecond of each second, at 250 ns per cycle
+  write_register(TOD_INCR, 250);
+  write_register(TOD_SET_SEC, 7);
+  write_register(TOD_SET_NS, 999_900_000);
+  if (pps !== 1'b0)
+    error("pps is high late in a second");
+  @(posedge pps);
+  anchor = $realtime;
+  @(negedge pps);
+  if (($realtime - anchor) / period < 3995.0 || ($realtime - anchor) / period > 4005.0)
+    error($sformatf("pps was high for %0.0f cycles, expected 4,000", ($realtime - anchor) / period));
+  model.irq_status[11] = 1'b1;
+  check_register(IRQ_STATUS, "IRQ_STATUS after a second rollover");
+  write_register(IRQ_STATUS, 32'h0000_0800);
+  model.irq_status[11] = 1'b0;
+
+  // a load into a new second raises pps but sets no rollover status
+  write_register(TOD_SET_SEC, 9);
+  write_register(TOD_SET_NS, 500);
+  wait_cycles(10);
+  if (pps !== 1'b1)
+    error("pps is low at the start of a loaded second");
+  check_register(IRQ_STATUS, "IRQ_STATUS after a load into a new second");
+
+  // PTP stamps at the SFD, kept only for frames without error
+  write_register(TOD_INCR, 10);
+  write_register(TOD_SET_SEC, 11);
+  write_register(TOD_SET_NS, 999_990_000);
+  @(posedge pps);
+  anchor = $realtime;
+  model.irq_status[11] = 1'b1;
+  write_register(IRQ_STATUS, 32'h0000_0800);
+  frame = make_frame(2, station(5), 90, 1'b0, 1, 0);
+  frame.ether_type = 16'h88F7;
+  frame.build();
+  send(2, frame);
+  wait_port_idle(2);
+  sfd = scoreboard.last_start[2];
+  check_register(IRQ_STATUS, "IRQ_STATUS after a PTP frame");
+  read_register(PORT_BLOCK + 16 * 2 + 5, value);
+  expected_ns = (sfd - anchor) / period * 10.0;
+  if (value < expected_ns - 100.0 || value > expected_ns + 100.0)
+    error($sformatf("PTP_NS of port 2 reads %0d, expected about %0.0f", value, expected_ns));
+  read_register(PORT_BLOCK + 16 * 2 + 4, later);
+  if (later != 12)
+    error($sformatf("PTP_SEC of port 2 reads %0d, expected 12", later));
+  write_register(IRQ_STATUS, 32'h0000_0004);
+  model.irq_status[2] = 1'b0;
+  frame = frame.copy();
+  frame.serial++;
+  frame.bad_fcs = 1'b1;
+  frame.build();
+  send(2, frame);
+  wait_port_idle(2);
+  check_register(IRQ_STATUS, "IRQ_STATUS after an errored PTP frame");
+  read_register(PORT_BLOCK + 16 * 2 + 5, later);
+  if (later != value)
+    error("an errored PTP frame replaced the stamp");
+  final_checks(8'b0010_0100);
+endtask
