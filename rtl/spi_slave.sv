@@ -27,6 +27,7 @@ module spi_slave (
   logic status_busy;
   logic status_refused;
   logic read_ready;
+  logic frame_armed;
   logic miso_next;
 
   logic [7:0] command;
@@ -91,11 +92,14 @@ module spi_slave (
   // not run between frames and no clocked clear could act there.
   assign transfer_rst_n = rst_n_async && !spi_cs_n;
 
+  // The status pattern goes out only in frames that began armed. After rst_n
+  // inside a frame the counter restarts mid-frame, and a pattern sent from
+  // there would land in the data bits of the host's frame.
   always_comb begin
     case (bit_count)
-      7'd23: miso_next = 1'b1;
+      7'd23: miso_next = armed_synced;
       7'd24: miso_next = 1'b0;
-      7'd25: miso_next = 1'b1;
+      7'd25: miso_next = frame_armed;
       7'd26: miso_next = 1'b0;
       7'd27: miso_next = 1'b0;
       7'd28: miso_next = status_busy;
@@ -115,6 +119,7 @@ module spi_slave (
       status_busy <= 1'b0;
       status_refused <= 1'b0;
       read_ready <= 1'b0;
+      frame_armed <= 1'b0;
       spi_miso <= 1'b0;
     end else begin
       if (bit_count != 7'd64) begin
@@ -126,6 +131,9 @@ module spi_slave (
         shift_reg <= {shift_reg[29:0], spi_mosi};
       end
       spi_miso <= miso_next;
+      if (bit_count == 7'd23) begin
+        frame_armed <= armed_synced;
+      end
       if (bit_count == 7'd23 && armed_synced) begin
         status_busy <= command_valid && pending;
         status_refused <= !command_valid || (!pending && !accept);
