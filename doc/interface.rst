@@ -300,8 +300,9 @@ request crosses to the core at bit 23, and ready is decided at the falling edge
 after bit 30, which launches status bit 0. The read data is loaded for
 shifting at the next falling edge only if ready is set, otherwise the data bits
 are zero. A status of 0xA0 (none of the three bits) means that the core did
-not answer a read in time, or that the frame began before the slave was armed
-after a reset, and the frame is then ignored. Outside the sweep every register
+not answer a read in time, and the frame is then ignored. A frame that began
+before the slave was armed after a reset is ignored with MISO low throughout,
+status bits included. Outside the sweep every register
 and table access is answered within the turnaround at 12.5 MHz, and busy cannot occur when the
 minimum times above are kept, because every request completes in the core
 within 0.4 us.
@@ -338,7 +339,7 @@ Address            Register                 Group
 0x6000-0x63FF      gate control entries     table
 =================  =======================  ================================
 
-Every other address is refused. QUEUES_PER_PORT is 8 in this design, and 4 is
+Every other address is refused. QUEUES_PER_PORT is 4 in this design, and 8 is
 the only other value the design supports.
 
 ID, 0x0000
@@ -641,8 +642,9 @@ it arrives on the blocked ring port and is never sent to it. Frames checked by
 recovery ignore the block. Exactly one bridge of a ring must enable the block,
 so that unchecked frames neither circulate the ring nor miss part of it.
 
-The queue of a frame is PCP >> (3 - log2(QUEUES_PER_PORT)), so with eight
-queues the queue is the PCP. A higher queue number is a higher priority.
+The queue of a frame is PCP >> (3 - log2(QUEUES_PER_PORT)), so with four
+queues PCP 6 and 7 share queue 3, and so on down to PCP 0 and 1 in queue 0.
+Gate bits above QUEUES_PER_PORT - 1 have no effect. A higher queue number is a higher priority.
 
 Stream recovery
 ---------------
@@ -651,37 +653,47 @@ A request carries the handle, the tag (set[9:8]), the sequence number s, the
 ingress port and the millisecond count now (a free-running 12-bit count, one
 step per 100,000 core cycles, unaffected by time of day writes). Requests are
 strictly serial, and each reads the entry, decides, and writes it back before
-the next one reads. The entry is updated as follows, in this order.
+the next one reads. The entry is fresh when it is invalid, when take_any is
+set, or when (now - last_ms) mod 4,096 has reached FRER_CTRL.reset_ms. The
+decision is taken in this order.
 
-1. An invalid entry is claimed. The frame is accepted and the entry becomes
-   valid with the request's tag, rec_seq = s, history = 1, take_any = 0 and
-   last_ms = now.
-2. A valid entry with another tag passes the frame without recovery.
-   FRER_ALIASES counts it and IRQ_STATUS bit 8 is set. The entry is unchanged.
-3. If (handle, s) matches one of the four rollback records, a frame from the
-   recorded ingress port is discarded. From another port the record is dropped
-   and the following steps decide.
-4. If take_any is set, or (now - last_ms) mod 4,096 is at least
-   FRER_CTRL.reset_ms, the frame is accepted and the entry restarts as in step
-   1.
-5. Otherwise d = (s - rec_seq) as a signed 16-bit number. For d from 1 to 31
+1. A valid entry with another tag passes the frame without recovery.
+   FRER_ALIASES counts it, IRQ_STATUS bit 8 is set and the entry is unchanged.
+   The frame counts as unchecked for the ring block.
+2. If (handle, s) matches one of the four rollback records, the frame is
+   discarded when it comes from the recorded ingress port or when the record
+   is marked used. Otherwise the record is marked used and the next steps
+   decide.
+3. A fresh entry accepts the frame and restarts with the request's tag,
+   rec_seq = s, history = 1, take_any = 0 and last_ms = now.
+4. Otherwise d = (s - rec_seq) as a signed 16-bit number. For d from 1 to 31
    the history shifts left by d, bit 0 is set, rec_seq = s, and the frame is
    accepted. For d from -31 to 0 the frame is accepted and bit -d set if that
    bit was clear, and discarded if it was set. Any other d is discarded.
-6. An accepted frame sets last_ms = now. A discarded frame changes nothing and
+5. An accepted frame sets last_ms = now. A discarded frame changes nothing and
    counts in FRER_DISCARDS.
 
 Acceptance is provisional until the frame ends. If an accepted frame ends with
-a bad FCS or ``rx_er``, an undo request follows, served in the same serial
-order. If the frame had been accepted in take-any (steps 1 or 4), the undo sets
-take_any again. Otherwise it clears history bit (rec_seq - s) when that lies
-from 0 to 31, and changes nothing else. An undo on an entry that has been
-cleared meanwhile changes only the rollback memory. The undo also records
-(handle, s, ingress port) in the rollback memory, replacing the oldest of its
-four records. The intact copy from the other ring is then accepted once, while
-the damaged copy returning on its own port is discarded. A copy whose request
-was served before the undo is still discarded. That window, from the frame's
-recovery decision to its end, is a limit of cut-through recovery.
+a bad FCS or ``rx_er``, an undo request with the handle and s follows, served
+in the same serial order.
+
+1. If (handle, s) matches a rollback record that is marked used, the number
+   has already been opened once. The history bit stays set, so that both
+   damaged copies stop circulating, and the record is kept.
+2. Otherwise the record (handle, s, ingress port, now) is written over a
+   record of the same (handle, s), or else over the oldest of the four.
+3. On a valid entry that is not in take-any, the history bit of s (rec_seq - s,
+   when that lies from 0 to 31) is cleared, except in case 1.
+4. If no history bit is then left set, take_any is set. This also returns an
+   entry to take-any after a damaged first frame whose number was wrong.
+
+An undo on an entry that is invalid or in take-any changes only the rollback
+memory. A record lives for the reset time and is then dropped. The intact copy
+from the other ring is accepted once, while the damaged copy returning on its
+own port is discarded. A copy whose request was served before the undo is
+still discarded. That window, from the frame's recovery decision to its end,
+is a limit of cut-through recovery. :doc:`stream_recovery` gives the reasons
+for these rules, which the recovery models check.
 
 While no request is being served, a background scan visits every entry at
 least once per millisecond and sets take_any on valid entries whose age has
