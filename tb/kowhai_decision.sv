@@ -11,8 +11,6 @@ class kowhai_decision;
   bit        take_any;
   bit        discarded;
   bit        aliased;
-  bit        ring_blocked;
   bit        dropped;
-  string     reason;
 
 endclass

@@ -6,8 +6,6 @@ class kowhai_expectation;
   int             egress;
   int             queue;
   realtime        tag_time;
-  realtime        end_time;
-  bit             ingress_done;
   bit             may_drop;
   bit             check_latency;
   byte unsigned   bytes[$];

@@ -111,7 +111,7 @@ class kowhai_frame;
   endfunction
 
   function string describe();
-    return $sformatf("serial %0d (%0d bytes, pcp %0d, vid %0d%s)", serial, bytes.size(),
+    return $sformatf("serial %08h (%0d bytes, pcp %0d, vid %0d%s)", serial, bytes.size(),
                      priority_code, vlan_id,
                      redundancy_tagged ? $sformatf(", seq %0d", sequence_number) : "");
   endfunction

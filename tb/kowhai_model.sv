@@ -14,11 +14,14 @@ class kowhai_model;
   int        rollback_handle[$];
   int        rollback_sequence[$];
   int        rollback_port[$];
+  bit [11:0] rollback_stamp[$];
+  bit        rollback_used[$];
 
   // counters and events
   int        rx_frames[8];
   int        rx_crc_errors[8];
   int        rx_drops[8];
+  int        rx_drops_slack[8];
   int        tx_frames[8];
   int        frer_discards;
   int        frer_aliases;
@@ -54,17 +57,21 @@ class kowhai_model;
         registers[16'h0200 + 8 * p + k] = 32'h0;
     end
 
+    // the sweep writes both tables to zero
     foreach (forwarding[w, e])
-      forwarding[w][e][61] = 1'b0;
+      forwarding[w][e] = '0;
     foreach (recovery[e])
-      recovery[e][63] = 1'b0;
+      recovery[e] = '0;
 
     rollback_handle.delete();
     rollback_sequence.delete();
     rollback_port.delete();
+    rollback_stamp.delete();
+    rollback_used.delete();
     rx_frames = '{default: 0};
     rx_crc_errors = '{default: 0};
     rx_drops = '{default: 0};
+    rx_drops_slack = '{default: 0};
     tx_frames = '{default: 0};
     frer_discards = 0;
     frer_aliases = 0;
@@ -131,12 +138,6 @@ class kowhai_model;
     if (address >= 16'h0200 && address < 16'h0240)
       return (address & 7) == 0 ? 32'h0000_7F01 : 32'hFFFF_FFFF;
     return 32'h0;
-  endfunction
-
-  // registers whose value the model does not follow
-  function bit volatile_register(int address);
-    return address == 16'h000B || address == 16'h0010 || address == 16'h0011
-        || address >= 16'h0100 && address < 16'h0180 && ((address & 15) == 4 || (address & 15) == 5);
   endfunction
 
   function void write(int address, bit [31:0] data);
@@ -274,16 +275,34 @@ class kowhai_model;
     block_enable = registers[16'h0005][0];
     if (block_enable && !decision.recovered && !decision.discarded) begin
       ring_bit = registers[16'h0005][1] ? 8'h80 : 8'h01;
-      if (ring_bit[port]) begin
+      if (ring_bit[port])
         decision.mask = '0;
-        decision.ring_blocked = 1'b1;
-      end else
+      else
         decision.mask = decision.mask & ~ring_bit;
     end
 
     if (decision.discarded)
       decision.mask = '0;
     return decision;
+  endfunction
+
+  function void drop_record(int slot);
+    rollback_handle.delete(slot);
+    rollback_sequence.delete(slot);
+    rollback_port.delete(slot);
+    rollback_stamp.delete(slot);
+    rollback_used.delete(slot);
+  endfunction
+
+  // records live for the reset time
+  function int find_record(int handle, bit [15:0] sequence_number, bit [11:0] now);
+    for (int i = rollback_handle.size() - 1; i >= 0; i--)
+      if (12'(now - rollback_stamp[i]) >= frer_reset_ms())
+        drop_record(i);
+    foreach (rollback_handle[i])
+      if (rollback_handle[i] == handle && rollback_sequence[i] == sequence_number)
+        return i;
+    return -1;
   endfunction
 
   function void recover(int port, kowhai_frame frame, kowhai_decision decision, realtime when);
@@ -293,11 +312,14 @@ class kowhai_model;
     bit [15:0] back;
     bit [11:0] now;
     bit [11:0] age;
+    bit fresh;
     int slot;
 
     handle = {decision.way[0], decision.set[7:0]};
     now = 12'(ms_at(when));
     entry = recovery[handle];
+    age = now - entry[60:49];
+    fresh = !entry[63] || entry[48] || age >= frer_reset_ms();
 
     if (entry[63] && entry[62:61] != decision.set[9:8]) begin
       decision.aliased = 1'b1;
@@ -306,24 +328,16 @@ class kowhai_model;
       return;
     end
 
-    if (entry[63]) begin
-      slot = -1;
-      foreach (rollback_handle[i])
-        if (rollback_handle[i] == handle && rollback_sequence[i] == frame.sequence_number)
-          slot = i;
-      if (slot >= 0) begin
-        if (rollback_port[slot] == port) begin
-          discard(decision);
-          return;
-        end
-        rollback_handle.delete(slot);
-        rollback_sequence.delete(slot);
-        rollback_port.delete(slot);
+    slot = find_record(handle, frame.sequence_number, now);
+    if (slot >= 0) begin
+      if (rollback_port[slot] == port || rollback_used[slot]) begin
+        discard(decision);
+        return;
       end
+      rollback_used[slot] = 1'b1;
     end
 
-    age = now - entry[60:49];
-    if (!entry[63] || entry[48] || age >= frer_reset_ms()) begin
+    if (fresh) begin
       entry = '0;
       entry[63] = 1'b1;
       entry[62:61] = decision.set[9:8];
@@ -359,26 +373,35 @@ class kowhai_model;
   endfunction
 
   // an errored frame that recovery accepted gives its sequence number back
-  function void undo(int port, kowhai_frame frame, kowhai_decision decision);
+  function void undo(int port, kowhai_frame frame, kowhai_decision decision, realtime when);
     int handle;
+    int slot;
     bit [15:0] position;
+    bit [11:0] now;
 
     handle = {decision.way[0], decision.set[7:0]};
-    if (recovery[handle][63]) begin
-      position = recovery[handle][15:0] - frame.sequence_number;
-      if (decision.take_any)
-        recovery[handle][48] = 1'b1;
-      else if (position < HISTORY)
-        recovery[handle][16 + int'(position)] = 1'b0;
-    end
+    now = 12'(ms_at(when));
+    slot = find_record(handle, frame.sequence_number, now);
 
+    // a number opened once stays closed, so that both damaged copies stop
+    if (slot >= 0 && rollback_used[slot])
+      return;
+    if (slot >= 0)
+      drop_record(slot);
+    else if (rollback_handle.size() >= ROLLBACK_DEPTH)
+      drop_record(0);
     rollback_handle.push_back(handle);
     rollback_sequence.push_back(frame.sequence_number);
     rollback_port.push_back(port);
-    if (rollback_handle.size() > ROLLBACK_DEPTH) begin
-      void'(rollback_handle.pop_front());
-      void'(rollback_sequence.pop_front());
-      void'(rollback_port.pop_front());
+    rollback_stamp.push_back(now);
+    rollback_used.push_back(1'b0);
+
+    if (recovery[handle][63] && !recovery[handle][48]) begin
+      position = recovery[handle][15:0] - frame.sequence_number;
+      if (position < HISTORY)
+        recovery[handle][16 + int'(position)] = 1'b0;
+      if (recovery[handle][47:16] == 0)
+        recovery[handle][48] = 1'b1;
     end
   endfunction
 
@@ -388,7 +411,7 @@ class kowhai_model;
   endfunction
 
   // receive counters at the end of a frame
-  function void frame_end(int port, kowhai_frame frame, kowhai_decision decision);
+  function void frame_end(int port, kowhai_frame frame, kowhai_decision decision, realtime when);
     if (!counted[port])
       return;
     counted[port] = 1'b0;
@@ -398,7 +421,7 @@ class kowhai_model;
     if (decision == null || decision.mask == 0)
       rx_drops[port]++;
     if (decision != null && decision.recovered && frame.errored())
-      undo(port, frame, decision);
+      undo(port, frame, decision, when);
     if (frame.ether_type == 16'h88F7 && !frame.errored())
       irq_status[port] = 1'b1;
   endfunction

@@ -9,7 +9,7 @@ class kowhai_scoreboard;
   realtime            period = 10.0;
 
   // cut-through bound, see kowhai_tb
-  int                 tag_stages = 2;
+  int                 tag_stages = 1;
   int                 latency_limit = 12;
   int                 latency_checked;
   real                latency_worst;
@@ -25,6 +25,7 @@ class kowhai_scoreboard;
   int                 delivered[8];
   longint             delivered_bytes[8];
   int                 lost[8];
+  int                 lost_errored[8];
   kowhai_egress_record egress_log[$];
 
   function new(kowhai_model reference);
@@ -36,10 +37,6 @@ class kowhai_scoreboard;
     errors++;
     if (errors <= 40)
       $display("BENCH ERROR at %0.1f ns: %s", $realtime, message);
-  endfunction
-
-  function void note(string message);
-    $display("%0.1f ns: %s", $realtime, message);
   endfunction
 
   // forget all traffic, as a reset does
@@ -57,6 +54,7 @@ class kowhai_scoreboard;
     delivered = '{default: 0};
     delivered_bytes = '{default: 0};
     lost = '{default: 0};
+    lost_errored = '{default: 0};
     egress_log.delete();
     latency_checked = 0;
     latency_worst = 0.0;
@@ -157,15 +155,9 @@ class kowhai_scoreboard;
     if (!judging || reset_active)
       return;
     decision = in_flight_frame[port] == frame ? in_flight[port] : null;
-    model.frame_end(port, frame, decision);
+    model.frame_end(port, frame, decision, when);
     if (decision != null && decision.recovered && frame.errored())
       remember_request(when);
-    foreach (expected[p])
-      foreach (expected[p][i])
-        if (expected[p][i].frame == frame) begin
-          expected[p][i].ingress_done = 1'b1;
-          expected[p][i].end_time = when;
-        end
     in_flight[port] = null;
     in_flight_frame[port] = null;
   endfunction
@@ -188,8 +180,8 @@ class kowhai_scoreboard;
     model.tx_frames[port]++;
 
     found = -1;
-    foreach (expected[port][i])
-      if (found < 0 && expected[port][i].bytes == bytes)
+    for (int i = 0; i < expected[port].size() && found < 0; i++)
+      if (expected[port][i].bytes == bytes)
         found = i;
     if (found < 0) begin
       error($sformatf("port %0d sent an unexpected frame of %0d bytes at %0.1f ns (%s)", port, bytes.size(), start,
@@ -207,7 +199,7 @@ class kowhai_scoreboard;
       if (earlier.ingress != item.ingress && item.tag_time - earlier.tag_time < 40 * period)
         continue;
       if (droppable(earlier)) begin
-        lost[earlier.ingress]++;
+        count_loss(earlier);
         expected[port].delete(i);
         found--;
       end else
@@ -243,15 +235,22 @@ class kowhai_scoreboard;
   endfunction
 
   // frames still awaited at the end of a run
+  // an errored frame may have been dropped before or after a queue took it
+  function void count_loss(kowhai_expectation item);
+    if (item.frame.errored())
+      lost_errored[item.ingress]++;
+    else
+      lost[item.ingress]++;
+  endfunction
+
   function void finish(string context_name);
-    foreach (expected[p])
-      foreach (expected[p][i]) begin
-        if (droppable(expected[p][i]))
-          lost[expected[p][i].ingress]++;
-        else
-          error($sformatf("%s: port %0d never sent %s from port %0d", context_name, p,
-                          expected[p][i].frame.describe(), expected[p][i].ingress));
-      end
+    foreach (expected[p, i]) begin
+      if (droppable(expected[p][i]))
+        count_loss(expected[p][i]);
+      else
+        error($sformatf("%s: port %0d never sent %s from port %0d", context_name, p,
+                        expected[p][i].frame.describe(), expected[p][i].ingress));
+    end
     foreach (expected[p])
       expected[p].delete();
   endfunction

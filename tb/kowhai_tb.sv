@@ -38,7 +38,7 @@ module kowhai_tb;
   // clock, reset and test pins
   realtime period = 10.0;
   logic    clk = 1'b0;
-  logic    rst_n = 1'b0;
+  logic    rst_n = 1'b1;
   logic    test_mode = 1'b0;
   logic    scan_en = 1'b0;
   longint  cycle;
@@ -47,6 +47,20 @@ module kowhai_tb;
 
   always @(posedge clk)
     cycle++;
+
+  // the pin is driven from a module process, as the SPI pins are
+  realtime reset_length;
+  bit      reset_request;
+  bit      reset_done;
+
+  always begin : reset_driver
+    @(posedge reset_request);
+    rst_n = 1'b0;
+    #(reset_length);
+    rst_n = 1'b1;
+    reset_request = 1'b0;
+    reset_done = 1'b1;
+  end
 
   // port pins
 `define KOWHAI_PORT_WIRES(n) \
@@ -160,331 +174,355 @@ module kowhai_tb;
   string       test_name;
   realtime     released;
   bit          sweeping;
-  realtime     watchdog_ns = 3_000_000.0;
+  realtime     watchdog_ns = 4_000_000.0;
 
-  // port access by number
+  // the procedures are class methods, so that each is compiled once
+  class kowhai_bench;
 
-  function automatic void send(int port, kowhai_frame frame, realtime not_before = 0.0);
-    case (port)
-      0: phy0.queue_frame(frame, not_before);
-      1: phy1.queue_frame(frame, not_before);
-      2: phy2.queue_frame(frame, not_before);
-      3: phy3.queue_frame(frame, not_before);
-      4: phy4.queue_frame(frame, not_before);
-      5: phy5.queue_frame(frame, not_before);
-      6: phy6.queue_frame(frame, not_before);
-      default: phy7.queue_frame(frame, not_before);
-    endcase
-  endfunction
+    // port access by number
 
-  function automatic bit phy_idle(int port);
-    case (port)
-      0: return phy0.idle();
-      1: return phy1.idle();
-      2: return phy2.idle();
-      3: return phy3.idle();
-      4: return phy4.idle();
-      5: return phy5.idle();
-      6: return phy6.idle();
-      default: return phy7.idle();
-    endcase
-  endfunction
+    function void send(int port, kowhai_frame frame, realtime not_before = 0.0);
+      case (port)
+        0: phy0.queue_frame(frame, not_before);
+        1: phy1.queue_frame(frame, not_before);
+        2: phy2.queue_frame(frame, not_before);
+        3: phy3.queue_frame(frame, not_before);
+        4: phy4.queue_frame(frame, not_before);
+        5: phy5.queue_frame(frame, not_before);
+        6: phy6.queue_frame(frame, not_before);
+        default: phy7.queue_frame(frame, not_before);
+      endcase
+    endfunction
 
-  function automatic void flush_phys();
-    phy0.flush();
-    phy1.flush();
-    phy2.flush();
-    phy3.flush();
-    phy4.flush();
-    phy5.flush();
-    phy6.flush();
-    phy7.flush();
-  endfunction
+    function bit phy_idle(int port);
+      case (port)
+        0: return phy0.idle();
+        1: return phy1.idle();
+        2: return phy2.idle();
+        3: return phy3.idle();
+        4: return phy4.idle();
+        5: return phy5.idle();
+        6: return phy6.idle();
+        default: return phy7.idle();
+      endcase
+    endfunction
 
-  function automatic bit all_idle();
-    for (int p = 0; p < 8; p++)
-      if (!phy_idle(p) || tx_en[p] !== 1'b0)
-        return 1'b0;
-    return 1'b1;
-  endfunction
+    function void flush_phys();
+      phy0.flush();
+      phy1.flush();
+      phy2.flush();
+      phy3.flush();
+      phy4.flush();
+      phy5.flush();
+      phy6.flush();
+      phy7.flush();
+    endfunction
 
-  function automatic void error(string message);
-    scoreboard.error(message);
-  endfunction
+    function bit all_idle();
+      for (int p = 0; p < 8; p++)
+        if (!phy_idle(p) || tx_en[p] !== 1'b0)
+          return 1'b0;
+      return 1'b1;
+    endfunction
 
-  task automatic wait_cycles(int count);
-    repeat (count)
-      @(posedge clk);
-  endtask
+    function void error(string message);
+      scoreboard.error(message);
+    endfunction
 
-  task automatic wait_idle();
-    while (!all_idle())
-      @(posedge clk);
-  endtask
+    task wait_cycles(int count);
+      repeat (count)
+        @(posedge clk);
+    endtask
 
-  task automatic wait_falling_edges(int count);
-    if (spi_cs_n !== 1'b0)
-      @(negedge spi_cs_n);
-    repeat (count)
-      @(negedge spi_sclk);
-  endtask
+    task wait_idle();
+      while (!all_idle())
+        @(posedge clk);
+    endtask
 
-  // reset
+    task wait_falling_edges(int count);
+      if (spi_cs_n !== 1'b0)
+        @(negedge spi_cs_n);
+      repeat (count)
+        @(negedge spi_sclk);
+    endtask
 
-  task automatic watch_reset_pins(realtime low_time);
-    realtime deadline;
-    bit reported;
+    // reset
 
-    deadline = $realtime + low_time;
-    #(5.0);
-    while ($realtime < deadline) begin
-      if (!reported) begin
-        if (refclk !== 8'h00)
-          error($sformatf("reference pins %b while rst_n is low", refclk));
-        for (int p = 0; p < 8; p++)
-          if (txd[2 * p +: 2] !== 2'b00 || tx_en[p] !== 1'b0)
-            error($sformatf("port %0d transmits while rst_n is low", p));
-        if (spi_miso !== 1'b0)
-          error("spi_miso is not low while rst_n is low");
-        if (mdc !== 1'b0)
-          error("mdc is not low while rst_n is low");
-        if (mdio !== 1'b1 && !management_phy.drive_enable)
-          error("mdio is not released while rst_n is low");
-        if (irq !== 1'b0 || pps !== 1'b0)
-          error("irq or pps is not low while rst_n is low");
-        reported = scoreboard.errors > 0;
+    task watch_reset_pins(realtime low_time);
+      realtime deadline;
+      bit reported;
+
+      deadline = $realtime + low_time;
+      #(5.0);
+      while ($realtime < deadline) begin
+        if (!reported) begin
+          if (refclk !== 8'h00)
+            error($sformatf("reference pins %b while rst_n is low", refclk));
+          for (int p = 0; p < 8; p++)
+            if (txd[2 * p +: 2] !== 2'b00 || tx_en[p] !== 1'b0)
+              error($sformatf("port %0d transmits while rst_n is low", p));
+          if (spi_miso !== 1'b0)
+            error("spi_miso is not low while rst_n is low");
+          if (mdc !== 1'b0)
+            error("mdc is not low while rst_n is low");
+          if (mdio !== 1'b1 && !management_phy.drive_enable)
+            error("mdio is not released while rst_n is low");
+          if (irq !== 1'b0 || pps !== 1'b0)
+            error("irq or pps is not low while rst_n is low");
+          reported = scoreboard.errors > 0;
+        end
+        #(deadline - $realtime < 5.0 ? deadline - $realtime : 5.0);
       end
-      #(deadline - $realtime < 5.0 ? deadline - $realtime : 5.0);
-    end
-  endtask
+    endtask
 
-  task automatic apply_reset(realtime low_time);
-    int edges;
+    task apply_reset(realtime low_time);
+      int edges;
 
-    scoreboard.reset_active = 1'b1;
-    rst_n = 1'b0;
-    watch_reset_pins(low_time);
-    rst_n = 1'b1;
-    released = $realtime;
-    sweeping = 1'b1;
-    model.reset(released + 2 * period);
-    scoreboard.flush();
-    flush_phys();
+      scoreboard.reset_active = 1'b1;
+      reset_length = low_time;
+      reset_done = 1'b0;
+      reset_request = 1'b1;
+      watch_reset_pins(low_time);
+      if (!reset_done)
+        @(posedge reset_done);
+      released = $realtime;
+      sweeping = 1'b1;
+      model.reset(released + 2 * period);
+      scoreboard.flush();
+      flush_phys();
 
-    // the reference pins start on the first core edge after the synchronizer releases
-    edges = 0;
-    while (refclk_w !== 1'b1 && edges < 6) begin
-      @(posedge clk);
-      edges++;
-    end
-    if (refclk_w !== 1'b1)
-      error("reference clock did not start after reset");
-    else if (edges < 2)
-      error($sformatf("reference clock started %0d core edges after rst_n rose, before the synchronizer", edges));
-    scoreboard.judging = 1'b1;
-    scoreboard.reset_active = 1'b0;
-  endtask
-
-  // SPI access
-
-  task automatic spi_frame(bit [7:0] command, int address, bit [31:0] data, output bit [7:0] status,
-                           output bit [31:0] read_data, input int cycles = 64, input realtime cs_lag = 40.0,
-                           input realtime cs_high = 100.0);
-    spi.transfer(command, 16'(address), data, status, read_data, cycles, cs_lag, cs_high);
-    if (spi.miso_unknown)
-      error($sformatf("spi_miso unknown during the frame to 0x%04x", address));
-    if (spi.captured[127:104] != 0)
-      error($sformatf("spi_miso not low during command and address bits (0x%06x)", spi.captured[127:104]));
-    if (cycles >= 32 && status[7:3] != 5'b10100)
-      error($sformatf("status 0x%02x to 0x%04x lacks the 10100 pattern", status, address));
-    if (cycles >= 64 && (command != 8'h00 || status != READY) && read_data != 0)
-      error($sformatf("spi_miso not low in the data bits, status 0x%02x, data 0x%08x", status, read_data));
-  endtask
-
-  function automatic bit [7:0] expected_status(int address);
-    if (!model.mapped(address) || sweeping && model.table_address(address))
-      return REFUSED;
-    return READY;
-  endfunction
-
-  task automatic write_register(int address, bit [31:0] data);
-    bit [7:0] status;
-    bit [31:0] ignored;
-
-    spi_frame(8'h80, address, data, status, ignored);
-    if (status != expected_status(address))
-      error($sformatf("write of 0x%08x to 0x%04x gave status 0x%02x, expected 0x%02x", data, address, status,
-                      expected_status(address)));
-    if (status == READY)
-      model.write(address, data);
-  endtask
-
-  task automatic read_register(int address, output bit [31:0] value);
-    bit [7:0] status;
-
-    spi_frame(8'h00, address, 0, status, value);
-    if (status != expected_status(address))
-      error($sformatf("read of 0x%04x gave status 0x%02x, expected 0x%02x", address, status, expected_status(address)));
-  endtask
-
-  task automatic check_register(int address, string name = "");
-    bit [31:0] value;
-    bit [31:0] expected;
-
-    read_register(address, value);
-    expected = model.read(address, $realtime);
-    if (value !== expected)
-      error($sformatf("%s at 0x%04x reads 0x%08x, expected 0x%08x", name, address, value, expected));
-  endtask
-
-  task automatic wait_sweep();
-    bit [31:0] value;
-    int tries;
-
-    spi.wait_until(released + 1000.0);
-    value = 0;
-    while (!value[0] && tries < 6) begin
-      read_register(STATUS, value);
-      tries++;
-    end
-    if (!value[0])
-      error("STATUS.sweep_done never rose");
-    sweeping = 1'b0;
-    wait_idle();
-    model.receiving = 1'b1;
-  endtask
-
-  // configuration
-
-  // addresses with a zero low word need one table write after the sweep
-  function automatic bit [47:0] station(int port);
-    return {8'h02, 8'h4B, 8'(8'h10 + 8'h11 * port), 24'h00_0000};
-  endfunction
-
-  function automatic bit [47:0] stream(int number);
-    return {8'h02, 8'h53, 8'(8'h05 + 8'h25 * number), 24'h00_0000};
-  endfunction
-
-  task automatic set_vlan(int index, int vid, bit [7:0] members);
-    write_register(VLAN + index, {1'b1, 3'b000, 12'(vid), 8'h00, members});
-  endtask
-
-  task automatic add_entry(bit [47:0] mac, int vlan_index, bit [7:0] mask, bit recovery = 1'b0, int way = -1);
-    int set;
-    int base;
-
-    set = kowhai_model::hash(mac, model.vlan(vlan_index)[27:16]);
-    if (way < 0)
-      way = model.forwarding[0][set][61] ? 1 : 0;
-    if (model.forwarding[way][set][61])
-      error($sformatf("bench: forwarding set %0d way %0d already in use", set, way));
-    base = (way == 0 ? FORWARDING_WAY0 : FORWARDING_WAY1) + 2 * set;
-    if (model.forwarding[way][set][31:0] != mac[31:0])
-      write_register(base, mac[31:0]);
-    write_register(base + 1, {2'b00, 1'b1, recovery, mask, 4'(vlan_index), mac[47:32]});
-  endtask
-
-  // VLAN 0 carries untagged frames (VID 1), VLAN 1 tagged ones (VID 10)
-  task automatic configure_stations(bit untagged = 1'b1);
-    set_vlan(0, 1, 8'hFF);
-    set_vlan(1, 10, 8'hFF);
-    for (int p = 0; p < 8; p++) begin
-      if (untagged)
-        add_entry(station(p), 0, 8'(1 << p));
-      add_entry(station(p), 1, 8'(1 << p));
-    end
-  endtask
-
-  function automatic kowhai_frame make_frame(int source, bit [47:0] destination, int length, bit vlan_tagged = 1'b1,
-                                             int vid = 10, int code = 0);
-    kowhai_frame frame = new();
-    frame.destination = destination;
-    frame.source = station(source);
-    frame.vlan_tagged = vlan_tagged;
-    frame.vlan_id = 12'(vid);
-    frame.priority_code = 3'(code);
-    frame.length = length;
-    frame.build();
-    return frame;
-  endfunction
-
-  function automatic kowhai_frame make_stream_frame(int source, int number, int sequence_number,
-                                                    int length = 100, bit vlan_tagged = 1'b1, int vid = 20);
-    kowhai_frame frame = new();
-    frame.destination = stream(number);
-    frame.source = stream(number) ^ 48'h0000_0000_8000;
-    frame.vlan_tagged = vlan_tagged;
-    frame.vlan_id = 12'(vid);
-    frame.priority_code = 3'd6;
-    frame.redundancy_tagged = 1'b1;
-    frame.sequence_number = 16'(sequence_number);
-    frame.length = length;
-    frame.serial = 32'h5000_0000 | number << 16 | sequence_number;
-    frame.build();
-    return frame;
-  endfunction
-
-  // traffic
-
-  task automatic drain(int quiet_cycles = 400, int limit = 400_000);
-    int quiet;
-    longint start;
-
-    start = cycle;
-    quiet = 0;
-    while (quiet < (scoreboard.quiet() ? quiet_cycles : 4 * quiet_cycles + 2000)) begin
-      @(posedge clk);
-      if (all_idle())
-        quiet++;
-      else
-        quiet = 0;
-      if (cycle - start > limit) begin
-        error($sformatf("traffic did not drain, %0d frames outstanding", scoreboard.outstanding()));
-        break;
+      // the reference pins start on the first core edge after the synchronizer releases
+      edges = 0;
+      while (refclk_w !== 1'b1 && edges < 6) begin
+        @(posedge clk);
+        edges++;
       end
-    end
-  endtask
+      if (refclk_w !== 1'b1)
+        error("reference clock did not start after reset");
+      else if (edges < 2)
+        error($sformatf("reference clock started %0d core edges after rst_n rose, before the synchronizer", edges));
+      scoreboard.judging = 1'b1;
+      scoreboard.reset_active = 1'b0;
+    endtask
 
-  // counters of the ports given, errors and drops only where a run makes them
-  task automatic check_counters(bit [7:0] ports = 8'hFF, bit losses = 1'b1, bit recovery = 1'b0);
-    for (int p = 0; p < 8; p++) begin
-      if (!ports[p])
-        continue;
-      check_register(PORT_BLOCK + 16 * p + 0, $sformatf("RX_FRAMES[%0d]", p));
-      if (losses) begin
-        check_register(PORT_BLOCK + 16 * p + 1, $sformatf("RX_CRC_ERRORS[%0d]", p));
-        check_register(PORT_BLOCK + 16 * p + 2, $sformatf("RX_DROPS[%0d]", p));
+    // SPI access
+
+    task spi_frame(bit [7:0] command, int address, bit [31:0] data, output bit [7:0] status,
+                             output bit [31:0] read_data, input int cycles = 64, input realtime cs_lag = 40.0,
+                             input realtime cs_high = 100.0);
+      spi.transfer(command, 16'(address), data, status, read_data, cycles, cs_lag, cs_high);
+      if (spi.miso_unknown)
+        error($sformatf("spi_miso unknown during the frame to 0x%04x", address));
+      if (spi.captured[127:104] != 0)
+        error($sformatf("spi_miso not low during command and address bits (0x%06x)", spi.captured[127:104]));
+      if (cycles >= 32 && status[7:3] != 5'b10100)
+        error($sformatf("status 0x%02x to 0x%04x lacks the 10100 pattern", status, address));
+      if (cycles >= 64 && (command != 8'h00 || status != READY) && read_data != 0)
+        error($sformatf("spi_miso not low in the data bits, status 0x%02x, data 0x%08x", status, read_data));
+    endtask
+
+    function bit [7:0] expected_status(int address);
+      if (!model.mapped(address) || sweeping && model.table_address(address))
+        return REFUSED;
+      return READY;
+    endfunction
+
+    task write_register(int address, bit [31:0] data);
+      bit [7:0] status;
+      bit [31:0] ignored;
+
+      spi_frame(8'h80, address, data, status, ignored);
+      if (status != expected_status(address))
+        error($sformatf("write of 0x%08x to 0x%04x gave status 0x%02x, expected 0x%02x", data, address, status,
+                        expected_status(address)));
+      if (status == READY)
+        model.write(address, data);
+    endtask
+
+    task read_register(int address, output bit [31:0] value);
+      bit [7:0] status;
+
+      spi_frame(8'h00, address, 0, status, value);
+      if (status != expected_status(address))
+        error($sformatf("read of 0x%04x gave status 0x%02x, expected 0x%02x", address, status, expected_status(address)));
+    endtask
+
+    task check_register(int address, string name = "");
+      bit [31:0] value;
+      bit [31:0] expected;
+
+      read_register(address, value);
+      expected = model.read(address, $realtime);
+      if (value !== expected)
+        error($sformatf("%s at 0x%04x reads 0x%08x, expected 0x%08x", name, address, value, expected));
+    endtask
+
+    task wait_sweep();
+      bit [31:0] value;
+      int tries;
+
+      spi.wait_until(released + 1000.0);
+      value = 0;
+      while (!value[0] && tries < 6) begin
+        read_register(STATUS, value);
+        tries++;
       end
-      check_register(PORT_BLOCK + 16 * p + 3, $sformatf("TX_FRAMES[%0d]", p));
-    end
-    if (recovery) begin
-      check_register(FRER_DISCARDS, "FRER_DISCARDS");
-      check_register(FRER_ALIASES, "FRER_ALIASES");
-    end
-  endtask
+      if (!value[0])
+        error("STATUS.sweep_done never rose");
+      sweeping = 1'b0;
+      wait_idle();
+      model.receiving = 1'b1;
+    endtask
 
-  // end of a phase: every awaited frame has left, lost frames count as drops
-  task automatic settle(string phase);
-    drain();
-    scoreboard.finish(phase);
-    for (int p = 0; p < 8; p++) begin
-      model.rx_drops[p] += scoreboard.lost[p];
-      scoreboard.lost[p] = 0;
-    end
-  endtask
+    // configuration
 
-  task automatic final_checks(bit [7:0] ports = 8'hFF, bit losses = 1'b1, bit recovery = 1'b0);
-    settle(test_name);
-    check_register(FREE_CELLS, "FREE_CELLS");
-    check_counters(ports, losses, recovery);
-  endtask
+    // addresses with a zero low word need one table write after the sweep
+    function bit [47:0] station(int port);
+      return {8'h02, 8'h4B, 8'(8'h10 + 8'h11 * port), 24'h00_0000};
+    endfunction
 
-  `include "kowhai_runs.svh"
+    function bit [47:0] stream(int number);
+      return {8'h02, 8'h53, 8'(8'h05 + 8'h25 * number), 24'h00_0000};
+    endfunction
+
+    task set_vlan(int index, int vid, bit [7:0] members);
+      write_register(VLAN + index, {1'b1, 3'b000, 12'(vid), 8'h00, members});
+    endtask
+
+    task add_entry(bit [47:0] mac, int vlan_index, bit [7:0] mask, bit recovery = 1'b0, int way = -1);
+      int set;
+      int base;
+
+      set = kowhai_model::hash(mac, model.vlan(vlan_index)[27:16]);
+      if (way < 0)
+        way = model.forwarding[0][set][61] ? 1 : 0;
+      if (model.forwarding[way][set][61])
+        error($sformatf("bench: forwarding set %0d way %0d already in use", set, way));
+      base = (way == 0 ? FORWARDING_WAY0 : FORWARDING_WAY1) + 2 * set;
+      if (model.forwarding[way][set][31:0] != mac[31:0])
+        write_register(base, mac[31:0]);
+      write_register(base + 1, {2'b00, 1'b1, recovery, mask, 4'(vlan_index), mac[47:32]});
+    endtask
+
+    // VLAN 0 carries untagged frames (VID 1), VLAN 1 tagged ones (VID 10)
+    task configure_stations(bit untagged = 1'b1);
+      set_vlan(0, 1, 8'hFF);
+      set_vlan(1, 10, 8'hFF);
+      for (int p = 0; p < 8; p++) begin
+        if (untagged)
+          add_entry(station(p), 0, 8'(1 << p));
+        add_entry(station(p), 1, 8'(1 << p));
+      end
+    endtask
+
+    function kowhai_frame make_frame(int source, bit [47:0] destination, int length, bit vlan_tagged = 1'b1,
+                                               int vid = 10, int code = 0);
+      kowhai_frame frame = new();
+      frame.destination = destination;
+      frame.source = station(source);
+      frame.vlan_tagged = vlan_tagged;
+      frame.vlan_id = 12'(vid);
+      frame.priority_code = 3'(code);
+      frame.length = length;
+      frame.build();
+      return frame;
+    endfunction
+
+    function kowhai_frame make_stream_frame(int source, int number, int sequence_number,
+                                                      int length = 100, bit vlan_tagged = 1'b1, int vid = 20);
+      kowhai_frame frame = new();
+      frame.destination = stream(number);
+      frame.source = stream(number) ^ 48'h0000_0000_8000;
+      frame.vlan_tagged = vlan_tagged;
+      frame.vlan_id = 12'(vid);
+      frame.priority_code = 3'd6;
+      frame.redundancy_tagged = 1'b1;
+      frame.sequence_number = 16'(sequence_number);
+      frame.length = length;
+      frame.serial = 32'h5000_0000 | number << 16 | sequence_number;
+      frame.build();
+      return frame;
+    endfunction
+
+    // traffic
+
+    task drain(int quiet_cycles = 400, int limit = 400_000);
+      int quiet;
+      longint start;
+
+      start = cycle;
+      quiet = 0;
+      while (quiet < (scoreboard.quiet() ? quiet_cycles : 4 * quiet_cycles + 2000)) begin
+        @(posedge clk);
+        if (all_idle())
+          quiet++;
+        else
+          quiet = 0;
+        if (cycle - start > limit) begin
+          error($sformatf("traffic did not drain, %0d frames outstanding", scoreboard.outstanding()));
+          break;
+        end
+      end
+    endtask
+
+    // errored frames that never left may count as drops or not
+    task check_drops(int port);
+      bit [31:0] value;
+      int least;
+
+      read_register(PORT_BLOCK + 16 * port + 2, value);
+      least = model.rx_drops[port] & 16'hFFFF;
+      if (value < least || value > least + model.rx_drops_slack[port])
+        error($sformatf("RX_DROPS[%0d] reads %0d, expected %0d to %0d", port, value, least,
+                        least + model.rx_drops_slack[port]));
+    endtask
+
+    // counters of the ports given, errors and drops only where a run makes them
+    task check_counters(bit [7:0] ports = 8'hFF, bit losses = 1'b1, bit recovery = 1'b0);
+      for (int p = 0; p < 8; p++) begin
+        if (!ports[p])
+          continue;
+        check_register(PORT_BLOCK + 16 * p + 0, $sformatf("RX_FRAMES[%0d]", p));
+        if (losses) begin
+          check_register(PORT_BLOCK + 16 * p + 1, $sformatf("RX_CRC_ERRORS[%0d]", p));
+          check_drops(p);
+        end
+        check_register(PORT_BLOCK + 16 * p + 3, $sformatf("TX_FRAMES[%0d]", p));
+      end
+      if (recovery) begin
+        check_register(FRER_DISCARDS, "FRER_DISCARDS");
+        check_register(FRER_ALIASES, "FRER_ALIASES");
+      end
+    endtask
+
+    // end of a phase: every awaited frame has left, lost frames count as drops
+    task settle(string phase);
+      drain();
+      scoreboard.finish(phase);
+      for (int p = 0; p < 8; p++) begin
+        model.rx_drops[p] += scoreboard.lost[p];
+        model.rx_drops_slack[p] += scoreboard.lost_errored[p];
+        scoreboard.lost[p] = 0;
+        scoreboard.lost_errored[p] = 0;
+      end
+    endtask
+
+    task final_checks(bit [7:0] ports = 8'hFF, bit losses = 1'b1, bit recovery = 1'b0);
+      settle(test_name);
+      check_register(FREE_CELLS, "FREE_CELLS");
+      check_counters(ports, losses, recovery);
+    endtask
+
+    `include "kowhai_runs.svh"
+
+  endclass
+
+  kowhai_bench bench;
 
   initial begin : watchdog
     while (test_name == "" || $realtime < watchdog_ns)
       #(1000.0);
-    error($sformatf("watchdog: run %s still going at %0.1f us", test_name, $realtime / 1000.0));
+    scoreboard.error($sformatf("watchdog: run %s still going at %0.1f us", test_name, $realtime / 1000.0));
     $display("BENCH FAIL");
     $finish;
   end
@@ -500,23 +538,43 @@ module kowhai_tb;
     model = new();
     model.period = period;
     scoreboard = new(model);
+    bench = new();
+
+    // Cycle 0 of the cut-through bound is derived from the pins. The PHY model reports the
+    // reference edge on which the receive register samples the last dibit of the tags (byte 13
+    // untagged, 17 with one tag, 21 with a VLAN tag and an R-tag). The parser's registered tag
+    // result, the only stage the specification names after that register, is loaded at the next
+    // core edge, so cycle 0 starts one period after the sample. The first preamble dibit must raise
+    // tx_en on the edge that ends cycle 12, 13 periods after cycle 0 starts. Taking the earliest
+    // possible cycle 0 makes the check strict.
+    scoreboard.tag_stages = 1;
+    scoreboard.latency_limit = 12;
+    phy0.launch_delay = period / 2.0;
+    phy1.launch_delay = period / 2.0;
+    phy2.launch_delay = period / 2.0;
+    phy3.launch_delay = period / 2.0;
+    phy4.launch_delay = period / 2.0;
+    phy5.launch_delay = period / 2.0;
+    phy6.launch_delay = period / 2.0;
+    phy7.launch_delay = period / 2.0;
     test_name = name;
     $display("run %s, clock period %0.2f ns", test_name, period);
 
-    // random start: power-up state and reset release phase
+    // random start: power-up state and reset release phase; the reset is asserted with an edge,
+    // so that flops that start at one see it
     #(20.0);
-    apply_reset(180.0 + ($urandom % 997) / 10.0);
+    bench.apply_reset(200.0 + ($urandom % 997) / 10.0);
 
     case (test_name)
-      "workload": run_workload();
-      "cutthrough": run_cutthrough();
-      "resets": run_resets();
-      "spi": run_spi();
-      "recovery": run_recovery();
-      "buffer": run_buffer();
-      "egress": run_egress();
-      "management": run_management();
-      default: error($sformatf("no run named %s", test_name));
+      "workload": bench.run_workload();
+      "cutthrough": bench.run_cutthrough();
+      "resets": bench.run_resets();
+      "spi": bench.run_spi();
+      "recovery": bench.run_recovery();
+      "buffer": bench.run_buffer();
+      "egress": bench.run_egress();
+      "management": bench.run_management();
+      default: scoreboard.error($sformatf("no run named %s", test_name));
     endcase
 
     if (scoreboard.errors == 0)

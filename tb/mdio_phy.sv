@@ -18,7 +18,6 @@ module mdio_phy
   int         writes;
   int         reads;
   bit [4:0]   last_register;
-  bit [15:0]  last_data;
 
   assign mdio = drive_enable ? drive_value : 1'bz;
 
@@ -86,7 +85,6 @@ module mdio_phy
       end else if (position == 31) begin
         if (frame[29:28] == 2'b01 && frame[27:23] == ADDRESS) begin
           registers[frame[22:18]] = frame[15:0];
-          last_data = frame[15:0];
           writes++;
         end else if (reading)
           reads++;

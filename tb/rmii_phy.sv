@@ -13,13 +13,13 @@ module rmii_phy
   input  logic       tx_en
 );
 
-  // receive data is launched this long after the reference edge
-  localparam realtime LAUNCH_DELAY = 4.0;
+  // receive data is launched this long after the reference edge; the bench puts it on a core
+  // clock edge, which saves the simulator a time step
+  realtime     launch_delay = 5.0;
 
   kowhai_frame pending[$];
   realtime     start_after[$];
   int          gap_dibits = 48;
-  int          sent_frames;
 
   kowhai_frame current;
   byte unsigned stream[$];
@@ -60,7 +60,6 @@ module rmii_phy
     if (position == total + 1) begin
       position = -1;
       low_edges = 0;
-      sent_frames++;
       if (scoreboard != null)
         scoreboard.ingress_end(PORT, current, $realtime);
     end
@@ -83,8 +82,8 @@ module rmii_phy
       position = 0;
     end
 
-    #(LAUNCH_DELAY);
     if (position >= 0) begin
+      #(launch_delay);
       if (position < total) begin
         rxd = 2'(stream[position / 4] >> (2 * (position % 4)));
         crs_dv = 1'b1;
