@@ -2,10 +2,19 @@ include = "signoff/kowhai_chip.limits.toml"
 design = "design.json"
 patience = 3
 
+# a frozen copy of a layout can be judged while the flow runs on: -D layout=DIR
+[vars]
+synth = "build/kowhai_chip/synth"
+layout = "build/kowhai_chip/final"
+
 [files]
-synth = "build/kowhai_chip/synth/kowhai_chip.v"
-def = "build/kowhai_chip/final/kowhai_chip.def"
-gds = "build/kowhai_chip/final/kowhai_chip.gds"
+synth = "$synth/kowhai_chip.v"
+def = "$layout/kowhai_chip.def"
+gds = "$layout/kowhai_chip.gds"
+
+# the design holds about 50,000 cells on a 9 mm2 die; the release leaves the extra rules out too
+[decks]
+extra_rules = false
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -70,3 +79,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = []
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted by the flow after the floorplan"
+
+# activity of the full-rate load on every port, between the figures the run prints
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
