@@ -5,6 +5,49 @@ read_constraints
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
+# functional clock gates beside their registers
+# Placement leaves a gate near the logic of its enable, up to 1.5 mm from the
+# registers that it clocks, and the tree behind it then runs back across the
+# die and arrives late. Each gate is moved to the centre of its loads, gates
+# that drive other gates after those, and the rows are legalized before the
+# tree is built. The group gates of the test clock controller stay at the
+# core centre.
+set block [ord::get_db_block]
+set leaf_gates {}
+set upper_gates {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]] || [string match *u_test_clock* [$inst getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[lsearch -glob [lmap load $loads {[$load getMaster] getName}] sg13g2_*lgcp_*] >= 0} {
+    lappend upper_gates [list $inst $loads]
+  } else {
+    lappend leaf_gates [list $inst $loads]
+  }
+}
+foreach item [concat $leaf_gates $upper_gates] {
+  lassign $item inst loads
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    set box [$load getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  $inst setLocation [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]
+}
+puts "cts: [llength $leaf_gates] clock gates moved to their registers, [llength $upper_gates] to the gates they drive"
+detailed_placement
+
 # clock tree
 # IHP's cells allow a fanout of 8, which binds the tree as well, so leaf
 # clusters hold 8 sinks at most. A skew limit of 0 builds the tree without
@@ -25,7 +68,6 @@ set_propagated_clock [all_clocks]
 # changes. West and east have ten such registers against a fanout of 8, and
 # their last two go to the leaf nearest to the divider. Swaps are made only
 # between leaves of one ungated clock.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc clock_root {net} {
   while {true} {
@@ -132,9 +174,130 @@ foreach {side ports} $rmii_sides {
       incr placed
     }
   }
+
+  # The leaf now runs along the pad row, up to 1.5 mm, so its buffer moves
+  # to the middle of its registers, and it and the buffer ahead of it take
+  # the strongest size.
+  set strongest [[ord::get_db] findMaster [lindex $cts_buffers end]]
+  foreach leaf $leaves {
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + [$box xMin]}]
+        set sum_y [expr {$sum_y + [$box yMin]}]
+        incr loads
+      }
+    }
+    set driver [[$leaf getFirstOutput] getInst]
+    $driver setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
+    $driver swapMaster $strongest
+    set parent [[[$driver findITerm A] getNet] getFirstOutput]
+    if {$parent ne "NULL" && [string match sg13g2_buf_* [[[$parent getInst] getMaster] getName]]} {
+      [$parent getInst] swapMaster $strongest
+    }
+  }
   puts $leaf_report "side $side: [llength $sinks] registers on [llength $leaves] leaf nets: [lmap leaf $leaves {$leaf getName}]"
 }
 close $leaf_report
+
+# even out the branches
+# The builder balances the branches behind clock gates only roughly, and
+# their arrivals spread over 0.3 ns. A branch starts at a leaf buffer or at
+# a functional clock gate, and one that ends more than a buffer's delay
+# before the given percentile of all sinks gets a buffer ahead of it. Outer
+# branches go first, and a path takes at most one new buffer a round, so no
+# branch is pushed past the rest. Arrivals are read at the slow corner.
+proc branch_roots {iterm} {
+  set roots {}
+  set leaf ""
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      if {$leaf eq "" && [llength $roots] == 0} {
+        set leaf [$inst findITerm A]
+      }
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_*lgcp_* $master] && ![string match *u_test_clock* [$inst getName]]} {
+      lappend roots [$inst findITerm CLK]
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  if {$leaf ne ""} {
+    set roots [linsert $roots 0 $leaf]
+  }
+  return $roots
+}
+set trim_buffers 0
+for {set round 0} {$round < $trim_rounds} {incr round} {
+  estimate_parasitics -placement
+  set latest {}
+  set ancestors {}
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] < 0} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set roots [branch_roots [$inst findITerm [get_property $pin lib_pin_name]]]
+    if {[llength $roots] == 0} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    lappend arrivals $arrival
+    for {set level 0} {$level < [llength $roots]} {incr level} {
+      set root [lindex $roots $level]
+      if {![dict exists $latest $root] || [dict get $latest $root] < $arrival} {
+        dict set latest $root $arrival
+      }
+      dict set ancestors $root [lrange $roots $level+1 end]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  if {$round == 0} {
+    set trim_target [lindex $arrivals [expr {int($trim_percentile * [llength $arrivals])}]]
+  }
+  set early {}
+  dict for {root value} $latest {
+    if {$trim_target - $value > $trim_step} {
+      lappend early [list $root [llength [dict get $ancestors $root]]]
+    }
+  }
+  set trimmed {}
+  foreach item [lsort -integer -index 1 $early] {
+    set root [lindex $item 0]
+    set covered 0
+    foreach ancestor [dict get $ancestors $root] {
+      if {[dict exists $trimmed $ancestor]} {
+        set covered 1
+      }
+    }
+    if {$covered} {
+      continue
+    }
+    dict set trimmed $root 1
+    set inst [$root getInst]
+    set box [$inst getBBox]
+    set buffer [insert_buffer -buffer_cell $trim_buffer \
+      -load_pins [get_pins [$inst getName]/[[$root getMTerm] getName]] \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+      -buffer_name clock_trim -net_name clock_trim]
+    set_dont_touch $buffer
+  }
+  puts [format "cts: trim round %d, sinks %.3f to %.3f ns against %.3f, %d buffers" \
+    $round [lindex $arrivals 0] [lindex $arrivals end] $trim_target [dict size $trimmed]]
+  incr trim_buffers [dict size $trimmed]
+  if {[dict size $trimmed] == 0} {
+    break
+  }
+}
+detailed_placement
 
 estimate_parasitics -placement
 report_clock_latency > $reports_dir/cts_tree.rpt

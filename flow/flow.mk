@@ -7,6 +7,7 @@ FLOW_ENV := RESULTS_DIR=$(abspath $(BUILD)) NETLIST=$(abspath $(SYNTH_NETLIST)) 
 KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 SRAM_SIZES := 1024x64 512x64 1024x32 1024x16
 LAYOUT_LEFS := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(KIT_PLATFORM)/lef/sg13g2_io.lef $(KIT_PLATFORM)/lef/bondpad_70x70.lef \
@@ -18,7 +19,7 @@ KLAYOUT := klayout
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2
 OPENROAD := openroad
 
-.PHONY: floorplan place cts global_route route finish gds pictures eco
+.PHONY: floorplan place cts global_route route finish gds density pictures eco
 
 # one stage: its script reads the database of the stage before
 define pnr_stage
@@ -52,11 +53,13 @@ $(PNR_DIR)/7_scan_stitch.odb: $(PNR_DIR)/6_place_global.odb flow/scan_stitch.tcl
 	$(call pnr_stage,scan_stitch)
 
 $(BUILD)/scan_chains.tsv: $(PNR_DIR)/7_scan_stitch.odb
+	@true
 
 $(PNR_DIR)/8_place.odb: $(PNR_DIR)/7_scan_stitch.odb flow/place.tcl $(FLOW_COMMON) $(SDC)
 	$(call pnr_stage,place)
 
 $(PNR_DIR)/8_place.def: $(PNR_DIR)/8_place.odb
+	@true
 
 place: $(PNR_DIR)/8_place.odb
 
@@ -80,6 +83,7 @@ $(PNR_DIR)/12_finish.odb: $(PNR_DIR)/11_route.odb flow/finish.tcl $(FLOW_COMMON)
 	$(call pnr_stage,finish)
 
 $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v: $(PNR_DIR)/12_finish.odb
+	@true
 
 finish: $(PNR_DIR)/12_finish.odb
 
@@ -96,13 +100,22 @@ $(FINAL)/$(TOP).sealed.gds: $(FINAL)/$(TOP).merged.gds
 	  -rd input=$(abspath $<) -rd output=$(abspath $@) > $(PNR_LOGS)/seal_ring.log 2>&1 \
 	  || { tail -20 $(PNR_LOGS)/seal_ring.log; exit 1; }
 
-# The kit's Activ and poly fill had not ended after 12 minutes on this die
-# and held 31 GB, so only its metal fill is run here (5 minutes, 4.4 GB).
-$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).sealed.gds
-	$(KLAYOUT_KIT) -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(abspath $@) -rd no_activ \
-	  $(abspath $<) > $(PNR_LOGS)/fill.log 2>&1 || { tail -20 $(PNR_LOGS)/fill.log; exit 1; }
+# The kit's fill script had not finished its Activ and GatPoly step after 12
+# minutes on this die at 31 GB, and its metal fill left Metal2 under the
+# density limit, so the fill is our own and works in tiles.
+$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).sealed.gds flow/fill.py
+	$(KLAYOUT) -zz -r flow/fill.py -rd input=$(abspath $<) -rd output=$(abspath $@) \
+	  > $(PNR_LOGS)/fill.log 2>&1 || { tail -20 $(PNR_LOGS)/fill.log; exit 1; }
 
 gds: $(FINAL)/$(TOP).gds
+
+# the kit's density rules alone on the filled GDS
+DENSITY_DIR := $(BUILD)/density
+density: $(FINAL)/$(TOP).gds
+	@mkdir -p $(DENSITY_DIR)
+	python3 $(KIT_DRC) --path=$(abspath $<) --topcell=$(TOP) --density_only --density_thr=4 \
+	  --run_dir=$(abspath $(DENSITY_DIR)) > $(DENSITY_DIR)/density.log 2>&1; status=$$?; \
+	  grep -E 'Density %' $(DENSITY_DIR)/density.log; exit $$status
 
 # pictures of the placed and the routed chip
 $(PICTURES)/placed.png: $(PNR_DIR)/8_place.def flow/picture.tcl

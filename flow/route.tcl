@@ -37,7 +37,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_
 report_checks -path_delay max -group_path_count 5 -format end >> $report_file
 report_checks -path_delay min -group_path_count 5 -format end >> $report_file
 
-# worst ends by scene
+# worst ends and clock latency by scene
 set scene_report $reports_dir/route_scenes.rpt
 file delete $scene_report
 foreach scene $scenes {
@@ -45,4 +45,5 @@ foreach scene $scenes {
   puts $scene_file "scene $scene"
   close $scene_file
   report_checks -path_delay min_max -scenes $scene -format end -group_path_count 1 >> $scene_report
+  report_clock_latency -scenes $scene >> $scene_report
 }

@@ -99,63 +99,69 @@ dict for {inst group} $group_of {
 }
 
 # chain lengths
-# Each chain is first filled from the group of its own port, farthest from
-# the core centre first, and what a group has left over (all of the hub
-# group, which has no port) tops up the chains that are short, nearest first.
+# Shift pulses g0, g1, g2 and g3 in turn, 10 ns apart. Where a chain passes
+# from a flop of an earlier group into one of a later group, the later flop
+# takes the bit that the earlier one has just shifted in, and a bit is lost,
+# which no lockup latch cures at this stagger. Every crossing must therefore
+# go from a later group into an earlier one, so a chain runs from its highest
+# group down to the group of its port register. Groups are shared out from
+# g0 upwards, since a group can fill only chains that end in it or in an
+# earlier group: first the chains of its own ports, farthest from the core
+# centre first, then the short chains of earlier groups, nearest first.
 set pieces {}
 set length {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend length [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count)}]
   lappend pieces {}
 }
+set end_group [lmap end $chain_ends {dict get $group_of $end}]
 set left $group_size
-for {set group 0} {$group < 4} {incr group} {
-  set own {}
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set end [lindex $chain_ends $chain]
-    if {[dict get $group_of $end] == $group} {
-      lappend own [list $chain [distance [center $end] [list $core_cx $core_cy]]]
-      lset left $group [expr {[lindex $left $group] - 1}]
-    }
-  }
-  foreach item [lsort -real -decreasing -index 1 $own] {
-    set chain [lindex $item 0]
-    set take [expr {min([lindex $length $chain] - 1, [lindex $left $group])}]
-    lset pieces $chain [list [list $group $take]]
-    lset left $group [expr {[lindex $left $group] - $take}]
-  }
+foreach group [lsort -unique $end_group] {
+  lset left $group [expr {[lindex $left $group] - [llength [lsearch -all -exact $end_group $group]]}]
 }
-set offers {}
-for {set group 0} {$group < 4} {incr group} {
-  if {[lindex $left $group] == 0} {
-    continue
+proc filled {chain} {
+  set count 1
+  foreach piece [lindex $::pieces $chain] {
+    incr count [lindex $piece 1]
   }
+  return $count
+}
+for {set group 0} {$group < 4} {incr group} {
   set sum_x 0.0
   set sum_y 0.0
   foreach unit [lindex $units $group] {
     set sum_x [expr {$sum_x + [lindex $unit 0 0]}]
     set sum_y [expr {$sum_y + [lindex $unit 0 1]}]
   }
-  set count [llength [lindex $units $group]]
+  set count [expr {max(1, [llength [lindex $units $group]])}]
   set centroid [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set own {}
+  set earlier {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    lappend offers [list $group $chain [distance $centroid [center [lindex $chain_ends $chain]]]]
+    set end [center [lindex $chain_ends $chain]]
+    if {[lindex $end_group $chain] == $group} {
+      lappend own [list $chain [distance $end [list $core_cx $core_cy]]]
+    } elseif {[lindex $end_group $chain] < $group} {
+      lappend earlier [list $chain [distance $centroid $end]]
+    }
+  }
+  set order [concat [lsort -real -decreasing -index 1 $own] [lsort -real -index 1 $earlier]]
+  foreach item $order {
+    set chain [lindex $item 0]
+    set take [expr {min([lindex $length $chain] - [filled $chain], [lindex $left $group])}]
+    if {$take > 0} {
+      lset pieces $chain [linsert [lindex $pieces $chain] end [list $group $take]]
+      lset left $group [expr {[lindex $left $group] - $take}]
+    }
+  }
+  if {[lindex $left $group] > 0} {
+    error "scan_stitch: [lindex $left $group] flops of group $group fit no chain that ends in group $group or earlier"
   }
 }
-foreach offer [lsort -real -index 2 $offers] {
-  lassign $offer group chain
-  set filled 1
-  foreach piece [lindex $pieces $chain] {
-    incr filled [lindex $piece 1]
-  }
-  set take [expr {min([lindex $length $chain] - $filled, [lindex $left $group])}]
-  if {$take > 0} {
-    lset pieces $chain [linsert [lindex $pieces $chain] 0 [list $group $take]]
-    lset left $group [expr {[lindex $left $group] - $take}]
-  }
-}
-if {[lsort -unique $left] ne {0}} {
-  error "scan_stitch: flops left over after filling the chains: $left"
+
+# pieces from the highest group down to the port register's
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lset pieces $chain [lsort -integer -decreasing -index 0 [lindex $pieces $chain]]
 }
 
 # share each group among its pieces by location
@@ -268,6 +274,32 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chains $order
 }
 
+# order check
+# A chain that steps into a later group, ends elsewhere than at its port
+# register, or misses or repeats a flop stops the flow here.
+set seen {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set order [lindex $chains $chain]
+  if {[lindex $order end] ne [lindex $chain_ends $chain]} {
+    error "scan_stitch: chain $chain does not end at the register behind rmii${chain}_txd\[0\]"
+  }
+  set previous_group 4
+  foreach inst $order {
+    set group [dict get $group_of $inst]
+    if {$group > $previous_group} {
+      error "scan_stitch: chain $chain passes from group $previous_group into the later group $group at [$inst getName]"
+    }
+    if {[dict exists $seen $inst]} {
+      error "scan_stitch: [$inst getName] stands in chains [dict get $seen $inst] and $chain"
+    }
+    dict set seen $inst $chain
+    set previous_group $group
+  }
+}
+if {[dict size $seen] != $flop_count} {
+  error "scan_stitch: [dict size $seen] of $flop_count scan flops are on a chain"
+}
+
 # scan enable
 # Every scan enable pin is driven by the test clock controller's register
 # (scan_enable), through the balanced tree built after the stitch.
@@ -285,28 +317,37 @@ if {$scan_enable eq "NULL"} {
 }
 
 # stitch
-# A chain that changes group passes a lockup latch, open while the clock of
-# the group before it is low, so the next group takes the old bit however
-# the two trees are skewed.
+# Each crossing into an earlier group passes a lockup latch, open while the
+# clock of the later group is low. It holds the bit through that group's
+# pulse, so a capture pulse that reaches both groups together, however
+# skewed, also takes the old bit.
 set lockups 0
 set tie_master [$db findMaster $tie_high_master]
 set lockup_master_cell [$db findMaster $lockup_master]
 set chain_file [open $results_dir/scan_chains.tsv w]
 puts $chain_file "chain\tposition\tinstance\tgroup\tkind"
-set scan_in_master [$db findMaster $scan_in_buffer]
+set scan_in_master [$db findMaster $scan_in_gate]
+set test_mode [[[$block findInst u_pad_test_mode.u_cell] findITerm p2c] getNet]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # scan input on a branch of its own
-  # Hold repair for shift can then pad the way to the first flop without
-  # slowing the receive register on the same pad.
+  # The branch is gated with test_mode, so the functional mode, which holds
+  # test_mode low, sees no path from the receive pad to the first flop's
+  # scan input. The gate stands at the core edge beside the pad, so the pad
+  # net stays short and hold repair for shift pads the branch behind the
+  # gate for the latency of the group tree without costing the receive input
+  # its setup.
   set name scan_in_$chain
-  set buffer [odb::dbInst_create $block $scan_in_master ${name}_buffer]
+  set gate [odb::dbInst_create $block $scan_in_master ${name}_gate]
   set previous_net [odb::dbNet_create $block $name]
-  connect_pin $buffer A [lindex $chain_inputs $chain]
-  [$buffer findITerm X] connect $previous_net
-  lassign [center [lindex $chains $chain 0]] x y
-  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $buffer setPlacementStatus PLACED
+  connect_pin $gate A [lindex $chain_inputs $chain]
+  connect_pin $gate B $test_mode
+  [$gate findITerm X] connect $previous_net
+  lassign [center [[[lindex $chain_inputs $chain] getFirstOutput] getInst]] x y
+  set x [expr {min(max($x, [$core xMin] / $dbu + $row_height), [$core xMax] / $dbu - $row_height)}]
+  set y [expr {min(max($y, [$core yMin] / $dbu + $row_height), [$core yMax] / $dbu - $row_height)}]
+  $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $gate setPlacementStatus PLACED
   set previous NULL
   set position 0
   foreach inst [lindex $chains $chain] {

@@ -156,7 +156,7 @@ set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 s
 set chain_count 8
 set lockup_master sg13g2_dllrq_1
 set tie_high_master sg13g2_tiehi
-set scan_in_buffer sg13g2_buf_1
+set scan_in_gate sg13g2_and2_1
 set scan_enable_fanout 8
 set scan_enable_leaf_buffer sg13g2_buf_4
 set scan_enable_tree_buffer sg13g2_buf_8
@@ -166,8 +166,12 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_max_skew 0
+set trim_percentile 0.99
+set trim_step 0.09
+set trim_rounds 6
+set trim_buffer sg13g2_buf_2
 set repair_modes {func shift capture}
-set hold_margin 0.1
+set hold_margin 0.15
 
 # routing
 set signal_layers Metal2-Metal5
