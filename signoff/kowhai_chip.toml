@@ -85,3 +85,8 @@ reason = "scan flops, chains and lockup latches are inserted by the flow after t
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain crosses from one group clock to another"
