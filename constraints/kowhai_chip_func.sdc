@@ -21,6 +21,11 @@ create_clock -name spi_sclk -period 80 [get_ports spi_sclk]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# scan_enable samples scan_en & test_mode through two registers, so it holds 0
+# in this mode once reset has released and the quiet window has passed; without
+# it the scan data pins of every flop would be timed as live paths
+set_case_analysis 0 [get_pins {u_core.u_test_clock.scan_enable$_DFF_PN0_/Q}]
+
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -47,6 +52,7 @@ foreach {side ports} $rmii_inputs {
 # high, one reference period after the edge that launched the data, so setup
 # is checked at the second core edge and hold at the launching one
 set_multicycle_path -setup 2 -end -from [get_clocks rmii_refclk_*] -to [get_clocks clk]
+# hold stays on the launching edge of the sampled dibit
 set_multicycle_path -hold 1 -end -from [get_clocks rmii_refclk_*] -to [get_clocks clk]
 
 # rmii transmit
@@ -75,8 +81,11 @@ set_output_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports spi_miso]
 # and the held command, address and data are read only after them. One core
 # period bounds the skew of the held words against the toggle
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]
+# no hold relation between the unrelated SCLK and core clocks
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
+# the same bound from the core back to the SPI domain
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
+# no hold relation in this direction either
 set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
 
 # spi_cs_n also enters the core through a synchronizer. Its bound adds one core

@@ -24,6 +24,7 @@ foreach {port group} $port_groups {
 set scan_enable_register [get_cells u_core.u_test_clock.scan_enable*]
 set scan_enable_pins [concat [get_pins -hierarchical */SCE] [get_pins u_core.u_test_clock.u_gate*.u_cell/GATE]]
 set_multicycle_path -setup 4 -start -from $scan_enable_register -to $scan_enable_pins
+# hold is checked at the change edge itself
 set_multicycle_path -hold 3 -start -from $scan_enable_register -to $scan_enable_pins
 
 # other pins
@@ -33,4 +34,5 @@ set_multicycle_path -hold 3 -start -from $scan_enable_register -to $scan_enable_
 set other_inputs [get_ports {rst_n spi_cs_n spi_mosi mdio rmii*_rxd[1] rmii*_crs_dv rmii*_rx_er}]
 set other_outputs [get_ports {rmii*_txd[1] rmii*_tx_en rmii_refclk_* spi_miso irq pps mdc mdio}]
 set_max_delay 10.0 -ignore_clock_latency -from $other_inputs
+# two core periods for the outputs
 set_max_delay 20.0 -ignore_clock_latency -to $other_outputs

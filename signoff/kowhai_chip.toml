@@ -90,3 +90,45 @@ to_ns = "load_end_ns"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain crosses from one group clock to another"
+
+# the output pads' Liberty limits (0.6 to 2.6 pF, 1.2 ns) lie below the board's
+# 10 pF, which their delay tables cover
+[[timing.macro_pin]]
+name = ["u_pad_rmii*_txd*.u_cell/pad", "u_pad_rmii*_tx_en.u_cell/pad", "u_pad_rmii_refclk_*.u_cell/pad", "u_pad_mdc.u_cell/pad", "u_pad_mdio.u_cell/pad", "u_pad_spi_miso.u_cell/pad", "u_pad_irq.u_cell/pad", "u_pad_pps.u_cell/pad"]
+reason = "board load of 10 pF on every output pad, inside the range of the pad's delay tables"
+
+# test modes: the tester holds these pins static around each capture pulse
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["rst_n", "spi_cs_n", "spi_mosi", "rmii*_crs_dv", "rmii*_rx_er", "rmii*_rxd*"]
+reason = "in test modes reset bypasses its synchronizer and the tester holds reset, chip select, MOSI and the RMII receive pins static, scan-in aside, around each capture pulse"
+
+# functional mode
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.*"]
+reason = "rst_n clears the SPI domain asynchronously; SCLK does not run freely, so that domain has no reset synchronizer, and rst_n must be released at least 1 us before spi_cs_n falls"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+reason = "chip reset, released through the core's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["spi_cs_n"]
+reason = "chip select high arms the SPI slave after a reset, through a synchronizer into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mdio"]
+reason = "MDIO read data from the PHY, an outside pin"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_slave.req_toggle", "u_core.u_spi_slave.ack_toggle", "u_core.u_spi_slave.armed", "u_core.sweep_done"]
+reason = "request and acknowledge toggles of the SPI handshake, the armed flag and the sweep status, each through a two-register synchronizer"
