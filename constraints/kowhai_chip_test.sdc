@@ -17,6 +17,11 @@ foreach {port group} $port_groups {
   set_output_delay -clock scan_g$group -min 0.0 $scan_out
 }
 
+# the functional data pin of the receive register behind each scan-in pad is
+# never captured in these modes: shift takes the scan data pin, and the tester
+# holds the pin through the capture pulse, so only the scan path keeps a hold check
+set_false_path -hold -from [get_ports "rmii*_rxd\[0\]"] -to [get_pins "u_core.u_rx_port*.u_receiver.rxd_sample\[0\]*/D"]
+
 # scan enable tree
 # after each change of scan_enable the controller passes no group pulse for
 # four core cycles, so every scan flop and clock gate has four core periods to
