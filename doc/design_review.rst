@@ -5,8 +5,8 @@ Before design work the plan was reviewed independently of its writing, by
 working concrete cases through it. Every fault they could show is listed
 with its failing case, and the plan was fixed without easing a requirement. A
 second review of the fixed plan added DR-13 to DR-18. Testbench runs are named
-by their plusarg (``test=NAME``), and a run that does not exist yet is marked
-planned.
+by their plusarg (``test=NAME``). Every run named here passes on the RTL of
+the frozen design.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ planned.
      - Acceptance is provisional. An FCS error or RX_ER at frame end undoes the
        sequence bit. A copy decided before the first copy ends is still
        discarded, a stated limit.
-     - ``recovery`` run (planned), recovery message model
+     - ``recovery`` run, recovery message model
    * - DR-2
      - Chip select high, used as the SPI domain's reset, flips the request
        toggle back, so the core repeats a write with cleared data and read
@@ -34,28 +34,28 @@ planned.
      - Chip select clears only the bit counter and shift register. The toggles
        and held request are cleared by ``rst_n`` alone, with no SCLK reset
        synchronizer. Minimum times are stated and constrained.
-     - ``spi`` run (planned), sign-off crossings check
+     - ``spi`` run, sign-off crossings check
    * - DR-3
      - Admission counted descriptors. A port with closed gates filled the
        buffer, and a cut-through frame on the ring ran out of cells mid-frame.
      - high
      - A frame reserves 96 cells at its first cell and returns the rest at its
        end, or is dropped before writing. Queues have cell quotas.
-     - ``buffer`` run (planned)
+     - ``buffer`` run
    * - DR-4
      - A talker restarts its sequence from 0 at 40,000. Every frame is out of
        the window and the stream stays blocked.
      - medium
      - The entry keeps its last accept time, and an entry older than the reset
        time returns to take-any.
-     - ``recovery`` run (planned), recovery message model
+     - ``recovery`` run, recovery message model
    * - DR-5
      - A table read right after reset meets the 10 us sweep, and the
        turnaround shifts out stale data.
      - high
      - The status byte reports busy, refused or ready. Table access during the
        sweep is refused, and outside it every access fits the turnaround.
-     - ``resets`` and ``spi`` runs (planned)
+     - ``resets`` and ``spi`` runs
    * - DR-6
      - A runt ends in its first cell, where the byte count and reference count
        collide, and an R-tagged runt is freed before its enqueue and freed
@@ -63,7 +63,7 @@ planned.
      - medium
      - Such a frame gets an empty last cell with the error flag. A frame is
        freed only after its enqueue outcome is known.
-     - ``buffer`` run (planned), FREE_CELLS at 1,024 after every run
+     - ``buffer`` run, FREE_CELLS at 1,024 after every run
    * - DR-7
      - A capture pulse follows the last shift pulse by 10 ns while the scan
        enable pad fans out to 10,800 pins, and group gates with scan enable as
@@ -80,7 +80,7 @@ planned.
      - high
      - No length check in hardware. Guard bands are entries in the gate
        control lists.
-     - ``cutthrough`` run (planned), bound asserted on every uncontended frame
+     - ``cutthrough`` run, bound asserted on every uncontended frame
    * - DR-9
      - A 30 mA reference pad, a 16 mA data pad, a scan mux and 0.6 ns of skew
        use up the whole 12 ns transmit budget.
@@ -107,46 +107,51 @@ planned.
      - low
      - The entry keeps set[9:8] as a tag, and a mismatch passes the frame
        unrecovered and counts it.
-     - ``recovery`` run (planned)
+     - ``recovery`` run
    * - DR-13
      - Frames that bypass recovery (floods, unchecked streams) circulate the
        ring forever.
      - high
      - Ring block register. Exactly one bridge of the ring blocks unchecked
        frames at one ring port.
-     - ``recovery`` run (planned)
+     - ``recovery`` run
    * - DR-14
      - After an FCS error clears the sequence bit, the damaged copy returns on
        its own port each lap and is accepted every time.
      - high
      - Rollback memory of four records. The number is accepted again only from
-       another port, and once.
-     - ``recovery`` run (planned), recovery message model
+       another port, and once. The record is then marked used, not dropped, and
+       expires after the reset time, as the recovery models required.
+     - ``recovery`` run, recovery message model
    * - DR-15
      - All ports receive back-to-back 1,522-byte frames for their neighbour,
        aligned in time. With whole-frame release 256 cells are free when the
        next frames start, and six ports drop.
      - high
      - Unicast frames return each cell as soon as it has been sent.
-     - ``workload`` and ``buffer`` runs (planned)
+     - ``workload`` and ``buffer`` runs
    * - DR-16
      - ``rst_n`` pulses during an SPI frame, and the remaining bits are taken
        as a new command.
      - high
      - A flag set only by chip select high after reset enables requests.
-     - ``resets`` and ``spi`` runs (planned)
+     - ``resets`` and ``spi`` runs
    * - DR-17
      - The first frame after take-any is damaged, possibly in its sequence
        number. Its undo clears only the bit, rec_seq keeps the damaged number,
        and the following frames fall outside the window until the reset time.
      - medium
-     - An undo of a frame accepted in take-any restores take-any.
-     - ``recovery`` run (planned), recovery message model
+     - An undo that leaves the history window empty restores take-any. The
+       recovery models showed that restoring take-any for every frame accepted
+       in take-any lets a duplicate through.
+     - ``recovery`` run, recovery message model
    * - DR-18
      - The 12-bit millisecond stamp wraps after 4.1 s without a frame, so an
        old entry looks fresh and is not reset.
      - medium
      - A background scan sets take-any on every entry whose age has reached
        the reset time, visiting each entry at least once per millisecond.
-     - ``recovery`` run with the millisecond count preset near its wrap
-       (planned)
+     - ``recovery`` run (a stream idle past a 1 ms reset time reads take-any
+       within 1 ms). The 4,200 ms silence itself is not simulated, since the
+       millisecond count can't be preset from the pins and 4.1 s is about 410
+       million cycles. The pipeline model covers the scan.
