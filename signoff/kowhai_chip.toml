@@ -119,6 +119,12 @@ from = ["rst_n"]
 reason = "chip reset, released through the core's reset synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["spi_cs_n"]
+to = ["u_core.u_spi_slave.bit_count*", "u_core.u_spi_slave.shift_reg*", "u_core.u_spi_slave.frame_*", "u_core.u_spi_slave.read_ready", "u_core.u_spi_slave.spi_miso", "u_core.u_spi_slave.status_*"]
+reason = "chip select high clears the SPI transfer state asynchronously; the pin is timed against SCLK, and its release as a recovery path"
+
+[[crossing]]
 scheme = "reset"
 from = ["spi_cs_n"]
 reason = "chip select high arms the SPI slave after a reset, through a synchronizer into the core"
@@ -132,3 +138,13 @@ reason = "MDIO read data from the PHY, an outside pin"
 scheme = "synchroniser"
 from = ["u_core.u_spi_slave.req_toggle", "u_core.u_spi_slave.ack_toggle", "u_core.u_spi_slave.armed", "u_core.sweep_done"]
 reason = "request and acknowledge toggles of the SPI handshake, the armed flag and the sweep status, each through a two-register synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.hold_addr", "u_core.u_spi_slave.hold_wdata", "u_core.u_spi_slave.hold_write"]
+reason = "command, address and data held in the SPI domain, taken by the core only after the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.resp_data", "u_core.u_spi_slave.resp_refused"]
+reason = "read data and refusal held in the core, loaded into the SPI shift register only after the synchronized acknowledge toggle"

@@ -7,6 +7,7 @@ class kowhai_expectation;
   int             queue;
   realtime        tag_time;
   bit             may_drop;
+  bit             must_drop;
   bit             check_latency;
   byte unsigned   bytes[$];
 

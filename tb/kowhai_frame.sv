@@ -13,6 +13,7 @@ class kowhai_frame;
   bit          bad_fcs;
   int          receive_error_at = -1;
   int          truncate_at = -1;
+  bit [7:0]    refused;
   byte unsigned bytes[$];
 
   static int unsigned next_serial = 1;
@@ -37,6 +38,7 @@ class kowhai_frame;
     twin.bad_fcs = bad_fcs;
     twin.receive_error_at = receive_error_at;
     twin.truncate_at = truncate_at;
+    twin.refused = refused;
     twin.bytes = bytes;
     return twin;
   endfunction

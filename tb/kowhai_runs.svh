@@ -311,6 +311,48 @@ task reset_together();
   check_register(TOD_SET_SEC, "TOD_SET_SEC after both resets");
 endtask
 
+// capture mode: every group clock passes one pulse in four, so the reference pins run at an
+// eighth of the core clock and stay in phase
+task capture_clocks();
+  int rises[4];
+  bit [3:0] previous;
+  bit [3:0] pins;
+
+  scoreboard.reset_active = 1'b1;
+  reset_length = 200.0;
+  reset_done = 1'b0;
+  reset_request = 1'b1;
+  #(50.0);
+  test_mode = 1'b1;
+  @(posedge reset_done);
+  wait_cycles(20);
+
+  // pins are read on falling core edges, away from the edges that move them
+  previous = '0;
+  repeat (400) begin
+    @(negedge clk);
+    pins = {refclk_n6, refclk_n5, refclk_e, refclk_w};
+    if (pins != '0 && pins != '1)
+      error($sformatf("reference pins %b out of phase in capture mode", pins));
+    for (int i = 0; i < 4; i++)
+      if (pins[i] && !previous[i])
+        rises[i]++;
+    previous = pins;
+  end
+  foreach (rises[i])
+    if (rises[i] < 49 || rises[i] > 51)
+      error($sformatf("reference pin %0d rose %0d times in 400 core cycles of capture mode, expected 50", i,
+                      rises[i]));
+
+  fork
+    apply_reset(200.0);
+    begin
+      #(50.0);
+      test_mode = 1'b0;
+    end
+  join
+endtask
+
 task run_resets();
   bit [7:0] status;
   bit [31:0] value;
@@ -331,6 +373,7 @@ task run_resets();
   select_crossing();
   reset_host_clocking();
   reset_together();
+  capture_clocks();
   wait_sweep();
   final_checks(8'h00, 1'b0);
 endtask
@@ -342,6 +385,34 @@ task check_read_write(int address, bit [31:0] pattern, string name);
   check_register(address, {name, " at reset"});
   write_register(address, pattern | ~model.read_mask(address));
   check_register(address, {name, " after a write"});
+endtask
+
+// A frame whose bit 23 comes while the previous request is still in the core is ignored with
+// busy. Only a host that breaks the SCLK rate and the chip select times can get there. Bit 23 of
+// the second frame is sampled 13 ns after the last edge of the first, and the core needs at
+// least three core edges to answer.
+task busy_frame();
+  bit [7:0] status;
+  bit [31:0] value;
+  realtime half_period;
+  realtime lead;
+
+  check_register(ID, "ID before a busy frame");
+  half_period = spi.half_period;
+  lead = spi.lead;
+  spi.half_period = 0.25;
+  spi.lead = 0.5;
+  spi_frame(8'h80, TOD_SET_SEC, 32'h0000_B001, status, value, 64, 0.5);
+  if (status == READY)
+    model.write(TOD_SET_SEC, 32'h0000_B001);
+  else
+    error($sformatf("fast write before a busy frame gave status 0x%02x", status));
+  spi_frame(8'h80, TOD_SET_SEC, 32'h0000_B002, status, value, 64, 40.0, 0.5);
+  if (status != 8'hA4)
+    error($sformatf("write while a request is in the core gave status 0x%02x, expected busy 0xa4", status));
+  spi.half_period = half_period;
+  spi.lead = lead;
+  check_register(TOD_SET_SEC, "TOD_SET_SEC after a busy frame");
 endtask
 
 task run_spi();
@@ -461,6 +532,7 @@ task run_spi();
     model.write(TOD_SET_SEC, 32'h0000_7070);
   check_register(TOD_SET_SEC, "TOD_SET_SEC after a frame of 72 cycles");
   check_register(ID, "ID after a frame of 72 cycles");
+  busy_frame();
 
   final_checks(8'h00, 1'b0);
 endtask
@@ -628,6 +700,22 @@ task recovery_take_any();
   wait_port_idle(7);
   settle("take-any undo");
   check_recovery_entry(handle, "after take-any was restored");
+
+  // a table write sets take-any while a damaged frame is still arriving, so its undo changes
+  // only the rollback memory, and the copy from the other ring restarts the entry
+  damaged = make_stream_frame(0, 2, 502, 600);
+  damaged.bad_fcs = 1'b1;
+  damaged.build();
+  send(0, damaged);
+  while (scoreboard.in_flight_frame[0] != damaged)
+    @(posedge clk);
+  write_register(RECOVERY_TABLE + 2 * handle + 1, model.recovery[handle][63:32] | 32'h0001_0000);
+  wait_port_idle(0);
+  check_recovery_entry(handle, "after an undo in take-any");
+  send(7, make_stream_frame(7, 2, 502));
+  wait_port_idle(7);
+  settle("undo in take-any");
+  check_recovery_entry(handle, "after a restart from the rollback record");
 endtask
 
 // two streams on one handle: the second passes without recovery and counts as an alias
@@ -864,6 +952,21 @@ task run_buffer();
   send(6, make_frame(6, station(1), 1540, 1'b1));
   drain();
 
+  // a 16-byte runt to every port, then long frames on every port, so that the cells each
+  // reader gave back after a one-cell frame are written again
+  for (int p = 0; p < 8; p++) begin
+    frame = make_frame((p + 1) % 8, station(p), 64, 1'b0);
+    frame.truncate_at = 16;
+    frame.build();
+    send((p + 1) % 8, frame, $realtime + 400.0 * p);
+  end
+  drain();
+  start = $realtime + 200.0;
+  for (int p = 0; p < 8; p++)
+    repeat (2)
+      send(p, make_frame(p, station((p + 3) % 8), 1000, 1'b0), start);
+  drain();
+
   // R-tagged runts on four ports at once, so that recovery requests queue up, then intact copies
   start = $realtime + 200.0;
   for (int p = 0; p < 4; p++) begin
@@ -922,8 +1025,18 @@ task gate_lists();
   longint cycle_length;
   longint since;
   longint position;
-  int checked;
+  int checked[8];
+  int port;
   bit [7:0] protected_gate;
+
+  // port 0 opens every gate from 500 to 2,000 cycles into each cycle, and its last entry
+  // differs from the second, so that the order of entries after each restart shows
+  write_register(GATE_TABLE + 128 * 0 + 0, {8'h00, 24'd500});
+  write_register(GATE_TABLE + 128 * 0 + 1, {8'hFF, 24'd1500});
+  write_register(GATE_TABLE + 128 * 0 + 2, {8'h00, 24'd2000});
+  write_register(GATE_CONTROL + 8 * 0 + 1, 6);
+  write_register(GATE_CONTROL + 8 * 0 + 2, 100_000);
+  write_register(GATE_CONTROL + 8 * 0 + 3, 40_000);
 
   // pps rises at the second rollover, which anchors the time of day to the bench clock
   write_register(TOD_SET_SEC, 5);
@@ -941,34 +1054,133 @@ task gate_lists();
   write_register(GATE_CONTROL + 8 * 4 + 2, 100_000);
   write_register(GATE_CONTROL + 8 * 4 + 3, 40_000);
   write_register(GATE_CONTROL + 8 * 4, 32'h0000_0201);
+  write_register(GATE_CONTROL + 8 * 0, 32'h0000_0201);
   base = anchor + 100_000.0;
 
   // low priority at half the window's capacity, so that its queue never overflows
   scoreboard.clear_statistics();
-  for (int k = 0; k < 8; k++)
+  for (int k = 0; k < 8; k++) begin
     send(1, make_frame(1, station(4), 100, 1'b1, 10, 1), base + 1000.0 + 20_000.0 * k);
+    send(5, make_frame(5, station(0), 100, 1'b1, 10, 0), base + 1000.0 + 20_000.0 * k);
+  end
   for (int k = 0; k < 4; k++)
     send(2, make_frame(2, station(4), 64, 1'b1, 10, 7), base + 5000.0 + 37_000.0 * k);
   settle("gate lists");
 
   foreach (scoreboard.egress_log[i]) begin
-    if (scoreboard.egress_log[i].port != 4)
+    port = scoreboard.egress_log[i].port;
+    if (port != 0 && port != 4)
       continue;
-    checked++;
-    if (!gate_was_open(4, scoreboard.egress_log[i].queue, scoreboard.egress_log[i].start, base, cycle_length))
-      error($sformatf("port 4 started a queue %0d frame at %0.1f ns with its gate closed",
+    checked[port]++;
+    if (!gate_was_open(port, scoreboard.egress_log[i].queue, scoreboard.egress_log[i].start, base, cycle_length))
+      error($sformatf("port %0d started a queue %0d frame at %0.1f ns with its gate closed", port,
                       scoreboard.egress_log[i].queue, scoreboard.egress_log[i].start));
 
     // the guard band keeps low priorities out of the queue 7 window
     since = longint'((scoreboard.egress_log[i].stop - base) / period);
     position = since % cycle_length;
-    if (scoreboard.egress_log[i].queue != model.queue_of(7) && position < 1000 - 16)
+    if (port == 4 && scoreboard.egress_log[i].queue != model.queue_of(7) && position < 1000 - 16)
       error($sformatf("port 4 was still sending a queue %0d frame %0d cycles into the protected window",
                       scoreboard.egress_log[i].queue, position));
   end
-  if (checked != 12)
-    error($sformatf("port 4 sent %0d frames through its gate list, expected 12", checked));
+  if (checked[4] != 12 || checked[0] != 8)
+    error($sformatf("ports 4 and 0 sent %0d and %0d frames through their gate lists, expected 12 and 8", checked[4],
+                    checked[0]));
   write_register(GATE_CONTROL + 8 * 4, 32'h0);
+  write_register(GATE_CONTROL + 8 * 0, 32'h0);
+endtask
+
+function kowhai_frame refused_frame(int source, int destination, int code);
+  kowhai_frame frame = make_frame(source, station(destination), 64, 1'b1, 10, code);
+  frame.refused = 8'(1 << destination);
+  return frame;
+endfunction
+
+// frames sent by a port since the last clear, against the order expected
+function void check_order(int port, int unsigned expected[$], string name);
+  int unsigned order[$];
+  foreach (scoreboard.egress_log[i])
+    if (scoreboard.egress_log[i].port == port)
+      order.push_back(scoreboard.egress_log[i].serial);
+  if (order != expected)
+    error($sformatf("%s: port %0d sent %p, expected %p", name, port, order, expected));
+endfunction
+
+// Ports 0, 2 and 6 hold their frames with transmit disabled. Port 6 fills queue 2 after one
+// frame has gone through it, so that its slots wrap, and takes two frames in queue 1. On ports 0
+// and 2 a frame of 13 cells uses up a quota of 8 cells in queue 1 or 2, and later frames find
+// only those queues closed.
+task queue_limits();
+  kowhai_frame frame;
+  int unsigned sent[8][$];
+
+  send(1, make_frame(1, station(6), 64, 1'b1, 10, 4));
+  drain();
+  write_register(PORT_ENABLE, 32'h0000_BAFF);
+  write_register(PORT_BLOCK + 8 + 1, 8);
+  write_register(PORT_BLOCK + 8 + 2, 8);
+  write_register(PORT_BLOCK + 16 * 2 + 8 + 2, 8);
+  scoreboard.clear_statistics();
+
+  for (int k = 0; k < 4; k++) begin
+    frame = make_frame(1, station(6), 64 + 16 * k, 1'b1, 10, 4 + k % 2);
+    sent[6].push_back(frame.serial);
+    send(1, frame);
+  end
+  frame = make_frame(5, station(0), 200, 1'b1, 10, 2);
+  sent[0].push_back(frame.serial);
+  send(5, frame);
+  frame = make_frame(5, station(0), 200, 1'b1, 10, 4);
+  sent[0].push_front(frame.serial);
+  send(5, frame);
+  frame = make_frame(3, station(2), 200, 1'b1, 10, 5);
+  sent[2].push_back(frame.serial);
+  send(3, frame);
+  wait_port_idle(1);
+  wait_port_idle(3);
+  wait_port_idle(5);
+
+  // queue 2 of port 6 is full, queue 1 takes two
+  send(1, refused_frame(1, 6, 5));
+  for (int k = 0; k < 2; k++) begin
+    frame = make_frame(4, station(6), 80, 1'b1, 10, 2 + k);
+    sent[6].push_back(frame.serial);
+    send(4, frame);
+  end
+
+  // port 0: queues 1 and 2 refuse, 3 and 0 accept
+  send(5, refused_frame(5, 0, 3));
+  send(5, refused_frame(5, 0, 5));
+  frame = make_frame(5, station(0), 64, 1'b1, 10, 6);
+  sent[0].push_front(frame.serial);
+  send(5, frame);
+  frame = make_frame(5, station(0), 64, 1'b1, 10, 0);
+  sent[0].push_back(frame.serial);
+  send(5, frame);
+
+  // port 2: queue 2 refuses every time, 3 and 0 accept
+  send(3, refused_frame(3, 2, 4));
+  frame = make_frame(3, station(2), 64, 1'b1, 10, 7);
+  sent[2].push_front(frame.serial);
+  send(3, frame);
+  send(3, refused_frame(3, 2, 5));
+  frame = make_frame(3, station(2), 64, 1'b1, 10, 1);
+  sent[2].push_back(frame.serial);
+  send(3, frame);
+  send(3, refused_frame(3, 2, 4));
+  send(3, refused_frame(3, 2, 5));
+  wait_idle();
+  wait_cycles(200);
+
+  // strict priority empties the queues from the highest, each in its own order
+  write_register(PORT_ENABLE, 32'h0000_FFFF);
+  settle("queue limits");
+  check_order(0, sent[0], "quota");
+  check_order(2, sent[2], "quota");
+  check_order(6, sent[6], "queue depth");
+  write_register(PORT_BLOCK + 8 + 1, 128);
+  write_register(PORT_BLOCK + 8 + 2, 128);
+  write_register(PORT_BLOCK + 16 * 2 + 8 + 2, 128);
 endtask
 
 task run_egress();
@@ -979,6 +1191,7 @@ task run_egress();
   wait_sweep();
   configure_stations(1'b0);
   add_entry(group, 1, 8'b0110_0111);
+  queue_limits();
   strict_priority();
   gate_lists();
 

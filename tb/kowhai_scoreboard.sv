@@ -144,7 +144,8 @@ class kowhai_scoreboard;
       item.check_latency = !egress_busy[egress] && expected[egress].size() == 0
                            && !model.gcl_enabled(egress) && model.registers[16'h0004][8 + egress]
                            && egress_last_end[egress] + 96 * period <= cycle_zero;
-      item.may_drop = allow_drops || drop_ports[egress];
+      item.must_drop = frame.refused[egress];
+      item.may_drop = allow_drops || drop_ports[egress] || item.must_drop;
       expected[egress].push_back(item);
     end
   endfunction
@@ -190,6 +191,9 @@ class kowhai_scoreboard;
       return;
     end
     item = expected[port][found];
+    if (item.must_drop)
+      error($sformatf("port %0d sent %s from port %0d, which its queue had to refuse", port, item.frame.describe(),
+                      item.ingress));
 
     // frames of one queue leave in the order of their lookups
     for (int i = found - 1; i >= 0; i--) begin

@@ -549,14 +549,6 @@ module kowhai_tb;
     // possible cycle 0 makes the check strict.
     scoreboard.tag_stages = 1;
     scoreboard.latency_limit = 12;
-    phy0.launch_delay = period / 2.0;
-    phy1.launch_delay = period / 2.0;
-    phy2.launch_delay = period / 2.0;
-    phy3.launch_delay = period / 2.0;
-    phy4.launch_delay = period / 2.0;
-    phy5.launch_delay = period / 2.0;
-    phy6.launch_delay = period / 2.0;
-    phy7.launch_delay = period / 2.0;
     test_name = name;
     $display("run %s, clock period %0.2f ns", test_name, period);
 

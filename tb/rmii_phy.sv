@@ -13,9 +13,8 @@ module rmii_phy
   input  logic       tx_en
 );
 
-  // receive data is launched this long after the reference edge; the bench puts it on a core
-  // clock edge, which saves the simulator a time step
-  realtime     launch_delay = 5.0;
+  // the previous dibit is held this long after the reference edge
+  realtime     hold_time = 2.0;
 
   kowhai_frame pending[$];
   realtime     start_after[$];
@@ -28,6 +27,9 @@ module rmii_phy
   int          tag_dibit;
   int          error_first;
   int          low_edges = 1000;
+  logic [1:0]  next_rxd;
+  logic        next_crs_dv;
+  logic        next_rx_er;
 
   initial begin
     rxd = 2'b00;
@@ -83,17 +85,29 @@ module rmii_phy
     end
 
     if (position >= 0) begin
-      #(launch_delay);
       if (position < total) begin
-        rxd = 2'(stream[position / 4] >> (2 * (position % 4)));
-        crs_dv = 1'b1;
-        rx_er = position >= error_first && position < error_first + 4;
+        next_rxd = 2'(stream[position / 4] >> (2 * (position % 4)));
+        next_crs_dv = 1'b1;
+        next_rx_er = position >= error_first && position < error_first + 4;
       end else begin
-        rxd = 2'b00;
-        crs_dv = 1'b0;
-        rx_er = 1'b0;
+        next_rxd = 2'b00;
+        next_crs_dv = 1'b0;
+        next_rx_er = 1'b0;
       end
       position++;
+
+      // Outside the valid window the lines carry the complement of the next dibit, so that a
+      // register sampling on the wrong core edge takes wrong data. The new dibit goes in on the
+      // falling reference edge, which at the 100 MHz core clock is the 10 ns limit itself, and
+      // so only after the registers clocked on that core edge have sampled.
+      #(hold_time);
+      rxd = ~next_rxd;
+      crs_dv = ~next_crs_dv;
+      rx_er = ~next_rx_er;
+      @(negedge refclk);
+      rxd = next_rxd;
+      crs_dv = next_crs_dv;
+      rx_er = next_rx_er;
     end
   end
 
