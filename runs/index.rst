@@ -1,0 +1,46 @@
+Runs
+====
+
+One row a run that decided something. Slack figures are sign-off's where a
+sign-off ran, else the flow's own report after routing. Area is standard-cell
+area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 01
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 50,730 cells
+     - :doc:`01_queue_count`
+   * - 02
+     - sealed GDS (placeholder lookup)
+     - +0.22
+     -
+     - -0.06 (shift, capture)
+     - 0
+     - 0 (router)
+     - 61,584 cells before scan
+     - :doc:`02_stand_in_layout`
+   * - 03
+     - filled GDS, whole sign-off
+     - +0.056
+     - 0
+     - -0.458 (shift, capture), +0.093 (func)
+     - 0
+     - 0 (kit deck)
+     - @AREA03@
+     - :doc:`03_first_signoff`
