@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-kowhai-tsn is delivered as a complete chip, a 2.65 mm square die with a 90-pad
+kowhai-tsn is delivered as a complete chip, a 2.954 mm square die with a 90-pad
 ring, seal ring and fill, for the package and board of the previous
 generation. These notes cover what the board, the PHYs and the host software
 must provide. Pins, registers and frame rules are specified in
@@ -121,6 +121,18 @@ Software rules
   PTP_NS, and reading them again if the bit is set by then.
 - MDIO_CMD is written only while MDIO_STATUS.busy is clear.
 - Table accesses are not attempted before sweep_done.
+
+Test
+----
+
+The tester drives ``clk`` at 100 MHz and holds ``test_mode`` high. In shift,
+``scan_en`` is high, ``rst_n`` high and ``spi_cs_n`` low, because chip select
+high clears the SPI transfer registers, which sit on two of the chains. Chain
+k enters at ``rmiik_rxd[0]`` and leaves at ``rmiik_txd[0]``. Inputs other
+than the scan inputs, and the scan inputs themselves around a capture pulse,
+are changed only in the quiet core cycles that follow each change of
+``scan_en``, and are held through every pulse. The constraints of the test
+modes rely on that protocol.
 
 Hand-off
 --------

@@ -155,7 +155,10 @@ hold buffers are estimated at 3% of the cell area against the 8% limit.
 Area and die size
 -----------------
 
-The cell estimate below stands until the first synthesis replaces it.
+The table below is the estimate from which the first floorplan was sized. The
+first synthesis counted far more (see the run record on the queue count), so
+the queues per port were set to four, and the core is sized by the flow from
+the netlist itself.
 
 ============================================  ======  ===========  ======
 Unit                                          Copies  Cells each   Total
@@ -187,6 +190,13 @@ Around the core, each side has 48 um for the core power ring and the pad
 connections, 180 um of pad height and 40 um for the seal ring (25 um edge box,
 the ring itself and 4.9 um spacing to active area). The die is therefore
 2,114 + 2 x 268 = 2,650 um square.
+
+Measured. The synthesized netlist holds 51,198 cells (49,060 logic cells,
+12,823 flops) with four queues per port. After the scan swap the standard
+cells and macros take 52.9% of a core of 2,232 um, which the floorplan script
+derives from the netlist's own area. The ring sits 360 um inside the die edge
+(70 um for the seal ring, 70 um bond pads, 180 um pads and a 40 um margin for
+the core ring), so the die is 2,954 um square (run 03).
 
 The west and east sides hold 26 pads. Abutted at their 80 um width with two
 180 um corners and the seal ring, they need 2,520 um, so the die is core-limited
