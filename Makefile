@@ -16,7 +16,7 @@ FINAL := $(BUILD)/final
 VIEWS := $(BUILD)/views
 
 .DEFAULT_GOAL := views
-.PHONY: synth placed equivalence early floorplan-check ci signoff views FORCE
+.PHONY: synth placed equivalence early floorplan-check ci ci-function ci-layout signoff views FORCE
 FORCE:
 
 include tools/tools.mk
@@ -70,27 +70,39 @@ $(REFERENCE): $(STAMPS)/reference.sha256
 	@mkdir -p $(@D)
 	$(call reference,$(TOP),$@,$(RTL)) > $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
 
-equivalence_inputs := $(REFERENCE) $(PLACED)/$(TOP).v $(EQUIV_JOB) tools/tools.mk
+equivalence_inputs := $(REFERENCE) $(PLACED)/$(TOP).v $(EQUIV_JOB) $(EQUIV_INPUTS) tools/tools.mk
 
 $(BUILD)/equiv/placed.pass: $(STAMPS)/equivalence.sha256
-	$(call check_equivalence,$(BUILD)/equiv/placed,$(REFERENCE),$(PLACED)/$(TOP).v,$(BUILD)/synth/stages)
+	$(call check_equivalence,$(BUILD)/equiv/placed,$(REFERENCE),$(PLACED)/$(TOP).v)
 	touch $@
 
 equivalence: $(BUILD)/equiv/placed.pass
 
 # constraints and floorplan of the placed design
+SIGNOFF_CORES := 4
+
 early: $(PLACED)/$(TOP).def
-	signoff run $(SIGNOFF_CONFIG) --early $<
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/early --early $<
 
 floorplan-check: $(PLACED)/entry.def $(PLACED)/$(TOP).def
 	RESULTS_DIR=$(abspath $(BUILD)) ENTRY_DEF=$(PLACED)/entry.def PLACED_DEF=$(PLACED)/$(TOP).def $(call run_pnr,scripts/check_floorplan.tcl)
 
+# continuous integration
+# the function checks and the flow to the stitched placement run side by
+# side. The flow writes to a results folder of its own (CI_BUILD), so that it
+# never meets a layout run in build/$(TOP)
+CI_BUILD := build/ci
+
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	$(MAKE) placed
-	$(MAKE) early
-	$(MAKE) floorplan-check
-	$(MAKE) equivalence
+	@mkdir -p $(CI_BUILD)
+	$(MAKE) --no-print-directory -j2 --output-sync=target BUILD=$(CI_BUILD) ci-function ci-layout
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/function --only lock,design,bench,mutants,coverage
+
+ci-layout:
+	$(MAKE) --no-print-directory placed
+	$(MAKE) --no-print-directory -k early floorplan-check equivalence
 
 # sign-off of the routed design and the project's own checks
 OWN_CHECKS := floorplan-check test-clock four-state clock-tree-check scan-shift-sim shift-ir

@@ -468,4 +468,7 @@ if {$imbalance > 5.0} {
   error "scan_stitch: chains differ by [format %.2f $imbalance] %"
 }
 
+# the new buffers, gates and latches join the supply nets
+global_connect
+
 save_stage 7_scan_stitch

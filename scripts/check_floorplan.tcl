@@ -200,24 +200,122 @@ foreach inst [$block getInsts] {
   }
 }
 
+# scan inputs
+# the scan input passes a gate that test_mode opens, so the functional mode
+# sees no path from the receive pad to the first scan flop. Buffers that a
+# repair put in front of the gate are looked through
+proc source_net {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+set test_mode_net [pad_net test_mode p2c]
+set gated_inputs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $scan_in_gate} {
+    continue
+  }
+  set sources [lmap pin {A B} {source_net [[$inst findITerm $pin] getNet]}]
+  set position [lsearch -exact $sources $test_mode_net]
+  if {$test_mode_net ne "NULL" && $position >= 0} {
+    dict set gated_inputs [lindex $sources [expr {1 - $position}]] [[$inst findITerm X] getNet]
+  }
+}
+
+# shift groups
+# a flop belongs to the group whose gate in the test clock controller its
+# clock comes from. Groups pulse in turn, so a chain may only step from a
+# later group into an earlier one, and only through a lockup latch on the
+# clock of the group that it leaves
+set net_groups {}
+foreach inst [$block getInsts] {
+  if {[string match *u_test_clock* [$inst getName]] && [string match sg13g2_*lgcp_* [[$inst getMaster] getName]] \
+      && [regexp {u_gate(\d)} [$inst getName] -> group]} {
+    dict set net_groups [[$inst findITerm GCLK] getNet] $group
+  }
+}
+result [expr {[lsort [dict values $net_groups]] eq {0 1 2 3}}] "group clock gates [lsort [dict values $net_groups]] found"
+
+proc clock_group {net} {
+  if {$net eq "NULL"} {
+    return -1
+  }
+  if {[dict exists $::net_groups $net]} {
+    return [dict get $::net_groups $net]
+  }
+  dict set ::net_groups $net -1
+  set group -1
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      set group [clock_group [[$inst findITerm CLK] getNet]]
+    } elseif {![regexp {^sg13g2_(s?df|dl)} $master]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set group [expr {max($group, [clock_group [$iterm getNet]])}]
+        }
+      }
+    }
+  }
+  dict set ::net_groups $net $group
+  return $group
+}
+
 set lengths {}
 set stitched 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length 0
   set last NULL
   set visited {}
-  set sinks [scan_sinks [pad_net rmii${chain}_rxd0 p2c]]
+  set scan_input NULL
+  set pad_output [pad_net rmii${chain}_rxd0 p2c]
+  if {[dict exists $gated_inputs $pad_output]} {
+    set scan_input [dict get $gated_inputs $pad_output]
+  }
+  result [expr {$scan_input ne "NULL"}] "chain $chain: rmii${chain}_rxd\[0\] enters through a $scan_in_gate opened by test_mode"
+  set sinks [scan_sinks $scan_input]
+  set previous_group -1
+  set latch_group -1
+  set crossings 0
+  set bad_crossings {}
   while {[llength $sinks] == 1} {
     set inst [lindex $sinks 0]
     if {[dict exists $visited $inst]} {
       break
     }
     dict set visited $inst 1
-    if {[[$inst getMaster] getName] ne $lockup_master} {
+    if {[[$inst getMaster] getName] eq $lockup_master} {
+      set latch_group [clock_group [[$inst findITerm GATE_N] getNet]]
+    } else {
+      set group [clock_group [[$inst findITerm CLK] getNet]]
+      if {$group < 0} {
+        lappend bad_crossings "[$inst getName] has no group clock"
+      } elseif {$previous_group >= 0 && $group != $previous_group} {
+        incr crossings
+        if {$group > $previous_group} {
+          lappend bad_crossings "[$inst getName] steps from group $previous_group into the later group $group"
+        } elseif {$latch_group != $previous_group} {
+          lappend bad_crossings "[$inst getName] follows group $previous_group without a lockup latch on that group's clock"
+        }
+      }
+      set previous_group $group
+      set latch_group -1
       incr length
       set last $inst
     }
     set sinks [scan_sinks [[$inst findITerm Q] getNet]]
+  }
+  result [expr {[llength $bad_crossings] == 0}] "chain $chain: $crossings group crossings, each into an earlier group through a lockup latch"
+  foreach problem [lrange $bad_crossings 0 4] {
+    puts "  $problem"
   }
   set ends_at_pad [expr {$last ne "NULL" && [[$last findITerm Q] getNet] eq [pad_net rmii${chain}_txd0 c2p]}]
   result [expr {[llength $sinks] == 0 && $ends_at_pad}] "chain $chain: $length flops from rmii${chain}_rxd\[0\] to the rmii${chain}_txd\[0\] register"
