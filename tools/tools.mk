@@ -19,20 +19,22 @@ SIM := poppy
 # equivalence
 # the checker refuses inputs reached through a link and inputs in its own
 # folder, so each job runs in the resolved build folder with its inputs one
-# level below
+# level below. Both inputs are copies that equiv_inputs.py prepares
 EQUIV := eqcheck
 EQUIV_JOB := tools/equiv.yaml
-EQUIV_WALL_S := 1800
+EQUIV_INPUTS := tools/equiv_inputs.py
+EQUIV_HELD_PADS := rst_n,test_mode,scan_en
+EQUIV_SCAN_ENABLE := u_core.u_test_clock.scan_enable
+EQUIV_WALL_S := 900
 comma := ,
 EQUIV_LIBS = $(subst $() ,$(comma) ,$(foreach lib,$(STDCELL_SLOW_LIB) $(IO_SLOW_LIB) $(SRAM_SLOW_LIBS),'$(lib)'))
 reference = $(SYNTH) ref --top $(1) --lib $(STDCELL_SLOW_LIB) --lib $(IO_SLOW_LIB) $(addprefix --lib ,$(SRAM_SLOW_LIBS)) \
   --threads 4 -o $(2) $(3)
 define check_equivalence
 rm -rf $(1) && mkdir -p $(1)/in
-cp $(2) $(1)/in/reference.v
+python3 $(EQUIV_INPUTS) --reference $(2) --netlist $(3) --out $(1)/in \
+  --pads $(EQUIV_HELD_PADS) --scan-enable $(EQUIV_SCAN_ENABLE)
 cp $(2).boxes $(1)/in/reference.v.boxes
-cp $(3) $(1)/in/netlist.v
-sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|@HINTS@|$(abspath $(4))|' \
-  -e 's|@WALL@|$(EQUIV_WALL_S)|' $(EQUIV_JOB) > $(1)/job.yaml
+sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|@WALL@|$(EQUIV_WALL_S)|' $(EQUIV_JOB) > $(1)/job.yaml
 cd $$(realpath $(1)) && $(EQUIV) --config job.yaml
 endef
