@@ -42,5 +42,14 @@ area without fill.
      - -0.458 (shift, capture), +0.093 (func)
      - 0
      - 0 (kit deck)
-     - @AREA03@
+     - 1.403 mm2, 49,060 logic cells
      - :doc:`03_first_signoff`
+   * - 04
+     - stitched placement (CI)
+     -
+     -
+     -
+     -
+     -
+     - 12,821 scan flops
+     - :doc:`04_ci`
