@@ -37,7 +37,18 @@ RTL, not on this proof. The scan stitch also left 4,716 supply pins of its new
 buffers, gates and latches open until global routing, which the floorplan
 check caught. The stitch now joins them to the supplies before it saves.
 
-Surviving mutants that the testbench can't reach are listed with their
-reasons in the testbench record of the mutants run: a reset of a register
-that is cleared at every SFD before use, scan-mode-only changes, and three
-conditions that the probes of all eight runs never saw.
+The mutants that survive are listed here with their reasons, as weaknesses
+of the testbench that stay open:
+
+- ``rmii_receiver`` ``receive_error`` never reset: the register is cleared at
+  every SFD before it is read, so no pin shows it.
+- the scan enable stuck at 0 on a clock gate's test pin, and the shift side
+  of the test controller's quiet window: scan mode only, which the RTL bench
+  can't drive because the RTL has no chains.
+- ``rmii_clock_divider`` sample strobe inverted: the sample registers still
+  load on the right edge, and the one extra cycle of receive latency stays
+  within the 12-cycle bound at the pins.
+- ``cell_writer`` flush of an accepted one-cell frame, ``rx_port`` lookup
+  condition, ``frame_reader`` busy term: probes for each mutant's exact
+  condition never fired in any of the eight runs. That is evidence from the
+  runs, not a proof that the conditions are unreachable.
