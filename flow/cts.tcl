@@ -66,8 +66,9 @@ set_propagated_clock [all_clocks]
 # The divider register and the transmit output registers of a side are moved
 # onto the divider's leaf by swapping sinks between leaves, so no fanout
 # changes. West and east have ten such registers against a fanout of 8, and
-# their last two go to the leaf nearest to the divider. Swaps are made only
-# between leaves of one ungated clock.
+# their last two go to the nearest leaf that clocks registers alone, since a
+# net that also drives a clock gate sits higher in the tree. Swaps are made
+# only between leaves of one ungated clock.
 set dbu [$block getDbUnitsPerMicron]
 proc clock_root {net} {
   while {true} {
@@ -125,6 +126,7 @@ foreach {side ports} $rmii_sides {
       if {$net eq [lindex $leaves 0] || $driver eq "NULL" \
           || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] \
           || [lsearch [lmap iterm [$net getITerms] {[$iterm getMTerm] getName}] CLK] < 0 \
+          || [lsearch -glob [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}] sg13g2_*lgcp_*] >= 0 \
           || [clock_root $net] ne $root} {
         continue
       }
@@ -175,24 +177,25 @@ foreach {side ports} $rmii_sides {
     }
   }
 
-  # The leaf now runs along the pad row, up to 1.5 mm, so its buffer moves
-  # to the middle of its registers, and it and the buffer ahead of it take
-  # the strongest size.
-  set strongest [[ord::get_db] findMaster [lindex $cts_buffers end]]
-  foreach leaf $leaves {
-    set sum_x 0.0
-    set sum_y 0.0
-    set loads 0
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isInputSignal]} {
-        set box [[$iterm getInst] getBBox]
-        set sum_x [expr {$sum_x + [$box xMin]}]
-        set sum_y [expr {$sum_y + [$box yMin]}]
-        incr loads
-      }
+  # On a side with several ports the divider's leaf now runs along the pad
+  # row, up to 1.5 mm, so its buffer moves to the middle of its registers,
+  # and it and the buffer ahead of it take the strongest size. A leaf of one
+  # port stays short and as built.
+  set leaf [lindex $leaves 0]
+  set xs {}
+  set ys {}
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
     }
+  }
+  if {[llength $ports] > 1} {
+    set strongest [[ord::get_db] findMaster [lindex $cts_buffers end]]
     set driver [[$leaf getFirstOutput] getInst]
-    $driver setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
+    $driver setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
     $driver swapMaster $strongest
     set parent [[[$driver findITerm A] getNet] getFirstOutput]
     if {$parent ne "NULL" && [string match sg13g2_buf_* [[[$parent getInst] getMaster] getName]]} {
@@ -205,36 +208,32 @@ close $leaf_report
 
 # even out the branches
 # The builder balances the branches behind clock gates only roughly, and
-# their arrivals spread over 0.3 ns. A branch starts at a leaf buffer or at
-# a functional clock gate, and one that ends more than a buffer's delay
-# before the given percentile of all sinks gets a buffer ahead of it. Outer
-# branches go first, and a path takes at most one new buffer a round, so no
-# branch is pushed past the rest. Arrivals are read at the slow corner.
+# their arrivals spread over 0.3 ns. A branch starts at any buffer or
+# functional clock gate below a group gate, and one whose latest sink ends
+# more than a buffer's delay before the given percentile of all sinks gets
+# a buffer ahead of it. Outer branches go first, and a path takes at most
+# one new chain a round, of as many buffers as fit in the gap at the longest
+# delay that one buffer adds, so no branch is pushed past the rest.
+# Arrivals are read at the slow corner.
 proc branch_roots {iterm} {
   set roots {}
-  set leaf ""
   set net [$iterm getNet]
   while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
     set inst [[$net getFirstOutput] getInst]
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_buf_* $master]} {
-      if {$leaf eq "" && [llength $roots] == 0} {
-        set leaf [$inst findITerm A]
-      }
-      set net [[$inst findITerm A] getNet]
+      set pin [$inst findITerm A]
     } elseif {[string match sg13g2_*lgcp_* $master] && ![string match *u_test_clock* [$inst getName]]} {
-      lappend roots [$inst findITerm CLK]
-      set net [[$inst findITerm CLK] getNet]
+      set pin [$inst findITerm CLK]
     } else {
       break
     }
-  }
-  if {$leaf ne ""} {
-    set roots [linsert $roots 0 $leaf]
+    lappend roots $pin
+    set net [$pin getNet]
   }
   return $roots
 }
-set trim_buffers 0
+set trim_cells {}
 for {set round 0} {$round < $trim_rounds} {incr round} {
   estimate_parasitics -placement
   set latest {}
@@ -281,22 +280,28 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
     if {$covered} {
       continue
     }
-    dict set trimmed $root 1
     set inst [$root getInst]
     set box [$inst getBBox]
-    set buffer [insert_buffer -buffer_cell $trim_buffer \
-      -load_pins [get_pins [$inst getName]/[[$root getMTerm] getName]] \
-      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
-      -buffer_name clock_trim -net_name clock_trim]
-    set_dont_touch $buffer
+    set count [expr {max(1, int(($trim_target - [dict get $latest $root]) / $trim_buffer_delay))}]
+    dict set trimmed $root $count
+    for {set link 0} {$link < $count} {incr link} {
+      set buffer [insert_buffer -buffer_cell $trim_buffer \
+        -load_pins [get_pins [$inst getName]/[[$root getMTerm] getName]] \
+        -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+        -buffer_name clock_trim -net_name clock_trim]
+      lappend trim_cells $buffer
+    }
   }
-  puts [format "cts: trim round %d, sinks %.3f to %.3f ns against %.3f, %d buffers" \
+  puts [format "cts: trim round %d, sinks %.3f to %.3f ns against %.3f, %d branches" \
     $round [lindex $arrivals 0] [lindex $arrivals end] $trim_target [dict size $trimmed]]
-  incr trim_buffers [dict size $trimmed]
   if {[dict size $trimmed] == 0} {
     break
   }
 }
+foreach buffer $trim_cells {
+  set_dont_touch $buffer
+}
+puts "cts: [llength $trim_cells] trim buffers"
 detailed_placement
 
 estimate_parasitics -placement

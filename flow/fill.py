@@ -14,7 +14,7 @@ import pya
 # bar stands in a gap beside an Activ square.
 ACTIV_FILL = (1, 22)
 GATPOLY_FILL = (5, 22)
-METAL_SPACE = 0.45
+METAL_SPACE = 0.43
 MIN_WIDTH = 1.0
 PIECE_PITCH = 4.55
 TRACK_PITCH = {"x": 0.48, "y": 0.42}
@@ -149,14 +149,20 @@ for y in range(frame.bottom, frame.top, tile):
                                 pya.Vector(um(space), um(space)), untouched)
             free = parts + untouched
             last = number + 1 == len(PATTERNS) or PATTERNS[number + 1][0] != spec
-            # What the patterns leave is cut into pieces on a 4.55 um grid and
-            # kept where it is at least the fill width across. Cutting off the
-            # narrow parts can leave a thin neck or a piece too close to the
-            # next, and such pieces are dropped.
+            # What the patterns leave is cut into pieces on a 4.55 um grid, and
+            # each piece at least the fill width across is kept as a rectangle,
+            # the widest one that it splits into. Cutting off the narrow parts
+            # can leave two pieces too close to each other, and those are
+            # dropped.
             if last and spec != "feol":
-                rest = (free & pieces).sized(-um(MIN_WIDTH / 2)).sized(um(MIN_WIDTH / 2)) & pieces
-                faults = rest.width_check(um(MIN_WIDTH)).polygons(1) + rest.space_check(um(space)).polygons(1)
-                scratch.shapes(layout.layer(spec[0], 22)).insert(rest.not_interacting(faults))
+                rest = ((free & pieces).sized(-um(MIN_WIDTH / 2)).sized(um(MIN_WIDTH / 2)) & pieces).merged()
+                kept = rest.rectangles()
+                for polygon in rest.non_rectangles().each():
+                    parts = [part.bbox() for part in polygon.decompose_trapezoids(pya.Polygon.TD_htrapezoids)]
+                    kept.insert(max(parts, key=lambda box: min(box.width(), box.height())))
+                kept = kept.with_bbox_min(um(MIN_WIDTH), None)
+                faults = kept.space_check(um(space)).polygons(1)
+                scratch.shapes(layout.layer(spec[0], 22)).insert(kept.not_interacting(faults))
     print(f"fill: rows up to {(y + tile) * dbu:.0f} um done, {time.time() - started:.0f} s")
 
 # flatten the fill into the top cell
@@ -166,7 +172,9 @@ for layer in layers:
     shapes = pya.Region(scratch.begin_shapes_rec(index))
     top.shapes(index).insert(shapes)
     print(f"fill: {layer[0]}/{layer[1]} {shapes.count()} boxes, {shapes.area() * dbu * dbu:.0f} um2")
-layout.delete_cell_rec(scratch.cell_index())
+layout.delete_cell(scratch.cell_index())
+for cell, _ in pattern_cells:
+    layout.delete_cell(cell.cell_index())
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False

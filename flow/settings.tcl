@@ -170,6 +170,7 @@ set trim_percentile 0.99
 set trim_step 0.09
 set trim_rounds 6
 set trim_buffer sg13g2_buf_2
+set trim_buffer_delay 0.12
 set repair_modes {func shift capture}
 set hold_margin 0.15
 

@@ -53,3 +53,12 @@ area without fill.
      -
      - 12,821 scan flops
      - :doc:`04_ci`
+   * - 05
+     - filled GDS (flow reports only)
+     - -0.90
+     -
+     - +0.08 (fast)
+     - 1,472 edges
+     - 0 (router)
+     - 2.77% hold buffers
+     - :doc:`05_skew_fill`
