@@ -96,3 +96,9 @@ output_ns = [0.0, 50.0]        # against the falling edge, so valid 80 - 50 = 30
 [[goal]]
 figure = "bench_cycles_per_byte"
 max = 8.0
+
+# the outline frozen with the RTL: a 2,232 um core at 53% starting utilization
+# and 360 um from core to die edge on each side, so a 2,954 um square die
+[[goal]]
+figure = "die_area_um2"
+max = 8726116.0
