@@ -24,6 +24,7 @@ include tools/simulate.mk
 -include tools/own_checks.mk
 -include flow/flow.mk
 -include model/model.mk
+-include units.mk
 
 # content stamps
 # a stage depends on the stamp of its inputs. The stamp is rewritten only when
