@@ -155,29 +155,54 @@ hold buffers are estimated at 3% of the cell area against the 8% limit.
 Area and die size
 -----------------
 
-The table below is the estimate from which the first floorplan was sized. The
-first synthesis counted far more (see the run record on the queue count), so
-the queues per port were set to four, and the core is sized by the flow from
-the netlist itself.
+The chip is planned at its measured size of about 51,000 cells (50,975 in the
+flat netlist of ``make synth``), which is the cell count at RTL freeze and lies
+under the ceiling of 62,000 cells in the sign-off limits. The table gives the
+first estimate of each unit, from which the first floorplan was sized, beside
+the count of the unit synthesized alone with a 10 ns clock (``make
+unit-cells`` at commit bf2f29a, on the RTL of the freeze). Pads and macros
+count as one cell each.
 
-============================================  ======  ===========  ======
-Unit                                          Copies  Cells each   Total
-============================================  ======  ===========  ======
-rx_port                                       8       1,100        8,800
-tx_port without queues                        8       1,150        9,200
-egress queues (8 per port, 4 deep)            8       600          4,800
-fwd_lookup with VLAN table                    1       1,800        1,800
-frer                                          1       900          900
-cell_buffer and gcl_reader                    1       1,800        1,800
-regs, counters, SPI, MDIO                     1       2,800        2,800
-tod, test clock controller, resets, pads      1       900          900
-total                                                              31,000
-============================================  ======  ===========  ======
+==========================================  ======  ========  ========  ========  ========
+Unit                                        Copies  Estimate  Estimate  Measured  Measured
+                                                    each      total     each      total
+==========================================  ======  ========  ========  ========  ========
+rx_port                                     8       1,100     8,800     1,405     11,240
+tx_port without queues                      8       1,150     9,200     1,183     9,464
+egress queues (4 deep)                      8       600       4,800     1,057     8,456
+fwd_lookup with VLAN table                  1       1,800     1,800     3,665     3,665
+frer                                        1       900       900       2,676     2,676
+cell_buffer and gcl_reader                  1       1,800     1,800     6,850     6,850
+regs, counters, SPI, MDIO                   1       2,800     2,800     8,580     8,580
+tod, test clock controller, resets, pads    1       900       900       667       667
+total                                                         31,000              51,598
+==========================================  ======  ========  ========  ========  ========
 
-About 10,800 of these are flops. A scan flop (sg13g2_sdfrbpq_1) takes 63.5 um2,
-and other cells average about 11 um2, so the standard cells take 0.908 mm2. The
-nine macros take 1.459 mm2, together 2.367 mm2. At 53% starting utilization the
-core needs 4.47 mm2, a square of 2,114 um.
+The estimate of the egress queues was made for eight queues per port, and the
+count is of the four that the chip has. The rx_port figure is the mean of the
+eight copies, which differ in ``PORT_INDEX`` and count 1,394 to 1,410 cells.
+The tx_port and fwd_lookup rows are the whole unit less the egress_queues and
+frer that it holds. The register row holds regs (7,569), spi_slave (656),
+mdio_master (353) and the SPI clock inverter and mux, and the last row holds
+tod (527), the test clock controller (34), the reset synchronizer (4), four
+RMII clock dividers of 3 cells and the 90 pads.
+
+The units add up to 623 cells more than the flat netlist. Each unit alone
+buffers its own ports (about 450 buffers), and the flat netlist drops 21
+registers whose outputs the core leaves unread (16 in the receive ports, 4 in
+regs and 1 in the lookup).
+
+The register map grew most (by 5,780 cells), because regs keeps every port's
+gate list base time and cycle, queue quotas, PTP stamps and frame counters in
+its 2,927 flops. The buffer and gate list row follows (by 5,050, with the next
+switch time of every port in gcl_reader), then the egress queues (by 3,656 with
+half the queues) and the lookup with recovery (by 3,641, from the selection
+among eight 48-bit requests and the registers at every macro output).
+
+Of the estimate, about 10,800 cells are flops. A scan flop (sg13g2_sdfrbpq_1)
+takes 63.5 um2, and other cells average about 11 um2, so the standard cells
+take 0.908 mm2. The nine macros take 1.459 mm2, together 2.367 mm2. At 53%
+starting utilization the core needs 4.47 mm2, a square of 2,114 um.
 
 Starting utilization is the area of standard cells and macros over the core
 area, measured on the netlist that enters global placement, after the flops
