@@ -135,6 +135,48 @@ module test_clock_controller_tb;
     end
   end
 
+  // tester's held pin
+  // The pin stands for a scan input rmii*_rxd[0]. As the tester's protocol
+  // allows, it changes only in the second to fifth cycle after a change of
+  // scan_en, and in every later cycle while scan_en stays high. Entering test
+  // mode opens no window, because the controller gives none there.
+  logic scan_in = 1'b0;
+  logic tester_scan_en = 1'b0;
+  logic tester_test_mode = 1'b0;
+  int since_scan_en = 100;
+  int held_changes = 0;
+
+  always @(negedge clk) begin
+    #1ns;
+    if (test_mode !== tester_test_mode) begin
+      since_scan_en = 100;
+    end else if (scan_en !== tester_scan_en) begin
+      since_scan_en = 0;
+    end else if (since_scan_en < 100) begin
+      since_scan_en++;
+    end
+    tester_scan_en = scan_en;
+    tester_test_mode = test_mode;
+    if (test_mode && since_scan_en >= 2 && (scan_en || since_scan_en <= 5) && $urandom_range(0, 1)) begin
+      scan_in = !scan_in;
+      if (!scan_en) begin
+        held_changes++;
+      end
+    end
+  end
+
+  // the functional and capture constraints hold scan_enable at 0
+  scan_enable_low: assert property (@(posedge clk) disable iff (!rst_n)
+      !$past(scan_en && test_mode, 2) |-> !scan_enable)
+    else fail("scan_enable high, but scan_en and test_mode were not both high two edges before");
+
+  // a capture pulse is seen at the falling clock edge that ends it
+  wire capture_pulse = test_mode && !scan_enable && group_clk === 4'b1111;
+
+  held_through_capture: assert property (@(negedge clk) disable iff (!rst_n)
+      capture_pulse |-> $stable(scan_in) ##1 $stable(scan_in))
+    else fail("scan input changed within half a cycle of a capture pulse");
+
   task automatic run_edges(input int count);
     repeat (count) @(negedge clk);
   endtask
@@ -192,12 +234,12 @@ module test_clock_controller_tb;
     test_mode = 1'b0;
     run_edges(12);
 
-    if (shift_pulses < 100 || capture_pulses < 20 || func_edges < 40 || changes < 100) begin
-      fail($sformatf("too little exercised: %0d shift, %0d capture, %0d functional edges, %0d changes",
-                     shift_pulses, capture_pulses, func_edges, changes));
+    if (shift_pulses < 100 || capture_pulses < 20 || func_edges < 40 || changes < 100 || held_changes < 20) begin
+      fail($sformatf("too little exercised: %0d shift, %0d capture, %0d functional edges, %0d changes, %0d held pin changes",
+                     shift_pulses, capture_pulses, func_edges, changes, held_changes));
     end
-    $display("shift pulses %0d, capture pulses %0d, functional edges %0d, mode changes %0d",
-             shift_pulses, capture_pulses, func_edges, changes);
+    $display("shift pulses %0d, capture pulses %0d, functional edges %0d, mode changes %0d, held pin changes %0d",
+             shift_pulses, capture_pulses, func_edges, changes, held_changes);
     if (errors == 0) begin
       $display("TEST PASS");
     end else begin
