@@ -466,6 +466,65 @@ from the PHY is valid 300 ns after ``mdc`` rises. It passes a two-register
 synchronizer and is used about 370 ns after the rise, after the 8.7 ns of the
 ``mdc`` pad and 1.9 ns of the ``mdio`` input pad.
 
+Timing exceptions
+-----------------
+
+Each multicycle or false path inside one clock holds only while the design or
+the tester keeps the rule given with it in the constraints. The table names
+the assertion or bench that checks each rule. The RMII assertions stand in
+``kowhai_timing_tb``, which wraps ``kowhai_tb`` and repeats all of its runs,
+because the sign-off bench must not reach inside the design. At the divider,
+``rmii_sample`` must be high exactly in the core cycle that ends one reference
+period after a rising reference edge, and ``rmii_launch`` exactly in the cycle
+that ends half a period after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Exception
+     - Modes
+     - Checked by
+   * - RMII receive, setup at the second core edge after the launching
+       reference edge and hold at that edge
+     - func
+     - ``kowhai_timing_tb``: ``sample_phase`` for each divider,
+       ``receive_strobe`` and ``receive_data`` for each port
+   * - RMII transmit, hold against the launch edge after the rising
+       reference edge
+     - func
+     - ``kowhai_timing_tb``: ``launch_phase`` for each divider,
+       ``transmit_strobe`` for each port
+   * - No hold check from ``rmii*_rxd[0]`` to the functional data pin of
+       ``rxd_sample[0]``
+     - shift, capture
+     - Scan shift simulation for shift. For capture only the tester's rule is
+       checked, by ``held_through_capture`` in the test clock controller's
+       testbench on a modelled scan input
+   * - Scan enable tree, setup at four core periods and hold at the change
+       edge
+     - shift, capture
+     - Quiet window check in the test clock controller's testbench
+   * - ``scan_enable`` held at 0 by case analysis
+     - func, capture
+     - ``scan_enable_low`` and the functional mode check in the test clock
+       controller's testbench
+   * - Other tester pins bounded at one core period in and two out
+     - shift, capture
+     - Not checked
+   * - ``irq``, ``pps``, ``mdc`` and ``mdio`` bounded at two core periods
+     - func
+     - Not checked for the 20-cycle rule. The MDIO PHY model checks only that
+       ``mdc`` stays high and low for 160 ns
+
+No testbench drives the chip in capture, so the tester's holding of the scan
+inputs and other pins through a capture pulse is checked only against the test
+clock controller. The SPI, reset and MDIO input bounds lie between unrelated
+clocks or come from asynchronous pins, and are not part of this table. Every
+assertion in the table was seen to fail once on a copy of the RTL with a strobe
+moved off its phase, a shorter quiet window or the ``test_mode`` gate removed,
+and ``tests/rmii_timing/self_test.py`` repeats the RMII cases.
+
 Test
 ----
 
