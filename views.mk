@@ -133,3 +133,20 @@ views-self-test: $(VIEWS)/read_back.txt
 	$(call damaged_view,$(SLOW_SPEF),$(call read_back_spef,$(SELF_TEST)/$(SLOW_SPEF)/views,$(SELF_TEST)/$(SLOW_SPEF),$(firstword $(VIEW_CORNERS))),spef); \
 	$(call damaged_view,$(TOP).gds,$(call read_back_gds,$(SELF_TEST)/$(TOP).gds/views,$(SELF_TEST)/$(TOP).gds),gds); \
 	test $$refused -eq 1
+
+# pad order and scan chains for the integration notes
+# LAYOUT_NAME names the layout in the generated files, for example the run
+# that built it.
+LAYOUT_NAME ?= the layout in $(FINAL)
+SCAN_CHAINS ?= $(BUILD)/scan_chains.tsv
+BOND_PAD_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+
+.PHONY: pad-order chain-table
+
+pad-order: | $(if $(view_layout),$(FINAL)/$(TOP).def)
+	python3 scripts/pad_order.py --def $(FINAL)/$(TOP).def --bond-lef $(BOND_PAD_LEF) \
+	  --layout-name "$(LAYOUT_NAME)" --out doc/pad_order.rst
+
+chain-table: | $(if $(view_layout),$(FINAL)/$(TOP).v $(SCAN_CHAINS))
+	python3 scripts/chain_table.py --chains $(SCAN_CHAINS) --netlist $(FINAL)/$(TOP).v \
+	  --layout-name "$(LAYOUT_NAME)" --out doc/chains.rst
