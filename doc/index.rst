@@ -8,4 +8,6 @@ kowhai-tsn
    interface
    stream_recovery
    integration
+   pad_order
+   chains
    design_review
