@@ -150,3 +150,15 @@ pad-order: | $(if $(view_layout),$(FINAL)/$(TOP).def)
 chain-table: | $(if $(view_layout),$(FINAL)/$(TOP).v $(SCAN_CHAINS))
 	python3 scripts/chain_table.py --chains $(SCAN_CHAINS) --netlist $(FINAL)/$(TOP).v \
 	  --layout-name "$(LAYOUT_NAME)" --out doc/chains.rst
+
+# timing and drop excerpts of a sign-off run, one file a mode
+# RUN_NAME names the run in the excerpts, for example run 06.
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+OWN_OUT ?= $(BUILD)/own_checks
+REPORTS := runs/reports
+
+.PHONY: report-excerpts
+
+report-excerpts:
+	@test -n "$(RUN_NAME)" || { echo 'report-excerpts: RUN_NAME names the run, for example RUN_NAME="run 06"'; exit 1; }
+	python3 scripts/report_excerpts.py --signoff $(SIGNOFF_OUT) --own $(OWN_OUT) --run-name "$(RUN_NAME)" --out $(REPORTS)
