@@ -100,7 +100,7 @@ def pad_rows(die, components, pad_nets, size):
     return rows
 
 
-def write_table(rows, command, layout_name, out):
+def write_table(rows, die, command, layout_name, out):
     count = sum(len(side_rows) for side_rows in rows.values())
     out.write("Pad order\n=========\n\n")
     paragraphs = [
@@ -111,7 +111,9 @@ def write_table(rows, command, layout_name, out):
     ]
     for paragraph in paragraphs:
         out.write(textwrap.fill(paragraph, 78) + "\n\n")
-    out.write(f"The ring holds {count} pads.\n\n")
+    sides = ", ".join(f"{len(rows[side])} on the {side}" for side in SIDES)
+    out.write(textwrap.fill(f"The ring holds {count} pads ({sides}) on a die of {die[2] - die[0]:.1f} x "
+                            f"{die[3] - die[1]:.1f} um.", 78) + "\n\n")
     out.write(".. list-table::\n   :header-rows: 1\n   :widths: 22 8 24 16 20 10 10 8\n\n")
     header = ["Side", "Position", "Pad instance", "Pin", "Pad cell", "Bond x", "Bond y", "Kind"]
     out.write("".join(f"   {'*' if index == 0 else ' '} - {title}\n" for index, title in enumerate(header)))
@@ -136,7 +138,7 @@ def main():
     if not any(rows.values()):
         sys.exit(f"pad_order: {args.def_file} has no bond pads")
     with open(args.out, "w") as out:
-        write_table(rows, args.command, args.layout_name, out)
+        write_table(rows, die, args.command, args.layout_name, out)
 
 
 if __name__ == "__main__":
