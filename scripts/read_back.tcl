@@ -173,7 +173,7 @@ switch $::env(CHECK) {
     foreach lib [[ord::get_db] getLibs] {
       foreach master [$lib getMasters] {
         if {[$master getType] in {PAD_SPACER COVER}} {
-          lappend no_timing_view "ORD-2011.* [$master getName] has no liberty"
+          lappend no_timing_view "master [$master getName] has no liberty cell"
         }
       }
     }
@@ -181,7 +181,7 @@ switch $::env(CHECK) {
     captured spef {read_spef $views/${design_name}_$::env(CORNER).spef}
 
     # Supply nets and drivers without a load have no wires to annotate.
-    set annotation [captured annotation {report_parasitic_annotation -report_unannotated} {STA-3366}]
+    set annotation [captured annotation {report_parasitic_annotation -report_unannotated}]
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
       miss "the annotation report gives no count"
     }
