@@ -112,10 +112,11 @@ $(VIEWS)/read_back.txt: $(STAMPS)/read_back.sha256
 
 views: $(VIEWS)/read_back.txt
 
-# The read-back must refuse damaged views: an abstract, parasitics and a GDS,
-# each cut in half and read beside links to the other views.
+# The read-back must refuse damaged views: an abstract, parasitics, a timing
+# model and a GDS, each cut in half and read beside links to the other views.
 SELF_TEST := $(VIEW_WORK)/self_test
 SLOW_SPEF := $(TOP)_$(firstword $(VIEW_CORNERS)).spef
+FAST_MODEL := $(TOP)_$(lastword $(VIEW_CORNERS)).lib
 
 define damaged_view
 rm -rf $(SELF_TEST)/$(1) && mkdir -p $(SELF_TEST)/$(1)/views; \
@@ -131,6 +132,7 @@ views-self-test: $(VIEWS)/read_back.txt
 	@refused=1; \
 	$(call damaged_view,$(TOP).lef,$(call read_back_layout,$(SELF_TEST)/$(TOP).lef/views,$(SELF_TEST)/$(TOP).lef),layout); \
 	$(call damaged_view,$(SLOW_SPEF),$(call read_back_spef,$(SELF_TEST)/$(SLOW_SPEF)/views,$(SELF_TEST)/$(SLOW_SPEF),$(firstword $(VIEW_CORNERS))),spef); \
+	$(call damaged_view,$(FAST_MODEL),$(call read_back_model,$(SELF_TEST)/$(FAST_MODEL)/views,$(SELF_TEST)/$(FAST_MODEL),$(lastword $(VIEW_CORNERS))),model); \
 	$(call damaged_view,$(TOP).gds,$(call read_back_gds,$(SELF_TEST)/$(TOP).gds/views,$(SELF_TEST)/$(TOP).gds),gds); \
 	test $$refused -eq 1
 

@@ -257,6 +257,12 @@ switch $::env(CHECK) {
       set arrival [get_property [lindex [get_property $path points] end] arrival]
       puts "model clock_to_output $view_corner [format %.3f $arrival]"
     }
+    foreach side {max min} {
+      if {[find_timing_paths -path_delay $side -from [get_ports {rmii0_rxd[0]}]] eq ""} {
+        miss "the model gives no $side check at rmii0_rxd\[0\]"
+      }
+    }
+    report_checks -path_delay min -from [get_ports {rmii0_rxd[0]}] -format end
   }
 
   default {
