@@ -43,4 +43,28 @@ four-state:
 	  || { tail -n 30 $(SIM_BUILD)/four_state/sim.log; echo 'four-state: no pass line'; exit 1; }
 	@tail -n 1 $(SIM_BUILD)/four_state/sim.log
 
+.PHONY: timing-checks rmii-timing-self-test
+
+# receive and transmit strobes against their reference, in every run of the bench
+TIMING_BUILD ?= $(SIM_BUILD)/timing
+TIMING_RTL ?= $(SIM_CHIP_RTL)
+TIMING_RUNS ?= $(shell python3 -c 'import json; print(*(word.split("=", 1)[1] for word in json.load(open("design.json"))["bench"]["plusargs"]))')
+TIMING_BENCH := tb/kowhai_tb_pkg.sv tb/rmii_phy.sv tb/spi_master.sv tb/mdio_phy.sv tb/kowhai_tb.sv tb/kowhai_timing_tb.sv
+
+timing-checks:
+	@mkdir -p $(TIMING_BUILD)
+	@test -n "$(TIMING_RUNS)" || { echo 'timing-checks: no runs read from design.json'; exit 1; }
+	@failed=0; for run in $(TIMING_RUNS); do \
+	  log=$(TIMING_BUILD)/$$run.log; \
+	  $(SIM) sim $(SIM_OPTIONS) --seed 1 --cache $(TIMING_BUILD)/cache --top kowhai_timing_tb -Itb $(TIMING_BENCH) \
+	    $(TIMING_RTL) $(SIM_STDCELL_MODELS) $(SIM_IO_MODELS) $(SIM_SRAM_MODELS) +test=$$run +period_ns=10 > $$log 2>&1 \
+	    && grep -q '^BENCH PASS' $$log && result=pass || { result=fail; failed=1; }; \
+	  grep -m 4 -i 'error' $$log; \
+	  echo "timing-checks $$run $$result"; \
+	done; exit $$failed
+
+# the same bench on damaged copies of the receiver, transmitter and divider
+rmii-timing-self-test:
+	python3 tests/rmii_timing/self_test.py --work $(SIM_BUILD)/rmii_timing_self_test
+
 .DEFAULT_GOAL := $(simulate_saved_goal)
