@@ -5,17 +5,20 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # scan ports
-# chain k shifts in from rmiik_rxd[0] and out of the register behind
-# rmiik_txd[0], both timed against the group clock of port k
+# Chain k ends in the register behind rmiik_txd[0], which is clocked by the
+# group of port k, so each scan output is timed against that group. The
+# first flop of a chain may lie in any later group, so the tester changes
+# every scan input once a shift cycle, within 5 ns after the last group
+# pulse, and the inputs are timed against g3.
 set port_groups {0 0  1 0  2 0  7 1  3 1  4 1  5 2  6 2}
 foreach {port group} $port_groups {
-  set scan_in [get_ports "rmii${port}_rxd\[0\]"]
   set scan_out [get_ports "rmii${port}_txd\[0\]"]
-  set_input_delay -clock scan_g$group -max 10.0 $scan_in
-  set_input_delay -clock scan_g$group -min 0.0 $scan_in
   set_output_delay -clock scan_g$group -max 10.0 $scan_out
   set_output_delay -clock scan_g$group -min 0.0 $scan_out
 }
+set scan_in [get_ports "rmii*_rxd\[0\]"]
+set_input_delay -clock scan_g3 -max 5.0 $scan_in
+set_input_delay -clock scan_g3 -min 0.0 $scan_in
 
 # the functional data pin of the receive register behind each scan-in pad is
 # never captured in these modes: shift takes the scan data pin, and the tester

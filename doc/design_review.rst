@@ -4,7 +4,8 @@ Design review
 Before design work the plan was reviewed independently of its writing, by
 working concrete cases through it. Every fault they could show is listed
 with its failing case, and the plan was fixed without easing a requirement. A
-second review of the fixed plan added DR-13 to DR-18. Testbench runs are named
+second review of the fixed plan added DR-13 to DR-18, and the review of the
+layout revisions added DR-19 to DR-21. Testbench runs are named
 by their plusarg (``test=NAME``). Every run named here passes on the RTL of
 the frozen design.
 
@@ -155,3 +156,31 @@ the frozen design.
        within 1 ms). The 4,200 ms silence itself is not simulated, since the
        millisecond count can't be preset from the pins and 4.1 s is about 410
        million cycles. The pipeline model covers the scan.
+   * - DR-19
+     - The divider register of a reference stands among the ports it steers,
+       up to 800 um from its buffer and pad, and repair strings inverters on
+       its output. The reference leaves the pad 11.4 ns after the core edge at
+       the slow corner, and receive setup misses by 0.79 ns.
+     - high
+     - The divider register and its buffer stand in front of the reference
+       pad, the buffer takes the register output directly, and that net is
+       kept from repair. The receive and transmit registers stand in front of
+       their pads.
+     - Sign-off slack in the func mode at the slow corner, run record 06
+   * - DR-20
+     - The recovery and list memories face south into the lookup channel, but
+       placement puts their logic north of them, so every table wire crosses
+       the channel and leaves through a 42 um gap. Global routing overflows
+       there (1,472 to 4,178 edges).
+     - medium
+     - Both face north, with an opening of about 450 um between them that is
+       clear of the gap between the ways.
+     - Global route overflow of each layout, run record 06
+   * - DR-21
+     - A chain's first flop may lie in a later group than its port, so a scan
+       input timed against its port's group has 10 ns less setup time in one
+       layout than another, and misses at 10 ns of stagger.
+     - medium
+     - Every scan input is timed against g3, the last group pulse, and the
+       tester changes it within 5 ns after that pulse.
+     - Sign-off slack in the shift and capture modes, scan shift simulation

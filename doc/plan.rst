@@ -269,9 +269,12 @@ buffer back to the pads.
   south (1,787 um with three 40 um channels). The link memory sits below them
   with its pins facing north, and the buffer logic fills the channel between.
 - Both forwarding ways stand on the south edge with their pins facing north.
-  The recovery table and the gate control memory sit above them with their
-  pins facing south, and the lookup, recovery and gate control logic fill the
-  channel between.
+  The recovery table and the gate control memory stand 160 um above them with
+  their pins facing north as well. The recovery table starts 100 um west of
+  the first way and the gate control memory ends flush with the second way, so
+  an opening of about 450 um lies between the two, clear of the gap between
+  the ways. The lookup, recovery and gate control logic lies north of this row,
+  beside the units it serves, and reaches the ways' pins through the opening.
 - Between the link memory and the recovery row lies a free band of rows at the
   core centre. It holds the test clock controller, the registers and the queue
   logic.
@@ -279,10 +282,17 @@ buffer back to the pads.
   and east pockets beside the macros are 164 to 252 um wide.
 
 From the south edge the rows stack as the forwarding ways (336 um), the lookup
-channel (about 170 um), the recovery row (336 um), the central band (about
-300 um), the link memory (336 um), the buffer channel (about 150 um), the banks
-(336 um) and the north band (150 um), which fills the 2,114 um of the core.
-Channels between macros are at least 40 um. Macros are placed R0 or MX only,
+channel (160 um), the recovery row (336 um), the central band (about 340 um),
+the link memory (336 um), the buffer channel (240 um), the banks (336 um) and
+the north band (150 um), which fill the 2,234 um of the core.
+Channels between macros are at least 40 um. The first placements put the
+lookup logic north of the recovery row whichever way that row faced, so with
+the row facing south every wire to the table pins crossed the channel and
+left it through one 42 um gap, and global routing overflowed there; the run
+records give the figures. The RMII receive and transmit registers, each
+reference divider register and its buffer stand in the core row in front of
+their pads, so the reference leaves its pad within a few hundred picoseconds
+of the divider edge. Macros are placed R0 or MX only,
 flush with the core edge where they touch it. Signals use Metal1 to Metal5 and
 never cross a macro. The SPI pads face the forwarding ways, so their wires use
 the channel between the two ways, and the SPI shift logic sits at its north
@@ -534,9 +544,13 @@ placement, two in each group, with lengths within 5% of each other (about
 1,350 flops, so 1,283 to 1,418). Chain k takes its scan input from
 ``rmiik_rxd[0]`` and ends in the register that drives ``rmiik_txd[0]``.
 
-Ports 2 and 7 have their pads on the west and east sides, but the hub group g3
-has no pads of its own. Chains 2 and 7 therefore run through g3 and cross into
-g0 and g1 for their last flop. Within a shift step the groups pulse in the
+The groups hold unequal flop counts (2,911, 2,911, 5,252 and 1,747 in the
+layouts of runs 05 and 06), and the hub group g3 has no pads of its own, so
+the stitch shares each group out among the chains by location. A chain runs
+from its highest group down to the group of its port register, and in run 06
+chains 0, 1, 3 and 7 cross groups. Its first flop may therefore lie in any
+group from its port's group to g3, and every scan input is timed against the
+g3 pulse (see the integration notes). Within a shift step the groups pulse in the
 order g0, g1, g2, g3, so a chain may cross only from a group that pulses later
 to one that pulses earlier (for example g3 to g0). The downstream flop then
 captures before the upstream flop changes, and the path has 30 ns of hold and
@@ -545,9 +559,7 @@ ends). A crossing the other way would pass a bit through two flops in
 one step, and a lockup latch cannot prevent that with staggered pulses. Every
 crossing also passes a lockup latch, transparent while the upstream group's
 clock is low, so it would stay correct even with both groups pulsed on one
-edge. Further crossings in
-the same direction balance the chains when the groups hold unequal flop
-counts.
+edge.
 
 Functional clock gates are the kit's latch-based gate (sg13g2_slgcp_1) behind a
 wrapper, with the core scan enable as test enable. ``rst_n`` bypasses its

@@ -28,20 +28,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# square core at the target utilization
-set core_side [expr {sqrt(($cell_area + $macro_area) / $target_utilization)}]
-set core_width [expr {ceil($core_side / $site_width) * $site_width}]
-set core_height [expr {ceil($core_side / $row_height) * $row_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
-
-# square die around the pad ring
-# Bond pads sit outside the pad cells and the seal ring outside them, so the
-# ring is offset from the die edge by both.
-set ring_space [expr {$core_margin + $pad_depth + $bondpad_depth + $seal_ring_space}]
-set die_side [expr {ceil(max($core_width, $core_height) + 2 * $ring_space)}]
+# outline frozen with the RTL
+# The die and core were sized once, on the netlist at RTL freeze, for the
+# target utilization, and every later netlist is placed in the same outline.
 set core_x [expr {round(($die_side - $core_width) / 2 / $site_width) * $site_width}]
 set core_y [expr {round(($die_side - $core_height) / 2 / $row_height) * $row_height}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, starting utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height $utilization]
 initialize_floorplan \
   -die_area [list 0 0 $die_side $die_side] \
   -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]] \

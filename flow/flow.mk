@@ -28,34 +28,42 @@ $(FLOW_ENV) $(call run_pnr,flow/$(1).tcl) > $(PNR_LOGS)/$(1).log 2>&1 || { tail 
 endef
 
 # floorplan, pads, macros, scan swap and power grid
-$(PNR_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON)
+1_floorplan_inputs := $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON)
+$(PNR_DIR)/1_floorplan.odb: $(STAMPS)/1_floorplan.sha256
 	$(call pnr_stage,floorplan)
 
-$(PNR_DIR)/2_pads.odb: $(PNR_DIR)/1_floorplan.odb flow/pads.tcl $(FLOW_COMMON)
+2_pads_inputs := $(PNR_DIR)/1_floorplan.odb flow/pads.tcl $(FLOW_COMMON)
+$(PNR_DIR)/2_pads.odb: $(STAMPS)/2_pads.sha256
 	$(call pnr_stage,pads)
 
-$(PNR_DIR)/3_macros.odb: $(PNR_DIR)/2_pads.odb flow/macros.tcl $(FLOW_COMMON)
+3_macros_inputs := $(PNR_DIR)/2_pads.odb flow/macros.tcl $(FLOW_COMMON)
+$(PNR_DIR)/3_macros.odb: $(STAMPS)/3_macros.sha256
 	$(call pnr_stage,macros)
 
-$(PNR_DIR)/4_scan_swap.odb: $(PNR_DIR)/3_macros.odb flow/scan_swap.tcl $(FLOW_COMMON)
+4_scan_swap_inputs := $(PNR_DIR)/3_macros.odb flow/scan_swap.tcl $(FLOW_COMMON)
+$(PNR_DIR)/4_scan_swap.odb: $(STAMPS)/4_scan_swap.sha256
 	$(call pnr_stage,scan_swap)
 
-$(PNR_DIR)/5_pdn.odb: $(PNR_DIR)/4_scan_swap.odb flow/pdn.tcl $(FLOW_COMMON)
+5_pdn_inputs := $(PNR_DIR)/4_scan_swap.odb flow/pdn.tcl $(FLOW_COMMON)
+$(PNR_DIR)/5_pdn.odb: $(STAMPS)/5_pdn.sha256
 	$(call pnr_stage,pdn)
 
 floorplan: $(PNR_DIR)/5_pdn.odb
 
 # placement and scan stitch
-$(PNR_DIR)/6_place_global.odb: $(PNR_DIR)/5_pdn.odb flow/place_global.tcl $(FLOW_COMMON) $(SDC)
+6_place_global_inputs := $(PNR_DIR)/5_pdn.odb flow/place_global.tcl $(FLOW_COMMON) $(SDC)
+$(PNR_DIR)/6_place_global.odb: $(STAMPS)/6_place_global.sha256
 	$(call pnr_stage,place_global)
 
-$(PNR_DIR)/7_scan_stitch.odb: $(PNR_DIR)/6_place_global.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+7_scan_stitch_inputs := $(PNR_DIR)/6_place_global.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+$(PNR_DIR)/7_scan_stitch.odb: $(STAMPS)/7_scan_stitch.sha256
 	$(call pnr_stage,scan_stitch)
 
 $(BUILD)/scan_chains.tsv: $(PNR_DIR)/7_scan_stitch.odb
 	@true
 
-$(PNR_DIR)/8_place.odb: $(PNR_DIR)/7_scan_stitch.odb flow/place.tcl $(FLOW_COMMON) $(SDC)
+8_place_inputs := $(PNR_DIR)/7_scan_stitch.odb flow/place.tcl $(FLOW_COMMON) $(SDC)
+$(PNR_DIR)/8_place.odb: $(STAMPS)/8_place.sha256
 	$(call pnr_stage,place)
 
 $(PNR_DIR)/8_place.def: $(PNR_DIR)/8_place.odb
@@ -64,22 +72,26 @@ $(PNR_DIR)/8_place.def: $(PNR_DIR)/8_place.odb
 place: $(PNR_DIR)/8_place.odb
 
 # clock tree and routing
-$(PNR_DIR)/9_cts.odb: $(PNR_DIR)/8_place.odb flow/cts.tcl $(FLOW_COMMON) $(SDC)
+9_cts_inputs := $(PNR_DIR)/8_place.odb flow/cts.tcl $(FLOW_COMMON) $(SDC)
+$(PNR_DIR)/9_cts.odb: $(STAMPS)/9_cts.sha256
 	$(call pnr_stage,cts)
 
 cts: $(PNR_DIR)/9_cts.odb
 
-$(PNR_DIR)/10_global_route.odb: $(PNR_DIR)/9_cts.odb flow/global_route.tcl $(FLOW_COMMON) $(SDC)
+10_global_route_inputs := $(PNR_DIR)/9_cts.odb flow/global_route.tcl $(FLOW_COMMON) $(SDC)
+$(PNR_DIR)/10_global_route.odb: $(STAMPS)/10_global_route.sha256
 	$(call pnr_stage,global_route)
 
 global_route: $(PNR_DIR)/10_global_route.odb
 
-$(PNR_DIR)/11_route.odb: $(PNR_DIR)/10_global_route.odb flow/route.tcl $(FLOW_COMMON) $(SDC)
+11_route_inputs := $(PNR_DIR)/10_global_route.odb flow/route.tcl $(FLOW_COMMON) $(SDC)
+$(PNR_DIR)/11_route.odb: $(STAMPS)/11_route.sha256
 	$(call pnr_stage,route)
 
 route: $(PNR_DIR)/11_route.odb
 
-$(PNR_DIR)/12_finish.odb: $(PNR_DIR)/11_route.odb flow/finish.tcl $(FLOW_COMMON)
+12_finish_inputs := $(PNR_DIR)/11_route.odb flow/finish.tcl $(FLOW_COMMON)
+$(PNR_DIR)/12_finish.odb: $(STAMPS)/12_finish.sha256
 	$(call pnr_stage,finish)
 
 $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v: $(PNR_DIR)/12_finish.odb
@@ -88,23 +100,26 @@ $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v: $(PNR_DIR)/12_finish.odb
 finish: $(PNR_DIR)/12_finish.odb
 
 # GDS: cell layouts, seal ring, then fill
-$(FINAL)/$(TOP).merged.gds: $(FINAL)/$(TOP).def flow/merge_gds.py
-	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$< -rd out_file=$@ \
+merged_gds_inputs := $(FINAL)/$(TOP).def flow/merge_gds.py
+$(FINAL)/$(TOP).merged.gds: $(STAMPS)/merged_gds.sha256
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(FINAL)/$(TOP).def -rd out_file=$@ \
 	  -rd tech_file=$(KIT_PLATFORM)/sg13g2.lyt -rd map_file=$(KIT_PLATFORM)/sg13g2.map \
 	  -rd lef_files="$(LAYOUT_LEFS)" -rd gds_files="$(LAYOUT_GDS)" > $(PNR_LOGS)/merge_gds.log 2>&1 \
 	  || { tail -20 $(PNR_LOGS)/merge_gds.log; exit 1; }
 
-$(FINAL)/$(TOP).sealed.gds: $(FINAL)/$(TOP).merged.gds
+sealed_gds_inputs := $(FINAL)/$(TOP).merged.gds
+$(FINAL)/$(TOP).sealed.gds: $(STAMPS)/sealed_gds.sha256
 	side=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(FINAL)/$(TOP).def); \
 	$(KLAYOUT_KIT) -zz -r $(KIT_SCRIPTS)/sealring.py -rd width=$$side -rd height=$$side \
-	  -rd input=$(abspath $<) -rd output=$(abspath $@) > $(PNR_LOGS)/seal_ring.log 2>&1 \
+	  -rd input=$(abspath $(FINAL)/$(TOP).merged.gds) -rd output=$(abspath $@) > $(PNR_LOGS)/seal_ring.log 2>&1 \
 	  || { tail -20 $(PNR_LOGS)/seal_ring.log; exit 1; }
 
 # The kit's fill script had not finished its Activ and GatPoly step after 12
 # minutes on this die at 31 GB, and its metal fill left Metal2 under the
 # density limit, so the fill is our own and works in tiles.
-$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).sealed.gds flow/fill.py
-	$(KLAYOUT) -zz -r flow/fill.py -rd input=$(abspath $<) -rd output=$(abspath $@) \
+final_gds_inputs := $(FINAL)/$(TOP).sealed.gds flow/fill.py
+$(FINAL)/$(TOP).gds: $(STAMPS)/final_gds.sha256
+	$(KLAYOUT) -zz -r flow/fill.py -rd input=$(abspath $(FINAL)/$(TOP).sealed.gds) -rd output=$(abspath $@) \
 	  > $(PNR_LOGS)/fill.log 2>&1 || { tail -20 $(PNR_LOGS)/fill.log; exit 1; }
 
 gds: $(FINAL)/$(TOP).gds
@@ -129,7 +144,8 @@ $(PICTURES)/routed.png: $(FINAL)/$(TOP).def flow/picture.tcl
 pictures: $(PICTURES)/placed.png $(PICTURES)/routed.png
 
 # scripted change on the routed database
-$(PNR_DIR)/13_eco.odb: $(PNR_DIR)/12_finish.odb flow/eco.tcl $(FLOW_COMMON) $(SDC)
+13_eco_inputs := $(PNR_DIR)/12_finish.odb flow/eco.tcl $(FLOW_COMMON) $(SDC)
+$(PNR_DIR)/13_eco.odb: $(STAMPS)/13_eco.sha256
 	$(call pnr_stage,eco)
 
 eco: $(PNR_DIR)/13_eco.odb

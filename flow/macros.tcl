@@ -66,12 +66,16 @@ set way1_x [expr {$core_cx + $macro_channel / 2}]
 put_macro $fdb_way0 $way0_x $core_ly MX
 put_macro $fdb_way1 $way1_x $core_ly MX
 
-# recovery table and gate control lists above them, pins south
-# Both hug the centre line, so the lookup, recovery and list logic between
-# the two rows stays short.
+# recovery table and gate control lists above them, pins north
+# The lookup logic is placed north of this row, beside the rest of the core
+# that it serves, and it reaches the ways through a wide opening between the
+# two macros. The recovery table stands west of the first way's edge and the
+# list memory flush with the second way's east edge, so the opening does not
+# line up with the gap between the ways. Both face north, towards the logic
+# that uses them.
 set upper_y [expr {$core_ly + $way_height + $lookup_channel}]
-put_macro $frer_table [expr {$core_cx - $macro_channel / 2 - [macro_width $frer_table]}] $upper_y R0
-put_macro $gcl $way1_x $upper_y R0
+put_macro $frer_table [expr {$way0_x - $frer_shift}] $upper_y MX
+put_macro $gcl [expr {$way1_x + $way_width - [macro_width $gcl]}] $upper_y MX
 
 # buffer banks below the north band, pins south
 set bank_width [macro_width [lindex $banks 0]]

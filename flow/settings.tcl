@@ -116,10 +116,13 @@ proc read_constraints {{modes func}} {
 }
 
 # floorplan
+# outline frozen at RTL freeze, 591 rows high
 set target_utilization 0.53
+set die_side 2954.0
+set core_width 2232.0
+set core_height [expr {591 * 3.78}]
 set site_width 0.48
 set row_height 3.78
-set core_margin 40.0
 set pad_depth 180.0
 set bondpad_depth 70.0
 set seal_ring_space 70.0
@@ -133,8 +136,9 @@ set scan_twins {
 # macros
 set north_band_depth 150.0
 set macro_channel 42.0
-set hub_channel 180.0
-set lookup_channel 110.0
+set hub_channel 240.0
+set lookup_channel 160.0
+set frer_shift 100.0
 set macro_halo 10.0
 
 # power grid
@@ -146,6 +150,10 @@ set top_strap_width 6.0
 set top_strap_pitch 75.6
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
+set pad_strap_width 30.0
+set pad_strap_least 12.0
+set pad_via_pitch 12.0
+set pad_via_name via6_7_10000_10000_5_5_1960_1960
 
 # placement
 set place_density 0.62
@@ -177,5 +185,9 @@ set hold_margin 0.15
 # routing
 set signal_layers Metal2-Metal5
 set clock_layers Metal4-Metal5
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal2 and Metal3 keep half and 60% of their tracks for global routing,
+# Metal4 and Metal5 90%. A reserve of 65% and 50% was taken to shorten
+# detailed routing, which takes under a minute on this design, and it left
+# the hub's request mux beside the link memory short of tracks.
+set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.1 Metal5 0.1}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

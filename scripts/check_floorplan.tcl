@@ -26,6 +26,10 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 result [expr {[$die dx] == [$die dy]}] [format "die %.1f x %.1f um is square" [microns [$die dx]] [microns [$die dy]]]
+result [expr {abs([microns [$die dx]] - $die_side) < 0.001 && abs([microns [$die dy]] - $die_side) < 0.001}] \
+  [format "die %.1f um as frozen" $die_side]
+result [expr {abs([microns [$core dx]] - $core_width) < 0.001 && abs([microns [$core dy]] - $core_height) < 0.001}] \
+  [format "core %.2f x %.2f um as frozen" $core_width $core_height]
 
 # starting utilization
 # it is taken on the netlist that enters global placement, after the scan swap,

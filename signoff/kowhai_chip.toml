@@ -58,21 +58,43 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platfo
 gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
 
-# scan chains go in and out through the RMII pads of the same port
+# scan chains go in and out through the RMII pads of the same port; the
+# tester changes every scan input within 5 ns after the last group pulse
 [[timing.port]]
 name = "rmii*_rxd*"
 modes = ["shift", "capture"]
-input_ns = [0.0, 10.0]
+input_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "rmii*_txd*"
 modes = ["shift", "capture"]
 output_ns = [0.0, 10.0]
 
-# every output pad drives a board load of 10 pF
+# every output pin carries 10 pF, counted at the pin with the pad's own
+# capacitance, which the bidirectional mdio pad adds to its port's load
 [[timing.port]]
-name = "*"
+name = "rmii*"
 load_ff = 10000
+
+[[timing.port]]
+name = "mdc"
+load_ff = 10000
+
+[[timing.port]]
+name = "irq"
+load_ff = 10000
+
+[[timing.port]]
+name = "pps"
+load_ff = 10000
+
+[[timing.port]]
+name = "spi_miso"
+load_ff = 10000
+
+[[timing.port]]
+name = "mdio"
+load_ff = 9780
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -82,6 +104,7 @@ reason = "scan flops, chains and lockup latches are inserted by the flow after t
 
 # activity of the full-rate load on every port, between the figures the run prints
 [power]
+corner = "slow_1p08V_125C"
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
