@@ -34,6 +34,13 @@ global_route -congestion_report_file $reports_dir/congestion.rpt -congestion_ite
 # timing on global routes
 estimate_parasitics -global_routing
 repair_timing -setup -hold -hold_margin $hold_margin
+
+# electrical repair in shift
+# The functional mode holds the scan enable tree constant, so repair in that
+# mode never sees its loads.
+set_mode shift
+repair_design
+set_mode func
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

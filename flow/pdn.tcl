@@ -27,7 +27,10 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $top_strap_width \
   -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 2}] -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $top_strap_width \
   -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 2}] -extend_to_core_ring
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# The rails reach TopMetal1 through a via stack at every crossing. A stack as
+# wide as the 6 um strap closes Metal2 to Metal5 to vertical wires along every
+# strap, 12 um in each 75.6 um, so the stacks keep to two columns of cuts.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # SRAM grid

@@ -139,13 +139,16 @@ set macro_channel 42.0
 set hub_channel 240.0
 set lookup_channel 160.0
 set frer_shift 100.0
-set macro_halo 10.0
+# A routing cell that straddles a macro edge keeps few tracks, so the halo
+# keeps cells and their pin wires 20 um off every macro.
+set macro_halo 20.0
 
 # power grid
 set ring_width 10.0
 set ring_spacing 2.0
 set ring_core_offset 4.0
 set rail_width 0.44
+set rail_via_columns 2
 set top_strap_width 6.0
 set top_strap_pitch 75.6
 set macro_strap_width 2.0

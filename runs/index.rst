@@ -54,11 +54,20 @@ area without fill.
      - 12,821 scan flops
      - :doc:`04_ci`
    * - 05
-     - filled GDS (flow reports only)
-     - -0.90
-     -
-     - +0.08 (fast)
-     - 1,472 edges
+     - filled GDS, whole sign-off
+     - -0.790
+     - -3.135
+     - +0.076
+     - 1,505 edges
+     - 0 (kit deck)
+     - 1.394 mm2, 50,770 cells
+     - :doc:`05_skew_fill`, :doc:`06_pads_and_lookup_row`
+   * - 06
+     - filled GDS, sign-off of slack, electrical, grid, IR
+     - +0.217
+     - 0
+     - +0.080
+     - 10 edges
      - 0 (router)
-     - 2.77% hold buffers
-     - :doc:`05_skew_fill`
+     - 50,975 cells after synthesis
+     - :doc:`06_pads_and_lookup_row`
