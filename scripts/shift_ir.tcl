@@ -1,12 +1,16 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
-set corner slow_1p08V_125C
-set supply_volts 1.08
+set mode [env_or MODE shift]
+if {$mode ni {shift capture}} {
+  error "shift_ir: MODE is $mode, shift or capture expected"
+}
+set corner [env_or CORNER slow_1p08V_125C]
+set supply_volts [dict get {slow_1p08V_125C 1.08 typ_1p20V_25C 1.20 fast_1p32V_m40C 1.32} $corner]
 set load_factor 1.25
 set drop_limit_pct 2.0
 set annotated_least_pct 95.0
 set supply_pads {VDD u_pad_vdd_* VSS u_pad_vss_*}
-set work_dir [file normalize [env_or WORK_DIR $results_dir/own_checks/shift_ir]]
+set work_dir [file normalize [env_or WORK_DIR $results_dir/own_checks/${mode}_ir]]
 file mkdir $work_dir
 set failures {}
 
@@ -27,31 +31,31 @@ foreach library [corner_libraries $corner] {
 }
 read_def $::env(DEF)
 if {![file readable $::env(SPEF)]} {
-  error "shift_ir: no parasitics at $::env(SPEF)"
+  error "${mode}_ir: no parasitics at $::env(SPEF)"
 }
 read_spef $::env(SPEF)
 set clock_tree_built 1
-source $project_dir/constraints/${design_name}_shift.sdc
+source $project_dir/constraints/${design_name}_${mode}.sdc
 foreach clock [all_clocks] {
   if {![get_property $clock is_virtual]} {
     set_propagated_clock $clock
   }
 }
 
-# shift activity
+# activity of the mode
 # The pads' own current is left out, since their switching is drawn from the
 # I/O supply.
 if {![file readable $::env(SAIF)]} {
-  error "shift_ir: no activity at $::env(SAIF)"
+  error "${mode}_ir: no activity at $::env(SAIF)"
 }
 read_saif -scope scan_shift_tb/dut $::env(SAIF)
 tee -variable annotation -quiet {report_activity_annotation}
 if {![regexp {saif\s+(\d+)} $annotation -> annotated] || ![regexp {unannotated\s+(\d+)} $annotation -> unannotated]} {
-  error "shift_ir: cannot read the activity annotation report"
+  error "${mode}_ir: cannot read the activity annotation report"
 }
 set annotated_pct [expr {100.0 * $annotated / ($annotated + $unannotated)}]
 if {$annotated_pct < $annotated_least_pct} {
-  error [format "shift_ir: the activity covers %.1f%% of the pins, %.0f%% needed" $annotated_pct $annotated_least_pct]
+  error [format "%s_ir: the activity covers %.1f%% of the pins, %.0f%% needed" $mode $annotated_pct $annotated_least_pct]
 }
 set block [ord::get_db_block]
 set pads {}
@@ -64,7 +68,7 @@ foreach inst [$block getInsts] {
 }
 set_power_activity -pins $pad_pins -activity 0 -duty 0
 report_power > $work_dir/power.rpt
-set shift_power [lindex [sta::design_power [lindex [get_scenes *] 0]] 3]
+set mode_power [lindex [sta::design_power [lindex [get_scenes *] 0]] 3]
 
 # feed points
 # A supply pad feeds the core grid where the grid's wires reach into it. The
@@ -98,6 +102,7 @@ proc feed_points {net pattern} {
   return $points
 }
 
+# The worst node is returned with its drop as {drop instance terminal layer x y}.
 proc worst_drop {net volts points name} {
   set source_file $::work_dir/$name.vsrc
   set stream [open $source_file w]
@@ -113,24 +118,32 @@ proc worst_drop {net volts points name} {
   puts $stream $report
   close $stream
   if {[regexp {PSM-00(71|72|73)} $report]} {
-    error "shift_ir: the solver found no node under the sources of [$net getName]"
+    error "${::mode}_ir: the solver found no node under the sources of [$net getName]"
   }
   set stream [open $voltage_file]
-  set column [lsearch -exact [lmap field [split [gets $stream] ,] {string trim $field}] Voltage]
-  if {$column < 0} {
-    error "shift_ir: $voltage_file has no Voltage column"
-  }
-  set worst -1.0
-  while {[gets $stream line] >= 0} {
-    set value [string trim [lindex [split $line ,] $column]]
-    if {![string is double -strict $value]} {
-      error "shift_ir: cannot read the line $line of $voltage_file"
+  set header [lmap field [split [gets $stream] ,] {string trim $field}]
+  set columns {}
+  foreach field {Instance Terminal Layer {X location} {Y location} Voltage} {
+    set column [lsearch -exact $header $field]
+    if {$column < 0} {
+      error "${::mode}_ir: $voltage_file has no $field column"
     }
-    set worst [expr {max($worst, abs($volts - $value))}]
+    lappend columns $column
+  }
+  set worst {-1.0}
+  while {[gets $stream line] >= 0} {
+    lassign [lmap column $columns {string trim [lindex [split $line ,] $column]}] instance terminal layer x y value
+    if {![string is double -strict $value] || ![string is double -strict $x] || ![string is double -strict $y]} {
+      error "${::mode}_ir: cannot read the line $line of $voltage_file"
+    }
+    set drop [expr {abs($volts - $value)}]
+    if {$drop > [lindex $worst 0]} {
+      set worst [list $drop $instance $terminal $layer $x $y]
+    }
   }
   close $stream
-  if {$worst < 0.0} {
-    error "shift_ir: no voltages in $voltage_file"
+  if {[lindex $worst 0] < 0.0} {
+    error "${::mode}_ir: no voltages in $voltage_file"
   }
   return $worst
 }
@@ -138,10 +151,16 @@ proc worst_drop {net volts points name} {
 # static drop
 set_pdnsim_net_voltage -net VDD -voltage $supply_volts
 set_pdnsim_net_voltage -net VSS -voltage 0.0
-set pad_drop 0.0
-set ring_drop 0.0
+set pad_worst {0.0}
+set ring_worst {0.0}
 set pads_complete 1
-puts [format "%-5s %-8s %7s %12s" net sources points "drop (mV)"]
+set row_format "%-5s %-8s %7s %12s %10s %10s  %-8s %s"
+puts [format $row_format net sources points "drop (mV)" "x (um)" "y (um)" layer "worst node"]
+proc drop_row {net_name sources points worst} {
+  lassign $worst drop instance terminal layer x y
+  puts [format $::row_format $net_name $sources [llength $points] [format %.2f [expr {1000.0 * $drop}]] \
+    [format %.2f $x] [format %.2f $y] $layer $instance/$terminal]
+}
 foreach {net_name pattern} $supply_pads {
   set net [$block findNet $net_name]
   set volts [expr {$net_name eq "VDD" ? $supply_volts : 0.0}]
@@ -154,35 +173,43 @@ foreach {net_name pattern} $supply_pads {
     }
   }
   if {[llength $fed] > 0 && $pads_complete} {
-    set drop [worst_drop $net $volts $points ${net_name}_pads]
-    set pad_drop [expr {max($pad_drop, $drop)}]
-    puts [format "%-5s %-8s %7d %12.2f" $net_name pads [llength $points] [expr {1000.0 * $drop}]]
+    set worst [worst_drop $net $volts $points ${net_name}_pads]
+    if {[lindex $worst 0] > [lindex $pad_worst 0]} {
+      set pad_worst [list {*}$worst $net_name]
+    }
+    drop_row $net_name pads $points $worst
   }
   set points [feed_points $net *]
-  set drop [worst_drop $net $volts $points ${net_name}_ring]
-  set ring_drop [expr {max($ring_drop, $drop)}]
-  puts [format "%-5s %-8s %7d %12.2f" $net_name ring [llength $points] [expr {1000.0 * $drop}]]
+  set worst [worst_drop $net $volts $points ${net_name}_ring]
+  if {[lindex $worst 0] > [lindex $ring_worst 0]} {
+    set ring_worst [list {*}$worst $net_name]
+  }
+  drop_row $net_name ring $points $worst
 }
+set pad_drop [lindex $pad_worst 0]
+set ring_drop [lindex $ring_worst 0]
 
 # figures
-# Static drop is linear in the load, so the drop at 1.25 times the shift power
-# is the measured drop scaled by 1.25.
+# Static drop is linear in the load, so the drop at 1.25 times the power of
+# the mode is the measured drop scaled by 1.25.
 puts [format "activity on %.1f%% of the pins" $annotated_pct]
-puts [format "shift_power_mw %.2f" [expr {1000.0 * $shift_power}]]
+puts [format "%s_power_mw %.2f" $mode [expr {1000.0 * $mode_power}]]
 set ring_pct [expr {100.0 * $load_factor * $ring_drop / $supply_volts}]
-puts [format "shift_ir_ring_feed_pct %.3f" $ring_pct]
+puts [format "%s_ir_ring_feed_pct %.3f" $mode $ring_pct]
 if {$ring_pct > $drop_limit_pct} {
-  miss [format "the shift drop fed from every pad is %.3f%% of %.2f V at %.2f times the shift power, over %.1f%%" \
-    $ring_pct $supply_volts $load_factor $drop_limit_pct]
+  miss [format "the %s drop fed from every pad is %.3f%% of %.2f V at %.2f times the %s power, over %.1f%%" \
+    $mode $ring_pct $supply_volts $load_factor $mode $drop_limit_pct]
 }
 if {$pads_complete} {
   set drop_pct [expr {100.0 * $load_factor * $pad_drop / $supply_volts}]
-  puts [format "shift_ir_drop_mv %.2f" [expr {1000.0 * $pad_drop}]]
+  puts [format "%s_ir_drop_mv %.2f" $mode [expr {1000.0 * $pad_drop}]]
   puts [format "drop at the measured power: %.3f%% of %.2f V" [expr {100.0 * $pad_drop / $supply_volts}] $supply_volts]
-  puts [format "shift_ir_drop_pct %.3f" $drop_pct]
+  puts [format "%s_ir_drop_pct %.3f" $mode $drop_pct]
+  puts "${mode}_ir_worst_rail [lindex $pad_worst end]"
+  puts [format "%s_ir_worst_node_um %.2f %.2f" $mode {*}[lrange $pad_worst 4 5]]
   if {$drop_pct > $drop_limit_pct} {
-    miss [format "the shift drop fed from the supply pads is %.3f%% of %.2f V at %.2f times the shift power, over %.1f%%" \
-      $drop_pct $supply_volts $load_factor $drop_limit_pct]
+    miss [format "the %s drop fed from the supply pads is %.3f%% of %.2f V at %.2f times the %s power, over %.1f%%" \
+      $mode $drop_pct $supply_volts $load_factor $mode $drop_limit_pct]
   }
 }
 
@@ -191,7 +218,7 @@ foreach failure $failures {
   puts "miss $failure"
 }
 if {[llength $failures] > 0} {
-  puts "shift_ir FAIL"
+  puts "${mode}_ir FAIL"
   exit 1
 }
-puts "shift_ir PASS"
+puts "${mode}_ir PASS"

@@ -18,6 +18,7 @@ module scan_shift_tb;
 
   logic [CHAINS-1:0] pattern [MAX_FRAMES];
   int frames;
+  int captures = 0;
   string pattern_file;
 
   always #5 clk = ~clk;
@@ -91,12 +92,16 @@ module scan_shift_tb;
   // Each group must rise 10 ns after the one before it, g0 first, once per
   // 40 ns shift cycle.
   realtime last_rise [4];
+  realtime rise_before [4] = '{default: 0.0};
+  int rises [4] = '{default: 0};
   realtime frame_start;
   int stagger_errors = 0;
 
   for (genvar group = 0; group < 4; group++) begin : g_watch
     always @(posedge group_clock[group]) begin
+      rise_before[group] = last_rise[group];
       last_rise[group] = $realtime;
+      rises[group]++;
     end
   end
 
@@ -115,14 +120,47 @@ module scan_shift_tb;
     end
   endtask
 
+  // capture pulse checks
+  // Every group must rise on the same edge as g3, 40 ns after the pulse
+  // before, and no group may pulse alone in between.
+  int capture_errors = 0;
+
+  task automatic check_capture(int pulse, realtime last_pulse, int rises_before [4]);
+    for (int group = 0; group < 3; group++) begin
+      if (last_rise[group] != last_rise[3]) begin
+        capture_errors++;
+        $display("CAPTURE ERROR pulse %0d g%0d rose at %0t, g3 at %0t", pulse, group, last_rise[group], last_rise[3]);
+      end
+    end
+    if (pulse > 0) begin
+      if (last_rise[3] - last_pulse != 40.0) begin
+        capture_errors++;
+        $display("CAPTURE ERROR pulse %0d came %0t after the pulse before", pulse, last_rise[3] - last_pulse);
+      end
+      for (int group = 0; group < 4; group++) begin
+        if (rises[group] - rises_before[group] != 1) begin
+          capture_errors++;
+          $display("CAPTURE ERROR g%0d rose %0d times since the pulse before", group, rises[group] - rises_before[group]);
+        end
+      end
+    end else if (last_rise[3] - last_pulse < 50.0) begin
+      capture_errors++;
+      $display("CAPTURE ERROR the first pulse came %0t after the last shift pulse", last_rise[3] - last_pulse);
+    end
+  endtask
+
   // shift
   // A frame ends with the g3 pulse. The outputs are strobed 1 ns after it and
   // the next scan inputs applied, so every group sees each bit for a whole
   // frame.
   initial begin
+    realtime last_pulse;
+    int rises_before [4];
+
     if (!$value$plusargs("frames=%d", frames) || !$value$plusargs("patterns=%s", pattern_file)) begin
       $fatal(1, "scan_shift_tb: +frames=N and +patterns=FILE are needed");
     end
+    void'($value$plusargs("captures=%d", captures));
     if (frames > MAX_FRAMES) begin
       $fatal(1, "scan_shift_tb: %0d frames, at most %0d", frames, MAX_FRAMES);
     end
@@ -147,6 +185,30 @@ module scan_shift_tb;
     end
 
     $display("SHIFT END %0t stagger errors %0d", $realtime, stagger_errors);
+
+    // capture train
+    // The scan inputs and every other pin are held from the last shift on.
+    // The run ends 20 ns after the last pulse, half a capture cycle, so a
+    // window opened 20 ns before the first pulse holds whole cycles.
+    if (captures > 0) begin
+      scan_en = 1'b0;
+      for (int pulse = 0; pulse < captures; pulse++) begin
+        last_pulse = last_rise[3];
+        rises_before = rises;
+        @(posedge group_clock[3]);
+        #1;
+        if (pulse == 0) begin
+          // the g0 shift pulse that follows the drop of scan_en is the last
+          foreach (rise_before[group]) begin
+            last_pulse = rise_before[group] > last_pulse ? rise_before[group] : last_pulse;
+          end
+        end
+        check_capture(pulse, last_pulse, rises_before);
+        $display("CAPTURE %0d %0t %b", pulse, last_rise[3], scan_out);
+      end
+      #19;
+      $display("CAPTURE END %0t capture errors %0d", $realtime, capture_errors);
+    end
     $finish;
   end
 

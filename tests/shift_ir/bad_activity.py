@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write two copies of a shift activity file that the shift drop check must refuse."""
+"""Write two copies of a shift or capture activity file that the drop check must refuse."""
 
 import re
 import sys
