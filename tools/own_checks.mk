@@ -2,7 +2,8 @@
 # goal is saved here and put back at the end.
 own_checks_saved_goal := $(.DEFAULT_GOAL)
 
-.PHONY: clock-tree-check clock-tree-self-test scan-shift-sim scan-shift-run scan-shift-self-test shift-ir shift-ir-self-test
+.PHONY: clock-tree-check clock-tree-self-test scan-shift-sim scan-shift-run scan-shift-self-test shift-ir shift-ir-self-test \
+  scan-capture-sim scan-capture-self-test capture-ir capture-ir-self-test
 
 ifndef run_pnr
 include tools/tools.mk
@@ -61,27 +62,42 @@ SCAN_MODELS := tests/scan_shift/clock_gate_models.v $(SCAN_LIBS)/sg13g2_io/veril
 scan-shift-sim:
 	python3 scripts/scan_shift_sim --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) --work $(OWN_BUILD)/scan_shift
 
+# the shift run again, then a capture train after a fresh load
+CAPTURE_PULSES := 8
+
+scan-capture-sim:
+	python3 scripts/scan_shift_sim --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) --work $(OWN_BUILD)/scan_shift \
+	  --captures $(CAPTURE_PULSES)
+
 # The activity of the second half, where every flop holds random data, is
-# written for the shift drop. Standard cells are modelled from Liberty, since
-# the kit's own models race behind a clock tree without delays.
+# written for the shift drop, and that of the capture train for the capture
+# drop. Standard cells are modelled from Liberty, since the kit's own models
+# race behind a clock tree without delays.
+SCAN_ACTIVITY ?= shift
+SCAN_CAPTURES ?= 0
+
 scan-shift-run:
 	@test -n "$(SCAN_WORK)" -a -n "$(SCAN_NETLIST)" -a -n "$(SCAN_FRAMES)" || { echo 'scan-shift-run: SCAN_WORK, SCAN_NETLIST and SCAN_FRAMES are set by scripts/scan_shift_sim'; exit 1; }
 	gatesyn models --lib $(SCAN_CELL_LIB) -o $(SCAN_WORK)/cells.v
 	$(OWN_TIMEOUT) $(SCAN_SIM) sim $(SCAN_SIM_OPTIONS) --top scan_shift_tb -I $(SCAN_WORK) \
 	  tests/scan_shift/scan_shift_tb.sv $(SCAN_MODELS) $(SCAN_WORK)/cells.v $(SCAN_NETLIST) \
-	  +frames=$(SCAN_FRAMES) +patterns=$(SCAN_WORK)/patterns.txt \
-	  --activity $(SCAN_WORK)/shift.saif --activity-scope scan_shift_tb.dut \
-	  --activity-from $$(cat $(SCAN_WORK)/activity_from_ps)
+	  +frames=$(SCAN_FRAMES) +patterns=$(SCAN_WORK)/patterns.txt +captures=$(SCAN_CAPTURES) \
+	  --activity $(SCAN_WORK)/$(SCAN_ACTIVITY).saif --activity-scope scan_shift_tb.dut \
+	  --activity-from $$(cat $(SCAN_WORK)/$(SCAN_ACTIVITY)_from_ps)
 
 scan-shift-self-test:
 	python3 tests/scan_shift/self_test.py --netlist $(OWN_NETLIST) --work $(OWN_BUILD)/scan_shift_self_test
 
-# shift drop from the activity of the scan shift simulation
-shift-ir:
-	@mkdir -p $(OWN_BUILD)/shift_ir
-	@log=$(OWN_BUILD)/shift_ir/shift_ir.log; \
-	DEF=$(OWN_DEF) SPEF=$(OWN_SPEF_DIR)/slow_1p08V_125C.spef SAIF=$(OWN_BUILD)/scan_shift/shift.saif \
-	  WORK_DIR=$(OWN_BUILD)/shift_ir $(OWN_TIMEOUT) $(call run_pnr,scripts/shift_ir.tcl) > $$log 2>&1; status=$$?; \
+scan-capture-self-test:
+	python3 tests/scan_shift/capture_self_test.py --netlist $(OWN_NETLIST) --work $(OWN_BUILD)/scan_capture_self_test \
+	  --captures $(CAPTURE_PULSES)
+
+# shift and capture drop from the activity of the scan simulations
+shift-ir capture-ir: %-ir:
+	@mkdir -p $(OWN_BUILD)/$*_ir
+	@log=$(OWN_BUILD)/$*_ir/$*_ir.log; \
+	MODE=$* DEF=$(OWN_DEF) SPEF=$(OWN_SPEF_DIR)/slow_1p08V_125C.spef SAIF=$(OWN_BUILD)/scan_shift/$*.saif \
+	  WORK_DIR=$(OWN_BUILD)/$*_ir $(OWN_TIMEOUT) $(call run_pnr,scripts/shift_ir.tcl) > $$log 2>&1; status=$$?; \
 	sed -n '/^net /,$$p' $$log | grep -v '^\[\|^wrote ' ; exit $$status
 
 # Three damaged inputs: a supply pad cut from the grid, thirty times the
@@ -101,6 +117,21 @@ shift-ir-self-test:
 	  test $$saif = shift.saif && saif=$(abspath $(OWN_BUILD)/scan_shift/shift.saif); \
 	  DEF=$$def SPEF=$(abspath $(OWN_SPEF_DIR))/slow_1p08V_125C.spef SAIF=$$saif WORK_DIR=$$PWD/run \
 	    $(OWN_TIMEOUT) $(call run_pnr,$(abspath scripts/shift_ir.tcl)) > case.log 2>&1; status=$$?; \
+	  if test $$status -ne 0 && grep -q "$$*" case.log; then echo "refused as expected: $$*"; \
+	  else echo "not refused: $$*"; failed=1; fi; \
+	done; exit $$failed
+
+# Two damaged copies of the capture activity, thirty times the toggles and
+# activity that names no pin of the design. Each must fail.
+capture-ir-self-test:
+	@mkdir -p $(OWN_BUILD)/capture_ir_self_test
+	python3 tests/shift_ir/bad_activity.py $(OWN_BUILD)/scan_shift/capture.saif \
+	  $(OWN_BUILD)/capture_ir_self_test/busy.saif $(OWN_BUILD)/capture_ir_self_test/blind.saif
+	@cd $(OWN_BUILD)/capture_ir_self_test && failed=0; \
+	for case in 'busy.saif the capture drop fed from every pad' 'blind.saif has no instance'; do \
+	  set -- $$case; saif=$$1; shift; \
+	  MODE=capture DEF=$(abspath $(OWN_DEF)) SPEF=$(abspath $(OWN_SPEF_DIR))/slow_1p08V_125C.spef SAIF=$$PWD/$$saif \
+	    WORK_DIR=$$PWD/run $(OWN_TIMEOUT) $(call run_pnr,$(abspath scripts/shift_ir.tcl)) > case.log 2>&1; status=$$?; \
 	  if test $$status -ne 0 && grep -q "$$*" case.log; then echo "refused as expected: $$*"; \
 	  else echo "not refused: $$*"; failed=1; fi; \
 	done; exit $$failed
