@@ -594,15 +594,58 @@ linear in load current, so the limit is 1.6% at the measured load, 19 mV at
 full line rate. The clock pins of 10,800 flops take about 28 fJ per cycle,
 30 mW at 100 MHz before gating, the clock tree adds about a third, and the
 SRAMs and logic about 10 mW. In shift each flop is clocked at 25 MHz, which
-gives an estimated 15 mW even with most flops toggling. The functional load is
-therefore expected to set the figure, and the shift figure is measured as
-well. At 1.25 times 50 mW the five VDD pads carry about 10 mA each. A mesh of
-10 um straps at a 100 um pitch on TopMetal1 (0.021 ohm/sq) and TopMetal2
-(0.0145 ohm/sq) drops under 1 mV from the ring to the core centre at that load,
-so most of the budget is left for the ring, the pad connections and the via
-stacks. The sign-off drop check uses the functional workload at the slow
-corner. The shift figure applies the activity of a random-pattern shift
-simulation to the same grid.
+gives an estimated 15 mW even with most flops toggling. The functional load was
+therefore expected to set the figure, but the measured shift load is higher
+(see the test workloads below). At 1.25 times 50 mW the five VDD pads carry
+about 10 mA each. A mesh of 10 um straps at a 100 um pitch on TopMetal1
+(0.021 ohm/sq) and TopMetal2 (0.0145 ohm/sq) drops under 1 mV from the ring to
+the core centre at that load, so most of the budget is left for the ring, the
+pad connections and the via stacks.
+
+Test workloads. The sign-off drop check uses the functional workload at the
+slow corner. The project's own drop checks apply the activity of a gate-level
+simulation of the routed netlist to the same grid at the slow corner, fed at
+the supply pads where the grid's straps reach into them, and hold it to the
+same 2% at 1.25 times the measured power. The shift drop takes the second half
+of a random-pattern shift through all eight chains, where every flop holds
+random data (``make scan-shift-sim shift-ir``). For the capture drop the
+chains are loaded again with random data, then ``scan_en`` falls, the
+controller's quiet window passes and a train of eight capture pulses follows,
+all four groups on one edge every 40 ns. The activity window opens 20 ns before
+the first pulse and closes 20 ns after the last, so it holds eight whole
+capture cycles (``make scan-capture-sim capture-ir``).
+
+The core power of each workload, pads excluded, is given below. The typical
+figures of the own checks were made with ``CORNER=typ_1p20V_25C`` and the
+typical parasitics, and the first-pulse row with ``CAPTURE_PULSES=1``.
+
+==========================  ==============================  ===========  ============
+Workload                    Source                          1.20 V, 25C  1.08 V, 125C
+==========================  ==============================  ===========  ============
+Full line rate              sign-off power check, run 05    45.5 mW
+Full line rate              sign-off drop check, run 06                  37.1 mW
+Random-pattern shift        own shift drop check, run 06    49.0 mW      40.6 mW
+Capture, eight pulses       own capture drop check, run 06  21.2 mW      17.0 mW
+Capture, first pulse only   own capture drop check, run 06  25.7 mW      20.8 mW
+==========================  ==============================  ===========  ============
+
+Random-pattern shift therefore sets the drop target, at about 8% above the
+functional load at both corners. Capture draws less than half the shift power.
+Its first pulse is the busiest, and even that has about a third of the toggles
+of a shift cycle. In run 06 both test drops are well inside the limit.
+
+=======  ====  =========  ==================  =======================
+Mode     Rail  Drop (mV)  At 1.25 times (%)   Worst node (x, y in um)
+=======  ====  =========  ==================  =======================
+shift    VDD   2.33       0.270               (1444.8, 1473.7)
+shift    VSS   3.94       0.456               (1012.6, 813.1)
+capture  VDD   1.02       0.118               (1444.8, 1473.7)
+capture  VSS   1.93       0.223               (428.4, 373.8)
+=======  ====  =========  ==================  =======================
+
+The simulation leaves the SRAM contents unknown, so read data in capture is
+unknown and adds no toggles. The capture check fails if nets are unknown for
+more than 1% of the window, and run 06 came to 0.87%.
 
 Limits
 ------
