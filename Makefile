@@ -106,7 +106,7 @@ ci-layout:
 	$(MAKE) --no-print-directory -k early floorplan-check equivalence
 
 # sign-off of the routed design and the project's own checks
-OWN_CHECKS := floorplan-check test-clock four-state clock-tree-check scan-shift-sim shift-ir
+OWN_CHECKS := floorplan-check test-clock four-state timing-checks clock-tree-check scan-shift-sim shift-ir scan-capture-sim capture-ir
 
 signoff: $(SYNTH_NETLIST) $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG)

@@ -53,7 +53,8 @@ wires left the channel through one gap. Global routing overflowed there,
 120 um with a 40% placement blockage. With both memories facing north and an
 opening of about 450 um between them the overflow fell to 91 edges. The rest
 sat at the hub's request mux beside the link memory, where the cell writers of
-all eight ports meet, and at the edges of the macros. Two causes there were
+all eight ports meet, and at the edges of the macros, where a routing cell
+that straddles the edge keeps few tracks. Two further causes were
 the track reserve, taken at 65% on Metal2 to shorten detailed routing (which
 takes under a minute here), and the rail via stacks, 6 um wide at every rail
 crossing of every TopMetal1 strap, which closed 12 um of each 75.6 um to
@@ -113,6 +114,9 @@ vertical wires on Metal2 to Metal5.
    * - AB
      - Q with rail via stacks of two cut columns
      - 1
+   * - AF (run 07)
+     - AB with a macro halo of 20 um in place of 10
+     - 0
 
 A variant that trades cells for area near the hotspot (padding, blockages,
 lower density) spread the hub logic over the macro channels and raised the
@@ -152,5 +156,5 @@ electrical, grid, IR, structure and crossings, not by a whole run.
 The scan enable buffer drives clock gates' test enables in two ports 1 mm
 apart. The functional mode holds the scan enable constant, so no repair saw
 that net, and the flow now repairs slew and load in the shift mode too after
-routing. The next layout takes the two-column rail via stacks of variant AB
-and that repair.
+routing. The next layout, run 07, takes the two-column rail via stacks and
+the 20 um halo of variant AF and that repair.

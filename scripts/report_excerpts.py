@@ -221,22 +221,20 @@ def drop_section(signoff, own, mode):
             f"Static drop of the sign-off run at its functional workload, with the supply at {supply:.2f} V. "
             "The core current is the rail's power over its supply voltage.") + "\n")
         out.append(table(DROP_HEADER, rows, DROP_WIDTHS))
-    elif mode == "shift":
-        rows, supply = drop_rows(own / "shift_ir", "_ring")
+    else:
+        rows, supply = drop_rows(own / f"{mode}_ir", "_pads")
         out.append(paragraph(
-            "Static drop of the project's own shift drop check, which applies the activity of a "
-            f"random-pattern shift simulation to the grid fed from the core ring, with the supply at "
+            f"Static drop of the project's own {mode} drop check, which applies the activity of a "
+            f"random-pattern {mode} simulation to the grid fed at the supply pads, with the supply at "
             f"{supply:.2f} V.") + "\n")
         out.append(table(DROP_HEADER, rows, DROP_WIDTHS))
-        log = need(own / "shift_ir" / "shift_ir.log").read_text().splitlines()
-        verdict = [line for line in log if re.match(r"^shift_ir (PASS|FAIL)$", line)]
+        log = need(own / f"{mode}_ir" / f"{mode}_ir.log").read_text().splitlines()
+        verdict = [line for line in log if re.match(rf"^{mode}_ir (PASS|FAIL)$", line)]
         misses = [line[5:] for line in log if line.startswith("miss ")]
         if not verdict:
-            raise Missing(f"{own / 'shift_ir' / 'shift_ir.log'} gives no verdict")
+            raise Missing(f"{own / (mode + '_ir') / (mode + '_ir.log')} gives no verdict")
         out.append("\n" + paragraph(f"The check ended {verdict[-1].split()[-1]}." + (
             f" It found {len(misses)} misses, the first: {misses[0]}." if misses else "")))
-    else:
-        out.append(paragraph("Neither the sign-off run nor the project's own checks form a drop for the capture mode."))
     return "".join(out)
 
 
