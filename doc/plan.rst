@@ -545,9 +545,9 @@ placement, two in each group, with lengths within 5% of each other (about
 ``rmiik_rxd[0]`` and ends in the register that drives ``rmiik_txd[0]``.
 
 The groups hold unequal flop counts (2,911, 2,911, 5,252 and 1,747 in the
-layouts of runs 05 and 06), and the hub group g3 has no pads of its own, so
+layouts of runs 05 to 07), and the hub group g3 has no pads of its own, so
 the stitch shares each group out among the chains by location. A chain runs
-from its highest group down to the group of its port register, and in run 06
+from its highest group down to the group of its port register, and in run 07
 chains 0, 1, 3 and 7 cross groups. Its first flop may therefore lie in any
 group from its port's group to g3, and every scan input is timed against the
 g3 pulse (see the integration notes). Within a shift step the groups pulse in the

@@ -149,6 +149,29 @@ module scan_shift_tb;
     end
   endtask
 
+  // random memory contents for the capture train
+  // A memory that was never written reads as unknown, which keeps the logic
+  // behind its read port from toggling in capture, so each memory starts from
+  // random words, as after power-up.
+`define PRELOAD(path, depth) \
+  for (int address = 0; address < depth; address++) begin \
+    dut.path .i_SRAM_1P_behavioral_bm_bist.memory[address] = {$urandom, $urandom}; \
+  end
+  initial begin
+    if ($test$plusargs("captures")) begin
+      `PRELOAD(\u_core.u_cell_buffer.u_buf_bank0.u_macro , 1024)
+      `PRELOAD(\u_core.u_cell_buffer.u_buf_bank1.u_macro , 1024)
+      `PRELOAD(\u_core.u_cell_buffer.u_buf_bank2.u_macro , 1024)
+      `PRELOAD(\u_core.u_cell_buffer.u_buf_bank3.u_macro , 1024)
+      `PRELOAD(\u_core.u_cell_buffer.u_cell_link.u_macro , 1024)
+      `PRELOAD(\u_core.u_fwd_lookup.u_fdb_way0.u_macro , 1024)
+      `PRELOAD(\u_core.u_fwd_lookup.u_fdb_way1.u_macro , 1024)
+      `PRELOAD(\u_core.u_fwd_lookup.u_frer.u_frer_table.u_macro , 512)
+      `PRELOAD(\u_core.u_gcl_reader.u_gcl.u_macro , 1024)
+    end
+  end
+`undef PRELOAD
+
   // shift
   // A frame ends with the g3 pulse. The outputs are strobed 1 ns after it and
   // the next scan inputs applied, so every group sees each bit for a whole
