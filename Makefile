@@ -108,9 +108,12 @@ ci-layout:
 # sign-off of the routed design and the project's own checks
 OWN_CHECKS := floorplan-check test-clock four-state timing-checks clock-tree-check scan-shift-sim shift-ir scan-capture-sim capture-ir
 
+# SIGNOFF_FLAGS=--release holds the run to the release bars
+SIGNOFF_FLAGS :=
+
 signoff: $(SYNTH_NETLIST) $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) $(OWN_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) -k $(OWN_CHECKS)
 
 # hand-off views
 -include views.mk
