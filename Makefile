@@ -100,6 +100,7 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/function --only lock,design,bench,mutants,coverage
+	$(MAKE) --no-print-directory timing-checks SIM_BUILD=$(BUILD)/sim
 
 ci-layout:
 	$(MAKE) --no-print-directory placed
