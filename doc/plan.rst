@@ -615,37 +615,27 @@ all four groups on one edge every 40 ns. The activity window opens 20 ns before
 the first pulse and closes 20 ns after the last, so it holds eight whole
 capture cycles (``make scan-capture-sim capture-ir``).
 
-The core power of each workload, pads excluded, is given below. The typical
-figures of the own checks were made with ``CORNER=typ_1p20V_25C`` and the
-typical parasitics, and the first-pulse row with ``CAPTURE_PULSES=1``.
+The core power of each workload, pads excluded, at the slow corner, with the
+drop of the worse rail, is given below for run 07. The drops are at the
+measured power, against the limit of 1.6%.
 
-==========================  ==============================  ===========  ============
-Workload                    Source                          1.20 V, 25C  1.08 V, 125C
-==========================  ==============================  ===========  ============
-Full line rate              sign-off power check, run 05    45.5 mW
-Full line rate              sign-off drop check, run 06                  37.1 mW
-Random-pattern shift        own shift drop check, run 06    49.0 mW      40.6 mW
-Capture, eight pulses       own capture drop check, run 06  21.2 mW      17.0 mW
-Capture, first pulse only   own capture drop check, run 06  25.7 mW      20.8 mW
-==========================  ==============================  ===========  ============
+==========================  ============================  ==========  ==========
+Workload                    Source                        Core power  Drop
+==========================  ============================  ==========  ==========
+Full line rate              sign-off drop check           37.2 mW     3.90 mV (VSS), 0.36%
+Random-pattern shift        own shift drop check          40.5 mW     4.41 mV (VSS), 0.41%
+Capture, eight pulses       own capture drop check        13.9 mW     1.87 mV (VSS), 0.17%
+==========================  ============================  ==========  ==========
 
-Random-pattern shift therefore sets the drop target, at about 8% above the
-functional load at both corners. Capture draws less than half the shift power.
-Its first pulse is the busiest, and even that has about a third of the toggles
-of a shift cycle. In run 06 both test drops are well inside the limit.
-
-=======  ====  =========  ==================  =======================
-Mode     Rail  Drop (mV)  At 1.25 times (%)   Worst node (x, y in um)
-=======  ====  =========  ==================  =======================
-shift    VDD   2.33       0.270               (1444.8, 1473.7)
-shift    VSS   3.94       0.456               (1012.6, 813.1)
-capture  VDD   1.02       0.118               (1444.8, 1473.7)
-capture  VSS   1.93       0.223               (428.4, 373.8)
-=======  ====  =========  ==================  =======================
-
-The simulation leaves the SRAM contents unknown, so read data in capture is
-unknown and adds no toggles. The capture check fails if nets are unknown for
-more than 1% of the window, and run 06 came to 0.87%.
+Random-pattern shift therefore sets the drop target, about 9% above the
+functional load, as at the typical corner, where shift drew 49.0 mW in run 06
+and full line rate 45.5 mW in run 05. At 1.25 times the shift power the
+drop is 0.51% against the limit of 2%. Capture draws about a third of the
+shift power. The worst node of every workload lies on the VSS rails of the
+clock tree's upper buffers, near (999, 820) um, between the lookup row and the
+core centre. The capture bench starts every memory from random words, since
+a memory that was never written reads as unknown and keeps the logic behind
+its read port still.
 
 Limits
 ------
