@@ -15,4 +15,5 @@ kowhai_chip,period_ns,10
 kowhai_chip,power_mw,76.7814
 kowhai_chip,setup_slack_ns,0.510106
 kowhai_chip,synth_cells,50948
+kowhai_chip,timed_endpoints,115157
 kowhai_chip,wire_length_um,5.08122e+06
