@@ -11,3 +11,4 @@ kowhai-tsn
    pad_order
    chains
    design_review
+   release

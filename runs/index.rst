@@ -71,3 +71,12 @@ area without fill.
      - 0 (router)
      - 50,975 cells after synthesis
      - :doc:`06_pads_and_lookup_row`
+   * - 07
+     - filled GDS, whole sign-off PASS
+     - +0.510
+     - 0
+     - +0.078
+     - 0
+     - 0 (kit deck)
+     - 1.393 mm2, 50,948 cells
+     - :doc:`07_signoff`
