@@ -7,7 +7,7 @@ the neighbouring zones and six serve local ECUs, all through external PHYs on
 RMII. Frames are forwarded cut-through from a static forwarding table, the
 second copy of a redundant stream is discarded by 802.1CB vector recovery, and
 each egress port schedules its queues with an 802.1Qbv gate control list. The
-chip holds about 31,000 standard cells and nine single-port SRAMs inside a
+chip holds about 51,000 standard cells and nine single-port SRAMs inside a
 90-pad ring with seal ring and fill. It is laid out as one flat level,
 ``kowhai_chip``, whose RTL top instantiates the pads and the core
 ``kowhai_core``.
@@ -199,29 +199,23 @@ switch time of every port in gcl_reader), then the egress queues (by 3,656 with
 half the queues) and the lookup with recovery (by 3,641, from the selection
 among eight 48-bit requests and the registers at every macro output).
 
-Of the estimate, about 10,800 cells are flops. A scan flop (sg13g2_sdfrbpq_1)
-takes 63.5 um2, and other cells average about 11 um2, so the standard cells
-take 0.908 mm2. The nine macros take 1.459 mm2, together 2.367 mm2. At 53%
-starting utilization the core needs 4.47 mm2, a square of 2,114 um.
+The first floorplan was sized from the estimate. About 10,800 of its cells
+are flops, a scan flop (sg13g2_sdfrbpq_1) takes 63.5 um2 and other cells
+average about 11 um2, so its standard cells take 0.908 mm2. With the 1.459
+mm2 of the nine macros, a core at 53% starting utilization would be a square
+of 2,114 um.
 
 Starting utilization is the area of standard cells and macros over the core
 area, measured on the netlist that enters global placement, after the flops
-have been swapped for scan flops and before the clock tree and repair. Measured
-on the netlist at floorplan, whose flops take 49 um2, the same core would read
-49.4%. The core is re-sized from the first netlist that reaches global
-placement.
+have been swapped for scan flops and before the clock tree and repair.
 
-Around the core, each side has 48 um for the core power ring and the pad
-connections, 180 um of pad height and 40 um for the seal ring (25 um edge box,
-the ring itself and 4.9 um spacing to active area). The die is therefore
-2,114 + 2 x 268 = 2,650 um square.
-
-Measured. The synthesized netlist holds 51,198 cells (49,060 logic cells,
-12,823 flops) with four queues per port. After the scan swap the standard
-cells and macros take 52.9% of a core of 2,232 um, which the floorplan script
-derives from the netlist's own area. The ring sits 360 um inside the die edge
-(70 um for the seal ring, 70 um bond pads, 180 um pads and a 40 um margin for
-the core ring), so the die is 2,954 um square (run 03).
+Outline. The die and core were sized once, on the netlist of the RTL freeze,
+and are frozen with it: a core of 2,232 by 2,233.98 um (4,650 sites, 591
+rows) in a 2,954 um square die, whose area of 8,726,116 um2 the sign-off limits
+hold. The netlist of ``make synth`` (50,975 cells, 12,828 flops) starts at
+52.90% in that core. The ring sits about 360 um inside the die edge (70 um for
+the seal ring, 70 um bond pads, 180 um pads and 40 um for the core ring and the
+supply straps).
 
 The west and east sides hold 26 pads. Abutted at their 80 um width with two
 180 um corners and the seal ring, they need 2,520 um, so the die is core-limited
