@@ -88,3 +88,11 @@ Before and after
    * - clock insertion and skew at slow (own check)
      - 3.09 ns and 0.63 ns (flow's figure)
      - 3.299 ns and 0.404 ns
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` then ran in a clean checkout of commit
+4139f42. The flow rebuilt the same DEF, and the run ended SIGNOFF PASS with 30
+checks passed, the record of this run included, and every project check
+passed (``doc/release.rst``).

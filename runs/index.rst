@@ -72,7 +72,7 @@ area without fill.
      - 50,975 cells after synthesis
      - :doc:`06_pads_and_lookup_row`
    * - 07
-     - filled GDS, whole sign-off PASS
+     - filled GDS, whole sign-off PASS, release run PASS
      - +0.510
      - 0
      - +0.078
