@@ -515,19 +515,26 @@ that ends half a period after it.
        controller's testbench
    * - Other tester pins bounded at one core period in and two out
      - shift, capture
-     - Not checked
+     - Not checked. The scan benches hold these pins constant, so the bound
+       rests on the tester's protocol in ``integration.rst``
    * - ``irq``, ``pps``, ``mdc`` and ``mdio`` bounded at two core periods
      - func
-     - Not checked for the 20-cycle rule. The MDIO PHY model checks only that
-       ``mdc`` stays high and low for 160 ns
+     - ``kowhai_timing_tb``, in all eight runs: ``irq_held`` and ``pps_held``
+       (each value held for two core cycles at least), ``mdc_half_slot``
+       (``mdc`` held for 20 cycles), ``mdio_setup`` and ``mdio_hold``
+       (the drive and enable of ``mdio`` change only with ``mdc`` low, 20
+       cycles or more from each rising edge of ``mdc`` on either side)
 
 No testbench drives the chip in capture, so the tester's holding of the scan
 inputs and other pins through a capture pulse is checked only against the test
 clock controller. The SPI, reset and MDIO input bounds lie between unrelated
 clocks or come from asynchronous pins, and are not part of this table. Every
 assertion in the table was seen to fail once on a copy of the RTL with a strobe
-moved off its phase, a shorter quiet window or the ``test_mode`` gate removed,
-and ``tests/rmii_timing/self_test.py`` repeats the RMII cases.
+moved off its phase, a shorter quiet window or the ``test_mode`` gate removed.
+``tests/rmii_timing/self_test.py`` (``make rmii-timing-self-test``) repeats the
+RMII cases and four more on the slow outputs: ``mdc`` rising after 10 cycles of
+the slot, ``mdio`` changing as ``mdc`` rises, and ``irq`` and ``pps`` toggling
+each cycle, each refused by its assertion.
 
 Test
 ----

@@ -81,6 +81,103 @@ module rmii_port_checks #(
 
 endmodule
 
+module slow_output_checks (
+  input logic clk,
+  input logic rst_n,
+  input logic mdc,
+  input logic mdio_out,
+  input logic mdio_oe,
+  input logic irq,
+  input logic pps
+);
+
+  // The constraints bound irq, pps, mdc and mdio at two core periods from
+  // their registers, with no clock at the pin. That bound is safe only while
+  // each output holds every value for longer than it: irq and pps for at least
+  // two core cycles, and mdc and mdio for the half slot of 20 cycles that the
+  // MDIO section of the interface specification gives, so that mdio changes
+  // 20 cycles from each rising edge of mdc on both sides.
+  localparam int BOUND = 2;
+  localparam int HALF_SLOT = 20;
+  localparam int FAR = 1 << 20;
+
+  logic       mdc_q;
+  logic [1:0] drive_q;
+  logic       irq_q;
+  logic       pps_q;
+  // cycles for which the value sampled last has been held
+  int held_mdc;
+  int held_drive;
+  int held_irq;
+  int held_pps;
+  int since_rise;
+  int mdc_changes;
+  int drive_changes;
+  int irq_changes;
+  int pps_changes;
+
+  function automatic int step(int count);
+    return count >= FAR ? FAR : count + 1;
+  endfunction
+
+  // Each edge compares the values held in the cycle that it ends with those
+  // of the cycle before, so a change made at edge k is seen at edge k + 1.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mdc_q <= 1'b0;
+      drive_q <= 2'b01;
+      irq_q <= 1'b0;
+      pps_q <= 1'b0;
+      held_mdc <= FAR;
+      held_drive <= FAR;
+      held_irq <= FAR;
+      held_pps <= FAR;
+      since_rise <= FAR;
+    end else begin
+      mdc_q <= mdc;
+      drive_q <= {mdio_oe, mdio_out};
+      irq_q <= irq;
+      pps_q <= pps;
+      held_mdc <= mdc != mdc_q ? 1 : step(held_mdc);
+      held_drive <= {mdio_oe, mdio_out} != drive_q ? 1 : step(held_drive);
+      held_irq <= irq != irq_q ? 1 : step(held_irq);
+      held_pps <= pps != pps_q ? 1 : step(held_pps);
+      since_rise <= mdc && !mdc_q ? 1 : step(since_rise);
+
+      if (mdc != mdc_q) begin
+        mdc_changes++;
+        mdc_half_slot: assert (held_mdc >= HALF_SLOT)
+          else $error("mdc: changed to %b after %0d cycles, under the half slot of %0d", mdc, held_mdc, HALF_SLOT);
+      end
+      if (mdc && !mdc_q) begin
+        mdio_setup: assert (held_drive >= HALF_SLOT)
+          else $error("mdio: mdc rose %0d cycles after mdio changed, under %0d", held_drive, HALF_SLOT);
+      end
+      if ({mdio_oe, mdio_out} != drive_q) begin
+        drive_changes++;
+        mdio_hold: assert (!mdc && since_rise >= HALF_SLOT)
+          else $error("mdio: changed to oe %b out %b %0d cycles after mdc rose, with mdc %b", mdio_oe, mdio_out,
+                      since_rise, mdc);
+      end
+      if (irq != irq_q) begin
+        irq_changes++;
+        irq_held: assert (held_irq >= BOUND)
+          else $error("irq: changed to %b after %0d cycles, under %0d", irq, held_irq, BOUND);
+      end
+      if (pps != pps_q) begin
+        pps_changes++;
+        pps_held: assert (held_pps >= BOUND)
+          else $error("pps: changed to %b after %0d cycles, under %0d", pps, held_pps, BOUND);
+      end
+    end
+  end
+
+  final
+    $display("TIMING slow outputs: %0d mdc, %0d mdio, %0d irq and %0d pps changes", mdc_changes, drive_changes,
+             irq_changes, pps_changes);
+
+endmodule
+
 module kowhai_timing_tb;
 
   kowhai_tb bench ();
@@ -128,5 +225,15 @@ module kowhai_timing_tb;
   `KOWHAI_PORT(7, e)
 
 `undef KOWHAI_PORT
+
+  slow_output_checks slow_outputs (
+    .clk(bench.dut.u_core.u_mdio_master.clk),
+    .rst_n(bench.dut.u_core.u_mdio_master.rst_n),
+    .mdc(bench.dut.mdc_core),
+    .mdio_out(bench.dut.mdio_out),
+    .mdio_oe(bench.dut.mdio_oe),
+    .irq(bench.dut.irq_core),
+    .pps(bench.dut.pps_core)
+  );
 
 endmodule
