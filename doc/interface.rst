@@ -615,9 +615,11 @@ at byte 12, all in network byte order.
   bytes and the 16-bit sequence number, followed by the next EtherType.
 - An untagged frame takes the port's default VID and PCP. A VLAN tag that
   follows an R-tag is not parsed.
-- A frame whose final EtherType is 0x88F7 is a PTP frame. The time of day in
-  the cycle its SFD is recognised is kept in PTP_SEC and PTP_NS, and IRQ_STATUS
-  bit p is set, if the frame ends without error.
+- A frame whose final EtherType is 0x88F7 is a PTP frame. PTP_SEC and PTP_NS
+  keep the time of day of the core cycle that begins on the rising reference
+  edge that samples the last dibit of its SFD, and IRQ_STATUS bit p is set, if
+  the frame ends without error. The stamp is so tied to the pins with no
+  latency of its own: software adds only the PHY's and the board's delays.
 
 Forwarding
 ----------

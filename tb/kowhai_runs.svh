@@ -1347,9 +1347,13 @@ task run_management();
   sfd = scoreboard.last_start[2];
   check_register(IRQ_STATUS, "IRQ_STATUS after a PTP frame");
   read_register(PORT_BLOCK + 16 * 2 + 5, value);
-  expected_ns = (sfd - anchor) / period * 10.0;
-  if (value < expected_ns - 100.0 || value > expected_ns + 100.0)
-    error($sformatf("PTP_NS of port 2 reads %0d, expected about %0.0f", value, expected_ns));
+  // pps rises on the edge that begins the cycle whose time of day is 10 ns (one
+  // increment past the rollover), and the stamp is the time of day of the cycle
+  // that begins on the reference edge sampling the SFD's last dibit
+  expected_ns = (sfd - anchor) / period * 10.0 + 10.0;
+  $display("PTP stamp %0d ns, expected %0.0f ns", value, expected_ns);
+  if (value != longint'($rtoi(expected_ns + 0.5)))
+    error($sformatf("PTP_NS of port 2 reads %0d, expected %0.0f", value, expected_ns));
   read_register(PORT_BLOCK + 16 * 2 + 4, later);
   if (later != 12)
     error($sformatf("PTP_SEC of port 2 reads %0d, expected 12", later));

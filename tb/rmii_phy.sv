@@ -13,8 +13,10 @@ module rmii_phy
   input  logic       tx_en
 );
 
-  // the previous dibit is held this long after the reference edge
+  // the previous dibit is held this long after the reference edge, and the
+  // next one is valid this long after the falling edge
   realtime     hold_time = 2.0;
+  realtime     valid_after_fall = 0.5;
 
   kowhai_frame pending[$];
   realtime     start_after[$];
@@ -97,14 +99,17 @@ module rmii_phy
       position++;
 
       // Outside the valid window the lines carry the complement of the next dibit, so that a
-      // register sampling on the wrong core edge takes wrong data. The new dibit goes in on the
-      // falling reference edge, which at the 100 MHz core clock is the 10 ns limit itself, and
-      // so only after the registers clocked on that core edge have sampled.
+      // register sampling on the wrong core edge takes wrong data. The new dibit goes in just
+      // after the falling reference edge, which is also a core edge: set on that edge itself, it
+      // would reach or miss the registers clocked there by the simulator's order of events in
+      // one time step, and so would not tell the two core edges apart. The model has no path
+      // delays, so the 10 ns input budget itself is judged by static timing, not here.
       #(hold_time);
       rxd = ~next_rxd;
       crs_dv = ~next_crs_dv;
       rx_er = ~next_rx_er;
       @(negedge refclk);
+      #(valid_after_fall);
       rxd = next_rxd;
       crs_dv = next_crs_dv;
       rx_er = next_rx_er;
