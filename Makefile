@@ -101,13 +101,32 @@ ci:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/function --only lock,design,bench,mutants,coverage
 	$(MAKE) --no-print-directory timing-checks SIM_BUILD=$(BUILD)/sim
+	$(MAKE) --no-print-directory rmii-timing-self-test SIM_BUILD=$(BUILD)/sim
+	$(MAKE) --no-print-directory antenna-strict-self-test
 
 ci-layout:
 	$(MAKE) --no-print-directory placed
 	$(MAKE) --no-print-directory -k early floorplan-check equivalence
 
+# antenna check of the final GDS with the stricter form of the kit's deck
+# (scripts/antenna_strict.py), which sign-off does not run; and its refusal of
+# a small layout that breaks the Metal1 ratio
+ANTENNA_THREADS := 4
+
+.PHONY: antenna-strict antenna-strict-self-test
+antenna-strict: $(FINAL)/$(TOP).gds
+	python3 scripts/antenna_strict.py --gds $(FINAL)/$(TOP).gds --top $(TOP) --work $(BUILD)/antenna_strict \
+	  --threads $(ANTENNA_THREADS)
+
+antenna-strict-self-test:
+	@mkdir -p $(BUILD)/antenna_strict_self_test
+	python3 tests/antenna/damaged_gds.py $(BUILD)/antenna_strict_self_test/damaged.gds antenna_damaged
+	python3 scripts/antenna_strict.py --gds $(BUILD)/antenna_strict_self_test/damaged.gds --top antenna_damaged \
+	  --work $(BUILD)/antenna_strict_self_test --threads 1 --expect-markers
+
 # sign-off of the routed design and the project's own checks
-OWN_CHECKS := floorplan-check test-clock four-state timing-checks clock-tree-check scan-shift-sim shift-ir scan-capture-sim capture-ir
+OWN_CHECKS := floorplan-check test-clock four-state timing-checks clock-tree-check scan-shift-sim shift-ir scan-capture-sim capture-ir \
+  antenna-strict
 
 # SIGNOFF_FLAGS=--release holds the run to the release bars
 SIGNOFF_FLAGS :=
