@@ -12,9 +12,10 @@ synth = "$synth/kowhai_chip.v"
 def = "$layout/kowhai_chip.def"
 gds = "$layout/kowhai_chip.gds"
 
-# the design holds about 50,000 cells on a 9 mm2 die; the release leaves the extra rules out too
+# the kit's extra rules run as well (over an hour on this 9 mm2 die, alongside
+# the RTL comparison); a release run of over 10,000 cells leaves them out
 [decks]
-extra_rules = false
+extra_rules = true
 
 [[corner]]
 name = "slow_1p08V_125C"
