@@ -80,3 +80,12 @@ area without fill.
      - 0 (kit deck)
      - 1.393 mm2, 50,948 cells
      - :doc:`07_signoff`
+   * - 08
+     - run 07's GDS, whole sign-off PASS with the extra DRC rules and the stricter antenna check
+     - +0.510
+     - 0
+     - +0.078
+     - 0
+     - 0 (kit deck and extra rules)
+     - 1.393 mm2, 50,948 cells
+     - :doc:`08_checks`
