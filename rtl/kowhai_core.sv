@@ -64,6 +64,7 @@ module kowhai_core
 
   // clocks and resets
   logic [3:0] group_clk;
+  logic [7:0] port_register_clk;
   logic scan_enable;
   logic core_rst_n;
   logic spi_sclk_n;
@@ -299,6 +300,12 @@ module kowhai_core
     .scan_enable(scan_enable)
   );
 
+  // The shift groups hold equal flop counts. Each port's register block
+  // takes the clock of its receive side, except that of port 6, which joins
+  // the hub group with the transmit sides of ports 2 and 4.
+  assign port_register_clk = {group_clk[1], group_clk[3], group_clk[2], group_clk[1],
+                              group_clk[1], group_clk[0], group_clk[0], group_clk[0]};
+
   reset_sync u_reset_sync (
     .clk(group_clk[2]),
     .rst_n_in(rst_n),
@@ -341,6 +348,7 @@ module kowhai_core
   // control
   regs u_regs (
     .clk(group_clk[2]),
+    .port_clk(port_register_clk),
     .rst_n(core_rst_n),
     .scan_enable(scan_enable),
     .req_valid(req_valid),
@@ -1183,7 +1191,7 @@ module kowhai_core
   );
 
   tx_port u_tx_port2 (
-    .clk(group_clk[0]),
+    .clk(group_clk[3]),
     .rst_n(core_rst_n),
     .scan_enable(scan_enable),
     .rmii_launch(rmii_launch[2]),
@@ -1271,7 +1279,7 @@ module kowhai_core
   );
 
   tx_port u_tx_port4 (
-    .clk(group_clk[1]),
+    .clk(group_clk[3]),
     .rst_n(core_rst_n),
     .scan_enable(scan_enable),
     .rmii_launch(rmii_launch[4]),

@@ -2,6 +2,7 @@ module regs
   import kowhai_pkg::*;
 (
   input  logic clk,
+  input  logic [7:0] port_clk,
   input  logic rst_n,
   input  logic scan_enable,
   input  logic req_valid,
@@ -485,9 +486,13 @@ module regs
     logic [31:0] base_sec;
     logic [31:0] base_ns;
     logic [31:0] cycle_ns;
+    logic [15:0] frame_count;
+    logic [15:0] crc_error_count;
+    logic [15:0] drop_count;
+    logic [15:0] sent_count;
 
     kowhai_clock_gate u_config_gate (
-      .clk(clk),
+      .clk(port_clk[index]),
       .enable(reset_active || (config_write && req_addr[2:0] == 3'(index))),
       .test_enable(scan_enable),
       .gated_clk(config_clk)
@@ -507,7 +512,7 @@ module regs
     assign default_pcp[index] = pcp;
 
     kowhai_clock_gate u_ptp_gate (
-      .clk(clk),
+      .clk(port_clk[index]),
       .enable(reset_active || ptp_valid[index]),
       .test_enable(scan_enable),
       .gated_clk(ptp_clk)
@@ -528,7 +533,7 @@ module regs
       logic [10:0] quota;
 
       kowhai_clock_gate u_gate (
-        .clk(clk),
+        .clk(port_clk[index]),
         .enable(reset_active || (quota_write && port == 3'(index) && port_offset[2:0] == 3'(queue))),
         .test_enable(scan_enable),
         .gated_clk(quota_clk)
@@ -547,7 +552,7 @@ module regs
 
     for (genvar register = 0; register < 4; register++) begin : g_gate
       kowhai_clock_gate u_gate (
-        .clk(clk),
+        .clk(port_clk[index]),
         .enable(reset_active || (gate_write && req_addr[5:3] == 3'(index) && req_addr[1:0] == 2'(register))),
         .test_enable(scan_enable),
         .gated_clk(gate_clk[register])
@@ -588,6 +593,25 @@ module regs
       end
     end
 
+    // counters
+    always_ff @(posedge port_clk[index] or negedge rst_n) begin
+      if (!rst_n) begin
+        frame_count <= '0;
+        crc_error_count <= '0;
+        drop_count <= '0;
+        sent_count <= '0;
+      end else begin
+        frame_count <= frame_count + {15'd0, ev_rx_frame[index]};
+        crc_error_count <= crc_error_count + {15'd0, ev_rx_crc_error[index]};
+        drop_count <= drop_count + {15'd0, ev_rx_drop[index]};
+        sent_count <= sent_count + {15'd0, ev_tx_frame[index]};
+      end
+    end
+
+    assign rx_frames[index] = frame_count;
+    assign rx_crc_errors[index] = crc_error_count;
+    assign rx_drops[index] = drop_count;
+    assign tx_frames[index] = sent_count;
     assign gcl_enable[index] = enable;
     assign gcl_last_index[index] = last_index;
     assign gcl_base_time[index] = {base_sec, base_ns};
@@ -597,19 +621,9 @@ module regs
   // counters
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_frames <= '0;
-      rx_crc_errors <= '0;
-      rx_drops <= '0;
-      tx_frames <= '0;
       frer_discards <= '0;
       frer_aliases <= '0;
     end else begin
-      for (int index = 0; index < 8; index++) begin
-        rx_frames[index] <= rx_frames[index] + {15'd0, ev_rx_frame[index]};
-        rx_crc_errors[index] <= rx_crc_errors[index] + {15'd0, ev_rx_crc_error[index]};
-        rx_drops[index] <= rx_drops[index] + {15'd0, ev_rx_drop[index]};
-        tx_frames[index] <= tx_frames[index] + {15'd0, ev_tx_frame[index]};
-      end
       frer_discards <= frer_discards + {15'd0, ev_frer_discard};
       frer_aliases <= frer_aliases + {15'd0, ev_frer_alias};
     end
