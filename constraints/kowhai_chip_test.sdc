@@ -5,12 +5,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # scan ports
-# Chain k ends in the register behind rmiik_txd[0], which is clocked by the
-# group of port k, so each scan output is timed against that group. The
-# first flop of a chain may lie in any later group, so the tester changes
-# every scan input once a shift cycle, within 5 ns after the last group
-# pulse, and the inputs are timed against g3.
-set port_groups {0 0  1 0  2 0  7 1  3 1  4 1  5 2  6 2}
+# Chain k ends in the register behind rmiik_txd[0], so each scan output is
+# timed against the group of that register, as the RTL clocks it. The
+# transmit sides of ports 2 and 4 shift in g3. The tester changes every scan
+# input once a shift cycle, within 5 ns after the last group pulse, so the
+# inputs are timed against g3.
+set port_groups {0 0  1 0  2 3  7 1  3 1  4 3  5 2  6 2}
 foreach {port group} $port_groups {
   set scan_out [get_ports "rmii${port}_txd\[0\]"]
   set_output_delay -clock scan_g$group -max 10.0 $scan_out

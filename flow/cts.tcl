@@ -65,10 +65,11 @@ set_propagated_clock [all_clocks]
 # rmii transmit registers beside their divider
 # The divider register and the transmit output registers of a side are moved
 # onto the divider's leaf by swapping sinks between leaves, so no fanout
-# changes. West and east have ten such registers against a fanout of 8, and
-# their last two go to the nearest leaf that clocks registers alone, since a
-# net that also drives a clock gate sits higher in the tree. Swaps are made
-# only between leaves of one ungated clock.
+# changes. A port whose transmit side shifts in another group (ports 2 and 4)
+# keeps the leaf that the builder gave it on that group's clock. Should a side
+# hold more registers than a leaf's fanout, the rest go to the nearest leaf
+# that clocks registers alone, since a net that also drives a clock gate sits
+# higher in the tree. Swaps are made only between leaves of one ungated clock.
 set dbu [$block getDbUnitsPerMicron]
 proc clock_root {net} {
   while {true} {
@@ -103,15 +104,18 @@ foreach {side ports} $rmii_sides {
     }
   }
   set root [clock_root [[$divider findITerm CLK] getNet]]
-  set gated {}
+  set apart {}
+  set own {}
   foreach sink $sinks {
     if {[clock_root [$sink getNet]] ne $root} {
-      lappend gated [[$sink getInst] getName]
+      lappend apart [[$sink getInst] getName]
+    } else {
+      lappend own $sink
     }
   }
-  if {[llength $gated] > 0} {
-    puts $leaf_report "side $side: left as built, these registers are on another clock: $gated"
-    continue
+  set sinks $own
+  if {[llength $apart] > 0} {
+    puts $leaf_report "side $side: on another group clock, left as built: $apart"
   }
 
   # leaves to fill: the divider's own, then the nearest other

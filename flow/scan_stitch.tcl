@@ -99,6 +99,9 @@ dict for {inst group} $group_of {
 }
 
 # chain lengths
+# Each group is shared among the chains that end in it, so that no chain
+# leaves its group. Only where that leaves the chains more than the balance
+# limit apart do all chains take equal lengths and cross groups.
 # Shift pulses g0, g1, g2 and g3 in turn, 10 ns apart. Where a chain passes
 # from a flop of an earlier group into one of a later group, the later flop
 # takes the bit that the earlier one has just shifted in, and a bit is lost,
@@ -108,13 +111,29 @@ dict for {inst group} $group_of {
 # g0 upwards, since a group can fill only chains that end in it or in an
 # earlier group: first the chains of its own ports, farthest from the core
 # centre first, then the short chains of earlier groups, nearest first.
+set end_group [lmap end $chain_ends {dict get $group_of $end}]
 set pieces {}
 set length {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  lappend length [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count)}]
+  set group [lindex $end_group $chain]
+  set sharing [lsearch -all -exact $end_group $group]
+  set rank [lsearch -exact $sharing $chain]
+  set size [lindex $group_size $group]
+  lappend length [expr {$size / [llength $sharing] + ($rank < $size % [llength $sharing])}]
   lappend pieces {}
 }
-set end_group [lmap end $chain_ends {dict get $group_of $end}]
+set unended 0
+for {set group 0} {$group < 4} {incr group} {
+  if {[lindex $group_size $group] > 0 && [lsearch -exact $end_group $group] < 0} {
+    incr unended
+  }
+}
+if {$unended > 0 || [tcl::mathfunc::max {*}$length] > (1.0 + $chain_balance / 100.0) * [tcl::mathfunc::min {*}$length]} {
+  set length {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lappend length [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count)}]
+  }
+}
 set left $group_size
 foreach group [lsort -unique $end_group] {
   lset left $group [expr {[lindex $left $group] - [llength [lsearch -all -exact $end_group $group]]}]
@@ -464,7 +483,7 @@ puts $report [format "imbalance: %.2f %% (longest %d, shortest %d)" $imbalance $
 puts $report "scan enable: [$scan_enable getName], $scan_enable_pins pins, $tree_buffers buffers on $level levels"
 close $report
 puts "scan_stitch: lengths $lengths, $lockups lockup latches, imbalance [format %.2f $imbalance] %"
-if {$imbalance > 5.0} {
+if {$imbalance > $chain_balance} {
   error "scan_stitch: chains differ by [format %.2f $imbalance] %"
 }
 

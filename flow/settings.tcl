@@ -165,6 +165,7 @@ set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 s
 
 # scan
 set chain_count 8
+set chain_balance 5.0
 set lockup_master sg13g2_dllrq_1
 set tie_high_master sg13g2_tiehi
 set scan_in_gate sg13g2_and2_1
