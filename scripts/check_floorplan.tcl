@@ -274,6 +274,7 @@ proc clock_group {net} {
 }
 
 set lengths {}
+set end_groups {}
 set stitched 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length 0
@@ -324,12 +325,38 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set ends_at_pad [expr {$last ne "NULL" && [[$last findITerm Q] getNet] eq [pad_net rmii${chain}_txd0 c2p]}]
   result [expr {[llength $sinks] == 0 && $ends_at_pad}] "chain $chain: $length flops from rmii${chain}_rxd\[0\] to the rmii${chain}_txd\[0\] register"
   lappend lengths $length
+  lappend end_groups [expr {$last eq "NULL" ? -1 : [clock_group [[$last findITerm CLK] getNet]]}]
   incr stitched $length
 }
 result [expr {$stitched == $scan_flops}] "$stitched of $scan_flops scan flops on the chains"
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 result [expr {$shortest > 0 && $longest <= 1.05 * $shortest}] "chains of $shortest to $longest flops, within 5%"
+
+# group balance
+# every group holds a quarter of the scan flops within 5%, and two chains end
+# in each, so that each pulse of shift draws a quarter of the current
+set group_flops {0 0 0 0}
+set ungrouped 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    set group [clock_group [[$inst findITerm CLK] getNet]]
+    if {$group < 0} {
+      incr ungrouped
+    } else {
+      lset group_flops $group [expr {[lindex $group_flops $group] + 1}]
+    }
+  }
+}
+result [expr {$ungrouped == 0}] "$ungrouped scan flops on no group clock"
+set quarter [expr {$scan_flops / 4.0}]
+for {set group 0} {$group < 4} {incr group} {
+  set count [lindex $group_flops $group]
+  set ends [llength [lsearch -all -exact $end_groups $group]]
+  result [expr {abs($count - $quarter) <= 0.05 * $quarter}] \
+    [format "group %d: %d scan flops, %+.2f%% from a quarter" $group $count [expr {100.0 * ($count - $quarter) / $quarter}]]
+  result [expr {$ends == 2}] "group $group: $ends chains end in it, chains [lsearch -all -exact $end_groups $group]"
+}
 
 puts "floorplan check: $failures failed"
 exit [expr {$failures > 0}]
