@@ -110,10 +110,8 @@ workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain crosses from one group clock to another"
+# no chain crosses a group, so no lockup latch stands in the layout, and an
+# [[allow]] entry for them would match nothing
 
 # the output pads' Liberty limits (0.6 to 2.6 pF, 1.2 ns) lie below the board's
 # 10 pF, which their delay tables cover
