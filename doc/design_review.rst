@@ -5,7 +5,9 @@ Before design work the plan was reviewed independently of its writing, by
 working concrete cases through it. Every fault they could show is listed
 with its failing case, and the plan was fixed without easing a requirement. A
 second review of the fixed plan added DR-13 to DR-18, and the review of the
-layout revisions added DR-19 to DR-21. Testbench runs are named
+layout revisions added DR-19 to DR-21. The review of the equal shift groups,
+which worked cases through the changed test section against the requirements
+alone, added DR-22 to DR-27. Testbench runs are named
 by their plusarg (``test=NAME``). Every run named here passes on the RTL of
 the frozen design.
 
@@ -184,3 +186,61 @@ the frozen design.
      - Every scan input is timed against g3, the last group pulse, and the
        tester changes it within 5 ns after that pulse.
      - Sign-off slack in the shift and capture modes, scan shift simulation
+   * - DR-22
+     - The transmit output registers of ports 2 and 4 shift in g3, and their
+       side's divider in g0 or g1. Each may lie 0.3 ns from the mean arrival,
+       so 0.6 ns apart, and the 1.65 ns of gate and subtree that they no
+       longer share take 0.17 ns of OCV. The margin of 1.36 ns falls to about
+       0.7 ns, not the 1 ns that the test section first gave.
+     - medium
+     - The transmit budget is restated with both terms, and the outputs of
+       ports 2 and 4 are judged by their slack rather than by the leaf rule.
+     - Sign-off slack in the func mode at the slow corner and port register
+       skew, run record 09
+   * - DR-23
+     - The test section gave g2's 3,310 control flops as the reason that the
+       transmit sides of ports 2 and 4 go to g3, but that count held the
+       register blocks of all eight ports, which g2 no longer holds.
+     - low
+     - The reason is that g2 already ends chains 5 and 6 and would hold 4,403
+       flops.
+     - Floorplan and scan check (group counts from the clock connections)
+   * - DR-24
+     - A crossing can only move flops of a later group into a chain that ends
+       earlier, so chains 2 and 4, which end in g3, can never be lengthened by
+       the stitch. If g3 lost about 170 flops (fewer queues, say), no legal
+       stitch would keep the chains within 5%.
+     - medium
+     - Group balance is a rule on the RTL's clock connections, recounted on
+       every placed layout, and the stitch stops when a group's flops fit no
+       chain.
+     - Floorplan and scan check in CI, refused on the layout of run 07
+   * - DR-25
+     - The crossing rule quoted 30 ns of hold and 5 ns of setup, which holds
+       only from g3 to g0 behind the latch. From g1 to g0 the path has 10 ns of
+       hold without the latch.
+     - low
+     - The section gives 10(u - d) ns of hold and 40 - 10(u - d) ns of setup,
+       5 ns more and less behind the latch.
+     - Sign-off slack in the shift mode (no crossing in run 09)
+   * - DR-26
+     - The group sequence runs freely from reset, so a shift window may begin
+       with a g2 pulse. With a g3 to g0 crossing, g0 would then take the bit
+       that g3 shifted in on the same step and lose the captured one.
+     - medium
+     - Any window of 4N cycles gives every group N pulses, and without a
+       crossing the first group does not matter. A stitch with crossings
+       needs the window to begin with g0, which the tester counts from the
+       release of ``rst_n``.
+     - Scan shift simulation (every chain flushed through the routed netlist)
+   * - DR-27
+     - The register blocks of seven ports left g2 but stay at the core centre
+       beside g2's registers, so their write and read paths now pass between
+       subtrees, and the divider strobes reach the transmit sides of ports 2
+       and 4 from another group. Each such path needs hold margin for the skew
+       between subtrees.
+     - low
+     - The gates stand together, the tree is trimmed over every sink in the
+       func mode, and hold buffers are held to their limit in each mode.
+     - Sign-off hold slack in every mode and corner, own clock tree check
+       (hold buffers), run record 09

@@ -329,19 +329,11 @@ Clock tree. The clock enters at the south-west corner. A trunk on Metal4 and
 Metal5, with double width and spacing, runs north through the west pocket to
 the central band and east along it to the core centre, about 2.2 mm in all. The
 test clock controller there drives four clock gates, one per flop group, and
-each gate drives one subtree over its own group.
-
-=====  =====================================================  ===================
-Group  Contents                                               Region
-=====  =====================================================  ===================
-g0     ports 0, 1, 2 and ``u_rmii_div_w``                     west
-g1     ports 7, 3, 4 and ``u_rmii_div_e``                     east
-g2     ports 5, 6, both north dividers, registers, SPI core   north band, centre
-       side, MDIO, time of day, reset control
-g3     cell buffer, lookup with recovery, gate control        macro channels
-=====  =====================================================  ===================
-
-Each group is a contiguous region, so its subtree stays local. The SPI shift
+each gate drives one subtree over its own group. The groups are given in the
+test section below. Each group is centred on one region (g0 the west pocket,
+g1 the east pocket, g2 the north band and the centre, g3 the macro channels),
+and the register blocks of the ports, which every group takes a share of, lie
+at the core centre beside the gates, so each subtree stays local. The SPI shift
 logic runs on the inverted ``spi_sclk`` in func mode and on g2's clock in test
 mode, through a clock mux.
 
@@ -428,7 +420,16 @@ margin.
   (sg13g2_IOPadOut16mA) and the same modelled load of 10 pF.
 - The divider and the transmit output registers of a side hang on one clock
   leaf. The registers sit beside their pads, and the leaf net runs along the
-  pad row.
+  pad row. The transmit sides of ports 2 and 4 shift in g3 (see the test
+  section), so their output registers hang on a leaf of the g3 tree at their
+  pads instead. Their clock path leaves the divider's at the group gates, so
+  the skew between the two leaves and 5% OCV on the unshared 1.65 ns of gate
+  and subtree (0.17 ns) count against the margin. Sign-off holds every port
+  register within 0.3 ns of the mean arrival, so the two may lie 0.6 ns apart
+  and the margin is then 0.7 ns. In run 09 the port registers spread by
+  0.13 ns, and sign-off gives the outputs of ports 2 and 4 1.58 ns and
+  1.21 ns of setup slack at the slow corner, against 1.11 ns for the worst
+  transmit output of run 07.
 - Each data pad is driven straight from its register. The chain of port k ends
   in the ``txd[0]`` register, so no scan mux follows it.
 
@@ -541,26 +542,99 @@ Test
 
 The design has full scan with clock gating. The flow swaps the flops for scan
 flops after the floorplan and stitches eight chains by location after global
-placement, two in each group, with lengths within 5% of each other (about
-1,350 flops, so 1,283 to 1,418). Chain k takes its scan input from
-``rmiik_rxd[0]`` and ends in the register that drives ``rmiik_txd[0]``.
+placement, two in each shift group, with lengths within 5% of each other.
+Chain k takes its scan input from ``rmiik_rxd[0]`` and ends in the register
+that drives ``rmiik_txd[0]``, so the group of that register is the group in
+which the chain ends.
 
-The groups hold unequal flop counts (2,911, 2,911, 5,252 and 1,747 in the
-layouts of runs 05 to 07), and the hub group g3 has no pads of its own, so
-the stitch shares each group out among the chains by location. A chain runs
-from its highest group down to the group of its port register, and in run 07
-chains 0, 1, 3 and 7 cross groups. Its first flop may therefore lie in any
-group from its port's group to g3, and every scan input is timed against the
-g3 pulse (see the integration notes). Within a shift step the groups pulse in the
-order g0, g1, g2, g3, so a chain may cross only from a group that pulses later
-to one that pulses earlier (for example g3 to g0). The downstream flop then
-captures before the upstream flop changes, and the path has 30 ns of hold and
-at least 5 ns of setup (the lockup latch below opens when the upstream pulse
-ends). A crossing the other way would pass a bit through two flops in
-one step, and a lockup latch cannot prevent that with staggered pulses. Every
-crossing also passes a lockup latch, transparent while the upstream group's
-clock is low, so it would stay correct even with both groups pulsed on one
-edge.
+Shift groups. A flop belongs to the group whose gate in the test clock
+controller clocks it, so the groups are set by the clock connections of the
+RTL. Each group holds a quarter of the scan flops within 5%, and the
+``txd[0]`` registers of exactly two ports lie in each group. The flop counts
+are those of the layout of run 09.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Units
+     - Chains
+     - Flops
+   * - g0
+     - ports 0 and 1, receive side of port 2, ``u_rmii_div_w``, register
+       blocks of ports 0, 1 and 2
+     - 0, 1
+     - 3,190
+   * - g1
+     - ports 3 and 7, receive side of port 4, ``u_rmii_div_e``, register
+       blocks of ports 3, 4 and 7
+     - 3, 7
+     - 3,190
+   * - g2
+     - ports 5 and 6 with their dividers, the global registers, VLAN table and
+       recovery counters of the register map, SPI core side, MDIO, time of
+       day, reset control, register block of port 5
+     - 5, 6
+     - 3,215
+   * - g3
+     - cell buffer, lookup with recovery, gate control, transmit sides of
+       ports 2 and 4, register block of port 6
+     - 2, 4
+     - 3,226
+
+The assignment follows from the pinout. The west and east sides hold three
+ports each, which share one divider and one reference pad, and a group can
+end only two chains, so one port of each side must have its ``txd[0]``
+register in another group. The north ports each have a divider of their own
+and can stay together in g2. The receive and transmit sides of a port are
+separate units, and only the transmit side holds the scan-out register, so
+the transmit sides of ports 2 and 4 (594 flops each) move and their receive
+sides stay with the side's divider, which keeps the receive budget as it was.
+Their pads lie at the north ends of the west and east sides, next to the buffer
+banks that they read, so the g3 tree reaches them from the bank channel with a
+short branch. They join g3 rather than g2, since g2 already ends chains 5
+and 6, and with them it would hold 4,403 flops. The register block of a port (its 227 configuration and time-stamp
+flops and its four 16-bit counters, 291 flops) sits at the core centre,
+where the gates stand, and each block takes the clock of its port's receive
+side. The block of port 6 goes to g3 instead, which would otherwise hold
+2,935 flops, and g2, 3,506. The cost of the assignment is that the transmit
+output registers of ports 2 and 4 no longer share their side's leaf with the
+divider (see the transmit budget).
+
+Stitching. Each group's flops are shared by location between the two chains
+that end in it, so no chain leaves its group and no lockup latch is needed.
+In run 09 the chains hold 1,595 to 1,613 flops (1.12% apart). The balance
+of the groups is therefore a rule on the clock connections of the RTL, and
+the floorplan and scan check recounts the groups from the clock connections
+of every placed layout. The stitch crosses groups only when the chains of
+some group would otherwise differ by more than 5% from the rest, and a
+crossing can only move flops of a later group into a chain that ends in an
+earlier one, so it cannot lengthen the chains of g3. Every crossing obeys two
+rules. Within a shift step the groups pulse in the order g0, g1, g2, g3, so a
+chain may cross only from a group u that pulses later to a group d that pulses
+earlier (for example g3 to g0). The downstream flop then captures before the
+upstream flop changes, and the path has 10(u - d) ns of hold and
+40 - 10(u - d) ns of setup, or 5 ns more hold and 5 ns less setup behind the
+lockup latch below, which opens when the upstream pulse ends. A crossing the
+other way would pass a bit through two flops in one step, and a
+lockup latch cannot prevent that with staggered pulses. Every crossing also
+passes a lockup latch, transparent while the upstream group's clock is low,
+so it would stay correct even with both groups pulsed on one edge. The chain
+table (:doc:`chains`) lists every crossing. Each scan output is timed against
+the group of its register, and every scan input against the g3 pulse, since
+the tester changes the inputs once a shift cycle after the last pulse.
+
+The group sequence counts freely from reset, and the controller pulses the
+groups in every cycle of the shift window outside the quiet cycles, so any
+window of 4N core cycles gives every group N pulses. With no crossing the
+group that pulses first does not matter. A stitch that crosses groups needs the
+window to begin with a g0 pulse, which the tester sets by counting cycles from
+the release of ``rst_n``. Shift holds ``rst_n`` high (``set_case_analysis`` in
+the shift constraints), and no reset of the core is derived from a register,
+so shifting a register block never resets another chain. The SPI transfer
+state is also cleared by ``spi_cs_n``, which the tester holds low in the test
+modes. In the shift mode the clock skew is taken within each group, since the
+groups are pulsed apart on purpose.
 
 Functional clock gates are the kit's latch-based gate (sg13g2_slgcp_1) behind a
 wrapper, with the core scan enable as test enable. ``rst_n`` bypasses its
