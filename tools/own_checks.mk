@@ -3,7 +3,8 @@
 own_checks_saved_goal := $(.DEFAULT_GOAL)
 
 .PHONY: clock-tree-check clock-tree-self-test scan-shift-sim scan-shift-run scan-shift-self-test shift-ir shift-ir-self-test \
-  scan-capture-sim scan-capture-self-test capture-ir capture-ir-self-test
+  scan-capture-sim scan-capture-self-test capture-ir capture-ir-self-test four-state-netlist four-state-netlist-self-test \
+  scan-ir-run shift-power-groups shift-power-groups-self-test capture-pulse-self-test
 
 ifndef run_pnr
 include tools/tools.mk
@@ -59,15 +60,19 @@ SCAN_MODELS := tests/scan_shift/clock_gate_models.v $(SCAN_LIBS)/sg13g2_io/veril
   $(SCAN_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach size,1024x64 512x64 1024x32 1024x16,$(SCAN_SRAM_DIR)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
 
+# shift cycles in the value dump of the shift run
+SHIFT_POWER_CYCLES := 64
+
 scan-shift-sim:
-	python3 scripts/scan_shift_sim --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) --work $(OWN_BUILD)/scan_shift
+	python3 scripts/scan_shift_sim --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) --work $(OWN_BUILD)/scan_shift \
+	  --dump-cycles $(SHIFT_POWER_CYCLES)
 
 # the shift run again, then a capture train after a fresh load
 CAPTURE_PULSES := 8
 
 scan-capture-sim:
 	python3 scripts/scan_shift_sim --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) --work $(OWN_BUILD)/scan_shift \
-	  --captures $(CAPTURE_PULSES)
+	  --dump-cycles $(SHIFT_POWER_CYCLES) --captures $(CAPTURE_PULSES)
 
 # The activity of the second half, where every flop holds random data, is
 # written for the shift drop, and that of the capture train for the capture
@@ -81,7 +86,7 @@ scan-shift-run:
 	gatesyn models --lib $(SCAN_CELL_LIB) -o $(SCAN_WORK)/cells.v
 	$(OWN_TIMEOUT) $(SCAN_SIM) sim $(SCAN_SIM_OPTIONS) --top scan_shift_tb -I $(SCAN_WORK) \
 	  tests/scan_shift/scan_shift_tb.sv $(SCAN_MODELS) $(SCAN_WORK)/cells.v $(SCAN_NETLIST) \
-	  +frames=$(SCAN_FRAMES) +patterns=$(SCAN_WORK)/patterns.txt +captures=$(SCAN_CAPTURES) \
+	  +frames=$(SCAN_FRAMES) +patterns=$(SCAN_WORK)/patterns.txt +captures=$(SCAN_CAPTURES) $(SCAN_DUMP) \
 	  --activity $(SCAN_WORK)/$(SCAN_ACTIVITY).saif --activity-scope scan_shift_tb.dut \
 	  --activity-from $$(cat $(SCAN_WORK)/$(SCAN_ACTIVITY)_from_ps)
 
@@ -93,12 +98,39 @@ scan-capture-self-test:
 	  --captures $(CAPTURE_PULSES)
 
 # shift and capture drop from the activity of the scan simulations
+# Capture is also split by pulse, and the pulse with the largest drop is
+# held to the same limit as the mean of the train.
+OWN_SLOW_SPEF = $(OWN_SPEF_DIR)/slow_1p08V_125C.spef
+capture_pulses = python3 scripts/scan_power split capture --vcd $(OWN_BUILD)/scan_shift/capture.vcd \
+  --template $(OWN_BUILD)/scan_shift/capture.saif --out $(OWN_BUILD)/capture_pulses --pulses $(CAPTURE_PULSES) \
+  && python3 scripts/scan_power report capture --out $(OWN_BUILD)/capture_pulses --pulses $(CAPTURE_PULSES) \
+  --def $(OWN_DEF) --spef $(OWN_SLOW_SPEF)
+
 shift-ir capture-ir: %-ir:
 	@mkdir -p $(OWN_BUILD)/$*_ir
 	@log=$(OWN_BUILD)/$*_ir/$*_ir.log; \
-	MODE=$* DEF=$(OWN_DEF) SPEF=$(OWN_SPEF_DIR)/slow_1p08V_125C.spef SAIF=$(OWN_BUILD)/scan_shift/$*.saif \
+	MODE=$* DEF=$(OWN_DEF) SPEF=$(OWN_SLOW_SPEF) SAIF=$(OWN_BUILD)/scan_shift/$*.saif \
 	  WORK_DIR=$(OWN_BUILD)/$*_ir $(OWN_TIMEOUT) $(call run_pnr,scripts/shift_ir.tcl) > $$log 2>&1; status=$$?; \
-	sed -n '/^net /,$$p' $$log | grep -v '^\[\|^wrote ' ; exit $$status
+	sed -n '/^net /,$$p' $$log | grep -v '^\[\|^wrote ' ; \
+	$(if $(filter capture,$*),$(capture_pulses) || status=1;) exit $$status
+
+# one run of the drop script, with MODE, SAIF, WORK_DIR, DEF and SPEF set by scripts/scan_power
+scan-ir-run:
+	@test -n "$(MODE)" -a -n "$(SAIF)" -a -n "$(WORK_DIR)" -a -n "$(DEF)" -a -n "$(SPEF)" \
+	  || { echo 'scan-ir-run: MODE, SAIF, WORK_DIR, DEF and SPEF are set by scripts/scan_power'; exit 1; }
+	$(OWN_TIMEOUT) $(call run_pnr,scripts/shift_ir.tcl)
+
+# shift power by the slot of the 40 ns cycle that follows each group's pulse
+shift-power-groups:
+	@python3 scripts/scan_power split shift --vcd $(OWN_BUILD)/scan_shift/shift.vcd \
+	  --template $(OWN_BUILD)/scan_shift/shift.saif --out $(OWN_BUILD)/shift_power_groups --cycles $(SHIFT_POWER_CYCLES)
+	@python3 scripts/scan_power report shift --out $(OWN_BUILD)/shift_power_groups --chains $(OWN_CHAINS) \
+	  --def $(OWN_DEF) --spef $(OWN_SLOW_SPEF)
+
+shift-power-groups-self-test capture-pulse-self-test: %-self-test:
+	python3 tests/scan_power/self_test.py --mode $(if $(filter shift-power-groups,$*),shift,capture) \
+	  --scan-work $(OWN_BUILD)/scan_shift --work $(OWN_BUILD)/$(subst -,_,$*)_self_test \
+	  --cycles $(SHIFT_POWER_CYCLES) --pulses $(CAPTURE_PULSES) --def $(OWN_DEF) --spef $(OWN_SLOW_SPEF)
 
 # Three damaged inputs: a supply pad cut from the grid, thirty times the
 # toggles, and activity that names no pin of the design. Each must fail.
@@ -135,5 +167,25 @@ capture-ir-self-test:
 	  if test $$status -ne 0 && grep -q "$$*" case.log; then echo "refused as expected: $$*"; \
 	  else echo "not refused: $$*"; failed=1; fi; \
 	done; exit $$failed
+
+# chip from reset in four states, on the routed netlist
+# The kit's cell file is read as a library, so the clock gate models of the
+# scan simulation stand in place of its own gates.
+FOUR_STATE_WORK ?= $(OWN_BUILD)/four_state_netlist
+FOUR_STATE_CELLS := $(SCAN_LIBS)/sg13g2_stdcell/verilog
+
+four-state-netlist:
+	@mkdir -p $(FOUR_STATE_WORK)
+	@test -f $(OWN_NETLIST) || { echo 'four-state-netlist: no netlist at $(OWN_NETLIST)'; exit 1; }
+	$(OWN_TIMEOUT) $(SCAN_SIM) sim $(SCAN_SIM_OPTIONS) -DNETLIST --top kowhai_chip_four_state_tb \
+	  tests/four_state/kowhai_chip_four_state_tb.sv $(SCAN_MODELS) $(FOUR_STATE_CELLS)/sg13g2_udp.v \
+	  -v $(FOUR_STATE_CELLS)/sg13g2_stdcell.v $(OWN_NETLIST) > $(FOUR_STATE_WORK)/sim.log 2>&1 \
+	  || { grep -v 'inout port pad' $(FOUR_STATE_WORK)/sim.log | tail -n 30; exit 1; }
+	@grep -q '^FOUR STATE PASS' $(FOUR_STATE_WORK)/sim.log \
+	  || { tail -n 30 $(FOUR_STATE_WORK)/sim.log; echo 'four-state-netlist: no pass line'; exit 1; }
+	@grep '^FOUR STATE PASS' $(FOUR_STATE_WORK)/sim.log
+
+four-state-netlist-self-test:
+	python3 tests/four_state/netlist_self_test.py --netlist $(OWN_NETLIST) --work $(OWN_BUILD)/four_state_netlist_self_test
 
 .DEFAULT_GOAL := $(own_checks_saved_goal)
