@@ -44,7 +44,18 @@ foreach clock [all_clocks] {
 
 # activity of the mode
 # The pads' own current is left out, since their switching is drawn from the
-# I/O supply.
+# I/O supply. A pin that carries a clock takes its activity from the clock's
+# waveform and not from the file. CLOCK_ACTIVITY=file removes the clocks, so
+# that a file holding a part of the cycle gives its clock pins their own
+# toggles as well.
+if {[env_or CLOCK_ACTIVITY clocks] eq "file"} {
+  foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+      delete_generated_clock $clock
+    }
+  }
+  delete_clock [all_clocks]
+}
 if {![file readable $::env(SAIF)]} {
   error "${mode}_ir: no activity at $::env(SAIF)"
 }
@@ -69,6 +80,15 @@ foreach inst [$block getInsts] {
 set_power_activity -pins $pad_pins -activity 0 -duty 0
 report_power > $work_dir/power.rpt
 set mode_power [lindex [sta::design_power [lindex [get_scenes *] 0]] 3]
+
+# power alone
+if {[env_or POWER_ONLY 0]} {
+  set leakage [lindex [sta::design_power [lindex [get_scenes *] 0]] 2]
+  puts [format "activity on %.1f%% of the pins" $annotated_pct]
+  puts [format "%s_power_mw %.4f" $mode [expr {1000.0 * $mode_power}]]
+  puts [format "%s_leakage_mw %.4f" $mode [expr {1000.0 * $leakage}]]
+  exit 0
+}
 
 # feed points
 # A supply pad feeds the core grid where the grid's wires reach into it. The

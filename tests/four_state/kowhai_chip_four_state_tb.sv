@@ -89,6 +89,14 @@ module kowhai_chip_four_state_tb;
 
   always #(CLOCK_PERIOD / 2) clk = ~clk;
 
+  // In the routed netlist the enable reaches the pad through repair buffers,
+  // so it is taken at the pad's own pin.
+`ifdef NETLIST
+  wire mdio_enable = dut.\u_pad_mdio.u_cell .c2p_en;
+`else
+  wire mdio_enable = dut.mdio_oe;
+`endif
+
   task automatic check(input string name, input logic value);
     if ($isunknown(value)) begin
       errors++;
@@ -115,7 +123,7 @@ module kowhai_chip_four_state_tb;
       check("pps", pps);
       check("spi_miso", spi_miso);
       check("mdc", mdc);
-      check("mdio output enable", dut.mdio_oe);
+      check("mdio output enable", mdio_enable);
       check("mdio", mdio);
       check("rmii_refclk_w", rmii_refclk_w);
       check("rmii_refclk_e", rmii_refclk_e);

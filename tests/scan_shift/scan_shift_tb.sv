@@ -235,6 +235,28 @@ module scan_shift_tb;
     $finish;
   end
 
+  // value dump of a window
+  // The dump opens at +dump_from_ps and stays open to +dump_to_ps, or to the
+  // end of the run where no end is given.
+  initial begin
+    string dump_file;
+    longint dump_from_ps;
+    longint dump_to_ps;
+
+    if ($value$plusargs("dump=%s", dump_file)) begin
+      if (!$value$plusargs("dump_from_ps=%d", dump_from_ps)) begin
+        $fatal(1, "scan_shift_tb: +dump=FILE needs +dump_from_ps=T");
+      end
+      #(dump_from_ps * 1ps);
+      $dumpfile(dump_file);
+      $dumpvars(0, dut);
+      if ($value$plusargs("dump_to_ps=%d", dump_to_ps)) begin
+        #((dump_to_ps - dump_from_ps) * 1ps);
+        $dumpoff;
+      end
+    end
+  end
+
   initial begin
     #(2ms);
     $fatal(1, "scan_shift_tb: no end of shift after 2 ms");
