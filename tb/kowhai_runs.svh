@@ -353,6 +353,64 @@ task capture_clocks();
   join
 endtask
 
+// Shift. The functional clock gates take the core scan enable as test enable, so
+// every register behind one is clocked by each pulse of its group and loads the
+// request word of the last write, zero here. On a netlist with scan chains the
+// idle receive pins shift zeros in, the reset synchronizer included, so these
+// registers read zero there too. They are read back in the functional mode,
+// before the reset.
+task shift_gates();
+  int gated[$];
+
+  gated = '{IRQ_ENABLE, RING_CTRL, TOD_SET_SEC};
+  for (int i = 0; i < 16; i++)
+    gated.push_back(VLAN + i);
+  for (int p = 0; p < 8; p++)
+    for (int k = 0; k < 4; k++)
+      gated.push_back(GATE_CONTROL + 8 * p + k);
+
+  // irq high from a second rollover, every register nonzero, then a write of zero
+  spi.wait_until(released + 1000.0);
+  write_register(TOD_SET_SEC, 0);
+  write_register(TOD_SET_NS, 999_999_000);
+  @(posedge pps);
+  model.irq_status[11] = 1'b1;
+  foreach (gated[i])
+    write_register(gated[i], gated[i] == IRQ_ENABLE ? 32'h800 : 32'h5A00_0300 + gated[i]);
+  write_register(IRQ_STATUS, 0);
+  wait_cycles(20);
+  if (irq !== 1'b1)
+    error("irq is low before scan shift with IRQ_STATUS[11] enabled");
+
+  // held pins of shift: chip select low, MOSI steady, scan_en high
+  scoreboard.reset_active = 1'b1;
+  spi.held_mosi = 1'b1;
+  spi.held = 1'b1;
+  scan_en = 1'b1;
+  wait_cycles(4);
+  test_mode = 1'b1;
+
+  // 2,000 pulses of each group, more than the longest chain
+  wait_cycles(8000);
+  if (irq !== 1'b0)
+    error("irq is still high after scan shift, so IRQ_ENABLE kept its value behind its clock gate");
+
+  // chip select rises in the quiet window after scan_en falls, then capture
+  // pulses pass before the functional mode
+  scan_en = 1'b0;
+  wait_cycles(3);
+  spi.held = 1'b0;
+  wait_cycles(20);
+  test_mode = 1'b0;
+  wait_cycles(10);
+  spi.wait_until($realtime + 1000.0);
+  foreach (gated[i]) begin
+    model.write(gated[i], 0);
+    check_register(gated[i], "register after scan shift");
+  end
+  apply_reset(200.0);
+endtask
+
 task run_resets();
   bit [7:0] status;
   bit [31:0] value;
@@ -374,6 +432,7 @@ task run_resets();
   reset_host_clocking();
   reset_together();
   capture_clocks();
+  shift_gates();
   wait_sweep();
   final_checks(8'h00, 1'b0);
 endtask
@@ -951,6 +1010,16 @@ task run_buffer();
   drain();
   send(6, make_frame(6, station(1), 1540, 1'b1));
   drain();
+
+  // fragments that end at the SFD and one byte after it; the first ends before
+  // its first cell is granted
+  for (int bytes = 0; bytes < 2; bytes++) begin
+    frame = make_frame(1, station(4), 64, 1'b0);
+    frame.truncate_at = bytes;
+    frame.build();
+    send(1, frame);
+    drain();
+  end
 
   // a 16-byte runt to every port, then long frames on every port, so that the cells each
   // reader gave back after a one-cell frame are written again

@@ -77,6 +77,21 @@ module spi_master (
     done = 1'b1;
   end
 
+  // chip select and MOSI held through scan shift
+  bit         held;
+  bit         held_mosi;
+
+  always @(held) begin : holder
+    if (held) begin
+      cs_n = 1'b0;
+      mosi = held_mosi;
+    end else begin
+      cs_n = 1'b1;
+      cs_rise = $realtime;
+      mosi = 1'b0;
+    end
+  end
+
   // bits go out MSB first from bit 127; fewer than 64 cycles abort a frame
   task automatic shift(input bit [127:0] bits, input int count, output bit [127:0] incoming,
                        input realtime lag = 40.0, input realtime high = 100.0);
