@@ -1299,6 +1299,30 @@ endtask
 
 // management
 
+// A one-byte fragment on port 0 ends on the edge that grants its first cell,
+// while ports 1 to 3 start frames one dibit earlier. Not in the sign-off runs:
+// the cell writer then stays in RUN, so port 0 forwards nothing more and its
+// cells stay taken (a listed miss, see the README).
+task run_fragment_race();
+  kowhai_frame frame;
+  realtime start;
+
+  wait_sweep();
+  configure_stations();
+  start = $realtime + 400.0;
+  frame = make_frame(0, station(1), 64, 1'b0, 1, 0);
+  frame.truncate_at = 1;
+  frame.build();
+  send(0, frame, start + 100.0);
+  for (int p = 1; p <= 3; p++)
+    send(p, make_frame(p, station((p + 1) % 8), 64, 1'b1, 10, 0), start + 80.0);
+  drain();
+
+  send(0, make_frame(0, station(2), 64, 1'b1, 10, 0));
+  drain();
+  final_checks(8'h01, 1'b1);
+endtask
+
 task run_management();
   bit [31:0] value;
   bit [31:0] later;

@@ -566,6 +566,7 @@ module kowhai_tb;
       "buffer": bench.run_buffer();
       "egress": bench.run_egress();
       "management": bench.run_management();
+      "fragment_race": bench.run_fragment_race();
       default: scoreboard.error($sformatf("no run named %s", test_name));
     endcase
 
