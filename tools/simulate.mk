@@ -63,6 +63,18 @@ timing-checks:
 	  echo "timing-checks $$run $$result"; \
 	done; exit $$failed
 
+# A fragment that ends on the edge of its first cell grant, outside the
+# sign-off runs. It fails on the present RTL, and stays as a listed miss.
+.PHONY: fragment-race
+FRAGMENT_BENCH := tb/kowhai_tb_pkg.sv tb/rmii_phy.sv tb/spi_master.sv tb/mdio_phy.sv tb/kowhai_tb.sv
+
+fragment-race:
+	@mkdir -p $(SIM_BUILD)/fragment_race
+	$(SIM) sim $(SIM_OPTIONS) --seed 1 --top kowhai_tb -Itb $(FRAGMENT_BENCH) $(SIM_CHIP_RTL) $(SIM_STDCELL_MODELS) \
+	  $(SIM_IO_MODELS) $(SIM_SRAM_MODELS) +test=fragment_race > $(SIM_BUILD)/fragment_race/sim.log 2>&1; \
+	grep 'BENCH ERROR' $(SIM_BUILD)/fragment_race/sim.log | head -n 5; \
+	grep -q '^BENCH PASS' $(SIM_BUILD)/fragment_race/sim.log
+
 # the same bench on damaged copies of the receiver, transmitter and divider
 rmii-timing-self-test:
 	python3 tests/rmii_timing/self_test.py --work $(SIM_BUILD)/rmii_timing_self_test
