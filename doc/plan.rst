@@ -691,24 +691,33 @@ the first pulse and closes 20 ns after the last, so it holds eight whole
 capture cycles (``make scan-capture-sim capture-ir``).
 
 The core power of each workload, pads excluded, at the slow corner, with the
-drop of the worse rail, is given below for run 07. The drops are at the
+drop of the worse rail, is given below for run 09. The drops are at the
 measured power, against the limit of 1.6%.
 
-==========================  ============================  ==========  ==========
+==========================  ============================  ==========  ======================
 Workload                    Source                        Core power  Drop
-==========================  ============================  ==========  ==========
-Full line rate              sign-off drop check           37.2 mW     3.90 mV (VSS), 0.36%
-Random-pattern shift        own shift drop check          40.5 mW     4.41 mV (VSS), 0.41%
-Capture, eight pulses       own capture drop check        13.9 mW     1.87 mV (VSS), 0.17%
-==========================  ============================  ==========  ==========
+==========================  ============================  ==========  ======================
+Full line rate              sign-off drop check           38.3 mW     4.68 mV (VSS), 0.43%
+Random-pattern shift        own shift drop check          41.2 mW     4.86 mV (VSS), 0.45%
+Capture, eight pulses       own capture drop check        20.4 mW     2.66 mV (VSS), 0.25%
+Capture, worst pulse        own capture drop check        26.6 mW     3.34 mV (VSS), 0.31%
+==========================  ============================  ==========  ======================
 
-Random-pattern shift therefore sets the drop target, about 9% above the
+The shift check also splits the activity of 64 shift cycles by the 10 ns slot
+that follows each group pulse (``make shift-power-groups``). In run 09 the
+slots of g0 to g3 take 290, 284, 325 and 547 pJ a pulse, 20.0%, 19.7%, 22.5%
+and 37.8% of the cycle's energy. The flops are even, and the g3 slot is the
+busiest because the nine SRAMs are clocked by g3. These figures omit glitch
+power and sit about 11% below the shift drop check's basis, so the shares are
+the figures to use. The worst capture pulse is the first after the load.
+
+Random-pattern shift therefore sets the drop target, about 7% above the
 functional load, as at the typical corner, where shift drew 49.0 mW in run 06
 and full line rate 45.5 mW in run 05. At 1.25 times the shift power the
-drop is 0.51% against the limit of 2%. Capture draws about a third of the
-shift power. The worst node of every workload lies on the VSS rails of the
-clock tree's upper buffers, near (999, 820) um, between the lookup row and the
-core centre. The capture bench starts every memory from random words, since
+drop is 0.562% against the limit of 2%. Capture draws about half the shift
+power. The worst node of the shift and capture workloads lies on the VSS
+rail of one of the clock tree's upper buffers, near (920, 827) um, between the
+lookup row and the core centre. The capture bench starts every memory from random words, since
 a memory that was never written reads as unknown and keeps the logic behind
 its read port still.
 
