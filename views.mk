@@ -143,7 +143,7 @@ LAYOUT_NAME ?= the layout in $(FINAL)
 SCAN_CHAINS ?= $(BUILD)/scan_chains.tsv
 BOND_PAD_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 
-.PHONY: pad-order chain-table
+.PHONY: pad-order chain-table group-map
 
 pad-order: | $(if $(view_layout),$(FINAL)/$(TOP).def)
 	python3 scripts/pad_order.py --def $(FINAL)/$(TOP).def --bond-lef $(BOND_PAD_LEF) \
@@ -152,6 +152,11 @@ pad-order: | $(if $(view_layout),$(FINAL)/$(TOP).def)
 chain-table: | $(if $(view_layout),$(FINAL)/$(TOP).v $(SCAN_CHAINS))
 	python3 scripts/chain_table.py --chains $(SCAN_CHAINS) --netlist $(FINAL)/$(TOP).v \
 	  --layout-name "$(LAYOUT_NAME)" --out doc/chains.rst
+
+# scan flops coloured by shift group, over the macros
+group-map: | $(if $(view_layout),$(FINAL)/$(TOP).def $(SCAN_CHAINS))
+	python3 scripts/group_map.py --def $(FINAL)/$(TOP).def --chains $(SCAN_CHAINS) --lef $(LAYOUT_LEFS) \
+	  --out doc/images/groups.png
 
 # timing and drop excerpts of a sign-off run, one file a mode
 # RUN_NAME names the run in the excerpts, for example run 06.

@@ -272,8 +272,11 @@ buffer back to the pads.
 - Between the link memory and the recovery row lies a free band of rows at the
   core centre. It holds the test clock controller, the registers and the queue
   logic.
-- The receive and transmit logic of each port lies along its pad side. The west
-  and east pockets beside the macros are 164 to 252 um wide.
+- The RMII registers of each port stand along its pad side. Placement draws
+  the rest of the receive logic toward the core centre and the transmit logic
+  east of it (in run 09 the flops of port 0's transmit side average 2,007 um
+  from the west edge of the die). The west and east pockets beside the macros
+  are 164 to 252 um wide.
 
 From the south edge the rows stack as the forwarding ways (336 um), the lookup
 channel (160 um), the recovery row (336 um), the central band (about 340 um),
@@ -330,10 +333,12 @@ Metal5, with double width and spacing, runs north through the west pocket to
 the central band and east along it to the core centre, about 2.2 mm in all. The
 test clock controller there drives four clock gates, one per flop group, and
 each gate drives one subtree over its own group. The groups are given in the
-test section below. Each group is centred on one region (g0 the west pocket,
-g1 the east pocket, g2 the north band and the centre, g3 the macro channels),
-and the register blocks of the ports, which every group takes a share of, lie
-at the core centre beside the gates, so each subtree stays local. The SPI shift
+test section below. They are not regions of the die. Only the RMII registers
+stand at their pads, while placement draws the rest of each port's receive
+logic toward the core centre and its transmit logic east of the centre, so
+every group spreads over most of the core (``doc/images/groups.png``, made by
+``make group-map``, shows g0 red, g1 blue, g2 green and g3 orange). Each subtree therefore spans the core, and its insertion
+is set by the pad registers nearest the corners. The SPI shift
 logic runs on the inverted ``spi_sclk`` in func mode and on g2's clock in test
 mode, through a clock mux.
 
@@ -590,9 +595,9 @@ and can stay together in g2. The receive and transmit sides of a port are
 separate units, and only the transmit side holds the scan-out register, so
 the transmit sides of ports 2 and 4 (594 flops each) move and their receive
 sides stay with the side's divider, which keeps the receive budget as it was.
-Their pads lie at the north ends of the west and east sides, next to the buffer
-banks that they read, so the g3 tree reaches them from the bank channel with a
-short branch. They join g3 rather than g2, since g2 already ends chains 5
+Their pads lie at the north ends of the west and east sides, and the g3 tree
+reaches their three output registers there as the g0 and g1 trees reach those
+of the other ports. They join g3 rather than g2, since g2 already ends chains 5
 and 6, and with them it would hold 4,403 flops. The register block of a port (its 227 configuration and time-stamp
 flops and its four 16-bit counters, 291 flops) sits at the core centre,
 where the gates stand, and each block takes the clock of its port's receive
