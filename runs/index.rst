@@ -89,3 +89,12 @@ area without fill.
      - 0 (kit deck and extra rules)
      - 1.393 mm2, 50,948 cells
      - :doc:`08_checks`
+   * - 09
+     - equal shift groups, filled GDS, whole sign-off (release 1.1)
+     - +0.170
+     - 0
+     - +0.094
+     - 0
+     - 0 (kit deck and extra rules)
+     - 1.400 mm2, 51,185 cells
+     - :doc:`09_equal_groups`
