@@ -1,5 +1,122 @@
+Releases
+========
+
+Each release of ``kowhai_chip`` is named by its commit and judged by one
+``make signoff`` run in a clean checkout. Release 1.1 is the current one.
+
+Release 1.1
+-----------
+
+Release 1.1 is the layout of run 09, built by the flow of commit 68e8793 from
+the RTL of commit 8380dcc. A clean checkout of commit 7cce88f rebuilt the same
+DEF, byte for byte, and the release run took place in that checkout at commit
+1b38020, which changed the bench only.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+The test section of the specification asks for eight chains balanced within
+5%, two in each shift group, so that the four group pulses spread the shift
+current over the cycle. In 1.0 the groups followed the regions of the die and
+held 2,911, 2,911, 5,252 and 1,747 flops, three chains ended in g0 and in g1,
+none in g3, and four chains crossed groups through five lockup latches. In
+1.1 each port's register block takes the clock of its port's receive group
+(port 6's that of g3), and the transmit sides of ports 2 and 4 shift in g3.
+Only clock connections changed, and no function. Each group now holds a
+quarter of the scan flops within 0.7%, two chains end in each, and no chain
+crosses a group. The floorplan and scan check holds every layout to these
+rules. The test section of :doc:`plan` gives the assignment and its reasoning,
+and DR-22 to DR-27 of :doc:`design_review` the review of the change.
+
+Because chains 2 and 4 now end in g3, their scan outputs are timed against
+g3, and a tester program of 1.0 strobes them in the wrong window (see the
+integration notes). The transmit output registers of ports 2 and 4 hang on a
+g3 leaf, no longer on their side's divider leaf.
+
+Also in 1.1: the shift power of each group per pulse and the capture drop of
+the worst pulse are measured figures, the four-state check runs on the routed
+netlist as well, the bench drives the registers behind functional clock gates
+through a scan shift phase, and the sign-off comparison of the inserted scan
+holds the scan flops' enable pins low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - scan flops in g0, g1, g2, g3
+     - 2,911, 2,911, 5,252, 1,747
+     - 3,190, 3,190, 3,215, 3,226
+   * - chains ending in g0, g1, g2, g3
+     - 3, 3, 2, 0
+     - 2, 2, 2, 2
+   * - group crossings
+     - 5
+     - 0
+   * - shift energy per pulse, g0, g1, g2, g3
+     - 262, 259, 483, 431 pJ
+     - 290, 284, 325, 547 pJ
+   * - share of the shift cycle's energy, g0, g1, g2, g3
+     - 18.3, 18.0, 33.7, 30.0%
+     - 20.0, 19.7, 22.5, 37.8%
+   * - insertion at slow, g0, g1, g2, g3
+     - 3.232, 3.299, 3.228, 3.190 ns
+     - 2.976, 3.024, 2.959, 2.983 ns
+   * - skew at slow, g0, g1, g2, g3
+     - 0.263, 0.404, 0.233, 0.222 ns
+     - 0.246, 0.305, 0.244, 0.303 ns
+   * - setup slack, worst mode and corner
+     - +0.510 ns
+     - +0.170 ns
+   * - hold slack, worst mode and corner
+     - +0.078 ns
+     - +0.094 ns
+   * - drop at 1.25 times, func (sign-off)
+     - 0.45%
+     - 0.54%
+   * - drop at 1.25 times, shift
+     - 0.511%
+     - 0.562%
+   * - drop at 1.25 times, capture mean and worst pulse
+     - 0.216%, 0.281%
+     - 0.308%, 0.387%
+
+The 1.0 figures of shift energy and of the worst capture pulse were measured
+with the new checks on the layout of run 07. The shift energy of g3 rises
+because the nine SRAMs are clocked by g3 and draw their power on its pulse.
+Setup slack fell to +0.170 ns on a path from port 6's frame reader (g2) to the
+link memory (g3).
+
+Verdict
+~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` in the clean checkout ran the whole
+sign-off and then every project check. The sign-off ended as follows (the DRC
+with the kit's extra rules 83 minutes, the RTL comparison 16)::
+
+  PASS  mutants      2 of 2 items passed, 874 s
+  PASS  rtl          6 of 6 items passed, 934 s
+  PASS  lvs          29 of 29 items passed, 1996 s
+  PASS  drc          3 of 3 items passed, 4998 s
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS kowhai_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every project check then passed in the same make run: the floorplan and scan
+check with the group rules, the test clock controller bench, the four-state
+check of the RTL and of the routed netlist, the RMII and slow-output
+assertions over all eight bench runs, the clock tree check in all nine modes
+and corners, the scan shift and capture simulations, the shift drop, the shift
+power of each group, the capture drop of the train and of its worst pulse,
+and the stricter antenna check. ``runs/signoff.csv`` holds the figures of this
+run. ``make views`` in the same checkout built every view and passed all
+eleven read-back checks. Sign-off does not combine ``--record`` with
+``--release``, so the release bars were not applied to 1.1.
+
+Open items are listed in the README's Status section.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``kowhai_chip`` is the layout of run 07, built by the flow of
 commit ddedfd6 from the RTL frozen at commit ae204b8. The layout, the netlists
@@ -8,7 +125,7 @@ and every figure below come from that build. A clean checkout of commit
 ``make signoff SIGNOFF_FLAGS=--release`` run judged it.
 
 Verdict
--------
+~~~~~~~
 
 The whole sign-off run of the layout of run 07 ended SIGNOFF PASS with 29
 checks passed, and every project check passed on the same layout (see
@@ -27,6 +144,37 @@ and corners (insertion 3.299 ns, skew 0.404 ns at slow), the scan shift and
 capture simulations (imbalance 0.062%), and the shift and capture drops
 (0.511% at 40.52 mW and 0.216% at 13.91 mW, at 1.25 times). ``make views``
 in the same checkout built every view and passed all eleven read-back checks.
+
+Targets
+~~~~~~~
+
+The table of targets against measured results was the one in the README of
+commit 4139f42. Its figures are those of run 07: setup slack +0.510 ns and hold slack +0.078 ns
+over every mode and corner, clock insertion 3.299 ns and skew 0.404 ns at the
+slow corner, hold buffers at most 2.94% of the cell area, a static drop of
+0.51% in shift and 0.45% in the functional workload at 1.25 times the
+measured load, chains balanced within 0.06%, 8.0 cycles per byte and a
+cut-through latency of 11 cycles, and a clean DRC and LVS.
+
+After the release run
+~~~~~~~~~~~~~~~~~~~~~
+
+The release's layout was judged once more, at commit 9e34f41, by a whole
+``make signoff`` with the kit's extra DRC rules, which a release run leaves
+out at this size, and with checks added since: the stricter antenna check of
+the whole GDS, the timing bench's assertions on ``irq``, ``pps``, ``mdc`` and
+``mdio``, and the bench's exact PTP stamp. It ended SIGNOFF PASS with 30
+checks passed and every project check passing (``runs/08_checks.rst``). The
+layout, the views and the figures above are unchanged.
+
+Open
+~~~~
+
+No target is open, and ``signoff/pending`` is empty. What was not run, or
+checked only in part, was listed in the README's Status section of commit
+347ef93: the extra DRC rules, left out of the release run and passed in run
+08, the surviving mutants, the bound on the tester's other pins, and the
+capture drop's mean over eight pulses.
 
 Views
 -----
@@ -63,37 +211,8 @@ refused.
      - the timer: read on the netlist, paths reported
 
 The pad order is :doc:`pad_order` and the scan chains are :doc:`chains`,
-both generated from the layout of run 07. The timing and drop excerpts of each
-mode are in ``runs/reports/``, generated by ``make report-excerpts`` from the
-sign-off run of run 07 and the project's own checks on the same layout.
+both generated from the layout of release 1.1 (run 09). Those of 1.0 are the
+files of commit 4139f42. The timing and drop excerpts of each mode in
+``runs/reports/`` are generated by ``make report-excerpts`` from a sign-off
+run and the project's own checks, and name that run.
 
-Targets
--------
-
-The table of targets against measured results is the one in the README. Its
-figures are those of run 07: setup slack +0.510 ns and hold slack +0.078 ns
-over every mode and corner, clock insertion 3.299 ns and skew 0.404 ns at the
-slow corner, hold buffers at most 2.94% of the cell area, a static drop of
-0.51% in shift and 0.45% in the functional workload at 1.25 times the
-measured load, chains balanced within 0.06%, 8.0 cycles per byte and a
-cut-through latency of 11 cycles, and a clean DRC and LVS.
-
-After the release run
----------------------
-
-The release's layout was judged once more, at commit 9e34f41, by a whole
-``make signoff`` with the kit's extra DRC rules, which a release run leaves
-out at this size, and with checks added since: the stricter antenna check of
-the whole GDS, the timing bench's assertions on ``irq``, ``pps``, ``mdc`` and
-``mdio``, and the bench's exact PTP stamp. It ended SIGNOFF PASS with 30
-checks passed and every project check passing (``runs/08_checks.rst``). The
-layout, the views and the figures above are unchanged.
-
-Open
-----
-
-No target is open, and ``signoff/pending`` is empty. What was not run, or
-checked only in part, is listed in the README's Status section: the extra DRC
-rules, left out of the release run and passed in run 08, the surviving
-mutants, the bound on the tester's other pins, and the capture drop's mean
-over eight pulses.
