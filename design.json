@@ -98,7 +98,8 @@
       "+test=recovery",
       "+test=buffer",
       "+test=egress",
-      "+test=management"
+      "+test=management",
+      "+test=fragment_race"
     ]
   },
   "spec": "doc/plan.rst",

@@ -179,7 +179,9 @@ module cell_writer
           first_cell <= alloc_cell;
           current_cell <= alloc_cell;
           cells <= 7'd1;
-          state <= stopped ? FLUSH : RUN;
+          // a stop on the grant's own edge counts too, or the writer would
+          // wait in RUN for a stop that has passed
+          state <= (stopped || frame_stop) ? FLUSH : RUN;
         end else begin
           next_cell <= alloc_cell;
           next_valid <= 1'b1;

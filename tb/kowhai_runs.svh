@@ -1300,9 +1300,9 @@ endtask
 // management
 
 // A one-byte fragment on port 0 ends on the edge that grants its first cell,
-// while ports 1 to 3 start frames one dibit earlier. Not in the sign-off runs:
-// the cell writer then stays in RUN, so port 0 forwards nothing more and its
-// cells stay taken (a listed miss, see the README).
+// while ports 1 to 3 start frames one dibit earlier. Before release 1.2 the
+// cell writer then stayed in RUN, so port 0 forwarded nothing more and its
+// cells stayed taken; the frame after the fragment checks that it does not.
 task run_fragment_race();
   kowhai_frame frame;
   realtime start;
