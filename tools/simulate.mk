@@ -63,8 +63,8 @@ timing-checks:
 	  echo "timing-checks $$run $$result"; \
 	done; exit $$failed
 
-# A fragment that ends on the edge of its first cell grant, outside the
-# sign-off runs. It fails on the present RTL, and stays as a listed miss.
+# A fragment that ends on the edge of its first cell grant, alone (it is one
+# of the sign-off runs too). It failed on the RTL of releases 1.0 and 1.1.
 .PHONY: fragment-race
 FRAGMENT_BENCH := tb/kowhai_tb_pkg.sv tb/rmii_phy.sv tb/spi_master.sv tb/mdio_phy.sv tb/kowhai_tb.sv
 
