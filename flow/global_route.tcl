@@ -37,9 +37,10 @@ repair_timing -setup -hold -hold_margin $hold_margin
 
 # electrical repair in shift
 # The functional mode holds the scan enable tree constant, so repair in that
-# mode never sees its loads.
+# mode never sees its loads. Routed wires came out up to 9% slower in slew
+# than their global routes, so a fifth of each limit is kept in hand.
 set_mode shift
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 set_mode func
 detailed_placement
 global_route -start_incremental

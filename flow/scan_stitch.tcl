@@ -341,6 +341,7 @@ if {$scan_enable eq "NULL"} {
 # pulse, so a capture pulse that reaches both groups together, however
 # skewed, also takes the old bit.
 set lockups 0
+set branch_buffers 0
 set tie_master [$db findMaster $tie_high_master]
 set lockup_master_cell [$db findMaster $lockup_master]
 set chain_file [open $results_dir/scan_chains.tsv w]
@@ -396,6 +397,33 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts $chain_file "$chain\t$position\t[string map {\\ {}} [$inst getName]]\t$group\tflop"
     set previous_net [output_net $inst Q]
     set previous $inst
+
+    # data branch of a divider
+    # A divider's output also drives its clock buffer, so repair takes the
+    # net for a clock and leaves its fanout alone. Its logic loads and the
+    # next scan input hang on a buffer of their own, or the net can pass the
+    # library's fanout limit.
+    if {[lsearch -glob [lmap iterm [$previous_net getITerms] {[$iterm getInst] getName}] *.u_refclk_buffer.u_cell] >= 0} {
+      set name divider_branch_${chain}_$position
+      set buffer [odb::dbInst_create $block [$db findMaster $divider_branch_buffer] $name]
+      set branch_net [odb::dbNet_create $block $name]
+      set kept [$previous_net isDoNotTouch]
+      $previous_net setDoNotTouch 0
+      foreach iterm [$previous_net getITerms] {
+        if {[$iterm isInputSignal] && ![string match *.u_refclk_buffer.u_cell [[$iterm getInst] getName]]} {
+          $iterm disconnect
+          $iterm connect $branch_net
+        }
+      }
+      [$buffer findITerm A] connect $previous_net
+      $previous_net setDoNotTouch $kept
+      [$buffer findITerm X] connect $branch_net
+      lassign [center $inst] x y
+      $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      set previous_net $branch_net
+      incr branch_buffers
+    }
     incr position
   }
 }
@@ -479,6 +507,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [string map {\\ {}} [[lindex $chain_ends $chain] getName]]]
 }
 puts $report [format "lockup latches: %d" $lockups]
+puts $report [format "divider branch buffers: %d" $branch_buffers]
 puts $report [format "imbalance: %.2f %% (longest %d, shortest %d)" $imbalance $longest $shortest]
 puts $report "scan enable: [$scan_enable getName], $scan_enable_pins pins, $tree_buffers buffers on $level levels"
 close $report

@@ -169,6 +169,7 @@ set chain_balance 5.0
 set lockup_master sg13g2_dllrq_1
 set tie_high_master sg13g2_tiehi
 set scan_in_gate sg13g2_and2_1
+set divider_branch_buffer sg13g2_buf_2
 set scan_enable_fanout 8
 set scan_enable_leaf_buffer sg13g2_buf_4
 set scan_enable_tree_buffer sg13g2_buf_8
@@ -185,6 +186,8 @@ set trim_buffer sg13g2_buf_2
 set trim_buffer_delay 0.12
 set repair_modes {func shift capture}
 set hold_margin 0.15
+set route_slew_margin 20
+set route_cap_margin 20
 
 # routing
 set signal_layers Metal2-Metal5
