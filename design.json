@@ -99,7 +99,8 @@
       "+test=buffer",
       "+test=egress",
       "+test=management",
-      "+test=fragment_race"
+      "+test=fragment_race",
+      "+test=underrun"
     ]
   },
   "spec": "doc/plan.rst",

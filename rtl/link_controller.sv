@@ -86,6 +86,7 @@ module link_controller
   logic start_first;
   logic start_next;
   logic start_release;
+  logic end_waiting;
   logic phase_write;
   logic list_port;
   logic plain_allowed;
@@ -107,15 +108,20 @@ module link_controller
   assign list_free = list_phase == LIST_IDLE && sweep_done;
   assign first_request = alloc_req & alloc_first;
   assign next_request = alloc_req & ~alloc_first;
-  assign release_request = {release_req, end_req};
+  assign end_waiting = |end_req;
+  assign release_request = end_waiting ? {{NUM_PORTS{1'b0}}, end_req} : {release_req, end_req};
   assign plain_request = {tx_link_req, rx_link_req};
 
   // free list operations, one at a time: a pop reads the head's link and
   // takes the new head two cycles later, a reference count update reads,
   // decrements and writes back with the list held, so nothing interleaves
-  assign start_first = list_free && |first_request;
-  assign start_next = list_free && !(|first_request) && |next_request;
-  assign start_release = list_free && !(|first_request) && !(|next_request) && |release_request;
+  // A receive port's frame end goes ahead of every allocation, since its
+  // last cell stays closed to the frame readers until then, and a reader
+  // sending that frame cut-through would otherwise run out of bytes behind
+  // the allocations of seven ports starting frames.
+  assign start_first = list_free && !end_waiting && |first_request;
+  assign start_next = list_free && !end_waiting && !(|first_request) && |next_request;
+  assign start_release = list_free && (end_waiting || (!(|first_request) && !(|next_request) && |release_request));
   assign phase_write = list_phase == LIST_DATA && list_rmw;
   assign rmw_zero = link_rdata[15:12] == 4'd1;
 

@@ -1297,6 +1297,36 @@ task run_egress();
   final_checks(8'b0010_1010);
 endtask
 
+// A 64-byte untagged frame from port 3 to port 4 ends as the seven other ports
+// start frames, while their earlier frames are still being sent. Their cell
+// allocations went before the frame end of port 3's writer, which port 4's
+// reader must wait for to take the last cell. Before release 1.2 port 4 then
+// ran short of data and repeated a stale byte.
+task run_underrun();
+  int lengths[4] = '{101, 102, 105, 106};
+  realtime start;
+  realtime window;
+
+  wait_sweep();
+  configure_stations();
+  scoreboard.clear_statistics();
+  foreach (lengths[i]) begin
+    start = $realtime + 2400.0 + (8 + lengths[i]) * 80.0;
+    send(3, make_frame(3, station(4), 64, 1'b0, 1, 0), start);
+
+    // the other SFDs come two dibits after the last byte of port 3's frame
+    window = start + 64 * 80.0 + 40.0;
+    for (int p = 0; p < 8; p++) begin
+      if (p == 3)
+        continue;
+      send(p, make_frame(p, station((p + 1) % 8), lengths[i], 1'b1, 10, 0), window - (8 + lengths[i]) * 80.0 - 1000.0);
+      send(p, make_frame(p, station((p + 1) % 8), 64, 1'b1, 10, 0), window);
+    end
+    drain();
+  end
+  final_checks(8'hFF, 1'b1);
+endtask
+
 // management
 
 // A one-byte fragment on port 0 ends on the edge that grants its first cell,

@@ -567,6 +567,7 @@ module kowhai_tb;
       "egress": bench.run_egress();
       "management": bench.run_management();
       "fragment_race": bench.run_fragment_race();
+      "underrun": bench.run_underrun();
       default: scoreboard.error($sformatf("no run named %s", test_name));
     endcase
 
