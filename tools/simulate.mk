@@ -63,6 +63,26 @@ timing-checks:
 	  echo "timing-checks $$run $$result"; \
 	done; exit $$failed
 
+# frame readers against the end of their transmit gap, in every run of the bench
+.PHONY: release-checks
+RELEASE_BUILD ?= $(SIM_BUILD)/release
+RELEASE_RTL ?= $(SIM_CHIP_RTL)
+RELEASE_RUNS ?= $(shell python3 -c 'import json; print(*(word.split("=", 1)[1] for word in json.load(open("design.json"))["bench"]["plusargs"]))')
+RELEASE_BENCH := tb/kowhai_tb_pkg.sv tb/rmii_phy.sv tb/spi_master.sv tb/mdio_phy.sv tb/kowhai_tb.sv tb/kowhai_release_tb.sv
+
+release-checks:
+	@mkdir -p $(RELEASE_BUILD)
+	@test -n "$(RELEASE_RUNS)" || { echo 'release-checks: no runs read from design.json'; exit 1; }
+	@failed=0; for run in $(RELEASE_RUNS); do \
+	  log=$(RELEASE_BUILD)/$$run.log; \
+	  $(SIM) sim $(SIM_OPTIONS) --seed 1 --cache $(RELEASE_BUILD)/cache --top kowhai_release_tb -Itb $(RELEASE_BENCH) \
+	    $(RELEASE_RTL) $(SIM_STDCELL_MODELS) $(SIM_IO_MODELS) $(SIM_SRAM_MODELS) +test=$$run +period_ns=10 > $$log 2>&1 \
+	    && grep -q '^BENCH PASS' $$log && test $$(grep -c '^RELEASE port' $$log) -eq 8 && result=pass || { result=fail; failed=1; }; \
+	  grep -m 4 -i 'error' $$log; \
+	  grep '^RELEASE port' $$log; \
+	  echo "release-checks $$run $$result"; \
+	done; exit $$failed
+
 # A fragment that ends on the edge of its first cell grant, alone (it is one
 # of the sign-off runs too). It failed on the RTL of releases 1.0 and 1.1.
 .PHONY: fragment-race
