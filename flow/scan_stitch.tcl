@@ -405,7 +405,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     # library's fanout limit.
     if {[lsearch -glob [lmap iterm [$previous_net getITerms] {[$iterm getInst] getName}] *.u_refclk_buffer.u_cell] >= 0} {
       set name divider_branch_${chain}_$position
-      set buffer [odb::dbInst_create $block [$db findMaster $divider_branch_buffer] $name]
+      set buffer [odb::dbInst_create $block [$db findMaster $divider_branch_buffer] ${name}_buffer]
       set branch_net [odb::dbNet_create $block $name]
       set kept [$previous_net isDoNotTouch]
       $previous_net setDoNotTouch 0
