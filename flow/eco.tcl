@@ -22,18 +22,7 @@ if {$spef ne ""} {
 # open the routed database for edits
 set block [ord::get_db_block]
 remove_fillers
-set nets_before {}
-foreach net [$block getNets] {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [$iterm getId]
-  }
-  dict set nets_before [$net getName] [lsort -integer $pins]
-}
-set places_before {}
-foreach inst [$block getInsts] {
-  dict set places_before [$inst getName] [list [$inst getLocation] [$inst getOrient]]
-}
+set snapshot [routed_snapshot]
 global_route -start_incremental
 
 # edits
@@ -48,36 +37,7 @@ if {$edits ne ""} {
 detailed_placement
 
 # rewire the nets whose pins changed or moved
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places_before $name] && [dict get $places_before $name] ne [list [$inst getLocation] [$inst getOrient]]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        dict set moved [[$iterm getNet] getName] 1
-      }
-    }
-  }
-}
-set rewired 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [$iterm getId]
-  }
-  set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [lsort -integer $pins] \
-      || [dict exists $moved $name]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rewired
-  }
-}
-puts "eco: $rewired nets to route again"
+puts "eco: [release_changed_wires $snapshot] nets to route again"
 global_route -end_incremental
 
 # routing, antennas and fill cells as in the main flow

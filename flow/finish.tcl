@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage 11_route
+load_stage 11_route_repair
 set final_dir $results_dir/final
 file mkdir $final_dir
 

@@ -19,7 +19,7 @@ KLAYOUT := klayout
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2
 OPENROAD := openroad
 
-.PHONY: floorplan place cts global_route route finish gds density pictures eco
+.PHONY: floorplan place cts global_route route route_repair finish gds density pictures eco
 
 # one stage: its script reads the database of the stage before
 define pnr_stage
@@ -90,7 +90,13 @@ $(PNR_DIR)/11_route.odb: $(STAMPS)/11_route.sha256
 
 route: $(PNR_DIR)/11_route.odb
 
-12_finish_inputs := $(PNR_DIR)/11_route.odb flow/finish.tcl $(FLOW_COMMON)
+11_route_repair_inputs := $(PNR_DIR)/11_route.odb flow/route_repair.tcl $(FLOW_COMMON) $(SDC)
+$(PNR_DIR)/11_route_repair.odb: $(STAMPS)/11_route_repair.sha256
+	$(call pnr_stage,route_repair)
+
+route_repair: $(PNR_DIR)/11_route_repair.odb
+
+12_finish_inputs := $(PNR_DIR)/11_route_repair.odb flow/finish.tcl $(FLOW_COMMON)
 $(PNR_DIR)/12_finish.odb: $(STAMPS)/12_finish.sha256
 	$(call pnr_stage,finish)
 

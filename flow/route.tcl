@@ -27,6 +27,7 @@ save_stage 11_route
 set report_file $reports_dir/route.rpt
 check_antennas -report_file $reports_dir/antenna_route.rpt
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $pnr_dir/11_route.spef
 report_design_area > $report_file
 report_wns >> $report_file
 report_tns >> $report_file

@@ -90,6 +90,54 @@ proc save_stage {name} {
   write_db $::pnr_dir/$name.odb
 }
 
+# edits of a routed database
+# The pins of every net and the place of every instance are taken before an
+# edit. Afterwards the wires of nets whose pins changed or moved are taken
+# up, so that incremental routing draws them again.
+proc routed_snapshot {} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach net [$block getNets] {
+    dict set pins [$net getName] [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
+  }
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+  }
+  return [list $pins $places]
+}
+
+proc release_changed_wires {snapshot} {
+  lassign $snapshot pins places
+  set block [ord::get_db_block]
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set moved [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  set released 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set now [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne $now || [dict exists $moved $name]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr released
+    }
+  }
+  return $released
+}
+
 # Placement and the tree are timed in the functional mode alone. Repairs
 # from the tree on also see the test modes, whose shift paths need hold
 # buffers that the functional mode never times.
@@ -188,6 +236,8 @@ set repair_modes {func shift capture}
 set hold_margin 0.15
 set route_slew_margin 20
 set route_cap_margin 20
+set final_slew_margin 10
+set final_cap_margin 10
 
 # routing
 set signal_layers Metal2-Metal5

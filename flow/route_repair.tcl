@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+load_stage 11_route
+set clock_tree_built 1
+read_constraints $repair_modes
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# electrical repair on the routed wires
+# The global routes understate some nets by more than the margin kept at
+# global route, and this flow's extraction reads up to 7% below sign-off's
+# (SRAM pins in run 10), so a tenth of each limit is kept in hand here. The
+# extraction of the routing stage is read back, since extracting in this
+# session would drop the router's patches.
+read_spef $pnr_dir/11_route.spef
+set block [ord::get_db_block]
+remove_fillers
+set snapshot [routed_snapshot]
+global_route -start_incremental
+set_mode shift
+repair_design -slew_margin $final_slew_margin -cap_margin $final_cap_margin
+set_mode func
+detailed_placement
+puts "route_repair: [release_changed_wires $snapshot] nets to route again"
+global_route -end_incremental
+
+detailed_route \
+  -output_drc $reports_dir/route_repair_drc.rpt \
+  -bottom_routing_layer Metal1 \
+  -top_routing_layer Metal5
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+save_stage 11_route_repair
+
+# reports
+set report_file $reports_dir/route_repair.rpt
+check_antennas -report_file $reports_dir/antenna_route_repair.rpt
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_design_area > $report_file
+report_worst_slack -max >> $report_file
+report_worst_slack -min >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
