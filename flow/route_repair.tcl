@@ -23,6 +23,31 @@ global_route -start_incremental
 set_mode shift
 repair_design -slew_margin $final_slew_margin -cap_margin $final_cap_margin
 set_mode func
+
+# SRAM inputs
+# A one-drive gate with slow inputs can leave an SRAM input above its limit,
+# with nothing for repair to resize, so such a pin gets a buffer beside it.
+set sram_input_slew_limit 0.595
+set sram_input_buffer sg13g2_buf_2
+set sram_buffers 0
+set threshold [expr {$sram_input_slew_limit * (1.0 - $final_slew_margin / 100.0)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {![get_property $pin is_clock] && [get_property $pin slew_max] > $threshold} {
+      set name sram_input_$sram_buffers
+      insert_buffer -buffer_cell $sram_input_buffer -load_pins $pin -buffer_name $name -net_name $name
+      incr sram_buffers
+    }
+  }
+}
+puts "route_repair: $sram_buffers SRAM inputs buffered"
 detailed_placement
 puts "route_repair: [release_changed_wires $snapshot] nets to route again"
 global_route -end_incremental
