@@ -355,7 +355,10 @@ to 0. The four dividers share the reset, toggle in phase and are kept from
 merging in synthesis. Each drives its reference pad through one clock buffer,
 on which the generated clock is defined. The receive registers load on the edge
 that makes the divider rise and the transmit registers on the edge that makes
-it fall.
+it fall. The divider's logic loads and its successor on the scan chain hang on
+a buffer of their own, so its output net carries the clock buffer and that
+buffer only. Repair takes the divider's net for part of a clock and would not
+hold its fanout to the library's limit of 8.
 
 Resets and modes
 ----------------
