@@ -274,7 +274,7 @@ buffer back to the pads.
   logic.
 - The RMII registers of each port stand along its pad side. Placement draws
   the rest of the receive logic toward the core centre and the transmit logic
-  east of it (in run 09 the flops of port 0's transmit side average 2,007 um
+  east of it (in run 10 the flops of port 0's transmit side average 2,079 um
   from the west edge of the die). The west and east pockets beside the macros
   are 164 to 252 um wide.
 
@@ -434,9 +434,9 @@ margin.
   the skew between the two leaves and 5% OCV on the unshared 1.65 ns of gate
   and subtree (0.17 ns) count against the margin. Sign-off holds every port
   register within 0.3 ns of the mean arrival, so the two may lie 0.6 ns apart
-  and the margin is then 0.7 ns. In run 09 the port registers spread by
-  0.13 ns, and sign-off gives the outputs of ports 2 and 4 1.58 ns and
-  1.21 ns of setup slack at the slow corner, against 1.11 ns for the worst
+  and the margin is then 0.7 ns. In run 10 the port registers spread by
+  0.14 ns, and sign-off gives the outputs of ports 2 and 4 0.93 ns and
+  0.80 ns of setup slack at the slow corner, against 1.11 ns for the worst
   transmit output of run 07.
 - Each data pad is driven straight from its register. The chain of port k ends
   in the ``txd[0]`` register, so no scan mux follows it.
@@ -559,7 +559,7 @@ Shift groups. A flop belongs to the group whose gate in the test clock
 controller clocks it, so the groups are set by the clock connections of the
 RTL. Each group holds a quarter of the scan flops within 5%, and the
 ``txd[0]`` registers of exactly two ports lie in each group. The flop counts
-are those of the layout of run 09.
+are those of the layouts of runs 09 and 10.
 
 .. list-table::
    :header-rows: 1
@@ -611,7 +611,7 @@ divider (see the transmit budget).
 
 Stitching. Each group's flops are shared by location between the two chains
 that end in it, so no chain leaves its group and no lockup latch is needed.
-In run 09 the chains hold 1,595 to 1,613 flops (1.12% apart). The balance
+In runs 09 and 10 the chains hold 1,595 to 1,613 flops (1.12% apart). The balance
 of the groups is therefore a rule on the clock connections of the RTL, and
 the floorplan and scan check recounts the groups from the clock connections
 of every placed layout. The stitch crosses groups only when the chains of
@@ -699,22 +699,22 @@ the first pulse and closes 20 ns after the last, so it holds eight whole
 capture cycles (``make scan-capture-sim capture-ir``).
 
 The core power of each workload, pads excluded, at the slow corner, with the
-drop of the worse rail, is given below for run 09. The drops are at the
+drop of the worse rail, is given below for run 10. The drops are at the
 measured power, against the limit of 1.6%.
 
 ==========================  ============================  ==========  ======================
 Workload                    Source                        Core power  Drop
 ==========================  ============================  ==========  ======================
-Full line rate              sign-off drop check           38.3 mW     4.68 mV (VSS), 0.43%
-Random-pattern shift        own shift drop check          41.2 mW     4.86 mV (VSS), 0.45%
-Capture, eight pulses       own capture drop check        20.4 mW     2.66 mV (VSS), 0.25%
-Capture, worst pulse        own capture drop check        26.6 mW     3.34 mV (VSS), 0.31%
+Full line rate              sign-off drop check           38.4 mW     4.26 mV (VSS), 0.39%
+Random-pattern shift        own shift drop check          41.3 mW     5.01 mV (VSS), 0.46%
+Capture, eight pulses       own capture drop check        14.1 mW     1.93 mV (VSS), 0.18%
+Capture, worst pulse        own capture drop check        18.3 mW     2.33 mV (VSS), 0.22%
 ==========================  ============================  ==========  ======================
 
 The shift check also splits the activity of 64 shift cycles by the 10 ns slot
-that follows each group pulse (``make shift-power-groups``). In run 09 the
-slots of g0 to g3 take 290, 284, 325 and 547 pJ a pulse, 20.0%, 19.7%, 22.5%
-and 37.8% of the cycle's energy. The flops are even, and the g3 slot is the
+that follows each group pulse (``make shift-power-groups``). In run 10 the
+slots of g0 to g3 take 291, 291, 324 and 539 pJ a pulse, 20.1%, 20.2%, 22.4%
+and 37.3% of the cycle's energy. The flops are even, and the g3 slot is the
 busiest because the nine SRAMs are clocked by g3. These figures omit glitch
 power and sit about 11% below the shift drop check's basis, so the shares are
 the figures to use. The worst capture pulse is the first after the load.
@@ -722,9 +722,10 @@ the figures to use. The worst capture pulse is the first after the load.
 Random-pattern shift therefore sets the drop target, about 7% above the
 functional load, as at the typical corner, where shift drew 49.0 mW in run 06
 and full line rate 45.5 mW in run 05. At 1.25 times the shift power the
-drop is 0.562% against the limit of 2%. Capture draws about half the shift
-power. The worst node of the shift and capture workloads lies on the VSS
-rail of one of the clock tree's upper buffers, near (920, 827) um, between the
+drop is 0.580% against the limit of 2%. Capture draws a third to a half of
+the shift power, depending on the random load (a third in run 10, a half in
+run 09). The worst node of the shift and capture workloads lies on the VSS
+rail of one of the clock tree's upper buffers, near (920, 828) um, between the
 lookup row and the core centre. The capture bench starts every memory from random words, since
 a memory that was never written reads as unknown and keeps the logic behind
 its read port still.

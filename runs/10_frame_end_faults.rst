@@ -1,0 +1,195 @@
+Two frame-end faults of the receive path
+========================================
+
+The bench of release 1.1 found that a receive port stopped forwarding until
+the next reset when a frame fragment ended on the edge that granted its first
+cell. A closer look at the time a frame reader can wait for its releases found
+a second fault: a frame sent cut-through could run short of data when its
+receive port's frame end waited behind the cell allocations of the other
+ports. Both are fixed in the RTL of release 1.2.
+
+Run 10 is the layout of the flow at commit 0628232 (RTL of commit
+197f5ec), in the frozen outline. A clean checkout of commit 418f18b rebuilt the same DEF, byte for
+byte, and the same GDS but for its time stamps, and the release run of 1.2
+took place there.
+
+Causes and fixes
+----------------
+
+Fragment on the first grant. The cell writer moved from START to RUN or FLUSH
+on its stop flag as it stood before the edge. A stop on the edge of the first
+cell grant was therefore lost, the writer waited in RUN for bytes that never
+came, and its cells and reservation stayed taken. The writer now counts a
+stop on the grant's own edge too. The ``fragment_race`` run (a one-byte
+fragment on port 0 while ports 1 to 3 start frames one dibit earlier) failed
+on the RTL of releases 1.0 and 1.1 and passes on 1.2.
+
+Underrun behind allocations. A writer keeps its last cell closed to the frame
+readers until its frame end is granted by the link controller, and frame ends
+came last there, behind every first and next cell allocation. When seven
+ports started frames two dibits after port 3's last byte, port 3's frame end
+waited about 42 cycles behind 14 allocations, and port 4, which sent the
+frame cut-through, needed the last cell about 50 cycles after the end. It ran
+out of bytes and sent a stale one::
+
+  BENCH ERROR at 214645.0 ns: port 4 sent an unexpected frame of 65 bytes at 208795.0 ns (serial field 00000001 at 14)
+
+Frame ends now go ahead of allocations, one cycle each. A port that ends a
+frame cannot start another within the next preamble, so each of the other
+seven ports still delays a frame start's first cell by one frame end or one
+allocation at most. The first cell's longest wait, seven allocations of
+three cycles and the one in progress, is unchanged.
+The ``underrun`` run reproduces the traffic four times. It failed four times
+in four on the earlier RTL and passes on 1.2. Both runs are sign-off runs
+now, so the bench has ten.
+
+Layouts on the way
+------------------
+
+- The first layout of the fixed cell writer, with the flow of release 1.1,
+  failed sign-off's electrical check twice. The east divider's output net
+  had nine loads against the library's limit of 8, and repair leaves that net
+  alone because it also drives the reference clock buffer. A net behind a gate
+  that timing repair had cloned 1.2 mm from its driver reached 2.741 ns of
+  slew against 2.507 ns. Each divider's logic loads and its scan successor
+  now hang on a buffer of their own, and the repair at global route keeps 20%
+  of each slew and load limit in hand.
+- The next layout named the new buffer like its net, and sign-off's power
+  simulation could not read the netlist. The buffer's name was changed.
+- The layout with the link controller change passed the flow's reports but
+  failed sign-off's electrical check on bank 1's address pin 8 (0.599 ns
+  against 0.595 ns) and on an SRAM output net of the recovery table (66.3 fF
+  against 64 fF). The flow's extraction read both below their limits. A repair
+  stage after detailed routing now works on the routing stage's extraction
+  with 10% of each limit in hand, and buffers an SRAM input that stays above
+  its limit less the margin, since repair found nothing to resize on that
+  pin's one-drive gate. It changed 8 nets of the routed database and the
+  router ended with no violation.
+
+Figures
+-------
+
+The 1.1 figures are those of run 09. The 1.2 figures are those of the release
+run and the project's checks in the same make run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (run 09)
+     - 1.2 (run 10)
+   * - setup slack, worst mode and corner
+     - +0.170 ns
+     - +0.477 ns
+   * - hold slack, worst mode and corner
+     - +0.094 ns
+     - +0.093 ns
+   * - clock insertion and skew, func at slow
+     - 3.024 ns, 0.344 ns
+     - 3.021 ns, 0.289 ns
+   * - hold buffers, func and shift
+     - 2.27%, 2.33%
+     - 2.59%, 2.67%
+   * - worst RMII output slack at slow
+     - 1.21 ns
+     - 0.80 ns
+   * - drop at 1.25 times, func (sign-off) and shift
+     - 0.54%, 0.562%
+     - 0.49%, 0.580%
+   * - drop at 1.25 times, capture mean and worst pulse
+     - 0.308%, 0.387%
+     - 0.224%, 0.270%
+   * - power, func at full line rate
+     - 77.94 mW
+     - 78.01 mW
+   * - cells after synthesis, cell area
+     - 51,185, 1.400 mm2
+     - 51,152, 1.402 mm2
+   * - bench runs
+     - 8
+     - 10
+   * - mutants caught, all and control
+     - 29 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+
+Mutants
+-------
+
+The mutant draw did not change with the two fixes. In the function runs of the
+new RTL (``build/fn12b``) 29 of 30 mutants over all modules and 16 of 20 in
+control logic were caught. The survivors are 8, 93, 98 and 104, as in 1.1;
+mutant 95 was proved equivalent in that run and survived in the run of the
+first fix alone.
+
+- 95 is equivalent by reasoning as well: the frame reader writes ``unicast``
+  in the first cell's LINK_WAIT of every frame, and reads it only in WORDS,
+  RELEASE and FINISH, which come after.
+- 104 was neither reached nor proved. A new project check (``make
+  release-checks``) wraps the bench and asserts in every run, on every
+  transmit port, that the frame reader is idle or holds words or reads
+  whenever its transmitter is idle and no frame starts. It reports the
+  smallest margin between the reader's return to idle and the end of the
+  transmit gap. It was seen to fail on a damaged copy, the mutant with a link
+  controller that grants port 4's releases one cycle in 256 (4,046 failing
+  cycles in the cutthrough run).
+
+The margins of the release run, in cycles of the core clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Smallest margin (port)
+     - Port 4
+     - Longest release wait
+   * - workload
+     - 102 (0)
+     - 102
+     - 43
+   * - cutthrough
+     - 145 (6)
+     - 151
+     - 12
+   * - resets
+     - 142 (2)
+     - 154
+     - 16
+   * - spi
+     - no frames
+     - no frames
+     - 0
+   * - recovery
+     - 148 (6)
+     - 154
+     - 10
+   * - buffer
+     - 138 (4)
+     - 138
+     - 2
+   * - egress
+     - 151 (6)
+     - 162
+     - 8
+   * - management
+     - 146 (5)
+     - no frames
+     - 0
+   * - fragment_race
+     - 161 (3)
+     - 162
+     - 0
+   * - underrun
+     - 99 (6)
+     - 162
+     - 46
+
+Traffic aimed at the longest release wait of port 4 (a 14-byte runt, which
+needs two releases in sequence, with seven other ports starting frames and
+six multicast frames finishing at the same time) brought the margin down to
+92 cycles on the RTL before the link controller change, and the reader was
+never out of idle after its gap. A bound by reasoning: in any 160 cycles each
+writer makes at most two allocations (48 cycles of the free list), each other
+requester is granted once before port 4 (8 frame ends of one cycle, 7 reader
+releases of up to three), so one release waits at most about 77 cycles and two
+about 107, against at least about 126 cycles from the last word read to the
+end of the gap. The bound is not a proof, so mutant 104 stays listed.
