@@ -8,10 +8,10 @@ a second fault: a frame sent cut-through could run short of data when its
 receive port's frame end waited behind the cell allocations of the other
 ports. Both are fixed in the RTL of release 1.2.
 
-Run 10 is the layout of the flow at commit 0628232 (RTL of commit
-197f5ec), in the frozen outline. A clean checkout of commit 418f18b rebuilt the same DEF, byte for
-byte, and the same GDS but for its time stamps, and the release run of 1.2
-took place there.
+Run 10 is the layout of the flow at commit 0628232 (RTL of commit 197f5ec),
+in the frozen outline. A clean checkout of commit 418f18b rebuilt the same
+DEF, byte for byte, and the same GDS but for its time stamps, and the release
+run of 1.2 took place there.
 
 Causes and fixes
 ----------------
@@ -28,9 +28,9 @@ Underrun behind allocations. A writer keeps its last cell closed to the frame
 readers until its frame end is granted by the link controller, and frame ends
 came last there, behind every first and next cell allocation. When seven
 ports started frames two dibits after port 3's last byte, port 3's frame end
-waited about 42 cycles behind 14 allocations, and port 4, which sent the
-frame cut-through, needed the last cell about 50 cycles after the end. It ran
-out of bytes and sent a stale one::
+waited about 42 cycles behind 14 allocations, after the flush of its last
+word and link entry. Port 4, which sent the frame cut-through, needed the last
+cell about 50 cycles after the end, ran out of bytes and sent a stale one::
 
   BENCH ERROR at 214645.0 ns: port 4 sent an unexpected frame of 65 bytes at 208795.0 ns (serial field 00000001 at 14)
 
@@ -38,8 +38,7 @@ Frame ends now go ahead of allocations, one cycle each. A port that ends a
 frame cannot start another within the next preamble, so each of the other
 seven ports still delays a frame start's first cell by one frame end or one
 allocation at most. The first cell's longest wait, seven allocations of
-three cycles and the one in progress, is unchanged.
-The ``underrun`` run reproduces the traffic four times. It failed four times
+three cycles and the one in progress, is unchanged. The ``underrun`` run reproduces the traffic four times. It failed four times
 in four on the earlier RTL and passes on 1.2. Both runs are sign-off runs
 now, so the bench has ten.
 
@@ -54,8 +53,10 @@ Layouts on the way
   slew against 2.507 ns. Each divider's logic loads and its scan successor
   now hang on a buffer of their own, and the repair at global route keeps 20%
   of each slew and load limit in hand.
-- The next layout named the new buffer like its net, and sign-off's power
-  simulation could not read the netlist. The buffer's name was changed.
+- A first try put only the scan input behind a buffer, which left the net
+  at nine loads. The next layout named the new buffer like its net, and
+  sign-off's power simulation could not read the netlist. The buffer's name
+  was changed.
 - The layout with the link controller change passed the flow's reports but
   failed sign-off's electrical check on bank 1's address pin 8 (0.599 ns
   against 0.595 ns) and on an SRAM output net of the recovery table (66.3 fF
@@ -115,11 +116,12 @@ run and the project's checks in the same make run.
 Mutants
 -------
 
-The mutant draw did not change with the two fixes. In the function runs of the
-new RTL (``build/fn12b``) 29 of 30 mutants over all modules and 16 of 20 in
-control logic were caught. The survivors are 8, 93, 98 and 104, as in 1.1;
-mutant 95 was proved equivalent in that run and survived in the run of the
-first fix alone.
+The mutant draw did not change with the two fixes. In a function run of the
+RTL of commit 197f5ec and in the release run, 29 of 30 mutants over all
+modules and 17 of 20 in control logic were caught. The survivors are 8, 93,
+98 and 104, as in 1.1. Mutant 95 was proved equivalent in both runs, and
+survived a function run of the first fix alone, where its proof did not end
+in time.
 
 - 95 is equivalent by reasoning as well: the frame reader writes ``unicast``
   in the first cell's LINK_WAIT of every frame, and reads it only in WORDS,
