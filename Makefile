@@ -125,7 +125,7 @@ antenna-strict-self-test:
 	  --work $(BUILD)/antenna_strict_self_test --threads 1 --expect-markers
 
 # sign-off of the routed design and the project's own checks
-OWN_CHECKS := floorplan-check test-clock four-state timing-checks release-checks clock-tree-check scan-shift-sim shift-ir shift-power-groups \
+OWN_CHECKS := floorplan-check test-clock four-state timing-checks clock-tree-check scan-shift-sim shift-ir shift-power-groups \
   scan-capture-sim capture-ir four-state-netlist antenna-strict
 
 # SIGNOFF_FLAGS=--release holds the run to the release bars

@@ -100,7 +100,8 @@
       "+test=egress",
       "+test=management",
       "+test=fragment_race",
-      "+test=underrun"
+      "+test=underrun",
+      "+test=release_wait"
     ]
   },
   "spec": "doc/plan.rst",

@@ -13,6 +13,8 @@ class kowhai_frame;
   bit          bad_fcs;
   int          receive_error_at = -1;
   int          truncate_at = -1;
+  int          preamble_bytes = 7;
+  int          gap_dibits = -1;
   bit [7:0]    refused;
   byte unsigned bytes[$];
 
@@ -38,6 +40,8 @@ class kowhai_frame;
     twin.bad_fcs = bad_fcs;
     twin.receive_error_at = receive_error_at;
     twin.truncate_at = truncate_at;
+    twin.preamble_bytes = preamble_bytes;
+    twin.gap_dibits = gap_dibits;
     twin.refused = refused;
     twin.bytes = bytes;
     return twin;

@@ -1327,6 +1327,47 @@ task run_underrun();
   final_checks(8'hFF, 1'b1);
 endtask
 
+// Port 3 sends a frame to ports 4 and 5. From its last byte on, five other
+// receive ports send empty fragments with the preamble cut to the SFD, two
+// dibits apart, for 20 us. Their frame starts and ends keep the free list busy
+// ahead of the readers' releases far past the end of the frame's transmit
+// gap, so the readers of ports 4 and 5 wait in FINISH with empty buffers and
+// idle transmitters. Frames after the storm check that both ports still
+// forward and that every cell came back once.
+task run_release_wait();
+  kowhai_frame frame;
+  bit [47:0] group = {8'h03, 8'h4B, 8'h45, 24'h00_0045};
+  int storm_ports[5] = '{0, 1, 2, 6, 7};
+  realtime start;
+  realtime storm;
+
+  wait_sweep();
+  configure_stations();
+  add_entry(group, 1, 8'b0011_0000);
+  scoreboard.clear_statistics();
+  for (int round = 0; round < 2; round++) begin
+    start = $realtime + 2000.0;
+    send(3, make_frame(3, group, 64 + 40 * round, 1'b1, 10, 0), start);
+    storm = start + (8 + 64 + 40 * round) * 80.0;
+    foreach (storm_ports[i])
+      for (int k = 0; k < 160; k++) begin
+        frame = make_frame(storm_ports[i], station(3), 64, 1'b0);
+        frame.truncate_at = 0;
+        frame.preamble_bytes = 0;
+        frame.gap_dibits = 2;
+        frame.build();
+        send(storm_ports[i], frame, k == 0 ? storm : 0.0);
+      end
+    drain();
+  end
+
+  // both ports forward again
+  send(3, make_frame(3, station(4), 64, 1'b1, 10, 0));
+  send(3, make_frame(3, station(5), 64, 1'b1, 10, 0));
+  send(3, make_frame(3, group, 100, 1'b1, 10, 0));
+  final_checks(8'b0011_1000);
+endtask
+
 // management
 
 // A one-byte fragment on port 0 ends on the edge that grants its first cell,

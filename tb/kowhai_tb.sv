@@ -568,6 +568,7 @@ module kowhai_tb;
       "management": bench.run_management();
       "fragment_race": bench.run_fragment_race();
       "underrun": bench.run_underrun();
+      "release_wait": bench.run_release_wait();
       default: scoreboard.error($sformatf("no run named %s", test_name));
     endcase
 

@@ -27,6 +27,7 @@ module rmii_phy
   int          position = -1;
   int          total;
   int          tag_dibit;
+  int          header_dibits = 32;
   int          error_first;
   int          low_edges = 1000;
   logic [1:0]  next_rxd;
@@ -57,7 +58,7 @@ module rmii_phy
   always @(posedge refclk) begin : generator
 
     // what this edge samples
-    if (position == 32 && scoreboard != null)
+    if (position == header_dibits && scoreboard != null)
       scoreboard.ingress_start(PORT, current, $realtime);
     if (position > 0 && position - 1 == tag_dibit && scoreboard != null)
       scoreboard.ingress_tag(PORT, current, $realtime);
@@ -71,18 +72,20 @@ module rmii_phy
       low_edges++;
 
     // next frame
-    if (position < 0 && pending.size() > 0 && low_edges >= gap_dibits && $realtime >= start_after[0]) begin
+    if (position < 0 && pending.size() > 0 && low_edges >= (pending[0].gap_dibits >= 0 ? pending[0].gap_dibits : gap_dibits)
+        && $realtime >= start_after[0]) begin
       current = pending.pop_front();
       void'(start_after.pop_front());
       stream.delete();
-      repeat (7)
+      repeat (current.preamble_bytes)
         stream.push_back(8'h55);
       stream.push_back(8'hD5);
       foreach (current.bytes[i])
         stream.push_back(current.bytes[i]);
       total = 4 * stream.size();
-      tag_dibit = current.tag_end() < current.bytes.size() ? 4 * (8 + current.tag_end()) + 3 : -1;
-      error_first = current.receive_error_at >= 0 ? 4 * (8 + current.receive_error_at) : total;
+      header_dibits = 4 * (current.preamble_bytes + 1);
+      tag_dibit = current.tag_end() < current.bytes.size() ? header_dibits + 4 * current.tag_end() + 3 : -1;
+      error_first = current.receive_error_at >= 0 ? header_dibits + 4 * current.receive_error_at : total;
       position = 0;
     end
 
