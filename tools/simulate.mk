@@ -63,11 +63,12 @@ timing-checks:
 	  echo "timing-checks $$run $$result"; \
 	done; exit $$failed
 
-# frame readers against the end of their transmit gap, in every run of the bench
+# frame readers against the end of their transmit gap, in every run of the
+# bench but release_wait, which holds them past it on purpose
 .PHONY: release-checks
 RELEASE_BUILD ?= $(SIM_BUILD)/release
 RELEASE_RTL ?= $(SIM_CHIP_RTL)
-RELEASE_RUNS ?= $(shell python3 -c 'import json; print(*(word.split("=", 1)[1] for word in json.load(open("design.json"))["bench"]["plusargs"]))')
+RELEASE_RUNS ?= $(filter-out release_wait,$(shell python3 -c 'import json; print(*(word.split("=", 1)[1] for word in json.load(open("design.json"))["bench"]["plusargs"]))'))
 RELEASE_BENCH := tb/kowhai_tb_pkg.sv tb/rmii_phy.sv tb/spi_master.sv tb/mdio_phy.sv tb/kowhai_tb.sv tb/kowhai_release_tb.sv
 
 release-checks:
