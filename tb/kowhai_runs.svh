@@ -1368,6 +1368,37 @@ task run_release_wait();
   final_checks(8'b0011_1000);
 endtask
 
+// Port 3 sends a 1,000-byte frame to ports 4 and 5 while five other ports send
+// empty fragments with the preamble cut to the SFD, four dibits apart. Not in
+// the sign-off runs: the fragments' frame starts and ends go ahead of port 3's
+// next cell requests in the link controller, its writer runs out of room, and
+// ports 4 and 5 send a damaged frame (a listed miss, see the README).
+task run_fragment_storm();
+  kowhai_frame frame;
+  bit [47:0] group = {8'h03, 8'h4B, 8'h45, 24'h00_0045};
+  int storm_ports[5] = '{0, 1, 2, 6, 7};
+  realtime start;
+
+  wait_sweep();
+  configure_stations();
+  add_entry(group, 1, 8'b0011_0000);
+  scoreboard.clear_statistics();
+  start = $realtime + 2000.0;
+  send(3, make_frame(3, group, 1000, 1'b1, 10, 0), start);
+  foreach (storm_ports[i])
+    for (int k = 0; k < 700; k++) begin
+      frame = make_frame(storm_ports[i], station(3), 64, 1'b0);
+      frame.truncate_at = 0;
+      frame.preamble_bytes = 0;
+      frame.gap_dibits = 4;
+      frame.build();
+      send(storm_ports[i], frame, k == 0 ? start + 400.0 : 0.0);
+    end
+  drain();
+  send(3, make_frame(3, station(4), 64, 1'b1, 10, 0));
+  final_checks(8'b0011_1000);
+endtask
+
 // management
 
 // A one-byte fragment on port 0 ends on the edge that grants its first cell,

@@ -569,6 +569,7 @@ module kowhai_tb;
       "fragment_race": bench.run_fragment_race();
       "underrun": bench.run_underrun();
       "release_wait": bench.run_release_wait();
+      "fragment_storm": bench.run_fragment_storm();
       default: scoreboard.error($sformatf("no run named %s", test_name));
     endcase
 
