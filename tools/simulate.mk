@@ -96,6 +96,18 @@ fragment-race:
 	grep 'BENCH ERROR' $(SIM_BUILD)/fragment_race/sim.log | head -n 5; \
 	grep -q '^BENCH PASS' $(SIM_BUILD)/fragment_race/sim.log
 
+# Empty fragments four dibits apart on five ports while a long frame arrives,
+# outside the sign-off runs. It fails on the present RTL, and stays as a
+# listed miss.
+.PHONY: fragment-storm
+
+fragment-storm:
+	@mkdir -p $(SIM_BUILD)/fragment_storm
+	$(SIM) sim $(SIM_OPTIONS) --seed 1 --top kowhai_tb -Itb $(FRAGMENT_BENCH) $(SIM_CHIP_RTL) $(SIM_STDCELL_MODELS) \
+	  $(SIM_IO_MODELS) $(SIM_SRAM_MODELS) +test=fragment_storm > $(SIM_BUILD)/fragment_storm/sim.log 2>&1; \
+	grep 'BENCH ERROR' $(SIM_BUILD)/fragment_storm/sim.log | head -n 5; \
+	grep -q '^BENCH PASS' $(SIM_BUILD)/fragment_storm/sim.log
+
 # the same bench on damaged copies of the receiver, transmitter and divider
 rmii-timing-self-test:
 	python3 tests/rmii_timing/self_test.py --work $(SIM_BUILD)/rmii_timing_self_test
