@@ -2,7 +2,137 @@ Releases
 ========
 
 Each release of ``kowhai_chip`` is named by its commit and judged by one
-``make signoff`` run in a clean checkout. Release 1.1 is the current one.
+``make signoff`` run in a clean checkout. Release 1.2 is the current one.
+
+Release 1.2
+-----------
+
+Release 1.2 is the layout of run 10, built by the flow of commit 0628232 from
+the RTL of commit 197f5ec, and the bench of commit a389e21. A clean checkout
+rebuilt the same DEF, byte for byte, and both release runs took place in that
+checkout, at commits 418f18b and a389e21.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+Two faults of the receive path are fixed, both found by the bench and both
+outside the runs of release 1.1 (``runs/10_frame_end_faults.rst``).
+
+- A frame fragment whose stop fell on the edge of its first cell grant left
+  the cell writer in RUN, so the port forwarded nothing more until a reset and
+  its cells and reservation stayed taken. The writer now counts a stop on the
+  grant's own edge.
+- A receive port's frame end came last in the link controller, behind every
+  cell allocation, and kept its last cell closed to the frame readers until
+  then. When seven ports started frames as one ended, a port sending that
+  frame cut-through ran out of bytes and sent a stale one, against the
+  transmit rules of :doc:`interface`. Frame ends now go ahead of allocations.
+
+The ``fragment_race`` and ``underrun`` runs reproduce the two faults, failed
+on the RTL of 1.1 and pass on 1.2, and are sign-off runs now. The
+``release_wait`` run holds two frame readers far past the end of their
+transmit gap behind a storm of empty fragments, which catches the last
+mutant of 1.1 that no run reached, so the bench has eleven runs. The same
+storm sent while a long frame arrives damages it, since the fragments' frame
+starts and ends go ahead of the receiving port's next cell requests. That
+fault is new with the underrun fix, and is open in 1.2 (``make
+fragment-storm``, see the README).
+
+The flow gained three repairs, each after a layout of the new RTL failed
+sign-off's electrical check: each divider's logic loads and scan successor
+hang on a buffer of their own, the repair at global route keeps a fifth of
+each slew and load limit in hand, and a repair stage after detailed routing
+keeps a tenth in hand on the routing stage's extraction and buffers SRAM
+inputs that stay above their limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (run 09)
+     - 1.2 (run 10)
+   * - setup slack, worst mode and corner
+     - +0.170 ns
+     - +0.477 ns
+   * - hold slack, worst mode and corner
+     - +0.094 ns
+     - +0.093 ns
+   * - clock insertion and skew, func at slow
+     - 3.024 ns, 0.344 ns
+     - 3.021 ns, 0.289 ns
+   * - hold buffers, func and shift
+     - 2.27%, 2.33%
+     - 2.59%, 2.67%
+   * - worst RMII output slack at slow
+     - 1.21 ns
+     - 0.80 ns
+   * - drop at 1.25 times, func (sign-off) and shift
+     - 0.54%, 0.562%
+     - 0.49%, 0.580%
+   * - drop at 1.25 times, capture mean and worst pulse
+     - 0.308%, 0.387%
+     - 0.224%, 0.270%
+   * - power, func at full line rate
+     - 77.94 mW
+     - 78.01 mW
+   * - cells after synthesis, cell area
+     - 51,185, 1.400 mm2
+     - 51,152, 1.402 mm2
+   * - bench runs
+     - 8
+     - 11
+   * - mutants caught, all and control
+     - 29 of 30, 17 of 20
+     - 29 of 30, 18 of 20
+
+Setup slack rose because the worst path of 1.1, port 6's frame reader to the
+link memory, no longer binds. The worst path of 1.2 runs from the SPI slave's
+address register to the register read data. The outputs of ports 2 and 4,
+which shift in g3, have the least RMII output slack.
+
+Verdict
+~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release`` in the clean checkout at commit
+418f18b rebuilt the layout, ran the whole sign-off with the release bars and
+then every project check. The sign-off ended as follows (the DRC 31 minutes,
+the RTL comparison 15)::
+
+  PASS  mutants      2 of 2 items passed, 822 s
+  PASS  rtl          6 of 6 items passed, 895 s
+  PASS  lvs          29 of 29 items passed, 1785 s
+  PASS  drc          3 of 3 items passed, 1878 s
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS kowhai_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every project check then passed in the same make run, the frame reader
+margin check in all ten runs among them (smallest margin 99 cycles).
+
+The second release run, at commit a389e21 with the eleven bench runs, ran
+``signoff run signoff/kowhai_chip.toml --release`` in the same checkout, on
+the layout already built there, and then the project's checks. The sign-off
+ended as follows::
+
+  PASS  gatesim      22 of 22 items passed, 541 s
+  PASS  rtl          6 of 6 items passed, 847 s
+  PASS  mutants      2 of 2 items passed, 898 s
+  PASS  lvs          29 of 29 items passed, 1756 s
+  PASS  drc          3 of 3 items passed, 1823 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS kowhai_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its mutant check caught 29 of 30 mutants over all modules and 18 of 20 in
+control logic, mutant 104 with the ``release_wait`` run. Every project check
+then passed again, the RMII and slow-output assertions in all eleven runs and
+the stricter antenna check (31 rules, 0 markers) among them.
+
+The release runs leave out the kit's extra DRC rules at this size. A whole
+sign-off run without ``--release``, in the work checkout at commit 418f18b on
+the same layout, ran them and ended SIGNOFF PASS with 30 checks (the DRC with
+the extra rules 4,491 s).
+
+Open items are listed in the README's Status section.
 
 Release 1.1
 -----------
@@ -113,7 +243,7 @@ run. ``make views`` in the same checkout built every view and passed all
 eleven read-back checks. Sign-off does not combine ``--record`` with
 ``--release``, so the release bars were not applied to 1.1.
 
-Open items are listed in the README's Status section.
+Open items were listed in the README's Status section of commit 0abc01f.
 
 Release 1.0
 -----------
@@ -211,8 +341,8 @@ refused.
      - the timer: read on the netlist, paths reported
 
 The pad order is :doc:`pad_order` and the scan chains are :doc:`chains`,
-both generated from the layout of release 1.1 (run 09). Those of 1.0 are the
-files of commit 4139f42. The timing and drop excerpts of each mode in
+both generated from the layout of release 1.2 (run 10). Those of 1.1 and 1.0
+are the files of commits 0abc01f and 4139f42. The timing and drop excerpts of each mode in
 ``runs/reports/`` are generated by ``make report-excerpts`` from a sign-off
 run and the project's own checks, and name that run.
 

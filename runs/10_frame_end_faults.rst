@@ -71,7 +71,8 @@ Figures
 -------
 
 The 1.1 figures are those of run 09. The 1.2 figures are those of the release
-run and the project's checks in the same make run.
+runs and the project's checks (the layout figures of both runs are the
+same).
 
 .. list-table::
    :header-rows: 1
@@ -108,40 +109,33 @@ run and the project's checks in the same make run.
      - 51,152, 1.402 mm2
    * - bench runs
      - 8
-     - 10
+     - 11
    * - mutants caught, all and control
      - 29 of 30, 17 of 20
-     - 29 of 30, 17 of 20
+     - 29 of 30, 18 of 20
 
 Mutants
 -------
 
-The mutant draw did not change with the two fixes. In a function run of the
-RTL of commit 197f5ec and in the release run, 29 of 30 mutants over all
-modules and 17 of 20 in control logic were caught. The survivors are 8, 93,
-98 and 104, as in 1.1. Mutant 95 was proved equivalent in both runs, and
-survived a function run of the first fix alone, where its proof did not end
-in time.
+The mutant draw did not change with the two fixes. In the first release run
+(ten bench runs), 29 of 30 mutants over all modules and 17 of 20 in control
+logic were caught, with 8, 93, 98 and 104 surviving as in 1.1. Mutant 95 was
+proved equivalent, and it is equivalent by reasoning as well: the frame reader
+writes ``unicast`` in the first cell's LINK_WAIT of every frame, and reads it
+only in WORDS, RELEASE and FINISH, which come after.
 
-- 95 is equivalent by reasoning as well: the frame reader writes ``unicast``
-  in the first cell's LINK_WAIT of every frame, and reads it only in WORDS,
-  RELEASE and FINISH, which come after.
-- 104 was neither reached nor proved. A new project check (``make
-  release-checks``) wraps the bench and asserts in every run, on every
-  transmit port, that the frame reader is idle or holds words or reads
-  whenever its transmitter is idle and no frame starts. It reports the
-  smallest margin between the reader's return to idle and the end of the
-  transmit gap. It was seen to fail on a damaged copy, the mutant with a link
-  controller that grants port 4's releases one cycle in 256 (4,046 failing
-  cycles in the cutthrough run).
-
-The margins of the release run, in cycles of the core clock:
+Mutant 104 drops ``state != IDLE`` from the busy term of port 4's frame
+reader, so it shows only if the reader is still out of idle, with an empty
+buffer, when its transmitter has ended the frame's gap. A project check
+(``make release-checks``) wraps the bench and reports, on every transmit port,
+the margin between the reader's return to idle and the end of the gap. In
+the ten runs of the first release run it was never below 99 cycles:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Smallest margin (port)
+     - Smallest margin (port), cycles
      - Port 4
      - Longest release wait
    * - workload
@@ -185,13 +179,54 @@ The margins of the release run, in cycles of the core clock:
      - 162
      - 46
 
-Traffic aimed at the longest release wait of port 4 (a 14-byte runt, which
-needs two releases in sequence, with seven other ports starting frames and
-six multicast frames finishing at the same time) brought the margin down to
-92 cycles on the RTL before the link controller change, and the reader was
-never out of idle after its gap. A bound by reasoning: in any 160 cycles each
-writer makes at most two allocations (48 cycles of the free list), each other
-requester is granted once before port 4 (8 frame ends of one cycle, 7 reader
-releases of up to three), so one release waits at most about 77 cycles and two
-about 107, against at least about 126 cycles from the last word read to the
-end of the gap. The bound is not a proof, so mutant 104 stays listed.
+Releases come last in the link controller, so a steady stream of frame starts
+and ends can hold them. The ``release_wait`` run sends a frame from port 3 to
+ports 4 and 5, and from its last byte on five other ports send empty
+fragments with the preamble cut to the SFD, two dibits apart, for 20 us. The
+readers of ports 4 and 5 wait in FINISH about 1,780 cycles, and
+``release-checks`` on that run reports margins of -1,619 and -1,623 cycles.
+The RTL keeps each reader's frame clock running through the wait and the run
+passes. On a copy with mutant 104 in port 4, port 4 sends nothing more and
+port 5 sends a damaged frame::
+
+  BENCH ERROR at 326005.0 ns: port 5 sent an unexpected frame of 79 bytes at 319035.0 ns (serial field cccccccc at 14)
+  BENCH ERROR at 361995.0 ns: release_wait: port 4 never sent serial 00000322 (104 bytes, pcp 0, vid 10) from port 3
+
+The second release run (commit a389e21) caught mutant 104 with
+``test=release_wait``, and 18 of 20 control mutants in all. The run is the
+eleventh sign-off run. ``release-checks`` left ``make signoff``, since that
+run drives past the gap on purpose, and runs on the other ten.
+
+Fragment storm
+--------------
+
+The same storm sent while a frame is still arriving damages it. With a
+1,000-byte frame from port 3 and fragments four dibits apart on five ports,
+the fragments' frame starts and ends, which go ahead of next cell requests,
+hold the free list until port 3's writer has no room for its next bytes, and
+ports 4 and 5 send 1,381 bytes::
+
+  BENCH ERROR at 321645.0 ns: port 4 sent an unexpected frame of 1381 bytes at 210515.0 ns (serial field 000a4343 at 14)
+
+Probes of this traffic passed at gaps of 3, 6, 8, 16, 24, 32 and 48 dibits and
+failed at 2 and 4. The link controller of 1.1 passed the 2-dibit storm, since
+its frame ends came last and each fragment's writer waited there before it
+could take another frame. Putting next cell requests ahead of frame starts,
+tried on a copy of the RTL, passed the storm at 2 and 4 dibits but damaged the
+first bytes of frames in the workload, buffer and underrun runs. ``make
+fragment-storm`` reproduces the fault and fails. It is a listed miss of
+release 1.2. IEEE 802.3 gaps are far longer
+than these, but the receive rules set no minimum.
+
+Release runs
+------------
+
+The first release run, ``make signoff SIGNOFF_FLAGS=--release`` in the clean
+checkout at commit 418f18b, ended SIGNOFF PASS with 30 checks and every
+project check passing. The second, at commit a389e21 with the eleven bench
+runs, ran the sign-off with the release bars and then the project's checks on
+the same build. It ended SIGNOFF PASS with 30 checks, its mutant check caught
+29 of 30 and 18 of 20, and every project check passed again. A whole
+sign-off run without
+``--release`` on the same layout (work checkout, commit 418f18b) ran the kit's
+extra DRC rules as well and ended SIGNOFF PASS with 30 checks.

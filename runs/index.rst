@@ -98,3 +98,12 @@ area without fill.
      - 0 (kit deck and extra rules)
      - 1.400 mm2, 51,185 cells
      - :doc:`09_equal_groups`
+   * - 10
+     - two frame-end faults fixed, route repair stage, filled GDS, two release runs and a whole run with the extra DRC rules, all PASS (release 1.2)
+     - +0.477
+     - 0
+     - +0.093
+     - 4 edges, 1 track each, free tracks beside
+     - 0 (kit deck and extra rules)
+     - 1.402 mm2, 51,152 cells
+     - :doc:`10_frame_end_faults`
