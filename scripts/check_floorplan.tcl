@@ -180,18 +180,36 @@ proc pad_net {name pin} {
   return NULL
 }
 
-proc scan_sinks {net} {
+# buffers, delay cells and pairs of inverters that repair puts on a scan path
+# are looked through
+proc passes {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+    return {A X 0}
+  }
+  if {[string match sg13g2_inv_* $master]} {
+    return {A Y 1}
+  }
+  return {}
+}
+
+proc scan_sinks {net {inverted 0}} {
   set sinks {}
   if {$net eq "NULL"} {
     return $sinks
   }
   foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
+    set through [passes $inst]
     if {($pin eq "SCD" && [string match sg13g2_sdf* $master]) || ($pin eq "D" && $master eq $::lockup_master)} {
-      lappend sinks [$iterm getInst]
-    } elseif {$pin eq "A" && [string match sg13g2_buf_* $master]} {
-      lappend sinks {*}[scan_sinks [[[$iterm getInst] findITerm X] getNet]]
+      if {!$inverted} {
+        lappend sinks $inst
+      }
+    } elseif {[llength $through] == 3 && $pin eq [lindex $through 0]} {
+      set flip [expr {$inverted ^ [lindex $through 2]}]
+      lappend sinks {*}[scan_sinks [[$inst findITerm [lindex $through 1]] getNet] $flip]
     }
   }
   return $sinks
@@ -206,17 +224,26 @@ foreach inst [$block getInsts] {
 
 # scan inputs
 # the scan input passes a gate that test_mode opens, so the functional mode
-# sees no path from the receive pad to the first scan flop. Buffers that a
-# repair put in front of the gate are looked through
+# sees no path from the receive pad to the first scan flop
 proc source_net {net} {
+  set inverted 0
+  set origin $net
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL"} {
       break
     }
-    set net [[[$driver getInst] findITerm A] getNet]
+    set through [passes [$driver getInst]]
+    if {[llength $through] != 3} {
+      break
+    }
+    set net [[[$driver getInst] findITerm [lindex $through 0]] getNet]
+    set inverted [expr {$inverted ^ [lindex $through 2]}]
+    if {!$inverted} {
+      set origin $net
+    }
   }
-  return $net
+  return $origin
 }
 
 set test_mode_net [pad_net test_mode p2c]
@@ -322,7 +349,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach problem [lrange $bad_crossings 0 4] {
     puts "  $problem"
   }
-  set ends_at_pad [expr {$last ne "NULL" && [[$last findITerm Q] getNet] eq [pad_net rmii${chain}_txd0 c2p]}]
+  set ends_at_pad [expr {$last ne "NULL" && [[$last findITerm Q] getNet] eq [source_net [pad_net rmii${chain}_txd0 c2p]]}]
   result [expr {[llength $sinks] == 0 && $ends_at_pad}] "chain $chain: $length flops from rmii${chain}_rxd\[0\] to the rmii${chain}_txd\[0\] register"
   lappend lengths $length
   lappend end_groups [expr {$last eq "NULL" ? -1 : [clock_group [[$last findITerm CLK] getNet]]}]
