@@ -49,7 +49,10 @@ four-state:
 TIMING_BUILD ?= $(SIM_BUILD)/timing
 TIMING_RTL ?= $(SIM_CHIP_RTL)
 TIMING_RUNS ?= $(shell python3 -c 'import json; print(*(word.split("=", 1)[1] for word in json.load(open("design.json"))["bench"]["plusargs"]))')
-TIMING_BENCH := tb/kowhai_tb_pkg.sv tb/rmii_phy.sv tb/spi_master.sv tb/mdio_phy.sv tb/kowhai_tb.sv tb/kowhai_timing_tb.sv
+# the link controller's service checker comes with the release 1.3 change
+# (eco/), and the benches of release 1.2 build without it
+LINK_CHECKER := $(wildcard tb/kowhai_link_service_check.sv)
+TIMING_BENCH := tb/kowhai_tb_pkg.sv $(LINK_CHECKER) tb/rmii_phy.sv tb/spi_master.sv tb/mdio_phy.sv tb/kowhai_tb.sv tb/kowhai_timing_tb.sv
 
 timing-checks:
 	@mkdir -p $(TIMING_BUILD)
@@ -69,7 +72,7 @@ timing-checks:
 RELEASE_BUILD ?= $(SIM_BUILD)/release
 RELEASE_RTL ?= $(SIM_CHIP_RTL)
 RELEASE_RUNS ?= $(filter-out release_wait,$(shell python3 -c 'import json; print(*(word.split("=", 1)[1] for word in json.load(open("design.json"))["bench"]["plusargs"]))'))
-RELEASE_BENCH := tb/kowhai_tb_pkg.sv tb/rmii_phy.sv tb/spi_master.sv tb/mdio_phy.sv tb/kowhai_tb.sv tb/kowhai_release_tb.sv
+RELEASE_BENCH := tb/kowhai_tb_pkg.sv $(LINK_CHECKER) tb/rmii_phy.sv tb/spi_master.sv tb/mdio_phy.sv tb/kowhai_tb.sv tb/kowhai_release_tb.sv
 
 release-checks:
 	@mkdir -p $(RELEASE_BUILD)
@@ -84,10 +87,33 @@ release-checks:
 	  echo "release-checks $$run $$result"; \
 	done; exit $$failed
 
+# wait bounds and the frame start holdoff at the link controller, in every run
+# of the bench. Sign-off counts the checker's bind as reaching inside the
+# design, so the checker is bound here and not in sign-off's runs
+.PHONY: link-checks
+LINK_BUILD ?= $(SIM_BUILD)/link
+LINK_RTL ?= $(SIM_CHIP_RTL)
+LINK_RUNS ?= $(shell python3 -c 'import json; print(*(word.split("=", 1)[1] for word in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+link-checks:
+	@mkdir -p $(LINK_BUILD)
+	@test -n "$(LINK_CHECKER)" || { echo 'link-checks: tb/kowhai_link_service_check.sv is missing'; exit 1; }
+	@test -n "$(LINK_RUNS)" || { echo 'link-checks: no runs read from design.json'; exit 1; }
+	@failed=0; for run in $(LINK_RUNS); do \
+	  log=$(LINK_BUILD)/$$run.log; \
+	  $(SIM) sim $(SIM_OPTIONS) --seed 1 --cache $(LINK_BUILD)/cache --top kowhai_tb -Itb $(FRAGMENT_BENCH) \
+	    $(LINK_RTL) $(SIM_STDCELL_MODELS) $(SIM_IO_MODELS) $(SIM_SRAM_MODELS) +test=$$run +period_ns=10 > $$log 2>&1 \
+	    && grep -q '^BENCH PASS' $$log && test $$(grep -cE '^LINK WAIT (first|end|single|next|count|entry|read) ' $$log) -eq 7 \
+	    && result=pass || { result=fail; failed=1; }; \
+	  grep -m 4 'BENCH ERROR' $$log; \
+	  grep '^LINK' $$log | sed "s/^/$$run: /"; \
+	  echo "link-checks $$run $$result"; \
+	done; exit $$failed
+
 # A fragment that ends on the edge of its first cell grant, alone (it is one
 # of the sign-off runs too). It failed on the RTL of releases 1.0 and 1.1.
 .PHONY: fragment-race
-FRAGMENT_BENCH := tb/kowhai_tb_pkg.sv tb/rmii_phy.sv tb/spi_master.sv tb/mdio_phy.sv tb/kowhai_tb.sv
+FRAGMENT_BENCH := tb/kowhai_tb_pkg.sv $(LINK_CHECKER) tb/rmii_phy.sv tb/spi_master.sv tb/mdio_phy.sv tb/kowhai_tb.sv
 
 fragment-race:
 	@mkdir -p $(SIM_BUILD)/fragment_race
@@ -96,9 +122,9 @@ fragment-race:
 	grep 'BENCH ERROR' $(SIM_BUILD)/fragment_race/sim.log | head -n 5; \
 	grep -q '^BENCH PASS' $(SIM_BUILD)/fragment_race/sim.log
 
-# Empty fragments four dibits apart on five ports while a long frame arrives,
-# outside the sign-off runs. It fails on the present RTL, and stays as a
-# listed miss.
+# Empty fragments four dibits apart on five ports while a long frame arrives.
+# It fails on the RTL of release 1.2, a listed miss, and passes with the
+# release 1.3 change, whose bench has it as a sign-off run.
 .PHONY: fragment-storm
 
 fragment-storm:
@@ -107,6 +133,32 @@ fragment-storm:
 	  $(SIM_IO_MODELS) $(SIM_SRAM_MODELS) +test=fragment_storm > $(SIM_BUILD)/fragment_storm/sim.log 2>&1; \
 	grep 'BENCH ERROR' $(SIM_BUILD)/fragment_storm/sim.log | head -n 5; \
 	grep -q '^BENCH PASS' $(SIM_BUILD)/fragment_storm/sim.log
+
+# Empty fragments at every gap from 0 to 48 dibits on one, three and seven
+# ports while a 1,000-byte frame arrives from a ring port and from a local
+# port, 294 cases outside the sign-off runs. Six runs of 49 cases, two at a
+# time with their own build caches, and a tally that fails on a failed case,
+# a missing case line or a run without its pass line.
+.PHONY: storm-sweep
+STORM_BUILD ?= $(SIM_BUILD)/storm_sweep
+STORM_RTL ?= $(SIM_CHIP_RTL)
+STORM_LANES := ring,1,local,7,ring,3 local,1,ring,7,local,3
+
+storm-sweep:
+	@rm -rf $(STORM_BUILD) && mkdir -p $(STORM_BUILD)
+	@for lane in $(STORM_LANES); do \
+	  ( set -- $$(echo $$lane | tr ',' ' '); \
+	    cache=$(STORM_BUILD)/cache_$$1_$$2; \
+	    while [ $$# -gt 0 ]; do \
+	      log=$(STORM_BUILD)/$$1_$$2.log; \
+	      $(SIM) sim $(SIM_OPTIONS) --seed 1 --cache $$cache --top kowhai_tb -Itb $(FRAGMENT_BENCH) \
+	        $(STORM_RTL) $(SIM_STDCELL_MODELS) $(SIM_IO_MODELS) $(SIM_SRAM_MODELS) +test=storm_sweep +storm_source=$$1 \
+	        +storm_ports=$$2 +period_ns=10 > $$log 2>&1; \
+	      echo "storm-sweep $$1 source, $$2 storm ports: exit $$?"; \
+	      shift 2; \
+	    done ) & \
+	done; wait
+	python3 tests/storm/tally.py $(STORM_BUILD)
 
 # the same bench on damaged copies of the receiver, transmitter and divider
 rmii-timing-self-test:
