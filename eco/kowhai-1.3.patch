@@ -1,3 +1,17 @@
+diff --git a/design.json b/design.json
+index 679cf44..5560209 100644
+--- a/design.json
++++ b/design.json
+@@ -101,7 +101,8 @@
+       "+test=management",
+       "+test=fragment_race",
+       "+test=underrun",
+-      "+test=release_wait"
++      "+test=release_wait",
++      "+test=fragment_storm"
+     ]
+   },
+   "spec": "doc/plan.rst",
 diff --git a/doc/interface.rst b/doc/interface.rst
 index 23c9c2a..34fbb08 100644
 --- a/doc/interface.rst
@@ -44,10 +58,10 @@ index 23c9c2a..34fbb08 100644
       - Order free. The port uses the old or the new word.
     * - SPI write and hardware event on one register (W1C status, counters)
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 5d13509..b1b6c96 100644
+index 5d13509..38db161 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -152,6 +152,161 @@ pin fed straight from a register needs about 0.6 ns more, one delay cell
+@@ -152,6 +152,163 @@ pin fed straight from a register needs about 0.6 ns more, one delay cell
  um2 or 1.5% of the cell area. With the inter-group paths in capture mode the
  hold buffers are estimated at 3% of the cell area against the 8% limit.
  
@@ -188,8 +202,10 @@ index 5d13509..b1b6c96 100644
 +       cells, 16 cycles of count releases
 +
 +Waits are counted from the first cycle of a request to its grant, and for a
-+plain access only the cycles in which it is requested. The testbench checks
-+every bound at the link controller in every run. Both allocation deadlines
++plain access only the cycles in which it is requested. A checker bound to the
++link controller holds every request to its bound, and the holdoff to its rule,
++in every run of the testbench (``make link-checks`` in the patched copy, since
++sign-off's runs take no module bound into the design). Both allocation deadlines
 +hold, with 6 and 25 cycles to spare, whatever the other ports receive.
 +
 +Two needs are not covered by these bounds, and rest on the runs (the storm
@@ -406,3 +422,835 @@ index a935902..32e9711 100644
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        sweep_count <= '0;
+diff --git a/rtl/rx_port.sv b/rtl/rx_port.sv
+index 27bed01..9138507 100644
+--- a/rtl/rx_port.sv
++++ b/rtl/rx_port.sv
+@@ -123,6 +123,10 @@ module rx_port
+   logic stop_error;
+   logic stop_bad_fcs;
+   logic undo_pending;
++  logic late_stop;
++  logic late_drain;
++  logic [1:0] late_frames;
++  logic [1:0] late_errors;
+ 
+   rmii_receiver u_receiver (
+     .clk(clk),
+@@ -264,6 +268,12 @@ module rx_port
+                         && (lookup_state == LOOKUP_IDLE || lookup_state == LOOKUP_DONE)
+                         && !(writer_busy && !writer_admitted);
+ 
++  // A dropped frame can end while the report of the frame before it waits.
++  // It is counted one cycle after that report instead, so that every frame
++  // whose SFD was recognised is counted.
++  assign late_stop = frame_stop && report_pending && !report_ready;
++  assign late_drain = !report_ready && late_frames != 2'd0;
++
+   assign undo_valid = undo_pending;
+   assign undo_seq = lk_req_seq;
+ 
+@@ -281,6 +291,8 @@ module rx_port
+       stop_error <= 1'b0;
+       stop_bad_fcs <= 1'b0;
+       undo_pending <= 1'b0;
++      late_frames <= 2'd0;
++      late_errors <= 2'd0;
+       ev_rx_frame <= 1'b0;
+       ev_rx_crc_error <= 1'b0;
+       ev_rx_drop <= 1'b0;
+@@ -298,9 +310,11 @@ module rx_port
+         recovered <= 1'b0;
+       end else if (frame_stop) begin
+         frame_live <= 1'b0;
+-        report_pending <= 1'b1;
+-        stop_error <= frame_error;
+-        stop_bad_fcs <= receive_error || !crc_ok;
++        if (!late_stop) begin
++          report_pending <= 1'b1;
++          stop_error <= frame_error;
++          stop_bad_fcs <= receive_error || !crc_ok;
++        end
+       end
+ 
+       if (writer_denied) begin
+@@ -341,7 +355,7 @@ module rx_port
+ 
+       // per-frame events once the outcome is known
+       if (report_ready) begin
+-        report_pending <= 1'b0;
++        report_pending <= frame_stop;
+         lookup_state <= LOOKUP_IDLE;
+         ev_rx_frame <= 1'b1;
+         ev_rx_crc_error <= stop_error;
+@@ -351,6 +365,14 @@ module rx_port
+       end else if (undo_grant) begin
+         undo_pending <= 1'b0;
+       end
++
++      if (late_drain) begin
++        ev_rx_frame <= 1'b1;
++        ev_rx_crc_error <= late_errors != 2'd0;
++        ev_rx_drop <= 1'b1;
++      end
++      late_frames <= late_frames + {1'b0, late_stop} - {1'b0, late_drain};
++      late_errors <= late_errors + {1'b0, late_stop && frame_error} - {1'b0, late_drain && late_errors != 2'd0};
+     end
+   end
+ 
+diff --git a/tb/kowhai_decision.sv b/tb/kowhai_decision.sv
+index e9b5cdd..dbf5b55 100644
+--- a/tb/kowhai_decision.sv
++++ b/tb/kowhai_decision.sv
+@@ -12,5 +12,6 @@ class kowhai_decision;
+   bit        discarded;
+   bit        aliased;
+   bit        dropped;
++  bit        uncertain;
+ 
+ endclass
+diff --git a/tb/kowhai_link_service_check.sv b/tb/kowhai_link_service_check.sv
+new file mode 100644
+index 0000000..33c6656
+--- /dev/null
++++ b/tb/kowhai_link_service_check.sv
+@@ -0,0 +1,205 @@
++`timescale 1ns / 1ps
++
++module kowhai_link_service_check
++  import kowhai_pkg::*;
++  import kowhai_tb_pkg::*;
++(
++  input logic clk,
++  input logic rst_n,
++  input logic sweep_done,
++  input logic [NUM_PORTS-1:0] alloc_req,
++  input logic [NUM_PORTS-1:0] alloc_first,
++  input logic [NUM_PORTS-1:0] alloc_grant,
++  input logic [NUM_PORTS-1:0] alloc_deny,
++  input logic [NUM_PORTS-1:0] end_req,
++  input logic [NUM_PORTS-1:0] end_grant,
++  input logic [NUM_PORTS-1:0] release_req,
++  input logic [NUM_PORTS-1:0] release_count,
++  input logic [NUM_PORTS-1:0] release_grant,
++  input logic [NUM_PORTS-1:0] rx_link_req,
++  input logic [NUM_PORTS-1:0] rx_link_grant,
++  input logic [NUM_PORTS-1:0] tx_link_req,
++  input logic [NUM_PORTS-1:0] tx_link_grant,
++  input logic deny
++);
++
++  localparam int START_HOLDOFF = 128;
++  localparam int ENTRY = 5;
++  localparam int READ = 6;
++
++  longint cycle;
++  bit     waiting[LINK_CLASSES][NUM_PORTS];
++  bit     reported[LINK_CLASSES][NUM_PORTS];
++  longint since[LINK_CLASSES][NUM_PORTS];
++  int     requested[LINK_CLASSES][NUM_PORTS];
++  bit     first_before[NUM_PORTS];
++  bit     accepted_seen[NUM_PORTS];
++  longint accepted_at[NUM_PORTS];
++  int     holdoff_reports[NUM_PORTS];
++
++  initial
++    link_checked = 1'b1;
++
++  function automatic string requester(int kind, int port);
++    string side;
++
++    side = "receive";
++    if (kind == 2 || kind == 4 || kind == READ)
++      side = "transmit";
++    return $sformatf("%s port %0d", side, port);
++  endfunction
++
++  function automatic string describe(int kind);
++    case (kind)
++      0: return "first cell allocation";
++      1: return "frame end";
++      2: return "single cell release";
++      3: return "next cell allocation";
++      4: return "reference count release";
++      ENTRY: return "link entry write";
++      default: return "link read";
++    endcase
++  endfunction
++
++  function automatic void violation(string message);
++    link_reports++;
++    if (scoreboard != null)
++      scoreboard.error(message);
++    else
++      $display("BENCH ERROR at %0.1f ns: %s", $realtime, message);
++    $error("%s", message);
++  endfunction
++
++  // A free list request waits from its first cycle to its grant. A plain
++  // access counts only the cycles in which it is requested and not granted,
++  // from one grant to the next, since a writer drops its link request while
++  // a word of its next cell waits for the bank.
++  function automatic void follow(int kind, int port, bit request, bit grant);
++    int wait_cycles;
++
++    if (kind == ENTRY || kind == READ) begin
++      if (!request)
++        return;
++      if (!waiting[kind][port]) begin
++        waiting[kind][port] = 1'b1;
++        reported[kind][port] = 1'b0;
++        requested[kind][port] = 0;
++      end
++      if (!grant)
++        requested[kind][port]++;
++      wait_cycles = requested[kind][port];
++    end else begin
++      if (!request) begin
++        waiting[kind][port] = 1'b0;
++        return;
++      end
++      if (!waiting[kind][port]) begin
++        waiting[kind][port] = 1'b1;
++        reported[kind][port] = 1'b0;
++        since[kind][port] = cycle;
++      end
++      wait_cycles = int'(cycle - since[kind][port]);
++    end
++
++    // a request that is never granted is reported once its bound has passed
++    if (wait_cycles > LINK_BOUND[kind] && !reported[kind][port]) begin
++      reported[kind][port] = 1'b1;
++      link_wait_faults++;
++      violation($sformatf("link wait: %s of %s waited %0d cycles%s, bound %0d (class %s)", describe(kind),
++                          requester(kind, port), wait_cycles, grant ? $sformatf(" to its grant") : $sformatf(" so far"),
++                          LINK_BOUND[kind], LINK_CLASS[kind]));
++    end
++    if (grant) begin
++      waiting[kind][port] = 1'b0;
++      link_served[kind]++;
++      if (wait_cycles > link_longest[kind] || link_longest_at[kind] == "") begin
++        link_longest[kind] = wait_cycles;
++        link_longest_at[kind] = requester(kind, port);
++      end
++    end
++  endfunction
++
++  // Only the first few holdoff faults of a port after each reset are
++  // reported one by one, since a storm breaks the rule at every fragment.
++  // The summary gives the count of all of them.
++  function automatic void holdoff_fault(int port, string message);
++    link_holdoff_faults++;
++    holdoff_reports[port]++;
++    if (holdoff_reports[port] <= 3)
++      violation(message);
++  endfunction
++
++  // A first cell request that begins fewer than START_HOLDOFF cycles after
++  // the start of the port's last accepted one must be refused in its own
++  // cycle. Any other refusal in that cycle must be one for lack of cells,
++  // which raises deny.
++  function automatic void holdoff(int port, bit request, bit refused);
++    longint distance;
++
++    if (request && !first_before[port]) begin
++      distance = cycle - accepted_at[port];
++      if (accepted_seen[port] && distance < START_HOLDOFF) begin
++        if (!refused)
++          holdoff_fault(port, $sformatf("holdoff: first cell request of receive port %0d began %0d cycles after the last accepted one and was not refused",
++                                        port, distance));
++      end else begin
++        if (refused && !deny)
++          holdoff_fault(port, accepted_seen[port]
++                        ? $sformatf("holdoff: first cell request of receive port %0d was refused %0d cycles after the last accepted one, with cells to spare",
++                                    port, distance)
++                        : $sformatf("holdoff: first cell request of receive port %0d was refused as the first since reset, with cells to spare",
++                                    port));
++        accepted_seen[port] = 1'b1;
++        accepted_at[port] = cycle;
++      end
++    end
++    first_before[port] = request;
++  endfunction
++
++  // sampled mid-cycle, since the requesters load on gated copies of the clock
++  always @(negedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      cycle = 0;
++      foreach (waiting[kind, port])
++        waiting[kind][port] = 1'b0;
++      first_before = '{default: 0};
++      accepted_seen = '{default: 0};
++      holdoff_reports = '{default: 0};
++    end else begin
++      cycle++;
++      for (int port = 0; port < NUM_PORTS; port++) begin
++        holdoff(port, alloc_req[port] && alloc_first[port], alloc_deny[port]);
++        if (!sweep_done)
++          continue;
++        follow(0, port, alloc_req[port] && alloc_first[port], alloc_grant[port] || alloc_deny[port]);
++        follow(1, port, end_req[port], end_grant[port]);
++        follow(2, port, release_req[port] && !release_count[port], release_grant[port]);
++        follow(3, port, alloc_req[port] && !alloc_first[port], alloc_grant[port]);
++        follow(4, port, release_req[port] && release_count[port], release_grant[port]);
++        follow(ENTRY, port, rx_link_req[port], rx_link_grant[port]);
++        follow(READ, port, tx_link_req[port], tx_link_grant[port]);
++      end
++    end
++  end
++
++endmodule
++
++bind link_controller kowhai_link_service_check u_service_check (
++  .clk(clk),
++  .rst_n(rst_n),
++  .sweep_done(sweep_done),
++  .alloc_req(alloc_req),
++  .alloc_first(alloc_first),
++  .alloc_grant(alloc_grant),
++  .alloc_deny(alloc_deny),
++  .end_req(end_req),
++  .end_grant(end_grant),
++  .release_req(release_req),
++  .release_count(release_count),
++  .release_grant(release_grant),
++  .rx_link_req(rx_link_req),
++  .rx_link_grant(rx_link_grant),
++  .tx_link_req(tx_link_req),
++  .tx_link_grant(tx_link_grant),
++  .deny(deny)
++);
+diff --git a/tb/kowhai_model.sv b/tb/kowhai_model.sv
+index 41adea9..b78a476 100644
+--- a/tb/kowhai_model.sv
++++ b/tb/kowhai_model.sv
+@@ -3,6 +3,19 @@ class kowhai_model;
+   localparam int CYCLES_PER_MS = 100_000;
+   localparam int HISTORY = 32;
+   localparam int ROLLBACK_DEPTH = 4;
++  localparam int START_HOLDOFF = 128;
++
++  // A port may still be ending its previous frame for this long after the
++  // frame's last dibit, and then drops a new frame without a cell request.
++  // A start in that window neither surely restarts the holdoff nor surely
++  // leaves it, so it and the starts it may refuse are left open.
++  localparam int PORT_FINISH = 48;
++
++  typedef enum {
++    START_TAKEN,
++    START_REFUSED,
++    START_OPEN
++  } start_fate_t;
+ 
+   // register and table image
+   bit [31:0] registers[int];
+@@ -33,6 +46,19 @@ class kowhai_model;
+   bit        receiving;
+   bit        counted[8];
+ 
++  // frame start holdoff, from the SFD of each frame
++  start_fate_t fate[8];
++  bit        holdoff_armed[8];
++  realtime   holdoff_origin[8];
++  bit        holdoff_doubt[8];
++  realtime   holdoff_latest[8];
++  bit        ended[8];
++  realtime   last_end[8];
++  bit        sfd_seen[8];
++  realtime   last_sfd[8];
++  int        sfd_cycles[8];
++  int        held_off[8];
++
+   function new();
+     reset(0.0);
+   endfunction
+@@ -79,6 +105,12 @@ class kowhai_model;
+     reset_release = released;
+     receiving = 1'b0;
+     counted = '{default: 0};
++    fate = '{default: START_TAKEN};
++    holdoff_armed = '{default: 0};
++    holdoff_doubt = '{default: 0};
++    ended = '{default: 0};
++    sfd_seen = '{default: 0};
++    sfd_cycles = '{default: -1};
+   endfunction
+ 
+   // address map
+@@ -242,10 +274,11 @@ class kowhai_model;
+     bit [7:0] ring_bit;
+     bit block_enable;
+ 
+-    if (!counted[port]) begin
++    if (!counted[port] || fate[port] == START_REFUSED) begin
+       decision.dropped = 1'b1;
+       return decision;
+     end
++    decision.uncertain = fate[port] == START_OPEN;
+ 
+     decision.vlan_id = frame.vlan_tagged ? frame.vlan_id : registers[16'h0030 + port][11:0];
+     code = frame.vlan_tagged ? frame.priority_code : registers[16'h0030 + port][14:12];
+@@ -405,13 +438,42 @@ class kowhai_model;
+     end
+   endfunction
+ 
++  function int cycles_between(realtime earlier, realtime later);
++    return $rtoi((later - earlier) / period + 0.5);
++  endfunction
++
+   // a frame counts if its SFD arrives while the port receives
+-  function void frame_start(int port);
++  function void frame_start(int port, realtime when);
++    bit finishing;
++
+     counted[port] = receiving && registers[16'h0004][port];
++    sfd_cycles[port] = sfd_seen[port] ? cycles_between(last_sfd[port], when) : -1;
++    sfd_seen[port] = 1'b1;
++    last_sfd[port] = when;
++    fate[port] = START_TAKEN;
++    if (!counted[port])
++      return;
++
++    // SFDs of one port are as far apart as the first cell requests they raise
++    finishing = ended[port] && cycles_between(last_end[port], when) < PORT_FINISH;
++    if (holdoff_armed[port] && cycles_between(holdoff_origin[port], when) < START_HOLDOFF) begin
++      fate[port] = START_REFUSED;
++      held_off[port]++;
++    end else if (finishing || holdoff_doubt[port] && cycles_between(holdoff_latest[port], when) < START_HOLDOFF) begin
++      fate[port] = START_OPEN;
++      holdoff_doubt[port] = 1'b1;
++      holdoff_latest[port] = when;
++    end else begin
++      holdoff_armed[port] = 1'b1;
++      holdoff_origin[port] = when;
++      holdoff_doubt[port] = 1'b0;
++    end
+   endfunction
+ 
+   // receive counters at the end of a frame
+   function void frame_end(int port, kowhai_frame frame, kowhai_decision decision, realtime when);
++    ended[port] = 1'b1;
++    last_end[port] = when;
+     if (!counted[port])
+       return;
+     counted[port] = 1'b0;
+diff --git a/tb/kowhai_runs.svh b/tb/kowhai_runs.svh
+index 03c6236..8ec457a 100644
+--- a/tb/kowhai_runs.svh
++++ b/tb/kowhai_runs.svh
+@@ -1369,10 +1369,10 @@ task run_release_wait();
+ endtask
+ 
+ // Port 3 sends a 1,000-byte frame to ports 4 and 5 while five other ports send
+-// empty fragments with the preamble cut to the SFD, four dibits apart. Not in
+-// the sign-off runs: the fragments' frame starts and ends go ahead of port 3's
+-// next cell requests in the link controller, its writer runs out of room, and
+-// ports 4 and 5 send a damaged frame (a listed miss, see the README).
++// empty fragments with the preamble cut to the SFD, four dibits apart. In
++// release 1.2 the fragments' frame starts and ends went ahead of port 3's next
++// cell requests in the link controller, its writer ran out of room, and ports
++// 4 and 5 sent a damaged frame of 1,381 bytes.
+ task run_fragment_storm();
+   kowhai_frame frame;
+   bit [47:0] group = {8'h03, 8'h4B, 8'h45, 24'h00_0045};
+@@ -1422,9 +1422,217 @@ task run_fragment_race();
+ 
+   send(0, make_frame(0, station(2), 64, 1'b1, 10, 0));
+   drain();
++  holdoff_cases(0);
+   final_checks(8'h01, 1'b1);
+ endtask
+ 
++// frame start holdoff
++
++function kowhai_frame empty_fragment(int port);
++  kowhai_frame fragment = make_frame(port, station((port + 1) % 8), 64, 1'b0);
++  fragment.truncate_at = 0;
++  fragment.preamble_bytes = 0;
++  fragment.build();
++  return fragment;
++endfunction
++
++// An empty fragment, then each frame with its SFD the given number of dibits
++// after the SFD before it. The model must refuse as many of them as the case
++// expects, and the port's counters and IRQ_STATUS are read after it.
++task holdoff_case(string name, int port, kowhai_frame frames[$], int dibits[$], int refusals);
++  kowhai_frame previous;
++  int refused_before;
++  int gap;
++
++  previous = empty_fragment(port);
++  send(port, previous);
++  foreach (frames[i]) begin
++    gap = dibits[i] - 4 * previous.bytes.size() - 4 * (frames[i].preamble_bytes + 1);
++    if (gap < 1)
++      error($sformatf("bench: %s: frame %0d cannot start %0d dibits after the SFD before it", name, i, dibits[i]));
++    frames[i].gap_dibits = gap;
++    send(port, frames[i]);
++    previous = frames[i];
++  end
++  refused_before = model.held_off[port];
++  wait_port_idle(port);
++  if (model.sfd_cycles[port] != 2 * dibits[dibits.size() - 1])
++    error($sformatf("bench: %s: last SFD came %0d cycles after the one before, not %0d", name, model.sfd_cycles[port],
++                    2 * dibits[dibits.size() - 1]));
++  if (model.held_off[port] - refused_before != refusals)
++    error($sformatf("bench: %s: the model refused %0d starts, the case expects %0d", name,
++                    model.held_off[port] - refused_before, refusals));
++  settle(name);
++  check_counters(8'(1 << port) | 8'(1 << (port + 1) % 8));
++  check_register(IRQ_STATUS, $sformatf("IRQ_STATUS after %s", name));
++endtask
++
++// Each case begins with an empty fragment. A frame whose SFD comes 63 dibits
++// (126 cycles) after the fragment's is refused, intact or errored, and one at
++// 64 dibits is forwarded. A second fragment at 35 dibits is refused and does
++// not restart the interval, so a frame 30 dibits after it, 130 cycles after
++// the first, is forwarded.
++task holdoff_cases(int port);
++  kowhai_frame frames[$];
++  int dibits[$];
++  int target = (port + 1) % 8;
++
++  frames.push_back(make_frame(port, station(target), 64, 1'b1, 10, 0));
++  dibits.push_back(63);
++  holdoff_case("holdoff at 126 cycles", port, frames, dibits, 1);
++
++  frames[0] = make_frame(port, station(target), 64, 1'b1, 10, 0);
++  frames[0].bad_fcs = 1'b1;
++  frames[0].build();
++  holdoff_case("errored frame at 126 cycles", port, frames, dibits, 1);
++
++  frames[0] = make_frame(port, station(target), 64, 1'b1, 10, 0);
++  dibits[0] = 64;
++  holdoff_case("start at 128 cycles", port, frames, dibits, 0);
++
++  frames[0] = empty_fragment(port);
++  frames.push_back(make_frame(port, station(target), 64, 1'b1, 10, 0));
++  frames[1].preamble_bytes = 3;
++  dibits[0] = 35;
++  dibits.push_back(30);
++  holdoff_case("refused start", port, frames, dibits, 1);
++endtask
++
++// storm sweep, outside the sign-off runs
++
++// Empty fragments with the preamble cut to the SFD come on other ports, at
++// every gap from +gap_first to +gap_last dibits, while a 1,000-byte frame
++// arrives. +storm_source picks the frame's port, a ring port (0 and 7 in turn)
++// or a local port (1 to 6 in turn), and +storm_ports the number of fragment
++// ports (1, 3 or 7). The frame goes to two ports at even gaps and to one at
++// odd gaps, so that both kinds of reader release meet the storm. A case that
++// fails is followed by a reset, so that the next case starts clean.
++function bit [47:0] sweep_group(int source);
++  return {8'h03, 8'h4B, 8'(8'h60 + source), 24'h00_0060};
++endfunction
++
++task sweep_setup();
++  configure_stations();
++  for (int p = 0; p < 8; p++)
++    add_entry(sweep_group(p), 1, 8'(1 << (p + 4) % 8) | 8'(1 << (p + 5) % 8));
++endtask
++
++// A case names what failed in it: waits and holdoff (the link controller
++// checker), frames (the scoreboard and FREE_CELLS) or counters (receive
++// counters of the storm ports and the frame's port, and transmit counters of
++// its targets).
++task storm_case(int gap, bit ring, int storm_count, output bit passed);
++  int source;
++  int storm[$];
++  int targets[$];
++  int errors_before;
++  int reports_before;
++  int waits_before;
++  int holdoff_before;
++  int counter_errors;
++  int fragments;
++  bit unicast;
++  string ports;
++  string faults;
++  realtime start;
++  kowhai_frame frame;
++
++  source = ring ? ((gap / 2) % 2 == 0 ? 0 : 7) : 1 + (gap / 2) % 6;
++  unicast = gap % 2 == 1;
++  for (int k = 1; k < 8; k++)
++    if (storm_count == 7 || storm_count == 1 && k == 1 || storm_count == 3 && k % 2 == 1 && k < 7)
++      storm.push_back((source + k) % 8);
++  foreach (storm[i])
++    ports = i == 0 ? $sformatf("%0d", storm[i]) : $sformatf("%s,%0d", ports, storm[i]);
++
++  targets.push_back((source + 4) % 8);
++  if (!unicast)
++    targets.push_back((source + 5) % 8);
++
++  errors_before = scoreboard.errors;
++  reports_before = link_reports;
++  waits_before = link_wait_faults;
++  holdoff_before = link_holdoff_faults;
++  start = $realtime + 1000.0;
++  if (unicast)
++    frame = make_frame(source, station(targets[0]), 1000, 1'b1, 10, 0);
++  else
++    frame = make_frame(source, sweep_group(source), 1000, 1'b1, 10, 0);
++  send(source, frame, start);
++
++  // the fragments run from the frame's preamble to 2 us past its end
++  fragments = int'((8 + 1000) * 80.0 + 2000.0) / ((4 + (gap > 1 ? gap : 1)) * 20) + 1;
++  foreach (storm[i])
++    for (int k = 0; k < fragments; k++) begin
++      frame = empty_fragment(storm[i]);
++      frame.gap_dibits = gap;
++      send(storm[i], frame, k == 0 ? start + 400.0 : 0.0);
++    end
++  settle($sformatf("storm case at gap %0d", gap));
++  check_register(FREE_CELLS, $sformatf("FREE_CELLS after the storm case at gap %0d", gap));
++
++  counter_errors = scoreboard.errors;
++  foreach (storm[i])
++    check_register(PORT_BLOCK + 16 * storm[i], $sformatf("RX_FRAMES[%0d]", storm[i]));
++  check_register(PORT_BLOCK + 16 * source, $sformatf("RX_FRAMES[%0d]", source));
++  check_drops(source);
++  foreach (targets[i])
++    check_register(PORT_BLOCK + 16 * targets[i] + 3, $sformatf("TX_FRAMES[%0d]", targets[i]));
++  counter_errors = scoreboard.errors - counter_errors;
++
++  if (link_wait_faults != waits_before)
++    faults = ",waits";
++  if (link_holdoff_faults != holdoff_before)
++    faults = {faults, ",holdoff"};
++  if (scoreboard.errors - counter_errors - (link_reports - reports_before) != errors_before)
++    faults = {faults, ",frames"};
++  if (counter_errors > 0)
++    faults = {faults, ",counters"};
++  passed = faults == "";
++  if (!passed)
++    faults = faults.substr(1, faults.len() - 1);
++  $display("STORM CASE gap=%0d storm=%0d ports=%s long=%0d to=%s result=%s", gap, storm_count, ports, source,
++           unicast ? $sformatf("%0d", targets[0]) : $sformatf("%0d,%0d", targets[0], targets[1]),
++           passed ? $sformatf("pass") : $sformatf("fail faults=%s", faults));
++endtask
++
++task run_storm_sweep();
++  string source_kind;
++  int storm_count;
++  int gap_first;
++  int gap_last;
++  bit passed;
++
++  if (!$value$plusargs("storm_source=%s", source_kind))
++    source_kind = "ring";
++  if (!$value$plusargs("storm_ports=%d", storm_count))
++    storm_count = 7;
++  if (!$value$plusargs("gap_first=%d", gap_first))
++    gap_first = 0;
++  if (!$value$plusargs("gap_last=%d", gap_last))
++    gap_last = 48;
++  if (!(source_kind inside {"ring", "local"}) || !(storm_count inside {1, 3, 7}) || gap_first < 0 || gap_last < gap_first) begin
++    error($sformatf("bench: no storm sweep with source %s, %0d storm ports, gaps %0d to %0d", source_kind, storm_count,
++                    gap_first, gap_last));
++    return;
++  end
++  $display("storm sweep: source %s, %0d storm ports, gaps %0d to %0d", source_kind, storm_count, gap_first, gap_last);
++  watchdog_ns = $realtime + (gap_last - gap_first + 1) * 1_000_000.0 + 1_000_000.0;
++
++  wait_sweep();
++  sweep_setup();
++  scoreboard.clear_statistics();
++  for (int gap = gap_first; gap <= gap_last; gap++) begin
++    storm_case(gap, source_kind == "ring", storm_count, passed);
++    if (!passed && gap < gap_last) begin
++      apply_reset(300.0);
++      wait_sweep();
++      sweep_setup();
++    end
++  end
++  final_checks(8'hFF, 1'b1);
++endtask
++
+ task run_management();
+   bit [31:0] value;
+   bit [31:0] later;
+diff --git a/tb/kowhai_scoreboard.sv b/tb/kowhai_scoreboard.sv
+index 116d029..73bdf45 100644
+--- a/tb/kowhai_scoreboard.sv
++++ b/tb/kowhai_scoreboard.sv
+@@ -114,7 +114,7 @@ class kowhai_scoreboard;
+     last_start[port] = when;
+     if (!judging || reset_active)
+       return;
+-    model.frame_start(port);
++    model.frame_start(port, when);
+   endfunction
+ 
+   function void ingress_tag(int port, kowhai_frame frame, realtime when);
+@@ -145,7 +145,7 @@ class kowhai_scoreboard;
+                            && !model.gcl_enabled(egress) && model.registers[16'h0004][8 + egress]
+                            && egress_last_end[egress] + 96 * period <= cycle_zero;
+       item.must_drop = frame.refused[egress];
+-      item.may_drop = allow_drops || drop_ports[egress] || item.must_drop;
++      item.may_drop = allow_drops || drop_ports[egress] || item.must_drop || decision.uncertain;
+       expected[egress].push_back(item);
+     end
+   endfunction
+diff --git a/tb/kowhai_tb.sv b/tb/kowhai_tb.sv
+index 80f56b8..e36dbab 100644
+--- a/tb/kowhai_tb.sv
++++ b/tb/kowhai_tb.sv
+@@ -570,9 +570,11 @@ module kowhai_tb;
+       "underrun": bench.run_underrun();
+       "release_wait": bench.run_release_wait();
+       "fragment_storm": bench.run_fragment_storm();
++      "storm_sweep": bench.run_storm_sweep();
+       default: scoreboard.error($sformatf("no run named %s", test_name));
+     endcase
+ 
++    report_link_waits();
+     if (scoreboard.errors == 0)
+       $display("BENCH PASS");
+     else begin
+diff --git a/tb/kowhai_tb_pkg.sv b/tb/kowhai_tb_pkg.sv
+index 632c66a..7e8e628 100644
+--- a/tb/kowhai_tb_pkg.sv
++++ b/tb/kowhai_tb_pkg.sv
+@@ -13,4 +13,34 @@ package kowhai_tb_pkg;
+ 
+   kowhai_scoreboard scoreboard;
+ 
++  // longest waits at the link controller, kept by kowhai_link_service_check:
++  // the free list classes in their service order, then writers' link entries
++  // and readers' link reads
++  localparam int LINK_CLASSES = 7;
++  localparam string LINK_CLASS[LINK_CLASSES] = '{"first", "end", "single", "next", "count", "entry", "read"};
++  localparam int LINK_BOUND[LINK_CLASSES] = '{25, 30, 49, 76, 191, 134, 129};
++
++  bit    link_checked;
++  int    link_longest[LINK_CLASSES];
++  string link_longest_at[LINK_CLASSES];
++  int    link_served[LINK_CLASSES];
++  int    link_wait_faults;
++  int    link_holdoff_faults;
++  int    link_reports;
++
++  function automatic void report_link_waits();
++    if (!link_checked) begin
++      $display("LINK WAIT not measured, no checker is bound to a link controller in this build");
++      return;
++    end
++    for (int k = 0; k < LINK_CLASSES; k++)
++      if (link_served[k] == 0)
++        $display("LINK WAIT %s none of %0d, no request served", LINK_CLASS[k], LINK_BOUND[k]);
++      else
++        $display("LINK WAIT %s %0d of %0d (%s, %0d served)", LINK_CLASS[k], link_longest[k], LINK_BOUND[k],
++                 link_longest_at[k], link_served[k]);
++    if (link_holdoff_faults > 0)
++      $display("LINK HOLDOFF %0d first cell requests broke the holdoff rule", link_holdoff_faults);
++  endfunction
++
+ endpackage
+diff --git a/tests/storm/tally.py b/tests/storm/tally.py
+new file mode 100644
+index 0000000..d78feeb
+--- /dev/null
++++ b/tests/storm/tally.py
+@@ -0,0 +1,100 @@
++#!/usr/bin/env python3
++"""Tally of the storm sweep: every case once, passed, in runs that passed."""
++
++import argparse
++import pathlib
++import re
++import sys
++
++SOURCES = ("ring", "local")
++STORM_COUNTS = (1, 3, 7)
++GAPS = range(0, 49)
++RING_PORTS = (0, 7)
++
++FAULTS = ("waits", "holdoff", "frames", "counters")
++
++CASE = re.compile(r"^STORM CASE gap=(\d+) storm=(\d+) ports=([0-9,]+) long=(\d) to=([0-9,]+) "
++                  r"result=(pass|fail faults=[a-z,]+)$")
++
++
++def read_run(path, source, storm_count, cases, problems):
++    if not path.is_file():
++        problems.append(f"{path.name}: no log")
++        return
++    lines = path.read_text(errors="replace").splitlines()
++    if "BENCH PASS" not in lines:
++        problems.append(f"{path.name}: no BENCH PASS line")
++    for line in lines:
++        if not line.startswith("STORM CASE"):
++            continue
++        match = CASE.match(line)
++        if not match:
++            problems.append(f"{path.name}: unparsed line: {line}")
++            continue
++        gap, count, ports, long_port, targets, result = match.groups()
++        gap, count, long_port = int(gap), int(count), int(long_port)
++        if result != "pass":
++            result = result.split("=", 1)[1]
++            if any(fault not in FAULTS for fault in result.split(",")):
++                problems.append(f"{path.name}: unknown fault in: {line}")
++        storm = [int(port) for port in ports.split(",")]
++        if count != storm_count or len(storm) != count or long_port in storm:
++            problems.append(f"{path.name}: storm ports {ports} do not fit the run: {line}")
++        if (long_port in RING_PORTS) != (source == "ring"):
++            problems.append(f"{path.name}: long frame port {long_port} is not a {source} port: {line}")
++        key = (source, count, gap)
++        if key in cases:
++            problems.append(f"{path.name}: second line for gap {gap}: {line}")
++            continue
++        cases[key] = (ports, long_port, targets, result)
++
++
++def main():
++    parser = argparse.ArgumentParser(description=__doc__)
++    parser.add_argument("folder", type=pathlib.Path, help="folder with the sweep's logs, SOURCE_COUNT.log")
++    args = parser.parse_args()
++
++    cases = {}
++    problems = []
++    for source in SOURCES:
++        for storm_count in STORM_COUNTS:
++            read_run(args.folder / f"{source}_{storm_count}.log", source, storm_count, cases, problems)
++
++    failed = []
++    missing = []
++    print(f"{'source':6}  {'storm':5}  {'gap':>3}  {'ports':13}  {'long':4}  {'to':5}  faults")
++    for source in SOURCES:
++        for storm_count in STORM_COUNTS:
++            for gap in GAPS:
++                key = (source, storm_count, gap)
++                if key not in cases:
++                    missing.append(key)
++                    print(f"{source:6}  {storm_count:5}  {gap:3}  {'':13}  {'':4}  {'':5}  missing")
++                    continue
++                ports, long_port, targets, result = cases[key]
++                if result != "pass":
++                    failed.append(key)
++                print(f"{source:6}  {storm_count:5}  {gap:3}  {ports:13}  {long_port:4}  {targets:5}  "
++                      f"{'none' if result == 'pass' else result}")
++
++    expected = len(SOURCES) * len(STORM_COUNTS) * len(GAPS)
++    print(f"storm sweep: {len(cases)} of {expected} cases reported, {len(failed)} failed, {len(missing)} missing")
++    for fault in FAULTS:
++        for source in SOURCES:
++            for storm_count in STORM_COUNTS:
++                gaps = [key[2] for key in failed
++                        if key[:2] == (source, storm_count) and fault in cases[key][3].split(",")]
++                if gaps:
++                    print(f"{fault} failed, {source} source, {storm_count} storm ports: {len(gaps)} cases, "
++                          f"gaps {' '.join(map(str, gaps))}")
++    for problem in problems:
++        print(f"problem: {problem}")
++    if failed or missing or problems:
++        print("STORM SWEEP FAIL")
++        return 1
++    print("STORM SWEEP PASS")
++    return 0
++
++
++if __name__ == "__main__":
++    sys.exit(main())
