@@ -7,9 +7,15 @@ with its failing case, and the plan was fixed without easing a requirement. A
 second review of the fixed plan added DR-13 to DR-18, and the review of the
 layout revisions added DR-19 to DR-21. The review of the equal shift groups,
 which worked cases through the changed test section against the requirements
-alone, added DR-22 to DR-27. Testbench runs are named
-by their plusarg (``test=NAME``). Every run named here passes on the RTL of
-the frozen design.
+alone, added DR-22 to DR-27. The review of the link memory service order of
+release 1.3, which worked the storm, the fragment race, the seven-port
+underrun, requests of one cycle, an empty free list and resets through the
+changed sections against the requirements alone, added DR-28 to DR-39.
+Testbench runs are named by their plusarg (``test=NAME``). Every run named
+here passes on the RTL of the frozen design, and those of DR-28 to DR-39 on
+the RTL of the release 1.3 change (``eco/``), where the storm sweep is
+``make storm-sweep`` and the link service check ``make link-checks`` in the
+patched copy.
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +250,106 @@ the frozen design.
        func mode, and hold buffers are held to their limit in each mode.
      - Sign-off hold slack in every mode and corner, own clock tree check
        (hold buffers), run record 09
+   * - DR-28
+     - A frame refused by the start holdoff could still raise a frame end, a
+       class ahead of next cells. Seven ports sending empty fragments every 12
+       cycles would then hold a long frame's next cell past its deadline, as
+       in release 1.2.
+     - high
+     - A refused frame raises nothing more, and the writer returns to idle at
+       the refusal. Receive and the link memory section say so.
+     - ``fragment_storm`` run, storm sweep, link service check in every run
+   * - DR-29
+     - The text did not say how a frame end meets its own writer's pending
+       allocation. A frame that ends around its first or next cell grant
+       could be granted a cell after its end and lose it.
+     - medium
+     - A writer raises its frame end only with no allocation of its own
+       pending, and the frame end returns the cell taken ahead. The rules are
+       stated with the bounds.
+     - ``fragment_race`` run, storm sweep (FREE_CELLS back to 1,024 in every
+       case)
+   * - DR-30
+     - A refusal for lack of cells had no cost and no rule for the holdoff,
+       so fragments on an empty list could keep class 1 busy for ever, and a
+       next cell on an empty list had no outcome.
+     - medium
+     - A refusal takes one cycle and restarts the holdoff. The reservation of
+       96 cells at the first cell covers every later cell, so a next cell
+       never meets an empty list.
+     - ``buffer`` run
+   * - DR-31
+     - The outcome of a first cell and a frame end of the same cycle was
+       given as order free while the service order fixes it.
+     - low
+     - Concurrent requests gives the outcome: the first cell is decided
+       first, so a frame that finds too few cells is refused even if the
+       frame end of that cycle returns enough.
+     - Follows from the service order; no run aims at that cycle
+   * - DR-32
+     - "Still ending its previous frame" had no end point.
+     - low
+     - Receive defines it: until that frame's cells are handed on or
+       returned and its counters are updated.
+     - Storm sweep (gaps of 0 to 48 dibits)
+   * - DR-33
+     - The deadlines were not reproducible from the text (99 and 123 cycles
+       without a cycle convention), and the plain access bound left out
+       count releases and requests already pending.
+     - medium
+     - Cycle 0 is the SFD cycle. The next cell deadlines are 101 and 125
+       cycles. Each plain bound is recomputed with every class over its own
+       window, and writers' link entries now go ahead of readers' link reads.
+     - Link service check in every run
+   * - DR-34
+     - The reader was read as releasing a cell before reading its link,
+       which would read a freed cell's link.
+     - none (holds)
+     - The reader reads each cell's link entry before its words and takes
+       the next cell from it. The link memory section says so.
+     - ``workload`` and ``cutthrough`` runs
+   * - DR-35
+     - A dropped frame's frame end returns its chain through links that the
+       writer may not have written yet.
+     - none (holds)
+     - The writer raises its frame end only once its last link entry is
+       written. The link memory section says so.
+     - Storm sweep, ``buffer`` run
+   * - DR-36
+     - The bounds do not cover a writer's link entry (held behind the next
+       cell's word, 134 requested cycles can take 182 against 128) or a
+       unicast reader's supply (release and link read up to 178 cycles
+       against about 49). A load of eight aligned fragment ports and eight
+       readers of stored frames comes within a few cycles of the reader's.
+     - medium
+     - Not fixed in 1.3. The plan states both as unproved. The entry needs
+       the cell writer to request it without waiting for the next cell's
+       words, the reader needs its next link read before the release.
+     - Storm sweep, with unicast readers (not a proof)
+   * - DR-37
+     - Reset during the storm: the text did not say when the holdoff starts
+       after reset, and a receiver released inside a frame can take payload
+       as a preamble and SFD.
+     - low
+     - The first frame after reset is taken up once the sweep has ended
+       (Receive). A false start inside a frame after reset is the receiver's
+       behaviour since release 1.0, and ends as an errored frame.
+     - ``resets`` run
+   * - DR-38
+     - Fragment rules did not say which fragments are dropped and how they
+       are counted.
+     - low
+     - A fragment is an errored frame. One that ends before its lookup is
+       dropped, a longer one is handled like other errored frames.
+     - Storm sweep (counters of every case)
+   * - DR-39
+     - Under fragment storms a receive port's counters fell short. A dropped
+       frame that ends while the report of the frame before it waits was
+       merged into that report, and one that ends in the cycle of the report
+       was lost. Seven ports at gaps of 0 to 6 dibits lost counts on every
+       port, against the rule that RX_FRAMES counts every recognised SFD. The
+       fault is in every release before 1.3.
+     - medium
+     - Such a frame is counted one cycle after the report instead, through
+       a two-bit count of late frames and their errors in the receive port.
+     - Storm sweep (counters of every case)
