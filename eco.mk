@@ -6,6 +6,11 @@ ECO_STAMPS := $(ECO_RESULTS)/stamps
 ECO_NETLIST := $(ECO_RESULTS)/synth/$(TOP).v
 ECO_SDC := $(ECO_SRC)/$(FUNC_SDC)
 
+# The views of the change are written by a make of their own with BUILD set
+# to its layout folder, where these rules would take the stamps of the main
+# flow, so they are left out there.
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO_RESULTS)))
+
 .PHONY: eco-src eco-synth eco-layout eco-picture
 
 # content stamps of the ECO, kept apart from those of the main flow
@@ -174,3 +179,5 @@ $(ECO_EQUIV_NETLIST): $(ECO_PNR)/18_eco_finish.odb scripts/export_stage.tcl
 .PHONY: eco-equivalence
 eco-equivalence: $(ECO_REFERENCE) $(ECO_EQUIV_NETLIST)
 	$(call check_equivalence,$(ECO_BUILD)/equiv/final,$(ECO_REFERENCE),$(ECO_EQUIV_NETLIST))
+
+endif

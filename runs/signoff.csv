@@ -17,3 +17,15 @@ kowhai_chip,setup_slack_ns,0.476553
 kowhai_chip,synth_cells,51152
 kowhai_chip,timed_endpoints,115142
 kowhai_chip,wire_length_um,5.07381e+06
+kowhai_chip-eco,bench_cut_through_cycles,11
+kowhai_chip-eco,bench_cycles_per_byte,8
+kowhai_chip-eco,bench_load_end_ns,780985
+kowhai_chip-eco,bench_load_start_ns,196213
+kowhai_chip-eco,cell_area_um2,1.44987e+06
+kowhai_chip-eco,core_area_um2,4.98624e+06
+kowhai_chip-eco,die_area_um2,8.72612e+06
+kowhai_chip-eco,hold_slack_ns,0.109127
+kowhai_chip-eco,period_ns,10
+kowhai_chip-eco,power_mw,78.6267
+kowhai_chip-eco,setup_slack_ns,0.430203
+kowhai_chip-eco,synth_cells,51340
