@@ -192,5 +192,13 @@ ECO_RTL_CHECKS := test-clock four-state timing-checks link-checks storm-sweep
 eco-rtl-checks: $(ECO_BUILD)/src.sha256
 	$(MAKE) -k -C $(ECO_SRC) -f tools/simulate.mk SIM_BUILD=$(abspath $(ECO_RESULTS))/sim $(ECO_RTL_CHECKS)
 
+# scan chain table of the change's layout
+.PHONY: eco-chain-table
+ECO_CHAIN_NAME ?= the release 1.3 ECO layout in $(ECO_FINAL)
+
+eco-chain-table:
+	python3 scripts/chain_table.py --chains $(ECO_RESULTS)/scan_chains.tsv --netlist $(ECO_FINAL)/$(TOP).v \
+	  --layout-name "$(ECO_CHAIN_NAME)" --command "make eco-chain-table" --out doc/chains_eco.rst
+
 # hand-off views
 -include views.mk

@@ -10,5 +10,6 @@ kowhai-tsn
    integration
    pad_order
    chains
+   chains_eco
    design_review
    release
