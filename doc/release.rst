@@ -2,7 +2,89 @@ Releases
 ========
 
 Each release of ``kowhai_chip`` is named by its commit and judged by one
-``make signoff`` run in a clean checkout. Release 1.2 is the current one.
+``make signoff`` run in a clean checkout. Release 1.3 is the current one.
+
+Release 1.3
+-----------
+
+Release 1.3 is a functional ECO of the routed database of release 1.2. The
+RTL, bench and specification changes are the patch ``eco/kowhai-1.3.patch``,
+which make applies to a copy of the checkout in the build folder. On main the
+RTL stays that of 1.2, equal to the locked RTL, and make rebuilds the 1.2
+layout byte for byte. The ECO layout is run 11 (``runs/11_storm_eco.rst``),
+judged by its own sign-off configuration, ``signoff/kowhai_chip_eco.toml``,
+with the same locked limits and a frozen table on the 1.2 DEF.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+- The link controller served frame ends and first cells ahead of next cells,
+  so empty fragments on a few ports a few dibits apart kept the free list
+  busy and a port receiving a long frame lost its next cells. The controller
+  now serves first cells, frame ends, single releases, next cells and count
+  releases in that order, each class round robin, and refuses a frame start
+  less than 128 cycles (64 dibits) after the port's last one at once. Every
+  request has a bounded wait whatever the other ports receive, and both
+  allocations meet their deadlines (first cell 25 cycles against 31, next
+  cell 76 against 101). Writers' link entries go ahead of the readers' link
+  reads. The plan's link memory section derives each bound, and the receive
+  rules of :doc:`interface` state the holdoff and what a fragment does.
+- A receive port counts a dropped frame that ends while the report of the
+  frame before it waits one cycle after that report. Before 1.3 such frames
+  were merged or lost under fragment storms.
+
+The bench gained the ``fragment_storm`` run (12 runs), the holdoff cases and
+a checker bound to the link controller, which holds every wait to its bound in
+every run (``make link-checks``). The storm sweep, 294 cases of every gap from
+0 to 48 dibits on one, three and seven other ports, passes on the change and
+fails in every case on 1.2. The changed service order was reviewed with the
+requirements and the changed sections alone (DR-28 to DR-39).
+
+Two needs of the link memory's plain accesses are not proved by the bounds
+(DR-36): a writer's link entry, which the cell writer holds behind the next
+cell's words, and a unicast reader's supply behind its single releases. No
+run has missed either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (run 10)
+     - 1.3 (run 11)
+   * - setup slack, worst mode and corner
+     - +0.477 ns
+     - +0.430 ns
+   * - hold slack, worst mode and corner
+     - +0.093 ns
+     - +0.109 ns
+   * - clock insertion and skew, func at slow
+     - 3.021 ns, 0.289 ns
+     - 3.085 ns, 0.350 ns
+   * - hold buffers, func and shift
+     - 2.59%, 2.67%
+     - 2.52%, 2.59%
+   * - drop at 1.25 times, func (sign-off) and shift
+     - 0.49%, 0.580%
+     - 0.50%, 0.587%
+   * - drop at 1.25 times, capture mean and worst pulse
+     - 0.224%, 0.270%
+     - 0.333%, 0.395%
+   * - power, func at full line rate
+     - 78.01 mW
+     - 78.63 mW
+   * - cells after synthesis, cell area
+     - 51,152, 1.402 mm2
+     - 51,340, 1.450 mm2
+   * - bench runs
+     - 11
+     - 12
+   * - mutants caught, all and control
+     - 29 of 30, 18 of 20
+     - 28 of 30, 17 of 20
+
+The capture drop rose with the capture power over the train of eight pulses
+(23.8 mW against 14.1 mW), and stays well inside its limit. What raised the
+power was not looked into.
 
 Release 1.2
 -----------

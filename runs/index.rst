@@ -107,3 +107,12 @@ area without fill.
      - 0 (kit deck and extra rules)
      - 1.402 mm2, 51,152 cells
      - :doc:`10_frame_end_faults`
+   * - 11
+     - functional ECO of the 1.2 database for the fragment storm fault (release 1.3), release run of the change SIGNOFF PASS
+     - +0.430
+     - 0
+     - +0.109
+     - incremental, 0 router violations
+     - 0 (kit deck)
+     - 1.450 mm2, 51,340 cells after synthesis
+     - :doc:`11_storm_eco`
