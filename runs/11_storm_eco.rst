@@ -348,6 +348,9 @@ make run:
    * - stricter antenna check of the GDS
      - PASS, 31 rules, 0 markers
 
+Excerpts of the release run's timing and drop reports, by mode, are in
+``runs/reports/eco/`` (``make report-excerpts``).
+
 ``make eco-views`` in the work checkout, on the same layout, built every view,
 passed all eleven read-back checks (layout, three models, three SPEF, three
 SDC, GDS) and found the pads in the order and places of release 1.2.
