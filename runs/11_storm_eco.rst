@@ -319,7 +319,7 @@ cycles and the bench's longest such wait is 26, so no reader is held in
 FINISH past its transmit gap. Mutant 95 was proved equivalent.
 
 The project's own checks on the ECO layout and the patched RTL, in the same
-make run:
+make run, which ended with exit 0:
 
 .. list-table::
    :header-rows: 1
