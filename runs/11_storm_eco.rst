@@ -359,10 +359,12 @@ What failed or went unchecked
 -----------------------------
 
 - ``make signoff`` judges both layouts in one run, the 1.2 configuration
-  first. In this release only the change's part, ``make eco-signoff
-  SIGNOFF_FLAGS=--release``, ran in the clean checkout. The 1.2 part was not
-  repeated: its RTL, flow and layout are those of release 1.2, whose release
-  runs passed, and the clean checkout rebuilt its DEF byte for byte.
+  first. That whole run did not take place. In the clean checkout the
+  change's part ran as ``make eco-signoff SIGNOFF_FLAGS=--release``, and then
+  ``signoff run signoff/kowhai_chip.toml --release`` on the rebuilt 1.2
+  layout (its DEF byte for byte that of run 10) ended SIGNOFF PASS with 30
+  checks. The project's own checks of the 1.2 layout were not repeated: its
+  RTL, flow and layout are those of the 1.2 release runs, which passed them.
 - The kit's extra DRC rules did not run on the ECO layout (a release run
   leaves them out at this size).
 - A release run cannot write the record, so the change's row in
