@@ -16,7 +16,7 @@ FINAL := $(BUILD)/final
 VIEWS := $(BUILD)/views
 
 .DEFAULT_GOAL := views
-.PHONY: synth placed equivalence early floorplan-check ci ci-function ci-layout signoff base-signoff views FORCE
+.PHONY: synth placed equivalence early floorplan-check ci ci-function ci-layout signoff views FORCE
 FORCE:
 
 include tools/tools.mk
@@ -26,12 +26,6 @@ include tools/simulate.mk
 -include model/model.mk
 -include units.mk
 -include eco.mk
-
-# sign-off of the release 1.3 change, on the patched copy (ECO_SRC) and the
-# layout folder (ECO_RESULTS) of eco.mk
-ECO_DESIGN := $(ECO_BUILD)/design.json
-ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
-ECO_SIGNOFF_OUT := build/signoff/$(TOP)-eco
 
 # content stamps
 # a stage depends on the stamp of its inputs. The stamp is rewritten only when
@@ -105,9 +99,8 @@ ci:
 	@mkdir -p $(CI_BUILD)
 	$(MAKE) --no-print-directory -j2 --output-sync=target BUILD=$(CI_BUILD) ci-function ci-layout
 
-ci-function: $(ECO_DESIGN)
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/function --only lock,design,bench,mutants,coverage
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/eco_function --only lock,design,bench
 	$(MAKE) --no-print-directory timing-checks SIM_BUILD=$(BUILD)/sim
 	$(MAKE) --no-print-directory rmii-timing-self-test SIM_BUILD=$(BUILD)/sim
 	$(MAKE) --no-print-directory antenna-strict-self-test
@@ -133,72 +126,24 @@ antenna-strict-self-test:
 	  --work $(BUILD)/antenna_strict_self_test --threads 1 --expect-markers
 
 # sign-off of the routed design and the project's own checks
-OWN_CHECKS := floorplan-check test-clock four-state timing-checks clock-tree-check scan-shift-sim shift-ir shift-power-groups \
-  scan-capture-sim capture-ir four-state-netlist antenna-strict
+OWN_CHECKS := floorplan-check test-clock four-state timing-checks link-checks storm-sweep clock-tree-check scan-shift-sim \
+  shift-ir shift-power-groups scan-capture-sim capture-ir four-state-netlist antenna-strict
 
 # SIGNOFF_FLAGS=--release holds the runs to the release bars
 SIGNOFF_FLAGS :=
 
-# both layouts are judged even when the first fails
-signoff:
-	$(MAKE) -k base-signoff eco-signoff
-
-base-signoff: $(SYNTH_NETLIST) $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds
+# The stricter antenna check takes most of the own checks' time, so it runs
+# beside the others, which run in turn.
+.PHONY: own-checks own-checks-in-turn
+signoff: $(SYNTH_NETLIST) $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) -k $(OWN_CHECKS)
+	$(MAKE) -k -j2 antenna-strict own-checks-in-turn
 
-# release 1.3 change
-# The sign-off command runs from the project root, so the design description
-# of the patched copy names its files by paths from there.
-.PHONY: eco-design eco-signoff eco-own-checks eco-checks-in-turn eco-floorplan-check eco-layout-checks eco-rtl-checks \
-  eco-antenna-strict
+own-checks:
+	$(MAKE) -k -j2 antenna-strict own-checks-in-turn
 
-$(ECO_DESIGN): $(ECO_BUILD)/src.sha256 scripts/eco_design.py
-	python3 scripts/eco_design.py --source $(ECO_SRC) --out $@
-
-eco-design: $(ECO_DESIGN)
-
-# the stricter antenna check takes most of the own checks' time, so it runs
-# beside the others
-eco-signoff: $(ECO_DESIGN) $(FINAL)/$(TOP).def eco-synth eco-layout
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) -k -j2 eco-antenna-strict eco-checks-in-turn
-
-eco-checks-in-turn:
-	$(MAKE) -k eco-floorplan-check eco-layout-checks eco-rtl-checks
-
-eco-own-checks: eco-floorplan-check eco-layout-checks eco-rtl-checks eco-antenna-strict
-
-# The change keeps the floorplan and the netlist that entered placement, so
-# the routed design is held to them.
-eco-floorplan-check: $(PLACED)/entry.def
-	RESULTS_DIR=$(abspath $(ECO_RESULTS)) ENTRY_DEF=$(PLACED)/entry.def PLACED_DEF=$(ECO_FINAL)/$(TOP).def \
-	  $(call run_pnr,scripts/check_floorplan.tcl)
-
-# the checks of the layout on the change's folder, read as it stands
-ECO_LAYOUT_CHECKS := clock-tree-check scan-shift-sim shift-ir shift-power-groups scan-capture-sim capture-ir \
-  four-state-netlist
-
-eco-layout-checks:
-	$(MAKE) -k -f tools/own_checks.mk BUILD=$(ECO_RESULTS) OWN_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics $(ECO_LAYOUT_CHECKS)
-
-eco-antenna-strict: $(ECO_FINAL)/$(TOP).gds
-	python3 scripts/antenna_strict.py --gds $< --top $(TOP) --work $(ECO_RESULTS)/antenna_strict --threads $(ANTENNA_THREADS)
-
-# the checks of the RTL on the patched copy, with its own bench: the link
-# service checker in every run and the storm sweep among them
-ECO_RTL_CHECKS := test-clock four-state timing-checks link-checks storm-sweep
-
-eco-rtl-checks: $(ECO_BUILD)/src.sha256
-	$(MAKE) -k -C $(ECO_SRC) -f tools/simulate.mk SIM_BUILD=$(abspath $(ECO_RESULTS))/sim $(ECO_RTL_CHECKS)
-
-# scan chain table of the change's layout
-.PHONY: eco-chain-table
-ECO_CHAIN_NAME ?= the release 1.3 ECO layout in $(ECO_FINAL)
-
-eco-chain-table:
-	python3 scripts/chain_table.py --chains $(ECO_RESULTS)/scan_chains.tsv --netlist $(ECO_FINAL)/$(TOP).v \
-	  --layout-name "$(ECO_CHAIN_NAME)" --command "make eco-chain-table" --out doc/chains_eco.rst
+own-checks-in-turn:
+	$(MAKE) -k $(filter-out antenna-strict,$(OWN_CHECKS))
 
 # hand-off views
 -include views.mk

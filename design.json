@@ -101,7 +101,8 @@
       "+test=management",
       "+test=fragment_race",
       "+test=underrun",
-      "+test=release_wait"
+      "+test=release_wait",
+      "+test=fragment_storm"
     ]
   },
   "spec": "doc/plan.rst",

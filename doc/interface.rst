@@ -605,6 +605,25 @@ longer than 1,536 bytes (destination address to FCS) are errored, and longer
 ones are truncated at 1,536 bytes. Frames are forwarded unmodified, FCS
 included.
 
+A port takes up a frame only if its SFD comes 64 dibits (1.28 us) or more
+after the SFD of the last frame that it took up. A frame whose SFD comes
+earlier is refused before it takes a cell, and so is a frame whose SFD comes
+while the port is still ending its previous frame, that is, until that frame's
+cells are handed on or returned and its counters are updated. A refused frame
+is counted in RX_FRAMES and RX_DROPS, and in RX_CRC_ERRORS if it is errored,
+but IRQ_STATUS bit 9 is not set, and it does not restart the interval. A frame
+that is taken up and then cannot reserve its cells (Buffer and queues) does
+restart it. Standard traffic never meets this rule, because a frame of 64 bytes
+or more, or a fragment followed by a 96-bit gap and a preamble of three bytes
+or more, puts the next SFD at least 64 dibits later. After a reset the first
+frame is taken up as soon as the initialization sweep has finished.
+
+Fragments of any length, with any gap and any preamble that the receiver
+accepts (down to one 01 dibit before the SFD), are errored frames. One that
+ends before its lookup is dropped, and a longer one is handled like any other
+errored frame (Transmit). No fragment damages a frame of another port, or
+leaves a cell taken or reserved.
+
 The parser reads the destination address from bytes 0 to 5 and the EtherType
 at byte 12, all in network byte order.
 
@@ -820,8 +839,12 @@ Where requests meet on one address or resource, the outcome is as follows.
    * - Receive writers, frame readers, free list and reference counts on the
        banks and the link memory
      - One access per cycle on each memory, order free. A frame reader reads a
-       word only after its receive port has written it. No requester waits long
-       enough to lose a byte at line rate on every port.
+       word only after its receive port has written it. No receive port waits
+       long enough to lose a byte at line rate, whatever the other ports
+       receive, and every request of a frame reader is served within a
+       bounded time. A frame start's first cell is decided before frame ends
+       and releases of the same cycle, so a frame that finds too few cells is
+       refused even if a frame end in that cycle returns enough.
    * - Gate list fetch and SPI write on one entry
      - Order free. The port uses the old or the new word.
    * - SPI write and hardware event on one register (W1C status, counters)

@@ -152,6 +152,163 @@ pin fed straight from a register needs about 0.6 ns more, one delay cell
 um2 or 1.5% of the cell area. With the inter-group paths in capture mode the
 hold buffers are estimated at 3% of the cell area against the 8% limit.
 
+Link memory service
+-------------------
+
+The link memory holds the free list, the next-cell links and the reference
+counts. One free list operation runs at a time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Operation
+     - Cycles
+     - Link memory use
+   * - cell allocation
+     - 3
+     - reads the head's link in the first cycle, takes the new head in the
+       third and grants the cell then
+   * - refusal for lack of cells
+     - 1
+     - none
+   * - frame end
+     - 1
+     - one write (the cell taken ahead, or a dropped frame's chain) or none
+   * - single cell release
+     - 1
+     - one write
+   * - reference count release
+     - 3
+     - reads the count, writes it back two cycles later (or the chain when
+       it reaches zero)
+
+Plain accesses take the memory in the cycles that the free list leaves. A
+writer's link entries (the next cell of a cell it has left, a frame's last
+cell, its reference count) go ahead of the frame readers' link reads, and each
+kind is round robin among its 8 ports.
+
+A writer raises at most one allocation or frame end at a time. It raises its
+frame end only when no allocation of its own is pending and its last link
+entry is written, and the frame end returns the cell taken ahead. A frame
+refused at its start raises nothing more. A frame reader reads each cell's link
+entry, which names the next cell, before the cell's words, and a unicast reader
+releases the cell after its last word. A reader of a frame with several queues
+releases nothing until FINISH.
+
+Deadlines of a receive port. Cycle 0 is the cycle in which the SFD is taken,
+and the first cell request is raised in cycle 1. Byte k arrives in cycle 8k, so
+word 0 is complete in cycle 32 and byte 5 overwrites lane 0 at the end of cycle
+40. The bank write arbiter serves a word within 8 cycles, and the writer asks
+for it in the cycle after the grant. The first cell must therefore be granted
+by cycle 32, within 31 cycles of its request. The next cell is requested two
+cycles after the writer enters a cell and must be granted before the byte
+that starts the following cell, 128 cycles after the one that started this
+one. After a first cell granted in cycle 32 that leaves 101 cycles, and 125
+for every later cell. A frame end has no deadline of the writer's own. A reader
+that sends the frame cut-through waits for it at the last cell.
+
+The reservation of 96 cells at the first cell (Interface, Buffer and queues)
+covers every later cell of the frame, so a next cell never meets an empty free
+list. A refusal for lack of cells restarts the frame start holdoff like an
+allocation.
+
+Cause of the storm fault in release 1.2. Frame ends went ahead of all
+allocations, and first cells ahead of next cells. A fragment costs a first
+cell and a frame end, four cycles, and an empty fragment with its preamble cut
+to the SFD can follow the last one every six to eight dibits. Five such ports
+kept the free list busy with first cells and frame ends, and a port receiving
+a long frame waited for its next cell for longer than 101 cycles.
+
+Service order. Operations are chosen by class, each class round robin among
+its ports:
+
+#. first cell allocation, or its refusal for lack of cells
+#. frame end
+#. single cell release of a frame reader
+#. next cell allocation
+#. reference count release of a frame reader
+
+A frame start less than 128 cycles after the port's last frame start that was
+not refused is refused at once, takes no turn and raises nothing more
+(Interface, Receive). One port's first cell operations are therefore at least
+105 cycles apart, since a first cell waits 23 cycles at most, and none of the
+windows below up to the next cell's holds two of them. A port's frame end
+follows its own first cell, so a port has at most two frame ends in such a
+window. A unicast reader releases a cell when it asks for the cell's last word, and
+its two-word buffer lets that happen only when the transmitter has sent the
+cell's second word. Its full cells are therefore released 128 cycles apart, and
+a transmit port has at most two single releases in any of these windows (a
+full cell and a short last cell, or a first cell and an empty trailer cell).
+A writer has at most three link entries in 130 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 48
+
+   * - Request
+     - Longest wait
+     - Deadline
+     - Operations that can go ahead
+   * - first cell
+     - 25
+     - 31
+     - the operation in progress (2 cycles), one first cell of each of the
+       other 7 ports (21), and the 2 cycles to the grant
+   * - frame end
+     - 30
+     -
+     - 2, first cells of the other 7 ports (21), their frame ends (7)
+   * - single cell release
+     - 49
+     -
+     - 2, first cells of all 8 receive ports (24), two frame ends of each
+       (16), single releases of the other 7 transmit ports (7)
+   * - next cell
+     - 76
+     - 101
+     - 2, first cells of 7 ports (21), two frame ends of each (14), two
+       single releases of each transmit port (16), next cells of 7 ports
+       (21), and 2 to the grant
+   * - reference count release
+     - 191
+     -
+     - every class above, as often as the holdoff and the cell rates allow
+       in 191 cycles
+   * - writer's link entry
+     - 134
+     - 120
+     - 2, four entries of each other writer (28), and in 182 cycles the free
+       list's own use of the memory: 16 first cells, 24 frame ends, 16 single
+       releases, 24 next cells, 24 cycles of count releases
+   * - reader's link read
+     - 129
+     -
+     - 2, link reads of the other 7 readers, three entries of each writer
+       (24), 16 first cells, 24 frame ends, 16 single releases, 24 next
+       cells, 16 cycles of count releases
+
+Waits are counted from the first cycle of a request to its grant, and for a
+plain access only the cycles in which it is requested. A checker bound to the
+link controller holds every request to its bound, and the holdoff to its rule,
+in every run of the testbench (``make link-checks`` in the patched copy, since
+sign-off's runs take no module bound into the design). Both allocation deadlines
+hold, with 6 and 25 cycles to spare, whatever the other ports receive.
+
+Two needs are not covered by these bounds, and rest on the runs (the storm
+sweep included), in which neither was missed:
+
+- A writer's link entry for a cell is requested when the writer leaves the
+  cell and must be written before it leaves the next one, 128 cycles later.
+  The cell writer holds the request while a word of the next cell waits for
+  its bank, up to 8 cycles in every 32, so 134 requested cycles can take 182.
+  Without that hold, which the entry does not need (the left cell's last word
+  is written by the time the writer leaves it), the bound would be 95.
+- A unicast reader that asks for a single release has its last two words
+  buffered, 64 cycles of bytes, for the release, the next cell's link read and
+  its first word read (up to 15 cycles). The release and the link read can
+  together wait 178 cycles.
+
 Area and die size
 -----------------
 

@@ -74,19 +74,36 @@ module link_controller
   logic [6:0] rmw_cells;
   logic rmw_zero;
 
+  localparam int START_HOLDOFF = 128;
+  localparam logic [6:0] HOLDOFF_CYCLES = 7'(START_HOLDOFF - 1);
+
   logic list_free;
   logic [NUM_PORTS-1:0] first_request;
+  logic [NUM_PORTS-1:0] first_request_seen;
+  logic [NUM_PORTS-1:0] first_new;
+  logic [NUM_PORTS-1:0] first_early;
+  logic [NUM_PORTS-1:0] first_candidate;
+  logic [NUM_PORTS-1:0][6:0] holdoff_count;
   logic [NUM_PORTS-1:0] next_request;
+  logic [NUM_PORTS-1:0] single_request;
+  logic [NUM_PORTS-1:0] count_request;
   logic [NUM_PORTS-1:0] first_grant;
   logic [NUM_PORTS-1:0] next_grant;
-  logic [2*NUM_PORTS-1:0] release_request;
+  logic [NUM_PORTS-1:0] end_choice;
+  logic [NUM_PORTS-1:0] single_choice;
+  logic [NUM_PORTS-1:0] count_choice;
   logic [2*NUM_PORTS-1:0] release_choice;
   logic [2*NUM_PORTS-1:0] plain_request;
   logic [2*NUM_PORTS-1:0] plain_choice;
+  logic [NUM_PORTS-1:0] entry_choice;
+  logic [NUM_PORTS-1:0] read_choice;
+  logic entry_waiting;
   logic start_first;
   logic start_next;
+  logic start_end;
+  logic start_single;
+  logic start_count;
   logic start_release;
-  logic end_waiting;
   logic phase_write;
   logic list_port;
   logic plain_allowed;
@@ -108,29 +125,60 @@ module link_controller
   assign list_free = list_phase == LIST_IDLE && sweep_done;
   assign first_request = alloc_req & alloc_first;
   assign next_request = alloc_req & ~alloc_first;
-  assign end_waiting = |end_req;
-  assign release_request = end_waiting ? {{NUM_PORTS{1'b0}}, end_req} : {release_req, end_req};
+  assign single_request = release_req & ~release_count;
+  assign count_request = release_req & release_count;
+
+  // A port's frame start less than START_HOLDOFF cycles after its last
+  // accepted one is refused at once, outside the free list's turn. This
+  // bounds the first cell allocations and frame ends that any traffic can
+  // put ahead of the other requests.
+  assign first_new = first_request & ~first_request_seen;
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_holdoff
+    assign first_early[port] = first_new[port] && holdoff_count[port] != 7'd0;
+  end
+  assign first_candidate = first_request & ~first_early;
+
+  // free list operations, one at a time, in the order of their deadlines:
+  // first cells, frame ends, single cell releases, next cells, then
+  // reference count releases, each class in turn among its ports
+  assign start_first = list_free && |first_candidate;
+  assign start_end = list_free && !(|first_candidate) && |end_req;
+  assign start_single = list_free && !(|first_candidate) && !(|end_req) && |single_request;
+  assign start_next = list_free && !(|first_candidate) && !(|end_req) && !(|single_request) && |next_request;
+  assign start_count = list_free && !(|first_candidate) && !(|end_req) && !(|single_request) && !(|next_request)
+                       && |count_request;
+  assign start_release = start_end || start_single || start_count;
+  assign release_choice = start_end ? {{NUM_PORTS{1'b0}}, end_choice}
+                        : start_single ? {single_choice, {NUM_PORTS{1'b0}}}
+                        : start_count ? {count_choice, {NUM_PORTS{1'b0}}}
+                        : '0;
   assign plain_request = {tx_link_req, rx_link_req};
 
-  // free list operations, one at a time: a pop reads the head's link and
-  // takes the new head two cycles later, a reference count update reads,
-  // decrements and writes back with the list held, so nothing interleaves
-  // A receive port's frame end goes ahead of every allocation, since its
-  // last cell stays closed to the frame readers until then, and a reader
-  // sending that frame cut-through would otherwise run out of bytes behind
-  // the allocations of seven ports starting frames.
-  assign start_first = list_free && !end_waiting && |first_request;
-  assign start_next = list_free && !end_waiting && !(|first_request) && |next_request;
-  assign start_release = list_free && (end_waiting || (!(|first_request) && !(|next_request) && |release_request));
   assign phase_write = list_phase == LIST_DATA && list_rmw;
   assign rmw_zero = link_rdata[15:12] == 4'd1;
 
   round_robin_arbiter #(.WIDTH(NUM_PORTS)) u_first_arbiter (
     .clk(clk),
     .rst_n(rst_n),
-    .request(first_request),
+    .request(first_candidate),
     .advance(start_first),
     .grant(first_grant)
+  );
+
+  round_robin_arbiter #(.WIDTH(NUM_PORTS)) u_end_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(end_req),
+    .advance(start_end),
+    .grant(end_choice)
+  );
+
+  round_robin_arbiter #(.WIDTH(NUM_PORTS)) u_single_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(single_request),
+    .advance(start_single),
+    .grant(single_choice)
   );
 
   round_robin_arbiter #(.WIDTH(NUM_PORTS)) u_next_arbiter (
@@ -141,21 +189,35 @@ module link_controller
     .grant(next_grant)
   );
 
-  round_robin_arbiter #(.WIDTH(2 * NUM_PORTS)) u_release_arbiter (
+  round_robin_arbiter #(.WIDTH(NUM_PORTS)) u_count_arbiter (
     .clk(clk),
     .rst_n(rst_n),
-    .request(release_request),
-    .advance(start_release),
-    .grant(release_choice)
+    .request(count_request),
+    .advance(start_count),
+    .grant(count_choice)
   );
 
-  round_robin_arbiter #(.WIDTH(2 * NUM_PORTS)) u_plain_arbiter (
+  // A writer's link entry must be written before the writer leaves its next
+  // cell, so plain writes go ahead of the frame readers' link reads.
+  assign entry_waiting = |rx_link_req;
+
+  round_robin_arbiter #(.WIDTH(NUM_PORTS)) u_entry_arbiter (
     .clk(clk),
     .rst_n(rst_n),
-    .request(plain_request),
-    .advance(plain_allowed),
-    .grant(plain_choice)
+    .request(rx_link_req),
+    .advance(plain_allowed && entry_waiting),
+    .grant(entry_choice)
   );
+
+  round_robin_arbiter #(.WIDTH(NUM_PORTS)) u_link_read_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(tx_link_req),
+    .advance(plain_allowed && !entry_waiting),
+    .grant(read_choice)
+  );
+
+  assign plain_choice = entry_waiting ? {{NUM_PORTS{1'b0}}, entry_choice} : {read_choice, {NUM_PORTS{1'b0}}};
 
   // fields of the chosen release
   always_comb begin
@@ -253,7 +315,7 @@ module link_controller
   // allocation results
   assign alloc_grant = list_phase == LIST_DATA && !list_rmw ? pop_port : '0;
   assign alloc_cell = pop_cell;
-  assign alloc_deny = start_first && !reserve_ok ? first_grant : '0;
+  assign alloc_deny = (start_first && !reserve_ok ? first_grant : '0) | first_early;
   assign release_grant = start_release ? release_choice[2*NUM_PORTS-1:NUM_PORTS] : '0;
   assign end_grant = start_release ? release_choice[NUM_PORTS-1:0] : '0;
 
@@ -265,6 +327,23 @@ module link_controller
   assign push_cells = phase_write ? rmw_cells : choice_cells;
   assign give_back = start_release && choice_is_end;
   assign give_back_cells = choice_unused;
+
+  // frame start holdoff
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_request_seen <= '0;
+      holdoff_count <= '0;
+    end else begin
+      first_request_seen <= first_request & ~first_early;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (first_new[port] && !first_early[port]) begin
+          holdoff_count[port] <= HOLDOFF_CYCLES;
+        end else if (holdoff_count[port] != 7'd0) begin
+          holdoff_count[port] <= holdoff_count[port] - 7'd1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -123,6 +123,10 @@ module rx_port
   logic stop_error;
   logic stop_bad_fcs;
   logic undo_pending;
+  logic late_stop;
+  logic late_drain;
+  logic [1:0] late_frames;
+  logic [1:0] late_errors;
 
   rmii_receiver u_receiver (
     .clk(clk),
@@ -264,6 +268,12 @@ module rx_port
                         && (lookup_state == LOOKUP_IDLE || lookup_state == LOOKUP_DONE)
                         && !(writer_busy && !writer_admitted);
 
+  // A dropped frame can end while the report of the frame before it waits.
+  // It is counted one cycle after that report instead, so that every frame
+  // whose SFD was recognised is counted.
+  assign late_stop = frame_stop && report_pending && !report_ready;
+  assign late_drain = !report_ready && late_frames != 2'd0;
+
   assign undo_valid = undo_pending;
   assign undo_seq = lk_req_seq;
 
@@ -281,6 +291,8 @@ module rx_port
       stop_error <= 1'b0;
       stop_bad_fcs <= 1'b0;
       undo_pending <= 1'b0;
+      late_frames <= 2'd0;
+      late_errors <= 2'd0;
       ev_rx_frame <= 1'b0;
       ev_rx_crc_error <= 1'b0;
       ev_rx_drop <= 1'b0;
@@ -298,9 +310,11 @@ module rx_port
         recovered <= 1'b0;
       end else if (frame_stop) begin
         frame_live <= 1'b0;
-        report_pending <= 1'b1;
-        stop_error <= frame_error;
-        stop_bad_fcs <= receive_error || !crc_ok;
+        if (!late_stop) begin
+          report_pending <= 1'b1;
+          stop_error <= frame_error;
+          stop_bad_fcs <= receive_error || !crc_ok;
+        end
       end
 
       if (writer_denied) begin
@@ -341,7 +355,7 @@ module rx_port
 
       // per-frame events once the outcome is known
       if (report_ready) begin
-        report_pending <= 1'b0;
+        report_pending <= frame_stop;
         lookup_state <= LOOKUP_IDLE;
         ev_rx_frame <= 1'b1;
         ev_rx_crc_error <= stop_error;
@@ -351,6 +365,14 @@ module rx_port
       end else if (undo_grant) begin
         undo_pending <= 1'b0;
       end
+
+      if (late_drain) begin
+        ev_rx_frame <= 1'b1;
+        ev_rx_crc_error <= late_errors != 2'd0;
+        ev_rx_drop <= 1'b1;
+      end
+      late_frames <= late_frames + {1'b0, late_stop} - {1'b0, late_drain};
+      late_errors <= late_errors + {1'b0, late_stop && frame_error} - {1'b0, late_drain && late_errors != 2'd0};
     end
   end
 

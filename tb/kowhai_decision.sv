@@ -12,5 +12,6 @@ class kowhai_decision;
   bit        discarded;
   bit        aliased;
   bit        dropped;
+  bit        uncertain;
 
 endclass

@@ -3,6 +3,19 @@ class kowhai_model;
   localparam int CYCLES_PER_MS = 100_000;
   localparam int HISTORY = 32;
   localparam int ROLLBACK_DEPTH = 4;
+  localparam int START_HOLDOFF = 128;
+
+  // A port may still be ending its previous frame for this long after the
+  // frame's last dibit, and then drops a new frame without a cell request.
+  // A start in that window neither surely restarts the holdoff nor surely
+  // leaves it, so it and the starts it may refuse are left open.
+  localparam int PORT_FINISH = 48;
+
+  typedef enum {
+    START_TAKEN,
+    START_REFUSED,
+    START_OPEN
+  } start_fate_t;
 
   // register and table image
   bit [31:0] registers[int];
@@ -32,6 +45,19 @@ class kowhai_model;
   realtime   reset_release;
   bit        receiving;
   bit        counted[8];
+
+  // frame start holdoff, from the SFD of each frame
+  start_fate_t fate[8];
+  bit        holdoff_armed[8];
+  realtime   holdoff_origin[8];
+  bit        holdoff_doubt[8];
+  realtime   holdoff_latest[8];
+  bit        ended[8];
+  realtime   last_end[8];
+  bit        sfd_seen[8];
+  realtime   last_sfd[8];
+  int        sfd_cycles[8];
+  int        held_off[8];
 
   function new();
     reset(0.0);
@@ -79,6 +105,12 @@ class kowhai_model;
     reset_release = released;
     receiving = 1'b0;
     counted = '{default: 0};
+    fate = '{default: START_TAKEN};
+    holdoff_armed = '{default: 0};
+    holdoff_doubt = '{default: 0};
+    ended = '{default: 0};
+    sfd_seen = '{default: 0};
+    sfd_cycles = '{default: -1};
   endfunction
 
   // address map
@@ -242,10 +274,11 @@ class kowhai_model;
     bit [7:0] ring_bit;
     bit block_enable;
 
-    if (!counted[port]) begin
+    if (!counted[port] || fate[port] == START_REFUSED) begin
       decision.dropped = 1'b1;
       return decision;
     end
+    decision.uncertain = fate[port] == START_OPEN;
 
     decision.vlan_id = frame.vlan_tagged ? frame.vlan_id : registers[16'h0030 + port][11:0];
     code = frame.vlan_tagged ? frame.priority_code : registers[16'h0030 + port][14:12];
@@ -405,13 +438,42 @@ class kowhai_model;
     end
   endfunction
 
+  function int cycles_between(realtime earlier, realtime later);
+    return $rtoi((later - earlier) / period + 0.5);
+  endfunction
+
   // a frame counts if its SFD arrives while the port receives
-  function void frame_start(int port);
+  function void frame_start(int port, realtime when);
+    bit finishing;
+
     counted[port] = receiving && registers[16'h0004][port];
+    sfd_cycles[port] = sfd_seen[port] ? cycles_between(last_sfd[port], when) : -1;
+    sfd_seen[port] = 1'b1;
+    last_sfd[port] = when;
+    fate[port] = START_TAKEN;
+    if (!counted[port])
+      return;
+
+    // SFDs of one port are as far apart as the first cell requests they raise
+    finishing = ended[port] && cycles_between(last_end[port], when) < PORT_FINISH;
+    if (holdoff_armed[port] && cycles_between(holdoff_origin[port], when) < START_HOLDOFF) begin
+      fate[port] = START_REFUSED;
+      held_off[port]++;
+    end else if (finishing || holdoff_doubt[port] && cycles_between(holdoff_latest[port], when) < START_HOLDOFF) begin
+      fate[port] = START_OPEN;
+      holdoff_doubt[port] = 1'b1;
+      holdoff_latest[port] = when;
+    end else begin
+      holdoff_armed[port] = 1'b1;
+      holdoff_origin[port] = when;
+      holdoff_doubt[port] = 1'b0;
+    end
   endfunction
 
   // receive counters at the end of a frame
   function void frame_end(int port, kowhai_frame frame, kowhai_decision decision, realtime when);
+    ended[port] = 1'b1;
+    last_end[port] = when;
     if (!counted[port])
       return;
     counted[port] = 1'b0;

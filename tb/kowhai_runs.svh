@@ -1369,10 +1369,10 @@ task run_release_wait();
 endtask
 
 // Port 3 sends a 1,000-byte frame to ports 4 and 5 while five other ports send
-// empty fragments with the preamble cut to the SFD, four dibits apart. Not in
-// the sign-off runs: the fragments' frame starts and ends go ahead of port 3's
-// next cell requests in the link controller, its writer runs out of room, and
-// ports 4 and 5 send a damaged frame (a listed miss, see the README).
+// empty fragments with the preamble cut to the SFD, four dibits apart. In
+// release 1.2 the fragments' frame starts and ends went ahead of port 3's next
+// cell requests in the link controller, its writer ran out of room, and ports
+// 4 and 5 sent a damaged frame of 1,381 bytes.
 task run_fragment_storm();
   kowhai_frame frame;
   bit [47:0] group = {8'h03, 8'h4B, 8'h45, 24'h00_0045};
@@ -1422,7 +1422,215 @@ task run_fragment_race();
 
   send(0, make_frame(0, station(2), 64, 1'b1, 10, 0));
   drain();
+  holdoff_cases(0);
   final_checks(8'h01, 1'b1);
+endtask
+
+// frame start holdoff
+
+function kowhai_frame empty_fragment(int port);
+  kowhai_frame fragment = make_frame(port, station((port + 1) % 8), 64, 1'b0);
+  fragment.truncate_at = 0;
+  fragment.preamble_bytes = 0;
+  fragment.build();
+  return fragment;
+endfunction
+
+// An empty fragment, then each frame with its SFD the given number of dibits
+// after the SFD before it. The model must refuse as many of them as the case
+// expects, and the port's counters and IRQ_STATUS are read after it.
+task holdoff_case(string name, int port, kowhai_frame frames[$], int dibits[$], int refusals);
+  kowhai_frame previous;
+  int refused_before;
+  int gap;
+
+  previous = empty_fragment(port);
+  send(port, previous);
+  foreach (frames[i]) begin
+    gap = dibits[i] - 4 * previous.bytes.size() - 4 * (frames[i].preamble_bytes + 1);
+    if (gap < 1)
+      error($sformatf("bench: %s: frame %0d cannot start %0d dibits after the SFD before it", name, i, dibits[i]));
+    frames[i].gap_dibits = gap;
+    send(port, frames[i]);
+    previous = frames[i];
+  end
+  refused_before = model.held_off[port];
+  wait_port_idle(port);
+  if (model.sfd_cycles[port] != 2 * dibits[dibits.size() - 1])
+    error($sformatf("bench: %s: last SFD came %0d cycles after the one before, not %0d", name, model.sfd_cycles[port],
+                    2 * dibits[dibits.size() - 1]));
+  if (model.held_off[port] - refused_before != refusals)
+    error($sformatf("bench: %s: the model refused %0d starts, the case expects %0d", name,
+                    model.held_off[port] - refused_before, refusals));
+  settle(name);
+  check_counters(8'(1 << port) | 8'(1 << (port + 1) % 8));
+  check_register(IRQ_STATUS, $sformatf("IRQ_STATUS after %s", name));
+endtask
+
+// Each case begins with an empty fragment. A frame whose SFD comes 63 dibits
+// (126 cycles) after the fragment's is refused, intact or errored, and one at
+// 64 dibits is forwarded. A second fragment at 35 dibits is refused and does
+// not restart the interval, so a frame 30 dibits after it, 130 cycles after
+// the first, is forwarded.
+task holdoff_cases(int port);
+  kowhai_frame frames[$];
+  int dibits[$];
+  int target = (port + 1) % 8;
+
+  frames.push_back(make_frame(port, station(target), 64, 1'b1, 10, 0));
+  dibits.push_back(63);
+  holdoff_case("holdoff at 126 cycles", port, frames, dibits, 1);
+
+  frames[0] = make_frame(port, station(target), 64, 1'b1, 10, 0);
+  frames[0].bad_fcs = 1'b1;
+  frames[0].build();
+  holdoff_case("errored frame at 126 cycles", port, frames, dibits, 1);
+
+  frames[0] = make_frame(port, station(target), 64, 1'b1, 10, 0);
+  dibits[0] = 64;
+  holdoff_case("start at 128 cycles", port, frames, dibits, 0);
+
+  frames[0] = empty_fragment(port);
+  frames.push_back(make_frame(port, station(target), 64, 1'b1, 10, 0));
+  frames[1].preamble_bytes = 3;
+  dibits[0] = 35;
+  dibits.push_back(30);
+  holdoff_case("refused start", port, frames, dibits, 1);
+endtask
+
+// storm sweep, outside the sign-off runs
+
+// Empty fragments with the preamble cut to the SFD come on other ports, at
+// every gap from +gap_first to +gap_last dibits, while a 1,000-byte frame
+// arrives. +storm_source picks the frame's port, a ring port (0 and 7 in turn)
+// or a local port (1 to 6 in turn), and +storm_ports the number of fragment
+// ports (1, 3 or 7). The frame goes to two ports at even gaps and to one at
+// odd gaps, so that both kinds of reader release meet the storm. A case that
+// fails is followed by a reset, so that the next case starts clean.
+function bit [47:0] sweep_group(int source);
+  return {8'h03, 8'h4B, 8'(8'h60 + source), 24'h00_0060};
+endfunction
+
+task sweep_setup();
+  configure_stations();
+  for (int p = 0; p < 8; p++)
+    add_entry(sweep_group(p), 1, 8'(1 << (p + 4) % 8) | 8'(1 << (p + 5) % 8));
+endtask
+
+// A case names what failed in it: waits and holdoff (the link controller
+// checker), frames (the scoreboard and FREE_CELLS) or counters (receive
+// counters of the storm ports and the frame's port, and transmit counters of
+// its targets).
+task storm_case(int gap, bit ring, int storm_count, output bit passed);
+  int source;
+  int storm[$];
+  int targets[$];
+  int errors_before;
+  int reports_before;
+  int waits_before;
+  int holdoff_before;
+  int counter_errors;
+  int fragments;
+  bit unicast;
+  string ports;
+  string faults;
+  realtime start;
+  kowhai_frame frame;
+
+  source = ring ? ((gap / 2) % 2 == 0 ? 0 : 7) : 1 + (gap / 2) % 6;
+  unicast = gap % 2 == 1;
+  for (int k = 1; k < 8; k++)
+    if (storm_count == 7 || storm_count == 1 && k == 1 || storm_count == 3 && k % 2 == 1 && k < 7)
+      storm.push_back((source + k) % 8);
+  foreach (storm[i])
+    ports = i == 0 ? $sformatf("%0d", storm[i]) : $sformatf("%s,%0d", ports, storm[i]);
+
+  targets.push_back((source + 4) % 8);
+  if (!unicast)
+    targets.push_back((source + 5) % 8);
+
+  errors_before = scoreboard.errors;
+  reports_before = link_reports;
+  waits_before = link_wait_faults;
+  holdoff_before = link_holdoff_faults;
+  start = $realtime + 1000.0;
+  if (unicast)
+    frame = make_frame(source, station(targets[0]), 1000, 1'b1, 10, 0);
+  else
+    frame = make_frame(source, sweep_group(source), 1000, 1'b1, 10, 0);
+  send(source, frame, start);
+
+  // the fragments run from the frame's preamble to 2 us past its end
+  fragments = int'((8 + 1000) * 80.0 + 2000.0) / ((4 + (gap > 1 ? gap : 1)) * 20) + 1;
+  foreach (storm[i])
+    for (int k = 0; k < fragments; k++) begin
+      frame = empty_fragment(storm[i]);
+      frame.gap_dibits = gap;
+      send(storm[i], frame, k == 0 ? start + 400.0 : 0.0);
+    end
+  settle($sformatf("storm case at gap %0d", gap));
+  check_register(FREE_CELLS, $sformatf("FREE_CELLS after the storm case at gap %0d", gap));
+
+  counter_errors = scoreboard.errors;
+  foreach (storm[i])
+    check_register(PORT_BLOCK + 16 * storm[i], $sformatf("RX_FRAMES[%0d]", storm[i]));
+  check_register(PORT_BLOCK + 16 * source, $sformatf("RX_FRAMES[%0d]", source));
+  check_drops(source);
+  foreach (targets[i])
+    check_register(PORT_BLOCK + 16 * targets[i] + 3, $sformatf("TX_FRAMES[%0d]", targets[i]));
+  counter_errors = scoreboard.errors - counter_errors;
+
+  if (link_wait_faults != waits_before)
+    faults = ",waits";
+  if (link_holdoff_faults != holdoff_before)
+    faults = {faults, ",holdoff"};
+  if (scoreboard.errors - counter_errors - (link_reports - reports_before) != errors_before)
+    faults = {faults, ",frames"};
+  if (counter_errors > 0)
+    faults = {faults, ",counters"};
+  passed = faults == "";
+  if (!passed)
+    faults = faults.substr(1, faults.len() - 1);
+  $display("STORM CASE gap=%0d storm=%0d ports=%s long=%0d to=%s result=%s", gap, storm_count, ports, source,
+           unicast ? $sformatf("%0d", targets[0]) : $sformatf("%0d,%0d", targets[0], targets[1]),
+           passed ? $sformatf("pass") : $sformatf("fail faults=%s", faults));
+endtask
+
+task run_storm_sweep();
+  string source_kind;
+  int storm_count;
+  int gap_first;
+  int gap_last;
+  bit passed;
+
+  if (!$value$plusargs("storm_source=%s", source_kind))
+    source_kind = "ring";
+  if (!$value$plusargs("storm_ports=%d", storm_count))
+    storm_count = 7;
+  if (!$value$plusargs("gap_first=%d", gap_first))
+    gap_first = 0;
+  if (!$value$plusargs("gap_last=%d", gap_last))
+    gap_last = 48;
+  if (!(source_kind inside {"ring", "local"}) || !(storm_count inside {1, 3, 7}) || gap_first < 0 || gap_last < gap_first) begin
+    error($sformatf("bench: no storm sweep with source %s, %0d storm ports, gaps %0d to %0d", source_kind, storm_count,
+                    gap_first, gap_last));
+    return;
+  end
+  $display("storm sweep: source %s, %0d storm ports, gaps %0d to %0d", source_kind, storm_count, gap_first, gap_last);
+  watchdog_ns = $realtime + (gap_last - gap_first + 1) * 1_000_000.0 + 1_000_000.0;
+
+  wait_sweep();
+  sweep_setup();
+  scoreboard.clear_statistics();
+  for (int gap = gap_first; gap <= gap_last; gap++) begin
+    storm_case(gap, source_kind == "ring", storm_count, passed);
+    if (!passed && gap < gap_last) begin
+      apply_reset(300.0);
+      wait_sweep();
+      sweep_setup();
+    end
+  end
+  final_checks(8'hFF, 1'b1);
 endtask
 
 task run_management();

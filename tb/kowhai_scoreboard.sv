@@ -114,7 +114,7 @@ class kowhai_scoreboard;
     last_start[port] = when;
     if (!judging || reset_active)
       return;
-    model.frame_start(port);
+    model.frame_start(port, when);
   endfunction
 
   function void ingress_tag(int port, kowhai_frame frame, realtime when);
@@ -145,7 +145,7 @@ class kowhai_scoreboard;
                            && !model.gcl_enabled(egress) && model.registers[16'h0004][8 + egress]
                            && egress_last_end[egress] + 96 * period <= cycle_zero;
       item.must_drop = frame.refused[egress];
-      item.may_drop = allow_drops || drop_ports[egress] || item.must_drop;
+      item.may_drop = allow_drops || drop_ports[egress] || item.must_drop || decision.uncertain;
       expected[egress].push_back(item);
     end
   endfunction

@@ -570,9 +570,11 @@ module kowhai_tb;
       "underrun": bench.run_underrun();
       "release_wait": bench.run_release_wait();
       "fragment_storm": bench.run_fragment_storm();
+      "storm_sweep": bench.run_storm_sweep();
       default: scoreboard.error($sformatf("no run named %s", test_name));
     endcase
 
+    report_link_waits();
     if (scoreboard.errors == 0)
       $display("BENCH PASS");
     else begin
