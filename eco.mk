@@ -69,12 +69,12 @@ $(ECO_ENV) $(call run_pnr,flow/$(1).tcl) > $(ECO_LOGS)/$(1).log 2>&1 || { tail -
 endef
 
 # functional patch: the new synthesis against the routed netlist of the main flow
-# The link controller changed, and in each receive port the frame report and
-# its counting. Endpoints whose cones reach those registers are proved, the
-# rest are judged by their signatures, and every endpoint that differs gets
-# its cone copied from the new netlist.
-ECO_UNIT := u_core.u_cell_buffer.u_link_controller.
-ECO_TOUCH := $(foreach port,0 1 2 3 4 5 6 7,$(foreach register,report_pending stop_ late_ ev_rx_,u_core.u_rx_port$(port).$(register)))
+# Endpoints whose cones reach the changed unit's registers, or those named by
+# ECO_TOUCH, are proved equal, the rest are judged by their signatures, and
+# every endpoint that differs gets its cone copied from the new netlist. A
+# change names its own unit and touched registers on the make command line.
+ECO_UNIT ?= u_core.u_cell_buffer.u_link_controller.
+ECO_TOUCH ?=
 ECO_PATCH_LIBS := $(STDCELL_SLOW_LIB) $(IO_SLOW_LIB)
 ECO_PATCH_FLAGS := --unit $(ECO_UNIT) $(addprefix --touch ,$(ECO_TOUCH)) --threads 4 --time-limit 3 --largest-proof 20000
 eco_patch_inputs := $(ECO_NETLIST) $(FINAL)/$(TOP).v $(FINAL)/$(TOP).def scripts/eco_patch.py $(ECO_PATCH_LIBS)
