@@ -170,36 +170,43 @@ report-excerpts:
 	@test -n "$(RUN_NAME)" || { echo 'report-excerpts: RUN_NAME names the run, for example RUN_NAME="run 06"'; exit 1; }
 	python3 scripts/report_excerpts.py --signoff $(SIGNOFF_OUT) --own $(OWN_OUT) --run-name "$(RUN_NAME)" --out $(REPORTS)
 
-# views of the release 1.3 change
+# pad order against the committed table
+# The pad ring is frozen with the outline, so the pads of every layout must
+# stand in the order and places of doc/pad_order.rst, which make pad-order
+# wrote from the release 1.2 layout. The tables are compared from the pad
+# count on, below the layout's name.
+PAD_REFERENCE := doc/pad_order.rst
+pad_table = sed -n '/^The ring holds/,$$p' $(1)
+
+define pad_order_check
+@mkdir -p $(dir $(2))
+python3 scripts/pad_order.py --def $(1) --bond-lef $(BOND_PAD_LEF) --layout-name "$(3)" --out $(dir $(2))pad_order.rst
+@$(call pad_table,$(dir $(2))pad_order.rst) > $(dir $(2))pad_table.txt
+@$(call pad_table,$(PAD_REFERENCE)) > $(dir $(2))pad_table_reference.txt
+@test -s $(dir $(2))pad_table.txt || { echo 'pad_order FAIL: no pad table'; exit 1; }
+@test -s $(dir $(2))pad_table_reference.txt || { echo 'pad_order FAIL: no pad table in $(PAD_REFERENCE)'; exit 1; }
+@if diff $(dir $(2))pad_table_reference.txt $(dir $(2))pad_table.txt > $(dir $(2))pad_order.diff; then \
+  echo "pad_order pass: $$(sed -n 's/^The ring holds \([0-9]*\) pads.*/\1/p' $(dir $(2))pad_table.txt) pads on the sides, in the order and places of $(PAD_REFERENCE)" > $(2); \
+else echo 'pad_order FAIL: the pads differ from $(PAD_REFERENCE)'; head -20 $(dir $(2))pad_order.diff; rm -f $(2); exit 1; fi
+endef
+
+$(VIEWS)/pad_order.txt: scripts/pad_order.py $(PAD_REFERENCE) $(STAMPS)/views_gds.sha256 | $(if $(view_layout),$(FINAL)/$(TOP).def)
+	$(call pad_order_check,$(FINAL)/$(TOP).def,$@,$(LAYOUT_NAME))
+
+views: $(VIEWS)/pad_order.txt
+	@cat $(VIEWS)/read_back.txt $(VIEWS)/pad_order.txt
+
+# views of an ECO layout
 # The rules above write and read them back in a make of its own on the
-# change's folder, which takes its database and GDS as they stand, so that
-# the release 1.2 flow is not rebuilt there. The change must leave the pad
-# ring as it was, so its pad order table is held to that of release 1.2.
+# ECO's folder, which takes its database and GDS as they stand, so that the
+# main flow is not rebuilt there.
 ECO_VIEW_STAGE := 18_eco_finish
 ECO_VIEWS := $(ECO_RESULTS)/views
-ECO_VIEW_WORK := $(ECO_RESULTS)/views_work
 ECO_VIEW_LAYOUT := $(ECO_PNR)/$(ECO_VIEW_STAGE).odb $(ECO_FINAL)/$(TOP).gds
-ECO_LAYOUT_NAME ?= the release 1.3 layout in $(ECO_FINAL)
+ECO_LAYOUT_NAME ?= the ECO layout in $(ECO_FINAL)
 
 .PHONY: eco-views
 
 eco-views: eco-layout
-	@$(MAKE) --no-print-directory BUILD=$(ECO_RESULTS) VIEW_STAGE=$(ECO_VIEW_STAGE) $(addprefix -o ,$(ECO_VIEW_LAYOUT)) views
-	@$(MAKE) --no-print-directory $(ECO_VIEWS)/pad_order.txt
-	@cat $(ECO_VIEWS)/read_back.txt $(ECO_VIEWS)/pad_order.txt
-
-# the tables are compared from the pad count on, below the layout's name
-pad_table = sed -n '/^The ring holds/,$$p' $(1)
-
-$(ECO_VIEWS)/pad_order.txt: $(FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).def scripts/pad_order.py
-	@mkdir -p $(@D) $(ECO_VIEW_WORK)
-	python3 scripts/pad_order.py --def $(ECO_FINAL)/$(TOP).def --bond-lef $(BOND_PAD_LEF) \
-	  --layout-name "$(ECO_LAYOUT_NAME)" --command "make eco-views" --out $(ECO_VIEWS)/pad_order.rst
-	python3 scripts/pad_order.py --def $(FINAL)/$(TOP).def --bond-lef $(BOND_PAD_LEF) \
-	  --layout-name "the layout in $(FINAL)" --out $(ECO_VIEW_WORK)/pad_order_base.rst
-	@$(call pad_table,$(ECO_VIEWS)/pad_order.rst) > $(ECO_VIEW_WORK)/pad_table.txt
-	@$(call pad_table,$(ECO_VIEW_WORK)/pad_order_base.rst) > $(ECO_VIEW_WORK)/pad_table_base.txt
-	@test -s $(ECO_VIEW_WORK)/pad_table.txt || { echo 'pad_order FAIL: no pad table'; exit 1; }
-	@if diff $(ECO_VIEW_WORK)/pad_table_base.txt $(ECO_VIEW_WORK)/pad_table.txt > $(ECO_VIEW_WORK)/pad_order.diff; then \
-	  echo "pad_order pass: $$(sed -n 's/^The ring holds \([0-9]*\) pads.*/\1/p' $(ECO_VIEW_WORK)/pad_table.txt) pads on the sides, in the order and places of release 1.2" > $@; \
-	else echo 'pad_order FAIL: the pads differ from release 1.2'; head -20 $(ECO_VIEW_WORK)/pad_order.diff; rm -f $@; exit 1; fi
+	@$(MAKE) --no-print-directory BUILD=$(ECO_RESULTS) VIEW_STAGE=$(ECO_VIEW_STAGE) LAYOUT_NAME="$(ECO_LAYOUT_NAME)" \
+	  $(addprefix -o ,$(ECO_VIEW_LAYOUT)) views
