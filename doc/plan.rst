@@ -183,18 +183,28 @@ counts. One free list operation runs at a time:
      - reads the count, writes it back two cycles later (or the chain when
        it reaches zero)
 
-Plain accesses take the memory in the cycles that the free list leaves. A
-writer's link entries (the next cell of a cell it has left, a frame's last
-cell, its reference count) go ahead of the frame readers' link reads, and each
-kind is round robin among its 8 ports.
+Plain accesses take the memory in the cycles that the free list leaves. The
+writers' link entries (the next cell of a cell it has left, a frame's last
+cell, its reference count) and the frame readers' link reads take turns in one
+round robin of 16 requesters.
 
 A writer raises at most one allocation or frame end at a time. It raises its
 frame end only when no allocation of its own is pending and its last link
 entry is written, and the frame end returns the cell taken ahead. A frame
-refused at its start raises nothing more. A frame reader reads each cell's link
-entry, which names the next cell, before the cell's words, and a unicast reader
-releases the cell after its last word. A reader of a frame with several queues
-releases nothing until FINISH.
+refused at its start raises nothing more. A writer requests the link entry of
+a cell from the cycle after it leaves the cell, whether or not a word of the
+next cell waits for its bank, because the bank write arbiter grants the left
+cell's last word by the edge that leaves it. The reference count goes ahead of
+a pending entry.
+
+A frame reader reads the first cell's link entry before the cell's words. It
+reads each later cell's entry, named by the entry before it, while it reads
+the words of the cell before, once the writer has left that cell and written
+its entry. A unicast reader asks for a cell's release in the cycle after its
+last word is granted and reads on. It holds one release at a time, so the last
+word of the next full cell waits until that release is granted, and so does
+the release of the last cell, which follows the cell's last word. A reader of
+a frame with several queues releases nothing until FINISH.
 
 Deadlines of a receive port. Cycle 0 is the cycle in which the SFD is taken,
 and the first cell request is raised in cycle 1. Byte k arrives in cycle 8k, so
@@ -205,7 +215,10 @@ by cycle 32, within 31 cycles of its request. The next cell is requested two
 cycles after the writer enters a cell and must be granted before the byte
 that starts the following cell, 128 cycles after the one that started this
 one. After a first cell granted in cycle 32 that leaves 101 cycles, and 125
-for every later cell. A frame end has no deadline of the writer's own. A reader
+for every later cell. A cell's link entry is requested in the cycle after the
+writer leaves the cell. It must be granted before the cycle in which the writer
+leaves the next cell, 128 cycles later, because that edge loads the next entry,
+so it has 126 cycles. A frame end has no deadline of the writer's own. A reader
 that sends the frame cut-through waits for it at the last cell.
 
 The reservation of 96 cells at the first cell (Interface, Buffer and queues)
@@ -232,15 +245,23 @@ its ports:
 A frame start less than 128 cycles after the port's last frame start that was
 not refused is refused at once, takes no turn and raises nothing more
 (Interface, Receive). One port's first cell operations are therefore at least
-105 cycles apart, since a first cell waits 23 cycles at most, and none of the
-windows below up to the next cell's holds two of them. A port's frame end
-follows its own first cell, so a port has at most two frame ends in such a
-window. A unicast reader releases a cell when it asks for the cell's last word, and
-its two-word buffer lets that happen only when the transmitter has sent the
-cell's second word. Its full cells are therefore released 128 cycles apart, and
-a transmit port has at most two single releases in any of these windows (a
-full cell and a short last cell, or a first cell and an empty trailer cell).
-A writer has at most three link entries in 130 cycles.
+105 cycles apart, since a first cell waits 23 cycles at most, and no window
+below but the count release's holds two of them. A port's frame end follows
+its own first cell, so a port has at most two frame ends in such a window. A
+writer asks for a next cell when it enters a cell and once after its first
+cell, and it ends a frame only after its own allocation is granted, so a port
+has at most three next cell operations in any 128 cycles.
+
+A unicast reader asks for a full cell's release when it asks for the cell's
+last word, which its two-word buffer allows only once the transmitter has sent
+the cell's second word. Its full cells are therefore released at least 113
+cycles apart, and a transmit port has at most two single releases in any 97
+cycles (a full cell and a short last cell, or a first cell and an empty trailer
+cell) and three in any 225. A reader starts a frame only after the last release
+of the frame before it is granted, and a frame of 14 bytes or more has four
+words, the fourth of which is asked for at least 120 cycles after the start.
+Every window of 120 cycles therefore holds the releases of one frame only, and
+a transmit port uses the link memory at most three times in it.
 
 .. list-table::
    :header-rows: 1
@@ -276,38 +297,48 @@ A writer has at most three link entries in 130 cycles.
      - every class above, as often as the holdoff and the cell rates allow
        in 191 cycles
    * - writer's link entry
-     - 134
-     - 120
-     - 2, four entries of each other writer (28), and in 182 cycles the free
-       list's own use of the memory: 16 first cells, 24 frame ends, 16 single
-       releases, 24 next cells, 24 cycles of count releases
+     - 100
+     - 126
+     - 2, its own reference count (1), two turns of each of the other 15
+       plain requesters (30), first cells of the other 7 ports (7), two frame
+       ends of each (14), three next cells of each and its own one (22),
+       three memory cycles of each transmit port (24)
    * - reader's link read
-     - 129
-     -
-     - 2, link reads of the other 7 readers, three entries of each writer
-       (24), 16 first cells, 24 frame ends, 16 single releases, 24 next
-       cells, 16 cycles of count releases
+     - 89
+     - 124
+     - 2, one turn of each of the other 15 plain requesters (15), first cells
+       of all 8 ports (8), two frame ends of each (16), three next cells of
+       each (24), three memory cycles of each transmit port (24)
 
 Waits are counted from the first cycle of a request to its grant, and for a
 plain access only the cycles in which it is requested. A checker bound to the
 link controller holds every request to its bound, and the holdoff to its rule,
-in every run of the testbench (``make link-checks`` in the patched copy, since
-sign-off's runs take no module bound into the design). Both allocation deadlines
-hold, with 6 and 25 cycles to spare, whatever the other ports receive.
+in every run of the testbench (``make link-checks``, since sign-off's runs take
+no module bound into the design). Whatever the other ports receive, both
+allocation deadlines hold with 6 and 25 cycles to spare, and the link entry's
+with 26.
 
-Two needs are not covered by these bounds, and rest on the runs (the storm
-sweep included), in which neither was missed:
+Supply of a frame reader. The transmitter takes a byte every 8 cycles, so the
+words of a cell last 128 cycles. A word read waits at most 15 cycles at the
+banks and its bytes are ready 3 cycles after the grant, so a word asked for 18
+cycles before the transmitter needs it is in time. The other words of a cell
+are asked for as the buffer frees, 39 cycles before they are needed. Suppose
+that a cell's link entry arrives, and its first word is asked for, at least 18
+cycles before the transmitter needs that word. The next cell's link read is
+requested in the same cycle, and its entry arrives 2 cycles after the grant.
+The reader moves on to the next cell in the following cycle and asks for that
+cell's first word one cycle later, which is in time if the link read was
+granted within 124 cycles. The bound of 89 leaves 35 of them, and the next cell
+then meets the same condition, so every cell after the first is supplied in
+time. A unicast reader's release of a full cell is granted at least 63 cycles
+before the next full cell's last word can be asked for, and the last cell's
+words do not wait for it, so the releases never hold up a word.
 
-- A writer's link entry for a cell is requested when the writer leaves the
-  cell and must be written before it leaves the next one, 128 cycles later.
-  The cell writer holds the request while a word of the next cell waits for
-  its bank, up to 8 cycles in every 32, so 134 requested cycles can take 182.
-  Without that hold, which the entry does not need (the left cell's last word
-  is written by the time the writer leaves it), the bound would be 95.
-- A unicast reader that asks for a single release has its last two words
-  buffered, 64 cycles of bytes, for the release, the next cell's link read and
-  its first word read (up to 15 cycles). The release and the link read can
-  together wait 178 cycles.
+These bounds do not cover the first cell of a frame, whose link read and first
+word have only the 64 cycles of the preamble, or a reader that sends a frame
+cut-through, which reads each cell's link entry only after the writer has left
+the cell and written it. Both rest on the runs (the storm sweep included), in
+which no reader ran short of data.
 
 Area and die size
 -----------------

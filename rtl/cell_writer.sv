@@ -106,9 +106,10 @@ module cell_writer
   assign bank_cell = current_cell;
   assign bank_data = {lane_data[3], lane_data[2], lane_data[1], lane_data[0]};
 
-  // link port: reference count first, then the pending entry once the
-  // cell's last word is in its bank
-  assign link_req = count_pending || (link_pending && !word_pending);
+  // link port: reference count first, then the pending entry; the entry
+  // need not wait for the next cell's words, because the bank grants the
+  // left cell's last word by the edge that leaves the cell
+  assign link_req = count_pending || link_pending;
   assign link_cell = count_pending ? first_cell : link_address;
   assign link_data = count_pending ? {reference_count, 12'd0} : link_word;
   assign link_mask = count_pending ? 2'b10 : link_word_mask;

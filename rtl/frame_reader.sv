@@ -57,7 +57,6 @@ module frame_reader
   logic [CELL_BITS-1:0] data_cell;
   logic [CELL_BITS-1:0] next_cell;
   logic [CELL_BITS-1:0] trailer_cell;
-  logic first_flag;
   logic trailer_mode;
   logic unicast;
   logic last_cell;
@@ -71,6 +70,15 @@ module frame_reader
   logic [1:0][3:0] read_tag;
   logic [1:0] outstanding;
 
+  // link entry of the next cell, read while this cell's words are read
+  logic ahead_wait;
+  logic ahead_valid;
+  logic [15:0] ahead_link;
+
+  // single release of a cell that the reader has left
+  logic release_pending;
+  logic [CELL_BITS-1:0] release_cell;
+
   // word buffer, two entries
   logic [1:0][31:0] buffer_data;
   logic [1:0][1:0] buffer_last_lane;
@@ -82,35 +90,52 @@ module frame_reader
   logic [1:0] lane;
 
   logic blocked;
+  logic fetch;
   logic [CELL_BITS-1:0] check_cell;
+  logic [15:0] cell_link;
   logic [4:0] link_bytes;
   logic [2:0] link_words;
   logic [4:0] word_bytes;
+  logic cell_word;
   logic final_word;
   logic head_final_byte;
 
   // never pass the receive side: a data_cell is read only after its writer has
   // moved on and its link entry is final
-  assign check_cell = state == TRAILER ? trailer_cell : data_cell;
+  assign check_cell = state == TRAILER ? trailer_cell : (state == WORDS ? next_cell : data_cell);
   assign blocked = write_active[source] && write_cell[source] == check_cell;
 
-  assign link_req = (state == LINK || state == TRAILER) && !blocked;
+  // the next cell's link entry is read as soon as this cell's is known, so
+  // that it has this cell's words to arrive in
+  assign fetch = state == WORDS && !last_cell && !ahead_valid && !ahead_wait;
+  assign link_req = (state == LINK || state == TRAILER || fetch) && !blocked;
   assign link_cell = check_cell;
 
   // byte count 0 stands for a full data_cell
-  assign link_bytes = link_data[15:12] == 4'd0 ? 5'd16 : {1'b0, link_data[15:12]};
+  assign cell_link = state == WORDS ? ahead_link : link_data;
+  assign link_bytes = cell_link[15:12] == 4'd0 ? 5'd16 : {1'b0, cell_link[15:12]};
   assign link_words = link_bytes[4:2] + {2'd0, link_bytes[1:0] != 2'd0};
 
-  assign read_req = state == WORDS && word_index != word_total && ({1'b0, buffer_count} + {1'b0, outstanding}) < 3'd2;
+  // one release waits at a time, so a cell's last word waits for the release
+  // of the cell before it, and the last cell's release for both
+  assign cell_word = word_index == word_total - 3'd1;
+  assign read_req = state == WORDS && word_index != word_total && ({1'b0, buffer_count} + {1'b0, outstanding}) < 3'd2
+                    && !(release_pending && cell_word && !last_cell);
   assign read_bank = word_index[1:0];
   assign read_cell = data_cell;
   assign word_bytes = last_bytes - {word_index[1:0], 2'b00};
-  assign final_word = last_cell && word_index == word_total - 3'd1;
+  assign final_word = last_cell && cell_word;
 
-  assign release_req = state == RELEASE || state == RELEASE_TRAILER || (state == FINISH && !unicast);
+  assign release_req = release_pending || state == RELEASE || state == RELEASE_TRAILER || (state == FINISH && !unicast);
   assign release_count = state == FINISH;
-  assign release_first = state == RELEASE_TRAILER ? trailer_cell : (state == FINISH ? first_cell : data_cell);
-  assign release_last = state == RELEASE ? data_cell : (trailer_mode ? trailer_cell : data_cell);
+  assign release_first = release_pending ? release_cell
+                       : state == RELEASE_TRAILER ? trailer_cell
+                       : state == FINISH ? first_cell
+                       : data_cell;
+  assign release_last = release_pending ? release_cell
+                      : state == RELEASE ? data_cell
+                      : trailer_mode ? trailer_cell
+                      : data_cell;
   assign release_cells = state == FINISH ? cells : 7'd1;
 
   assign finish_valid = state == FINISH && (unicast || release_grant);
@@ -133,7 +158,6 @@ module frame_reader
       data_cell <= '0;
       next_cell <= '0;
       trailer_cell <= '0;
-      first_flag <= 1'b0;
       trailer_mode <= 1'b0;
       unicast <= 1'b0;
       last_cell <= 1'b0;
@@ -146,6 +170,11 @@ module frame_reader
       read_pipe <= 2'd0;
       read_tag <= '0;
       outstanding <= 2'd0;
+      ahead_wait <= 1'b0;
+      ahead_valid <= 1'b0;
+      ahead_link <= 16'd0;
+      release_pending <= 1'b0;
+      release_cell <= '0;
       buffer_count <= 2'd0;
       buffer_head <= 1'b0;
       buffer_tail <= 1'b0;
@@ -161,7 +190,6 @@ module frame_reader
             source <= start_source;
             first_cell <= start_cell;
             data_cell <= start_cell;
-            first_flag <= 1'b1;
             trailer_mode <= 1'b0;
             unicast <= 1'b0;
             cells <= 7'd0;
@@ -177,10 +205,8 @@ module frame_reader
         LINK_WAIT: begin
           if (link_pipe[1]) begin
             cells <= cells + 7'd1;
-            if (first_flag) begin
-              unicast <= link_data[15:12] == 4'd1;
-            end
-            if (first_flag && link_data[11]) begin
+            unicast <= link_data[15:12] == 4'd1;
+            if (link_data[11]) begin
               trailer_cell <= link_data[CELL_BITS-1:0];
               trailer_mode <= 1'b1;
               state <= TRAILER;
@@ -220,31 +246,39 @@ module frame_reader
           if (read_req && read_grant) begin
             word_index <= word_index + 3'd1;
           end
+          if (link_grant) begin
+            ahead_wait <= 1'b1;
+          end
+          if (ahead_wait && link_pipe[1]) begin
+            ahead_wait <= 1'b0;
+            ahead_valid <= 1'b1;
+            ahead_link <= link_data;
+            cells <= cells + 7'd1;
+          end
+
+          // on to the next cell once its link entry is in
           if (word_index == word_total) begin
-            if (unicast) begin
-              state <= RELEASE;
-            end else if (last_cell) begin
-              state <= FINISH;
-            end else begin
+            if (last_cell) begin
+              if (!release_pending) begin
+                state <= unicast ? RELEASE : FINISH;
+              end
+            end else if (ahead_valid) begin
               data_cell <= next_cell;
-              first_flag <= 1'b0;
-              state <= LINK;
+              next_cell <= ahead_link[CELL_BITS-1:0];
+              last_cell <= ahead_link[10];
+              frame_error <= ahead_link[11];
+              last_bytes <= ahead_link[10] ? link_bytes : 5'd16;
+              word_total <= ahead_link[10] ? link_words : 3'd4;
+              word_index <= 3'd0;
+              ahead_valid <= 1'b0;
             end
           end
         end
 
-        // unicast frames give back every data_cell once its words are read
+        // unicast frames give back the last data_cell once its words are read
         RELEASE: begin
           if (release_grant) begin
-            if (trailer_mode) begin
-              state <= RELEASE_TRAILER;
-            end else if (last_cell) begin
-              state <= FINISH;
-            end else begin
-              data_cell <= next_cell;
-              first_flag <= 1'b0;
-              state <= LINK;
-            end
+            state <= trailer_mode ? RELEASE_TRAILER : FINISH;
           end
         end
 
@@ -272,6 +306,15 @@ module frame_reader
         read_tag[0] <= {final_word && frame_error, final_word, word_bytes > 5'd3 || !final_word ? 2'd3 : word_bytes[1:0] - 2'd1};
       end
       read_tag[1] <= read_tag[0];
+
+      // unicast frames give back each data_cell but the last once its last
+      // word is asked for, while the reader goes on to the next one
+      if (read_req && read_grant && cell_word && unicast && !last_cell) begin
+        release_pending <= 1'b1;
+        release_cell <= data_cell;
+      end else if (release_pending && release_grant) begin
+        release_pending <= 1'b0;
+      end
 
       if (read_req && read_grant && !read_pipe[1]) begin
         outstanding <= outstanding + 2'd1;

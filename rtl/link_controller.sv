@@ -95,9 +95,6 @@ module link_controller
   logic [2*NUM_PORTS-1:0] release_choice;
   logic [2*NUM_PORTS-1:0] plain_request;
   logic [2*NUM_PORTS-1:0] plain_choice;
-  logic [NUM_PORTS-1:0] entry_choice;
-  logic [NUM_PORTS-1:0] read_choice;
-  logic entry_waiting;
   logic start_first;
   logic start_next;
   logic start_end;
@@ -197,27 +194,15 @@ module link_controller
     .grant(count_choice)
   );
 
-  // A writer's link entry must be written before the writer leaves its next
-  // cell, so plain writes go ahead of the frame readers' link reads.
-  assign entry_waiting = |rx_link_req;
-
-  round_robin_arbiter #(.WIDTH(NUM_PORTS)) u_entry_arbiter (
+  // entries and link reads share one round robin, so that a link read waits
+  // for at most one entry of each writer
+  round_robin_arbiter #(.WIDTH(2*NUM_PORTS)) u_plain_arbiter (
     .clk(clk),
     .rst_n(rst_n),
-    .request(rx_link_req),
-    .advance(plain_allowed && entry_waiting),
-    .grant(entry_choice)
+    .request(plain_request),
+    .advance(plain_allowed),
+    .grant(plain_choice)
   );
-
-  round_robin_arbiter #(.WIDTH(NUM_PORTS)) u_link_read_arbiter (
-    .clk(clk),
-    .rst_n(rst_n),
-    .request(tx_link_req),
-    .advance(plain_allowed && !entry_waiting),
-    .grant(read_choice)
-  );
-
-  assign plain_choice = entry_waiting ? {{NUM_PORTS{1'b0}}, entry_choice} : {read_choice, {NUM_PORTS{1'b0}}};
 
   // fields of the chosen release
   always_comb begin
