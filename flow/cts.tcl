@@ -218,24 +218,46 @@ close $leaf_report
 # a buffer ahead of it. Outer branches go first, and a path takes at most
 # one new chain a round, of as many buffers as fit in the gap at the longest
 # delay that one buffer adds, so no branch is pushed past the rest.
-# Arrivals are read at the slow corner.
+# Arrivals are read at the slow corner. The test clock controller's own
+# registers hang on the trunk above the group gates, and a buffer there
+# would delay every sink of the die, so their branches end below the trunk,
+# at their own pins where no buffer of their own stands.
+set trunk {}
+foreach inst [$block getInsts] {
+  if {[string match *u_test_clock* [$inst getName]] && [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set driver [[$net getFirstOutput] getInst]
+      if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        break
+      }
+      dict set trunk $driver 1
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+}
+
 proc branch_roots {iterm} {
   set roots {}
   set net [$iterm getNet]
   while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
     set inst [[$net getFirstOutput] getInst]
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master]} {
+    if {[dict exists $::trunk $inst]} {
+      return [expr {[llength $roots] > 0 ? $roots : [list $iterm]}]
+    } elseif {[string match sg13g2_buf_* $master]} {
       set pin [$inst findITerm A]
     } elseif {[string match sg13g2_*lgcp_* $master] && ![string match *u_test_clock* [$inst getName]]} {
       set pin [$inst findITerm CLK]
+    } elseif {[string match sg13g2_*lgcp_* $master]} {
+      return $roots
     } else {
       break
     }
     lappend roots $pin
     set net [$pin getNet]
   }
-  return $roots
+  return {}
 }
 set trim_cells {}
 for {set round 0} {$round < $trim_rounds} {incr round} {
@@ -306,6 +328,7 @@ foreach buffer $trim_cells {
   set_dont_touch $buffer
 }
 puts "cts: [llength $trim_cells] trim buffers"
+join_fences
 detailed_placement
 
 estimate_parasitics -placement

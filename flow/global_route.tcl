@@ -32,8 +32,10 @@ foreach inst [$block getInsts] {
 global_route -congestion_report_file $reports_dir/congestion.rpt -congestion_iterations 100 -verbose
 
 # timing on global routes
+# Sign-off's extraction read up to 0.25 ns slower than the global routes on
+# the link memory's address paths, so setup is repaired with a margin.
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 
 # electrical repair in shift
 # The functional mode holds the scan enable tree constant, so repair in that

@@ -33,15 +33,6 @@ set die [$block getDieArea]
 set site_dbu [expr {round($site_width * $dbu)}]
 set row_dbu [expr {round($row_height * $dbu)}]
 
-proc pad_side {inst} {
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  return [lindex [lsort -integer -stride 2 -index 1 [list \
-    south [expr {$y - [$::die yMin]}] north [expr {[$::die yMax] - $y}] \
-    west [expr {$x - [$::die xMin]}] east [expr {[$::die xMax] - $x}]]] 0]
-}
-
 proc row_orient {y} {
   foreach row [$::block getRows] {
     if {[[$row getBBox] yMin] == $y} {
@@ -122,6 +113,152 @@ foreach port {0 1 2 3 4 5 6 7} {
   }
 }
 puts "place_global: $fixed rmii registers and buffers fixed at their pads"
+
+# transmit logic at its pads
+# Every transmit side reads the same buffer, link and gate control buses, so
+# wire length alone draws the eight of them into one cluster east of the
+# core centre, whatever their pads. The transmit logic of each west and east
+# port is fenced in the rows beside the macros in front of its own pads.
+# The receive sides stay free, since their requests go to arbiters at the
+# centre, and so do the north ports, whose nets could only cross the bank
+# row through its 42 um channels. Synthesis names only the registers, so a
+# logic cell joins a port's fence when every register, memory and pad that
+# its output reaches belongs to that transmit side or to the pads.
+proc unit_of {inst} {
+  if {[[$inst getMaster] isPad]} {
+    return pad
+  }
+  return [join [lrange [split [string map {\\ {}} [$inst getName]] .] 0 1] .]
+}
+
+proc is_endpoint {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [$master isPad] || [$inst findITerm CLK] ne "NULL"}]
+}
+
+proc reached_units {inst} {
+  if {[dict exists $::reached $inst]} {
+    return [dict get $::reached $inst]
+  }
+  dict set ::reached $inst {}
+  set units {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$iterm getNet] getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      set load [$sink getInst]
+      if {[is_endpoint $load]} {
+        dict set units [unit_of $load] 1
+      } else {
+        foreach unit [reached_units $load] {
+          dict set units $unit 1
+        }
+      }
+    }
+  }
+  set units [dict keys $units]
+  dict set ::reached $inst $units
+  return $units
+}
+
+set reached {}
+set fence_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst isFixed] || [$master isBlock] || [$master isPad] || [$master getType] ne "CORE"} {
+    continue
+  }
+  if {[is_endpoint $inst]} {
+    set units [list [unit_of $inst]]
+  } else {
+    set units [reached_units $inst]
+  }
+  set units [lsearch -all -inline -not -exact $units pad]
+  if {[llength $units] == 1 && [regexp {^u_core\.u_tx_port(\d)$} [lindex $units 0] -> port]} {
+    dict lappend fence_cells $port $inst
+  }
+}
+
+# Each fence is centred on the port's pads and reaches into the core up to
+# tx_fence_depth, or to the halo of a macro that stands nearer the edge, in
+# slices cut at the macros' edges. Its height keeps the logic at about the
+# placement density, since a looser fence spread the frame reader's gated
+# registers and lengthened their clock leaves.
+set halo_dbu [expr {round($macro_halo * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+      [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
+  }
+}
+set depth_dbu [expr {round($tx_fence_depth * $dbu)}]
+set fence_half_dbu [expr {round($tx_fence_height / 2 * $dbu)}]
+
+foreach port $tx_fence_ports {
+  set low {}
+  set high {}
+  foreach pin {rxd0 rxd1 crs_dv rx_er txd0 txd1 tx_en} {
+    set pad [$block findInst u_pad_rmii${port}_$pin.u_cell]
+    set side [pad_side $pad]
+    set box [$pad getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$low eq "" || $centre < $low} {set low $centre}
+    if {$high eq "" || $centre > $high} {set high $centre}
+  }
+  if {$side ni {west east}} {
+    error "place_global: port $port has its pads on the $side side"
+  }
+  set centre [expr {($low + $high) / 2}]
+  set low [expr {max([$core yMin], $centre - $fence_half_dbu)}]
+  set high [expr {min([$core yMax], $centre + $fence_half_dbu)}]
+  set cuts [list $low $high]
+  foreach macro $macro_boxes {
+    lassign $macro x0 y0 x1 y1
+    foreach y [list $y0 $y1] {
+      if {$y > $low && $y < $high} {
+        lappend cuts $y
+      }
+    }
+  }
+  set cuts [lsort -integer -unique $cuts]
+  set region [odb::dbRegion_create $block tx_port$port]
+  $region setRegionType INCLUSIVE
+  set rows 0.0
+  foreach y0 [lrange $cuts 0 end-1] y1 [lrange $cuts 1 end] {
+    set depth $depth_dbu
+    foreach macro $macro_boxes {
+      lassign $macro mx0 my0 mx1 my1
+      if {$my0 < $y1 && $my1 > $y0} {
+        if {$side eq "west"} {
+          set depth [expr {min($depth, $mx0 - [$core xMin])}]
+        } else {
+          set depth [expr {min($depth, [$core xMax] - $mx1)}]
+        }
+      }
+    }
+    if {$side eq "west"} {
+      odb::dbBox_create $region [$core xMin] $y0 [expr {[$core xMin] + $depth}] $y1
+    } else {
+      odb::dbBox_create $region [expr {[$core xMax] - $depth}] $y0 [$core xMax] $y1
+    }
+    set rows [expr {$rows + double($depth) * ($y1 - $y0) / $dbu / $dbu}]
+  }
+  set group [odb::dbGroup_create $region tx_port$port]
+  set area 0.0
+  foreach inst [dict get $fence_cells $port] {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  puts [format "place_global: transmit side of port %d, %d cells of %.0f um2 in %.0f um2 of rows beside the %s pads (%.2f)" \
+    $port [llength [dict get $fence_cells $port]] $area $rows $side [expr {$area / $rows}]]
+}
 
 # test clock controller at the core centre
 # The clock trunk runs from the pad to this point, and the four group gates

@@ -209,7 +209,62 @@ set pad_via_name via6_7_10000_10000_5_5_1960_1960
 # placement
 set place_density 0.62
 set controller_region 60.0
+set tx_fence_ports {0 1 2 3 4 7}
+set tx_fence_depth 290.0
+set tx_fence_height 340.0
+
 set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
+
+# the die side nearest a pad
+proc pad_side {inst} {
+  set die [[ord::get_db_block] getDieArea]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [lindex [lsort -integer -stride 2 -index 1 [list \
+    south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}] \
+    west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}]]] 0]
+}
+
+# clock buffers inside a fence
+# New buffers join no fence, so legalization would move a leaf buffer of a
+# fenced register out of the fence, away from its loads. After the tree is
+# built, a cell outside every group whose loads all lie in one fence joins
+# that fence, and a buffer tree joins from its leaves up. Repair buffers are
+# left free, since a repeater of a wire that leaves a fence belongs on the
+# wire.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [$master getType] ne "CORE"} {
+        continue
+      }
+      set groups {}
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach sink [[$iterm getNet] getITerms] {
+          if {[$sink isInputSignal]} {
+            set group [[$sink getInst] getGroup]
+            dict set groups [expr {$group eq "NULL" ? "" : [$group getName]}] $group
+          }
+        }
+      }
+      if {[dict size $groups] == 1 && [lindex [dict keys $groups] 0] ni {"" test_clock_controller}} {
+        [lindex [dict values $groups] 0] addInst $inst
+        incr joined
+        set changed 1
+      }
+    }
+  }
+  puts "join_fences: $joined cells joined the fences of their loads"
+}
 
 # scan
 set chain_count 8
@@ -234,6 +289,7 @@ set trim_buffer sg13g2_buf_2
 set trim_buffer_delay 0.12
 set repair_modes {func shift capture}
 set hold_margin 0.15
+set setup_margin 0.3
 set route_slew_margin 20
 set route_cap_margin 20
 set final_slew_margin 10

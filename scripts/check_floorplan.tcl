@@ -385,5 +385,44 @@ for {set group 0} {$group < 4} {incr group} {
   result [expr {$ends == 2}] "group $group: $ends chains end in it, chains [lsearch -all -exact $end_groups $group]"
 }
 
+# transmit fences
+# each fenced port's transmit logic lies in its fence beside its own pads, in
+# the core rows along that side
+foreach port $tx_fence_ports {
+  set region [$block findRegion tx_port$port]
+  set group [$block findGroup tx_port$port]
+  if {$region eq "NULL" || $group eq "NULL"} {
+    result 0 "port $port: no transmit fence"
+    continue
+  }
+  set boxes [$region getBoundaries]
+  set side [pad_side [$block findInst u_pad_rmii${port}_txd0.u_cell]]
+  set edge_ok 1
+  foreach box $boxes {
+    switch $side {
+      west {set edge_ok [expr {$edge_ok && [$box xMin] == [$core xMin]}]}
+      east {set edge_ok [expr {$edge_ok && [$box xMax] == [$core xMax]}]}
+      default {set edge_ok 0}
+    }
+  }
+  set members [$group getInsts]
+  set outside 0
+  foreach inst $members {
+    set cell [$inst getBBox]
+    set inside 0
+    foreach box $boxes {
+      if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      incr outside
+    }
+  }
+  result [expr {$edge_ok && [llength $boxes] > 0}] "port $port: transmit fence of [llength $boxes] boxes on the $side core edge"
+  result [expr {[llength $members] > 0 && $outside == 0}] "port $port: [llength $members] cells in its transmit fence, $outside outside it"
+}
+
 puts "floorplan check: $failures failed"
 exit [expr {$failures > 0}]
