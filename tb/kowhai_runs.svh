@@ -1399,6 +1399,84 @@ task run_fragment_storm();
   final_checks(8'b0011_1000);
 endtask
 
+// link memory needs
+
+function kowhai_frame storm_fragment(int port, int bytes, int period);
+  kowhai_frame fragment = make_frame(port, station((port + 1) % 8), 64, 1'b0);
+  fragment.truncate_at = bytes;
+  fragment.preamble_bytes = 0;
+  fragment.gap_dibits = period - 4 * (bytes + 1);
+  fragment.build();
+  return fragment;
+endfunction
+
+// Ports 0 to 4 start 1,500-byte frames on one cycle, cut-through to ports 4
+// to 7 and 0, so that five writers leave their cells, complete their words
+// and ask for their link entries in the same cycles, and five readers release
+// a cell soon after. Port 4 comes last in the bank and entry round robins.
+// Ports 5 to 7 send three-byte fragments every 130 cycles, whose first cells,
+// next cells, entries and frame ends drift 2 cycles a cell against the
+// frames, and transmit ports 1 to 3 send stored 1,000-byte frames, enabled
+// 16 cycles later in each round.
+task run_link_entry_storm();
+  realtime start;
+
+  watchdog_ns = 8_000_000.0;
+  wait_sweep();
+  configure_stations();
+  scoreboard.clear_statistics();
+  for (int round = 0; round < 8; round++) begin
+    write_register(PORT_ENABLE, 32'h0000_F1FF);
+    for (int p = 5; p < 8; p++)
+      send(p, make_frame(p, station(p - 4), 1000, 1'b1, 10, 0));
+    for (int p = 5; p < 8; p++)
+      wait_port_idle(p);
+
+    start = $realtime + 8000.0;
+    for (int p = 0; p < 5; p++)
+      send(p, make_frame(p, station((p + 4) % 8), 1500, 1'b1, 10, 0), start);
+    for (int p = 5; p < 8; p++)
+      for (int k = 0; k < 96; k++)
+        send(p, storm_fragment(p, 3, 65), k == 0 ? start : 0.0);
+    #(start - $realtime - 5000.0 + 160.0 * round);
+    write_register(PORT_ENABLE, 32'h0000_FFFF);
+    settle($sformatf("entry storm round %0d", round));
+  end
+  final_checks(8'hFF, 1'b1);
+endtask
+
+// Every transmit port sends a stored 512-byte unicast frame while the eight
+// receive ports start fragments on one cycle, every 132 cycles. Six of them
+// carry three bytes, so their next cells, entries and frame ends fill the
+// link memory after the readers' releases. Ports 0 and 1 send empty ones,
+// whose frame ends go ahead of the releases. The fragments drift 4 cycles a
+// cell against the readers' cells, so a round meets every phase at even or
+// odd steps of 2 cycles, and the rounds start 0, 2, 66 and 68 cycles after
+// the first transmit.
+task run_reader_supply_storm();
+  realtime start;
+
+  wait_sweep();
+  configure_stations();
+  scoreboard.clear_statistics();
+  for (int round = 0; round < 4; round++) begin
+    write_register(PORT_ENABLE, 32'h0000_00FF);
+    for (int p = 0; p < 8; p++)
+      send(p, make_frame(p, station((p + 1) % 8), 512, 1'b1, 10, 0));
+    for (int p = 0; p < 8; p++)
+      wait_port_idle(p);
+    write_register(PORT_ENABLE, 32'h0000_FFFF);
+
+    @(posedge tx_en[0]);
+    start = $realtime + 10.0 * (2 * (round % 2) + 66 * (round / 2));
+    for (int p = 0; p < 8; p++)
+      for (int k = 0; k < 34; k++)
+        send(p, storm_fragment(p, p < 2 ? 0 : 3, 66), k == 0 ? start : 0.0);
+    settle($sformatf("supply storm round %0d", round));
+  end
+  final_checks(8'hFF, 1'b1);
+endtask
+
 // management
 
 // A one-byte fragment on port 0 ends on the edge that grants its first cell,
@@ -1518,9 +1596,9 @@ task sweep_setup();
 endtask
 
 // A case names what failed in it: waits and holdoff (the link controller
-// checker), frames (the scoreboard and FREE_CELLS) or counters (receive
-// counters of the storm ports and the frame's port, and transmit counters of
-// its targets).
+// checkers, whose waits include the link entry and reader supply needs),
+// frames (the scoreboard and FREE_CELLS) or counters (receive counters of the
+// storm ports and the frame's port, and transmit counters of its targets).
 task storm_case(int gap, bit ring, int storm_count, output bit passed);
   int source;
   int storm[$];
@@ -1551,7 +1629,7 @@ task storm_case(int gap, bit ring, int storm_count, output bit passed);
 
   errors_before = scoreboard.errors;
   reports_before = link_reports;
-  waits_before = link_wait_faults;
+  waits_before = link_wait_faults + need_faults[0] + need_faults[1];
   holdoff_before = link_holdoff_faults;
   start = $realtime + 1000.0;
   if (unicast)
@@ -1580,7 +1658,7 @@ task storm_case(int gap, bit ring, int storm_count, output bit passed);
     check_register(PORT_BLOCK + 16 * targets[i] + 3, $sformatf("TX_FRAMES[%0d]", targets[i]));
   counter_errors = scoreboard.errors - counter_errors;
 
-  if (link_wait_faults != waits_before)
+  if (link_wait_faults + need_faults[0] + need_faults[1] != waits_before)
     faults = ",waits";
   if (link_holdoff_faults != holdoff_before)
     faults = {faults, ",holdoff"};

@@ -571,6 +571,8 @@ module kowhai_tb;
       "release_wait": bench.run_release_wait();
       "fragment_storm": bench.run_fragment_storm();
       "storm_sweep": bench.run_storm_sweep();
+      "reader_supply_storm": bench.run_reader_supply_storm();
+      "link_entry_storm": bench.run_link_entry_storm();
       default: scoreboard.error($sformatf("no run named %s", test_name));
     endcase
 

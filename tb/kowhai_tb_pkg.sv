@@ -18,7 +18,7 @@ package kowhai_tb_pkg;
   // and readers' link reads
   localparam int LINK_CLASSES = 7;
   localparam string LINK_CLASS[LINK_CLASSES] = '{"first", "end", "single", "next", "count", "entry", "read"};
-  localparam int LINK_BOUND[LINK_CLASSES] = '{25, 30, 49, 76, 191, 134, 129};
+  localparam int LINK_BOUND[LINK_CLASSES] = '{25, 30, 49, 76, 191, 100, 89};
 
   bit    link_checked;
   int    link_longest[LINK_CLASSES];
@@ -27,6 +27,20 @@ package kowhai_tb_pkg;
   int    link_wait_faults;
   int    link_holdoff_faults;
   int    link_reports;
+
+  // least margins of the two needs that the wait bounds leave out, kept by
+  // kowhai_link_need_check: a writer's link entry against its next cell, and
+  // a unicast reader's next word against its transmitter
+  localparam int LINK_NEEDS = 2;
+  localparam string LINK_NEED[LINK_NEEDS] = '{"entry", "supply"};
+
+  bit     need_checked;
+  int     need_measured[LINK_NEEDS];
+  int     need_least[LINK_NEEDS];
+  int     need_port[LINK_NEEDS];
+  longint need_cycle[LINK_NEEDS];
+  string  need_detail[LINK_NEEDS];
+  int     need_faults[LINK_NEEDS];
 
   function automatic void report_link_waits();
     if (!link_checked) begin
@@ -41,6 +55,16 @@ package kowhai_tb_pkg;
                  link_longest_at[k], link_served[k]);
     if (link_holdoff_faults > 0)
       $display("LINK HOLDOFF %0d first cell requests broke the holdoff rule", link_holdoff_faults);
+    if (!need_checked) begin
+      $display("LINK NEED not measured, no checker is bound to the core in this build");
+      return;
+    end
+    for (int k = 0; k < LINK_NEEDS; k++)
+      if (need_measured[k] == 0)
+        $display("LINK NEED %s none measured", LINK_NEED[k]);
+      else
+        $display("LINK NEED %s least_margin=%0d at port %0d cycle %0d (%s; %0d measured, %0d missed)", LINK_NEED[k],
+                 need_least[k], need_port[k], need_cycle[k], need_detail[k], need_measured[k], need_faults[k]);
   endfunction
 
 endpackage
