@@ -49,8 +49,6 @@ four-state:
 TIMING_BUILD ?= $(SIM_BUILD)/timing
 TIMING_RTL ?= $(SIM_CHIP_RTL)
 TIMING_RUNS ?= $(shell python3 -c 'import json; print(*(word.split("=", 1)[1] for word in json.load(open("design.json"))["bench"]["plusargs"]))')
-# the link controller's service checker comes with the release 1.3 change
-# (eco/), and the benches of release 1.2 build without it
 LINK_CHECKER := $(wildcard tb/kowhai_link_service_check.sv)
 TIMING_BENCH := tb/kowhai_tb_pkg.sv $(LINK_CHECKER) tb/rmii_phy.sv tb/spi_master.sv tb/mdio_phy.sv tb/kowhai_tb.sv tb/kowhai_timing_tb.sv
 
@@ -87,13 +85,17 @@ release-checks:
 	  echo "release-checks $$run $$result"; \
 	done; exit $$failed
 
-# wait bounds and the frame start holdoff at the link controller, in every run
-# of the bench. Sign-off counts the checker's bind as reaching inside the
-# design, so the checker is bound here and not in sign-off's runs
+# wait bounds and the frame start holdoff at the link controller, and the
+# margins of a writer's link entry and a unicast reader's supply, in every run
+# of the bench and in the two runs that load those needs most. Sign-off counts
+# the checkers' binds as reaching inside the design, and takes twelve runs at
+# most, so both are run here
 .PHONY: link-checks
 LINK_BUILD ?= $(SIM_BUILD)/link
 LINK_RTL ?= $(SIM_CHIP_RTL)
-LINK_RUNS ?= $(shell python3 -c 'import json; print(*(word.split("=", 1)[1] for word in json.load(open("design.json"))["bench"]["plusargs"]))')
+LINK_NEED_RUNS := link_entry_storm reader_supply_storm
+LINK_RUNS ?= $(shell python3 -c 'import json; print(*(word.split("=", 1)[1] for word in json.load(open("design.json"))["bench"]["plusargs"]))') \
+  $(LINK_NEED_RUNS)
 
 link-checks:
 	@mkdir -p $(LINK_BUILD)
@@ -104,6 +106,7 @@ link-checks:
 	  $(SIM) sim $(SIM_OPTIONS) --seed 1 --cache $(LINK_BUILD)/cache --top kowhai_tb -Itb $(FRAGMENT_BENCH) \
 	    $(LINK_RTL) $(SIM_STDCELL_MODELS) $(SIM_IO_MODELS) $(SIM_SRAM_MODELS) +test=$$run +period_ns=10 > $$log 2>&1 \
 	    && grep -q '^BENCH PASS' $$log && test $$(grep -cE '^LINK WAIT (first|end|single|next|count|entry|read) ' $$log) -eq 7 \
+	    && test $$(grep -cE '^LINK NEED (entry|supply) ' $$log) -eq 2 \
 	    && result=pass || { result=fail; failed=1; }; \
 	  grep -m 4 'BENCH ERROR' $$log; \
 	  grep '^LINK' $$log | sed "s/^/$$run: /"; \
