@@ -290,6 +290,7 @@ set trim_buffer_delay 0.12
 set repair_modes {func shift capture}
 set hold_margin 0.15
 set setup_margin 0.3
+set route_setup_margin 0.3
 set route_slew_margin 20
 set route_cap_margin 20
 set final_slew_margin 10
