@@ -399,4 +399,94 @@ module link_controller
     end
   end
 
+  // link service bounds
+  localparam int ENTRY_BOUND = 100;
+  localparam int READ_BOUND = 89;
+  localparam int FIRST_BOUND = 25;
+  localparam int END_BOUND = 30;
+  localparam int SINGLE_BOUND = 49;
+  localparam int NEXT_BOUND = 76;
+  localparam int COUNT_BOUND = 191;
+
+  // HELD(x, n) gives the bits of x set in this cycle and in each of the n
+  // cycles before it, for n from 17 to 272, and BEFORE(x, n) those set in each
+  // of the n cycles before. Blocks of 17 cycles, 16 apart, make up the window,
+  // the last one moved back to end at n. The checks use sampled values, since
+  // wait counters would add cells, and macros, since synthesis refuses a let
+  // whose argument goes on to another let.
+`define TAPS2(x, k) ($past(x, k) & $past(x, (k) + 1))
+`define TAPS4(x, k) (`TAPS2(x, k) & `TAPS2(x, (k) + 2))
+`define TAPS8(x, k) (`TAPS4(x, k) & `TAPS4(x, (k) + 4))
+`define TAPS16(x, k) (`TAPS8(x, k) & `TAPS8(x, (k) + 8))
+`define BLOCK(x) ((x) & `TAPS16(x, 1))
+`define BACK(x, d, n) $past(`BLOCK(x), (d) < (n) - 16 ? (d) : (n) - 16)
+`define BACK2(x, d, n) (`BACK(x, d, n) & `BACK(x, (d) + 16, n))
+`define BACK4(x, d, n) (`BACK2(x, d, n) & `BACK2(x, (d) + 32, n))
+`define BACK8(x, d, n) (`BACK4(x, d, n) & `BACK4(x, (d) + 64, n))
+`define BACK16(x, d, n) (`BACK8(x, d, n) & `BACK8(x, (d) + 128, n))
+`define HELD(x, n) (`BLOCK(x) & `BACK16(x, 16, n))
+`define BEFORE(x, n) $past(`HELD(x, (n) - 1))
+
+  let waiting(request, grant) = {NUM_PORTS{sweep_done}} & request & ~grant;
+
+  // Frame starts that restart the holdoff. deny is shared by the ports, so a
+  // refusal in the cycle of another port's deny counts as one for lack of
+  // cells, which can only weaken the refusal check.
+  let first_start = first_request & ~$past(first_request);
+  let accepted = first_start & ~alloc_deny;
+  let restarted = first_start & (~alloc_deny | {NUM_PORTS{deny}});
+
+  // Every request that a check follows goes into one vector, a slot of ports
+  // each, so the simulator keeps one line of sampled values. Its cost grows
+  // with the longest bound, not with the number of checks.
+  localparam int FIRST = 0;
+  localparam int END = 1;
+  localparam int SINGLE = 2;
+  localparam int NEXT = 3;
+  localparam int COUNT = 4;
+  localparam int ENTRY = 5;
+  localparam int READ = 6;
+  localparam int NOT_ACCEPTED = 7;
+  localparam int NOT_RESTARTED = 8;
+
+  let followed = {~restarted, ~accepted, waiting(tx_link_req, tx_link_grant), waiting(rx_link_req, rx_link_grant),
+                  waiting(count_request, release_grant), waiting(next_request, alloc_grant),
+                  waiting(single_request, release_grant), waiting(end_req, end_grant),
+                  waiting(first_request, alloc_grant | alloc_deny)};
+  let slot(v, s) = v[s * NUM_PORTS +: NUM_PORTS];
+
+  // The checks start with the free list, after the sweep. Until the first
+  // reset the four-state simulator holds every register at X.
+  default clocking @(posedge clk); endclocking
+  default disable iff (sweep_done !== 1'b1);
+
+  // A plain access that drops its request and raises it again starts a new
+  // window here, so only its longest unbroken wait is held to the bound.
+  a_first: assert property (slot(`HELD(followed, FIRST_BOUND), FIRST) == '0);
+  a_end: assert property (slot(`HELD(followed, END_BOUND), END) == '0);
+  a_single: assert property (slot(`HELD(followed, SINGLE_BOUND), SINGLE) == '0);
+  a_next: assert property (slot(`HELD(followed, NEXT_BOUND), NEXT) == '0);
+  a_count: assert property (slot(`HELD(followed, COUNT_BOUND), COUNT) == '0);
+  a_entry: assert property (slot(`HELD(followed, ENTRY_BOUND), ENTRY) == '0);
+  a_read: assert property (slot(`HELD(followed, READ_BOUND), READ) == '0);
+
+  // frame start holdoff, whose sampled values the sweep clears after a reset
+  a_early: assert property ((first_start & ~alloc_deny
+                             & ~slot(`BEFORE(followed, START_HOLDOFF - 1), NOT_ACCEPTED)) == '0);
+  a_refused: assert property ((first_start & alloc_deny & ~{NUM_PORTS{deny}}
+                               & slot(`BEFORE(followed, START_HOLDOFF - 1), NOT_RESTARTED)) == '0);
+
+`undef BEFORE
+`undef HELD
+`undef BACK16
+`undef BACK8
+`undef BACK4
+`undef BACK2
+`undef BACK
+`undef BLOCK
+`undef TAPS16
+`undef TAPS8
+`undef TAPS4
+`undef TAPS2
+
 endmodule
