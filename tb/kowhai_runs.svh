@@ -1852,3 +1852,328 @@ task run_management();
     error("an errored PTP frame replaced the stamp");
   final_checks(8'h00, 1'b0);
 endtask
+
+// link service findings, outside the sign-off runs
+
+// SFD of every port in the round, against the offsets that it was sent with
+task check_alignment(string name, realtime sfd_offset[8], bit [7:0] ports);
+  int first = -1;
+
+  for (int p = 0; p < 8; p++) begin
+    if (!ports[p])
+      continue;
+    if (first < 0)
+      first = p;
+    else if (scoreboard.last_start[p] - scoreboard.last_start[first] != sfd_offset[p] - sfd_offset[first])
+      error($sformatf("bench: %s: SFD of port %0d came %0.1f ns after port %0d's, not %0.1f ns", name, p,
+                      scoreboard.last_start[p] - scoreboard.last_start[first], first,
+                      sfd_offset[p] - sfd_offset[first]));
+  end
+endtask
+
+// Frames from the given receive ports, sent from the given record on, must
+// each have started before their last byte arrived. The lookups of aligned
+// frames contend, so the scoreboard checks no cut-through bound on them, and
+// the worst start after the tag is printed instead.
+function int check_cut_through(string name, bit [7:0] ingress_ports, int first_record, ref real worst);
+  kowhai_egress_record record;
+  realtime received;
+  real after_tag;
+  int count = 0;
+
+  for (int i = first_record; i < scoreboard.egress_log.size(); i++) begin
+    record = scoreboard.egress_log[i];
+    if (!ingress_ports[record.ingress])
+      continue;
+    count++;
+    after_tag = (record.start - record.tag_time) / period;
+    if (after_tag > worst)
+      worst = after_tag;
+    received = record.tag_time + 8.0 * period * (record.length - 14);
+    if (record.start >= received)
+      error($sformatf("%s: port %0d started the frame from port %0d at %0.1f ns, after its last byte at %0.1f ns",
+                      name, record.port, record.ingress, record.start, received));
+  end
+  return count;
+endfunction
+
+function int long_length(int port, int round);
+  if (port == round % 8)
+    return 1536;
+  return 1000 + (67 * port + 131 * round) % 537;
+endfunction
+
+// Eight ports take 1,000- to 1,536-byte untagged frames whose SFDs come on one
+// cycle, or an even number of cycles apart from port to port, each sent
+// cut-through to its own idle port. Every round moves the targets by one more
+// port, so that each writer and reader meets the round robins in another
+// place, and the odd rounds reverse the order of the SFDs.
+task run_cutthrough_aligned();
+  int steps[8] = '{0, 0, 2, 4, 6, 10, 16, 40};
+  realtime start;
+  realtime sfd_offset[8];
+  int shift;
+  int first_record;
+  int started;
+  real worst;
+
+  watchdog_ns = 6_000_000.0;
+  wait_sweep();
+  configure_stations();
+  scoreboard.clear_statistics();
+  for (int round = 0; round < 8; round++) begin
+    shift = 1 + round % 7;
+    first_record = scoreboard.egress_log.size();
+    start = $realtime + 2000.0;
+    for (int p = 0; p < 8; p++) begin
+      sfd_offset[p] = 10.0 * steps[round] * (round % 2 ? 7 - p : p);
+      send(p, make_frame(p, station((p + shift) % 8), long_length(p, round), 1'b0, 1, 0), start + sfd_offset[p]);
+    end
+    settle($sformatf("aligned round %0d", round));
+    check_alignment($sformatf("aligned round %0d", round), sfd_offset, 8'hFF);
+    started = check_cut_through($sformatf("aligned round %0d", round), 8'hFF, first_record, worst);
+    if (started != 8)
+      error($sformatf("aligned round %0d: %0d frames sent, expected 8", round, started));
+  end
+  $display("FIGURE start_after_tag_cycles %0.1f", worst);
+  final_checks(8'hFF, 1'b1);
+endtask
+
+// Five ports send long frames cut-through, as in cutthrough_aligned, while
+// the other three send long frames to the three transmit ports that are left,
+// which already hold two 500-byte frames each. Those transmit ports are
+// enabled shortly before the SFDs, so that three stored frames are read while
+// eight writers fill their cells. The enable moves by 160 ns a round. The
+// held frames take 192 cells, so that the eight reservations of 96 still fit
+// in the free list.
+task run_cutthrough_loaded();
+  int steps[6] = '{0, 0, 2, 6, 16, 40};
+  realtime start;
+  realtime sfd_offset[8];
+  bit [31:0] enable;
+  int base;
+  int port;
+  bit [7:0] through;
+  int first_record;
+  int started;
+  real worst;
+
+  watchdog_ns = 8_000_000.0;
+  wait_sweep();
+  configure_stations();
+  scoreboard.clear_statistics();
+  for (int round = 0; round < 6; round++) begin
+    base = (3 * round) % 8;
+    enable = 32'h0000_FFFF;
+    for (int k = 0; k < 3; k++)
+      enable[8 + (base + k) % 8] = 1'b0;
+    write_register(PORT_ENABLE, enable);
+    for (int k = 5; k < 8; k++) begin
+      port = (base + k) % 8;
+      repeat (2)
+        send(port, make_frame(port, station((port + 3) % 8), 500, 1'b0, 1, 0));
+    end
+    for (int k = 5; k < 8; k++)
+      wait_port_idle((base + k) % 8);
+
+    first_record = scoreboard.egress_log.size();
+    through = 8'h00;
+    start = $realtime + 8000.0;
+    for (int k = 0; k < 8; k++) begin
+      port = (base + k) % 8;
+      sfd_offset[port] = 10.0 * steps[round] * k;
+      send(port, make_frame(port, station((port + 3) % 8), long_length(k, round), 1'b0, 1, 0),
+           start + sfd_offset[port]);
+      if (k < 5)
+        through[port] = 1'b1;
+    end
+    #(start - $realtime - 5000.0 + 160.0 * round);
+    write_register(PORT_ENABLE, 32'h0000_FFFF);
+    settle($sformatf("loaded round %0d", round));
+    check_alignment($sformatf("loaded round %0d", round), sfd_offset, 8'hFF);
+    started = check_cut_through($sformatf("loaded round %0d", round), through, first_record, worst);
+    if (started != 5)
+      error($sformatf("loaded round %0d: %0d cut-through frames sent, expected 5", round, started));
+  end
+  $display("FIGURE start_after_tag_cycles %0.1f", worst);
+  final_checks(8'hFF, 1'b1);
+endtask
+
+// free cells read back, printed for the record
+task show_free_cells(string name, int expected);
+  bit [31:0] value;
+
+  read_register(FREE_CELLS, value);
+  $display("FIGURE free_cells_%s %0d", name, value);
+  if (value != expected)
+    error($sformatf("bench: FREE_CELLS reads %0d %s, the case needs %0d", value, name, expected));
+endtask
+
+// Stored frames fill queues behind disabled transmit ports, one frame a
+// queue, until the given number of cells is free.
+task hold_cells(int free_target);
+  int held = 0;
+  int queue = 0;
+  int length;
+
+  while (held < 1024 - free_target) begin
+    length = 1024 - free_target - held >= 96 ? 1536 : 16 * (1024 - free_target - held);
+    send(0, make_frame(0, station(1 + queue % 5), length, 1'b1, 10, 2 * (queue / 5)));
+    held += length / 16;
+    queue++;
+  end
+  wait_port_idle(0);
+  wait_cycles(200);
+endtask
+
+// A 1,536-byte frame takes a cell for every 16 bytes, and the cell taken
+// ahead after the first cell is one of them, so the 96 cells reserved at the
+// frame start are enough. First with exactly 96 cells free: the frame is
+// stored, the free list ends empty, and a frame right after it must be
+// refused for lack of cells (IRQ_STATUS bit 9), not because the writer is
+// still waiting for a cell. Then with 192 free: ports 6 and 7 start stored
+// 1,536-byte frames 128 cycles apart and both must arrive whole.
+task run_reservation_edge();
+  kowhai_frame frame;
+  realtime start;
+
+  wait_sweep();
+  configure_stations();
+  scoreboard.clear_statistics();
+
+  write_register(PORT_ENABLE, 32'h0000_00FF);
+  hold_cells(96);
+  show_free_cells("before_frame", 96);
+  send(7, make_frame(7, station(6), 1536, 1'b1, 10, 0));
+  wait_port_idle(7, 300);
+  show_free_cells("after_frame", 0);
+  frame = make_frame(7, station(6), 64, 1'b1, 10, 2);
+  frame.refused = 8'b0100_0000;
+  frame.build();
+  send(7, frame);
+  wait_port_idle(7, 300);
+  model.irq_status[9] = 1'b1;
+  check_register(IRQ_STATUS, "IRQ_STATUS after a frame with no cells free");
+  write_register(IRQ_STATUS, 32'h0000_0200);
+  model.irq_status[9] = 1'b0;
+  write_register(PORT_ENABLE, 32'h0000_FFFF);
+  settle("one reservation left");
+  scoreboard.drop_ports = 8'h00;
+  check_register(PORT_BLOCK + 16 * 7 + 2, "RX_DROPS[7] after a frame with no cells free");
+  show_free_cells("after_release", 1024);
+
+  write_register(PORT_ENABLE, 32'h0000_00FF);
+  hold_cells(192);
+  show_free_cells("before_pair", 192);
+  start = $realtime + 1000.0;
+  send(6, make_frame(6, station(5), 1536, 1'b1, 10, 0), start);
+  send(7, make_frame(7, station(6), 1536, 1'b1, 10, 0), start + 1280.0);
+  wait_port_idle(6, 300);
+  wait_port_idle(7, 300);
+  show_free_cells("after_pair", 0);
+  write_register(PORT_ENABLE, 32'h0000_FFFF);
+  settle("two reservations left");
+  final_checks(8'hFF, 1'b1);
+endtask
+
+function int short_length(int port, int index);
+  return 65 + (port + 5 * index) % 16;
+endfunction
+
+// Frames of 65 to 80 bytes, so that the last cell holds 1 to 16 bytes and
+// its link entry comes 2 to 122 cycles after the entry of the cell before.
+// First all eight ports, aligned, at the shortest gap, to the next port. Then
+// ports 0 to 4 do the same to ports 4 to 7 and 0 while ports 5 to 7 send
+// three-byte fragments every 130 cycles and transmit ports 1 to 3 send
+// stored 1,000-byte frames, as in link_entry_storm.
+task run_last_cell_load();
+  kowhai_frame frame;
+  realtime start;
+
+  watchdog_ns = 6_000_000.0;
+  wait_sweep();
+  configure_stations();
+  scoreboard.clear_statistics();
+  for (int round = 0; round < 4; round++) begin
+    start = $realtime + 2000.0 + 20.0 * round;
+    for (int p = 0; p < 8; p++)
+      for (int i = 0; i < 32; i++) begin
+        frame = make_frame(p, station((p + 1) % 8), short_length(p + round, i), 1'b1, 10, 0);
+        frame.gap_dibits = 48;
+        send(p, frame, i == 0 ? start : 0.0);
+      end
+    settle($sformatf("short frames round %0d", round));
+  end
+
+  for (int round = 0; round < 4; round++) begin
+    write_register(PORT_ENABLE, 32'h0000_F1FF);
+    for (int p = 5; p < 8; p++)
+      send(p, make_frame(p, station(p - 4), 1000, 1'b1, 10, 0));
+    for (int p = 5; p < 8; p++)
+      wait_port_idle(p);
+    start = $realtime + 8000.0;
+    for (int p = 0; p < 5; p++)
+      for (int i = 0; i < 40; i++) begin
+        frame = make_frame(p, station((p + 4) % 8), short_length(p + round, i), 1'b1, 10, 0);
+        frame.gap_dibits = 48;
+        send(p, frame, i == 0 ? start : 0.0);
+      end
+    for (int p = 5; p < 8; p++)
+      for (int k = 0; k < 60; k++)
+        send(p, storm_fragment(p, 3, 65), k == 0 ? start : 0.0);
+    #(start - $realtime - 5000.0 + 160.0 * round);
+    write_register(PORT_ENABLE, 32'h0000_FFFF);
+    settle($sformatf("short frames with fragments round %0d", round));
+  end
+  final_checks(8'hFF, 1'b1);
+endtask
+
+// Every port, aligned: an empty fragment, then a 64-byte frame with a
+// three-byte preamble after a gap of 96 bits, so that its SFD comes 128 cycles
+// after the fragment's, then a second such frame at the same gap after the
+// first. The good frames must never be refused. Rounds 2 and 3 repeat it
+// while every transmit port reads a stored 400-byte frame from its lowest
+// queue, and the good frames wait in its highest. The stored frames hold 200
+// cells, so that eight reservations still fit and no start is refused for
+// lack of cells.
+task run_ending_gap();
+  kowhai_frame frame;
+  realtime start;
+  int repeats;
+
+  watchdog_ns = 6_000_000.0;
+  wait_sweep();
+  configure_stations();
+  scoreboard.clear_statistics();
+  for (int round = 0; round < 4; round++) begin
+    if (round >= 2) begin
+      write_register(PORT_ENABLE, 32'h0000_00FF);
+      for (int p = 0; p < 8; p++)
+        send(p, make_frame(p, station((p + 1) % 8), 400, 1'b1, 10, 0));
+      for (int p = 0; p < 8; p++)
+        wait_port_idle(p);
+      write_register(PORT_ENABLE, 32'h0000_FFFF);
+      wait_cycles(200 + 64 * (round - 2));
+    end
+    repeats = round >= 2 ? 1 : 12;
+    start = $realtime + 2000.0;
+    for (int p = 0; p < 8; p++)
+      for (int i = 0; i < repeats; i++) begin
+        frame = make_frame(p, station((p + 1) % 8), 64, 1'b1, 10, 0);
+        frame.truncate_at = 0;
+        frame.preamble_bytes = 3;
+        frame.gap_dibits = 48;
+        frame.build();
+        send(p, frame, i == 0 ? start : 0.0);
+        repeat (2) begin
+          frame = make_frame(p, station((p + 1) % 8), 64, 1'b1, 10, 6);
+          frame.preamble_bytes = 3;
+          frame.gap_dibits = 48;
+          send(p, frame);
+        end
+      end
+    settle($sformatf("ending gap round %0d", round));
+    check_register(IRQ_STATUS, $sformatf("IRQ_STATUS after ending gap round %0d", round));
+  end
+  final_checks(8'hFF, 1'b1);
+endtask

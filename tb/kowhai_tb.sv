@@ -573,6 +573,11 @@ module kowhai_tb;
       "storm_sweep": bench.run_storm_sweep();
       "reader_supply_storm": bench.run_reader_supply_storm();
       "link_entry_storm": bench.run_link_entry_storm();
+      "cutthrough_aligned": bench.run_cutthrough_aligned();
+      "cutthrough_loaded": bench.run_cutthrough_loaded();
+      "reservation_edge": bench.run_reservation_edge();
+      "last_cell_load": bench.run_last_cell_load();
+      "ending_gap": bench.run_ending_gap();
       default: scoreboard.error($sformatf("no run named %s", test_name));
     endcase
 
