@@ -50,10 +50,12 @@ detailed_placement
 
 # clock tree
 # IHP's cells allow a fanout of 8, which binds the tree as well, so leaf
-# clusters hold 8 sinks at most. A skew limit of 0 builds the tree without
-# skew on purpose: left free, the builder spent over a nanosecond of skew on
-# data paths. The trunk from the corner pad to the test clock controller gets
-# the wide rule on its upper levels.
+# clusters hold 8 sinks at most. The skew limit is bound well inside the
+# 0.6 ns allowed: left free, the builder spent over a nanosecond of skew on
+# data paths, and held at 0 it delayed every sink to match the fenced
+# transmit logic at the die edges, 0.27 ns over the insertion that a bound of
+# 0.3 ns gives (run 12). The trunk from the corner pad to the test clock
+# controller gets the wide rule on its upper levels.
 clock_tree_synthesis \
   -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size \

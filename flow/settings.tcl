@@ -211,7 +211,7 @@ set place_density 0.62
 set controller_region 60.0
 set tx_fence_ports {0 1 2 3 4 7}
 set tx_fence_depth 290.0
-set tx_fence_height 340.0
+set tx_fence_height 290.0
 
 set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 
@@ -281,7 +281,7 @@ set scan_enable_tree_buffer sg13g2_buf_8
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_max_skew 0
+set cts_max_skew 0.3
 set trim_percentile 0.99
 set trim_step 0.09
 set trim_rounds 6

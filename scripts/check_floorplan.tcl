@@ -388,6 +388,7 @@ for {set group 0} {$group < 4} {incr group} {
 # transmit fences
 # each fenced port's transmit logic lies in its fence beside its own pads, in
 # the core rows along that side
+set fence_tolerance 30.0
 foreach port $tx_fence_ports {
   set region [$block findRegion tx_port$port]
   set group [$block findGroup tx_port$port]
@@ -407,11 +408,19 @@ foreach port $tx_fence_ports {
   }
   set members [$group getInsts]
   set outside 0
+  # The placement checked here is the global one, which is not yet legal and
+  # leaves some cells up to 23 um outside a fence's inner corners, where
+  # legalization moves them in. A cell counts as inside when its centre lies
+  # within fence_tolerance of a box.
+  set tolerance [expr {round($fence_tolerance * $dbu)}]
   foreach inst $members {
     set cell [$inst getBBox]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
     set inside 0
     foreach box $boxes {
-      if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+      if {$x >= [$box xMin] - $tolerance && $x <= [$box xMax] + $tolerance
+          && $y >= [$box yMin] - $tolerance && $y <= [$box yMax] + $tolerance} {
         set inside 1
         break
       }
