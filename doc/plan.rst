@@ -188,14 +188,23 @@ writers' link entries (the next cell of a cell it has left, a frame's last
 cell, its reference count) and the frame readers' link reads take turns in one
 round robin of 16 requesters.
 
-A writer raises at most one allocation or frame end at a time. It raises its
-frame end only when no allocation of its own is pending and its last link
-entry is written, and the frame end returns the cell taken ahead. A frame
-refused at its start raises nothing more. A writer requests the link entry of
+A writer raises at most one allocation or frame end at a time. It takes its
+first cell, one cell ahead once the first is granted, and one more on
+entering each later cell while it holds fewer than 96, so a frame of 1,536
+bytes takes exactly the 96 cells reserved for it. It raises its frame end only
+when no allocation of its own is pending and its last link entry is written,
+and the frame end returns the cell taken ahead, unless that cell has become
+the empty trailer cell of a frame that ended inside its first cell. A frame
+that ends before its first cell is granted takes no cell ahead and writes no
+entry, and its frame end returns the first cell alone. A frame refused at its
+start raises nothing more. A writer requests the link entry of
 a cell from the cycle after it leaves the cell, whether or not a word of the
 next cell waits for its bank, because the bank write arbiter grants the left
 cell's last word by the edge that leaves it. The reference count goes ahead of
-a pending entry.
+a pending entry. The entry of a frame's last cell, which carries the byte
+count and the last and error flags, is loaded when the frame ends, and only
+once the pending entry is written, so it never replaces one. It has no
+deadline of its own and lengthens the frame end instead.
 
 A frame reader reads the first cell's link entry before the cell's words. It
 reads each later cell's entry, named by the entry before it, while it reads
@@ -207,7 +216,8 @@ the release of the last cell, which follows the cell's last word. A reader of
 a frame with several queues releases nothing until FINISH.
 
 Deadlines of a receive port. Cycle 0 is the cycle in which the SFD is taken,
-and the first cell request is raised in cycle 1. Byte k arrives in cycle 8k, so
+and the first cell request is raised in cycle 1. The kth byte after the SFD,
+counted from 1, is complete in cycle 8k, so
 word 0 is complete in cycle 32 and byte 5 overwrites lane 0 at the end of cycle
 40. The bank write arbiter serves a word within 8 cycles, and the writer asks
 for it in the cycle after the grant. The first cell must therefore be granted
@@ -218,7 +228,8 @@ one. After a first cell granted in cycle 32 that leaves 101 cycles, and 125
 for every later cell. A cell's link entry is requested in the cycle after the
 writer leaves the cell. It must be granted before the cycle in which the writer
 leaves the next cell, 128 cycles later, because that edge loads the next entry,
-so it has 126 cycles. A frame end has no deadline of the writer's own. A reader
+so it has 126 cycles. The deadline holds for a cell that a full cell follows,
+and the last cell's entry waits for it as above. A frame end has no deadline of the writer's own. A reader
 that sends the frame cut-through waits for it at the last cell.
 
 The reservation of 96 cells at the first cell (Interface, Buffer and queues)
@@ -243,18 +254,21 @@ its ports:
 #. reference count release of a frame reader
 
 A frame start less than 128 cycles after the port's last frame start that was
-not refused is refused at once, takes no turn and raises nothing more
-(Interface, Receive). One port's first cell operations are therefore at least
-105 cycles apart, since a first cell waits 23 cycles at most, and no window
+taken up (Interface, Receive), whether it then got its cells or was refused
+for lack of them, is refused at once, takes no turn and raises nothing more. So
+is a frame start while the port is still ending its last frame, which does not
+restart the interval. One port's first cell operations are therefore at least
+105 cycles apart, since a first cell operation starts within 23 cycles of its
+request, and no window
 below but the count release's holds two of them. A port's frame end follows
 its own first cell, so a port has at most two frame ends in such a window. A
 writer asks for a next cell when it enters a cell and once after its first
 cell, and it ends a frame only after its own allocation is granted, so a port
 has at most three next cell operations in any 128 cycles.
 
-A unicast reader asks for a full cell's release when it asks for the cell's
-last word, which its two-word buffer allows only once the transmitter has sent
-the cell's second word. Its full cells are therefore released at least 113
+A unicast reader asks for a full cell's release in the cycle after the cell's
+last word is granted, which its two-word buffer allows only once the
+transmitter has sent the cell's second word. Its full cells are therefore released at least 113
 cycles apart, and a transmit port has at most two single releases in any 97
 cycles (a full cell and a short last cell, or a first cell and an empty trailer
 cell) and three in any 225. A reader starts a frame only after the last release
@@ -334,11 +348,15 @@ time. A unicast reader's release of a full cell is granted at least 63 cycles
 before the next full cell's last word can be asked for, and the last cell's
 words do not wait for it, so the releases never hold up a word.
 
-These bounds do not cover the first cell of a frame, whose link read and first
-word have only the 64 cycles of the preamble, or a reader that sends a frame
-cut-through, which reads each cell's link entry only after the writer has left
-the cell and written it. Both rest on the runs (the storm sweep included), in
-which no reader ran short of data.
+Three needs are not derived from these bounds. The first cell of a stored
+frame has only the 64 cycles of the preamble for its link read and first word.
+A reader that sends a frame cut-through reads each cell's link entry only after
+the writer has left the cell and written it. A port's frame end must be done
+before the next standard frame's SFD, or that frame is refused as still
+ending. They rest on the runs of ``make link-checks`` that load them most
+(``cutthrough_aligned``, ``cutthrough_loaded``, ``reader_supply_storm``,
+``ending_gap`` and ``last_cell_load``) and on the storm sweep, in which no
+reader ran short of data and no standard frame was refused.
 
 Area and die size
 -----------------
