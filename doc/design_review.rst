@@ -10,12 +10,18 @@ which worked cases through the changed test section against the requirements
 alone, added DR-22 to DR-27. The review of the link memory service order of
 release 1.3, which worked the storm, the fragment race, the seven-port
 underrun, requests of one cycle, an empty free list and resets through the
-changed sections against the requirements alone, added DR-28 to DR-39.
+changed sections against the requirements alone, added DR-28 to DR-39. The
+review of the service order of release 1.4, which worked a writer's link entry
+and a unicast reader's supply at their worst, the storm at gaps of 0, 2 and 4
+dibits, an empty free list and a reset during the storm through the changed
+sections against the requirements alone, added DR-40 to DR-54. Each of its
+cases that concerns behaviour was then run on the RTL, and none showed a
+fault of the design, so its rows are faults of the text.
+
 Testbench runs are named by their plusarg (``test=NAME``). Every run named
-here passes on the RTL of the frozen design, and those of DR-28 to DR-39 on
-the RTL of the release 1.3 change (``eco/``), where the storm sweep is
-``make storm-sweep`` and the link service check ``make link-checks`` in the
-patched copy.
+here passes on the RTL of release 1.4. The storm sweep is ``make
+storm-sweep``, and the runs outside sign-off's twelve are made by ``make
+link-checks``, with the link service checker and the need checker bound.
 
 .. list-table::
    :header-rows: 1
@@ -316,16 +322,21 @@ patched copy.
        written. The link memory section says so.
      - Storm sweep, ``buffer`` run
    * - DR-36
-     - The bounds do not cover a writer's link entry (held behind the next
+     - The bounds did not cover a writer's link entry (held behind the next
        cell's word, 134 requested cycles can take 182 against 128) or a
        unicast reader's supply (release and link read up to 178 cycles
        against about 49). A load of eight aligned fragment ports and eight
        readers of stored frames comes within a few cycles of the reader's.
      - medium
-     - Not fixed in 1.3. The plan states both as unproved. The entry needs
-       the cell writer to request it without waiting for the next cell's
-       words, the reader needs its next link read before the release.
-     - Storm sweep, with unicast readers (not a proof)
+     - Fixed in 1.4. The cell writer requests the entry without waiting for
+       the next cell's words, the frame reader reads the next cell's entry
+       while it reads the current cell's words and releases a unicast
+       frame's cells in the background, and entries and link reads share one
+       round robin. The plan derives both (entry 100 of 126 cycles, link
+       read 89 of 124). On the 1.3 RTL neither need was missed, with least
+       margins of 104 and 5 cycles.
+     - ``link_entry_storm``, ``reader_supply_storm`` (need checker), storm
+       sweep
    * - DR-37
      - Reset during the storm: the text did not say when the holdoff starts
        after reset, and a receiver released inside a frame can take payload
@@ -353,3 +364,108 @@ patched copy.
      - Such a frame is counted one cycle after the report instead, through
        a two-bit count of late frames and their errors in the receive port.
      - Storm sweep (counters of every case)
+   * - DR-40
+     - A frame's last cell is left 2 to 122 cycles after the cell before it,
+       so the text's 126-cycle deadline for a link entry does not hold for
+       the entry of the cell before the last, and the text did not say
+       whether the last cell's entry can replace a pending one.
+     - medium
+     - Text. The last cell's entry is loaded only once the pending entry is
+       written (Plan, Link memory service), as the cell writer does, and
+       lengthens the frame end.
+     - ``last_cell_load`` (frames of 65 to 80 bytes under load)
+   * - DR-41
+     - A reader that sends a frame cut-through has no derived supply bound.
+       Eight aligned frames, each cut-through to another idle port, chain
+       the writers' entries and the readers' link reads.
+     - medium
+     - Text. The need is stated as resting on named runs, in which every
+       frame arrived whole with a supply margin of 14 cycles or more.
+     - ``cutthrough_aligned``, ``cutthrough_loaded``
+   * - DR-42
+     - The text read as 97 allocations for a frame of 1,536 bytes against
+       the reservation of 96.
+     - medium
+     - Text. A writer takes one cell ahead once the first is granted and one
+       on entering each later cell while it holds fewer than 96, which is
+       what the cell writer does.
+     - ``reservation_edge`` (free list at exactly 96 cells)
+   * - DR-43
+     - The first cell of a stored frame has only the 64 cycles of the
+       preamble for its link read and first word, against a read bound of
+       89.
+     - medium
+     - Text. Stated as resting on runs. A reader that starts a stored frame
+       reads its first entry as it starts the preamble.
+     - ``reader_supply_storm``, ``ending_gap``, ``cutthrough_loaded``
+   * - DR-44
+     - A port that is still ending a fragment when the next standard frame's
+       SFD comes refuses that frame, and no bound shows the frame end done in
+       time.
+     - medium
+     - Text. Stated as resting on runs. No standard frame was refused with
+       eight ports aligned at the 96-bit gap under load.
+     - ``ending_gap``
+   * - DR-45
+     - A frame that ends before its first cell is granted: the text did not
+       say whether it takes a cell ahead or writes an entry.
+     - medium
+     - Text. It takes no cell ahead and writes no entry, and its frame end
+       returns the first cell alone.
+     - ``fragment_race``, ``ending_gap``
+   * - DR-46
+     - The reviewed sections did not say what a reset does to frames being
+       received.
+     - medium
+     - Covered by Interface, Resets and Receive. Frames are taken only after
+       the sweep, and a frame that spans its end is ignored. A false SFD
+       inside a frame after a reset ends as an errored frame (DR-37).
+     - ``resets``
+   * - DR-47
+     - Release spacing was derived for requests and used for operations.
+     - low
+     - Not changed. The table's figures hold when counted as operations.
+     -
+   * - DR-48
+     - Two cycles were given for a unicast reader's release request.
+     - low
+     - Text. The cycle after the cell's last word is granted.
+     -
+   * - DR-49
+     - Byte numbering and wait counting differed between the plan and
+       Receive, and a first cell was said to wait 23 cycles against the
+       table's 25.
+     - low
+     - Text. Bytes after the SFD are counted from 1 in the plan's deadlines,
+       and a first cell operation starts within 23 cycles.
+     -
+   * - DR-50
+     - The holdoff rule did not say that a refusal for lack of cells restarts
+       it, and left out the still-ending refusal.
+     - low
+     - Text, as Receive states both.
+     - ``fragment_race``
+   * - DR-51
+     - A gap of 0 dibits, and a frame that goes on past 1,536 bytes, are not
+       decided by the text.
+     - low
+     - Not changed.
+     -
+   * - DR-52
+     - A stored errored frame "may" be dropped, which leaves the outcome
+       open.
+     - low
+     - Not changed.
+     -
+   * - DR-53
+     - The text did not say where the trailer cell of a frame of 16 bytes or
+       less comes from.
+     - low
+     - Text. The cell taken ahead becomes the trailer cell.
+     - ``fragment_race``
+   * - DR-54
+     - FINISH is not defined in the reviewed sections, and the bound of 191
+       on a count release is not derived term by term.
+     - low
+     - Not changed. A count release waited 26 cycles at most in every run.
+     - storm sweep
