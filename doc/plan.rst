@@ -415,6 +415,10 @@ Starting utilization is the area of standard cells and macros over the core
 area, measured on the netlist that enters global placement, after the flops
 have been swapped for scan flops and before the clock tree and repair.
 
+Release 1.4 adds 1,102 cells, most of them in the frame readers (DR-36), and
+its netlist of ``make synth`` counts 52,469 cells and 13,156 registers at its
+RTL freeze, and starts at 53.55% in the same outline.
+
 Outline. The die and core were sized once, on the netlist of the RTL freeze,
 and are frozen with it: a core of 2,232 by 2,233.98 um (4,650 sites, 591
 rows) in a 2,954 um square die, whose area of 8,726,116 um2 the sign-off limits
@@ -478,11 +482,24 @@ buffer back to the pads.
 - Between the link memory and the recovery row lies a free band of rows at the
   core centre. It holds the test clock controller, the registers and the queue
   logic.
-- The RMII registers of each port stand along its pad side. Placement draws
-  the rest of the receive logic toward the core centre and the transmit logic
-  east of it (in run 10 the flops of port 0's transmit side average 2,079 um
-  from the west edge of the die). The west and east pockets beside the macros
-  are 164 to 252 um wide.
+- The transmit logic of each west and east port is fenced in the core rows in
+  front of its own pads, 290 um along the side, centred on the port's pads,
+  and 290 um deep or up to the halo of the macro beside it. Each transmit
+  side reads the same hub, link and gate control buses as the other seven,
+  so without the fences wire length drew all eight into one cluster east of
+  the link memory (run 10). A transmit side holds about 2,100 cells and
+  53,500 um2, which its fence holds at 0.64 to 0.80 of its rows. A looser
+  fence spread the frame readers' gated registers and lengthened their clock
+  leaves (run 12).
+- The receive logic is left free. Each receive side has about 415 nets to the
+  arbiters at the centre (lookup, link controller, register map, time of
+  day), so it lies between its pads and those arbiters, and fenced at its
+  pads it did not route. The transmit logic of the north ports 5 and 6 is
+  free as well, since its nets could reach the hub only through the bank
+  row's 42 um channels.
+- The pockets beside the macros are 191 um wide beside the recovery table,
+  200 um beside the banks and 291 um beside the ways and the gate control
+  memory, in rows clear of the 20 um macro halo.
 
 From the south edge the rows stack as the forwarding ways (336 um), the lookup
 channel (160 um), the recovery row (336 um), the central band (about 340 um),
@@ -539,12 +556,17 @@ Metal5, with double width and spacing, runs north through the west pocket to
 the central band and east along it to the core centre, about 2.2 mm in all. The
 test clock controller there drives four clock gates, one per flop group, and
 each gate drives one subtree over its own group. The groups are given in the
-test section below. They are not regions of the die. Only the RMII registers
-stand at their pads, while placement draws the rest of each port's receive
-logic toward the core centre and its transmit logic east of the centre, so
-every group spreads over most of the core (``doc/images/groups.png``, made by
-``make group-map``, shows g0 red, g1 blue, g2 green and g3 orange). Each subtree therefore spans the core, and its insertion
-is set by the pad registers nearest the corners. The SPI shift
+test section below. They are not regions of the die. The transmit logic of
+the west and east ports stands at its pads and the receive logic between the
+pads and the centre, so every group spreads over most of the core
+(``doc/images/groups.png``, made by ``make group-map``, shows g0 red, g1 blue,
+g2 green and g3 orange). Each subtree therefore spans the core, and its
+insertion is set by the fenced transmit logic nearest the corners. The tree
+is built with a skew bound of 0.3 ns. Held to no skew, the builder delayed
+every sink to match that logic and took the insertion over its cap. Trim
+buffers then raise early branches below the group gates to the 99th
+percentile of the sinks, and the test clock controller's own registers,
+which hang on the trunk, are trimmed at their own pins. The SPI shift
 logic runs on the inverted ``spi_sclk`` in func mode and on g2's clock in test
 mode, through a clock mux.
 
@@ -553,6 +575,7 @@ Insertion and skew. Insertion is capped at 3.5 ns from the pad and skew at
 corner is 0.2 ns in the pad, 1.0 ns in the buffered trunk, 0.35 ns in the
 group gate and 1.3 ns in a subtree of about 2,700 sinks, 2.85 ns in all. This
 leaves 0.65 ns, which the trunk must not spend on detours around the macros.
+With the fenced transmit logic the own clock check reads 3.293 ns (run 12).
 The four gates stand together at the centre, so the subtrees start at one
 point and skew between groups comes from the subtrees alone.
 
