@@ -76,7 +76,12 @@ endef
 ECO_UNIT ?= u_core.u_cell_buffer.u_link_controller.
 ECO_TOUCH ?=
 ECO_PATCH_LIBS := $(STDCELL_SLOW_LIB) $(IO_SLOW_LIB)
-ECO_PATCH_FLAGS := --unit $(ECO_UNIT) $(addprefix --touch ,$(ECO_TOUCH)) --threads 4 --time-limit 3 --largest-proof 20000
+# An undecided proof counts as a difference and copies the endpoint's cone,
+# so the limit is set well above the 3 s at which 108 equal cones of the link
+# memory's address paths were left undecided.
+ECO_PROOF_SECONDS ?= 60
+ECO_PATCH_FLAGS := --unit $(ECO_UNIT) $(addprefix --touch ,$(ECO_TOUCH)) --threads 4 --time-limit $(ECO_PROOF_SECONDS) \
+  --largest-proof 20000
 eco_patch_inputs := $(ECO_NETLIST) $(FINAL)/$(TOP).v $(FINAL)/$(TOP).def scripts/eco_patch.py $(ECO_PATCH_LIBS)
 eco_patch_settings := $(ECO_PATCH_FLAGS)
 
