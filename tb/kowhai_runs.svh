@@ -2177,3 +2177,59 @@ task run_ending_gap();
   end
   final_checks(8'hFF, 1'b1);
 endtask
+
+// Port 3 sends a 65-byte frame, whose last cell holds one byte, cut-through
+// to the seven other ports. The other receive ports end frames of 129 bytes,
+// one byte into their last cell, around the frame's end, each followed by an
+// eight-byte fragment, so that their next cells, frame ends, first cells and
+// cells taken ahead come together with the seven readers' count releases.
+// Each round moves the other ports' frame ends by four cycles against port
+// 3's. Transmit port 3 sends the long frames stored, with its single
+// releases among them.
+task run_count_release_load();
+  kowhai_frame frame;
+  bit [47:0] group = {8'h03, 8'h4B, 8'h45, 24'h00_0077};
+  int first_offset = -120;
+  int last_offset = 120;
+  int offset_step = 4;
+  int long_length = 129;
+  int multicast_length = 65;
+  int fragment_gap = 16;
+  realtime start;
+  realtime frame_end;
+
+  void'($value$plusargs("count_first=%d", first_offset));
+  void'($value$plusargs("count_last=%d", last_offset));
+  void'($value$plusargs("count_step=%d", offset_step));
+  void'($value$plusargs("count_long=%d", long_length));
+  void'($value$plusargs("count_multicast=%d", multicast_length));
+  void'($value$plusargs("count_gap=%d", fragment_gap));
+  watchdog_ns = 20_000_000.0;
+  wait_sweep();
+  configure_stations();
+  add_entry(group, 0, 8'b1111_0111);
+  scoreboard.clear_statistics();
+  for (int offset = first_offset; offset <= last_offset; offset += offset_step) begin
+    // start late enough that no long frame is due before now, or the phys
+    // would send them at once and every round would share one offset
+    start = $realtime + 3000.0 + (long_length - multicast_length) * 80.0 + 10.0 * (offset < 0 ? -offset : 0);
+    send(3, make_frame(3, group, multicast_length, 1'b0, 1, 0), start);
+    frame_end = start + (8 + multicast_length) * 80.0 + 10.0 * offset;
+    for (int p = 0; p < 8; p++) begin
+      if (p == 3)
+        continue;
+      // tagged, so that the seven frames share queues 0 and 1 and neither
+      // holds more than its four slots
+      frame = make_frame(p, station(3), long_length, 1'b1, 1, p % 4);
+      send(p, frame, frame_end - (8 + long_length) * 80.0);
+      frame = make_frame(p, station(3), 64, 1'b0);
+      frame.gap_dibits = fragment_gap;
+      frame.truncate_at = 8;
+      frame.preamble_bytes = 0;
+      frame.build();
+      send(p, frame);
+    end
+    drain();
+  end
+  final_checks(8'hFF, 1'b1);
+endtask

@@ -578,6 +578,7 @@ module kowhai_tb;
       "reservation_edge": bench.run_reservation_edge();
       "last_cell_load": bench.run_last_cell_load();
       "ending_gap": bench.run_ending_gap();
+      "count_release_load": bench.run_count_release_load();
       default: scoreboard.error($sformatf("no run named %s", test_name));
     endcase
 
