@@ -89,14 +89,14 @@ release-checks:
 # margins of a writer's link entry and a unicast reader's supply, in every run
 # of the bench and in the runs that load the link memory most: the two needs,
 # aligned cut-through frames, the last reserved cell, short last cells and
-# frame ends before a standard gap. Sign-off counts the checkers' binds as
+# frame ends before a standard gap, and count releases under load. Sign-off counts the checkers' binds as
 # reaching inside the design, and takes twelve runs at most, so these runs
 # are made here
 .PHONY: link-checks
 LINK_BUILD ?= $(SIM_BUILD)/link
 LINK_RTL ?= $(SIM_CHIP_RTL)
 LINK_LOAD_RUNS := link_entry_storm reader_supply_storm cutthrough_aligned cutthrough_loaded reservation_edge last_cell_load \
-  ending_gap
+  ending_gap count_release_load
 LINK_RUNS ?= $(shell python3 -c 'import json; print(*(word.split("=", 1)[1] for word in json.load(open("design.json"))["bench"]["plusargs"]))') \
   $(LINK_LOAD_RUNS)
 
