@@ -76,20 +76,29 @@ endef
 ECO_UNIT ?= u_core.u_cell_buffer.u_link_controller.
 ECO_TOUCH ?=
 ECO_PATCH_LIBS := $(STDCELL_SLOW_LIB) $(IO_SLOW_LIB)
-# An undecided proof counts as a difference and copies the endpoint's cone,
-# so the limit is set well above the 3 s at which 108 equal cones of the link
-# memory's address paths were left undecided.
+# An undecided proof counts as a difference and copies the endpoint's cone.
+# The cones of the link memory's address paths are hard to prove: against the
+# unchanged 1.4 netlist, 108 were left undecided at 3 s and 64 at 60 s.
 ECO_PROOF_SECONDS ?= 60
 ECO_PATCH_FLAGS := --unit $(ECO_UNIT) $(addprefix --touch ,$(ECO_TOUCH)) --threads 4 --time-limit $(ECO_PROOF_SECONDS) \
   --largest-proof 20000
-eco_patch_inputs := $(ECO_NETLIST) $(FINAL)/$(TOP).v $(FINAL)/$(TOP).def scripts/eco_patch.py $(ECO_PATCH_LIBS)
+eco_patch_inputs := $(ECO_NETLIST) $(SYNTH_NETLIST) $(FINAL)/$(TOP).v $(FINAL)/$(TOP).def scripts/eco_patch.py $(ECO_PATCH_LIBS)
 eco_patch_settings := $(ECO_PATCH_FLAGS)
 
+# A new netlist equal to the one from which the routed design was built, and
+# to whose RTL sign-off proved it equal, changes no endpoint, so it gets an
+# empty patch without proofs.
 $(ECO_PATCH): $(ECO_STAMPS)/patch.sha256
 	@rm -rf $(@D)/proofs && mkdir -p $(@D)
-	python3 scripts/eco_patch.py --routed $(FINAL)/$(TOP).v --new $(ECO_NETLIST) $(addprefix --lib ,$(ECO_PATCH_LIBS)) \
-	  --placement $(FINAL)/$(TOP).def $(ECO_PATCH_FLAGS) --work $(@D)/proofs --patch $@ --report $(@D)/patch.rpt \
-	  > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
+	@if cmp -s $(ECO_NETLIST) $(SYNTH_NETLIST); then \
+	  : > $@; \
+	  echo 'endpoints unlike the new netlist: none, since it equals the synthesis netlist of the routed design' > $(@D)/patch.rpt; \
+	  cat $(@D)/patch.rpt; \
+	else \
+	  python3 scripts/eco_patch.py --routed $(FINAL)/$(TOP).v --new $(ECO_NETLIST) $(addprefix --lib ,$(ECO_PATCH_LIBS)) \
+	    --placement $(FINAL)/$(TOP).def $(ECO_PATCH_FLAGS) --work $(@D)/proofs --patch $@ --report $(@D)/patch.rpt \
+	    > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }; \
+	fi
 
 eco_13_eco_netlist_inputs := $(ECO_BASE) $(ECO_PATCH) flow/eco_netlist.tcl flow/eco_common.tcl $(FLOW_COMMON)
 $(ECO_PNR)/13_eco_netlist.odb: $(ECO_STAMPS)/13_eco_netlist.sha256
