@@ -88,10 +88,10 @@ release-checks:
 # wait bounds and the frame start holdoff at the link controller, and the
 # margins of a writer's link entry and a unicast reader's supply, in every run
 # of the bench and in the runs that load the link memory most: the two needs,
-# aligned cut-through frames, the last reserved cell, short last cells and
-# frame ends before a standard gap, and count releases under load. Sign-off counts the checkers' binds as
-# reaching inside the design, and takes twelve runs at most, so these runs
-# are made here
+# aligned cut-through frames, the last reserved cell, short last cells, frame
+# ends before a standard gap and count releases under load. Sign-off counts
+# the checkers' binds as reaching inside the design, and takes twelve runs at
+# most, so these runs are made here
 .PHONY: link-checks
 LINK_BUILD ?= $(SIM_BUILD)/link
 LINK_RTL ?= $(SIM_CHIP_RTL)
