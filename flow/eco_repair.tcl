@@ -43,11 +43,24 @@ set eco_hold_margin 0.05
 # Sign-off's extraction read the copied cones up to 0.47 ns slower than this
 # one after the first ECO layout, so setup is repaired with that much in hand.
 set eco_setup_margin 0.5
+# Repair serves the ECO's cells and the paths through them. Without any, it
+# would only pad hold ends of the routed design, which its own flow judged,
+# so an ECO that changed no cell keeps the routed design as it is.
+set eco_cells 0
+foreach inst [$block getInsts] {
+  if {[odb::dbIntProperty_find $inst eco_cell] ne "NULL"} {
+    incr eco_cells
+  }
+}
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
-set_mode shift
-repair_design -slew_margin $final_slew_margin -cap_margin $final_cap_margin
-set_mode func
+if {$eco_cells > 0} {
+  repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+  set_mode shift
+  repair_design -slew_margin $final_slew_margin -cap_margin $final_cap_margin
+  set_mode func
+} else {
+  puts "eco_repair: no cell of the ECO, no repair"
+}
 
 # SRAM inputs above their slew limit less the margin get a buffer beside them
 set sram_input_slew_limit 0.595
