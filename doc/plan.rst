@@ -325,10 +325,12 @@ a transmit port uses the link memory at most three times in it.
        each (24), three memory cycles of each transmit port (24)
 
 Waits are counted from the first cycle of a request to its grant, and for a
-plain access only the cycles in which it is requested. A checker bound to the
-link controller holds every request to its bound, and the holdoff to its rule,
-in every run of the testbench (``make link-checks``, since sign-off's runs take
-no module bound into the design). Whatever the other ports receive, both
+plain access only the cycles in which it is requested. Assertions in the link
+controller's source hold every request's longest unbroken wait to its bound,
+and the holdoff to its rule, in every run, sign-off's included. A checker bound
+to the link controller also counts a plain access's waits over dropped
+requests, in every run of ``make link-checks``, since sign-off's runs take no
+module bound into the design. Whatever the other ports receive, both
 allocation deadlines hold with 6 and 25 cycles to spare, and the link entry's
 with 26.
 

@@ -2,7 +2,73 @@ Releases
 ========
 
 Each release of ``kowhai_chip`` is named by its commit and judged by one
-``make signoff`` run in a clean checkout. Release 1.3 is the current one.
+``make signoff`` run in a clean checkout. Release 1.4 is the current one.
+
+Release 1.4
+-----------
+
+Release 1.4 takes the 1.3 change into ``rtl/``, fixes the two needs of the
+link memory that 1.3 left resting on the runs, and is laid out afresh with the
+transmit logic of the west and east ports at their pads. ``eco/`` holds no
+patch, and the 1.3 ECO configuration has left make and CI. The layout is run
+12 (``runs/12_release_14.rst``).
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+- A cell writer requests a cell's link entry without waiting for the next
+  cell's words, and a frame reader reads the next cell's link entry while it
+  reads the current cell's words and gives back a unicast frame's cells in
+  the background. Entries and link reads share one round robin. The plan
+  derives both needs (a writer's entry 100 requested cycles against 126, a
+  reader's link read 89 against 124), where 1.3 left them unproved (DR-36).
+  Nothing changes at the pins.
+- The link controller's source holds its wait bounds and the frame start
+  holdoff as assertions, which sign-off's bench runs take.
+- The transmit logic of ports 0, 1, 2, 3, 4 and 7 is fenced in the core rows
+  in front of its own pads. It lay east of the core centre for every port in
+  1.2 and 1.3. The clock tree is built with a skew bound of 0.3 ns, and clock
+  trims no longer land on the trunk. Setup is repaired with 0.3 ns in hand at
+  global route and on the routed wires.
+- The plan states the cells a writer takes, the last cell's entry, the
+  holdoff and still-ending refusals and the needs that rest on named runs,
+  from the review of the changed sections (DR-40 to DR-54).
+
+The bench gained seven runs outside sign-off's twelve, made by ``make
+link-checks``: two that load a writer's link entry and a unicast reader's
+supply as far as the inputs allow, and five for the review's cases. A need
+checker reports each need's least margin. On the 1.3 RTL neither need was
+missed (least margins 104 and 5 cycles), and on 1.4 they are 101 and 23.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL of release 1.4 is frozen at commit ff5a7f9. A later RTL change needs a
+failing test or report as its reason.
+
+Rebuilding release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 stays named by its commit, e0b623c. A checkout of that commit
+holds the 1.2 RTL in ``rtl/`` and the change as ``eco/kowhai-1.3.patch``.
+There ``make`` rebuilds the 1.2 layout, ``make eco-layout`` the 1.3 ECO
+layout on it, and ``make eco-signoff`` judges the change with its own
+configuration, ``signoff/kowhai_chip_eco.toml``.
+
+Next ECO
+~~~~~~~~
+
+An ECO of 1.4 starts from the routed database of the main flow. The RTL,
+bench and specification changes go into ``eco/`` as a patch, which make
+applies to a copy of the checkout. ``make eco-layout ECO_UNIT=... ECO_TOUCH=...``
+then synthesizes the copy, patches the routed netlist (endpoints whose cones
+reach the changed unit's registers are proved, the rest judged by their
+signatures) and places, routes and repairs the new cells with every other
+cell locked. The change needs its own sign-off configuration with the same
+locked limits, a ``[frozen]`` table on the main DEF and its own goals, as
+release 1.3 had. With no patch, ``make eco-layout`` on the 1.4 database
+finds the new netlist equal to the synthesis netlist of the routed design,
+gives it an empty patch, and adds, removes, resizes and moves no cell.
 
 Release 1.3
 -----------

@@ -116,3 +116,12 @@ area without fill.
      - 0 (kit deck)
      - 1.450 mm2, 51,340 cells after synthesis
      - :doc:`11_storm_eco`
+   * - 12
+     - release 1.4, laid out afresh with the transmit fences, release run in a clean checkout SIGNOFF PASS
+     - +0.633
+     - 0
+     - +0.095
+     - 19 edges at global route, 0 router violations
+     - 0 (kit deck; extra rules in their own run)
+     - 1.458 mm2, 52,469 cells after synthesis
+     - :doc:`12_release_14`
