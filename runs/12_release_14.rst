@@ -45,7 +45,16 @@ keep the worst.
 Neither need was missed on the 1.3 RTL. The supply margin of 5 cycles came from
 a release that waited behind eight first cells and seven other releases, and a
 link read that then waited behind seven link reads and six writers' next cells,
-entries and frame ends. Both checks were seen to fail with their deadlines
+entries and frame ends, the most that the holdoff and the round robins allow
+in that window, and the first word read then met no bank wait. A second frame
+end per port only put an idle cycle into the busy period, since the
+still-ending rule holds it before that port's own first cell (a margin of 7).
+Bank writes during the first word read were not reached. The entry's margin
+stays far off: at its worst the entry was granted 22 cycles after the writer
+left the cell, and a miss needs the free list and the other writers' entries to
+fill about 95 of the 126 cycles, about twice the rate at which ports and
+readers can raise that work. Both are searches over loads, not proofs. Both
+checks were seen to fail with their deadlines
 moved earlier (``+need_entry_early=110`` gives a margin of -6,
 ``+need_supply_early=10`` one of -5).
 
