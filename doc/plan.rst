@@ -882,18 +882,157 @@ synchronizer in test mode, so capture can test the reset tree.
 Power
 -----
 
-The port datapaths idle most of the time even at line rate. A dibit arrives
-every second core cycle and a byte every eighth, so most registers of the
-receive and transmit sides need to load in one cycle of eight. Their clocks are
-gated whenever they need not load, from a single register group up to a whole
-idle port. This follows the clock gating of blocks that need not operate in "A
-Design of Low-Power 8-bit Microcontroller" (section II.4) and the gated clocks
-of pipeline registers in "Power-Minimized Embedded Core Generation from MDL"
-(section 3.3). The operands of idle units are held by load-enabled registers,
-as in section 3.2.1 of the latter, so the CRC tree, the hash and the gate time
-compares see no spurious toggles. These are the CRC input register, which
-loads on a new dibit, the hash operands, which load at a lookup grant, and the
-compare operands of the gate lists, which load when an entry changes.
+The core draws most of its power in its clocks. At full line rate on all
+eight ports, sign-off's power check of the routed layout of release 1.4 (run
+12, slow corner) gives 79.43 mW, of which 39.62 mW are the pads and 39.81 mW
+the core. The clock network takes 16.27 mW and the flops 20.57 mW, against
+2.41 mW of logic and 0.57 mW of SRAM accesses. A scan flop whose clock runs
+every cycle draws about 3.4 uW in its clock pin alone, whatever its data
+does, and 5,953 of run 12's 13,156 flops (45%) drew over 2.5 uW, the mark of
+a clock that runs every cycle.
+
+Measures
+~~~~~~~~
+
+The measures of release 1.5 follow from that split. Logic and memory accesses
+together take under a tenth of the core, so the clocks of registers that load
+rarely are gated, and the memories are held idle in shift.
+
+- Register groups that load in a minority of cycles at line rate get a clock
+  gate of their own (the kit's latch-based gate behind ``kowhai_clock_gate``,
+  with the core scan enable as test enable), as in "A Design of Low-Power
+  8-bit Microcontroller" (section II.4) and for pipeline registers in
+  "Power-Minimized Embedded Core Generation from MDL" (section 3.3). The
+  enable of each gate is the union of the load conditions of its registers,
+  so a register loads in exactly the cycles of release 1.4, and the hold
+  multiplexer goes where the enable equals the load condition.
+- The read data register of every memory wrapper loads only in the cycle
+  after a read, so it is gated by the wrapper's read flag.
+- Every memory wrapper holds the macro's enable, read and write pins low while
+  the core scan enable is high (see Memories in shift below).
+- Memory enables were reviewed for accesses whose data is never used, as in
+  section II.2 of the former document. Every read's data is used and every
+  write is qualified by its grant, so no enable changes.
+- The operands of the CRC tree, the hash and the gate time compares are
+  already held by load-enabled registers (section 3.2.1 of the latter). No
+  other logic cone draws enough to pay for more.
+
+Prediction. A flop behind a gate that is closed saves its clock pin (3.4 uW)
+and about half of its share of the clock tree (1.2 uW a sink in run 12, of
+which the leaf buffers and wires behind the gate stop), so about 4 uW at full
+closure. A gate costs about 1.1 uW, since its own clock pin runs every cycle.
+A group of n flops whose gate is open a share d of the cycles therefore saves
+n x 4 uW x (1 - d) - 1.1 uW. The duty d of each enable was derived from the
+line rate and the frame mix of the power workload (a byte in 8 cycles, a dibit
+in 2, a cell of 16 bytes in 128, one lookup per frame of 5,408 cycles on
+average) before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 10 18 18
+
+   * - Measure
+     - Gates
+     - Flops
+     - Duty
+     - Predicted
+   * - receive side: CRC, parser bytes and header, receiver byte, cell writer
+       cells and positions, lookup result (eight copies)
+     - 64
+     - 1,544
+     - 0.001 to 0.49
+     - 5.26 mW
+   * - transmit side: queue pointers and levels, finish, frame reader cells
+       and reads, transmitter byte and count (eight copies)
+     - 48
+     - 1,416
+     - 0.004 to 0.12
+     - 5.38 mW
+   * - memory read data registers
+     - 9
+     - 368
+     - 0 to 0.13
+     - 1.40 mW
+   * - lookup stages, recovery access and rollback, cell buffer holdoff,
+       free list, admission and arbiters, gate list state
+     - 29
+     - 1,024
+     - 0 to 0.35
+     - 3.93 mW
+   * - register counters and status, SPI request and response, MDIO frame and
+       slots, seconds and millisecond counts
+     - 17
+     - 779
+     - 0 to 0.02
+     - 3.07 mW
+   * - total
+     - 167
+     - 5,131
+     -
+     - 19.0 mW
+
+The prediction rests on full closure costing 4 uW a flop. The gate list state saves its share
+only while no port runs a gate list, as in the power workload, and the
+counters, SPI and MDIO save theirs only while those interfaces idle.
+
+Clock gates and resets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every register behind a functional gate has the asynchronous reset of its
+domain, so ``rst_n`` clears it whether its gate is open or not. Three cases
+need care, and each holds as follows.
+
+- A register with a synchronous clear behind a gate. No register of the core
+  has a synchronous reset, but some load a constant on an event (a one-cycle
+  pulse such as the parser's ``tags_valid`` that clears itself, a count that
+  restarts at a frame start). Such a load is a load like any other, so its
+  condition is a term of the gate's enable, and the gate is open in the cycle
+  of the clear.
+- A gate enable that depends on state that a reset clears. During the reset
+  every register holds its reset value, so every enable is a function of
+  those values and of the inputs, which the reset holds still. The gates of
+  the register map, the SPI slave, the MDIO master and the time of day also
+  open while the core reset is asserted, so that a simulator that sees no
+  edge of ``rst_n`` at time zero still clears their flops.
+- The first cycle after a reset. The 200 ns minimum of ``rst_n`` spans 20 core
+  cycles, so the latch of every gate has seen its clock low and holds the
+  enable of the reset state when the synchronized reset is released. The
+  first edge after the release then passes exactly where a register of
+  release 1.4 would load. The SPI domain has no functional gate, so its reset
+  by ``spi_cs_n`` meets no gate.
+
+The testbench's ``resets`` run applies each reset alone, in mid-traffic, and
+makes an access in the first cycle after each one, and it passes unchanged on
+the release 1.5 RTL and netlists. ``make base-equivalence`` proves the placed
+netlist equal to the RTL of release 1.4 in functional mode from a reset
+onward, with each library clock gate taken as the enable of its registers.
+
+Memories in shift
+~~~~~~~~~~~~~~~~~
+
+The nine SRAMs are clocked by the g3 group clock, and their enables come from
+scan flops, so in release 1.4 every shift cycle read or wrote them at random.
+The kit's Liberty charges 36 to 49 pJ for an access of a 1024x32 macro and
+nothing for an idle clock edge, so the slot that follows the g3 pulse took
+38.1% of each shift cycle's energy (585 pJ against 306 to 335 pJ for g0 to g2,
+run 12). Each wrapper now holds its macro's enable, read and write pins low
+while the core scan enable is high. Capture and functional mode, where the scan
+enable is low, access the memories as before.
+
+Nothing is written in shift, so the memories keep through a whole load and
+unload what functional mode or the last capture left. The macros' outputs hold
+their last read data through shift, so the read data registers see no toggles
+from the memories. A capture pulse reads and writes the memories as the
+scan-loaded enables and addresses ask, so a pattern that observes a memory
+read sees the word that the memory held before the load, which the tester's
+patterns must take from the memory's known contents or treat as unknown. The
+scan shift simulation fails if a macro's enable, read or write pin is high or
+rises in any shift cycle.
+
+The prediction for shift removes about 260 pJ of the g3 slot, the memory
+accesses of run 12 (nine macros at the random enable rate), so the four slots
+should each take 25% within a point, and the shift power should fall by about
+a sixth.
 
 Supply. Five core VDD and five core VSS pads feed a core ring on TopMetal1 and
 TopMetal2. A mesh of TopMetal1 straps (vertical) and TopMetal2 straps
