@@ -3,6 +3,7 @@ module bank_arbiter
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_enable,
   // receive side word writes
   input  logic [NUM_PORTS-1:0] write_req,
   input  logic [NUM_PORTS-1:0][1:0] write_bank,
@@ -40,6 +41,7 @@ module bank_arbiter
   round_robin_arbiter #(.WIDTH(NUM_PORTS)) u_write_arbiter (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_enable(scan_enable),
     .request(write_req),
     .advance(1'b1),
     .grant(write_grant)
@@ -76,6 +78,7 @@ module bank_arbiter
   round_robin_arbiter #(.WIDTH(NUM_PORTS)) u_read_arbiter (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_enable(scan_enable),
     .request(read_eligible),
     .advance(1'b1),
     .grant(read_grant)

@@ -3,6 +3,7 @@ module cell_buffer
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_enable,
   // receive side cell allocation
   input  logic [NUM_PORTS-1:0] alloc_req,
   input  logic [NUM_PORTS-1:0] alloc_first,
@@ -88,6 +89,7 @@ module cell_buffer
   bank_arbiter u_bank_arbiter (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_enable(scan_enable),
     .write_req(bank_write_req),
     .write_bank(bank_write_bank),
     .write_cell(bank_write_cell),
@@ -107,6 +109,7 @@ module cell_buffer
 
   kowhai_sram_1024x32 u_buf_bank0 (
     .clk(clk),
+    .scan_enable(scan_enable),
     .enable(bank_enable[0]),
     .write(bank_write[0]),
     .addr(bank_address[0]),
@@ -117,6 +120,7 @@ module cell_buffer
 
   kowhai_sram_1024x32 u_buf_bank1 (
     .clk(clk),
+    .scan_enable(scan_enable),
     .enable(bank_enable[1]),
     .write(bank_write[1]),
     .addr(bank_address[1]),
@@ -127,6 +131,7 @@ module cell_buffer
 
   kowhai_sram_1024x32 u_buf_bank2 (
     .clk(clk),
+    .scan_enable(scan_enable),
     .enable(bank_enable[2]),
     .write(bank_write[2]),
     .addr(bank_address[2]),
@@ -137,6 +142,7 @@ module cell_buffer
 
   kowhai_sram_1024x32 u_buf_bank3 (
     .clk(clk),
+    .scan_enable(scan_enable),
     .enable(bank_enable[3]),
     .write(bank_write[3]),
     .addr(bank_address[3]),
@@ -148,6 +154,7 @@ module cell_buffer
   link_controller u_link_controller (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_enable(scan_enable),
     .alloc_req(alloc_req),
     .alloc_first(alloc_first),
     .alloc_grant(alloc_grant),
@@ -197,6 +204,7 @@ module cell_buffer
 
   kowhai_sram_1024x16 u_cell_link (
     .clk(clk),
+    .scan_enable(scan_enable),
     .enable(link_enable),
     .write(link_write),
     .addr(link_address),
@@ -208,6 +216,7 @@ module cell_buffer
   admission u_admission (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_enable(scan_enable),
     .reserve(reserve),
     .pop(pop),
     .push(push),

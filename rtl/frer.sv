@@ -1,6 +1,7 @@
 module frer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_enable,
 
   input  logic             lookup_valid,
   input  logic [8:0]       lookup_handle,
@@ -40,6 +41,8 @@ module frer (
 
   logic        sweeping;
   logic [8:0]  sweep_index;
+  logic        sweep_clk;
+  logic        access_clk;
 
   logic [11:0] now;
   logic [11:0] young_low;
@@ -101,6 +104,7 @@ module frer (
 
   kowhai_sram_512x64 u_frer_table (
     .clk(clk),
+    .scan_enable(scan_enable),
     .enable(ram_enable),
     .write(ram_write),
     .addr(ram_addr),
@@ -110,11 +114,18 @@ module frer (
   );
 
   // initialization sweep
-  always_ff @(posedge clk or negedge rst_n) begin
+  kowhai_clock_gate u_sweep_gate (
+    .clk(clk),
+    .enable(sweeping),
+    .test_enable(scan_enable),
+    .gated_clk(sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweeping <= 1'b1;
       sweep_index <= 9'd0;
-    end else if (sweeping) begin
+    end else begin
       sweep_index <= sweep_index + 9'd1;
       if (sweep_index == 9'd511) begin
         sweeping <= 1'b0;
@@ -164,9 +175,45 @@ module frer (
     end
   end
 
-  // the grant goes out registered, while the port still holds its request for
-  // that cycle, which the access in progress keeps from starting again
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_turn <= 1'b0;
+      undo_turn <= 1'b0;
+      scan_timer <= 7'd0;
+      scan_due <= 1'b0;
+    end else begin
+      if (start_table || start_undo) begin
+        lookup_turn <= 1'b1;
+        undo_turn <= start_table;
+      end else if (lookup_granted) begin
+        lookup_turn <= 1'b0;
+      end
+      // one visit every 128 cycles brings each entry round in 65,536 cycles,
+      // well inside the 100,000 cycles of one step of the ms stamp
+      scan_timer <= scan_timer + 7'd1;
+      if (scan_timer == 7'd127) begin
+        scan_due <= 1'b1;
+      end else if (start_scan) begin
+        scan_due <= 1'b0;
+      end
+    end
+  end
+
+  // Access registers load from the start of an access to its write-back
+  // ("Power-Minimized Embedded Core Generation from MDL", section 3.3). Every
+  // start needs a lookup, a waiting table access, an undo or a due scan, and
+  // the reads and write-backs after it keep the gate open.
+  kowhai_clock_gate u_access_gate (
+    .clk(clk),
+    .enable(lookup_valid | table_pending | undo_any | scan_due | reading_busy | writing_busy),
+    .test_enable(scan_enable),
+    .gated_clk(access_clk)
+  );
+
+  // The grant goes out registered, while the port still holds its request for
+  // that cycle, which the access in progress keeps from starting again. The
+  // clear in the next cycle relies on reading_undo holding the gate open.
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       undo_grant <= 8'd0;
     end else begin
@@ -177,31 +224,13 @@ module frer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
-      lookup_turn <= 1'b0;
-      undo_turn <= 1'b0;
       undo_pointer <= 3'd0;
       scan_index <= 9'd0;
-      scan_timer <= 7'd0;
-      scan_due <= 1'b0;
     end else begin
-      if (start_table || start_undo) begin
-        lookup_turn <= 1'b1;
-        undo_turn <= start_table;
-      end else if (lookup_granted) begin
-        lookup_turn <= 1'b0;
-      end
       if (start_undo) begin
         undo_pointer <= undo_index + 3'd1;
-      end
-      // one visit every 128 cycles brings each entry round in 65,536 cycles,
-      // well inside the 100,000 cycles of one step of the ms stamp
-      scan_timer <= scan_timer + 7'd1;
-      if (scan_timer == 7'd127) begin
-        scan_due <= 1'b1;
-      end else if (start_scan) begin
-        scan_due <= 1'b0;
       end
       if (start_scan) begin
         scan_index <= scan_index + 9'd1;
@@ -246,7 +275,7 @@ module frer (
 
   // access pipeline, with one set of request registers for the read, the
   // registered DOUT and the write-back because accesses are serial
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       reading_lookup <= 1'b0;
       reading_undo <= 1'b0;
@@ -268,7 +297,7 @@ module frer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_handle <= 9'd0;
       access_tag <= 2'd0;
@@ -293,7 +322,7 @@ module frer (
   end
 
   // rollback match of the registered request, ready for the write-back
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_rollback_hit <= 1'b0;
       access_rollback_slot <= 2'd0;
@@ -332,6 +361,7 @@ module frer (
   frer_rollback u_rollback (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_enable(scan_enable),
     .query_handle(access_handle),
     .query_seq(access_seq),
     .query_port(access_port),

@@ -1,6 +1,7 @@
 module frer_rollback (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
 
   input  logic [8:0]  query_handle,
   input  logic [15:0] query_seq,
@@ -38,6 +39,7 @@ module frer_rollback (
 
   logic [1:0]  target_slot;
   logic [11:0] expire_age;
+  logic        record_clk;
 
   // query
   always_comb begin
@@ -59,26 +61,40 @@ module frer_rollback (
 
   assign expire_age = ms_now - slot_stamp[expire_slot];
 
+  // record fields
+  kowhai_clock_gate u_record_gate (
+    .clk(clk),
+    .enable(record),
+    .test_enable(scan_enable),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_handle <= '0;
+      slot_seq <= '0;
+      slot_port <= '0;
+      slot_stamp <= '0;
+    end else begin
+      slot_handle[target_slot] <= record_handle;
+      slot_seq[target_slot] <= record_seq;
+      slot_port[target_slot] <= record_port;
+      slot_stamp[target_slot] <= ms_now;
+    end
+  end
+
   // records live for the reset time, checked one slot per free cycle so the
   // 12-bit stamp can't wrap unseen
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
       slot_used <= '0;
-      slot_handle <= '0;
-      slot_seq <= '0;
-      slot_port <= '0;
-      slot_stamp <= '0;
       replace_slot <= 2'd0;
       expire_slot <= 2'd0;
     end else begin
       if (record) begin
         slot_valid[target_slot] <= 1'b1;
         slot_used[target_slot] <= 1'b0;
-        slot_handle[target_slot] <= record_handle;
-        slot_seq[target_slot] <= record_seq;
-        slot_port[target_slot] <= record_port;
-        slot_stamp[target_slot] <= ms_now;
         if (!record_hit) begin
           replace_slot <= replace_slot + 2'd1;
         end

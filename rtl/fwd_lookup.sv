@@ -53,12 +53,6 @@ module fwd_lookup
   /* verilator lint_on UNUSEDSIGNAL */
   assign undo_takeany_unused = undo_takeany;
 
-  // scan flops are stitched by the flow
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic scan_enable_unused;
-  /* verilator lint_on UNUSEDSIGNAL */
-  assign scan_enable_unused = scan_enable;
-
   function automatic logic [9:0] set_index(input logic [47:0] mac, input logic [11:0] vid);
     return mac[9:0] ^ mac[19:10] ^ mac[29:20] ^ mac[39:30] ^ {2'b00, mac[47:40]} ^ vid[9:0] ^ {8'd0, vid[11:10]};
   endfunction
@@ -153,6 +147,16 @@ module fwd_lookup
   logic [7:0]  s5_mask_unchecked;
   logic [7:0]  s5_final_mask;
 
+  logic        sweep_clk;
+  logic        table_clk;
+  logic        table_read_clk;
+  logic        s1_clk;
+  logic        s2_clk;
+  logic        s3_clk;
+  logic        s4_clk;
+  logic        s5_clk;
+  logic        result_clk;
+
   logic        decision_accept;
   logic        decision_aliased;
   logic        decision_take_any;
@@ -160,6 +164,7 @@ module fwd_lookup
 
   kowhai_sram_1024x64 u_fdb_way0 (
     .clk(clk),
+    .scan_enable(scan_enable),
     .enable(fdb_enable[0]),
     .write(fdb_write),
     .addr(fdb_addr),
@@ -170,6 +175,7 @@ module fwd_lookup
 
   kowhai_sram_1024x64 u_fdb_way1 (
     .clk(clk),
+    .scan_enable(scan_enable),
     .enable(fdb_enable[1]),
     .write(fdb_write),
     .addr(fdb_addr),
@@ -179,19 +185,30 @@ module fwd_lookup
   );
 
   // initialization sweep of both ways
-  always_ff @(posedge clk or negedge rst_n) begin
+  kowhai_clock_gate u_sweep_gate (
+    .clk(clk),
+    .enable(fdb_sweeping),
+    .test_enable(scan_enable),
+    .gated_clk(sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n) begin
       fdb_sweeping <= 1'b1;
       fdb_sweep_index <= 10'd0;
+    end else begin
+      fdb_sweep_index <= fdb_sweep_index + 10'd1;
+      if (fdb_sweep_index == 10'd1023) begin
+        fdb_sweeping <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       sweep_done <= 1'b0;
       ms_now <= 12'd0;
     end else begin
-      if (fdb_sweeping) begin
-        fdb_sweep_index <= fdb_sweep_index + 10'd1;
-        if (fdb_sweep_index == 10'd1023) begin
-          fdb_sweeping <= 1'b0;
-        end
-      end
       sweep_done <= tables_ready;
       ms_now <= ms_count;
     end
@@ -200,21 +217,34 @@ module fwd_lookup
   assign tables_ready = ~fdb_sweeping & frer_sweep_done;
 
   // table port, one request at a time for 0x4000-0x4FFF or 0x5000-0x53FF
-  always_ff @(posedge clk or negedge rst_n) begin
+  kowhai_clock_gate u_table_gate (
+    .clk(clk),
+    .enable(tbl_valid),
+    .test_enable(scan_enable),
+    .gated_clk(table_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
-      table_fdb <= 1'b0;
-      table_frer <= 1'b0;
       table_write <= 1'b0;
       table_entry <= 11'd0;
       table_half <= 1'b0;
       table_wdata <= 32'd0;
-    end else if (tbl_valid) begin
-      table_fdb <= tbl_addr[15:12] == 4'h4;
-      table_frer <= tbl_addr[15:10] == 6'b010100;
+    end else begin
       table_write <= tbl_write;
       table_entry <= tbl_addr[11:1];
       table_half <= tbl_addr[0];
       table_wdata <= tbl_wdata;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_fdb <= 1'b0;
+      table_frer <= 1'b0;
+    end else if (tbl_valid) begin
+      table_fdb <= tbl_addr[15:12] == 4'h4;
+      table_frer <= tbl_addr[15:10] == 6'b010100;
     end else begin
       if (fdb_table_now) begin
         table_fdb <= 1'b0;
@@ -314,7 +344,6 @@ module fwd_lookup
       fdb_read_half_2 <= 1'b0;
       fdb_tbl_done <= 1'b0;
       frer_tbl_done <= 1'b0;
-      table_rdata <= 32'd0;
     end else begin
       fdb_read_1 <= fdb_table_now & ~table_write;
       fdb_read_way_1 <= table_entry[10];
@@ -324,49 +353,90 @@ module fwd_lookup
       fdb_read_half_2 <= fdb_read_half_1;
       fdb_tbl_done <= (fdb_table_now & table_write) | fdb_read_2;
       frer_tbl_done <= (table_frer_start & table_write) | table_frer_read_done;
-      if (fdb_read_2) begin
-        case ({fdb_read_way_2, fdb_read_half_2})
-          2'b00: table_rdata <= way0_rdata[31:0];
-          2'b01: table_rdata <= {2'b00, way0_rdata[61:32]};
-          2'b10: table_rdata <= way1_rdata[31:0];
-          default: table_rdata <= {2'b00, way1_rdata[61:32]};
-        endcase
-      end else if (table_frer_read_done) begin
-        table_rdata <= table_frer_read_data;
-      end
+    end
+  end
+
+  // table read data
+  kowhai_clock_gate u_table_read_gate (
+    .clk(clk),
+    .enable(fdb_read_2 | table_frer_read_done),
+    .test_enable(scan_enable),
+    .gated_clk(table_read_clk)
+  );
+
+  always_ff @(posedge table_read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_rdata <= 32'd0;
+    end else if (fdb_read_2) begin
+      case ({fdb_read_way_2, fdb_read_half_2})
+        2'b00: table_rdata <= way0_rdata[31:0];
+        2'b01: table_rdata <= {2'b00, way0_rdata[61:32]};
+        2'b10: table_rdata <= way1_rdata[31:0];
+        default: table_rdata <= {2'b00, way1_rdata[61:32]};
+      endcase
+    end else begin
+      table_rdata <= table_frer_read_data;
     end
   end
 
   assign fdb_tbl_rdata = table_rdata;
   assign frer_tbl_rdata = table_rdata;
 
-  // load-enabled stage registers hold the hash and compare operands while the
-  // lookup is idle (Power-Minimized Embedded Core Generation from MDL, section 3.2.1)
+  // Each stage register loads on a clock gated by the valid of the stage
+  // before, which also holds the hash and compare operands while the lookup
+  // is idle ("Power-Minimized Embedded Core Generation from MDL", sections
+  // 3.3 and 3.2.1). The valid bits stay on the free clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      s3_to_frer <= 1'b0;
+      s4_valid <= 1'b0;
+      s4_to_frer <= 1'b0;
+      s5_valid <= 1'b0;
+      s5_to_frer <= 1'b0;
+    end else begin
+      s1_valid <= granted;
+      s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
+      s3_to_frer <= s2_valid & s2_to_frer;
+      s4_valid <= s3_valid;
+      s4_to_frer <= s3_valid & s3_to_frer;
+      s5_valid <= s4_valid;
+      s5_to_frer <= s4_valid & s4_to_frer;
+    end
+  end
+
+  // hash operands
+  kowhai_clock_gate u_s1_gate (
+    .clk(clk),
+    .enable(granted),
+    .test_enable(scan_enable),
+    .gated_clk(s1_clk)
+  );
+
+  always_ff @(posedge s1_clk or negedge rst_n) begin
+    if (!rst_n) begin
       s1_port <= 3'd0;
       s1_rtag <= 1'b0;
       s1_dst <= 48'd0;
       s1_vid <= 12'd0;
     end else begin
-      s1_valid <= granted;
-      if (granted) begin
-        s1_port <= granted_index;
-        s1_rtag <= granted_rtag;
-        s1_dst <= lk_req_dst[granted_index];
-        s1_vid <= lk_req_vid[granted_index];
-      end
+      s1_port <= granted_index;
+      s1_rtag <= granted_rtag;
+      s1_dst <= lk_req_dst[granted_index];
+      s1_vid <= lk_req_vid[granted_index];
     end
   end
 
   // R-tag grants are three cycles apart, so the sequence number and set of
   // one such frame are held here until recovery reads them
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge s1_clk or negedge rst_n) begin
     if (!rst_n) begin
       rtag_seq <= 16'd0;
       rtag_set <= 10'd0;
-    end else if (granted && granted_rtag) begin
+    end else if (granted_rtag) begin
       rtag_seq <= lk_req_seq[granted_index];
       rtag_set <= grant_set;
     end
@@ -383,23 +453,27 @@ module fwd_lookup
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // compare operands
+  kowhai_clock_gate u_s2_gate (
+    .clk(clk),
+    .enable(s1_valid),
+    .test_enable(scan_enable),
+    .gated_clk(s2_clk)
+  );
+
+  always_ff @(posedge s2_clk or negedge rst_n) begin
     if (!rst_n) begin
-      s2_valid <= 1'b0;
       s2_port <= 3'd0;
       s2_rtag <= 1'b0;
       s2_dst <= 48'd0;
       s2_vlan_match <= 16'd0;
       s2_flood_mask <= 8'd0;
     end else begin
-      s2_valid <= s1_valid;
-      if (s1_valid) begin
-        s2_port <= s1_port;
-        s2_rtag <= s1_rtag;
-        s2_dst <= s1_dst;
-        s2_vlan_match <= s1_vlan_match;
-        s2_flood_mask <= s1_flood_mask;
-      end
+      s2_port <= s1_port;
+      s2_rtag <= s1_rtag;
+      s2_dst <= s1_dst;
+      s2_vlan_match <= s1_vlan_match;
+      s2_flood_mask <= s1_flood_mask;
     end
   end
 
@@ -436,53 +510,63 @@ module fwd_lookup
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // result masks
+  kowhai_clock_gate u_s3_gate (
+    .clk(clk),
+    .enable(s2_valid),
+    .test_enable(scan_enable),
+    .gated_clk(s3_clk)
+  );
+
+  always_ff @(posedge s3_clk or negedge rst_n) begin
     if (!rst_n) begin
-      s3_valid <= 1'b0;
       s3_port <= 3'd0;
-      s3_to_frer <= 1'b0;
       s3_way <= 1'b0;
       s3_mask <= 8'd0;
       s3_mask_unchecked <= 8'd0;
     end else begin
-      s3_valid <= s2_valid;
-      s3_to_frer <= s2_valid & s2_to_frer;
-      if (s2_valid) begin
-        s3_port <= s2_port;
-        s3_way <= ~s2_hit0;
-        s3_mask <= s2_mask;
-        s3_mask_unchecked <= s2_mask_unchecked;
-      end
+      s3_port <= s2_port;
+      s3_way <= ~s2_hit0;
+      s3_mask <= s2_mask;
+      s3_mask_unchecked <= s2_mask_unchecked;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  kowhai_clock_gate u_s4_gate (
+    .clk(clk),
+    .enable(s3_valid),
+    .test_enable(scan_enable),
+    .gated_clk(s4_clk)
+  );
+
+  always_ff @(posedge s4_clk or negedge rst_n) begin
     if (!rst_n) begin
-      s4_valid <= 1'b0;
       s4_port <= 3'd0;
-      s4_to_frer <= 1'b0;
       s4_mask <= 8'd0;
       s4_mask_unchecked <= 8'd0;
-      s5_valid <= 1'b0;
+    end else begin
+      s4_port <= s3_port;
+      s4_mask <= s3_mask;
+      s4_mask_unchecked <= s3_mask_unchecked;
+    end
+  end
+
+  kowhai_clock_gate u_s5_gate (
+    .clk(clk),
+    .enable(s4_valid),
+    .test_enable(scan_enable),
+    .gated_clk(s5_clk)
+  );
+
+  always_ff @(posedge s5_clk or negedge rst_n) begin
+    if (!rst_n) begin
       s5_port <= 3'd0;
-      s5_to_frer <= 1'b0;
       s5_mask <= 8'd0;
       s5_mask_unchecked <= 8'd0;
     end else begin
-      s4_valid <= s3_valid;
-      s4_to_frer <= s3_valid & s3_to_frer;
-      if (s3_valid) begin
-        s4_port <= s3_port;
-        s4_mask <= s3_mask;
-        s4_mask_unchecked <= s3_mask_unchecked;
-      end
-      s5_valid <= s4_valid;
-      s5_to_frer <= s4_valid & s4_to_frer;
-      if (s4_valid) begin
-        s5_port <= s4_port;
-        s5_mask <= s4_mask;
-        s5_mask_unchecked <= s4_mask_unchecked;
-      end
+      s5_port <= s4_port;
+      s5_mask <= s4_mask;
+      s5_mask_unchecked <= s4_mask_unchecked;
     end
   end
 
@@ -490,6 +574,7 @@ module fwd_lookup
   frer u_frer (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_enable(scan_enable),
     .lookup_valid(s3_to_frer),
     .lookup_handle({s3_way, rtag_set[7:0]}),
     .lookup_tag(rtag_set[9:8]),
@@ -532,20 +617,31 @@ module fwd_lookup
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lk_res_valid <= 1'b0;
+    end else begin
+      lk_res_valid <= s5_valid;
+    end
+  end
+
+  kowhai_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(s5_valid),
+    .test_enable(scan_enable),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
       lk_res_port <= 3'd0;
       lk_res_mask <= 8'd0;
       lk_res_recovered <= 1'b0;
       lk_res_takeany <= 1'b0;
       lk_res_handle <= 9'd0;
     end else begin
-      lk_res_valid <= s5_valid;
-      if (s5_valid) begin
-        lk_res_port <= s5_port;
-        lk_res_mask <= s5_final_mask;
-        lk_res_recovered <= s5_to_frer & decision_accept;
-        lk_res_takeany <= s5_to_frer & decision_take_any;
-        lk_res_handle <= access_handle;
-      end
+      lk_res_port <= s5_port;
+      lk_res_mask <= s5_final_mask;
+      lk_res_recovered <= s5_to_frer & decision_accept;
+      lk_res_takeany <= s5_to_frer & decision_take_any;
+      lk_res_handle <= access_handle;
     end
   end
 

@@ -43,6 +43,8 @@ module gcl_reader
   logic second_bit;
   logic second_tick;
   logic [2:0] visit_port;
+  logic lists_enabled;
+  logic list_clk;
 
   // base time compare, shared
   logic operand_clk;
@@ -75,6 +77,7 @@ module gcl_reader
   logic [2:0] update_carries;
   logic update_reduce;
   logic update_finish;
+  logic update_clk;
 
   // memory fetch
   logic table_hit;
@@ -183,6 +186,7 @@ module gcl_reader
   round_robin_arbiter #(.WIDTH(NUM_PORTS)) u_update_arbiter (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_enable(scan_enable),
     .request(updating),
     .advance(update_start),
     .grant(update_grant)
@@ -202,22 +206,37 @@ module gcl_reader
   assign update_reduce = !update_less[33];
   assign update_finish = update_busy && !update_load && !update_reduce && !second_tick && !arm_now;
 
+  // The list state of a port is cleared on the first edge after its
+  // gcl_enable falls and stays clear while it is low, so the list registers
+  // need a clock only while some list is enabled, in the cycle after the last
+  // one is disabled (lists_enabled) and while a table access passes the fetch
+  // stages.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       second_bit <= 1'b0;
+      lists_enabled <= 1'b0;
+    end else begin
+      second_bit <= tod[32];
+      lists_enabled <= |gcl_enable;
+    end
+  end
+
+  kowhai_clock_gate u_list_gate (
+    .clk(clk),
+    .enable(|gcl_enable || lists_enabled || table_hit || stage1_valid || stage2_valid),
+    .test_enable(scan_enable),
+    .gated_clk(list_clk)
+  );
+
+  always_ff @(posedge list_clk or negedge rst_n) begin
+    if (!rst_n) begin
       started <= '0;
       armed <= '0;
       updating <= '0;
       seconds_ahead <= '0;
       overdue <= '0;
-      update_busy <= 1'b0;
-      update_port <= 3'd0;
-      update_load <= 1'b0;
-      update_sum <= 33'd0;
-      update_carries <= 3'd0;
       gcl_restart <= '0;
     end else begin
-      second_bit <= tod[32];
       gcl_restart <= due;
 
       if (second_tick) begin
@@ -249,19 +268,7 @@ module gcl_reader
         end
       end
 
-      if (update_start) begin
-        update_busy <= 1'b1;
-        update_load <= 1'b1;
-        update_port <= update_choice;
-      end else if (update_load) begin
-        update_load <= 1'b0;
-        update_sum <= {3'b000, target_ns[update_port]} + {1'b0, gcl_cycle_ns[update_port]};
-        update_carries <= 3'd0;
-      end else if (update_busy && update_reduce) begin
-        update_sum <= update_less[32:0];
-        update_carries <= update_carries + 3'd1;
-      end else if (update_finish) begin
-        update_busy <= 1'b0;
+      if (update_finish) begin
         updating[update_port] <= 1'b0;
         armed[update_port] <= gcl_enable[update_port];
         if (!overdue[update_port]) begin
@@ -281,6 +288,37 @@ module gcl_reader
           overdue[port] <= 1'b0;
         end
       end
+    end
+  end
+
+  // next restart time
+  kowhai_clock_gate u_update_gate (
+    .clk(clk),
+    .enable(update_busy || |updating),
+    .test_enable(scan_enable),
+    .gated_clk(update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_busy <= 1'b0;
+      update_port <= 3'd0;
+      update_load <= 1'b0;
+      update_sum <= 33'd0;
+      update_carries <= 3'd0;
+    end else if (update_start) begin
+      update_busy <= 1'b1;
+      update_load <= 1'b1;
+      update_port <= update_choice;
+    end else if (update_load) begin
+      update_load <= 1'b0;
+      update_sum <= {3'b000, target_ns[update_port]} + {1'b0, gcl_cycle_ns[update_port]};
+      update_carries <= 3'd0;
+    end else if (update_busy && update_reduce) begin
+      update_sum <= update_less[32:0];
+      update_carries <= update_carries + 3'd1;
+    end else if (update_finish) begin
+      update_busy <= 1'b0;
     end
   end
 
@@ -329,6 +367,7 @@ module gcl_reader
   round_robin_arbiter #(.WIDTH(NUM_PORTS)) u_zero_arbiter (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_enable(scan_enable),
     .request(zero_ready),
     .advance(fetch_zero),
     .grant(zero_grant)
@@ -337,6 +376,7 @@ module gcl_reader
   round_robin_arbiter #(.WIDTH(NUM_PORTS)) u_need_arbiter (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_enable(scan_enable),
     .request(need_ready),
     .advance(fetch_need),
     .grant(need_grant)
@@ -359,6 +399,7 @@ module gcl_reader
 
   kowhai_sram_1024x32 u_gcl (
     .clk(clk),
+    .scan_enable(scan_enable),
     .enable(memory_enable),
     .write(memory_write),
     .addr(memory_address),
@@ -371,6 +412,20 @@ module gcl_reader
   // are dropped on arrival
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      stage1_epoch <= 1'b0;
+      stage1_port <= 3'd0;
+      stage2_epoch <= 1'b0;
+      stage2_port <= 3'd0;
+    end else begin
+      stage1_epoch <= epoch[fetch_port];
+      stage1_port <= fetch_port;
+      stage2_epoch <= stage1_epoch;
+      stage2_port <= stage1_port;
+    end
+  end
+
+  always_ff @(posedge list_clk or negedge rst_n) begin
+    if (!rst_n) begin
       next_index <= '0;
       pending <= '0;
       epoch <= '0;
@@ -378,24 +433,16 @@ module gcl_reader
       stage1_valid <= 1'b0;
       stage1_table <= 1'b0;
       stage1_zero <= 1'b0;
-      stage1_epoch <= 1'b0;
-      stage1_port <= 3'd0;
       stage2_valid <= 1'b0;
       stage2_table <= 1'b0;
       stage2_zero <= 1'b0;
-      stage2_epoch <= 1'b0;
-      stage2_port <= 3'd0;
     end else begin
       stage1_valid <= memory_enable;
       stage1_table <= table_hit;
       stage1_zero <= fetch_zero;
-      stage1_epoch <= epoch[fetch_port];
-      stage1_port <= fetch_port;
       stage2_valid <= stage1_valid;
       stage2_table <= stage1_table;
       stage2_zero <= stage1_zero;
-      stage2_epoch <= stage1_epoch;
-      stage2_port <= stage1_port;
 
       if (stage2_valid && !stage2_table) begin
         pending[stage2_port] <= 1'b0;

@@ -508,6 +508,7 @@ module kowhai_core
   cell_buffer u_cell_buffer (
     .clk(group_clk[3]),
     .rst_n(core_rst_n),
+    .scan_enable(scan_enable),
     .alloc_req(alloc_req),
     .alloc_first(alloc_first),
     .alloc_grant(alloc_grant),

@@ -1,5 +1,6 @@
 module kowhai_sram_1024x64 (
   input  logic clk,
+  input  logic scan_enable,
   input  logic enable,
   input  logic write,
   input  logic [9:0] addr,
@@ -10,12 +11,17 @@ module kowhai_sram_1024x64 (
 
   logic [63:0] dout;
   logic read_pending;
+  logic read_clk;
 
+  // The enables come from scan flops, so shift would access the macro at
+  // random on every group pulse. Scan enable holds it idle, which leaves its
+  // contents as they were before shift ("A Design of Low-Power 8-bit
+  // Microcontroller", section II.2).
   RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
     .A_CLK(clk),
-    .A_MEN(enable),
-    .A_WEN(write),
-    .A_REN(enable & ~write),
+    .A_MEN(enable & ~scan_enable),
+    .A_WEN(write & ~scan_enable),
+    .A_REN(enable & ~write & ~scan_enable),
     .A_ADDR(addr),
     .A_DIN(wdata),
     .A_BM(wmask),
@@ -31,16 +37,22 @@ module kowhai_sram_1024x64 (
     .A_BIST_BM('0)
   );
 
-  // the macro's clock-to-output takes most of the period, so its output is
-  // registered at the pin with no logic in front
   always_ff @(posedge clk) begin
     read_pending <= enable & ~write;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      rdata <= dout;
-    end
+  // read data register
+  kowhai_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_pending),
+    .test_enable(scan_enable),
+    .gated_clk(read_clk)
+  );
+
+  // the macro's clock-to-output takes most of the period, so its output is
+  // registered at the pin with no logic in front
+  always_ff @(posedge read_clk) begin
+    rdata <= dout;
   end
 
 endmodule

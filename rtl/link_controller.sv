@@ -3,6 +3,7 @@ module link_controller
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_enable,
   // receive side cell allocation
   input  logic [NUM_PORTS-1:0] alloc_req,
   input  logic [NUM_PORTS-1:0] alloc_first,
@@ -78,6 +79,11 @@ module link_controller
   localparam logic [6:0] HOLDOFF_CYCLES = 7'(START_HOLDOFF - 1);
 
   logic list_free;
+  logic [NUM_PORTS-1:0] holdoff_running;
+  logic holdoff_active;
+  logic holdoff_clk;
+  logic sweep_clk;
+  logic list_clk;
   logic [NUM_PORTS-1:0] first_request;
   logic [NUM_PORTS-1:0] first_request_seen;
   logic [NUM_PORTS-1:0] first_new;
@@ -131,7 +137,8 @@ module link_controller
   // put ahead of the other requests.
   assign first_new = first_request & ~first_request_seen;
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_holdoff
-    assign first_early[port] = first_new[port] && holdoff_count[port] != 7'd0;
+    assign holdoff_running[port] = holdoff_count[port] != 7'd0;
+    assign first_early[port] = first_new[port] && holdoff_running[port];
   end
   assign first_candidate = first_request & ~first_early;
 
@@ -157,6 +164,7 @@ module link_controller
   round_robin_arbiter #(.WIDTH(NUM_PORTS)) u_first_arbiter (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_enable(scan_enable),
     .request(first_candidate),
     .advance(start_first),
     .grant(first_grant)
@@ -165,6 +173,7 @@ module link_controller
   round_robin_arbiter #(.WIDTH(NUM_PORTS)) u_end_arbiter (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_enable(scan_enable),
     .request(end_req),
     .advance(start_end),
     .grant(end_choice)
@@ -173,6 +182,7 @@ module link_controller
   round_robin_arbiter #(.WIDTH(NUM_PORTS)) u_single_arbiter (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_enable(scan_enable),
     .request(single_request),
     .advance(start_single),
     .grant(single_choice)
@@ -181,6 +191,7 @@ module link_controller
   round_robin_arbiter #(.WIDTH(NUM_PORTS)) u_next_arbiter (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_enable(scan_enable),
     .request(next_request),
     .advance(start_next),
     .grant(next_grant)
@@ -189,6 +200,7 @@ module link_controller
   round_robin_arbiter #(.WIDTH(NUM_PORTS)) u_count_arbiter (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_enable(scan_enable),
     .request(count_request),
     .advance(start_count),
     .grant(count_choice)
@@ -199,6 +211,7 @@ module link_controller
   round_robin_arbiter #(.WIDTH(2*NUM_PORTS)) u_plain_arbiter (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_enable(scan_enable),
     .request(plain_request),
     .advance(plain_allowed),
     .grant(plain_choice)
@@ -314,7 +327,16 @@ module link_controller
   assign give_back_cells = choice_unused;
 
   // frame start holdoff
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign holdoff_active = |first_request || |first_request_seen || |holdoff_running;
+
+  kowhai_clock_gate u_holdoff_gate (
+    .clk(clk),
+    .enable(holdoff_active),
+    .test_enable(scan_enable),
+    .gated_clk(holdoff_clk)
+  );
+
+  always_ff @(posedge holdoff_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_request_seen <= '0;
       holdoff_count <= '0;
@@ -323,17 +345,53 @@ module link_controller
       for (int port = 0; port < NUM_PORTS; port++) begin
         if (first_new[port] && !first_early[port]) begin
           holdoff_count[port] <= HOLDOFF_CYCLES;
-        end else if (holdoff_count[port] != 7'd0) begin
+        end else if (holdoff_running[port]) begin
           holdoff_count[port] <= holdoff_count[port] - 7'd1;
         end
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // initialization sweep links every cell to the next
+  kowhai_clock_gate u_sweep_gate (
+    .clk(clk),
+    .enable(!sweep_done),
+    .test_enable(scan_enable),
+    .gated_clk(sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_count <= '0;
       sweep_done <= 1'b0;
+    end else begin
+      sweep_count <= sweep_count + 10'd1;
+      if (sweep_count == '1) begin
+        sweep_done <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+    end else begin
+      done_valid <= start_release && choice_is_end;
+    end
+  end
+
+  // Free list operation registers. Every operation starts from a request in
+  // the idle phase, so the gate opens on any request, which keeps its enable
+  // off the long path through the arbiters.
+  kowhai_clock_gate u_list_gate (
+    .clk(clk),
+    .enable(list_phase != LIST_IDLE || |alloc_req || |end_req || |release_req),
+    .test_enable(scan_enable),
+    .gated_clk(list_clk)
+  );
+
+  always_ff @(posedge list_clk or negedge rst_n) begin
+    if (!rst_n) begin
       head <= '0;
       list_phase <= LIST_IDLE;
       list_rmw <= 1'b0;
@@ -342,20 +400,9 @@ module link_controller
       rmw_first <= '0;
       rmw_last <= '0;
       rmw_cells <= 7'd0;
-      done_valid <= 1'b0;
       done_port <= 3'd0;
       done_cells <= 7'd0;
     end else begin
-      done_valid <= 1'b0;
-
-      // initialization sweep links every cell to the next
-      if (!sweep_done) begin
-        sweep_count <= sweep_count + 10'd1;
-        if (sweep_count == '1) begin
-          sweep_done <= 1'b1;
-        end
-      end
-
       case (list_phase)
         LIST_IDLE: begin
           if ((start_first && reserve_ok) || start_next) begin
@@ -373,7 +420,6 @@ module link_controller
             head <= choice_first;
           end
           if (start_release && choice_is_end) begin
-            done_valid <= 1'b1;
             done_port <= choice_port;
             done_cells <= choice_chain;
           end
