@@ -82,9 +82,13 @@ module cell_writer
   logic flush_ready;
   logic want_next;
   logic [3:0] lane_write;
+  logic cell_change;
+  logic cell_clk;
+  logic position_clk;
 
   assign accepted = reference_count != 4'd0;
   assign take_byte = byte_valid && (state == START || state == RUN) && !stopped;
+  assign cell_change = take_byte && cell_bytes == 5'd16;
   assign busy = state != IDLE;
   assign admitted = state == RUN || state == FLUSH || state == TRAILER || state == RELEASE;
   assign write_active = admitted;
@@ -134,20 +138,10 @@ module cell_writer
       stopped <= 1'b0;
       error_flag <= 1'b0;
       outcome_seen <= 1'b0;
-      reference_count <= 4'd0;
       count_pending <= 1'b0;
-      first_cell <= '0;
-      current_cell <= '0;
-      next_cell <= '0;
       next_valid <= 1'b0;
-      cells <= 7'd0;
-      cell_bytes <= 5'd0;
       word_pending <= 1'b0;
-      bank_index <= 2'd0;
       link_pending <= 1'b0;
-      link_address <= '0;
-      link_word <= 16'd0;
-      link_word_mask <= 2'b00;
       trailer_used <= 1'b0;
       alloc_req <= 1'b0;
       alloc_first <= 1'b0;
@@ -162,11 +156,8 @@ module cell_writer
         alloc_first <= 1'b1;
         stopped <= 1'b0;
         error_flag <= 1'b0;
-        cell_bytes <= 5'd0;
-        cells <= 7'd0;
         word_pending <= 1'b0;
         outcome_seen <= 1'b0;
-        reference_count <= 4'd0;
         count_pending <= 1'b0;
         next_valid <= 1'b0;
         trailer_used <= 1'b0;
@@ -177,14 +168,10 @@ module cell_writer
       end else if (alloc_grant) begin
         alloc_req <= 1'b0;
         if (state == START) begin
-          first_cell <= alloc_cell;
-          current_cell <= alloc_cell;
-          cells <= 7'd1;
           // a stop on the grant's own edge counts too, or the writer would
           // wait in RUN for a stop that has passed
           state <= (stopped || frame_stop) ? FLUSH : RUN;
         end else begin
-          next_cell <= alloc_cell;
           next_valid <= 1'b1;
         end
       end else if (want_next) begin
@@ -199,27 +186,16 @@ module cell_writer
       end
       if (take_byte) begin
         if (cell_bytes == 5'd16) begin
-          current_cell <= next_cell;
           next_valid <= 1'b0;
-          cells <= cells + 7'd1;
           link_pending <= 1'b1;
-          link_address <= current_cell;
-          link_word <= {6'd0, next_cell};
-          link_word_mask <= 2'b01;
-          cell_bytes <= 5'd1;
-        end else begin
-          cell_bytes <= cell_bytes + 5'd1;
-          if (cell_bytes[1:0] == 2'd3) begin
-            word_pending <= 1'b1;
-            bank_index <= cell_bytes[3:2];
-          end
+        end else if (cell_bytes[1:0] == 2'd3) begin
+          word_pending <= 1'b1;
         end
       end
 
       // lookup outcome
       if (outcome_valid) begin
         outcome_seen <= 1'b1;
-        reference_count <= outcome_count;
         count_pending <= outcome_count != 4'd0;
       end else if (link_grant && count_pending) begin
         count_pending <= 1'b0;
@@ -238,7 +214,6 @@ module cell_writer
         end
         if (cell_bytes[1:0] != 2'd0) begin
           word_pending <= 1'b1;
-          bank_index <= cell_bytes[3:2];
         end
       end
 
@@ -248,37 +223,23 @@ module cell_writer
             if (accepted && cells == 7'd1) begin
               if (next_valid) begin
                 link_pending <= 1'b1;
-                link_address <= first_cell;
-                link_word <= {4'd0, 1'b1, 1'b0, next_cell};
-                link_word_mask <= 2'b01;
                 state <= TRAILER;
               end
             end else if (accepted) begin
               link_pending <= 1'b1;
-              link_address <= current_cell;
-              link_word <= {cell_bytes[3:0], error_flag, 1'b1, 10'd0};
-              link_word_mask <= 2'b11;
               state <= RELEASE;
             end else begin
               if (next_valid) begin
                 link_pending <= 1'b1;
-                link_address <= current_cell;
-                link_word <= {6'd0, next_cell};
-                link_word_mask <= 2'b01;
               end
               state <= RELEASE;
             end
           end
         end
 
-        // frame ended inside its first cell: the spare cell becomes an
-        // empty errored last cell that carries the byte count
         TRAILER: begin
           if (!link_pending) begin
             link_pending <= 1'b1;
-            link_address <= next_cell;
-            link_word <= {cell_bytes[3:0], 1'b1, 1'b1, 10'd0};
-            link_word_mask <= 2'b11;
             trailer_used <= 1'b1;
             state <= RELEASE;
           end
@@ -288,18 +249,143 @@ module cell_writer
           if (end_grant) begin
             state <= IDLE;
             outcome_seen <= 1'b0;
-            reference_count <= 4'd0;
             next_valid <= 1'b0;
             trailer_used <= 1'b0;
             stopped <= 1'b0;
-            cells <= 7'd0;
-            cell_bytes <= 5'd0;
           end
         end
 
         default: begin
         end
       endcase
+    end
+  end
+
+  // cell, link entry and count registers load a few times a cell
+  // ("A Design of Low-Power 8-bit Microcontroller", section II.4)
+  kowhai_clock_gate u_cell_gate (
+    .clk(clk),
+    .enable(frame_start || alloc_grant || outcome_valid || cell_change
+            || state == FLUSH || state == TRAILER || state == RELEASE),
+    .test_enable(scan_enable),
+    .gated_clk(cell_clk)
+  );
+
+  always_ff @(posedge cell_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference_count <= 4'd0;
+      first_cell <= '0;
+      current_cell <= '0;
+      next_cell <= '0;
+      cells <= 7'd0;
+      link_address <= '0;
+      link_word <= 16'd0;
+      link_word_mask <= 2'b00;
+    end else begin
+      if (state == IDLE && frame_start) begin
+        cells <= 7'd0;
+        reference_count <= 4'd0;
+      end else if (alloc_grant && !alloc_deny) begin
+        if (state == START) begin
+          first_cell <= alloc_cell;
+          current_cell <= alloc_cell;
+          cells <= 7'd1;
+        end else begin
+          next_cell <= alloc_cell;
+        end
+      end
+
+      if (cell_change) begin
+        current_cell <= next_cell;
+        cells <= cells + 7'd1;
+        link_address <= current_cell;
+        link_word <= {6'd0, next_cell};
+        link_word_mask <= 2'b01;
+      end
+
+      if (outcome_valid) begin
+        reference_count <= outcome_count;
+      end
+
+      case (state)
+        FLUSH: begin
+          if (flush_ready) begin
+            if (accepted && cells == 7'd1) begin
+              if (next_valid) begin
+                link_address <= first_cell;
+                link_word <= {4'd0, 1'b1, 1'b0, next_cell};
+                link_word_mask <= 2'b01;
+              end
+            end else if (accepted) begin
+              link_address <= current_cell;
+              link_word <= {cell_bytes[3:0], error_flag, 1'b1, 10'd0};
+              link_word_mask <= 2'b11;
+            end else if (next_valid) begin
+              link_address <= current_cell;
+              link_word <= {6'd0, next_cell};
+              link_word_mask <= 2'b01;
+            end
+          end
+        end
+
+        // frame ended inside its first cell: the spare cell becomes an
+        // empty errored last cell that carries the byte count
+        TRAILER: begin
+          if (!link_pending) begin
+            link_address <= next_cell;
+            link_word <= {cell_bytes[3:0], 1'b1, 1'b1, 10'd0};
+            link_word_mask <= 2'b11;
+          end
+        end
+
+        RELEASE: begin
+          if (end_grant) begin
+            reference_count <= 4'd0;
+            cells <= 7'd0;
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // byte position in the cell and word
+  kowhai_clock_gate u_position_gate (
+    .clk(clk),
+    .enable(frame_start || take_byte || frame_stop || state == RELEASE),
+    .test_enable(scan_enable),
+    .gated_clk(position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cell_bytes <= 5'd0;
+      bank_index <= 2'd0;
+    end else begin
+      if (state == IDLE && frame_start) begin
+        cell_bytes <= 5'd0;
+      end
+
+      if (take_byte) begin
+        if (cell_bytes == 5'd16) begin
+          cell_bytes <= 5'd1;
+        end else begin
+          cell_bytes <= cell_bytes + 5'd1;
+          if (cell_bytes[1:0] == 2'd3) begin
+            bank_index <= cell_bytes[3:2];
+          end
+        end
+      end
+
+      if (frame_stop && (state == START || state == RUN) && !stopped && cell_bytes[1:0] != 2'd0) begin
+        bank_index <= cell_bytes[3:2];
+      end
+
+      if (state == RELEASE && end_grant) begin
+        cell_bytes <= 5'd0;
+      end
     end
   end
 

@@ -1,6 +1,7 @@
 module crc32_checker (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_enable,
   input  logic clear,
   input  logic dibit_valid,
   input  logic [1:0] dibit,
@@ -14,6 +15,7 @@ module crc32_checker (
   logic [31:0] remainder;
   logic [31:0] after_first;
   logic [31:0] after_second;
+  logic crc_clk;
 
   // two bits per sample, first bit in dibit[0]
   always_comb begin
@@ -21,18 +23,25 @@ module crc32_checker (
     after_second = {1'b0, after_first[31:1]} ^ ((after_first[0] ^ dibit[1]) ? POLYNOMIAL : 32'h0);
   end
 
-  // the remainder is held between samples, so its logic only toggles on
-  // frame dibits ("Power-Minimized Embedded Core Generation from MDL",
-  // section 3.2.1); the match flag is taken at byte boundaries because a
-  // trailing partial byte is dropped
-  always_ff @(posedge clk or negedge rst_n) begin
+  // remainder and match flag, clocked on the SFD and frame dibits only
+  // ("Power-Minimized Embedded Core Generation from MDL", section 3.3)
+  kowhai_clock_gate u_crc_gate (
+    .clk(clk),
+    .enable(clear || dibit_valid),
+    .test_enable(scan_enable),
+    .gated_clk(crc_clk)
+  );
+
+  // the match flag is taken at byte boundaries because a trailing partial
+  // byte is dropped
+  always_ff @(posedge crc_clk or negedge rst_n) begin
     if (!rst_n) begin
       remainder <= '1;
       crc_ok <= 1'b0;
     end else if (clear) begin
       remainder <= '1;
       crc_ok <= 1'b0;
-    end else if (dibit_valid) begin
+    end else begin
       remainder <= after_second;
       if (byte_end) begin
         crc_ok <= after_second == RESIDUE;

@@ -25,37 +25,63 @@ module frame_parser (
   logic vlan;
   logic [15:0] field;
   logic address_clk;
+  logic byte_clk;
+  logic header_clk;
 
   assign field = {previous_byte, byte_data};
 
-  // tags are complete after byte 13 (untagged), 17 (VLAN tag or R-tag) or
-  // 21 (both); the final EtherType follows two bytes after an R-tag
-  always_ff @(posedge clk or negedge rst_n) begin
+  // byte counter and previous byte
+  // ("Power-Minimized Embedded Core Generation from MDL", section 3.3)
+  kowhai_clock_gate u_byte_gate (
+    .clk(clk),
+    .enable(start || byte_valid),
+    .test_enable(scan_enable),
+    .gated_clk(byte_clk)
+  );
+
+  always_ff @(posedge byte_clk or negedge rst_n) begin
     if (!rst_n) begin
       byte_count <= 11'd0;
+      previous_byte <= 8'd0;
+    end else if (start) begin
+      byte_count <= 11'd0;
+    end else begin
+      previous_byte <= byte_data;
+      if (byte_count != 11'h7FF) begin
+        byte_count <= byte_count + 11'd1;
+      end
+    end
+  end
+
+  // Header fields load only in the first 24 bytes. The gate also opens in
+  // the cycle after tags_valid is set, so that the pulse is cleared.
+  kowhai_clock_gate u_header_gate (
+    .clk(clk),
+    .enable(start || tags_valid || (byte_valid && byte_count < 11'd24)),
+    .test_enable(scan_enable),
+    .gated_clk(header_clk)
+  );
+
+  // tags are complete after byte 13 (untagged), 17 (VLAN tag or R-tag) or
+  // 21 (both); the final EtherType follows two bytes after an R-tag
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
       tags_valid <= 1'b0;
       vid <= 12'd0;
       pcp <= 3'd0;
       rtag <= 1'b0;
       sequence_number <= 16'd0;
       ptp <= 1'b0;
-      previous_byte <= 8'd0;
       vlan <= 1'b0;
     end else begin
       tags_valid <= 1'b0;
       if (start) begin
-        byte_count <= 11'd0;
         vlan <= 1'b0;
         rtag <= 1'b0;
         ptp <= 1'b0;
         vid <= default_vid;
         pcp <= default_pcp;
       end else if (byte_valid) begin
-        previous_byte <= byte_data;
-        if (byte_count != 11'h7FF) begin
-          byte_count <= byte_count + 11'd1;
-        end
-
         case (byte_count)
           11'd13: begin
             if (field == ETHERTYPE_VLAN) begin

@@ -1,6 +1,7 @@
 module rmii_receiver (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_enable,
   input  logic rmii_sample,
   input  logic [1:0] rmii_rxd,
   input  logic rmii_crs_dv,
@@ -31,6 +32,8 @@ module rmii_receiver (
   logic preamble_seen;
   logic [1:0] dibit_count;
   logic [5:0] byte_shift;
+  logic dibit_clk;
+  logic byte_clk;
 
   // pad inputs, taken on the sample edge only
   always_ff @(posedge clk or negedge rst_n) begin
@@ -59,9 +62,6 @@ module rmii_receiver (
     if (!rst_n) begin
       state <= IDLE;
       preamble_seen <= 1'b0;
-      dibit_count <= 2'd0;
-      byte_shift <= 6'd0;
-      byte_data <= 8'd0;
       sfd <= 1'b0;
       byte_valid <= 1'b0;
       frame_end <= 1'b0;
@@ -87,7 +87,6 @@ module rmii_receiver (
             end else if (sfd_strobe) begin
               state <= FRAME;
               sfd <= 1'b1;
-              dibit_count <= 2'd0;
               receive_error <= 1'b0;
             end else begin
               preamble_seen <= 1'b0;
@@ -102,12 +101,8 @@ module rmii_receiver (
               if (error_sample) begin
                 receive_error <= 1'b1;
               end
-              dibit_count <= dibit_count + 2'd1;
               if (dibit_byte_end) begin
                 byte_valid <= 1'b1;
-                byte_data <= {rxd_sample, byte_shift};
-              end else begin
-                byte_shift <= {rxd_sample, byte_shift[5:2]};
               end
             end
           end
@@ -117,6 +112,45 @@ module rmii_receiver (
           end
         endcase
       end
+    end
+  end
+
+  // dibit counter and shift register
+  // ("Power-Minimized Embedded Core Generation from MDL", section 3.3)
+  kowhai_clock_gate u_dibit_gate (
+    .clk(clk),
+    .enable(sfd_strobe || frame_dibit),
+    .test_enable(scan_enable),
+    .gated_clk(dibit_clk)
+  );
+
+  always_ff @(posedge dibit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dibit_count <= 2'd0;
+      byte_shift <= 6'd0;
+    end else if (sfd_strobe) begin
+      dibit_count <= 2'd0;
+    end else begin
+      dibit_count <= dibit_count + 2'd1;
+      if (!dibit_byte_end) begin
+        byte_shift <= {rxd_sample, byte_shift[5:2]};
+      end
+    end
+  end
+
+  // received byte
+  kowhai_clock_gate u_byte_gate (
+    .clk(clk),
+    .enable(frame_dibit && dibit_byte_end),
+    .test_enable(scan_enable),
+    .gated_clk(byte_clk)
+  );
+
+  always_ff @(posedge byte_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_data <= 8'd0;
+    end else begin
+      byte_data <= {rxd_sample, byte_shift};
     end
   end
 

@@ -86,6 +86,7 @@ module rx_port
 
   logic datapath_clk;
   logic stamp_clk;
+  logic result_clk;
   logic receiver_active;
   logic frame_dibit;
   logic [1:0] dibit;
@@ -131,6 +132,7 @@ module rx_port
   rmii_receiver u_receiver (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_enable(scan_enable),
     .rmii_sample(rmii_sample),
     .rmii_rxd(rmii_rxd),
     .rmii_crs_dv(rmii_crs_dv),
@@ -160,6 +162,7 @@ module rx_port
   crc32_checker u_crc (
     .clk(datapath_clk),
     .rst_n(rst_n),
+    .scan_enable(scan_enable),
     .clear(sfd_strobe),
     .dibit_valid(frame_dibit),
     .dibit(dibit),
@@ -284,9 +287,6 @@ module rx_port
       lookup_state <= LOOKUP_IDLE;
       lookup_used <= 1'b0;
       recovered <= 1'b0;
-      accepted_latched <= 4'd0;
-      undo_takeany <= 1'b0;
-      undo_handle <= 9'd0;
       report_pending <= 1'b0;
       stop_error <= 1'b0;
       stop_bad_fcs <= 1'b0;
@@ -339,14 +339,11 @@ module rx_port
           if (lk_res_valid && lk_res_port == 3'(PORT_INDEX)) begin
             lookup_state <= LOOKUP_ACCEPT;
             recovered <= lk_res_recovered;
-            undo_takeany <= lk_res_takeany;
-            undo_handle <= lk_res_handle;
           end
         end
 
         LOOKUP_ACCEPT: begin
           lookup_state <= LOOKUP_DONE;
-          accepted_latched <= accepted_count;
         end
 
         default: begin
@@ -373,6 +370,28 @@ module rx_port
       end
       late_frames <= late_frames + {1'b0, late_stop} - {1'b0, late_drain};
       late_errors <= late_errors + {1'b0, late_stop && frame_error} - {1'b0, late_drain && late_errors != 2'd0};
+    end
+  end
+
+  // lookup result and accept count, taken once a frame
+  // ("A Design of Low-Power 8-bit Microcontroller", section II.4)
+  kowhai_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(lookup_state == LOOKUP_WAIT || lookup_state == LOOKUP_ACCEPT),
+    .test_enable(scan_enable),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accepted_latched <= 4'd0;
+      undo_takeany <= 1'b0;
+      undo_handle <= 9'd0;
+    end else if (lookup_state == LOOKUP_ACCEPT) begin
+      accepted_latched <= accepted_count;
+    end else if (lk_res_valid && lk_res_port == 3'(PORT_INDEX)) begin
+      undo_takeany <= lk_res_takeany;
+      undo_handle <= lk_res_handle;
     end
   end
 
