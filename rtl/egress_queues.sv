@@ -44,6 +44,8 @@ module egress_queues
   logic [QUEUE_BITS-1:0] finish_pending_queue;
   logic [6:0] finish_pending_cells;
   logic [QUEUE_BITS-1:0] refresh_queue;
+  logic queue_clk;
+  logic finish_clk;
 
   logic [QUEUE_BITS-1:0] enqueue_queue;
   logic accept;
@@ -84,20 +86,36 @@ module egress_queues
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      level <= '0;
       room <= '1;
-      source_active <= '0;
-      source_queue <= '0;
-      finish_pending <= 1'b0;
-      finish_pending_queue <= '0;
-      finish_pending_cells <= 7'd0;
       refresh_queue <= '0;
       enqueue_accept <= 1'b0;
     end else begin
       enqueue_accept <= accept;
 
+      if (!count_update) begin
+        refresh_queue <= refresh_queue + 1'b1;
+      end
+      room[compare_queue] <= compare_room;
+    end
+  end
+
+  // queue pointer and source registers
+  // ("Power-Minimized Embedded Core Generation from MDL", section 3.3)
+  kowhai_clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(enqueue_valid || dequeue || done_valid),
+    .test_enable(scan_enable),
+    .gated_clk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      level <= '0;
+      source_active <= '0;
+      source_queue <= '0;
+    end else begin
       for (int queue = 0; queue < QUEUES_PER_PORT; queue++) begin
         if (accept && enqueue_queue == QUEUE_BITS'(queue)) begin
           write_pointer[queue] <= write_pointer[queue] + 2'd1;
@@ -119,12 +137,23 @@ module egress_queues
         source_active[enqueue_source] <= 1'b1;
         source_queue[enqueue_source] <= enqueue_queue;
       end
+    end
+  end
 
-      if (!count_update) begin
-        refresh_queue <= refresh_queue + 1'b1;
-      end
-      room[compare_queue] <= compare_room;
+  // pending finish registers
+  kowhai_clock_gate u_finish_gate (
+    .clk(clk),
+    .enable(finish_valid || finish_pending),
+    .test_enable(scan_enable),
+    .gated_clk(finish_clk)
+  );
 
+  always_ff @(posedge finish_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finish_pending <= 1'b0;
+      finish_pending_queue <= '0;
+      finish_pending_cells <= 7'd0;
+    end else begin
       if (!done_hit && finish_pending) begin
         finish_pending <= 1'b0;
       end

@@ -99,6 +99,9 @@ module frame_reader
   logic cell_word;
   logic final_word;
   logic head_final_byte;
+  logic cell_load;
+  logic cell_clk;
+  logic read_clk;
 
   // never pass the receive side: a data_cell is read only after its writer has
   // moved on and its link entry is final
@@ -150,7 +153,19 @@ module frame_reader
   assign byte_last = head_final_byte;
   assign byte_data = buffer_data[buffer_head][8*lane +: 8] ^ {8{head_final_byte && buffer_error[buffer_head]}};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // cell and frame registers
+  // ("Power-Minimized Embedded Core Generation from MDL", section 3.3)
+  assign cell_load = start || link_pipe[1]
+                     || (state != IDLE && (state != WORDS || (word_index == word_total && (ahead_valid || last_cell))));
+
+  kowhai_clock_gate u_cell_gate (
+    .clk(clk),
+    .enable(cell_load),
+    .test_enable(scan_enable),
+    .gated_clk(cell_clk)
+  );
+
+  always_ff @(posedge cell_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       source <= 3'd0;
@@ -163,26 +178,10 @@ module frame_reader
       last_cell <= 1'b0;
       frame_error <= 1'b0;
       last_bytes <= 5'd0;
-      word_index <= 3'd0;
       word_total <= 3'd0;
       cells <= 7'd0;
-      link_pipe <= 2'd0;
-      read_pipe <= 2'd0;
-      read_tag <= '0;
-      outstanding <= 2'd0;
-      ahead_wait <= 1'b0;
-      ahead_valid <= 1'b0;
       ahead_link <= 16'd0;
-      release_pending <= 1'b0;
-      release_cell <= '0;
-      buffer_count <= 2'd0;
-      buffer_head <= 1'b0;
-      buffer_tail <= 1'b0;
-      lane <= 2'd0;
     end else begin
-      link_pipe <= {link_pipe[0], link_grant};
-      read_pipe <= {read_pipe[0], read_grant};
-
       case (state)
         IDLE: begin
           if (start) begin
@@ -216,7 +215,6 @@ module frame_reader
               frame_error <= link_data[11];
               last_bytes <= link_data[10] ? link_bytes : 5'd16;
               word_total <= link_data[10] ? link_words : 3'd4;
-              word_index <= 3'd0;
               state <= WORDS;
             end
           end
@@ -237,21 +235,12 @@ module frame_reader
             frame_error <= 1'b1;
             last_bytes <= link_bytes;
             word_total <= link_words;
-            word_index <= 3'd0;
             state <= WORDS;
           end
         end
 
         WORDS: begin
-          if (read_req && read_grant) begin
-            word_index <= word_index + 3'd1;
-          end
-          if (link_grant) begin
-            ahead_wait <= 1'b1;
-          end
           if (ahead_wait && link_pipe[1]) begin
-            ahead_wait <= 1'b0;
-            ahead_valid <= 1'b1;
             ahead_link <= link_data;
             cells <= cells + 7'd1;
           end
@@ -269,8 +258,6 @@ module frame_reader
               frame_error <= ahead_link[11];
               last_bytes <= ahead_link[10] ? link_bytes : 5'd16;
               word_total <= ahead_link[10] ? link_words : 3'd4;
-              word_index <= 3'd0;
-              ahead_valid <= 1'b0;
             end
           end
         end
@@ -300,18 +287,61 @@ module frame_reader
           state <= IDLE;
         end
       endcase
+    end
+  end
 
-      // word reads in flight, tagged with their byte count and end flags
-      if (read_req && read_grant) begin
-        read_tag[0] <= {final_word && frame_error, final_word, word_bytes > 5'd3 || !final_word ? 2'd3 : word_bytes[1:0] - 2'd1};
-      end
-      read_tag[1] <= read_tag[0];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_index <= 3'd0;
+      link_pipe <= 2'd0;
+      read_pipe <= 2'd0;
+      outstanding <= 2'd0;
+      ahead_wait <= 1'b0;
+      ahead_valid <= 1'b0;
+      release_pending <= 1'b0;
+      buffer_count <= 2'd0;
+      buffer_head <= 1'b0;
+      buffer_tail <= 1'b0;
+      lane <= 2'd0;
+    end else begin
+      link_pipe <= {link_pipe[0], link_grant};
+      read_pipe <= {read_pipe[0], read_grant};
 
-      // unicast frames give back each data_cell but the last once its last
-      // word is asked for, while the reader goes on to the next one
+      case (state)
+        LINK_WAIT: begin
+          if (link_pipe[1] && !link_data[11]) begin
+            word_index <= 3'd0;
+          end
+        end
+
+        TRAILER_WAIT: begin
+          if (link_pipe[1]) begin
+            word_index <= 3'd0;
+          end
+        end
+
+        WORDS: begin
+          if (read_req && read_grant) begin
+            word_index <= word_index + 3'd1;
+          end
+          if (link_grant) begin
+            ahead_wait <= 1'b1;
+          end
+          if (ahead_wait && link_pipe[1]) begin
+            ahead_wait <= 1'b0;
+            ahead_valid <= 1'b1;
+          end
+          if (word_index == word_total && !last_cell && ahead_valid) begin
+            word_index <= 3'd0;
+            ahead_valid <= 1'b0;
+          end
+        end
+
+        default: ;
+      endcase
+
       if (read_req && read_grant && cell_word && unicast && !last_cell) begin
         release_pending <= 1'b1;
-        release_cell <= data_cell;
       end else if (release_pending && release_grant) begin
         release_pending <= 1'b0;
       end
@@ -339,6 +369,35 @@ module frame_reader
         buffer_count <= buffer_count + 2'd1;
       end else if (!read_pipe[1] && byte_take && lane == buffer_last_lane[buffer_head]) begin
         buffer_count <= buffer_count - 2'd1;
+      end
+    end
+  end
+
+  // word read tags and released cell
+  kowhai_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_req || read_pipe[0]),
+    .test_enable(scan_enable),
+    .gated_clk(read_clk)
+  );
+
+  // read_tag[1] is clocked only in the cycle after a grant, which is the only
+  // cycle in which read_tag[0] can have changed
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_tag <= '0;
+      release_cell <= '0;
+    end else begin
+      // word reads in flight, tagged with their byte count and end flags
+      if (read_req && read_grant) begin
+        read_tag[0] <= {final_word && frame_error, final_word, word_bytes > 5'd3 || !final_word ? 2'd3 : word_bytes[1:0] - 2'd1};
+      end
+      read_tag[1] <= read_tag[0];
+
+      // unicast frames give back each data_cell but the last once its last
+      // word is asked for, while the reader goes on to the next one
+      if (read_req && read_grant && cell_word && unicast && !last_cell) begin
+        release_cell <= data_cell;
       end
     end
   end

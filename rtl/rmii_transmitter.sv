@@ -2,6 +2,7 @@ module rmii_transmitter (
   input  logic clk,
   input  logic output_clk,
   input  logic rst_n,
+  input  logic scan_enable,
   input  logic rmii_launch,
   input  logic start,
   output logic busy,
@@ -31,18 +32,16 @@ module rmii_transmitter (
   logic last_byte;
   logic [1:0] txd_next;
   logic tx_en_next;
+  logic count_clk;
+  logic byte_clk;
 
   assign busy = state != IDLE;
   assign byte_take = state == DATA && rmii_launch && lane == 2'd0 && byte_ready;
 
-  // seven bytes of 0x55 and the SFD 0xD5 are 32 dibits, the last one 11
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      count <= 6'd0;
-      shift <= 8'd0;
       lane <= 2'd0;
-      last_byte <= 1'b0;
       frame_sent <= 1'b0;
     end else begin
       frame_sent <= 1'b0;
@@ -50,44 +49,29 @@ module rmii_transmitter (
         IDLE: begin
           if (start) begin
             state <= PREAMBLE;
-            count <= 6'd0;
-            if (rmii_launch) begin
-              count <= 6'd1;
-            end
           end
         end
 
         PREAMBLE: begin
-          if (rmii_launch) begin
-            count <= count + 6'd1;
-            if (count == SFD_DIBIT) begin
-              state <= DATA;
-              lane <= 2'd0;
-            end
+          if (rmii_launch && count == SFD_DIBIT) begin
+            state <= DATA;
+            lane <= 2'd0;
           end
         end
 
         DATA: begin
           if (rmii_launch) begin
-            if (lane == 2'd0) begin
-              shift <= byte_data;
-              last_byte <= byte_last;
-            end
             lane <= lane + 2'd1;
             if (lane == 2'd3 && last_byte) begin
               state <= GAP;
-              count <= 6'd0;
               frame_sent <= 1'b1;
             end
           end
         end
 
         GAP: begin
-          if (rmii_launch) begin
-            count <= count + 6'd1;
-            if (count == GAP_DIBITS) begin
-              state <= IDLE;
-            end
+          if (rmii_launch && count == GAP_DIBITS) begin
+            state <= IDLE;
           end
         end
 
@@ -95,6 +79,63 @@ module rmii_transmitter (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // dibit counter
+  // ("Power-Minimized Embedded Core Generation from MDL", section 3.3)
+  kowhai_clock_gate u_count_gate (
+    .clk(clk),
+    .enable(state == IDLE || (rmii_launch && (state != DATA || (lane == 2'd3 && last_byte)))),
+    .test_enable(scan_enable),
+    .gated_clk(count_clk)
+  );
+
+  // seven bytes of 0x55 and the SFD 0xD5 are 32 dibits, the last one 11
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= 6'd0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start) begin
+            count <= 6'd0;
+            if (rmii_launch) begin
+              count <= 6'd1;
+            end
+          end
+        end
+
+        DATA: begin
+          if (rmii_launch && lane == 2'd3 && last_byte) begin
+            count <= 6'd0;
+          end
+        end
+
+        PREAMBLE, GAP: begin
+          if (rmii_launch) begin
+            count <= count + 6'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // byte register
+  kowhai_clock_gate u_byte_gate (
+    .clk(clk),
+    .enable(rmii_launch && state == DATA && lane == 2'd0),
+    .test_enable(scan_enable),
+    .gated_clk(byte_clk)
+  );
+
+  always_ff @(posedge byte_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift <= 8'd0;
+      last_byte <= 1'b0;
+    end else begin
+      shift <= byte_data;
+      last_byte <= byte_last;
     end
   end
 

@@ -181,6 +181,7 @@ module tx_port
     .clk(frame_clk),
     .output_clk(clk),
     .rst_n(rst_n),
+    .scan_enable(scan_enable),
     .rmii_launch(rmii_launch),
     .start(start),
     .busy(transmitter_busy),
