@@ -428,6 +428,7 @@ module kowhai_core
     .rst_n_async(rst_n),
     .clk(group_clk[2]),
     .rst_n(core_rst_n),
+    .scan_enable(scan_enable),
     .req_valid(req_valid),
     .req_write(req_write),
     .req_addr(req_addr),
@@ -441,6 +442,7 @@ module kowhai_core
   tod u_tod (
     .clk(group_clk[2]),
     .rst_n(core_rst_n),
+    .scan_enable(scan_enable),
     .tod_set(tod_set),
     .tod_set_value(tod_set_value),
     .tod_increment_ns(tod_increment_ns),
@@ -453,6 +455,7 @@ module kowhai_core
   mdio_master u_mdio_master (
     .clk(group_clk[2]),
     .rst_n(core_rst_n),
+    .scan_enable(scan_enable),
     .mdio_start(mdio_start),
     .mdio_command(mdio_command),
     .mdio_busy(mdio_busy),

@@ -1,6 +1,7 @@
 module mdio_master (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_enable,
   input  logic mdio_start,
   input  logic [31:0] mdio_command,
   output logic mdio_busy,
@@ -24,6 +25,11 @@ module mdio_master (
   logic read_frame;
   logic slot_end;
   logic command_read;
+  logic read_sample;
+  logic reset_active;
+  logic slot_clk;
+  logic frame_clk;
+  logic read_clk;
 
   kowhai_sync #(
     .WIDTH(1),
@@ -37,9 +43,22 @@ module mdio_master (
 
   assign command_read = mdio_command[31:30] == 2'b10;
   assign slot_end = phase_count == LAST_COUNT;
+  assign read_sample = mdio_busy && read_frame && bit_index >= FIRST_READ_BIT && phase_count == RISE_COUNT;
+
+  // The gates stay open while rst_n is low, so that the flops clear even in a
+  // simulator that sees no reset edge at time zero.
+  assign reset_active = !rst_n;
 
   // bit slots of 40 cycles, mdc high in the second half
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The slot clock also runs in the cycle after the last slot, which clears mdio_done.
+  kowhai_clock_gate u_slot_gate (
+    .clk(clk),
+    .enable(reset_active || mdio_busy || mdio_start || mdio_done),
+    .test_enable(scan_enable),
+    .gated_clk(slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       mdio_busy <= 1'b0;
       mdio_done <= 1'b0;
@@ -74,21 +93,39 @@ module mdio_master (
   end
 
   // frame: preamble, start, op, phy, register, turnaround, data
-  always_ff @(posedge clk or negedge rst_n) begin
+  // shifts once a bit slot ("A Design of Low-Power 8-bit Microcontroller", section II.4)
+  kowhai_clock_gate u_frame_gate (
+    .clk(clk),
+    .enable(reset_active || mdio_start || slot_end),
+    .test_enable(scan_enable),
+    .gated_clk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame <= '1;
       read_frame <= 1'b0;
+    end else if (!mdio_busy && mdio_start) begin
+      frame <= {31'h7FFF_FFFF, 2'b01, mdio_command[31:20], command_read ? 2'b11 : 2'b10, mdio_command[15:0]};
+      read_frame <= command_read;
+    end else if (mdio_busy && slot_end) begin
+      frame <= {frame[61:0], 1'b1};
+    end
+  end
+
+  // line drive
+  // The data pin registers share the slot clock with mdc, so that all three
+  // pins are launched from one branch of the clock tree.
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
       mdio_out <= 1'b1;
       mdio_oe <= 1'b0;
     end else if (!mdio_busy) begin
       if (mdio_start) begin
-        frame <= {31'h7FFF_FFFF, 2'b01, mdio_command[31:20], command_read ? 2'b11 : 2'b10, mdio_command[15:0]};
-        read_frame <= command_read;
         mdio_out <= 1'b1;
         mdio_oe <= 1'b1;
       end
     end else if (slot_end) begin
-      frame <= {frame[61:0], 1'b1};
       mdio_out <= frame[62];
       if (bit_index == 6'd63) begin
         mdio_oe <= 1'b0;
@@ -100,13 +137,20 @@ module mdio_master (
   end
 
   // read data
+  kowhai_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(reset_active || read_sample),
+    .test_enable(scan_enable),
+    .gated_clk(read_clk)
+  );
+
   // The sample is taken just before mdc rises and shows the line two cycles
   // earlier, 380 ns after the previous rising edge, which is past the 300 ns
   // that a PHY may take to drive it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       mdio_rdata <= '0;
-    end else if (mdio_busy && read_frame && bit_index >= FIRST_READ_BIT && phase_count == RISE_COUNT) begin
+    end else begin
       mdio_rdata <= {mdio_rdata[14:0], mdio_sampled};
     end
   end

@@ -119,6 +119,8 @@ module regs
   logic tod_set_sec_clk;
   logic tod_set_ns_clk;
   logic tod_increment_clk;
+  logic irq_status_clk;
+  logic frer_count_clk;
 
   // decode
   register_decoder u_decoder (
@@ -278,16 +280,28 @@ module regs
   assign irq_set = {pps_pulse, mdio_done, ev_admission_drop, ev_frer_alias, ptp_valid};
   assign irq_clear = (global_write && req_addr[3:0] == 4'h2) ? req_wdata[11:0] : '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  kowhai_clock_gate u_irq_status_gate (
+    .clk(clk),
+    .enable(reset_active || |irq_set || (global_write && req_addr[3:0] == 4'h2)),
+    .test_enable(scan_enable),
+    .gated_clk(irq_status_clk)
+  );
+
+  always_ff @(posedge irq_status_clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_status <= '0;
-      irq <= 1'b0;
     end else begin
       irq_status <= (irq_status & ~irq_clear) | irq_set;
-      irq <= |(irq_status & irq_enable);
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq <= 1'b0;
+    end else begin
+      irq <= |(irq_status & irq_enable);
+    end
+  end
 
   // global control
   kowhai_clock_gate u_irq_enable_gate (
@@ -490,6 +504,7 @@ module regs
     logic [15:0] crc_error_count;
     logic [15:0] drop_count;
     logic [15:0] sent_count;
+    logic counter_clk;
 
     kowhai_clock_gate u_config_gate (
       .clk(port_clk[index]),
@@ -593,8 +608,16 @@ module regs
       end
     end
 
-    // counters
-    always_ff @(posedge port_clk[index] or negedge rst_n) begin
+    // event counters
+    kowhai_clock_gate u_counter_gate (
+      .clk(port_clk[index]),
+      .enable(reset_active || ev_rx_frame[index] || ev_rx_crc_error[index] || ev_rx_drop[index]
+              || ev_tx_frame[index]),
+      .test_enable(scan_enable),
+      .gated_clk(counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
       if (!rst_n) begin
         frame_count <= '0;
         crc_error_count <= '0;
@@ -618,8 +641,15 @@ module regs
     assign gcl_cycle_ns[index] = cycle_ns;
   end
 
-  // counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  // frer counters
+  kowhai_clock_gate u_frer_count_gate (
+    .clk(clk),
+    .enable(reset_active || ev_frer_discard || ev_frer_alias),
+    .test_enable(scan_enable),
+    .gated_clk(frer_count_clk)
+  );
+
+  always_ff @(posedge frer_count_clk or negedge rst_n) begin
     if (!rst_n) begin
       frer_discards <= '0;
       frer_aliases <= '0;

@@ -6,6 +6,7 @@ module spi_slave (
   input  logic rst_n_async,
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_enable,
   output logic req_valid,
   output logic req_write,
   output logic [15:0] req_addr,
@@ -57,6 +58,10 @@ module spi_slave (
   logic resp_refused;
   logic cs_n_synced;
   logic armed;
+  logic request_arrived;
+  logic reset_active;
+  logic request_clk;
+  logic response_clk;
 
   // spi side crossings
   kowhai_sync #(
@@ -180,21 +185,44 @@ module spi_slave (
   );
 
   // request to the registers
+  assign request_arrived = req_synced != req_seen;
+
+  // The address stays on the free clock, because it starts the register read
+  // multiplexer, whose path a later launch through a gate leaves short.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_seen <= 1'b0;
       req_valid <= 1'b0;
-      req_write <= 1'b0;
       req_addr <= '0;
-      req_wdata <= '0;
     end else begin
       req_seen <= req_synced;
-      req_valid <= req_synced != req_seen;
-      if (req_synced != req_seen) begin
-        req_write <= hold_write;
+      req_valid <= request_arrived;
+      if (request_arrived) begin
         req_addr <= hold_addr;
-        req_wdata <= hold_wdata;
       end
+    end
+  end
+
+  // The gates stay open while rst_n is low, so that the flops clear even in a
+  // simulator that sees no reset edge at time zero.
+  assign reset_active = !rst_n;
+
+  // request words, loaded once a transfer
+  // ("A Design of Low-Power 8-bit Microcontroller", section II.4)
+  kowhai_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(reset_active || request_arrived),
+    .test_enable(scan_enable),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_write <= 1'b0;
+      req_wdata <= '0;
+    end else begin
+      req_write <= hold_write;
+      req_wdata <= hold_wdata;
     end
   end
 
@@ -202,10 +230,23 @@ module spi_slave (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack_toggle <= 1'b0;
-      resp_data <= '0;
-      resp_refused <= 1'b0;
     end else if (req_done) begin
       ack_toggle <= !ack_toggle;
+    end
+  end
+
+  kowhai_clock_gate u_response_gate (
+    .clk(clk),
+    .enable(reset_active || req_done),
+    .test_enable(scan_enable),
+    .gated_clk(response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resp_data <= '0;
+      resp_refused <= 1'b0;
+    end else begin
       resp_data <= req_rdata;
       resp_refused <= req_refused;
     end
