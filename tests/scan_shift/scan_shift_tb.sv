@@ -152,12 +152,18 @@ module scan_shift_tb;
   // random memory contents for the capture train
   // A memory that was never written reads as unknown, which keeps the logic
   // behind its read port from toggling in capture, so each memory starts from
-  // random words, as after power-up.
+  // random words, as after power-up. The output register is filled too,
+  // because with the enables held low in shift no read sets it before the
+  // first capture pulse. It draws from a seed of its own, so the memory words
+  // do not change with it.
 `define PRELOAD(path, depth) \
   for (int address = 0; address < depth; address++) begin \
     dut.path .i_SRAM_1P_behavioral_bm_bist.memory[address] = {$urandom, $urandom}; \
-  end
+  end \
+  dut.path .i_SRAM_1P_behavioral_bm_bist.dr_r = {$random(output_seed), $random(output_seed)};
   initial begin
+    int output_seed = 1;
+
     if ($test$plusargs("captures")) begin
       `PRELOAD(\u_core.u_cell_buffer.u_buf_bank0.u_macro , 1024)
       `PRELOAD(\u_core.u_cell_buffer.u_buf_bank1.u_macro , 1024)
@@ -255,6 +261,67 @@ module scan_shift_tb;
         $dumpoff;
       end
     end
+  end
+
+  // memory enables in shift
+  // A window opens at the first group pulse while scan_en is high. The first
+  // pulse after scan_en falls is still a shift pulse, so the window closes
+  // 1 ns after it, which leaves the quiet cycles and the capture train out.
+  // An enable that is high or unknown as a window opens, or leaves 0 inside
+  // it, counts as an access.
+  localparam string ENABLE_PINS [3] = `ENABLE_PINS;
+  string memory_names [`MEMORIES] = `MEMORY_NAMES;
+  wire [2:0] memory_enable [`MEMORIES];
+  `include "scan_shift_memories.svh"
+
+  wire group_pulse = |group_clock;
+  logic shift_window = 1'b0;
+  int shift_windows = 0;
+  int shift_cycles = 0;
+  int memory_accesses = 0;
+
+  task automatic memory_access(int memory, int pin, logic value);
+    memory_accesses++;
+    $display("MEMORY ACCESS %0t %s %s %b", $realtime, memory_names[memory], ENABLE_PINS[pin], value);
+  endtask
+
+  always @(posedge group_pulse) begin
+    if (rst_n === 1'b1 && scan_en && !shift_window) begin
+      shift_window = 1'b1;
+      shift_windows++;
+      for (int memory = 0; memory < `MEMORIES; memory++) begin
+        for (int pin = 0; pin < 3; pin++) begin
+          if (memory_enable[memory][pin] !== 1'b0) begin
+            memory_access(memory, pin, memory_enable[memory][pin]);
+          end
+        end
+      end
+    end
+    if (shift_window && group_clock[3] === 1'b1) begin
+      shift_cycles++;
+    end
+    if (shift_window && !scan_en) begin
+      #1;
+      shift_window = 1'b0;
+    end
+  end
+
+  for (genvar memory = 0; memory < `MEMORIES; memory++) begin : g_memory
+    for (genvar pin = 0; pin < 3; pin++) begin : g_pin
+      logic was_low = 1'b0;
+
+      always @(memory_enable[memory][pin]) begin
+        if (shift_window && was_low && memory_enable[memory][pin] !== 1'b0) begin
+          memory_access(memory, pin, memory_enable[memory][pin]);
+        end
+        was_low = memory_enable[memory][pin] === 1'b0;
+      end
+    end
+  end
+
+  final begin
+    $display("MEMORY WATCH windows %0d cycles %0d macros %0d accesses %0d", shift_windows, shift_cycles, `MEMORIES,
+             memory_accesses);
   end
 
   initial begin
