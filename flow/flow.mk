@@ -19,12 +19,13 @@ KLAYOUT := klayout
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2
 OPENROAD := openroad
 
-.PHONY: floorplan place cts global_route route route_repair finish gds density pictures eco
+.PHONY: floorplan place spares cts global_route route route_repair finish gds density pictures eco
 
-# one stage: its script reads the database of the stage before
+# one stage: its script reads the database of the stage before, or the one
+# given as the second argument
 define pnr_stage
 @mkdir -p $(PNR_DIR) $(PNR_LOGS)
-$(FLOW_ENV) $(call run_pnr,flow/$(1).tcl) > $(PNR_LOGS)/$(1).log 2>&1 || { tail -30 $(PNR_LOGS)/$(1).log; exit 1; }
+$(FLOW_ENV) $(if $(2),INPUT_STAGE=$(2)) $(call run_pnr,flow/$(1).tcl) > $(PNR_LOGS)/$(1).log 2>&1 || { tail -30 $(PNR_LOGS)/$(1).log; exit 1; }
 endef
 
 # floorplan, pads, macros, scan swap and power grid
@@ -71,10 +72,17 @@ $(PNR_DIR)/8_place.def: $(PNR_DIR)/8_place.odb
 
 place: $(PNR_DIR)/8_place.odb
 
+# spare cells for metal-only changes
+8_spares_inputs := $(PNR_DIR)/8_place.odb flow/spares.tcl $(FLOW_COMMON)
+$(PNR_DIR)/8_spares.odb: $(STAMPS)/8_spares.sha256
+	$(call pnr_stage,spares)
+
+spares: $(PNR_DIR)/8_spares.odb
+
 # clock tree and routing
-9_cts_inputs := $(PNR_DIR)/8_place.odb flow/cts.tcl $(FLOW_COMMON) $(SDC)
+9_cts_inputs := $(PNR_DIR)/8_spares.odb flow/cts.tcl $(FLOW_COMMON) $(SDC)
 $(PNR_DIR)/9_cts.odb: $(STAMPS)/9_cts.sha256
-	$(call pnr_stage,cts)
+	$(call pnr_stage,cts,8_spares)
 
 cts: $(PNR_DIR)/9_cts.odb
 

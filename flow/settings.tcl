@@ -81,9 +81,12 @@ proc read_libraries {} {
   }
 }
 
+# The make rule of a stage can name another database to read in INPUT_STAGE,
+# so that a new stage goes in front of a script without editing it. The
+# clock tree reads the spare cells' database this way.
 proc load_stage {name} {
   read_libraries
-  read_db $::pnr_dir/$name.odb
+  read_db $::pnr_dir/[env_or INPUT_STAGE $name].odb
 }
 
 proc save_stage {name} {
@@ -265,6 +268,27 @@ proc join_fences {} {
   }
   puts "join_fences: $joined cells joined the fences of their loads"
 }
+
+# spare cells
+# Each input is tied to the level at which it does not decide the output, or
+# low where the cell has none, so a metal change that takes one input leaves
+# the others as they are. The flops are held in reset with their clock low. A
+# tie cell drives at most the kit's fanout limit of 8.
+set spare_share 0.01
+set spare_mix {
+  sg13g2_dfrbpq_1 2
+  sg13g2_mux2_1 1
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 2
+  sg13g2_inv_2 2
+  sg13g2_buf_2 1
+  sg13g2_a21oi_1 1
+  sg13g2_xor2_1 1
+}
+set spare_tied_high {sg13g2_nand2_1 {A B} sg13g2_a21oi_1 {A1 A2}}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_fanout 8
 
 # scan
 set chain_count 8
