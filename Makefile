@@ -26,6 +26,7 @@ include tools/simulate.mk
 -include model/model.mk
 -include units.mk
 -include eco.mk
+-include power.mk
 
 # content stamps
 # a stage depends on the stamp of its inputs. The stamp is rewritten only when
