@@ -217,8 +217,10 @@ module scan_shift_tb;
 
     // capture train
     // The scan inputs and every other pin are held from the last shift on.
-    // The run ends 20 ns after the last pulse, half a capture cycle, so a
-    // window opened 20 ns before the first pulse holds whole cycles.
+    // The run ends 19.5 ns after the last pulse, short of the clock edge at
+    // 20 ns, so that the value dump and the activity end on the same events.
+    // A window opened 20 ns before the first pulse then holds the whole
+    // cycles less 0.5 ns.
     if (captures > 0) begin
       scan_en = 1'b0;
       for (int pulse = 0; pulse < captures; pulse++) begin
@@ -235,7 +237,7 @@ module scan_shift_tb;
         check_capture(pulse, last_pulse, rises_before);
         $display("CAPTURE %0d %0t %b", pulse, last_rise[3], scan_out);
       end
-      #19;
+      #18.5;
       $display("CAPTURE END %0t capture errors %0d", $realtime, capture_errors);
     end
     $finish;
