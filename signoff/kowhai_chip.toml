@@ -53,6 +53,13 @@ name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
 
+# core power at full line rate, pads apart: 10% below the 39.81 mW of release
+# 1.4 (79.43 mW less 39.62 mW of pads, sign-off's power check on run 12)
+[[goal]]
+figure = "core_power_mw"
+value = "power_mw - pad_power_mw"
+max = 35.83
+
 # the flow reads the platform's technology, cell and bond pad views
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
