@@ -16,15 +16,17 @@ module kowhai_sram_512x64 (
   // The enables come from scan flops, so shift would access the macro at
   // random on every group pulse. Scan enable holds it idle, which leaves its
   // contents as they were before shift ("A Design of Low-Power 8-bit
-  // Microcontroller", section II.2).
+  // Microcontroller", section II.2). The address, data and mask pins are held
+  // at 0 as well, because this macro charges every edge of them even while
+  // idle, and the lookup's scan flops would toggle them in every shift cycle.
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK(clk),
     .A_MEN(enable & ~scan_enable),
     .A_WEN(write & ~scan_enable),
     .A_REN(enable & ~write & ~scan_enable),
-    .A_ADDR(addr),
-    .A_DIN(wdata),
-    .A_BM(wmask),
+    .A_ADDR(addr & {9{~scan_enable}}),
+    .A_DIN(wdata & {64{~scan_enable}}),
+    .A_BM(wmask & {64{~scan_enable}}),
     .A_DLY(1'b1),
     .A_DOUT(dout),
     .A_BIST_CLK(1'b0),
