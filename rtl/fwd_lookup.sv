@@ -2,6 +2,8 @@ module fwd_lookup
   import kowhai_pkg::*;
 (
   input  logic             clk,
+  input  logic             grant_clk,
+  input  logic [1:0]       way_clk,
   input  logic             rst_n,
   input  logic             scan_enable,
 
@@ -163,7 +165,7 @@ module fwd_lookup
   logic [8:0]  access_handle;
 
   kowhai_sram_1024x64 u_fdb_way0 (
-    .clk(clk),
+    .clk(way_clk[0]),
     .scan_enable(scan_enable),
     .enable(fdb_enable[0]),
     .write(fdb_write),
@@ -174,7 +176,7 @@ module fwd_lookup
   );
 
   kowhai_sram_1024x64 u_fdb_way1 (
-    .clk(clk),
+    .clk(way_clk[1]),
     .scan_enable(scan_enable),
     .enable(fdb_enable[1]),
     .write(fdb_write),
@@ -284,7 +286,7 @@ module fwd_lookup
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge grant_clk or negedge rst_n) begin
     if (!rst_n) begin
       grant_pointer <= 3'd0;
       granted <= 1'b0;

@@ -468,8 +468,15 @@ module kowhai_core
   );
 
   // hub
+  // The grant registers, which select among the eight requests ahead of the
+  // hash, are clocked in g2, and the forwarding ways with their read
+  // registers in g0 and g1. Their cones then switch in those slots of shift
+  // rather than in g3's, and every group stays within 5% of a quarter of the
+  // flops.
   fwd_lookup u_fwd_lookup (
     .clk(group_clk[3]),
+    .grant_clk(group_clk[2]),
+    .way_clk({group_clk[1], group_clk[0]}),
     .rst_n(core_rst_n),
     .scan_enable(scan_enable),
     .lk_req_valid(lk_req_valid),
