@@ -212,6 +212,36 @@ foreach {side ports} $rmii_sides {
 }
 close $leaf_report
 
+# long clock hops
+# The builder leaves buf_4 on nets that run a few hundred microns, to a
+# functional gate's leaves or across to a distant cluster, and each such hop
+# took 0.2 to 0.33 ns at the slow corner on the latest sinks. A tree buffer
+# of that size whose net spans more than the hop length takes the next size,
+# before the branches are evened out.
+set hop_buffer [[ord::get_db] findMaster $cts_hop_buffer]
+set resized_hops 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] \
+      || [[[$driver getInst] getMaster] getName] ne $cts_short_buffer} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  if {$span > $cts_hop_length} {
+    [$driver getInst] swapMaster $hop_buffer
+    incr resized_hops
+  }
+}
+puts "cts: $resized_hops tree buffers on hops over $cts_hop_length um take $cts_hop_buffer"
+
 # even out the branches
 # The builder balances the branches behind clock gates only roughly, and
 # their arrivals spread over 0.3 ns. A branch starts at any buffer or
@@ -219,7 +249,10 @@ close $leaf_report
 # more than a buffer's delay before the given percentile of all sinks gets
 # a buffer ahead of it. Outer branches go first, and a path takes at most
 # one new chain a round, of as many buffers as fit in the gap at the longest
-# delay that one buffer adds, so no branch is pushed past the rest.
+# delay that one buffer adds, so no branch is pushed past the rest. The
+# target stops short of the percentile by an allowance for routing, because
+# trimmed branches came out up to 0.19 ns later than their placement estimate
+# and then held the latest sinks of the die.
 # Arrivals are read at the slow corner. The test clock controller's own
 # registers hang on the trunk above the group gates, and a buffer there
 # would delay every sink of the die, so their branches end below the trunk,
@@ -288,7 +321,7 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
   }
   set arrivals [lsort -real $arrivals]
   if {$round == 0} {
-    set trim_target [lindex $arrivals [expr {int($trim_percentile * [llength $arrivals])}]]
+    set trim_target [expr {[lindex $arrivals [expr {int($trim_percentile * [llength $arrivals])}]] - $trim_route_allowance}]
   }
   set early {}
   dict for {root value} $latest {

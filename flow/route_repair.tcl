@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
 puts "route_repair: $sram_buffers SRAM inputs buffered"
 
 # setup on the routed wires
-# Sign-off's extraction reads up to 0.2 ns slower than this flow's on the
+# Sign-off's extraction reads up to 0.3 ns slower than this flow's on the
 # link memory's address paths, so setup is repaired again with a margin.
 repair_timing -setup -setup_margin $route_setup_margin
 detailed_placement

@@ -306,7 +306,11 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_max_skew 0.3
+set cts_short_buffer sg13g2_buf_4
+set cts_hop_buffer sg13g2_buf_8
+set cts_hop_length 150.0
 set trim_percentile 0.99
+set trim_route_allowance 0.2
 set trim_step 0.09
 set trim_rounds 6
 set trim_buffer sg13g2_buf_2
@@ -314,7 +318,9 @@ set trim_buffer_delay 0.12
 set repair_modes {func shift capture}
 set hold_margin 0.15
 set setup_margin 0.3
-set route_setup_margin 0.3
+# Sign-off read the link memory's address paths 0.3 ns slower than the
+# routed extraction did, and a margin of 0.3 left them at +0.014 ns.
+set route_setup_margin 0.5
 set route_slew_margin 20
 set route_cap_margin 20
 set final_slew_margin 10
