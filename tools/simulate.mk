@@ -88,14 +88,15 @@ release-checks:
 # wait bounds and the frame start holdoff at the link controller, and the
 # margins of a writer's link entry and a unicast reader's supply, in every run
 # of the bench and in the runs that load the link memory most: the two needs,
-# aligned cut-through frames, the last reserved cell, short last cells, frame
-# ends before a standard gap and count releases under load. Sign-off counts
+# the fragment storm, loaded cut-through frames, the last reserved cell, short
+# last cells, frame ends before a standard gap and count releases under load.
+# Sign-off counts
 # the checkers' binds as reaching inside the design, and takes twelve runs at
 # most, so these runs are made here
 .PHONY: link-checks
 LINK_BUILD ?= $(SIM_BUILD)/link
 LINK_RTL ?= $(SIM_CHIP_RTL)
-LINK_LOAD_RUNS := link_entry_storm reader_supply_storm cutthrough_aligned cutthrough_loaded reservation_edge last_cell_load \
+LINK_LOAD_RUNS := link_entry_storm reader_supply_storm fragment_storm cutthrough_loaded reservation_edge last_cell_load \
   ending_gap count_release_load
 LINK_RUNS ?= $(shell python3 -c 'import json; print(*(word.split("=", 1)[1] for word in json.load(open("design.json"))["bench"]["plusargs"]))') \
   $(LINK_LOAD_RUNS)
@@ -130,7 +131,7 @@ fragment-race:
 
 # Empty fragments four dibits apart on five ports while a long frame arrives.
 # It fails on the RTL of release 1.2, a listed miss, and passes with the
-# release 1.3 change, whose bench has it as a sign-off run.
+# release 1.3 change. It was a sign-off run in releases 1.3 and 1.4.
 .PHONY: fragment-storm
 
 fragment-storm:
