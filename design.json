@@ -102,7 +102,7 @@
       "+test=fragment_race",
       "+test=underrun",
       "+test=release_wait",
-      "+test=fragment_storm"
+      "+test=cutthrough_aligned"
     ]
   },
   "spec": "doc/plan.rst",
