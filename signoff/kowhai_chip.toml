@@ -104,11 +104,12 @@ load_ff = 10000
 name = "mdio"
 load_ff = 9780
 
-# The scan enable pins of the scan flops are held low as well. They hang on
-# the test clock controller's scan enable register, whose start state is free
-# in the comparison, so the pads alone do not reach them.
+# The scan enable pins of the scan flops and the test enables of the clock
+# gates are held low as well. They hang on the test clock controller's scan
+# enable register, whose start state is free in the comparison, so the pads
+# alone do not reach them.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0, "sg13g2_sdf*/SCE" = 0 }
+hold = { scan_en = 0, test_mode = 0, "sg13g2_sdf*/SCE" = 0, "sg13g2_slgcp_1/SCE" = 0 }
 ports = []
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted by the flow after the floorplan"
