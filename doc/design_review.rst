@@ -16,10 +16,16 @@ and a unicast reader's supply at their worst, the storm at gaps of 0, 2 and 4
 dibits, an empty free list and a reset during the storm through the changed
 sections against the requirements alone, added DR-40 to DR-54. Each of its
 cases that concerns behaviour was then run on the RTL, and none showed a
-fault of the design, so its rows are faults of the text.
+fault of the design, so its rows are faults of the text. The review of the
+power measures of release 1.5, which worked the first capture after a long
+shift, mode changes with a memory read in flight, resets while gates are
+closed, an access in the first cycle after a reset, a gated unit woken by its
+input and the shift slots with the memories idle through the changed
+sections against the requirements alone, added DR-55 to DR-68. None of its
+cases showed a fault of the RTL, and its rows are faults of the text.
 
 Testbench runs are named by their plusarg (``test=NAME``). Every run named
-here passes on the RTL of release 1.4. The storm sweep is ``make
+here passes on the RTL of release 1.5. The storm sweep is ``make
 storm-sweep``, and the runs outside sign-off's twelve are made by ``make
 link-checks``, with the link service checker and the need checker bound.
 
@@ -469,3 +475,111 @@ link-checks``, with the link service checker and the need checker bound.
      - low
      - Not changed. A count release waited 26 cycles at most in every run.
      - storm sweep
+   * - DR-55
+     - A capture pulse loads the read data register from the macro's held
+       output, so a pattern of one pulse never sees the read that it issues,
+       and the text promised the memory's known contents.
+     - medium
+     - Text (Power, Memories in shift, and integration notes). A read issued at
+       a capture pulse is seen only at a second pulse, a one-pulse pattern
+       treats what a memory read reaches as unknown, and the memories known
+       after a functional reset are named.
+     - ``make scan-capture-sim`` (eight pulses)
+   * - DR-56
+     - The shift simulation's memory rule read as failing in the cycle after
+       ``scan_en`` rises, while the registered scan enable is still low.
+     - medium
+     - Text. The rule holds from the first shift pulse of a window to its last,
+       after the quiet cycles, which is what the simulation checks.
+     - ``make scan-shift-sim``
+   * - DR-57
+     - The edge at which the scan enable register changes was not said to carry
+       no pulse, so a memory could see a changing hold at a g3 edge.
+     - medium
+     - Text. The change edge carries no pulse and four quiet edges follow, as
+       the test clock controller does.
+     - ``make test-clock`` (quiet window)
+   * - DR-58
+     - A shift window that begins with a g1 pulse loads the g0 chains one bit
+       late, and the text said the first group does not matter.
+     - medium
+     - Text (Test). Every window begins with a g0 pulse, set by the tester's
+       count from the release of ``rst_n``, and a capture window of 4M cycles
+       gives M pulses.
+     - ``make scan-shift-sim``
+   * - DR-59
+     - The mode table called ``scan_en`` ignored in functional mode, while the
+       memory holds rest on the core scan enable, and leaving test mode was not
+       defined.
+     - medium
+     - Text. The core scan enable is the register of ``scan_en`` and
+       ``test_mode`` together, and functional use after test mode starts with
+       ``rst_n``.
+     - ``make test-clock`` (functional mode), ``resets``
+   * - DR-60
+     - The reset term of the register map's gates was given a reason that
+       covers every gate, so either the other gates leave registers unknown or
+       the term is not needed.
+     - medium
+     - Text. Every flop clears through its asynchronous reset, which the
+       testbench and the four-state checks reach by driving ``rst_n`` low after
+       time zero. The term stays where release 1.3 put it and changes nothing.
+     - ``make four-state four-state-netlist``, ``resets``
+   * - DR-61
+     - The remaining bits of an SPI frame cut by ``rst_n`` seemed able to
+       complete a request once ``spi_cs_n`` rises.
+     - medium
+     - Text. A command is accepted only while the SPI domain sees the core
+       armed, and the core arms only after it has seen ``spi_cs_n`` high after
+       the release, so the rest of the frame is refused at its bit 23.
+     - ``resets``
+   * - DR-62
+     - No minimum was given from ``spi_cs_n`` falling to the first SCLK edge.
+     - medium
+     - Text (Interface, Resets). Chip select is timed like MOSI, so its fall
+       leads the first falling edge by 8 ns at least.
+     - sign-off timing (recovery of ``spi_cs_n``)
+   * - DR-63
+     - The ``resets`` run was described without the minimum lengths, both
+       resets together, a random start state and the cycles of the SPI
+       handshake.
+     - medium
+     - Text. The run applies each reset alone and both together at their
+       minimum lengths, in mid-traffic and across the SPI handshake, and sign-
+       off's netlist runs start from random contents.
+     - ``resets``, sign-off gatesim
+   * - DR-64
+     - The timing cost of the gates, enable setup at an earlier clock pin and a
+       deeper tree, had no budget.
+     - medium
+     - Text (Power, Timing of the gates), with the enables' slack and the
+       insertion and skew of the release 1.5 layout.
+     - sign-off slack (gating), ``make clock-tree-check``
+   * - DR-65
+     - Half of 13,156 flops at 3.4 uW would draw more than the whole flop class
+       of run 12.
+     - low
+     - Text. 5,953 flops (45%) draw 3.36 uW on average and the other 7,203 draw
+       0.56 mW together.
+     -
+   * - DR-66
+     - After the memory accesses are removed, run 12's slots give 24.0% to
+       26.3%, so a prediction of 25% within a point fails on a correct layout.
+     - low
+     - Text. Each slot is predicted from its own figure, within 1.5 points of a
+       quarter.
+     - ``make shift-power-groups``
+   * - DR-67
+     - The reset reasoning gave two derivations of the 200 ns minimum and said
+       that the reset holds the inputs still.
+     - low
+     - Text. One derivation, from the synchronizer, and the inputs may move in
+       reset without effect.
+     -
+   * - DR-68
+     - The review of the memory enables and the latches' reset state named no
+       check.
+     - low
+     - Text. The first is a finding of the review. The second rests on the
+       ``resets`` run and on sign-off's comparison of the netlist with the RTL.
+     - ``resets``, sign-off rtl and equiv

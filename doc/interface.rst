@@ -213,24 +213,30 @@ copies) and the SPI shift logic (``spi_sclk``). Two inputs reset them.
 
 The timing around ``rst_n`` and ``spi_cs_n`` must also respect these minimums.
 
-=================================================  ==========
-Interval                                           Minimum
-=================================================  ==========
-``rst_n`` rising to ``spi_cs_n`` falling           1 us
-last SCLK falling edge to ``spi_cs_n`` rising      40 ns
-``spi_cs_n`` high between frames                   100 ns
-=================================================  ==========
+====================================================  ==========
+Interval                                              Minimum
+====================================================  ==========
+``rst_n`` rising to ``spi_cs_n`` falling              1 us
+last SCLK falling edge to ``spi_cs_n`` rising         40 ns
+``spi_cs_n`` high between frames                      100 ns
+``spi_cs_n`` falling to the first SCLK falling edge   8 ns
+====================================================  ==========
 
-Assertion of ``rst_n`` clears every flop within the delay of the reset tree,
-which is a few nanoseconds, so the 200 ns minimum is margin rather than
-clocked time. It spans two periods of the slowest running clock (SCLK at
-12.5 MHz, 80 ns), so every clock gate latch has seen its clock low and every
-synchronizer is cleared before any edge can follow the release. The 1 us from
+Assertion of ``rst_n`` clears every flop within the delay of the pad and the
+reset tree, which is a few nanoseconds, so the 200 ns minimum is margin
+rather than clocked time. The core takes the release through its
+two-register synchronizer, so every flop of the core stays cleared for at
+least two core edges after ``rst_n`` rises, and every clock gate latch is
+transparent in the clock-low phases between them. The SPI domain has no gate
+and is released at once. The 1 us from
 release to the first frame covers a slow reset edge from a board supervisor,
 the two-register release in the core and the recovery time of the SPI domain
 against SCLK. The 40 ns after the last falling edge keeps the clear by
 ``spi_cs_n`` away from the edge that loads the held write data, and the 100 ns
-high time lets that clear finish before the next first edge.
+high time lets that clear finish before the next first edge. Chip select is
+timed as an SPI input like MOSI, valid 32 ns after a rising SCLK edge and
+sampled at the falling edge 40 ns after it, so its fall must lead the first
+falling edge by 8 ns.
 
 While ``rst_n`` is low, and in the first core cycles after it rises, the pins
 behave as follows. No port accepts a transfer while the logic behind it is in

@@ -419,7 +419,10 @@ have been swapped for scan flops and before the clock tree and repair.
 
 Release 1.4 adds 1,102 cells, most of them in the frame readers (DR-36), and
 its netlist of ``make synth`` counts 52,469 cells and 13,156 registers at its
-RTL freeze, and starts at 53.55% in the same outline.
+RTL freeze, and starts at 53.55% in the same outline. Release 1.5 adds 167
+clock gates and drops the hold multiplexers that they replace, so its netlist
+counts 51,296 cells and 13,157 registers and starts at 53.36%. The 1,024
+spare cells of the layout come on top (see Floorplan).
 
 Outline. The die and core were sized once, on the netlist of the RTL freeze,
 and are frozen with it: a core of 2,232 by 2,233.98 um (4,650 sites, 591
@@ -521,6 +524,68 @@ the channel between the two ways, and the SPI shift logic sits at its north
 end. The floorplan is revised from the first placement's congestion and
 timing.
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries groups of spare cells for metal-only changes. The stage
+``8_spares`` (``flow/spares.tcl``) places them on the placed database, and the
+clock tree is built after it. The stage finds the rows, fences, other regions,
+placement blockages and placed cells in the database, so only the mix and the
+share (``spare_mix`` and ``spare_share`` in ``flow/settings.tcl``) are fixed.
+Every group holds the same cells.
+
+=================  =====  ==========  ================================
+Cell               Count  Area (um2)  Inputs tied to
+=================  =====  ==========  ================================
+sg13g2_dfrbpq_1    2      98.0        low (D, CLK and RESET_B)
+sg13g2_mux2_1      1      18.1        low
+sg13g2_nand2_1     2      14.5        high
+sg13g2_nor2_1      2      14.5        low
+sg13g2_inv_2       2      14.5        low
+sg13g2_buf_2       1      9.1         low
+sg13g2_a21oi_1     1      9.1         high (A1, A2), low (B1)
+sg13g2_xor2_1      1      14.5        low
+sg13g2_tiehi       1      7.3
+sg13g2_tielo       3      21.8
+total              16     221.4
+=================  =====  ==========  ================================
+
+Each input is tied to the level at which it does not decide the output, or
+low where the cell has none, so a change that takes one input of a NAND or a
+NOR leaves the other tied. The flops are held in reset with their clock low,
+so they sit at 0 from power-up and draw no clock power. A tie cell drives at
+most 8 inputs, the kit's fanout limit. Outputs are left open. The instances
+are named ``spare_<column>_<line>_<n>`` and their tie nets
+``spare_<column>_<line>_high0`` and ``_low0`` to ``_low2``. They are marked
+do-not-touch and firm, so repair neither sizes nor removes them and later
+legalization does not move them.
+
+Count and pitch. The standard cells of the release 1.5 netlist take
+1,299,539 um2 at placement, so 1% of it is 59 groups. The rows free of
+macros, halos and the test clock controller's area cover 3,216,318 um2, which
+gives a pitch of 233.5 um for 59 groups. The core is cut into the coarsest
+square lattice whose usable points reach that count, 9 by 9 points at
+248 um. A point under a macro or its halo moves to the nearest free row
+within half a pitch, and points under the bank row, the forwarding ways and
+the link memory have none and are dropped, which leaves 64 groups. A point
+that falls in a transmit fence makes its group a member of that fence, since
+no other cell may stand there, and each of the six fences holds one group.
+
+==================================================  ==============
+Figure                                              Value
+==================================================  ==============
+groups, cells                                       64, 1,024
+spare cell area                                     14,167 um2
+share of the standard cell area at placement        1.09%
+distance from a core cell to its nearest group      median 120 um, 99% within 226 um, worst 250 um
+==================================================  ==============
+
+A metal-only change uses the group nearest the logic that it changes. An
+input is taken off its tie net and joined to the logic net, and the output
+joins the net that it is to drive. A flop used as a register moves onto a
+clock leaf near it and its reset onto the reset net. The base layers stay as
+they are, and only the nets whose pins changed are routed again.
+
 Clocks
 ------
 
@@ -565,10 +630,14 @@ pads and the centre, so every group spreads over most of the core
 g2 green and g3 orange). Each subtree therefore spans the core, and its
 insertion is set by the fenced transmit logic nearest the corners. The tree
 is built with a skew bound of 0.3 ns. Held to no skew, the builder delayed
-every sink to match that logic and took the insertion over its cap. Trim
-buffers then raise early branches below the group gates to the 99th
-percentile of the sinks, and the test clock controller's own registers,
-which hang on the trunk, are trimmed at their own pins. The SPI shift
+every sink to match that logic and took the insertion over its cap. A tree
+buffer of the smallest size whose net spans more than 150 um takes the next
+size, since such hops took 0.2 to 0.33 ns each on the latest branches behind
+the functional gates. Trim buffers then raise early branches below the group
+gates to 0.2 ns short of the 99th percentile of the sinks at the placement
+estimate, because trimmed branches came out up to 0.19 ns later once routed
+and then held the latest sinks of the die. The test clock controller's own
+registers, which hang on the trunk, are trimmed at their own pins. The SPI shift
 logic runs on the inverted ``spi_sclk`` in func mode and on g2's clock in test
 mode, through a clock mux.
 
@@ -577,7 +646,11 @@ Insertion and skew. Insertion is capped at 3.5 ns from the pad and skew at
 corner is 0.2 ns in the pad, 1.0 ns in the buffered trunk, 0.35 ns in the
 group gate and 1.3 ns in a subtree of about 2,700 sinks, 2.85 ns in all. This
 leaves 0.65 ns, which the trunk must not spend on detours around the macros.
-With the fenced transmit logic the own clock check reads 3.293 ns (run 12).
+With the fenced transmit logic the own clock check read 3.293 ns (run 12).
+The 167 functional gates of release 1.5 deepen the tree under 5,131 sinks,
+and with the trims of run 12 the first 1.5 layout read 3.608 ns; with the
+hop sizing and the routing allowance the release layout reads 3.356 ns,
+with 0.384 ns of skew over every sink.
 The four gates stand together at the centre, so the subtrees start at one
 point and skew between groups comes from the subtrees alone.
 
@@ -790,7 +863,7 @@ Shift groups. A flop belongs to the group whose gate in the test clock
 controller clocks it, so the groups are set by the clock connections of the
 RTL. Each group holds a quarter of the scan flops within 5%, and the
 ``txd[0]`` registers of exactly two ports lie in each group. The flop counts
-are those of the layouts of runs 09 and 10.
+are those of the release 1.5 layout.
 
 .. list-table::
    :header-rows: 1
@@ -801,25 +874,26 @@ are those of the layouts of runs 09 and 10.
      - Flops
    * - g0
      - ports 0 and 1, receive side of port 2, ``u_rmii_div_w``, register
-       blocks of ports 0, 1 and 2
+       blocks of ports 0, 1 and 2, forwarding way 0 and its read register
      - 0, 1
-     - 3,190
+     - 3,321
    * - g1
      - ports 3 and 7, receive side of port 4, ``u_rmii_div_e``, register
-       blocks of ports 3, 4 and 7
+       blocks of ports 3, 4 and 7, forwarding way 1 and its read register
      - 3, 7
-     - 3,190
+     - 3,321
    * - g2
      - ports 5 and 6 with their dividers, the global registers, VLAN table and
        recovery counters of the register map, SPI core side, MDIO, time of
-       day, reset control, register block of port 5
+       day, reset control, register block of port 5, the lookup's grant
+       registers
      - 5, 6
-     - 3,215
+     - 3,287
    * - g3
      - cell buffer, lookup with recovery, gate control, transmit sides of
        ports 2 and 4, register block of port 6
      - 2, 4
-     - 3,226
+     - 3,221
 
 The assignment follows from the pinout. The west and east sides hold three
 ports each, which share one divider and one reference pad, and a group can
@@ -839,6 +913,13 @@ side. The block of port 6 goes to g3 instead, which would otherwise hold
 2,935 flops, and g2, 3,506. The cost of the assignment is that the transmit
 output registers of ports 2 and 4 no longer share their side's leaf with the
 divider (see the transmit budget).
+
+Release 1.5 moves the two forwarding ways with their read registers (63
+flops each) to g0 and g1 and the lookup's grant registers (8 flops) to g2.
+With the memories idle, the g3 slot still took 30.2% of the shift cycle's
+energy, because the lookup's compares and its selection among the eight
+requests switch behind those registers in every shift cycle (see Power,
+Memories in shift).
 
 Stitching. Each group's flops are shared by location between the two chains
 that end in it, so no chain leaves its group and no lockup latch is needed.
@@ -865,10 +946,12 @@ the tester changes the inputs once a shift cycle after the last pulse.
 
 The group sequence counts freely from reset, and the controller pulses the
 groups in every cycle of the shift window outside the quiet cycles, so any
-window of 4N core cycles gives every group N pulses. With no crossing the
-group that pulses first does not matter. A stitch that crosses groups needs the
-window to begin with a g0 pulse, which the tester sets by counting cycles from
-the release of ``rst_n``. Shift holds ``rst_n`` high (``set_case_analysis`` in
+window of 4N core cycles gives every group N pulses. The tester changes the
+scan inputs once a shift cycle, after the g3 pulse, so every window must begin
+with a g0 pulse, or the chains of g0 take their bits one shift late. The
+tester sets this by counting core cycles from the release of ``rst_n``, and a
+stitch that crosses groups rests on the same count. A capture window of 4M
+core cycles after the quiet cycles gives M capture pulses. Shift holds ``rst_n`` high (``set_case_analysis`` in
 the shift constraints), and no reset of the core is derived from a register,
 so shifting a register block never resets another chain. The SPI transfer
 state is also cleared by ``spi_cs_n``, which the tester holds low in the test
@@ -891,12 +974,73 @@ every cycle draws about 3.4 uW in its clock pin alone, whatever its data
 does, and 5,953 of run 12's 13,156 flops (45%) drew over 2.5 uW, the mark of
 a clock that runs every cycle.
 
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` splits the power of a routed layout by class and by
+unit at the slow corner, with the activity of the gate-level runs that
+sign-off's power check (``POWER_WORKLOAD=func``) and the shift drop check
+(``POWER_WORKLOAD=shift``) use. The clock network holds every cell between
+the clock pad and the register clock pins, with the charge of those pins and
+wires. The flop clock pins are the flops' internal power with their other
+pins at rest, and flop data is the remainder of the flops. Logic cells are
+counted to the unit with the most registers in their fanout cone, and clock
+cells are shared over the units of their sinks.
+
+The breakdown is computed by the router's timer, which takes a flop clock
+pin's state-independent power entry only in states that no other entry of
+the Liberty covers, and so puts the flops of run 12 at 11.46 mW against
+sign-off's 20.57 mW. The sum of its other classes agrees with sign-off's
+within 0.1%, and ``make power-breakdown`` fails where it does not.
+The core figures and targets of this document are sign-off's, and the
+breakdown serves to rank the classes and units.
+
+=====================  ==================  ==================
+Class, run 12 (mW)     Full line rate      Random shift
+=====================  ==================  ==================
+clock network          16.31               10.73
+flop clock pins        10.12               6.33
+flop data              1.34                12.20
+logic                  2.40                6.77
+SRAM accesses          0.57                7.66
+core                   30.70               43.67
+pads                   39.62               20.90
+=====================  ==================  ==================
+
+At full line rate, by unit (run 12, mW):
+
+=============  ===========  ==========  ===========  =====  =====  =====
+Unit           Clock net    Flop clock  Flop data    Logic  SRAM   Total
+=============  ===========  ==========  ===========  =====  =====  =====
+rx_port (8)    4.93         3.22        0.78         0.80   0      9.73
+tx_port (8)    4.84         2.84        0.37         1.00   0      9.05
+fwd_lookup     1.67         1.45        0.03         0.03   0.02   3.19
+regs           2.00         0.96        0.02         0.01   0      3.00
+cell_buffer    1.09         0.68        0.07         0.43   0.55   2.80
+gcl_reader     0.63         0.46        0.02         0.11   0      1.22
+others         1.10         0.51        0.05         0.03   0      1.70
+=============  ===========  ==========  ===========  =====  =====  =====
+
+The clock network and the flop clock pins take 86% of the core at line rate,
+and the eight ports hold 61% of it. In shift the memories take 7.66 mW, a
+sixth of the core, though the nine macros are clocked by one group only.
+
+Fences. The 1,864 nets that run from the rest of the core into the six
+fenced transmit sides switch 1.13 mW at line rate, 0.49 mW of it on clock
+nets, and the 623 nets out of them 0.02 mW, against 5.77 mW drawn inside the
+fences. A layout without the fences was not measured. Run 11, the last
+layout without them (the 1.3 ECO of the 1.2 database), drew 78.63 mW in all
+and run 12 79.43 mW with 1,102 more cells, so the fences cost well under the 1.13 mW that their
+crossing nets switch, and they hold the transmit output registers beside
+their pads for the RMII output budget. The floorplan keeps them.
+
 Measures
 ~~~~~~~~
 
 The measures of release 1.5 follow from that split. Logic and memory accesses
-together take under a tenth of the core, so the clocks of registers that load
-rarely are gated, and the memories are held idle in shift.
+take under a tenth of the core at line rate, so the clocks of registers that
+load rarely are gated, and the memories are held idle in shift, where they
+take a sixth.
 
 - Register groups that load in a minority of cycles at line rate get a clock
   gate of their own (the kit's latch-based gate behind ``kowhai_clock_gate``,
@@ -975,6 +1119,30 @@ The prediction rests on full closure costing 4 uW a flop. The gate list state sa
 only while no port runs a gate list, as in the power workload, and the
 counters, SPI and MDIO save theirs only while those interfaces idle.
 
+Result. Sign-off's power check of the release layout (run 13) gives
+56.68 mW at full line rate, of which 39.62 mW are the pads and 17.06 mW the
+core, 57.1% below the 39.81 mW of run 12 and well inside the goal of
+35.83 mW. The clock network fell from 16.27 to 8.81 mW and the flops from
+20.57 to 5.57 mW, while logic (2.12 mW) and SRAM accesses (0.57 mW) stayed
+about as they were. The breakdown of the two layouts on the same workload
+gives the savings by unit, on the router's timer.
+
+==============================================  =====================================  ==========  ==========
+Measure                                         Units                                  Predicted   Breakdown
+==============================================  =====================================  ==========  ==========
+receive side                                    rx_port                                5.26 mW     4.24 mW
+transmit side                                   tx_port                                5.38 mW     4.33 mW
+memory read registers, lookup, buffer, lists    fwd_lookup, cell_buffer, gcl_reader    5.33 mW     4.37 mW
+register file and management                    regs, spi_slave, mdio_master, tod      3.07 mW     2.94 mW
+core                                            all                                    19.0 mW     15.85 mW
+==============================================  =====================================  ==========  ==========
+
+The breakdown reads the flop clock pins at about half of sign-off's figure,
+so its savings stay below sign-off's core saving of 22.75 mW. On sign-off's
+figures the prediction of 19.0 mW fell short by a sixth. It allowed about
+3 mW for the clock tree behind the gates, and the clock network fell by
+7.46 mW, since the leaf buffers behind a closed gate stop with its flops.
+
 Clock gates and resets
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -988,24 +1156,42 @@ need care, and each holds as follows.
   restarts at a frame start). Such a load is a load like any other, so its
   condition is a term of the gate's enable, and the gate is open in the cycle
   of the clear.
-- A gate enable that depends on state that a reset clears. During the reset
-  every register holds its reset value, so every enable is a function of
-  those values and of the inputs, which the reset holds still. The gates of
-  the register map, the SPI slave, the MDIO master and the time of day also
-  open while the core reset is asserted, so that a simulator that sees no
-  edge of ``rst_n`` at time zero still clears their flops.
-- The first cycle after a reset. The 200 ns minimum of ``rst_n`` spans 20 core
-  cycles, so the latch of every gate has seen its clock low and holds the
-  enable of the reset state when the synchronized reset is released. The
-  first edge after the release then passes exactly where a register of
-  release 1.4 would load. The SPI domain has no functional gate, so its reset
-  by ``spi_cs_n`` meets no gate.
+- A gate enable that depends on state that a reset clears. While ``rst_n`` is
+  low every register holds its reset value, and an enable also reads inputs,
+  which may move (the PHYs go on driving the receive pins). An enable that
+  opens in reset loads a register that the reset holds at its reset value, so
+  no value of the enable in reset matters. The gates of the register map, the
+  core side of the SPI slave, the MDIO master and the time of day also open
+  while the core reset is asserted, as the register map's gates have done
+  since release 1.3.
+- The first cycle after a reset. The core reset is released through the
+  two-register synchronizer, so at least two core edges pass with the reset
+  still asserted at every flop, and the latch of every gate is transparent in
+  each clock-low phase. At the first edge that the released flops see, every
+  latch holds an enable computed from reset values, and it passes the edge
+  exactly where a register of release 1.4 loads. The SPI domain has no
+  functional gate, so its reset by ``spi_cs_n`` meets no gate.
 
-The testbench's ``resets`` run applies each reset alone, in mid-traffic, and
-makes an access in the first cycle after each one, and it passes unchanged on
-the release 1.5 RTL and netlists. ``make base-equivalence`` proves the placed
-netlist equal to the RTL of release 1.4 in functional mode from a reset
-onward, with each library clock gate taken as the enable of its registers.
+The testbench's ``resets`` run applies each reset alone and both together at
+their minimum lengths, in mid-traffic, across the SPI request handshake and
+with an access in the first cycle after each one, and it passes unchanged on
+the release 1.5 RTL and netlists. Sign-off's netlist runs of the same
+testbench start from random register and latch contents, and its register
+comparison takes each clock gate as the enable of its registers from matching
+start states. The four-state checks of the RTL and of the routed netlist hold
+every control output known after the reset.
+
+Timing of the gates. A gate's enable must set up at the gate's clock pin,
+which the tree reaches earlier than the gate's registers, and a register
+behind a gate launches later than one on a free branch. The enables are the
+load conditions of release 1.4, computed from registers in one or two levels
+of logic, and none is taken from a memory's output pin. The added stage
+deepens the tree under 5,131 sinks. In the release layout the tightest gate
+enable has 0.92 ns of setup at the slow corner (the router's timer on
+sign-off's parasitics), at a gate list target gate of release 1.4, so every
+gate of release 1.5 has more. Insertion is 3.356 ns
+against the cap of 3.5 ns, skew 0.384 ns and the hold buffers 2.99% of the
+cell area (see Clocks).
 
 Memories in shift
 ~~~~~~~~~~~~~~~~~
@@ -1016,23 +1202,44 @@ The kit's Liberty charges 36 to 49 pJ for an access of a 1024x32 macro and
 nothing for an idle clock edge, so the slot that follows the g3 pulse took
 38.1% of each shift cycle's energy (585 pJ against 306 to 335 pJ for g0 to g2,
 run 12). Each wrapper now holds its macro's enable, read and write pins low
-while the core scan enable is high. Capture and functional mode, where the scan
-enable is low, access the memories as before.
+while the core scan enable is high. The forwarding ways and the recovery
+table hold their address, data and mask pins at 0 as well, because their
+1024x64 and 512x64 macros charge 0.05 to 0.18 pJ for every edge of those pins
+even while idle, and the lookup's scan flops toggle them in every shift
+cycle. The core scan enable is the test clock
+controller's register of ``scan_en`` and ``test_mode`` together, so it is low
+in functional mode whatever the ``scan_en`` pin does, and low in capture. The
+edge at which that register changes carries no group pulse, and four quiet
+edges follow it, so no memory clock edge meets a changing hold.
 
 Nothing is written in shift, so the memories keep through a whole load and
 unload what functional mode or the last capture left. The macros' outputs hold
-their last read data through shift, so the read data registers see no toggles
-from the memories. A capture pulse reads and writes the memories as the
-scan-loaded enables and addresses ask, so a pattern that observes a memory
-read sees the word that the memory held before the load, which the tester's
-patterns must take from the memory's known contents or treat as unknown. The
-scan shift simulation fails if a macro's enable, read or write pin is high or
-rises in any shift cycle.
+their last read data through shift. At a capture pulse the read data register
+loads that held output where its scan-loaded read flag is set, and the macro
+performs the read and write that the scan-loaded enables and address ask for.
+The data of a read issued at a capture pulse is therefore seen only at a
+second capture pulse, so a pattern of one pulse must treat the flops that a
+memory read reaches as unknown. After a functional reset and the sweep, the
+forwarding ways and the recovery table hold zeros, and the other memories
+hold what was last written. The scan shift simulation fails if a macro's
+enable, read or write pin is high or rises at any time from the first shift
+pulse of a window to its last, the quiet cycles excluded.
 
-The prediction for shift removes about 260 pJ of the g3 slot, the memory
-accesses of run 12 (nine macros at the random enable rate), so the four slots
-should each take 25% within a point, and the shift power should fall by about
-a sixth.
+Leaving test mode for functional use takes a reset by ``rst_n``, since the
+flops, the read flags and the memories' last outputs hold scan data.
+
+Shift prediction. Removing the 260 pJ of memory accesses from the g3 slot of
+run 12 leaves 306, 309, 335 and 325 pJ, so the slots should take 24.0%,
+24.3%, 26.3% and 25.5%, each within 1.5 points of a quarter, and the shift
+power should fall by about a sixth. The first layout with the memories idle
+gave the g3 slot 30.2%: the memory accesses were about two thirds of its
+excess, and the rest came from logic that g3's registers drive, chiefly the
+lookup's compares and request selection and the idle input pins of the
+lookup memories. The held input pins and the regrouped ways and grant
+registers (see Test) take the g3 slot to 27.80% in the release layout, with
+23.83%, 23.81% and 24.57% for g0 to g2 (``make shift-power-groups``). The
+shift power falls from 43.68 to 35.17 mW and the shift drop from 0.615% to
+0.491%, 19.5% and 20.2% lower, against the sixth predicted.
 
 Supply. Five core VDD and five core VSS pads feed a core ring on TopMetal1 and
 TopMetal2. A mesh of TopMetal1 straps (vertical) and TopMetal2 straps
@@ -1069,35 +1276,34 @@ the first pulse and closes 20 ns after the last, so it holds eight whole
 capture cycles (``make scan-capture-sim capture-ir``).
 
 The core power of each workload, pads excluded, at the slow corner, with the
-drop of the worse rail, is given below for run 10. The drops are at the
-measured power, against the limit of 1.6%.
+drop of the worse rail, is given below for run 10 (release 1.2) and run 13
+(release 1.5). The drops are at the measured power, against the limit of 1.6%.
 
-==========================  ============================  ==========  ======================
-Workload                    Source                        Core power  Drop
-==========================  ============================  ==========  ======================
-Full line rate              sign-off drop check           38.4 mW     4.26 mV (VSS), 0.39%
-Random-pattern shift        own shift drop check          41.3 mW     5.01 mV (VSS), 0.46%
-Capture, eight pulses       own capture drop check        14.1 mW     1.93 mV (VSS), 0.18%
-Capture, worst pulse        own capture drop check        18.3 mW     2.33 mV (VSS), 0.22%
-==========================  ============================  ==========  ======================
+==========================  ============================  ===================  ==================================
+Workload                    Source                        Core power           Drop
+                                                          run 10, run 13       run 10, run 13
+==========================  ============================  ===================  ==================================
+Full line rate              sign-off drop check           38.4 mW, 17.1 mW     0.39%, 0.22% (2.33 mV, VSS)
+Random-pattern shift        own shift drop check          41.3 mW, 35.2 mW     0.46%, 0.39% (4.24 mV, VSS)
+Capture, eight pulses       own capture drop check        14.1 mW, 17.6 mW     0.18%, 0.24% (2.55 mV, VSS)
+Capture, worst pulse        own capture drop check        18.3 mW, 24.6 mW     0.22%, 0.29% (3.18 mV, VSS)
+==========================  ============================  ===================  ==================================
 
 The shift check also splits the activity of 64 shift cycles by the 10 ns slot
 that follows each group pulse (``make shift-power-groups``). In run 10 the
-slots of g0 to g3 take 291, 291, 324 and 539 pJ a pulse, 20.1%, 20.2%, 22.4%
-and 37.3% of the cycle's energy. The flops are even, and the g3 slot is the
-busiest because the nine SRAMs are clocked by g3. These figures omit glitch
-power and sit about 11% below the shift drop check's basis, so the shares are
-the figures to use. The worst capture pulse is the first after the load.
+slots of g0 to g3 took 291, 291, 324 and 539 pJ a pulse, 20.1%, 20.2%, 22.4%
+and 37.3% of the cycle's energy, and in run 13 they take 327, 326, 337 and
+381 pJ, 23.8%, 23.8%, 24.6% and 27.8%. These figures omit glitch power and
+sit below the shift drop check's basis, so the shares are the figures to use.
+The worst capture pulse is the first after the load.
 
-Random-pattern shift therefore sets the drop target, about 7% above the
-functional load, as at the typical corner, where shift drew 49.0 mW in run 06
-and full line rate 45.5 mW in run 05. At 1.25 times the shift power the
-drop is 0.580% against the limit of 2%. Capture draws a third to a half of
-the shift power, depending on the random load (a third in run 10, a half in
-run 09). The worst node of the shift and capture workloads lies on the VSS
-rail of one of the clock tree's upper buffers, near (920, 828) um, between the
-lookup row and the core centre. The capture bench starts every memory from random words, since
-a memory that was never written reads as unknown and keeps the logic behind
+Random-pattern shift sets the drop target at twice the functional load in
+release 1.5. At 1.25 times the shift power the drop is 0.491% against the
+limit of 2%. Capture draws about half of the shift power, more than the
+14.66 mW of run 12. The capture bench of release 1.5 also loads each memory
+model's output register before the train, and the rise was not traced
+further. The capture bench starts every memory from random words, since a
+memory that was never written reads as unknown and keeps the logic behind
 its read port still.
 
 Limits

@@ -2,7 +2,56 @@ Releases
 ========
 
 Each release of ``kowhai_chip`` is named by its commit and judged by one
-``make signoff`` run in a clean checkout. Release 1.4 is the current one.
+``make signoff`` run in a clean checkout. Release 1.5 is the current one.
+
+Release 1.5
+-----------
+
+Release 1.5 is a power release on the 1.4 design, with the same function, the
+same pins and pad order and the same testbench, and is laid out afresh in
+the frozen outline with spare cells. The layout is run 13
+(``runs/13_release_15.rst``).
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+- 167 clock gates on register groups that load in a minority of cycles at
+  line rate: the receive and transmit datapaths, the memory read registers,
+  the lookup stages, the recovery access and rollback, the cell buffer's
+  holdoff, free list, admission and arbiters, the gate list state, the event
+  counters, the SPI request and response, the MDIO frame and the seconds
+  count. Core power at full line rate falls from 39.81 mW to 17.06 mW at the
+  slow corner (sign-off's power check), pads apart.
+- The nine memories are held idle while the core scan enable is high, and
+  the lookup and recovery memories hold their address, data and mask pins as
+  well. Nothing is written in shift, and a read issued at a capture pulse is
+  seen only at a second pulse (:doc:`integration`, Test).
+- The forwarding ways with their read registers shift in g0 and g1 and the
+  lookup's grant registers in g2, so that the g3 slot takes 27.8% of the
+  shift cycle's energy, against 38.1% in release 1.4.
+- The layout carries 64 groups of spare cells, 1,024 cells on a 248 um
+  lattice (:doc:`plan`, Floorplan).
+- The clock tree sizes up long buffer hops, and its trims stop 0.2 ns short
+  of the percentile, which keeps the insertion at 3.356 ns with the new
+  gates. Setup is repaired on the routed wires with 0.5 ns in hand.
+- Sign-off's bench runs take ``cutthrough_aligned`` in place of
+  ``fragment_storm``, which moved to the link checks.
+
+The testbench is the one of release 1.4, unchanged. The power breakdown
+(``make power-breakdown``) and the scan shift simulation's memory watch are
+new checks of the project.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL of release 1.5 is frozen at commit e539271. A later RTL change needs a
+failing test or report as its reason.
+
+Rebuilding release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 stays named by its commit, 6f5c914, whose checkout rebuilds and
+signs off the 1.4 layout with ``make signoff``.
 
 Release 1.4
 -----------
