@@ -6,6 +6,7 @@ kowhai_chip,bench_load_start_ns,196213
 kowhai_chip,bench_start_after_tag_cycles,19
 kowhai_chip,cell_area_um2,1.4709e+06
 kowhai_chip,core_area_um2,4.98624e+06
+kowhai_chip,core_power_mw,17.0646
 kowhai_chip,die_area_um2,8.72612e+06
 kowhai_chip,excepted_endpoints,39454
 kowhai_chip,exceptions,25
