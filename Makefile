@@ -143,8 +143,11 @@ signoff: $(SYNTH_NETLIST) $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds
 own-checks:
 	$(MAKE) -k -j2 antenna-strict own-checks-in-turn
 
+# The checks after the scan simulations read its activity and dumps, and the
+# capture simulation rewrites them, so this make runs its goals one at a time
+# even when the make above it runs two jobs.
 own-checks-in-turn:
-	$(MAKE) -k $(filter-out antenna-strict,$(OWN_CHECKS))
+	$(MAKE) -j1 -k $(filter-out antenna-strict,$(OWN_CHECKS))
 
 # hand-off views
 -include views.mk
