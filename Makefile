@@ -31,12 +31,13 @@ include tools/simulate.mk
 # content stamps
 # a stage depends on the stamp of its inputs. The stamp is rewritten only when
 # the hash of their content and settings changes, so a new date alone redoes
-# nothing
+# nothing. The new hash goes to a file of the shell's own, because the two
+# makes of make signoff can reach the same stamp at once.
 .SECONDEXPANSION:
 $(STAMPS)/%.sha256: FORCE $$($$*_inputs)
 	@mkdir -p $(@D)
-	@{ sha256sum $($*_inputs) /dev/null; printf '%s\n' "$($*_settings)"; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $($*_inputs) /dev/null; printf '%s\n' "$($*_settings)"; } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
 # synthesis
 synth_inputs := $(RTL) $(FUNC_SDC) constraints/$(TOP)_common.sdc $(SYNTH_SCRIPT) tools/tools.mk
