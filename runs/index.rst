@@ -125,3 +125,12 @@ area without fill.
      - 0 (kit deck; extra rules in their own run)
      - 1.458 mm2, 52,469 cells after synthesis
      - :doc:`12_release_14`
+   * - 13
+     - release 1.5, clock gates, memories idle in shift, spare cells, laid out afresh, release run in a clean checkout SIGNOFF PASS, own checks passing but the floorplan check, which a stamp race stopped and which passed alone
+     - +0.473
+     - 0
+     - +0.108
+     - 9 edges at global route, 0 router violations
+     - 0 (kit deck; extra rules in their own run)
+     - 1.471 mm2, 51,296 cells after synthesis and 1,024 spare cells
+     - :doc:`13_release_15`
