@@ -70,7 +70,10 @@ allowed about 3 mW for the clock tree behind the gates, and the clock network
 fell by 7.46 mW. The gate list state saves its share only while no port runs
 a list, as in the power workload.
 
-Two timing faults came with the gates. A launch through the SPI request gate
+The first layout with every gate was judged at global route against run 12
+before it was routed: setup +0.50 ns against +0.59 ns and hold +0.04 ns
+against +0.08 ns in the flow's report, with an overflow of 52 tracks against
+50 after repair. Two timing faults came with the gates. A launch through the SPI request gate
 left the register read path from ``req_addr`` 0.06 ns of setup, so the
 address stays on the free clock. The first layout with every gate then read
 an insertion of 3.608 ns, over the cap of 3.5 ns, and +0.014 ns of setup on
