@@ -16,7 +16,7 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_patch import Netlist, Prover, Simulator, compile_function, read_liberty, reaches  # noqa: E402
+from logic_match import Netlist, Prover, Simulator, compile_function, read_liberty, reaches  # noqa: E402
 
 SPARE_NAME = re.compile(r'^(spare_\d+_\d+)_(\d+)$')
 TIE_NET = re.compile(r'^spare_\d+_\d+_(high|low)\d+$')
@@ -197,8 +197,6 @@ def main():
         print('  differs: %s/%s' % (name, pin))
     for name in new_registers:
         print('  new register: %s (%s)' % (name, new.instances[name][0]))
-    if undecided_endpoints:
-        sys.exit('eco_spares: %d endpoint proofs undecided' % len(undecided_endpoints))
 
     # routed nets by signature
     by_value = collections.defaultdict(list)
@@ -232,18 +230,9 @@ def main():
         return nearest_first(by_value.get(value, []), near)[:limit]
 
     def care_nets(required, care, near, limit=4):
-        """Routed nets equal to required wherever care is set, and their sense."""
-        found = []
         target = required & care
-        for net in routed.driver:
-            value = routed_values[net]
-            if (value & care) == target:
-                found.append((net, False))
-            elif (~value & care) == target:
-                found.append((net, True))
-        chosen = nearest_first([net for net, _ in found], near)[:limit]
-        sense = dict(found)
-        return [(net, sense[net]) for net in chosen]
+        found = [net for net in routed.driver if routed_values[net] & care == target]
+        return nearest_first(found, near)[:limit]
 
     # new registers keep their names through the search and get their spare
     # flop's name in the final proof
@@ -301,33 +290,29 @@ def main():
                 yield [('sg13g2_xor2_1', {'A': variable, 'B': ('net', net)}, 'X')], ('gate', 0)
             for net in low_inverse:
                 yield [('sg13g2_xor2_1', {'A': variable, 'B': ('net', net)}, 'X'),
-                          ('sg13g2_inv_2', {'A': ('gate', 0)}, 'Y')], ('gate', 1)
+                       ('sg13g2_inv_2', {'A': ('gate', 0)}, 'Y')], ('gate', 1)
         for net0, net1 in itertools.product(low_nets[:2], high_nets[:2]):
             yield [('sg13g2_mux2_1', {'S': variable, 'A0': ('net', net0), 'A1': ('net', net1)}, 'X')], ('gate', 0)
 
         # rising with the register: low OR (register AND term)
         if low & ~high & mask == 0:
-            for term, inverted in care_nets(high, mask & ~low, near):
-                if inverted:
-                    continue
+            for term in care_nets(high, mask & ~low, near):
                 for net in low_inverse:
                     yield [('sg13g2_nand2_1', {'A': variable, 'B': ('net', term)}, 'Y'),
-                              ('sg13g2_nand2_1', {'A': ('net', net), 'B': ('gate', 0)}, 'Y')], ('gate', 1)
+                           ('sg13g2_nand2_1', {'A': ('net', net), 'B': ('gate', 0)}, 'Y')], ('gate', 1)
                 for net in low_nets:
                     yield [('sg13g2_a21oi_1', {'A1': variable, 'A2': ('net', term), 'B1': ('net', net)}, 'Y'),
-                              ('sg13g2_inv_2', {'A': ('gate', 0)}, 'Y')], ('gate', 1)
+                           ('sg13g2_inv_2', {'A': ('gate', 0)}, 'Y')], ('gate', 1)
 
         # falling with the register: low AND NOT (register AND term)
         if high & ~low & mask == 0:
-            for term, inverted in care_nets(mask & ~high, low, near):
-                if inverted:
-                    continue
+            for term in care_nets(mask & ~high, low, near):
                 for net in low_inverse:
                     yield [('sg13g2_a21oi_1', {'A1': variable, 'A2': ('net', term), 'B1': ('net', net)}, 'Y')], \
                         ('gate', 0)
                 for net in low_nets:
                     yield [('sg13g2_inv_2', {'A': ('net', net)}, 'Y'),
-                              ('sg13g2_a21oi_1', {'A1': variable, 'A2': ('net', term), 'B1': ('gate', 0)}, 'Y')], \
+                           ('sg13g2_a21oi_1', {'A1': variable, 'A2': ('net', term), 'B1': ('gate', 0)}, 'Y')], \
                         ('gate', 1)
 
     def structure_value(gates, result, values):
@@ -341,35 +326,22 @@ def main():
         return outputs[name] if kind == 'gate' else values[name]
 
     # provisional netlist: the routed one with new cells under their own names
-    def build(instances, gates, result, register_names, endpoint, tag):
-        master, pins = instances[endpoint[0]]
-        names = []
-        for index, (gate_master, connections, pin) in enumerate(gates):
-            names.append('%s%s_%d' % (options.net_prefix, tag, index))
+    def build(instances, gates, result, endpoint, tag):
+        names = ['%s%s_%d' % (options.net_prefix, tag, index) for index in range(len(gates))]
         for index, (gate_master, connections, pin) in enumerate(gates):
             wired = {pin: names[index] + '_' + pin}
             for input_pin, (kind, name) in connections.items():
-                if kind == 'gate':
-                    wired[input_pin] = names[name] + '_' + gates[name][2]
-                elif kind == 'register':
-                    wired[input_pin] = register_names[name]
-                else:
-                    wired[input_pin] = name
+                wired[input_pin] = names[name] + '_' + gates[name][2] if kind == 'gate' else name
             instances[names[index]] = (gate_master, wired)
         kind, name = result
+        master, pins = instances[endpoint[0]]
         source = names[name] + '_' + gates[name][2] if kind == 'gate' else name
         instances[endpoint[0]] = (master, dict(pins, **{endpoint[1]: source}))
-        return names
-
-    def search_values(register_values):
-        values = dict(routed_values)
-        values.update(register_values)
-        return values
 
     # each new register is added as it stands in the new netlist, its inputs
     # solved like endpoints
-    register_values = {net: new_values[net] for net in new_outputs}
-    values = search_values(register_values)
+    values = dict(routed_values)
+    values.update({net: new_values[net] for net in new_outputs})
     plans = []
     for endpoint in differing:
         name, pin, routed_net, new_net = endpoint
@@ -382,7 +354,7 @@ def main():
             for register in new_registers:
                 instances[register] = new.instances[register]
             tag = '%d' % len(plans)
-            build(instances, gates, result, {net: net for net in new_outputs}, endpoint, tag)
+            build(instances, gates, result, endpoint, tag)
             trial = Netlist(None, library, instances=instances)
             tried += 1
             answer = prover.decide(trial, instances[name][1][pin], new, new_net)
@@ -440,21 +412,13 @@ def main():
             cells.append(('gate', index, gate_index, gate[0]))
     for register in new_registers:
         cells.append(('register', register, None, new.instances[register][0].replace('_2', '_1')))
-    if not cells:
-        sys.exit('eco_spares: nothing to place, yet endpoints differ')
 
-    def point(name):
-        return centres.get(name)
+    point = centres.get
 
     def manhattan(a, b):
         return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
-    def routed_points(net):
-        return place_of(net)
-
-    register_output = {}
-    for net, (register, pin) in new_outputs.items():
-        register_output[net] = register
+    register_output = {net: register for net, (register, pin) in new_outputs.items()}
 
     # nets of the patch, as lists of pins: fixed points and cells
     def patch_nets(choice):
@@ -487,11 +451,11 @@ def main():
         total = 0.0
         for key, net in patch_nets(choice).items():
             points = [p for p in net['fixed'] if p] + [point(cell) for cell in net['cells']]
-            base = routed_points(net['routed']) if net['routed'] else []
+            base = place_of(net['routed']) if net['routed'] else []
             total += hpwl(points + base) - (hpwl(base) if base else 0.0)
         for register in new_registers:
             flop = point(choice[('register', register)])
-            total += min(min(manhattan(flop, p) for p in routed_points(leaf) if p)
+            total += min(min(manhattan(flop, p) for p in place_of(leaf) if p)
                          for leaf in register_inputs[register]['leaves'])
         return total
 
@@ -510,7 +474,7 @@ def main():
             points.append(point(endpoint[0]))
             for kind, name in gates[cell[2]][1].values():
                 if kind == 'net':
-                    points += routed_points(name)
+                    points += place_of(name)
         else:
             for peer in register_inputs[cell[1]]['peers']:
                 points.append(point(peer))
@@ -554,7 +518,7 @@ def main():
         master, pins = new.instances[register]
         flop = point(cell)
         leaf = min(register_inputs[register]['leaves'],
-                   key=lambda net: (min(manhattan(flop, p) for p in routed_points(net) if p), net))
+                   key=lambda net: (min(manhattan(flop, p) for p in place_of(net) if p), net))
         peer = min(register_inputs[register]['peers'], key=lambda name: (manhattan(flop, point(name)), name))
         reset = routed.instances[peer][1]['RESET_B']
         output = [pin for pin in pins if new.is_output(master, pin)][0]

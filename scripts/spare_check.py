@@ -14,7 +14,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_patch import read_liberty, read_netlist  # noqa: E402
+from logic_match import read_liberty, read_netlist  # noqa: E402
 
 # settings
 # The 9 by 9 lattice at 248 um loses its points under the bank row, the
