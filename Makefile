@@ -27,6 +27,7 @@ include tools/simulate.mk
 -include units.mk
 -include eco.mk
 -include power.mk
+-include spares.mk
 
 # sign-off of the release 1.6 change, on the patched copy (ECO_SRC) and the
 # layout folder (ECO_RESULTS) of eco.mk
@@ -135,8 +136,8 @@ antenna-strict-self-test:
 	  --work $(BUILD)/antenna_strict_self_test --threads 1 --expect-markers
 
 # sign-off of the routed design and the project's own checks
-OWN_CHECKS := floorplan-check test-clock four-state timing-checks link-checks storm-sweep clock-tree-check scan-shift-sim \
-  shift-ir shift-power-groups scan-capture-sim capture-ir four-state-netlist antenna-strict
+OWN_CHECKS := floorplan-check spare-check test-clock four-state timing-checks link-checks storm-sweep clock-tree-check \
+  scan-shift-sim shift-ir shift-power-groups scan-capture-sim capture-ir four-state-netlist antenna-strict
 
 # SIGNOFF_FLAGS=--release holds the runs to the release bars
 SIGNOFF_FLAGS :=
@@ -165,7 +166,7 @@ own-checks-in-turn:
 # The sign-off command runs from the project root, so the design description
 # of the patched copy names its files by paths from there.
 .PHONY: eco-design eco-signoff eco-own-checks eco-checks-in-turn eco-floorplan-check eco-layout-checks eco-rtl-checks \
-  eco-antenna-strict
+  eco-antenna-strict eco-spare-check
 
 $(ECO_DESIGN): $(ECO_BUILD)/src.sha256 scripts/eco_design.py
 	python3 scripts/eco_design.py --source $(ECO_SRC) --out $@
@@ -180,13 +181,17 @@ eco-own-checks:
 	$(MAKE) -k -j2 eco-antenna-strict eco-checks-in-turn
 
 eco-checks-in-turn:
-	$(MAKE) -j1 -k eco-floorplan-check eco-layout-checks eco-rtl-checks
+	$(MAKE) -j1 -k eco-floorplan-check eco-spare-check eco-layout-checks eco-rtl-checks
 
 # The change keeps the floorplan and the netlist that entered placement, so
 # the routed design is held to them.
 eco-floorplan-check: $(PLACED)/entry.def
 	RESULTS_DIR=$(abspath $(ECO_RESULTS)) ENTRY_DEF=$(PLACED)/entry.def PLACED_DEF=$(ECO_FINAL)/$(TOP).def \
 	  $(call run_pnr,scripts/check_floorplan.tcl)
+
+# spares used and left by the change, against the plan and the patch
+eco-spare-check: $(ECO_FINAL)/$(TOP).def
+	$(MAKE) spare-check SPARE_ECO=$(ECO_FINAL) SPARE_PATCH=$(ECO_SPARE_PATCH)
 
 # A metal-only change leaves every scan chain as it was.
 $(ECO_RESULTS)/scan_chains.tsv: $(BUILD)/scan_chains.tsv
