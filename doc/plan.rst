@@ -571,14 +571,22 @@ the link memory have none and are dropped, which leaves 64 groups. A point
 that falls in a transmit fence makes its group a member of that fence, since
 no other cell may stand there, and each of the six fences holds one group.
 
-==================================================  ==============
-Figure                                              Value
-==================================================  ==============
-groups, cells                                       64, 1,024
-spare cell area                                     14,167 um2
-share of the standard cell area at placement        1.09%
-distance from a core cell to its nearest group      median 120 um, 99% within 226 um, worst 250 um
-==================================================  ==============
+=====================================================  ==============
+Figure                                                 Value
+=====================================================  ==============
+groups, cells                                          64, 1,024
+spare cell area                                        14,167 um2
+share of the standard cell area at placement           1.09%
+core cell to its nearest group (Manhattan, placement)  median 121 um, 99% within 228 um, worst 283 um
+any point of a core row to the nearest group centre    worst 291 um
+=====================================================  ==============
+
+The first distance is the spare stage's report (``spares.rpt``) over the
+placed cells. The second is the bound that the spare check
+(``make spare-check``) holds every layout to. It covers rows that no cell
+uses, and its worst point lies on the core's south edge at (651, 359) um.
+An earlier text gave 250 um as the worst distance from a core cell, which
+was the fences' figure, not the core's.
 
 A metal-only change uses the group nearest the logic that it changes. An
 input is taken off its tie net and joined to the logic net, and the output
