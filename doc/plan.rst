@@ -585,8 +585,8 @@ The first distance is the spare stage's report (``spares.rpt``) over the
 placed cells. The second is the bound that the spare check
 (``make spare-check``) holds every layout to. It covers rows that no cell
 uses, and its worst point lies on the core's south edge at (651, 359) um.
-An earlier text gave 250 um as the worst distance from a core cell, which
-was the fences' figure, not the core's.
+An earlier text gave 250 um as the worst distance from a core cell, below
+what the stage reports (283 um), and the check found the difference.
 
 A metal-only change uses the group nearest the logic that it changes. An
 input is taken off its tie net and joined to the logic net, and the output
