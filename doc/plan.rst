@@ -970,6 +970,37 @@ Functional clock gates are the kit's latch-based gate (sg13g2_slgcp_1) behind a
 wrapper, with the core scan enable as test enable. ``rst_n`` bypasses its
 synchronizer in test mode, so capture can test the reset tree.
 
+Polarity flop of release 1.6. IRQ_ENABLE.active_low (:doc:`interface`) is
+held by a spare flop of the 1.5 layout, an sg13g2_dfrbpq_1 without a scan
+multiplexer, so it lies on no chain. It takes the IRQ_ENABLE register's gated
+clock (a leaf of ``u_regs.u_irq_enable_gate``, in g2) and its reset, and loads
+``req_wdata[31]``.
+
+- Shift. The gate's test enable holds it open, so the flop loads
+  ``req_wdata[31]`` at every g2 pulse. At the last pulse of a load it takes the
+  value that ``req_wdata[31]`` held before that pulse, which is the value that
+  the next flop of chain 5 (``u_spi_slave.hold_wdata[21]``, position 827)
+  takes at the same pulse. After a load the flop therefore equals that scan
+  flop.
+- Capture. The gate follows its functional enable, so the flop keeps its
+  value unless the loaded state writes IRQ_ENABLE, or ``rst_n`` is low in the
+  quiet window, which clears it. Its value reaches two scan flops: the ``irq``
+  register through the polarity XOR, and ``req_rdata[31]`` through the
+  read-back of bit 31.
+- Functional mode. The flop is a sink of the g2 clock tree like the
+  IRQ_ENABLE flops, and its paths are timed in every mode and corner with
+  the rest of the layout.
+
+A pattern generator that models the flop as a copy of
+``u_spi_slave.hold_wdata[21]`` after each load controls it fully and observes
+it through both scan flops. What it then cannot test are the faults on the
+flop's D, clock and reset pins and on the branch of ``req_wdata[31]`` into it,
+eight stuck-at faults, because the flop's next state is never unloaded. One
+that models the flop as unknown also loses the OR of the eight cells in front
+of the polarity XOR, about 60 more faults. Either is below 0.03% of the
+design's faults, estimated from the cell counts of the routed netlist; no
+pattern generator was run.
+
 Power
 -----
 
