@@ -993,13 +993,15 @@ clock (a leaf of ``u_regs.u_irq_enable_gate``, in g2) and its reset, and loads
 
 A pattern generator that models the flop as a copy of
 ``u_spi_slave.hold_wdata[21]`` after each load controls it fully and observes
-it through both scan flops. What it then cannot test are the faults on the
-flop's D, clock and reset pins and on the branch of ``req_wdata[31]`` into it,
-eight stuck-at faults, because the flop's next state is never unloaded. One
-that models the flop as unknown also loses the OR of the eight cells in front
-of the polarity XOR, about 60 more faults. Either is below 0.03% of the
-design's faults, estimated from the cell counts of the routed netlist; no
-pattern generator was run.
+it through both scan flops. It then credits none of the stuck-at faults on
+the flop's D, clock and reset pins and on the branch of ``req_wdata[31]`` into
+it, eight faults, because the flop's next state is never unloaded, although a
+fault there can still change what the next load leaves in the flop. One that
+models the flop as unknown also loses the OR of the eight cells in front of
+the polarity XOR, about 60 more faults. The routed netlist has 259,456 pins
+on 73,385 logic cells, 518,912 uncollapsed stuck-at faults, so the cost is
+0.002% or 0.013%. These are counts from the netlist, since the project runs
+no pattern generator.
 
 Power
 -----
