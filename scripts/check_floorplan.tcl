@@ -388,7 +388,64 @@ for {set group 0} {$group < 4} {incr group} {
 # transmit fences
 # each fenced port's transmit logic lies in its fence beside its own pads, in
 # the core rows along that side
-set fence_tolerance 50.0
+set rows_at {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  dict lappend rows_at $y [list $x [$row getSpacing] [$row getSiteCount]]
+}
+set movable 0
+set sited 0
+foreach inst [$block getInsts] {
+  if {![string match CORE* [[$inst getMaster] getType]] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  incr movable
+  lassign [$inst getLocation] x y
+  foreach row [expr {[dict exists $rows_at $y] ? [dict get $rows_at $y] : {}}] {
+    lassign $row first step count
+    if {$x >= $first && $x < $first + $step * $count && ($x - $first) % $step == 0} {
+      incr sited
+      break
+    }
+  }
+}
+
+# A global placement is not yet legal and leaves some cells up to 41 um
+# outside a fence's inner corners (three inverters of port 2 in release 1.5),
+# where legalization moves them in. There a cell counts as inside when its
+# centre lies within the allowance of a box. A placement with most cells on
+# row sites has been legalized, and each fenced cell must lie wholly inside
+# its fence.
+set legal [expr {$movable > 0 && 2 * $sited > $movable}]
+set fence_tolerance [expr {$legal ? 0.0 : 50.0}]
+puts [format "placement %s: %d of %d movable cells on row sites, fence allowance %.0f um" \
+  [expr {$legal ? "legal" : "global"}] $sited $movable $fence_tolerance]
+
+proc inside_fence {inst boxes} {
+  set cell [$inst getBBox]
+  if {$::legal} {
+    set covered 0
+    foreach box $boxes {
+      set width [expr {min([$cell xMax], [$box xMax]) - max([$cell xMin], [$box xMin])}]
+      set height [expr {min([$cell yMax], [$box yMax]) - max([$cell yMin], [$box yMin])}]
+      if {$width > 0 && $height > 0} {
+        set covered [expr {$covered + wide($width) * $height}]
+      }
+    }
+    return [expr {$covered == wide([$cell dx]) * [$cell dy]}]
+  }
+  set tolerance [expr {round($::fence_tolerance * $::dbu)}]
+  set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+  set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+  foreach box $boxes {
+    if {$x >= [$box xMin] - $tolerance && $x <= [$box xMax] + $tolerance
+        && $y >= [$box yMin] - $tolerance && $y <= [$box yMax] + $tolerance} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach port $tx_fence_ports {
   set region [$block findRegion tx_port$port]
   set group [$block findGroup tx_port$port]
@@ -407,31 +464,18 @@ foreach port $tx_fence_ports {
     }
   }
   set members [$group getInsts]
-  set outside 0
-  # The placement checked here is the global one, which is not yet legal and
-  # leaves some cells up to 41 um outside a fence's inner corners (three
-  # inverters of port 2 in release 1.5), where legalization moves them in. A
-  # cell counts as inside when its centre lies within fence_tolerance of a
-  # box.
-  set tolerance [expr {round($fence_tolerance * $dbu)}]
+  set outside {}
   foreach inst $members {
-    set cell [$inst getBBox]
-    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
-    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
-    set inside 0
-    foreach box $boxes {
-      if {$x >= [$box xMin] - $tolerance && $x <= [$box xMax] + $tolerance
-          && $y >= [$box yMin] - $tolerance && $y <= [$box yMax] + $tolerance} {
-        set inside 1
-        break
-      }
-    }
-    if {!$inside} {
-      incr outside
+    if {![inside_fence $inst $boxes]} {
+      lappend outside [$inst getName]
     }
   }
   result [expr {$edge_ok && [llength $boxes] > 0}] "port $port: transmit fence of [llength $boxes] boxes on the $side core edge"
-  result [expr {[llength $members] > 0 && $outside == 0}] "port $port: [llength $members] cells in its transmit fence, $outside outside it"
+  result [expr {[llength $members] > 0 && [llength $outside] == 0}] \
+    "port $port: [llength $members] cells in its transmit fence, [llength $outside] outside it"
+  foreach name [lrange $outside 0 4] {
+    puts "  $name"
+  }
 }
 
 puts "floorplan check: $failures failed"
