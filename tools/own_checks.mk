@@ -4,7 +4,7 @@ own_checks_saved_goal := $(.DEFAULT_GOAL)
 
 .PHONY: clock-tree-check clock-tree-self-test scan-shift-sim scan-shift-run scan-shift-self-test shift-ir shift-ir-self-test \
   scan-capture-sim scan-capture-self-test capture-ir capture-ir-self-test four-state-netlist four-state-netlist-self-test \
-  scan-ir-run shift-power-groups shift-power-groups-self-test capture-pulse-self-test
+  scan-ir-run shift-power-groups shift-power-groups-self-test capture-pulse-self-test floorplan-self-test
 
 ifndef run_pnr
 include tools/tools.mk
@@ -166,6 +166,28 @@ capture-ir-self-test:
 	    WORK_DIR=$$PWD/run $(OWN_TIMEOUT) $(call run_pnr,$(abspath scripts/shift_ir.tcl)) > case.log 2>&1; status=$$?; \
 	  if test $$status -ne 0 && grep -q "$$*" case.log; then echo "refused as expected: $$*"; \
 	  else echo "not refused: $$*"; failed=1; fi; \
+	done; exit $$failed
+
+# fences at legal and global placement
+# The legal placement must pass with no allowance. A copy of it with one cell
+# of port 2 moved 2 um past its fence must be refused, and the same move in
+# the global placement, inside the allowance there, must not.
+FLOORPLAN_SELF_TEST := $(OWN_BUILD)/floorplan_self_test
+
+floorplan-self-test:
+	@mkdir -p $(FLOORPLAN_SELF_TEST)
+	python3 tests/floorplan/move_fenced_cell.py $(OWN_DEF) $(FLOORPLAN_SELF_TEST)/legal_moved.def
+	python3 tests/floorplan/move_fenced_cell.py $(BUILD)/placed/$(TOP).def $(FLOORPLAN_SELF_TEST)/global_moved.def
+	@set -f; failed=0; for case in 'legal $(OWN_DEF) 0 port 2: .* 0 outside it' \
+	    'legal_moved $(FLOORPLAN_SELF_TEST)/legal_moved.def 1 FAIL: port 2: .* 1 outside it' \
+	    'global_moved $(FLOORPLAN_SELF_TEST)/global_moved.def 0 port 2: .* 0 outside it'; do \
+	  set -- $$case; name=$$1; def=$$2; expected=$$3; shift 3; log=$(FLOORPLAN_SELF_TEST)/$$name.log; \
+	  RESULTS_DIR=$(abspath $(BUILD)) ENTRY_DEF=$(BUILD)/placed/entry.def PLACED_DEF=$$def \
+	    $(OWN_TIMEOUT) $(call run_pnr,scripts/check_floorplan.tcl) > $$log 2>&1; status=$$?; \
+	  placement=$$(grep '^placement ' $$log); \
+	  if test $$status -eq $$expected && grep -q "$$*" $$log && grep -q "^placement $${name%_moved}:" $$log; then \
+	    echo "$$name: exit $$status as expected, $$placement"; \
+	  else echo "$$name: exit $$status, $$expected expected, or no line '$$*' ($${placement:-no placement line})"; failed=1; fi; \
 	done; exit $$failed
 
 # chip from reset in four states, on the routed netlist
