@@ -514,6 +514,7 @@ module kowhai_tb;
     endtask
 
     `include "kowhai_runs.svh"
+    `include "kowhai_need_runs.svh"
 
   endclass
 
@@ -579,6 +580,9 @@ module kowhai_tb;
       "last_cell_load": bench.run_last_cell_load();
       "ending_gap": bench.run_ending_gap();
       "count_release_load": bench.run_count_release_load();
+      "first_cell_storm": bench.run_first_cell_storm();
+      "cutthrough_phase": bench.run_cutthrough_phase();
+      "ending_sweep": bench.run_ending_sweep();
       default: scoreboard.error($sformatf("no run named %s", test_name));
     endcase
 

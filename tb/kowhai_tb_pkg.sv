@@ -28,13 +28,16 @@ package kowhai_tb_pkg;
   int    link_holdoff_faults;
   int    link_reports;
 
-  // least margins of the two needs that the wait bounds leave out, kept by
-  // kowhai_link_need_check: a writer's link entry against its next cell, and
-  // a unicast reader's next word against its transmitter
-  localparam int LINK_NEEDS = 2;
-  localparam string LINK_NEED[LINK_NEEDS] = '{"entry", "supply"};
+  // least margins of the needs that the wait bounds leave out: a writer's
+  // link entry against its next cell and a unicast reader's next word after a
+  // release (kowhai_link_need_check), and a stored frame's first word, a
+  // cut-through reader's words and a receive port's frame end against the
+  // next standard SFD (kowhai_link_bound_check)
+  localparam int LINK_NEEDS = 5;
+  localparam string LINK_NEED[LINK_NEEDS] = '{"entry", "supply", "first", "cutthrough", "ending"};
 
   bit     need_checked;
+  bit     bound_checked;
   int     need_measured[LINK_NEEDS];
   int     need_least[LINK_NEEDS];
   int     need_port[LINK_NEEDS];
@@ -60,7 +63,9 @@ package kowhai_tb_pkg;
       return;
     end
     for (int k = 0; k < LINK_NEEDS; k++)
-      if (need_measured[k] == 0)
+      if (k >= 2 && !bound_checked)
+        $display("LINK NEED %s not measured, no bound checker is bound to the core in this build", LINK_NEED[k]);
+      else if (need_measured[k] == 0)
         $display("LINK NEED %s none measured", LINK_NEED[k]);
       else
         $display("LINK NEED %s least_margin=%0d at port %0d cycle %0d (%s; %0d measured, %0d missed)", LINK_NEED[k],
