@@ -86,31 +86,37 @@ release-checks:
 	done; exit $$failed
 
 # wait bounds and the frame start holdoff at the link controller, and the
-# margins of a writer's link entry and a unicast reader's supply, in every run
-# of the bench and in the runs that load the link memory most: the two needs,
-# the fragment storm, loaded cut-through frames, the last reserved cell, short
-# last cells, frame ends before a standard gap and count releases under load.
-# Sign-off counts
-# the checkers' binds as reaching inside the design, and takes twelve runs at
-# most, so these runs are made here
+# margins of a writer's link entry, a unicast reader's supply, a stored
+# frame's first word, a cut-through reader's words and a port's frame end
+# before the next standard SFD, in every run of the bench and in the runs that
+# load the link memory most: the two first needs, the fragment storm, loaded
+# cut-through frames, the last reserved cell, short last cells, frame ends
+# before a standard gap, count releases under load, first cells in a fragment
+# storm, a multicast cut-through frame among aligned writers and fragments of
+# 0 to 24 bytes before standard frames. Sign-off counts the checkers' binds as
+# reaching inside the design, and takes twelve runs at most, so these runs are
+# made here
 .PHONY: link-checks
 LINK_BUILD ?= $(SIM_BUILD)/link
 LINK_RTL ?= $(SIM_CHIP_RTL)
 LINK_LOAD_RUNS := link_entry_storm reader_supply_storm fragment_storm cutthrough_loaded reservation_edge last_cell_load \
-  ending_gap count_release_load
+  ending_gap count_release_load first_cell_storm cutthrough_phase ending_sweep
+LINK_BOUNDS := $(wildcard tb/kowhai_link_need_bounds.sv)
 LINK_RUNS ?= $(shell python3 -c 'import json; print(*(word.split("=", 1)[1] for word in json.load(open("design.json"))["bench"]["plusargs"]))') \
   $(LINK_LOAD_RUNS)
 
 link-checks:
 	@mkdir -p $(LINK_BUILD)
 	@test -n "$(LINK_CHECKER)" || { echo 'link-checks: tb/kowhai_link_service_check.sv is missing'; exit 1; }
+	@test -n "$(LINK_BOUNDS)" || { echo 'link-checks: tb/kowhai_link_need_bounds.sv is missing'; exit 1; }
 	@test -n "$(LINK_RUNS)" || { echo 'link-checks: no runs read from design.json'; exit 1; }
 	@failed=0; for run in $(LINK_RUNS); do \
 	  log=$(LINK_BUILD)/$$run.log; \
-	  $(SIM) sim $(SIM_OPTIONS) --seed 1 --cache $(LINK_BUILD)/cache --top kowhai_tb -Itb $(FRAGMENT_BENCH) \
+	  $(SIM) sim $(SIM_OPTIONS) --seed 1 --cache $(LINK_BUILD)/cache --top kowhai_tb -Itb $(FRAGMENT_BENCH) $(LINK_BOUNDS) \
 	    $(LINK_RTL) $(SIM_STDCELL_MODELS) $(SIM_IO_MODELS) $(SIM_SRAM_MODELS) +test=$$run +period_ns=10 > $$log 2>&1 \
 	    && grep -q '^BENCH PASS' $$log && test $$(grep -cE '^LINK WAIT (first|end|single|next|count|entry|read) ' $$log) -eq 7 \
-	    && test $$(grep -cE '^LINK NEED (entry|supply) ' $$log) -eq 2 \
+	    && test $$(grep -cE '^LINK NEED (entry|supply|first|cutthrough|ending) ' $$log) -eq 5 \
+	    && ! grep -q '^LINK NEED .* not measured' $$log \
 	    && result=pass || { result=fail; failed=1; }; \
 	  grep -m 4 'BENCH ERROR' $$log; \
 	  grep '^LINK' $$log | sed "s/^/$$run: /"; \
