@@ -27,7 +27,7 @@ cases showed a fault of the RTL, and its rows are faults of the text.
 Testbench runs are named by their plusarg (``test=NAME``). Every run named
 here passes on the RTL of release 1.5. The storm sweep is ``make
 storm-sweep``, and the runs outside sign-off's twelve are made by ``make
-link-checks``, with the link service checker and the need checker bound.
+link-checks``, with the link service checker and both need checkers bound.
 
 .. list-table::
    :header-rows: 1
@@ -385,9 +385,15 @@ link-checks``, with the link service checker and the need checker bound.
        Eight aligned frames, each cut-through to another idle port, chain
        the writers' entries and the readers' link reads.
      - medium
-     - Text. The need is stated as resting on named runs, in which every
-       frame arrived whole with a supply margin of 14 cycles or more.
-     - ``cutthrough_aligned``, ``cutthrough_loaded``
+     - Text. The lag of a cut-through reader leaves 43 cycles for the
+       writer's entry, the link read and the first word of each cell. The
+       plan's heaviest pattern, a frame multicast to seven ports among seven
+       aligned writers, counts 46, so no bound follows. The need rests on
+       runs, in which the least margin was 13 cycles. The bound checker holds
+       every cut-through word to its transmitter in ``make link-checks``, and
+       sign-off's runs see a short supply as a damaged frame.
+     - ``cutthrough_phase``, ``count_release_load``, ``cutthrough_aligned``,
+       ``cutthrough_loaded`` (bound checker)
    * - DR-42
      - The text read as 97 allocations for a frame of 1,536 bytes against
        the reservation of 96.
@@ -401,17 +407,31 @@ link-checks``, with the link service checker and the need checker bound.
        preamble for its link read and first word, against a read bound of
        89.
      - medium
-     - Text. Stated as resting on runs. A reader that starts a stored frame
-       reads its first entry as it starts the preamble.
-     - ``reader_supply_storm``, ``ending_gap``, ``cutthrough_loaded``
+     - Text. A reader that starts a stored frame reads its first entry as it
+       starts the preamble, and the link read and first word share 57
+       cycles. The plan's heaviest pattern, eight readers starting among
+       eight aligned three-byte fragments, counts 56, and with every class
+       at its rate the link read alone can wait longer than 57, so no bound
+       follows. The need rests on runs, in which the least margin was 36
+       cycles (37 in ``first_cell_storm``). Sign-off's runs see a late first
+       word as a damaged frame.
+     - ``first_cell_storm``, ``ending_sweep``, ``reader_supply_storm``,
+       ``cutthrough_loaded`` (bound checker)
    * - DR-44
      - A port that is still ending a fragment when the next standard frame's
        SFD comes refuses that frame, and no bound shows the frame end done in
        time.
      - medium
-     - Text. Stated as resting on runs. No standard frame was refused with
-       eight ports aligned at the 96-bit gap under load.
-     - ``ending_gap``
+     - Text. A standard SFD comes 126 cycles after the port sees the stop,
+       and the writer's cell taken ahead, entries and frame end have wait
+       bounds that add up to more than that. The plan's heaviest pattern,
+       eight aligned frames that end one byte into a new cell while the
+       readers release cells, counts about 60 cycles, but the count does not
+       show that no pattern loads the chain more. The need rests
+       on runs, in which the least margin was 68 cycles. No standard frame
+       was refused, which sign-off's runs check at the pins.
+     - ``ending_sweep``, ``count_release_load``, ``ending_gap`` (bound
+       checker)
    * - DR-45
      - A frame that ends before its first cell is granted: the text did not
        say whether it takes a cell ahead or writes an entry.

@@ -350,15 +350,109 @@ time. A unicast reader's release of a full cell is granted at least 63 cycles
 before the next full cell's last word can be asked for, and the last cell's
 words do not wait for it, so the releases never hold up a word.
 
-Three needs are not derived from these bounds. The first cell of a stored
-frame has only the 64 cycles of the preamble for its link read and first word.
-A reader that sends a frame cut-through reads each cell's link entry only after
-the writer has left the cell and written it. A port's frame end must be done
-before the next standard frame's SFD, or that frame is refused as still
-ending. They rest on the runs of ``make link-checks`` that load them most
-(``cutthrough_aligned``, ``cutthrough_loaded``, ``reader_supply_storm``,
-``ending_gap`` and ``last_cell_load``) and on the storm sweep, in which no
-reader ran short of data and no standard frame was refused.
+Three needs are not derived from these bounds, because the bounds that apply
+to each add up to more than the time it has. For each, the arrival pattern
+that loads it most is derived below and built by a run of ``make
+link-checks``. A checker bound to the core there prints the least margin of
+each need (``LINK NEED first``, ``cutthrough`` and ``ending``) and fails the
+run on a negative one. Sign-off's design check refuses a bind from the
+testbench, even one that connects only a module's own ports, so a miss shows in
+sign-off's runs at the pins alone. A reader that runs short sends a stale byte
+in its frame, and a standard frame refused as still ending never leaves, and
+the testbench's frame checks fail on either.
+
+First word of a stored frame. The transmitter starts the preamble in the
+reader's start cycle and is due to take the first byte 64 or 65 cycles later,
+by the phase of the launch strobe. The reader asks for the first cell's link
+entry from the next cycle, asks for the first word 3 cycles after the link
+read's grant, and has its bytes 3 cycles after the word's grant. The link read
+and the word read therefore share 57 cycles of waiting, against bounds of 89
+and 15. The link read waits only in cycles in which the free list uses the
+memory or another plain requester is granted, and each of the other 15 is
+granted at most once. The word read waits for other readers' reads of bank 0
+and for writes pending on it. The pattern that loads it most starts all eight
+readers in one cycle as eight aligned three-byte fragments begin. The last
+reader in the round robins then finds 2 cycles of the operation in progress,
+24 memory cycles of the fragments' first cells, cells taken ahead and frame
+ends, 8 chain entries and 7 link reads ahead of its link read (41 cycles), and
+up to 15 cycles at the bank, which leaves 1 cycle. With every class at the
+rates of the table above, the link read alone could wait longer than 57
+cycles. The run ``first_cell_storm`` builds the pattern with the transmitters
+enabled at 33 phases, 4 cycles apart over the 132 cycles between fragments.
+
+Supply of a cut-through reader. A reader that sends a frame cut-through reads
+a cell's link entry only once the writer has left that cell and written the
+entry, and only then asks for the cell's first word. The writer leaves a cell
+on taking the first byte of the cell after it, so the reader must trail the
+writer by a cell and by the entry, the link read and the word read. An
+untagged frame that is looked up alone starts to transmit 11 cycles after its
+tags, which leaves 43 cycles (measured without other traffic) for the writer's
+entry, the reader's link read and the word's wait at the bank together, against
+bounds of 100, 89 and 15. The pattern that loads it most is such a frame
+multicast to the seven other ports, whose readers are released by the same
+entry and read the same bank, while the seven other writers leave their cells
+in the same cycles. The entry then waits for 2 cycles of the operation in
+progress, 8 memory cycles of next cell allocations and 7 entries (17), the
+last reader's link read for 6 reads and 8 memory cycles of the free list (14),
+and its first word for 6 reads and the writes pending on its bank (up to 15),
+46 cycles in all. The run ``cutthrough_phase`` builds it with the multicast SFD
+6 cycles before the others' to 6 after, from each port in turn.
+
+Frame end before a standard SFD. A frame after a 96-bit gap and a three-byte
+preamble has its SFD 126 cycles after the receive port sees the stop of the
+frame before it, since the port sees the stop one dibit after the last dibit.
+By then the writer must be idle again, and the port's lookup, report and any
+recovery undo must be done. After the stop the writer waits for its last word's
+bank write, its cell taken ahead and the pending entry of the cell it left, and
+then for the last cell's entry (or a fragment's chain or trailer entries) and
+its frame end, against bounds of 8, 76, 100, 100 and 30 cycles. The longest
+chain is that of a frame that ends one byte into a new cell, whose cell taken
+ahead is asked for as it enters that cell. The pattern that loads it most ends
+such frames on eight aligned ports while the eight readers release cells. The
+last port's cell taken ahead is then granted after 2 cycles of the operation
+in progress, 8 single releases and 21 cycles of the other allocations (34 with
+its own), its last cell's entry after up to 15 plain turns and its frame end
+after 7 frame ends, about 60 cycles after the stop, which leaves about 66. The
+run ``ending_sweep`` ends frames and fragments of 0 to 132 bytes on eight
+aligned ports, each followed by two standard frames, while every transmit port
+reads a stored frame. ``count_release_load`` ends 129-byte frames, one byte
+into their last cell, on seven ports among count releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 12 12 26
+
+   * - Need
+     - Time
+     - Pattern counted
+     - Least margin
+     - Run with the least margin
+   * - first word of a stored frame
+     - 57
+     - 56
+     - 36
+     - ``ending_sweep``
+   * - first word of a cell read cut-through
+     - 43
+     - 46
+     - 13
+     - ``cutthrough_phase``, ``count_release_load``
+   * - frame end before a standard SFD
+     - 126
+     - 60
+     - 68
+     - ``count_release_load``
+
+Times and counts are in cycles. The margins are from every run of ``make
+link-checks`` on the release 1.5 RTL, and no run missed a need. In
+``first_cell_storm`` the least margin of a first word was 37 cycles, and in
+``ending_sweep`` that of a frame end 79. The runs do not reach the counted
+patterns, because the fragments' operations and the writers' entries spread
+over more cycles than the count assumes. The count of the cut-through pattern
+leaves no margin, and the other two hold only if their patterns are the
+heaviest, which is argued above but not proved. The needs therefore still rest
+on these runs (Design review, DR-41, DR-43 and DR-44), and on the storm sweep,
+in which no reader ran short of data and no standard frame was refused.
 
 Area and die size
 -----------------
