@@ -269,11 +269,19 @@ def format_table(heading, rows):
 
 
 def expected_total(arguments):
-    """The expected figure in mW, where it came from, and whether it leaves the flops out, or None."""
+    """The expected figure in mW, where it came from, what it covers (total, flops out, core), and sign-off's flops."""
     if arguments.expected_mw is not None:
-        return arguments.expected_mw, "given", None
+        return arguments.expected_mw, "given", "total", None
+    if arguments.expected_core_from:
+        log = Path(arguments.expected_core_from)
+        if not log.is_file():
+            raise CheckError(f"no drop check log at {log} to take the expected core power from")
+        figures = re.findall(r"^(shift|capture)_power_mw ([0-9.]+)$", log.read_text(), re.M)
+        if len(figures) != 1:
+            raise CheckError(f"{log} holds {len(figures)} lines of a shift or capture power, one expected")
+        return float(figures[0][1]), str(log), "core", None
     if not arguments.expected_from:
-        return None, None, None
+        return None, None, None, None
     report = Path(arguments.expected_from)
     if not report.is_file():
         raise CheckError(f"no sign-off report at {report} to take the expected total from")
@@ -284,7 +292,7 @@ def expected_total(arguments):
     total, flops = figures.get("power_mw"), figures.get("sequential_power_mw")
     if not isinstance(total, (int, float)) or not isinstance(flops, (int, float)):
         raise CheckError(f"{report} holds no power_mw and sequential_power_mw figures")
-    return float(total) - float(flops), str(report), float(flops)
+    return float(total) - float(flops), str(report), "flops", float(flops)
 
 
 def main():
@@ -292,12 +300,13 @@ def main():
     parser.add_argument("--work", required=True, help="folder with the tables of the power session")
     parser.add_argument("--expected-mw", type=float, help="total power that the breakdown must reproduce")
     parser.add_argument("--expected-from", help="sign-off report.json whose power_mw is the expected total")
+    parser.add_argument("--expected-core-from", help="log of a scan drop check whose power line is the expected core")
     arguments = parser.parse_args()
     work = Path(arguments.work)
 
     try:
         session = read_session(work / "session.tsv")
-        expected, source, signoff_flops = expected_total(arguments)
+        expected, source, basis, signoff_flops = expected_total(arguments)
         design = Design(work)
         table, ways = shares(design)
         crossings, inside = fence_nets(design)
@@ -335,12 +344,14 @@ def main():
     # where the Liberty gives state entries and a default, the router's timer
     # takes the default only in states that no entry covers. So against a
     # sign-off report only the classes other than the flops are held.
+    # The scan drop checks leave the pads' own pins still, so their figure is
+    # held against the core alone.
     flops = totals["flop_clock"] + totals["flop_data"]
-    compared = total if signoff_flops is None else total - flops
+    compared = {"total": total, "flops": total - flops, "core": total - pads}.get(basis)
     if expected is not None:
         deviation = 100.0 * (compared - expected) / expected
         verdict = "pass" if abs(deviation) <= TOLERANCE_PCT else "FAIL"
-        what = "total" if signoff_flops is None else "total less the flops"
+        what = {"total": "total", "flops": "total less the flops", "core": "core power"}[basis]
         check_line = (f"{what} {compared:.3f} mW against the expected {expected:.3f} mW ({source}): "
                       f"{deviation:+.2f}%, limit {TOLERANCE_PCT}%, {verdict}")
         if verdict == "FAIL":
@@ -372,6 +383,7 @@ def main():
         f"layout {session['def']}",
         f"parasitics {session['spef']}",
         f"activity {session['activity']}",
+        f"clock pins from {'the mode constraints' if session.get('clocks') == 'sdc' else 'the activity'}",
         f"activity on {session['pins_annotated']} of {session['pins_counted']} pins "
         f"({100.0 * int(session['pins_annotated']) / int(session['pins_counted']):.2f}%)",
         f"core power {total - pads:.3f} mW, pad power {pads:.3f} mW, total {total:.3f} mW",

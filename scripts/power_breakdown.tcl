@@ -1,8 +1,12 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set workload [env_or WORKLOAD func]
-if {$workload ni {func shift}} {
-  error "power_breakdown: WORKLOAD is $workload, func or shift expected"
+if {$workload ni {func shift capture}} {
+  error "power_breakdown: WORKLOAD is $workload, func, shift or capture expected"
+}
+set clocks_from [env_or CLOCKS [expr {$workload eq "func" ? "activity" : "sdc"}]]
+if {$clocks_from ni {sdc activity}} {
+  error "power_breakdown: CLOCKS is $clocks_from, sdc or activity expected"
 }
 set corner slow_1p08V_125C
 set supply_volts 1.08
@@ -107,8 +111,12 @@ puts "clock network of the $workload mode: [dict size $clock_drivers] cells"
 
 # The full-rate activity holds the toggles of every clock pin, gating
 # included, and a defined clock would replace them with its waveform, so the
-# clocks are removed once their network is known.
-if {$workload eq "func"} {
+# clocks are removed once their network is known. The scan simulations hold
+# them too, but their drop checks keep the mode's clocks, under which the
+# free branches of the group clocks take the density carried through the
+# group gates (75 M/s in capture against 50 M/s simulated). CLOCKS=sdc keeps
+# that basis.
+if {$clocks_from eq "activity"} {
   foreach clock [all_clocks] {
     if {[get_property $clock is_generated]} {
       delete_generated_clock $clock
@@ -246,7 +254,7 @@ dict for {name row} $rows {
 close $stream
 
 set stream [open $work_dir/session.tsv w]
-foreach {key value} [list workload $workload def [file normalize $::env(DEF)] spef [file normalize $::env(SPEF)] \
+foreach {key value} [list workload $workload clocks $clocks_from def [file normalize $::env(DEF)] spef [file normalize $::env(SPEF)] \
     activity [file normalize $::env(ACTIVITY)] pins_counted $pins_counted pins_annotated $pins_annotated \
     total_mw [expr {1e3 * $total_power}] internal_mw [expr {1e3 * $total_internal}] \
     switching_mw [expr {1e3 * $total_switching}] leakage_mw [expr {1e3 * $total_leakage}] \
