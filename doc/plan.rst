@@ -1114,8 +1114,9 @@ Where the power goes
 
 ``make power-breakdown`` splits the power of a routed layout by class and by
 unit at the slow corner, with the activity of the gate-level runs that
-sign-off's power check (``POWER_WORKLOAD=func``) and the shift drop check
-(``POWER_WORKLOAD=shift``) use. The clock network holds every cell between
+sign-off's power check (``POWER_WORKLOAD=func``), the shift drop check
+(``POWER_WORKLOAD=shift``) and the capture drop check
+(``POWER_WORKLOAD=capture``) use. The clock network holds every cell between
 the clock pad and the register clock pins, with the charge of those pins and
 wires. The flop clock pins are the flops' internal power with their other
 pins at rest, and flop data is the remainder of the flops. Logic cells are
@@ -1434,12 +1435,74 @@ The worst capture pulse is the first after the load.
 
 Random-pattern shift sets the drop target at twice the functional load in
 release 1.5. At 1.25 times the shift power the drop is 0.491% against the
-limit of 2%. Capture draws about half of the shift power, more than the
-14.66 mW of run 12. The capture bench of release 1.5 also loads each memory
-model's output register before the train, and the rise was not traced
-further. The capture bench starts every memory from random words, since a
-memory that was never written reads as unknown and keeps the logic behind
-its read port still.
+limit of 2%. Capture draws about half of the shift power. The capture bench
+starts every memory from random words, since a memory that was never written
+reads as unknown and keeps the logic behind its read port still, and it loads
+each memory model's output register before the train.
+
+Capture power
+~~~~~~~~~~~~~
+
+The forwarding table and the recovery table are cleared after a reset by a
+sweep, and the flag that keeps each sweep running is a scan flop. Where the
+random load sets a flag, that sweep runs through the whole capture train and
+writes its memory at every pulse with every mask bit set. The two forwarding
+ways then draw 6.49 mW together and the recovery table 2.49 mW, against 0.02
+to 0.55 mW and 0.40 to 0.89 mW while their sweeps stand still. The load of
+the capture drop check sets both flags in run 13 but only the recovery
+table's in run 12, and this is the cause of the rise from 14.66 to
+17.60 mW. ``make power-breakdown POWER_WORKLOAD=capture`` on the two layouts
+with the activity of that check:
+
+===============  ======  ======  =======
+Class (mW)       Run 12  Run 13  Change
+===============  ======  ======  =======
+clock network    5.61    3.95    -1.65
+flop clock pins  3.35    1.36    -1.99
+flop data        0.94    0.92    -0.03
+logic            1.22    1.16    -0.06
+SRAM             3.53    10.21   +6.68
+core             14.65   17.60   +2.95
+===============  ======  ======  =======
+
+By unit, the lookup rose by 5.49 mW (its memories by 6.34 mW, its other
+classes fell by 0.85 mW), and the gate list reader by 0.29 mW, whose memory
+was read in the train of run 13 and idle in that of run 12. Every other unit
+fell, the receive sides by 0.87 mW, the transmit sides by 0.82 mW and the
+register file by 0.55 mW.
+
+The clock gates lower the capture power. Their test enable is the core scan
+enable, which is low in capture, so a gate passes a pulse only where its
+scan-loaded enable is set. In run 13 the 167 gates added in release 1.5 and
+the 1,611 clock cells behind them draw 0.84 mW, and the clock pins of their
+5,082 flops 0.66 mW, where the clock pins of the same flops drew 2.69 mW in
+run 12. The memories' pins are held only while the scan enable is high, so
+the holding does not act in capture, and the regrouped ways and grant
+registers take the same capture edge as every other group.
+
+Each layout was simulated again with the loads of four more seeds of the
+capture bench. With the same sweeps running, run 13 draws 3.4 to 4.2 mW less
+than run 12, and its classes other than SRAM take 6.9 to 8.1 mW against 11.0
+to 11.4 mW.
+
+====  ==================  =============  ==================  =============
+Seed  Run 12 sweeps       Core (mW)      Run 13 sweeps       Core (mW)
+====  ==================  =============  ==================  =============
+1     recovery            14.65          both                17.60
+2     forwarding          19.20          none                10.59
+3     forwarding          19.80          none                9.62
+4     both                20.96          both                16.78
+5     recovery            14.67          recovery            11.19
+====  ==================  =============  ==================  =============
+
+A capture figure of one layout is therefore compared with another only where
+the two loads leave the same sweeps running. The capture drop check keeps the
+mode's clocks, under which the free branches of the group clocks read
+75 million transitions a second against the 50 million simulated, so its
+figures stand about a third above the simulation's own toggles. With the
+clock pins taken from the activity (``POWER_CLOCKS=activity``) the loads of
+seed 1 give 11.05 mW for run 12 and 13.25 mW for run 13, with the SRAM at
+2.38 and 6.83 mW.
 
 Limits
 ------
