@@ -98,6 +98,11 @@ early: $(PLACED)/$(TOP).def
 floorplan-check: $(PLACED)/entry.def $(PLACED)/$(TOP).def
 	RESULTS_DIR=$(abspath $(BUILD)) ENTRY_DEF=$(PLACED)/entry.def PLACED_DEF=$(PLACED)/$(TOP).def $(call run_pnr,scripts/check_floorplan.tcl)
 
+# the routed layout, legalized, holds its fenced cells with no allowance
+.PHONY: floorplan-check-final
+floorplan-check-final: $(PLACED)/entry.def $(FINAL)/$(TOP).def
+	RESULTS_DIR=$(abspath $(BUILD)) ENTRY_DEF=$(PLACED)/entry.def PLACED_DEF=$(FINAL)/$(TOP).def $(call run_pnr,scripts/check_floorplan.tcl)
+
 # continuous integration
 # the function checks and the flow to the stitched placement run side by
 # side. The flow writes to a results folder of its own (CI_BUILD), so that it
@@ -136,7 +141,7 @@ antenna-strict-self-test:
 	  --work $(BUILD)/antenna_strict_self_test --threads 1 --expect-markers
 
 # sign-off of the routed design and the project's own checks
-OWN_CHECKS := floorplan-check spare-check test-clock four-state timing-checks link-checks storm-sweep clock-tree-check \
+OWN_CHECKS := floorplan-check floorplan-check-final floorplan-self-test spare-check test-clock four-state timing-checks link-checks storm-sweep clock-tree-check \
   scan-shift-sim shift-ir shift-power-groups scan-capture-sim capture-ir four-state-netlist antenna-strict
 
 # SIGNOFF_FLAGS=--release holds the runs to the release bars
@@ -191,7 +196,7 @@ eco-floorplan-check: $(PLACED)/entry.def
 
 # spares used and left by the change, against the plan and the patch
 eco-spare-check: $(ECO_FINAL)/$(TOP).def
-	$(MAKE) spare-check SPARE_ECO=$(ECO_FINAL) SPARE_PATCH=$(ECO_SPARE_PATCH)
+	$(MAKE) spare-check spare-check-self-test SPARE_ECO=$(ECO_FINAL) SPARE_PATCH=$(ECO_SPARE_PATCH)
 
 # A metal-only change leaves every scan chain as it was.
 $(ECO_RESULTS)/scan_chains.tsv: $(BUILD)/scan_chains.tsv
