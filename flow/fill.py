@@ -42,6 +42,14 @@ for number, direction, square in METALS:
         PATTERNS.append(((number, 0), METAL_SPACE, pitch, offset, [((number, 22), strip)]))
     PATTERNS.append(((number, 0), METAL_SPACE, (1.45, 1.45), (0.0, 0.0), [((number, 22), (0.0, 0.0, 1.0, 1.0))]))
 
+# A metal-only change refills the metal layers given in layers (GDS layer
+# numbers, such as 8,10) and copies the fill of every other layer from the
+# filled GDS given in keep. The fill is drawn on fixed pitches in fixed
+# tiles, so a refilled layer differs only near the changed wires.
+refilled = {int(number) for number in globals().get("layers", "").split(",") if number}
+if refilled:
+    PATTERNS = [pattern for pattern in PATTERNS if pattern[0] != "feol" and pattern[0][0] in refilled]
+
 # Active area, poly, contacts, implants, wells and blocks. A cell that has
 # any of them keeps Activ and GatPoly fill off its whole outline.
 FEOL_LAYERS = [(1, 0), (5, 0), (6, 0), (7, 0), (7, 21), (14, 0), (26, 0), (28, 0), (31, 0), (32, 0), (46, 21)]
@@ -175,6 +183,18 @@ for layer in layers:
 layout.delete_cell(scratch.cell_index())
 for cell, _ in pattern_cells:
     layout.delete_cell(cell.cell_index())
+
+# fill of the other layers, unchanged
+if globals().get("keep"):
+    kept = pya.Layout()
+    kept.read(keep)
+    for index in kept.layer_indexes():
+        info = kept.get_info(index)
+        if info.datatype != 22 or info.layer in refilled:
+            continue
+        shapes = kept.top_cell().shapes(index)
+        top.shapes(layout.layer(info.layer, 22)).insert(shapes)
+        print(f"fill: {info.layer}/22 {shapes.size()} boxes kept from {keep}")
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
