@@ -11,7 +11,7 @@ ECO_SDC := $(ECO_SRC)/$(FUNC_SDC)
 # flow, so they are left out there.
 ifneq ($(abspath $(BUILD)),$(abspath $(ECO_RESULTS)))
 
-.PHONY: eco-src eco-synth eco-layout eco-picture
+.PHONY: eco-src eco-synth eco-layout
 
 # content stamps of the ECO, kept apart from those of the main flow
 .SECONDEXPANSION:
@@ -53,81 +53,45 @@ $(ECO_NETLIST): $(ECO_STAMPS)/synth.sha256
 
 eco-synth: $(ECO_NETLIST)
 
-# layout steps on the routed database of the main flow
+# metal-only change on the routed database of the main flow
+# The edit list joins spare cells to the logic. Only the nets whose pins
+# change are routed again, on Metal1 to Metal4, and every other wire, Metal5
+# and the layers above it stay as they are.
 ECO_PNR := $(ECO_RESULTS)/pnr
 ECO_LOGS := $(ECO_RESULTS)/logs
 ECO_REPORTS := $(ECO_RESULTS)/reports
 ECO_FINAL := $(ECO_RESULTS)/final
 ECO_BASE := $(PNR_DIR)/12_finish.odb
-ECO_PATCH := $(ECO_RESULTS)/eco/patch.txt
-ECO_ENV := RESULTS_DIR=$(abspath $(ECO_RESULTS)) NETLIST=$(abspath $(ECO_NETLIST)) SDC_FILE=$(abspath $(ECO_SDC)) \
-  ECO_BASE=$(abspath $(ECO_BASE)) ECO_PATCH=$(abspath $(ECO_PATCH))
+ECO_SPARE_PATCH ?= $(ECO_RESULTS)/eco/spare_patch.txt
+ECO_ENV := RESULTS_DIR=$(abspath $(ECO_RESULTS)) ECO_BASE=$(abspath $(ECO_BASE)) ECO_PATCH=$(abspath $(ECO_SPARE_PATCH))
 
 define eco_stage
 @mkdir -p $(ECO_PNR) $(ECO_LOGS)
 $(ECO_ENV) $(call run_pnr,flow/$(1).tcl) > $(ECO_LOGS)/$(1).log 2>&1 || { tail -30 $(ECO_LOGS)/$(1).log; exit 1; }
 endef
 
-# functional patch: the new synthesis against the routed netlist of the main flow
-# Endpoints whose cones reach the changed unit's registers, or those named by
-# ECO_TOUCH, are proved equal, the rest are judged by their signatures, and
-# every endpoint that differs gets its cone copied from the new netlist. A
-# change names its own unit and touched registers on the make command line.
-ECO_UNIT ?= u_core.u_cell_buffer.u_link_controller.
-ECO_TOUCH ?=
-ECO_PATCH_LIBS := $(STDCELL_SLOW_LIB) $(IO_SLOW_LIB)
-# An undecided proof counts as a difference and copies the endpoint's cone.
-# The cones of the link memory's address paths are hard to prove: against the
-# unchanged 1.4 netlist, 108 were left undecided at 3 s and 64 at 60 s.
-ECO_PROOF_SECONDS ?= 60
-ECO_PATCH_FLAGS := --unit $(ECO_UNIT) $(addprefix --touch ,$(ECO_TOUCH)) --threads 4 --time-limit $(ECO_PROOF_SECONDS) \
-  --largest-proof 20000
-eco_patch_inputs := $(ECO_NETLIST) $(SYNTH_NETLIST) $(FINAL)/$(TOP).v $(FINAL)/$(TOP).def scripts/eco_patch.py $(ECO_PATCH_LIBS)
-eco_patch_settings := $(ECO_PATCH_FLAGS)
+eco_13_eco_spares_inputs := $(ECO_BASE) $(ECO_SPARE_PATCH) flow/eco_spares.tcl $(FLOW_COMMON)
+$(ECO_PNR)/13_eco_spares.odb: $(ECO_STAMPS)/13_eco_spares.sha256
+	$(call eco_stage,eco_spares)
 
-# A new netlist equal to the one from which the routed design was built, and
-# to whose RTL sign-off proved it equal, changes no endpoint, so it gets an
-# empty patch without proofs.
-$(ECO_PATCH): $(ECO_STAMPS)/patch.sha256
-	@rm -rf $(@D)/proofs && mkdir -p $(@D)
-	@if cmp -s $(ECO_NETLIST) $(SYNTH_NETLIST); then \
-	  : > $@; \
-	  echo 'endpoints unlike the new netlist: none, since it equals the synthesis netlist of the routed design' > $(@D)/patch.rpt; \
-	  cat $(@D)/patch.rpt; \
-	else \
-	  python3 scripts/eco_patch.py --routed $(FINAL)/$(TOP).v --new $(ECO_NETLIST) $(addprefix --lib ,$(ECO_PATCH_LIBS)) \
-	    --placement $(FINAL)/$(TOP).def $(ECO_PATCH_FLAGS) --work $(@D)/proofs --patch $@ --report $(@D)/patch.rpt \
-	    > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }; \
-	fi
-
-eco_13_eco_netlist_inputs := $(ECO_BASE) $(ECO_PATCH) flow/eco_netlist.tcl flow/eco_common.tcl $(FLOW_COMMON)
-$(ECO_PNR)/13_eco_netlist.odb: $(ECO_STAMPS)/13_eco_netlist.sha256
-	$(call eco_stage,eco_netlist)
-
-eco_14_eco_place_inputs := $(ECO_PNR)/13_eco_netlist.odb flow/eco_place.tcl flow/eco_common.tcl $(FLOW_COMMON)
-$(ECO_PNR)/14_eco_place.odb: $(ECO_STAMPS)/14_eco_place.sha256
-	$(call eco_stage,eco_place)
-
-eco_15_eco_clock_scan_inputs := $(ECO_PNR)/14_eco_place.odb $(BUILD)/scan_chains.tsv flow/eco_clock_scan.tcl flow/eco_common.tcl $(FLOW_COMMON)
-$(ECO_PNR)/15_eco_clock_scan.odb: $(ECO_STAMPS)/15_eco_clock_scan.sha256
-	$(call eco_stage,eco_clock_scan)
-
-$(ECO_RESULTS)/scan_chains.tsv: $(ECO_PNR)/15_eco_clock_scan.odb
+$(ECO_PNR)/13_eco_spares.def $(ECO_PNR)/13_eco_spares.nets: $(ECO_PNR)/13_eco_spares.odb
 	@true
 
-eco_16_eco_route_inputs := $(ECO_PNR)/15_eco_clock_scan.odb flow/eco_route.tcl flow/eco_common.tcl $(FLOW_COMMON) $(SDC)
-$(ECO_PNR)/16_eco_route.odb: $(ECO_STAMPS)/16_eco_route.sha256
+# The changed nets are routed in a session of their own, and their wires are
+# then put into the DEF of the edited layout.
+eco_14_eco_route_inputs := $(ECO_PNR)/13_eco_spares.def $(ECO_PNR)/13_eco_spares.nets flow/eco_route.tcl flow/eco_common.tcl \
+  scripts/eco_splice.py $(FLOW_COMMON)
+$(ECO_PNR)/14_eco_route.def: $(ECO_STAMPS)/14_eco_route.sha256
 	$(call eco_stage,eco_route)
+	python3 scripts/eco_splice.py --layout $(ECO_PNR)/13_eco_spares.def --routes $(ECO_PNR)/14_eco_route.routes.def \
+	  --nets $(ECO_PNR)/13_eco_spares.nets --out $@
 
-eco_17_eco_repair_inputs := $(ECO_PNR)/16_eco_route.odb flow/eco_repair.tcl flow/eco_common.tcl $(FLOW_COMMON) $(SDC)
-$(ECO_PNR)/17_eco_repair.odb: $(ECO_STAMPS)/17_eco_repair.sha256
-	$(call eco_stage,eco_repair)
-
-eco_18_eco_finish_inputs := $(ECO_PNR)/17_eco_repair.odb flow/eco_finish.tcl $(FLOW_COMMON)
-$(ECO_PNR)/18_eco_finish.odb: $(ECO_STAMPS)/18_eco_finish.sha256
+eco_15_eco_finish_inputs := $(ECO_PNR)/14_eco_route.def $(ECO_PNR)/13_eco_spares.nets flow/eco_finish.tcl flow/eco_common.tcl \
+  $(FLOW_COMMON)
+$(ECO_PNR)/15_eco_finish.odb: $(ECO_STAMPS)/15_eco_finish.sha256
 	$(call eco_stage,eco_finish)
 
-$(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).v $(ECO_FINAL)/$(TOP).pg.v: $(ECO_PNR)/18_eco_finish.odb
+$(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).v $(ECO_FINAL)/$(TOP).pg.v: $(ECO_PNR)/15_eco_finish.odb
 	@true
 
 # GDS as in the main flow: cell layouts, seal ring, then fill
@@ -145,34 +109,25 @@ $(ECO_FINAL)/$(TOP).sealed.gds: $(ECO_STAMPS)/sealed_gds.sha256
 	  -rd input=$(abspath $(ECO_FINAL)/$(TOP).merged.gds) -rd output=$(abspath $@) > $(ECO_LOGS)/seal_ring.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/seal_ring.log; exit 1; }
 
-eco_final_gds_inputs := $(ECO_FINAL)/$(TOP).sealed.gds flow/fill.py
+# Fill is drawn again on the routing layers of the change (Metal1 to Metal4)
+# and taken from the release layout on every other layer.
+ECO_FILL_LAYERS := 8,10,30,50
+eco_final_gds_inputs := $(ECO_FINAL)/$(TOP).sealed.gds $(FINAL)/$(TOP).gds flow/fill.py
+eco_final_gds_settings := $(ECO_FILL_LAYERS)
 $(ECO_FINAL)/$(TOP).gds: $(ECO_STAMPS)/final_gds.sha256
 	$(KLAYOUT) -zz -r flow/fill.py -rd input=$(abspath $(ECO_FINAL)/$(TOP).sealed.gds) -rd output=$(abspath $@) \
+	  -rd layers=$(ECO_FILL_LAYERS) -rd keep=$(abspath $(FINAL)/$(TOP).gds) \
 	  > $(ECO_LOGS)/fill.log 2>&1 || { tail -20 $(ECO_LOGS)/fill.log; exit 1; }
 
-# figures against the start layout, and a picture of the new cells
-eco_before_inputs := $(ECO_BASE) flow/eco_before.tcl flow/eco_common.tcl $(FLOW_COMMON) $(SDC)
-$(ECO_REPORTS)/eco_before_scenes.rpt: $(ECO_STAMPS)/before.sha256
-	$(call eco_stage,eco_before)
-
-$(ECO_REPORTS)/eco_repair_scenes.rpt: $(ECO_PNR)/17_eco_repair.odb
-	@true
-
-$(ECO_REPORTS)/eco_summary.rpt: $(ECO_FINAL)/$(TOP).def $(FINAL)/$(TOP).def $(ECO_REPORTS)/eco_before_scenes.rpt \
-  $(ECO_REPORTS)/eco_repair_scenes.rpt scripts/eco_summary.py
+# figures against the release layout
+eco_summary_inputs := $(ECO_FINAL)/$(TOP).def $(FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).gds $(FINAL)/$(TOP).gds \
+  $(ECO_PNR)/13_eco_spares.nets $(ECO_SPARE_PATCH) scripts/eco_summary.py
+$(ECO_REPORTS)/eco_summary.rpt: $(ECO_STAMPS)/summary.sha256
 	python3 scripts/eco_summary.py --base-def $(FINAL)/$(TOP).def --eco-def $(ECO_FINAL)/$(TOP).def \
-	  --before $(ECO_REPORTS)/eco_before_scenes.rpt --after $(ECO_REPORTS)/eco_repair_scenes.rpt --unit $(ECO_UNIT) --out $@
+	  --base-gds $(FINAL)/$(TOP).gds --eco-gds $(ECO_FINAL)/$(TOP).gds --nets $(ECO_PNR)/13_eco_spares.nets \
+	  --patch $(ECO_SPARE_PATCH) --threads 4 --out $@
 
-ECO_PICTURES := $(ECO_RESULTS)/pictures
-$(ECO_PICTURES)/eco_cells.png: $(ECO_FINAL)/$(TOP).def $(FINAL)/$(TOP).def scripts/eco_picture_def.py flow/picture.tcl
-	@mkdir -p $(@D)
-	python3 scripts/eco_picture_def.py --base-def $(FINAL)/$(TOP).def --eco-def $(ECO_FINAL)/$(TOP).def --out $(@D)/eco_cells.def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(@D)/eco_cells.def PICTURE_FILE=$@ $(OPENROAD) -no_init -no_splash -exit \
-	  flow/picture.tcl > $(ECO_LOGS)/picture_eco_cells.log 2>&1 || { tail -20 $(ECO_LOGS)/picture_eco_cells.log; exit 1; }
-
-eco-picture: $(ECO_PICTURES)/eco_cells.png
-
-eco-layout: $(ECO_FINAL)/$(TOP).gds $(ECO_RESULTS)/scan_chains.tsv $(ECO_REPORTS)/eco_summary.rpt
+eco-layout: $(ECO_FINAL)/$(TOP).gds $(ECO_REPORTS)/eco_summary.rpt
 
 # equivalence of the routed ECO netlist with the patched RTL
 ECO_REFERENCE := $(ECO_BUILD)/equiv/reference/$(TOP).v
@@ -185,9 +140,9 @@ $(ECO_REFERENCE): $(ECO_STAMPS)/reference.sha256
 
 # the netlist without the pad ring's physical cells, as the main flow writes it for the check
 ECO_EQUIV_NETLIST := $(ECO_BUILD)/equiv/$(TOP).v
-$(ECO_EQUIV_NETLIST): $(ECO_PNR)/18_eco_finish.odb scripts/export_stage.tcl
+$(ECO_EQUIV_NETLIST): $(ECO_PNR)/15_eco_finish.odb scripts/export_stage.tcl
 	@mkdir -p $(@D)
-	RESULTS_DIR=$(abspath $(ECO_RESULTS)) STAGE=18_eco_finish OUT_DEF=$(abspath $(@D))/$(TOP).def OUT_NETLIST=$(abspath $@) \
+	RESULTS_DIR=$(abspath $(ECO_RESULTS)) STAGE=15_eco_finish OUT_DEF=$(abspath $(@D))/$(TOP).def OUT_NETLIST=$(abspath $@) \
 	  $(call run_pnr,scripts/export_stage.tcl) > $(@D)/export.log 2>&1 || { tail -20 $(@D)/export.log; exit 1; }
 
 .PHONY: eco-equivalence

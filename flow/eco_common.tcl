@@ -1,41 +1,9 @@
-# worst ends by scene, in the format of the routing stage's report
-proc write_scene_report {file} {
-  file delete $file
-  foreach scene $::scenes {
-    set handle [open $file a]
-    puts $handle "scene $scene"
-    close $handle
-    report_checks -path_delay min_max -scenes $scene -format end -group_path_count 1 >> $file
-  }
-}
-
-# Incremental global routing picks up the nets edited in its own session,
-# and the edits of the ECO steps before stand in the database already. A pin
-# of each net left without wires is taken off and put back inside the
-# session, so that the router takes those nets up.
-proc mark_unrouted_nets {} {
-  set marked 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set iterms [$net getITerms]
-    if {[llength $iterms] + [llength [$net getBTerms]] < 2 || [llength $iterms] == 0} {
-      continue
-    }
-    set iterm [lindex $iterms 0]
-    set inst [$iterm getInst]
-    set kept [$net isDoNotTouch]
-    set inst_kept [$inst isDoNotTouch]
-    $net setDoNotTouch 0
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $net setDoNotTouch $kept
-    $inst setDoNotTouch $inst_kept
-    incr marked
-  }
-  return $marked
+# names of the nets whose pins the edit stage changed
+proc changed_nets {} {
+  set handle [open $::pnr_dir/13_eco_spares.nets]
+  set names [regexp -all -inline {\S+} [read $handle]]
+  close $handle
+  return $names
 }
 
 # Placed cells are locked around a legalization, so that only cells added

@@ -1,55 +1,119 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
 
-load_stage 15_eco_clock_scan
-set clock_tree_built 1
-read_constraints $repair_modes
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+# The router moves the wires of other nets, the clock trunks among them, to
+# make way, and neither FIXED wires nor dont_touch stop it. This session
+# therefore reads the edited layout as DEF and turns every net but the
+# changed ones into special wiring, which it leaves alone. Only the changed
+# nets' wires are taken from it afterwards.
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
 }
-
-# global routes of the edited nets
-global_route -start_incremental
-set marked [mark_unrouted_nets]
-puts "eco_route: $marked nets to route"
-global_route -end_incremental
-
-# antennas of the new routes, with diodes beside the cells of the ECO alone
-set held [lock_placed]
-repair_antennas -ratio_margin 30
-detailed_placement
-set moved [unlock_placed $held]
-if {[llength $moved] > 0} {
-  error "eco_route: [llength $moved] placed cells moved, such as [lrange $moved 0 4]"
+foreach master $sram_masters {
+  read_lef [sram_view $master lef]
 }
+read_def $pnr_dir/13_eco_spares.def
+set block [ord::get_db_block]
 
-# fill cells before the router, as in the main flow
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+set changed [changed_nets]
 
+# held wiring
+set started [clock milliseconds]
+set held {}
+set shapes 0
+set shape [odb::dbShape]
+set shape_iterator [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getName] in $changed} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    $shape_iterator begin $wire
+    while {[$shape_iterator next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr shapes
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+  lappend held $net
+}
+puts "eco_route: [llength $held] nets held as special wiring, $shapes shapes, [expr {[clock milliseconds] - $started}] ms"
+
+# route of the changed nets
+# Metal5 and the layers above carry held wiring only.
+set cells_before [llength [$block getInsts]]
+set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
+global_route -verbose
 detailed_route \
   -output_drc $reports_dir/eco_route_drc.rpt \
   -bottom_routing_layer Metal1 \
-  -top_routing_layer Metal5 \
+  -top_routing_layer Metal4 \
   -verbose 1
 
-# The database is written before extraction, which drops the router's
-# patches.
-save_stage 16_eco_route
-
-set report_file $reports_dir/eco_route.rpt
+# antennas, cured with bridges of wire
 set antennas [check_antennas -report_file $reports_dir/antenna_eco_route.rpt]
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $pnr_dir/16_eco_route.spef
-set handle [open $report_file w]
-puts $handle "nets routed again: $marked"
-puts $handle "antenna violations: $antennas"
-close $handle
-report_design_area >> $report_file
-report_worst_slack -max >> $report_file
-report_worst_slack -min >> $report_file
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
-write_scene_report $reports_dir/eco_route_scenes.rpt
+if {$antennas > 0} {
+  repair_antennas sg13g2_antennanp -jumper_only
+  detailed_route \
+    -output_drc $reports_dir/eco_route_drc.rpt \
+    -bottom_routing_layer Metal1 \
+    -top_routing_layer Metal4 \
+    -verbose 1
+  set antennas [check_antennas -report_file $reports_dir/antenna_eco_route.rpt]
+}
+if {[llength [$block getInsts]] != $cells_before} {
+  error "eco_route: the router added or removed cells"
+}
+
+# wire of each routed net by layer
+set report [open $reports_dir/eco_route.rpt w]
+puts $report "nets routed [llength $changed], antenna violations $antennas"
+foreach name $changed {
+  set net [$block findNet $name]
+  set lengths {}
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $shape_iterator begin $wire
+    while {[$shape_iterator next $shape]} {
+      if {![$shape isVia]} {
+        set layer [[$shape getTechLayer] getName]
+        set length [expr {max([$shape getDX], [$shape getDY]) / double([$block getDbUnitsPerMicron])}]
+        if {![dict exists $lengths $layer]} {
+          dict set lengths $layer 0.0
+        }
+        dict set lengths $layer [expr {[dict get $lengths $layer] + $length}]
+      }
+    }
+  }
+  set total 0.0
+  set parts {}
+  foreach layer [lsort [dict keys $lengths]] {
+    set total [expr {$total + [dict get $lengths $layer]}]
+    lappend parts [format "%s %.1f" $layer [dict get $lengths $layer]]
+  }
+  puts $report [format "%-44s %8.1f um  %s" $name $total [join $parts ", "]]
+}
+close $report
+
+# Patches of the held wiring are odd in both directions and have no form as
+# special wiring in DEF, so the held wiring is dropped before the routes of
+# the changed nets are written. The held nets' own wires stay in the layout
+# of the previous stage.
+foreach net $held {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+}
+write_def $pnr_dir/14_eco_route.routes.def
