@@ -924,6 +924,8 @@ task run_recovery();
   recovery_take_any();
   recovery_alias(other);
   recovery_ring_block();
+  recovery_local_copy();
+  recovery_undo_queue();
   recovery_timer_end(first_accept);
 endtask
 
@@ -2232,4 +2234,70 @@ task run_count_release_load();
     drain();
   end
   final_checks(8'hFF, 1'b1);
+endtask
+
+// stream recovery: undos from a local port, and undos that meet a table access
+
+// an errored copy on port 1, then the intact copy from ring A after it ends
+task recovery_local_copy();
+  kowhai_frame damaged;
+
+  for (int s = 60; s <= 61; s++) begin
+    damaged = make_stream_frame(1, 1, s);
+    damaged.bad_fcs = 1'b1;
+    damaged.build();
+    send(1, damaged);
+    wait_port_idle(1);
+    send(0, make_stream_frame(0, 1, s));
+    wait_port_idle(0);
+  end
+  settle("errored copies on a local port");
+  check_recovery_entry(handle_of(stream(1), 20), "after errored copies on a local port");
+endtask
+
+// Damaged copies of three streams end together on ports 0, 1 and 7, so that
+// their undos queue up, and a read of a recovery entry reaches the core while
+// they wait. The read moves by 20 ns a round, and in every round it lands
+// between two of the undos. The intact copies from the other ports must then
+// all be accepted. The damaged copies are longer, so that port 3 cannot send
+// one kind in place of the other.
+task recovery_undo_queue();
+  int streams[3] = '{1, 2, 3};
+  int damaged_ports[3] = '{0, 1, 7};
+  int intact_ports[3] = '{7, 0, 1};
+  int codes[3] = '{6, 4, 2};
+  int sequence_numbers[3];
+  int unused;
+  realtime start;
+  kowhai_frame frame;
+
+  unused = handle_of(stream(9), 20);
+  for (int round = 0; round < 3; round++) begin
+    start = $realtime + 3000.0;
+    foreach (streams[i]) begin
+      sequence_numbers[i] = model.recovery[handle_of(stream(streams[i]), 20)][15:0] + 1;
+      frame = make_stream_frame(damaged_ports[i], streams[i], sequence_numbers[i], 72);
+      frame.priority_code = 3'(codes[i]);
+      frame.bad_fcs = 1'b1;
+      frame.build();
+      send(damaged_ports[i], frame, start);
+    end
+
+    // bit 23 is sampled 1,920 ns after chip select falls
+    spi.wait_until(start + (8 + 72) * 80.0 + 30.0 + 20.0 * round - 1920.0);
+    check_register(RECOVERY_TABLE + 2 * unused, "unused recovery entry read during undos");
+    foreach (streams[i])
+      wait_port_idle(damaged_ports[i]);
+    foreach (streams[i]) begin
+      frame = make_stream_frame(intact_ports[i], streams[i], sequence_numbers[i], 64);
+      frame.priority_code = 3'(codes[i]);
+      frame.build();
+      send(intact_ports[i], frame);
+    end
+    drain();
+  end
+  settle("undos queued with a table read");
+  foreach (streams[i])
+    check_recovery_entry(handle_of(stream(streams[i]), 20), $sformatf("stream %0d after undos met a table read",
+                                                                      streams[i]));
 endtask
