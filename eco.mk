@@ -53,6 +53,28 @@ $(ECO_NETLIST): $(ECO_STAMPS)/synth.sha256
 
 eco-synth: $(ECO_NETLIST)
 
+# metal-only patch: the changed endpoints rebuilt from free spare cells
+# Every patched endpoint must be proved equal to the new netlist, so an
+# undecided proof stops the rule rather than giving a larger patch.
+ECO_SPARE_PATCH ?= $(ECO_RESULTS)/eco/spare_patch.txt
+ECO_SPARE_LIBS := $(STDCELL_SLOW_LIB) $(IO_SLOW_LIB)
+ECO_SPARE_LEF := $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+ECO_SPARE_FLAGS := --threads 4 --time-limit 60
+eco_spare_patch_inputs := $(ECO_NETLIST) $(FINAL)/$(TOP).v $(FINAL)/$(TOP).def scripts/eco_spares.py scripts/logic_match.py \
+  $(ECO_SPARE_LIBS) $(ECO_SPARE_LEF)
+eco_spare_patch_settings := $(ECO_SPARE_FLAGS)
+
+$(ECO_SPARE_PATCH) $(ECO_RESULTS)/eco/spare_patch.rpt &: $(ECO_STAMPS)/spare_patch.sha256
+	@rm -rf $(@D)/spare_proofs && mkdir -p $(@D)
+	python3 scripts/eco_spares.py --routed $(FINAL)/$(TOP).v --placement $(FINAL)/$(TOP).def --new $(ECO_NETLIST) \
+	  $(addprefix --lib ,$(ECO_SPARE_LIBS)) --lef $(ECO_SPARE_LEF) $(ECO_SPARE_FLAGS) --work $(@D)/spare_proofs \
+	  --patch $(ECO_SPARE_PATCH) --report $(@D)/spare_patch.rpt > $(@D)/spare_patch.log 2>&1 \
+	  || { tail -20 $(@D)/spare_patch.log; exit 1; }
+	@cat $(@D)/spare_patch.rpt
+
+.PHONY: eco-spare-patch
+eco-spare-patch: $(ECO_SPARE_PATCH)
+
 # metal-only change on the routed database of the main flow
 # The edit list joins spare cells to the logic. Only the nets whose pins
 # change are routed again, on Metal1 to Metal4, and every other wire, Metal5
