@@ -200,7 +200,7 @@ views: $(VIEWS)/pad_order.txt
 # The rules above write and read them back in a make of its own on the
 # ECO's folder, which takes its database and GDS as they stand, so that the
 # main flow is not rebuilt there.
-ECO_VIEW_STAGE := 18_eco_finish
+ECO_VIEW_STAGE := 15_eco_finish
 ECO_VIEWS := $(ECO_RESULTS)/views
 ECO_VIEW_LAYOUT := $(ECO_PNR)/$(ECO_VIEW_STAGE).odb $(ECO_FINAL)/$(TOP).gds
 ECO_LAYOUT_NAME ?= the ECO layout in $(ECO_FINAL)
