@@ -389,11 +389,11 @@ link-checks``, with the link service checker and both need checkers bound.
        writer's entry, the link read and the first word of each cell. The
        plan's heaviest pattern, a frame multicast to seven ports among seven
        aligned writers, counts 46, so no bound follows. The need rests on
-       runs, in which the least margin was 13 cycles. The bound checker holds
+       runs, in which the least margin was 12 cycles (``underrun``). The bound checker holds
        every cut-through word to its transmitter in ``make link-checks``, and
        sign-off's runs see a short supply as a damaged frame.
-     - ``cutthrough_phase``, ``count_release_load``, ``cutthrough_aligned``,
-       ``cutthrough_loaded`` (bound checker)
+     - ``cutthrough_phase``, ``count_release_load``, ``underrun``,
+       ``cutthrough_aligned``, ``cutthrough_loaded`` (bound checker)
    * - DR-42
      - The text read as 97 allocations for a frame of 1,536 bytes against
        the reservation of 96.

@@ -435,8 +435,8 @@ into their last cell, on seven ports among count releases.
    * - first word of a cell read cut-through
      - 43
      - 46
-     - 13
-     - ``cutthrough_phase``, ``count_release_load``
+     - 12
+     - ``underrun``
    * - frame end before a standard SFD
      - 126
      - 60
@@ -445,8 +445,9 @@ into their last cell, on seven ports among count releases.
 
 Times and counts are in cycles. The margins are from every run of ``make
 link-checks`` on the release 1.5 RTL, and no run missed a need. In
-``first_cell_storm`` the least margin of a first word was 37 cycles, and in
-``ending_sweep`` that of a frame end 79. The runs do not reach the counted
+``first_cell_storm`` the least margin of a first word was 37 cycles, in
+``cutthrough_phase`` and ``count_release_load`` that of a cut-through word 13,
+and in ``ending_sweep`` that of a frame end 79. The runs do not reach the counted
 patterns, because the fragments' operations and the writers' entries spread
 over more cycles than the count assumes. The count of the cut-through pattern
 leaves no margin, and the other two hold only if their patterns are the
