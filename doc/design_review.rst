@@ -22,12 +22,19 @@ shift, mode changes with a memory read in flight, resets while gates are
 closed, an access in the first cycle after a reset, a gated unit woken by its
 input and the shift slots with the memories idle through the changed
 sections against the requirements alone, added DR-55 to DR-68. None of its
-cases showed a fault of the RTL, and its rows are faults of the text.
+cases showed a fault of the RTL, and its rows are faults of the text. The
+review of the release 1.6 change, which worked the polarity bit written in
+the cycle that a status bit is set, a write of the bit with the enables, a
+reset while the bit is set, the spare flop in shift and in capture, its hold
+at the fast corner and the start-up of an active-low board through the
+changed sections, the RTL change and the edit list against the requirements
+alone, added DR-69 to DR-75. Its cases showed no fault of the logic.
 
 Testbench runs are named by their plusarg (``test=NAME``). Every run named
 here passes on the RTL of release 1.5. The storm sweep is ``make
 storm-sweep``, and the runs outside sign-off's twelve are made by ``make
-link-checks``, with the link service checker and both need checkers bound.
+link-checks``, with the link service checker and both need checkers bound. The runs named in DR-69 to DR-75 are those of the release 1.6
+bench in ``eco/``, and pass on the patched RTL.
 
 .. list-table::
    :header-rows: 1
@@ -603,3 +610,76 @@ link-checks``, with the link service checker and both need checkers bound.
      - Text. The first is a finding of the review. The second rests on the
        ``resets`` run and on sign-off's comparison of the netlist with the RTL.
      - ``resets``, sign-off rtl and equiv
+   * - DR-69
+     - A release 1.5 test pattern whose load leaves 1 in
+       ``hold_wdata[21]`` leaves 1 in the polarity flop as well, so a good
+       release 1.6 die captures ``irq`` inverted, and ``req_rdata[31]`` set
+       where the loaded state reads IRQ_ENABLE. The notes called the 1.5
+       patterns valid for every flop on the chains.
+     - high
+     - Text. The integration notes (Test) say that 1.5 patterns are not
+       valid for 1.6, and give the expected ``irq`` and ``req_rdata[31]`` of a
+       1.6 die.
+     - none; the project runs no pattern generator
+   * - DR-70
+     - The new clock sink had no timing figure: hold of ``req_wdata[31]`` into
+       the spare flop in shift at the fast corner, where both flops hang on
+       separately gated branches of g2, recovery and removal of its reset, and
+       the slew of the leaf it joins.
+     - medium
+     - Run. Sign-off's slack, clocks and electrical checks and the clock tree
+       check in every mode and corner on the ECO layout (run 14). The new
+       path is the worst hold path of the layout, +0.085 ns at the fast
+       corner.
+     - sign-off slack, clocks and electrical on the ECO configuration, ``make
+       eco-layout-checks`` (clock tree check)
+   * - DR-71
+     - A 1.5 driver that writes 0xFFFF_FFFF to IRQ_ENABLE, which 1.5 allowed,
+       inverts the pin of 1.6, and CHIP_ID does not tell the releases apart.
+     - medium
+     - Text. Bits 30:12 are written as 0, a 1.5 driver that writes ones must
+       change, and a driver tells the releases apart by writing the bit with
+       its input masked and reading it back.
+     - ``spi`` (a write of ones to the whole register, read back
+       0x8000_0A5A, with the pin inverted for the rest of the run)
+   * - DR-72
+     - The polarity flop lies on no chain, so the design is no longer full
+       scan. It could join chain 5 between ``req_wdata[31]`` and
+       ``hold_wdata[21]`` by moving that flop's scan input onto it.
+     - medium
+     - None. Release 1.6 is specified with a spare flop without scan, and a
+       second edit of a chain would change the chain table, the tester's
+       load length and the balance of the chains. The cost is 8 or about 68
+       of 518,912 stuck-at faults (plan, Test).
+     -
+   * - DR-73
+     - The enable field's text called ``irq`` the OR of the status and
+       enables, which is false with the bit set. The pin was said to stay low
+       until a write sets the bit, which an interrupt enabled with the bit
+       clear contradicts. Level or edge was not stated, and a write that
+       sets the bit and enables a pending status bit at once leaves the pin
+       low with no edge.
+     - low
+     - Text. The interrupt is the OR, the pin carries it with the polarity
+       of active_low, it is a level to be taken level-sensitive, and it is
+       low from reset until the interrupt is asserted or the bit is set.
+     - ``management`` (the bit and the enables written together while pps
+       is pending, the pin must not move)
+   * - DR-74
+     - The test cost was given as a share of the design's faults without a
+       fault count, and the eight faults at the flop's pins were called
+       untestable, where they are only not credited.
+     - low
+     - Text. The plan counts 518,912 uncollapsed stuck-at faults from the
+       routed netlist and calls the eight faults not credited.
+     -
+   * - DR-75
+     - A status clear or a polarity write one cycle from an interrupt event
+       leaves ``irq`` at one level for a single core cycle, shorter than the
+       two core periods that bound the pin's delay (release 1.5 can do the
+       same with a status clear).
+     - low
+     - Text. ``irq`` is taken as a level, and the host reads IRQ_STATUS, so
+       a pulse that the pin narrows loses no interrupt that stays pending.
+     - ``management`` (a write of the bit on the edge of a pps rollover)
+
