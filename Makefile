@@ -198,10 +198,14 @@ eco-floorplan-check: $(PLACED)/entry.def
 eco-spare-check: $(ECO_FINAL)/$(TOP).def
 	$(MAKE) spare-check spare-check-self-test SPARE_ECO=$(ECO_FINAL) SPARE_PATCH=$(ECO_SPARE_PATCH)
 
-# A metal-only change leaves every scan chain as it was.
+# A metal-only change leaves every scan chain as it was. The views of the
+# change are written by a make whose BUILD is the change's folder, which
+# leaves this rule out.
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO_RESULTS)))
 $(ECO_RESULTS)/scan_chains.tsv: $(BUILD)/scan_chains.tsv
 	@mkdir -p $(@D)
 	cp $< $@
+endif
 
 # the checks of the layout on the change's folder, read as it stands
 ECO_LAYOUT_CHECKS := clock-tree-check scan-shift-sim shift-ir shift-power-groups scan-capture-sim capture-ir \

@@ -202,7 +202,8 @@ views: $(VIEWS)/pad_order.txt
 # main flow is not rebuilt there.
 ECO_VIEW_STAGE := 15_eco_finish
 ECO_VIEWS := $(ECO_RESULTS)/views
-ECO_VIEW_LAYOUT := $(ECO_PNR)/$(ECO_VIEW_STAGE).odb $(ECO_FINAL)/$(TOP).gds
+ECO_VIEW_LAYOUT := $(ECO_PNR)/$(ECO_VIEW_STAGE).odb $(addprefix $(ECO_FINAL)/$(TOP),.gds .def .v .pg.v) \
+  $(ECO_RESULTS)/scan_chains.tsv
 ECO_LAYOUT_NAME ?= the ECO layout in $(ECO_FINAL)
 
 .PHONY: eco-views
