@@ -151,6 +151,20 @@ $(ECO_REPORTS)/eco_summary.rpt: $(ECO_STAMPS)/summary.sha256
 
 eco-layout: $(ECO_FINAL)/$(TOP).gds $(ECO_REPORTS)/eco_summary.rpt
 
+# picture of the changed nets and their cells around the change
+ECO_PICTURES := $(ECO_RESULTS)/pictures
+ECO_PICTURE_AREA := 1270 850 1530 1420
+$(ECO_PICTURES)/eco_change.png: $(ECO_FINAL)/$(TOP).def $(ECO_PNR)/13_eco_spares.nets scripts/eco_picture_def.py flow/picture.tcl
+	@mkdir -p $(@D)
+	python3 scripts/eco_picture_def.py --eco-def $(ECO_FINAL)/$(TOP).def --nets $(ECO_PNR)/13_eco_spares.nets \
+	  --out $(@D)/eco_change.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(@D)/eco_change.def PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_PIXELS=600 \
+	  PICTURE_FILE=$@ $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(ECO_LOGS)/picture_change.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/picture_change.log; exit 1; }
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURES)/eco_change.png
+
 # equivalence of the routed ECO netlist with the patched RTL
 ECO_REFERENCE := $(ECO_BUILD)/equiv/reference/$(TOP).v
 eco_reference_inputs := $(ECO_SOURCES) tools/tools.mk
