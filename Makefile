@@ -25,6 +25,7 @@ include tools/simulate.mk
 -include flow/flow.mk
 -include model/model.mk
 -include units.mk
+-include tools/unit_proofs.mk
 -include eco.mk
 -include power.mk
 -include spares.mk
