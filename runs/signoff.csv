@@ -23,17 +23,19 @@ kowhai_chip-eco,bench_cut_through_cycles,11
 kowhai_chip-eco,bench_cycles_per_byte,8
 kowhai_chip-eco,bench_load_end_ns,780985
 kowhai_chip-eco,bench_load_start_ns,196213
-kowhai_chip-eco,cell_area_um2,1.44987e+06
+kowhai_chip-eco,bench_start_after_tag_cycles,19
+kowhai_chip-eco,cell_area_um2,1.4709e+06
 kowhai_chip-eco,core_area_um2,4.98624e+06
+kowhai_chip-eco,core_power_mw,17.0666
 kowhai_chip-eco,die_area_um2,8.72612e+06
-kowhai_chip-eco,excepted_endpoints,38392
+kowhai_chip-eco,excepted_endpoints,39455
 kowhai_chip-eco,exceptions,25
-kowhai_chip-eco,hold_slack_ns,0.109127
+kowhai_chip-eco,hold_slack_ns,0.084732
 kowhai_chip-eco,max_delays_ns,72
 kowhai_chip-eco,multicycles,10
 kowhai_chip-eco,period_ns,10
-kowhai_chip-eco,power_mw,78.6267
-kowhai_chip-eco,setup_slack_ns,0.430203
-kowhai_chip-eco,synth_cells,51340
-kowhai_chip-eco,timed_endpoints,116077
-kowhai_chip-eco,wire_length_um,5.48691e+06
+kowhai_chip-eco,power_mw,56.6832
+kowhai_chip-eco,setup_slack_ns,0.47283
+kowhai_chip-eco,synth_cells,50858
+kowhai_chip-eco,timed_endpoints,118765
+kowhai_chip-eco,wire_length_um,6.37447e+06
