@@ -398,9 +398,16 @@ bench in ``eco/``, and pass on the patched RTL.
        aligned writers, counts 46, so no bound follows. The need rests on
        runs, in which the least margin was 12 cycles (``underrun``). The bound checker holds
        every cut-through word to its transmitter in ``make link-checks``, and
-       sign-off's runs see a short supply as a damaged frame.
+       sign-off's runs see a short supply as a damaged frame. In release 1.6
+       an assertion in the frame reader (``a_cut_through``) holds the link
+       read and first word of a cell read cut-through to 43 cycles of
+       waiting after the writer's entry is written, in every bench run that
+       sign-off makes. The entry's own wait is not visible there and stays
+       bounded only by the link controller's assertion of 100 cycles, so the
+       assertion holds the reader's share of the need, not the whole need.
      - ``cutthrough_phase``, ``count_release_load``, ``underrun``,
-       ``cutthrough_aligned``, ``cutthrough_loaded`` (bound checker)
+       ``cutthrough_aligned``, ``cutthrough_loaded`` (bound checker); every
+       sign-off run of release 1.6 (``a_cut_through``)
    * - DR-42
      - The text read as 97 allocations for a frame of 1,536 bytes against
        the reservation of 96.
@@ -421,9 +428,13 @@ bench in ``eco/``, and pass on the patched RTL.
        at its rate the link read alone can wait longer than 57, so no bound
        follows. The need rests on runs, in which the least margin was 36
        cycles (37 in ``first_cell_storm``). Sign-off's runs see a late first
-       word as a damaged frame.
+       word as a damaged frame. In release 1.6 an assertion in the frame
+       reader (``a_first_word``) holds the first word of a stored frame to 57
+       cycles of waiting after the start, in every bench run that sign-off
+       makes.
      - ``first_cell_storm``, ``ending_sweep``, ``reader_supply_storm``,
-       ``cutthrough_loaded`` (bound checker)
+       ``cutthrough_loaded`` (bound checker); every sign-off run of release
+       1.6 (``a_first_word``)
    * - DR-44
      - A port that is still ending a fragment when the next standard frame's
        SFD comes refuses that frame, and no bound shows the frame end done in
@@ -436,9 +447,12 @@ bench in ``eco/``, and pass on the patched RTL.
        readers release cells, counts about 60 cycles, but the count does not
        show that no pattern loads the chain more. The need rests
        on runs, in which the least margin was 68 cycles. No standard frame
-       was refused, which sign-off's runs check at the pins.
+       was refused, which sign-off's runs check at the pins. In release 1.6
+       an assertion in the receive port (``a_ending``) holds the port ready
+       for a frame within 126 cycles of the stop, in every bench run that
+       sign-off makes.
      - ``ending_sweep``, ``count_release_load``, ``ending_gap`` (bound
-       checker)
+       checker); every sign-off run of release 1.6 (``a_ending``)
    * - DR-45
      - A frame that ends before its first cell is granted: the text did not
        say whether it takes a cell ahead or writes an entry.

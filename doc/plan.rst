@@ -357,9 +357,19 @@ link-checks``. A checker bound to the core there prints the least margin of
 each need (``LINK NEED first``, ``cutthrough`` and ``ending``) and fails the
 run on a negative one. Sign-off's design check refuses a bind from the
 testbench, even one that connects only a module's own ports, so a miss shows in
-sign-off's runs at the pins alone. A reader that runs short sends a stale byte
-in its frame, and a standard frame refused as still ending never leaves, and
-the testbench's frame checks fail on either.
+sign-off's runs of release 1.5 at the pins alone. A reader that runs short
+sends a stale byte in its frame, and a standard frame refused as still ending
+never leaves, and the testbench's frame checks fail on either. Release 1.6
+adds the needs to the RTL as assertions, which run in every testbench run,
+sign-off's included, and leave the synthesis netlist as it was: the frame
+reader holds a stored frame's first word to 57 cycles of waiting after the
+start (``a_first_word``) and the link read and first word of a cell read
+cut-through to 43 cycles of waiting after the writer's entry is written
+(``a_cut_through``), and the receive port holds itself ready for a frame
+within 126 cycles of the stop (``a_ending``). The writer's own wait for its
+entry is not visible in the frame reader, so ``a_cut_through`` holds the
+reader's share of that need only. Each assertion was seen to fail with its
+time lowered below the least margin.
 
 First word of a stored frame. The transmitter starts the preamble in the
 reader's start cycle and is due to take the first byte 64 or 65 cycles later,
