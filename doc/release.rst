@@ -2,7 +2,87 @@ Releases
 ========
 
 Each release of ``kowhai_chip`` is named by its commit and judged by one
-``make signoff`` run in a clean checkout. Release 1.5 is the current one.
+``make signoff`` run in a clean checkout. Release 1.6 is the current one.
+
+Release 1.6
+-----------
+
+Release 1.6 is a metal-only change of the routed release 1.5 database, which
+is now the chip's base-layer database. IRQ_ENABLE gains bit 31, active_low,
+which selects the polarity of ``irq`` for host boards that take the interrupt
+active low (:doc:`interface`, Interrupts). Every cell of 1.5 keeps its place,
+size and orientation, the base layers and their fill stay as they are, and
+the new function is built from spare cells of 1.5 joined by new wiring on
+Metal1 to Metal4. The ECO layout is run 14 (``runs/14_release_16.rst``).
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+- IRQ_ENABLE.active_low, reset 0, inverts ``irq`` ahead of its register, so
+  the pin stays a register output. The bit reads back at bit 31.
+- The bit is held by the spare flop ``spare_4_3_0``, on a leaf of the
+  IRQ_ENABLE register's gated clock and on its reset. An xor2 in front of
+  the ``irq`` register and an a21oi with an inverter in front of
+  ``req_rdata[31]`` come from the same spare group, 4 of its 16 cells.
+- The flop is not on a scan chain. What it holds in shift and capture, what
+  a pattern generator must assume and the faults it costs are in the plan
+  (Test) and the integration notes (Test). Test patterns of release 1.5 are
+  not valid for 1.6.
+- 14 nets changed pins, and only they are routed again, on Metal1 to
+  Metal4. Metal5, TopMetal1, TopMetal2 and their vias, the base layers and
+  every other wire are those of 1.5. The fill of Metal1 to Metal4 is drawn
+  again, and every other layer's fill is that of 1.5.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+On main, ``rtl/`` holds the frozen RTL of release 1.5, and make rebuilds the
+1.5 layout from it and its scripts. The change is the set of patches in
+``eco/`` (RTL, bench, reference model, assertions and the interface text),
+which make applies to a copy of the checkout in ``build/eco/src``. The steps
+of ``make eco-layout`` are:
+
+1. Synthesis of the patched copy with the main flow's script and settings.
+2. ``scripts/eco_spares.py`` compares every register, macro and output
+   endpoint of the new netlist with the routed 1.5 netlist (registers by
+   name), expresses each changed endpoint over nets that the routed design
+   already has, maps the new logic onto free spare cells near their loads,
+   proves every patched endpoint equal to the new netlist, and writes the
+   edit list with a report of each choice and its distance.
+3. ``13_eco_spares`` applies the edit list to the routed 1.5 database.
+4. ``14_eco_route`` routes the changed nets in a session where every other
+   net is held as special wiring, and splices their wires into the DEF.
+5. ``15_eco_finish`` checks antennas, placement and router DRC and writes
+   the ECO database and views. Antennas are repaired by wiring alone.
+6. The GDS is merged, sealed, and refilled on Metal1 to Metal4.
+7. ``scripts/eco_summary.py`` counts cells added, removed, resized and
+   moved, nets rerouted against those whose pins changed, and the masks that
+   differ from 1.5.
+
+``make eco-signoff`` judges the change with its own configuration,
+``signoff/kowhai_chip_eco.toml``, which has the same locked limits, a
+``[frozen]`` table on the 1.5 DEF and its own goals, and runs the project's
+checks on the ECO layout. ``make signoff`` runs both.
+
+Rebuilding release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.5 database is what make builds on main: ``make gds`` rebuilds it from
+the frozen RTL, and ``make base-signoff`` judges it. Release 1.5 stays named
+by commit 1637e8b as well.
+
+Next metal change
+~~~~~~~~~~~~~~~~~
+
+A later metal change of the 1.5 base goes into ``eco/`` as one more patch,
+or replaces the 1.6 patches for a change of its own. ``make eco-layout`` then
+finds the changed endpoints, maps them onto the spares that are left (the
+spare check, ``make eco-spare-check``, lists them), and routes the changed
+nets only. A function that the spare mix lacks is expressed in nand2, nor2,
+inverter, a21oi, xor2, mux2 and buffer cells. The configuration's except list
+and its bound on rerouted nets follow the edit list, so both are set again
+from the new ``eco_summary.rpt``. A change that needs Metal5 states why in its
+run record and drops Metal5 and Via4 from the frozen layers.
 
 Release 1.5
 -----------
