@@ -14,11 +14,13 @@ ifneq ($(abspath $(BUILD)),$(abspath $(ECO_RESULTS)))
 .PHONY: eco-src eco-synth eco-layout
 
 # content stamps of the ECO, kept apart from those of the main flow
+# The new hash and the new copy go to names of the shell's own, because the
+# two makes of the change's own checks can reach the same stamp at once.
 .SECONDEXPANSION:
 $(ECO_STAMPS)/%.sha256: FORCE $$(eco_$$*_inputs)
 	@mkdir -p $(@D)
-	@{ sha256sum $(eco_$*_inputs) /dev/null; printf '%s\n' "$(eco_$*_settings)"; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(eco_$*_inputs) /dev/null; printf '%s\n' "$(eco_$*_settings)"; } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
 # patched copy of the checkout
 # The tracked files are copied by their relative paths and every patch in
@@ -29,12 +31,13 @@ ECO_RTL := rtl/kowhai_pkg.sv $(filter-out rtl/kowhai_pkg.sv,$(sort $(RTL) $(filt
 ECO_SOURCES := $(addprefix $(ECO_SRC)/,$(ECO_RTL) $(SDC))
 
 $(ECO_BUILD)/src.sha256: FORCE
-	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
-	@git ls-files -z | xargs -0 cp --parents -t $(ECO_SRC).new
-	@for patch in $(ECO_PATCHES); do patch -s -p1 --batch -d $(ECO_SRC).new < $$patch || exit 1; done
-	@cd $(ECO_SRC).new && find . -type f | LC_ALL=C sort | xargs sha256sum | sha256sum > $(abspath $@).new
-	@if [ -d $(ECO_SRC) ] && cmp -s $@.new $@; then rm -rf $(ECO_SRC).new $@.new; \
-	  else rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC) && mv -f $@.new $@; fi
+	@copy=$(ECO_SRC).new.$$$$; hash=$(abspath $@).new.$$$$; \
+	  rm -rf $$copy && mkdir -p $$copy && \
+	  git ls-files -z | xargs -0 cp --parents -t $$copy && \
+	  for patch in $(ECO_PATCHES); do patch -s -p1 --batch -d $$copy < $$patch || exit 1; done && \
+	  (cd $$copy && find . -type f | LC_ALL=C sort | xargs sha256sum | sha256sum) > $$hash && \
+	  if [ -d $(ECO_SRC) ] && cmp -s $$hash $@; then rm -rf $$copy $$hash; \
+	  else rm -rf $(ECO_SRC) && mv $$copy $(ECO_SRC) && mv -f $$hash $@; fi
 
 $(ECO_SOURCES): $(ECO_BUILD)/src.sha256
 	@test -f $@
