@@ -134,3 +134,12 @@ area without fill.
      - 0 (kit deck; extra rules in their own run)
      - 1.471 mm2, 51,296 cells after synthesis and 1,024 spare cells
      - :doc:`13_release_15`
+   * - 14
+     - release 1.6, metal-only change of the 1.5 database on four spare cells (14 nets rerouted on Metal1 to Metal4), release run of both layouts in a clean checkout
+     - +0.473
+     - 0
+     - +0.085
+     - changed nets only, 0 router violations
+     - 0 (kit deck; extra rules in their own run)
+     - 1.471 mm2, no cell added, removed, resized or moved; 50,858 cells after synthesis of the patched RTL
+     - :doc:`14_release_16`
