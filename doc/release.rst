@@ -33,6 +33,19 @@ What changed, and why
   every other wire are those of 1.5. The fill of Metal1 to Metal4 is drawn
   again, and every other layer's fill is that of 1.5.
 
+Verdict
+~~~~~~~
+
+Release 1.6 is judged by run 14, one ``make signoff SIGNOFF_FLAGS="--release
+-j 8"`` in a clean checkout at commit 7db4fbe. It ended SIGNOFF PASS on the 1.5
+configuration (30 checks) and on the change's (31 checks, ``frozen`` among
+them), and every project check of both layouts passed except the change's
+spare check, which a race of two makes on one content stamp stopped. That
+check passed alone in the same checkout, and the race is fixed at commit
+cdc8643. The kit's extra DRC rules passed on the change's GDS in a run of
+their own. The patch of the change is frozen at commit 59e75c2, where a later
+change to it needs a failing test or report as its reason.
+
 How it is built
 ~~~~~~~~~~~~~~~
 
