@@ -42,8 +42,10 @@ configuration (30 checks) and on the change's (31 checks, ``frozen`` among
 them), and every project check of both layouts passed except the change's
 spare check, which a race of two makes on one content stamp stopped. That
 check passed alone in the same checkout, and the race is fixed at commit
-cdc8643. The kit's extra DRC rules passed on the change's GDS in a run of
-their own. The patch of the change is frozen at commit 59e75c2, where a later
+cdc8643, where run 15 rebuilt both layouts byte for byte and ended SIGNOFF
+PASS on both with every project check passing (exit 0). Release 1.6 is named
+by commit cdc8643. The kit's extra DRC rules passed on the change's GDS in a
+run of their own. The patch of the change is frozen at commit 59e75c2, where a later
 change to it needs a failing test or report as its reason.
 
 How it is built

@@ -315,6 +315,23 @@ as boxes. The proof of the whole core stayed undecided after 600 s, with
 3,960 registers left without a partner, and two longer tries outside the
 flow (1,800 s each) ended the same way. It stands in ``signoff/pending``.
 
+Second release run
+------------------
+
+With the stamp fix, one more ``make signoff SIGNOFF_FLAGS="--release -j 8"``
+in a clean checkout at commit cdc8643 (run 15) rebuilt both layouts, whose
+DEFs equal those of run 14 byte for byte, ended SIGNOFF PASS on both
+configurations (30 and 31 checks) with the same figures, and every project
+check of both layouts passed, the change's spare check among them::
+
+  SIGNOFF PASS kowhai_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS kowhai_chip-eco: 31 passed; not applicable: rebuilt, levels, faults
+  spare_check: no misses
+  antenna-strict: 31 rules, 0 markers on build/kowhai_chip_eco/final/kowhai_chip.gds
+  storm sweep: 294 of 294 cases reported, 0 failed, 0 missing
+
+The make run ended with exit 0 after 152 minutes.
+
 What failed or went unchecked
 -----------------------------
 
@@ -326,7 +343,8 @@ What failed or went unchecked
   not valid for 1.6. No pattern generator ran, so the test cost is a count of
   faults from the netlist.
 - The make run of run 14 ended with exit 2, since the change's spare check
-  was not made (Release run). It passed alone in the same checkout.
+  was not made (Release run). It passed alone in the same checkout, and in
+  run 15 within the make run.
 - The bench runs of the change take 89 s in all against 43 s for 1.5, because
   the need assertions are evaluated in every cycle, and the sign-off command
   advises 40 s.

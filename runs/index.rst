@@ -143,3 +143,12 @@ area without fill.
      - 0 (kit deck; extra rules in their own run)
      - 1.471 mm2, no cell added, removed, resized or moved; 50,858 cells after synthesis of the patched RTL
      - :doc:`14_release_16`
+   * - 15
+     - release 1.6 and 1.5 again in a clean checkout at cdc8643 with the ECO stamp fix, SIGNOFF PASS on both and every own check passing (exit 0); DEFs equal to run 14
+     - +0.473
+     - 0
+     - +0.085
+     - changed nets only, 0 router violations
+     - 0 (kit deck)
+     - as run 14
+     - :doc:`14_release_16`
