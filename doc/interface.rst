@@ -383,12 +383,14 @@ pps         11    W1C     0      the time of day rolled over into a new second
 IRQ_ENABLE, 0x0003
 ~~~~~~~~~~~~~~~~~~
 
-======  ====  ======  =====  ===================================================
-Field   Bits  Access  Reset  Meaning
-======  ====  ======  =====  ===================================================
-enable  11:0  RW      0      ``irq`` is the registered OR of IRQ_STATUS AND
-                             IRQ_ENABLE
-======  ====  ======  =====  ===================================================
+==========  ====  ======  =====  ===============================================
+Field       Bits  Access  Reset  Meaning
+==========  ====  ======  =====  ===============================================
+enable      11:0  RW      0      the interrupt is the registered OR of
+                                 IRQ_STATUS AND IRQ_ENABLE
+active_low  31    RW      0      ``irq`` is low while the interrupt is asserted
+                                 (release 1.6 and later)
+==========  ====  ======  =====  ===============================================
 
 PORT_ENABLE, 0x0004
 ~~~~~~~~~~~~~~~~~~~
@@ -799,9 +801,27 @@ every rollover into a new second, but not by a load.
 Interrupts
 ----------
 
-``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set, one core
-cycle after the status changes. Status bits are cleared by writing ones to
-them.
+The interrupt is asserted while any bit of IRQ_STATUS AND IRQ_ENABLE is set,
+one core cycle after the status changes. Status bits are cleared by writing
+ones to them. ``irq`` is a level, high while the interrupt is asserted, or
+low while it is asserted with IRQ_ENABLE.active_low set, and the host must
+take it level-sensitive. A write that sets active_low and enables a pending
+status bit at once leaves the pin low, where it was, so an edge-triggered
+input would miss that interrupt. The polarity is
+applied ahead of the ``irq`` register, so the pin stays a register output. A
+write of IRQ_ENABLE loads the bit on the next core edge, and the pin follows
+one core cycle later, together with a change of the enable bits in the same
+write.
+
+Reset clears active_low, and ``irq`` is low from reset until the interrupt
+is asserted or a write sets the bit. A board that takes the interrupt active
+low therefore sees it asserted from reset, and its host must mask the input
+until it has written IRQ_ENABLE with active_low set. Bits 30:12 must be
+written as 0. Releases 1.5 and earlier read bit 31 as 0 and ignore a write of
+it, so a driver of those releases that writes ones to the whole register
+inverts the pin of release 1.6, and must be changed. CHIP_ID is the same in
+both releases, so a driver tells them apart by writing IRQ_ENABLE with
+active_low set, with its interrupt input masked, and reading the bit back.
 
 MDIO
 ----

@@ -81,6 +81,7 @@ module regs
 
   logic [11:0] irq_status;
   logic [11:0] irq_enable;
+  logic irq_active_low;
   logic [11:0] irq_set;
   logic [11:0] irq_clear;
   logic [15:0] frer_discards;
@@ -149,7 +150,7 @@ module regs
       4'h0: global_word = CHIP_ID;
       4'h1: global_word = {31'd0, sweep_done};
       4'h2: global_word = {20'd0, irq_status};
-      4'h3: global_word = {20'd0, irq_enable};
+      4'h3: global_word = {irq_active_low, 19'd0, irq_enable};
       4'h4: global_word = {16'd0, tx_enable, rx_enable};
       4'h5: global_word = {30'd0, ring_block_port, ring_block_enable};
       4'h6: global_word = {frer_enable, 19'd0, frer_reset_ms};
@@ -299,7 +300,7 @@ module regs
     if (!rst_n) begin
       irq <= 1'b0;
     end else begin
-      irq <= |(irq_status & irq_enable);
+      irq <= irq_active_low ^ |(irq_status & irq_enable);
     end
   end
 
@@ -342,8 +343,10 @@ module regs
   always_ff @(posedge irq_enable_clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_enable <= '0;
+      irq_active_low <= 1'b0;
     end else begin
       irq_enable <= req_wdata[11:0];
+      irq_active_low <= req_wdata[31];
     end
   end
 

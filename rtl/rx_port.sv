@@ -395,4 +395,33 @@ module rx_port
     end
   end
 
+  // link memory need: a standard frame's SFD comes 126 cycles after the stop
+  localparam int ENDING_TIME = 126;
+
+  // HELD(x, n) gives x set in this cycle and in each of the n cycles before
+  // it, for n from 16 to 127, as in the frame reader
+`define HOLD2(x) ((x) & $past(x))
+`define HOLD4(x) (`HOLD2(x) & $past(`HOLD2(x), 2))
+`define HOLD8(x) (`HOLD4(x) & $past(`HOLD4(x), 4))
+`define HOLD16(x) (`HOLD8(x) & $past(`HOLD8(x), 8))
+`define PIECE(x, d, n) $past(`HOLD16(x), (d) < (n) - 15 ? (d) : (n) - 15)
+`define HELD(x, n) (`HOLD16(x) & `PIECE(x, 16, n) & `PIECE(x, 32, n) & `PIECE(x, 48, n) & `PIECE(x, 64, n) \
+                    & `PIECE(x, 80, n) & `PIECE(x, 96, n) & `PIECE(x, 112, n))
+
+  // The check starts after the sweep, as the link controller's do, so that
+  // no sampled value is left from before the reset.
+  default clocking @(posedge clk); endclocking
+  default disable iff (sweep_done !== 1'b1);
+
+  // the port must be able to take a frame again by the SFD's cycle
+  a_ending: assert property (!($past(frame_stop, ENDING_TIME + 1) && `HELD(!can_start, ENDING_TIME)))
+    else $error("DR-44: port not ready for a frame %0d cycles after a frame stop", ENDING_TIME);
+
+`undef HELD
+`undef PIECE
+`undef HOLD16
+`undef HOLD8
+`undef HOLD4
+`undef HOLD2
+
 endmodule

@@ -145,7 +145,8 @@ class kowhai_model;
     case (address)
       16'h0000: return 32'hFFFF_FFFF;
       16'h0001: return 32'h0000_0001;
-      16'h0002, 16'h0003: return 32'h0000_0FFF;
+      16'h0002: return 32'h0000_0FFF;
+      16'h0003: return 32'h8000_0FFF;
       16'h0004: return 32'h0000_FFFF;
       16'h0005: return 32'h0000_0003;
       16'h0006: return 32'h8000_0FFF;
@@ -230,6 +231,20 @@ class kowhai_model;
     if (registers.exists(address))
       return registers[address] & read_mask(address);
     return 32'h0;
+  endfunction
+
+  // interrupt pin
+
+  function bit irq_asserted();
+    return |(irq_status & registers[16'h0003][11:0]);
+  endfunction
+
+  function bit irq_active_low();
+    return registers[16'h0003][31];
+  endfunction
+
+  function bit irq_level();
+    return irq_asserted() ^ irq_active_low();
   endfunction
 
   // configuration fields

@@ -173,7 +173,8 @@ task reset_mid_traffic();
 
   wait_sweep();
   configure_stations(1'b0);
-  write_register(IRQ_ENABLE, 32'h0000_0400);
+  write_register(IRQ_ENABLE, 32'h8000_0400);
+  check_irq(1'b1, "active low before a reset");
   for (int p = 0; p < 8; p++)
     repeat (2)
       send(p, make_frame(p, station((p + 1 + $urandom % 7) % 8), 64 + $urandom % 640, 1'b1, 10, $urandom % 8));
@@ -188,9 +189,14 @@ task reset_mid_traffic();
     end
   join
 
+  // the first frames after the reset, at the minimum delay, find active_low
+  // clear and the pin low until it is written
   spi.wait_until(released + 1000.0);
-  check_register(PORT_CFG + 2, "PORT_CFG[2] after an interrupted write");
   check_register(IRQ_ENABLE, "IRQ_ENABLE after reset");
+  write_register(IRQ_ENABLE, 32'h8000_0000);
+  check_register(IRQ_ENABLE, "IRQ_ENABLE written after reset");
+  check_irq(1'b1, "active low written after reset");
+  check_register(PORT_CFG + 2, "PORT_CFG[2] after an interrupted write");
   check_register(MDIO_STATUS, "MDIO_STATUS after reset");
   wait_sweep();
   check_register(FREE_CELLS, "FREE_CELLS after reset");
@@ -319,6 +325,7 @@ task capture_clocks();
   bit [3:0] pins;
 
   scoreboard.reset_active = 1'b1;
+  irq_judged = 1'b0;
   reset_length = 200.0;
   reset_done = 1'b0;
   reset_request = 1'b1;
@@ -384,6 +391,7 @@ task shift_gates();
 
   // held pins of shift: chip select low, MOSI steady, scan_en high
   scoreboard.reset_active = 1'b1;
+  irq_judged = 1'b0;
   spi.held_mosi = 1'b1;
   spi.held = 1'b1;
   scan_en = 1'b1;
@@ -494,7 +502,8 @@ task run_spi();
   // registers of every kind
   check_register(ID, "ID");
   check_register(STATUS, "STATUS");
-  check_read_write(IRQ_ENABLE, 32'h0000_0A5A, "IRQ_ENABLE");
+  check_read_write(IRQ_ENABLE, 32'h8000_0A5A, "IRQ_ENABLE");
+  check_irq(1'b1, "active low after a write of every bit");
   check_read_write(PORT_ENABLE, 32'h0000_C3A5, "PORT_ENABLE");
   check_read_write(RING_CTRL, 32'h0000_0002, "RING_CTRL");
   check_read_write(FRER_CTRL, 32'h0000_0123, "FRER_CTRL");
@@ -788,6 +797,9 @@ task recovery_alias(bit [47:0] other);
     send(7, make_stream_frame(7, 3, s));
     wait_port_idle(7);
   end
+
+  // the first alias asserts the interrupt active high, the second active low
+  write_register(IRQ_ENABLE, 32'h0000_0100);
   for (int s = 1; s <= 3; s++) begin
     kowhai_frame frame = make_stream_frame(0, 3, s);
     frame.destination = other;
@@ -795,14 +807,23 @@ task recovery_alias(bit [47:0] other);
     frame.build();
     send(0, frame);
     wait_port_idle(0);
+    if (s == 1) begin
+      check_irq(1'b1, "alias, active high");
+      write_register(IRQ_ENABLE, 32'h8000_0100);
+      write_register(IRQ_STATUS, 32'h0000_0100);
+      check_irq(1'b1, "alias status cleared, active low");
+    end
     frame = frame.copy();
     send(7, frame);
     wait_port_idle(7);
+    if (s == 1)
+      check_irq(1'b0, "alias, active low");
   end
   settle("aliased streams");
   check_recovery_entry(handle, "after aliased streams");
   check_register(IRQ_STATUS, "IRQ_STATUS after aliases");
   write_register(IRQ_STATUS, 32'h0000_0100);
+  write_register(IRQ_ENABLE, 32'h0000_0000);
 endtask
 
 // the ring block drops unchecked frames at ring B, recovered streams ignore it
@@ -943,6 +964,8 @@ task run_buffer();
   kowhai_frame frame;
   realtime start;
   int target;
+  bit [31:0] free;
+  int starts;
 
   wait_sweep();
   configure_stations();
@@ -966,9 +989,12 @@ task run_buffer();
   wait_cycles(500);
   check_register(IRQ_STATUS, "IRQ_STATUS with quota drops only");
 
-  // every local port stops sending and the buffer runs out: frames are dropped whole, never cut short
+  // every local port stops sending and the buffer runs out: frames are dropped whole, never cut short,
+  // and the first drop asserts the interrupt active high
+  write_register(IRQ_ENABLE, 32'h0000_0200);
   write_register(PORT_ENABLE, 32'h0000_81FF);
   scoreboard.allow_drops = 1'b1;
+  open_irq();
   start = $realtime + 200.0;
   for (int k = 0; k < 3; k++)
     for (int p = 1; p <= 6; p++) begin
@@ -984,8 +1010,29 @@ task run_buffer();
   wait_idle();
   wait_cycles(500);
   model.irq_status[9] = 1'b1;
+  close_irq(1, "admission drops, active high");
   check_register(IRQ_STATUS, "IRQ_STATUS after admission drops");
+
+  // Active low, frames start together on one more port than the free cells
+  // can reserve for, and at least one is dropped.
+  write_register(IRQ_ENABLE, 32'h8000_0200);
+  check_irq(1'b0, "admission drops, active low");
   write_register(IRQ_STATUS, 32'h0000_0200);
+  check_irq(1'b1, "admission status cleared, active low");
+  read_register(FREE_CELLS, free);
+  starts = free / 96 + 1;
+  if (starts > 8)
+    error($sformatf("bench: %0d cells free after congestion, too many to run out", free));
+  open_irq();
+  start = $realtime + 200.0;
+  for (int p = 0; p < starts && p < 8; p++)
+    send(p, make_frame(p, station(p == 7 ? 0 : 7), 100, 1'b1, 10, 2), start);
+  wait_idle();
+  wait_cycles(500);
+  model.irq_status[9] = 1'b1;
+  close_irq(1, $sformatf("%0d frame starts with %0d cells free, active low", starts, free));
+  write_register(IRQ_STATUS, 32'h0000_0200);
+  write_register(IRQ_ENABLE, 32'h0000_0000);
 
   // the local ports start again and port 3 opens its gates
   write_register(PORT_ENABLE, 32'h0000_FFFF);
@@ -1713,6 +1760,110 @@ task run_storm_sweep();
   final_checks(8'hFF, 1'b1);
 endtask
 
+// interrupt pin
+
+int race_rollover[$];
+int race_pulse[$];
+
+// A write of IRQ_ENABLE that turns the polarity, with the rollover into a new
+// second the given number of cycles after a load of TOD_SET_NS one frame
+// before it. The pin holds its level only if both land on one core edge, and
+// shows a pulse as long as the cycles between them otherwise.
+task irq_race(int rollover_cycles);
+  bit [31:0] enable;
+  int pulse;
+
+  // both frames start on one phase of the core clock
+  wait_cycles(20);
+  #(2.5);
+  enable = model.read(IRQ_ENABLE, $realtime) ^ 32'h8000_0000;
+  write_register(TOD_SET_NS, 1_000_000_000 - 10 * rollover_cycles);
+  open_irq();
+  write_register(IRQ_ENABLE, enable);
+  wait_cycles(IRQ_LAG + 2);
+  if (pps !== 1'b1)
+    error($sformatf("bench: no rollover %0d cycles after a load", rollover_cycles));
+  model.irq_status[11] = 1'b1;
+  pulse = irq_open_cycles;
+  close_irq(pulse > 0 ? 2 : 0, $sformatf("rollover %0d cycles after a load", rollover_cycles));
+  $display("irq race: rollover %0d cycles after the load, active_low to %b, pulse of %0d cycles", rollover_cycles,
+           enable[31], pulse);
+  race_rollover.push_back(rollover_cycles);
+  race_pulse.push_back(pulse);
+  write_register(IRQ_STATUS, 32'h0000_0800);
+endtask
+
+// The rollover is moved until it meets the write, then met from both
+// polarities. Every pulse must be as long as the cycles by which the rollover
+// missed the write. The search starts four cycles past the guess, so that no
+// attempt pulses irq for a single cycle, which the slow output check of the
+// timing testbench refuses. TOD_INCR is 10 ns.
+task irq_same_cycle();
+  int guess;
+  int first;
+  int met;
+  int expected;
+
+  write_register(IRQ_ENABLE, 32'h0000_0800);
+
+  // back-to-back frames: chip select high, lead and 64 SCLK periods
+  guess = int'((100.0 + spi.lead + 128 * spi.half_period) / period);
+  first = guess + 4;
+  irq_race(first);
+  met = first - race_pulse[0];
+  irq_race(met);
+  if (race_pulse[1] != 0) begin
+    met = first + race_pulse[0];
+    irq_race(met);
+  end
+  irq_race(met);
+
+  foreach (race_pulse[i]) begin
+    expected = race_rollover[i] > met ? race_rollover[i] - met : met - race_rollover[i];
+    if (race_pulse[i] != expected)
+      error($sformatf("irq pulsed for %0d cycles with the rollover %0d cycles after the load, expected %0d",
+                      race_pulse[i], race_rollover[i], expected));
+  end
+  write_register(IRQ_ENABLE, 32'h0000_0000);
+endtask
+
+// Each port in turn ends a PTP frame with only its own status bit enabled,
+// once with each polarity. The next bit is enabled before the next frame ends,
+// so that every frame end moves the pin. Port 5 floods its frame.
+task ptp_interrupts();
+  kowhai_frame frame;
+  realtime start;
+  int limit;
+
+  for (int low = 0; low < 2; low++) begin
+    write_register(IRQ_STATUS, 32'h0000_00FF);
+    write_register(IRQ_ENABLE, {low[0], 31'h0000_0001});
+    start = $realtime + 1000.0;
+    for (int p = 0; p < 8; p++) begin
+      frame = make_frame(p, station(p == 5 ? 4 : 5), 64, 1'b0, 1, 0);
+      frame.ether_type = 16'h88F7;
+      frame.build();
+      send(p, frame, start + 6000.0 * p);
+    end
+    for (int p = 0; p < 7; p++) begin
+      limit = 2000;
+      while (!model.irq_status[p] && limit > 0) begin
+        @(posedge clk);
+        limit--;
+      end
+      if (!model.irq_status[p])
+        error($sformatf("bench: the PTP frame of port %0d did not end", p));
+      write_register(IRQ_ENABLE, {low[0], 19'd0, 12'(1 << (p + 1))});
+      if (model.irq_status[p + 1])
+        error($sformatf("bench: the PTP frame of port %0d ended before its bit was enabled", p + 1));
+    end
+    wait_port_idle(7);
+    check_irq(!low, $sformatf("PTP frame on port 7, active %s", low ? "low" : "high"));
+  end
+  write_register(IRQ_STATUS, 32'h0000_00FF);
+  write_register(IRQ_ENABLE, 32'h0000_0000);
+endtask
+
 task run_management();
   bit [31:0] value;
   bit [31:0] later;
@@ -1726,7 +1877,15 @@ task run_management();
   set_vlan(0, 1, 8'hFF);
   add_entry(station(5), 0, 8'b0010_0000);
 
-  // MDIO write, then a read with a second command ignored while busy
+  // active low with nothing pending
+  check_register(IRQ_ENABLE, "IRQ_ENABLE at reset");
+  write_register(IRQ_ENABLE, 32'h8000_0400);
+  check_register(IRQ_ENABLE, "IRQ_ENABLE active low");
+  check_irq(1'b1, "active low without status");
+
+  // MDIO write, then a read with a second command ignored while busy; the end
+  // of each frame asserts the interrupt, active low, then active high
+  open_irq();
   write_register(MDIO_CMD, {2'b01, 5'd3, 5'd9, 4'b0000, 16'h1234});
   read_register(MDIO_STATUS, value);
   if (!value[31])
@@ -1736,13 +1895,20 @@ task run_management();
     error($sformatf("MDIO write: the PHY saw %0d writes, register 9 = 0x%04x", management_phy.writes,
                     management_phy.registers[9]));
   model.irq_status[10] = 1'b1;
+  close_irq(1, "end of an MDIO write, active low");
   check_register(IRQ_STATUS, "IRQ_STATUS after an MDIO write");
   write_register(IRQ_STATUS, 32'h0000_0400);
+  check_irq(1'b1, "MDIO status cleared, active low");
+  write_register(IRQ_ENABLE, 32'h0000_0400);
+  check_irq(1'b0, "active high without status");
 
   management_phy.registers[2] = 16'hABCD;
+  open_irq();
   write_register(MDIO_CMD, {2'b10, 5'd3, 5'd2, 4'b0000, 16'h0000});
   write_register(MDIO_CMD, {2'b01, 5'd3, 5'd5, 4'b0000, 16'h5555});
   #(30_000.0);
+  model.irq_status[10] = 1'b1;
+  close_irq(1, "end of an MDIO read, active high");
   read_register(MDIO_STATUS, value);
   if (value != 32'h0000_ABCD || management_phy.writes != 1 || management_phy.reads != 1)
     error($sformatf("MDIO read: MDIO_STATUS 0x%08x, PHY writes %0d, reads %0d", value, management_phy.writes,
@@ -1755,20 +1921,23 @@ task run_management();
   if (value != 32'h0000_FFFF)
     error($sformatf("MDIO read of an absent PHY: MDIO_STATUS 0x%08x", value));
 
-  // interrupt pin follows status and enable
-  model.irq_status[10] = 1'b1;
+  // interrupt pin follows status, enable and polarity, turned while the status
+  // is pending; a write that turns both keeps the pin where it is
   check_register(IRQ_STATUS, "IRQ_STATUS after MDIO reads");
-  if (irq !== 1'b0)
-    error("irq is high with IRQ_ENABLE clear");
+  write_register(IRQ_ENABLE, 32'h8000_0400);
+  check_irq(1'b0, "active low written while pending");
+  write_register(IRQ_ENABLE, 32'h0000_0000);
+  check_irq(1'b0, "enable and active low cleared in one write");
+  write_register(IRQ_ENABLE, 32'h8000_0400);
+  check_irq(1'b0, "enable and active low set in one write");
+  write_register(IRQ_ENABLE, 32'h8000_0000);
+  check_irq(1'b1, "active low with the pending bit disabled");
+  write_register(IRQ_ENABLE, 32'h0000_0000);
+  check_irq(1'b0, "IRQ_ENABLE clear while pending");
   write_register(IRQ_ENABLE, 32'h0000_0400);
-  wait_cycles(3);
-  if (irq !== 1'b1)
-    error("irq is low with an enabled status bit set");
+  check_irq(1'b1, "active high written while pending");
   write_register(IRQ_STATUS, 32'h0000_0400);
-  wait_cycles(3);
-  if (irq !== 1'b0)
-    error("irq stays high after its status bit was cleared");
-  model.irq_status[10] = 1'b0;
+  check_irq(1'b0, "status bit cleared, active high");
 
   // time of day: load, read back, and the rate of TOD_INCR
   write_register(TOD_SET_SEC, 100);
@@ -1790,7 +1959,9 @@ task run_management();
   if (later - value < expected_ns - 400.0 || later - value > expected_ns + 400.0)
     error($sformatf("TOD_NS advanced %0d ns at 20 ns per cycle, expected about %0.0f", later - value, expected_ns));
 
-  // pps: high for the first millisecond of each second, at 250 ns per cycle
+  // pps: high for the first millisecond of each second, at 250 ns per cycle;
+  // the rollover asserts the interrupt active low
+  write_register(IRQ_ENABLE, 32'h8000_0800);
   write_register(TOD_INCR, 250);
   write_register(TOD_SET_SEC, 7);
   write_register(TOD_SET_NS, 999_900_000);
@@ -1798,13 +1969,14 @@ task run_management();
     error("pps is high late in a second");
   @(posedge pps);
   anchor = $realtime;
+  model.irq_status[11] = 1'b1;
   @(negedge pps);
   if (($realtime - anchor) / period < 3995.0 || ($realtime - anchor) / period > 4005.0)
     error($sformatf("pps was high for %0.0f cycles, expected 4,000", ($realtime - anchor) / period));
-  model.irq_status[11] = 1'b1;
+  check_irq(1'b0, "second rollover, active low");
   check_register(IRQ_STATUS, "IRQ_STATUS after a second rollover");
   write_register(IRQ_STATUS, 32'h0000_0800);
-  model.irq_status[11] = 1'b0;
+  check_irq(1'b1, "rollover status cleared, active low");
 
   // a load into a new second raises pps but sets no rollover status
   write_register(TOD_SET_SEC, 9);
@@ -1814,13 +1986,16 @@ task run_management();
     error("pps is low at the start of a loaded second");
   check_register(IRQ_STATUS, "IRQ_STATUS after a load into a new second");
 
-  // PTP stamps at the SFD, kept only for frames without error
+  // PTP stamps at the SFD, kept only for frames without error; the rollover
+  // before them asserts the interrupt active high
+  write_register(IRQ_ENABLE, 32'h0000_0800);
   write_register(TOD_INCR, 10);
   write_register(TOD_SET_SEC, 11);
   write_register(TOD_SET_NS, 999_990_000);
   @(posedge pps);
   anchor = $realtime;
   model.irq_status[11] = 1'b1;
+  check_irq(1'b1, "second rollover, active high");
   write_register(IRQ_STATUS, 32'h0000_0800);
   frame = make_frame(2, station(5), 90, 1'b0, 1, 0);
   frame.ether_type = 16'h88F7;
@@ -1852,6 +2027,9 @@ task run_management();
   read_register(PORT_BLOCK + 16 * 2 + 5, later);
   if (later != value)
     error("an errored PTP frame replaced the stamp");
+
+  irq_same_cycle();
+  ptp_interrupts();
   final_checks(8'h00, 1'b0);
 endtask
 

@@ -176,6 +176,83 @@ module kowhai_tb;
   bit          sweeping;
   realtime     watchdog_ns = 4_000_000.0;
 
+  // interrupt pin against the model
+  // The pin is sampled on each core edge, before the edge moves it. A write
+  // reaches the core up to 0.4 us after its last SCLK edge, but the model takes
+  // it when chip select rises 40 ns after that edge, so the pin may follow the
+  // model by the 0.4 us and the irq register, and lead it by a few cycles.
+  localparam int IRQ_LEAD = 8;
+  localparam int IRQ_LAG = 42;
+
+  bit      irq_judged = 1'b0;
+  bit      irq_synced = 1'b0;
+  bit      irq_apart = 1'b0;
+  bit      irq_pin_first;
+  bit      irq_reported;
+  longint  irq_apart_from;
+  logic    irq_last;
+  bit      irq_model_last;
+  longint  irq_compared = 0;
+  int      irq_changes = 0;
+
+  // while an event that the model cannot time is pending, the pin is counted instead
+  bit      irq_open = 1'b0;
+  logic    irq_open_level;
+  int      irq_open_changes = 0;
+  int      irq_open_cycles = 0;
+
+  always @(posedge clk) begin : irq_check
+    bit expected;
+    bit pin_moved;
+    bit model_moved;
+
+    if (!irq_judged || rst_n !== 1'b1 || test_mode !== 1'b0 || scan_en !== 1'b0) begin
+      irq_synced = 1'b0;
+    end else if ($isunknown(irq)) begin
+      if (irq_synced)
+        scoreboard.error("irq is unknown");
+      irq_synced = 1'b0;
+    end else begin
+      expected = model.irq_level();
+      pin_moved = irq_synced && irq != irq_last;
+      model_moved = irq_synced && expected != irq_model_last;
+      irq_compared++;
+      irq_changes += pin_moved;
+      if (irq_open) begin
+        irq_open_changes += pin_moved;
+        irq_open_cycles += irq != irq_open_level;
+        irq_apart = 1'b0;
+      end else if (!irq_synced) begin
+        irq_apart = irq != expected;
+        irq_pin_first = 1'b0;
+        irq_apart_from = cycle;
+        irq_reported = irq_apart;
+        if (irq_apart)
+          scoreboard.error($sformatf("irq is %b, the model expects %b", irq, expected));
+      end else if (!irq_apart) begin
+        irq_apart = irq != expected;
+        irq_pin_first = pin_moved && !model_moved;
+        irq_apart_from = cycle;
+        irq_reported = 1'b0;
+      end else if (irq == expected) begin
+        if (irq_pin_first && !model_moved)
+          scoreboard.error($sformatf("irq pulsed to %b for %0d cycles with no change in the model", !irq,
+                                     cycle - irq_apart_from));
+        else if (!irq_pin_first && !pin_moved)
+          scoreboard.error($sformatf("irq stayed %b through a pulse of %0d cycles in the model", irq,
+                                     cycle - irq_apart_from));
+        irq_apart = 1'b0;
+      end else if (!irq_reported && cycle - irq_apart_from > (irq_pin_first ? IRQ_LEAD : IRQ_LAG)) begin
+        scoreboard.error($sformatf("irq is %b for %0d cycles, the model expects %b", irq, cycle - irq_apart_from,
+                                   expected));
+        irq_reported = 1'b1;
+      end
+      irq_synced = 1'b1;
+      irq_last = irq;
+      irq_model_last = expected;
+    end
+  end
+
   // the procedures are class methods, so that each is compiled once
   class kowhai_bench;
 
@@ -279,6 +356,8 @@ module kowhai_tb;
       int edges;
 
       scoreboard.reset_active = 1'b1;
+      irq_judged = 1'b0;
+      irq_open = 1'b0;
       reset_length = low_time;
       reset_done = 1'b0;
       reset_request = 1'b1;
@@ -288,6 +367,7 @@ module kowhai_tb;
       released = $realtime;
       sweeping = 1'b1;
       model.reset(released + 2 * period);
+      irq_judged = 1'b1;
       scoreboard.flush();
       flush_phys();
 
@@ -304,6 +384,32 @@ module kowhai_tb;
       scoreboard.judging = 1'b1;
       scoreboard.reset_active = 1'b0;
     endtask
+
+    // interrupt pin
+
+    // after the lag of a write, the pin against the level that the case expects
+    task check_irq(bit level, string name);
+      wait_cycles(IRQ_LAG + 2);
+      if (model.irq_level() != level)
+        error($sformatf("bench: %s: the model expects irq %b", name, model.irq_level()));
+      if (irq !== level)
+        error($sformatf("%s: irq is %b, expected %b", name, irq, level));
+    endtask
+
+    function void open_irq();
+      irq_open_level = irq;
+      irq_open_changes = 0;
+      irq_open_cycles = 0;
+      irq_open = 1'b1;
+    endfunction
+
+    // the model has taken the event, and the pin must have moved as often as given
+    function void close_irq(int changes, string name);
+      irq_open = 1'b0;
+      irq_synced = 1'b0;
+      if (irq_open_changes != changes)
+        error($sformatf("%s: irq changed %0d times, expected %0d", name, irq_open_changes, changes));
+    endfunction
 
     // SPI access
 
@@ -587,6 +693,7 @@ module kowhai_tb;
     endcase
 
     report_link_waits();
+    $display("IRQ compared with the model in %0d cycles, %0d changes", irq_compared, irq_changes);
     if (scoreboard.errors == 0)
       $display("BENCH PASS");
     else begin

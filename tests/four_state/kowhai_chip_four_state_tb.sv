@@ -6,6 +6,7 @@ module kowhai_chip_four_state_tb;
   localparam int RESET_CYCLES = 30;
   localparam int SETTLE_CYCLES = 20;
   localparam int CHECK_CYCLES = 3000;
+  localparam logic [15:0] IRQ_ENABLE = 16'h0003;
 
   logic clk = 1'b0;
   logic rst_n;
@@ -23,6 +24,10 @@ module kowhai_chip_four_state_tb;
   wire spi_miso;
   wire irq;
   wire pps;
+  logic spi_sclk = 1'b0;
+  logic spi_cs_n = 1'b1;
+  logic spi_mosi = 1'b0;
+  bit checking = 1'b0;
   int errors = 0;
 
   // the PHY side pulls MDIO up
@@ -79,9 +84,9 @@ module kowhai_chip_four_state_tb;
     .rmii_refclk_n6(rmii_refclk_n6),
     .mdc(mdc),
     .mdio(mdio),
-    .spi_sclk(1'b0),
-    .spi_cs_n(1'b1),
-    .spi_mosi(1'b0),
+    .spi_sclk(spi_sclk),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
     .spi_miso(spi_miso),
     .irq(irq),
     .pps(pps)
@@ -106,19 +111,34 @@ module kowhai_chip_four_state_tb;
     end
   endtask
 
-  initial begin
-    $timeformat(-9, 1, " ns", 10);
+  task automatic expect_irq(input logic level, input string name);
+    if (irq !== level) begin
+      errors++;
+      $error("irq is %b %s, expected %b", irq, name, level);
+    end
+  endtask
 
-    // rst_n starts unknown and then falls, so every asynchronous reset sees an edge
-    #1ns;
-    rst_n = 1'b0;
-    repeat (RESET_CYCLES) @(posedge clk);
-    rst_n = 1'b1;
-    repeat (SETTLE_CYCLES) @(posedge clk);
+  // one write frame at 12.5 MHz, MOSI changed after rising SCLK edges
+  task automatic spi_write(input logic [15:0] address, input logic [31:0] data);
+    logic [63:0] bits;
 
-    // control outputs, sampled between core edges
-    repeat (CHECK_CYCLES) begin
-      @(negedge clk);
+    bits = {8'h80, address, 8'h00, data};
+    spi_cs_n = 1'b0;
+    #40ns;
+    for (int k = 63; k >= 0; k--) begin
+      spi_sclk = 1'b1;
+      spi_mosi = bits[k];
+      #40ns;
+      spi_sclk = 1'b0;
+      #40ns;
+    end
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+  endtask
+
+  // control outputs, sampled between core edges
+  always @(negedge clk) begin
+    if (checking) begin
       check("irq", irq);
       check("pps", pps);
       check("spi_miso", spi_miso);
@@ -133,11 +153,35 @@ module kowhai_chip_four_state_tb;
         check($sformatf("rmii%0d_tx_en", port), tx_en[port]);
       end
     end
+  end
+
+  initial begin
+    $timeformat(-9, 1, " ns", 10);
+
+    // rst_n starts unknown and then falls, so every asynchronous reset sees an edge
+    #1ns;
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (SETTLE_CYCLES) @(posedge clk);
+
+    // IRQ_ENABLE.active_low from reset, then set, then clear again
+    checking = 1'b1;
+    repeat (CHECK_CYCLES) @(negedge clk);
+    expect_irq(1'b0, "after reset");
+    spi_write(IRQ_ENABLE, 32'h8000_0000);
+    repeat (CHECK_CYCLES) @(negedge clk);
+    expect_irq(1'b1, "with active_low set");
+    spi_write(IRQ_ENABLE, 32'h0000_0000);
+    repeat (CHECK_CYCLES) @(negedge clk);
+    expect_irq(1'b0, "with active_low cleared");
+    checking = 1'b0;
 
     if (errors == 0) begin
-      $display("FOUR STATE PASS: no unknown control output for %0d cycles after reset", CHECK_CYCLES);
+      $display("FOUR STATE PASS: no unknown control output for %0d cycles after reset, with active_low clear, set and clear",
+               3 * CHECK_CYCLES);
     end else begin
-      $display("FOUR STATE FAIL: %0d unknown samples", errors);
+      $display("FOUR STATE FAIL: %0d unknown samples or wrong irq levels", errors);
       $fatal(1);
     end
     $finish;
