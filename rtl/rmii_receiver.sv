@@ -30,6 +30,7 @@ module rmii_receiver (
   logic error_sample;
   logic strobe;
   logic preamble_seen;
+  logic line_idle_seen;
   logic [1:0] dibit_count;
   logic [5:0] byte_shift;
   logic dibit_clk;
@@ -62,6 +63,7 @@ module rmii_receiver (
     if (!rst_n) begin
       state <= IDLE;
       preamble_seen <= 1'b0;
+      line_idle_seen <= 1'b0;
       sfd <= 1'b0;
       byte_valid <= 1'b0;
       frame_end <= 1'b0;
@@ -71,9 +73,15 @@ module rmii_receiver (
       byte_valid <= 1'b0;
       frame_end <= 1'b0;
       if (strobe) begin
+        // a frame that was on the line at the release of rst_n is not taken
+        // up: the receiver waits for crs_dv low first
+        if (!crs_sample) begin
+          line_idle_seen <= 1'b1;
+        end
+
         case (state)
           IDLE: begin
-            if (crs_sample) begin
+            if (crs_sample && line_idle_seen) begin
               state <= PREAMBLE;
               preamble_seen <= rxd_sample == 2'b01;
             end
