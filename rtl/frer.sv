@@ -96,6 +96,8 @@ module frer (
   logic        update_accept;
   logic        update_aliased;
   logic        update_take_any;
+  logic        update_advance;
+  logic [4:0]  update_advance_steps;
 
   logic        rollback_hit;
   logic [1:0]  rollback_slot;
@@ -355,7 +357,9 @@ module frer (
     .wmask(update_wmask),
     .accept(update_accept),
     .aliased(update_aliased),
-    .take_any(update_take_any)
+    .take_any(update_take_any),
+    .advance(update_advance),
+    .advance_steps(update_advance_steps)
   );
 
   frer_rollback u_rollback (
@@ -377,6 +381,10 @@ module frer (
     .record_handle(access_handle),
     .record_seq(access_seq),
     .record_port(access_port),
+    .advance(writing_lookup & update_advance),
+    .advance_handle(access_handle),
+    .advance_seq(access_seq),
+    .advance_steps(update_advance_steps),
     .expire_enable(~reading_busy & ~writing_busy),
     .ms_now(now),
     .reset_ms(reset_ms)

@@ -21,6 +21,11 @@ module frer_rollback (
   input  logic [15:0] record_seq,
   input  logic [2:0]  record_port,
 
+  input  logic        advance,
+  input  logic [8:0]  advance_handle,
+  input  logic [15:0] advance_seq,
+  input  logic [4:0]  advance_steps,
+
   input  logic        expire_enable,
   input  logic [11:0] ms_now,
   input  logic [11:0] reset_ms
@@ -37,6 +42,8 @@ module frer_rollback (
   logic [1:0]             replace_slot;
   logic [1:0]             expire_slot;
 
+  logic [SLOTS-1:0]       slot_passed;
+  logic [SLOTS-1:0][15:0] passed_distance;
   logic [1:0]  target_slot;
   logic [11:0] expire_age;
   logic        record_clk;
@@ -55,6 +62,18 @@ module frer_rollback (
 
   assign block = hit & ((slot_port[hit_slot] == query_port) | slot_used[hit_slot]);
   assign again = hit & slot_used[hit_slot];
+
+  // A record ends once the window has moved past its number: an advance of
+  // d steps to advance_seq leaves behind the numbers that are now 32 to 31+d
+  // behind it, which were 0 to 31 behind before. So a record never outlives
+  // a wrap of the numbers.
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      passed_distance[slot] = advance_seq - slot_seq[slot];
+      slot_passed[slot] = advance && slot_valid[slot] && slot_handle[slot] == advance_handle
+                          && passed_distance[slot][15:5] == 11'd1 && passed_distance[slot][4:0] < advance_steps;
+    end
+  end
 
   // new record over the oldest
   assign target_slot = record_hit ? record_slot : replace_slot;
@@ -102,6 +121,12 @@ module frer_rollback (
 
       if (mark_used) begin
         slot_used[mark_slot] <= 1'b1;
+      end
+
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (slot_passed[slot]) begin
+          slot_valid[slot] <= 1'b0;
+        end
       end
 
       if (expire_enable) begin

@@ -16,7 +16,9 @@ module frer_update (
   output logic [63:0] wmask,
   output logic        accept,
   output logic        aliased,
-  output logic        take_any
+  output logic        take_any,
+  output logic        advance,
+  output logic [4:0]  advance_steps
 );
 
   localparam logic [63:0] WINDOW_MASK = {16'h0000, 32'hFFFF_FFFF, 16'h0000};
@@ -84,6 +86,11 @@ module frer_update (
   assign aliased = lookup & entry_valid & (entry_tag != tag);
   assign accept = lookup & ~aliased & ~rollback_block & (fresh | ahead_in_window | (behind_in_window & ~seen));
   assign take_any = accept & fresh;
+
+  // an accepted frame ahead of a live window moves rec_seq forward by
+  // advance_steps (1 to 31)
+  assign advance = accept & ~fresh & ahead_in_window;
+  assign advance_steps = ahead;
 
   always_comb begin
     if (fresh) begin
