@@ -10,6 +10,7 @@ module cell_writer
   input  logic [7:0] byte_data,
   input  logic frame_stop,
   input  logic frame_error,
+  input  logic frame_inverted_good,
   input  logic outcome_valid,
   input  logic [3:0] outcome_count,
   output logic admitted,
@@ -62,6 +63,7 @@ module cell_writer
   state_t state;
   logic stopped;
   logic error_flag;
+  logic inverted_good_flag;
   logic outcome_seen;
   logic [3:0] reference_count;
   logic count_pending;
@@ -137,6 +139,7 @@ module cell_writer
       state <= IDLE;
       stopped <= 1'b0;
       error_flag <= 1'b0;
+      inverted_good_flag <= 1'b0;
       outcome_seen <= 1'b0;
       count_pending <= 1'b0;
       next_valid <= 1'b0;
@@ -156,6 +159,7 @@ module cell_writer
         alloc_first <= 1'b1;
         stopped <= 1'b0;
         error_flag <= 1'b0;
+        inverted_good_flag <= 1'b0;
         word_pending <= 1'b0;
         outcome_seen <= 1'b0;
         count_pending <= 1'b0;
@@ -209,6 +213,7 @@ module cell_writer
       if (frame_stop && (state == START || state == RUN) && !stopped) begin
         stopped <= 1'b1;
         error_flag <= frame_error;
+        inverted_good_flag <= frame_inverted_good;
         if (state == RUN) begin
           state <= FLUSH;
         end
@@ -318,7 +323,7 @@ module cell_writer
               end
             end else if (accepted) begin
               link_address <= current_cell;
-              link_word <= {cell_bytes[3:0], error_flag, 1'b1, 10'd0};
+              link_word <= {cell_bytes[3:0], error_flag, 1'b1, inverted_good_flag, 9'd0};
               link_word_mask <= 2'b11;
             end else if (next_valid) begin
               link_address <= current_cell;
@@ -333,7 +338,7 @@ module cell_writer
         TRAILER: begin
           if (!link_pending) begin
             link_address <= next_cell;
-            link_word <= {cell_bytes[3:0], 1'b1, 1'b1, 10'd0};
+            link_word <= {cell_bytes[3:0], 1'b1, 1'b1, inverted_good_flag, 9'd0};
             link_word_mask <= 2'b11;
           end
         end

@@ -61,13 +61,14 @@ module frame_reader
   logic unicast;
   logic last_cell;
   logic frame_error;
+  logic frame_inverted_good;
   logic [4:0] last_bytes;
   logic [2:0] word_index;
   logic [2:0] word_total;
   logic [6:0] cells;
   logic [1:0] link_pipe;
   logic [1:0] read_pipe;
-  logic [1:0][3:0] read_tag;
+  logic [1:0][4:0] read_tag;
   logic [1:0] outstanding;
 
   // link entry of the next cell, read while this cell's words are read
@@ -84,6 +85,7 @@ module frame_reader
   logic [1:0][1:0] buffer_last_lane;
   logic [1:0] buffer_last;
   logic [1:0] buffer_error;
+  logic [1:0] buffer_inverted_good;
   logic [1:0] buffer_count;
   logic buffer_head;
   logic buffer_tail;
@@ -147,11 +149,16 @@ module frame_reader
   assign busy = state != IDLE || outstanding != 2'd0 || buffer_count != 2'd0;
 
   // byte output from the head word; the last byte of an errored frame is
-  // inverted so that the listener sees a bad FCS
+  // inverted so that the listener sees a bad FCS, or, where the receive check
+  // found that inverting it gives a good FCS, only its bit 0 is inverted.
+  // CRC-32 finds every error within one byte, so the two changes can't both
+  // give a good FCS.
   assign byte_ready = buffer_count != 2'd0;
   assign head_final_byte = buffer_last[buffer_head] && lane == buffer_last_lane[buffer_head];
   assign byte_last = head_final_byte;
-  assign byte_data = buffer_data[buffer_head][8*lane +: 8] ^ {8{head_final_byte && buffer_error[buffer_head]}};
+  assign byte_data = buffer_data[buffer_head][8*lane +: 8]
+                     ^ (head_final_byte && buffer_error[buffer_head]
+                        ? (buffer_inverted_good[buffer_head] ? 8'h01 : 8'hFF) : 8'h00);
 
   // cell and frame registers
   // ("Power-Minimized Embedded Core Generation from MDL", section 3.3)
@@ -177,6 +184,7 @@ module frame_reader
       unicast <= 1'b0;
       last_cell <= 1'b0;
       frame_error <= 1'b0;
+      frame_inverted_good <= 1'b0;
       last_bytes <= 5'd0;
       word_total <= 3'd0;
       cells <= 7'd0;
@@ -213,6 +221,7 @@ module frame_reader
               next_cell <= link_data[CELL_BITS-1:0];
               last_cell <= link_data[10];
               frame_error <= link_data[11];
+              frame_inverted_good <= link_data[10] && link_data[9];
               last_bytes <= link_data[10] ? link_bytes : 5'd16;
               word_total <= link_data[10] ? link_words : 3'd4;
               state <= WORDS;
@@ -233,6 +242,7 @@ module frame_reader
             cells <= cells + 7'd1;
             last_cell <= 1'b1;
             frame_error <= 1'b1;
+            frame_inverted_good <= link_data[9];
             last_bytes <= link_bytes;
             word_total <= link_words;
             state <= WORDS;
@@ -256,6 +266,7 @@ module frame_reader
               next_cell <= ahead_link[CELL_BITS-1:0];
               last_cell <= ahead_link[10];
               frame_error <= ahead_link[11];
+              frame_inverted_good <= ahead_link[10] && ahead_link[9];
               last_bytes <= ahead_link[10] ? link_bytes : 5'd16;
               word_total <= ahead_link[10] ? link_words : 3'd4;
             end
@@ -390,7 +401,8 @@ module frame_reader
     end else begin
       // word reads in flight, tagged with their byte count and end flags
       if (read_req && read_grant) begin
-        read_tag[0] <= {final_word && frame_error, final_word, word_bytes > 5'd3 || !final_word ? 2'd3 : word_bytes[1:0] - 2'd1};
+        read_tag[0] <= {final_word && frame_error && frame_inverted_good, final_word && frame_error, final_word,
+                        word_bytes > 5'd3 || !final_word ? 2'd3 : word_bytes[1:0] - 2'd1};
       end
       read_tag[1] <= read_tag[0];
 
@@ -405,7 +417,7 @@ module frame_reader
   // word buffer entries load on clocks of their own
   for (genvar entry = 0; entry < 2; entry++) begin : g_entry
     logic entry_clk;
-    logic [35:0] entry_stored;
+    logic [36:0] entry_stored;
 
     kowhai_clock_gate u_entry_gate (
       .clk(clk),
@@ -416,7 +428,7 @@ module frame_reader
 
     always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
-        entry_stored <= 36'd0;
+        entry_stored <= 37'd0;
       end else begin
         entry_stored <= {read_tag[1], read_data};
       end
@@ -426,6 +438,7 @@ module frame_reader
     assign buffer_last_lane[entry] = entry_stored[33:32];
     assign buffer_last[entry] = entry_stored[34];
     assign buffer_error[entry] = entry_stored[35];
+    assign buffer_inverted_good[entry] = entry_stored[36];
   end
 
   // link memory needs

@@ -98,6 +98,8 @@ module rx_port
   logic frame_end;
   logic receive_error;
   logic crc_ok;
+  logic crc_ok_inverted;
+  logic inverted_fcs_good;
   logic [10:0] byte_count;
   logic tags_valid;
   logic ptp;
@@ -167,8 +169,22 @@ module rx_port
     .dibit_valid(frame_dibit),
     .dibit(dibit),
     .byte_end(dibit_byte_end),
-    .crc_ok(crc_ok)
+    .crc_ok(crc_ok),
+    .crc_ok_inverted(crc_ok_inverted)
   );
+
+  // whether the FCS of the bytes stored so far turns good when the last of
+  // them is inverted. A truncated frame's flag is that of its last stored
+  // byte, not of the byte that truncated it.
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inverted_fcs_good <= 1'b0;
+    end else if (sfd) begin
+      inverted_fcs_good <= 1'b0;
+    end else if (byte_valid && byte_count < MAX_BYTES) begin
+      inverted_fcs_good <= crc_ok_inverted;
+    end
+  end
 
   frame_parser u_parser (
     .clk(datapath_clk),
@@ -221,6 +237,7 @@ module rx_port
     .byte_data(byte_data),
     .frame_stop(frame_stop && !frame_dropped),
     .frame_error(frame_error),
+    .frame_inverted_good(inverted_fcs_good),
     .outcome_valid(outcome_valid),
     .outcome_count(outcome_count),
     .admitted(writer_admitted),
