@@ -26,15 +26,8 @@ include tools/simulate.mk
 -include model/model.mk
 -include units.mk
 -include tools/unit_proofs.mk
--include eco.mk
 -include power.mk
 -include spares.mk
-
-# sign-off of the release 1.6 change, on the patched copy (ECO_SRC) and the
-# layout folder (ECO_RESULTS) of eco.mk
-ECO_DESIGN := $(ECO_BUILD)/design.json
-ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
-ECO_SIGNOFF_OUT := build/signoff/$(TOP)-eco
 
 # content stamps
 # a stage depends on the stamp of its inputs. The stamp is rewritten only when
@@ -114,9 +107,8 @@ ci:
 	@mkdir -p $(CI_BUILD)
 	$(MAKE) --no-print-directory -j2 --output-sync=target BUILD=$(CI_BUILD) ci-function ci-layout
 
-ci-function: $(ECO_DESIGN)
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/function --only lock,design,bench,mutants,coverage
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/eco_function --only lock,design,bench
 	$(MAKE) --no-print-directory timing-checks SIM_BUILD=$(BUILD)/sim
 	$(MAKE) --no-print-directory rmii-timing-self-test SIM_BUILD=$(BUILD)/sim
 	$(MAKE) --no-print-directory antenna-strict-self-test
@@ -142,7 +134,7 @@ antenna-strict-self-test:
 	  --work $(BUILD)/antenna_strict_self_test --threads 1 --expect-markers
 
 # sign-off of the routed design and the project's own checks
-OWN_CHECKS := floorplan-check floorplan-check-final floorplan-self-test spare-check test-clock four-state timing-checks link-checks storm-sweep clock-tree-check \
+OWN_CHECKS := floorplan-check floorplan-check-final floorplan-self-test spare-check spare-check-self-test test-clock four-state timing-checks link-checks storm-sweep clock-tree-check \
   scan-shift-sim shift-ir shift-power-groups scan-capture-sim capture-ir four-state-netlist antenna-strict
 
 # SIGNOFF_FLAGS=--release holds the runs to the release bars
@@ -150,12 +142,8 @@ SIGNOFF_FLAGS :=
 
 # The stricter antenna check takes most of the own checks' time, so it runs
 # beside the others, which run in turn.
-.PHONY: own-checks own-checks-in-turn base-signoff
-# both layouts are judged even when the first fails
-signoff:
-	$(MAKE) -k base-signoff eco-signoff
-
-base-signoff: $(SYNTH_NETLIST) $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds
+.PHONY: own-checks own-checks-in-turn
+signoff: $(SYNTH_NETLIST) $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) -k -j2 antenna-strict own-checks-in-turn
 
@@ -167,63 +155,6 @@ own-checks:
 # even when the make above it runs two jobs.
 own-checks-in-turn:
 	$(MAKE) -j1 -k $(filter-out antenna-strict,$(OWN_CHECKS))
-
-# release 1.6 change
-# The sign-off command runs from the project root, so the design description
-# of the patched copy names its files by paths from there.
-.PHONY: eco-design eco-signoff eco-own-checks eco-checks-in-turn eco-floorplan-check eco-layout-checks eco-rtl-checks \
-  eco-antenna-strict eco-spare-check
-
-$(ECO_DESIGN): $(ECO_BUILD)/src.sha256 scripts/eco_design.py
-	python3 scripts/eco_design.py --source $(ECO_SRC) --out $@
-
-eco-design: $(ECO_DESIGN)
-
-eco-signoff: $(ECO_DESIGN) $(FINAL)/$(TOP).def eco-synth eco-layout
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) -k -j2 eco-antenna-strict eco-checks-in-turn
-
-eco-own-checks:
-	$(MAKE) -k -j2 eco-antenna-strict eco-checks-in-turn
-
-eco-checks-in-turn:
-	$(MAKE) -j1 -k eco-floorplan-check eco-spare-check eco-layout-checks eco-rtl-checks
-
-# The change keeps the floorplan and the netlist that entered placement, so
-# the routed design is held to them.
-eco-floorplan-check: $(PLACED)/entry.def
-	RESULTS_DIR=$(abspath $(ECO_RESULTS)) ENTRY_DEF=$(PLACED)/entry.def PLACED_DEF=$(ECO_FINAL)/$(TOP).def \
-	  $(call run_pnr,scripts/check_floorplan.tcl)
-
-# spares used and left by the change, against the plan and the patch
-eco-spare-check: $(ECO_FINAL)/$(TOP).def
-	$(MAKE) spare-check spare-check-self-test SPARE_ECO=$(ECO_FINAL) SPARE_PATCH=$(ECO_SPARE_PATCH)
-
-# A metal-only change leaves every scan chain as it was. The views of the
-# change are written by a make whose BUILD is the change's folder, which
-# leaves this rule out.
-ifneq ($(abspath $(BUILD)),$(abspath $(ECO_RESULTS)))
-$(ECO_RESULTS)/scan_chains.tsv: $(BUILD)/scan_chains.tsv
-	@mkdir -p $(@D)
-	cp $< $@
-endif
-
-# the checks of the layout on the change's folder, read as it stands
-ECO_LAYOUT_CHECKS := clock-tree-check scan-shift-sim shift-ir shift-power-groups scan-capture-sim capture-ir \
-  four-state-netlist
-
-eco-layout-checks: $(ECO_RESULTS)/scan_chains.tsv
-	$(MAKE) -j1 -k -f tools/own_checks.mk BUILD=$(ECO_RESULTS) OWN_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
-	  $(ECO_LAYOUT_CHECKS)
-
-eco-antenna-strict: $(ECO_FINAL)/$(TOP).gds
-	python3 scripts/antenna_strict.py --gds $< --top $(TOP) --work $(ECO_RESULTS)/antenna_strict --threads $(ANTENNA_THREADS)
-
-# the checks of the RTL on the patched copy, with its own bench
-ECO_RTL_CHECKS := test-clock four-state timing-checks link-checks storm-sweep
-
-eco-rtl-checks: $(ECO_BUILD)/src.sha256
-	$(MAKE) -j1 -k -C $(ECO_SRC) -f tools/simulate.mk SIM_BUILD=$(abspath $(ECO_RESULTS))/sim $(ECO_RTL_CHECKS)
 
 # hand-off views
 -include views.mk

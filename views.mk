@@ -195,19 +195,3 @@ $(VIEWS)/pad_order.txt: scripts/pad_order.py $(PAD_REFERENCE) $(STAMPS)/views_gd
 
 views: $(VIEWS)/pad_order.txt
 	@cat $(VIEWS)/read_back.txt $(VIEWS)/pad_order.txt
-
-# views of an ECO layout
-# The rules above write and read them back in a make of its own on the
-# ECO's folder, which takes its database and GDS as they stand, so that the
-# main flow is not rebuilt there.
-ECO_VIEW_STAGE := 15_eco_finish
-ECO_VIEWS := $(ECO_RESULTS)/views
-ECO_VIEW_LAYOUT := $(ECO_PNR)/$(ECO_VIEW_STAGE).odb $(addprefix $(ECO_FINAL)/$(TOP),.gds .def .v .pg.v) \
-  $(ECO_RESULTS)/scan_chains.tsv
-ECO_LAYOUT_NAME ?= the ECO layout in $(ECO_FINAL)
-
-.PHONY: eco-views
-
-eco-views: eco-layout
-	@$(MAKE) --no-print-directory BUILD=$(ECO_RESULTS) VIEW_STAGE=$(ECO_VIEW_STAGE) LAYOUT_NAME="$(ECO_LAYOUT_NAME)" \
-	  $(addprefix -o ,$(ECO_VIEW_LAYOUT)) views
