@@ -246,9 +246,10 @@ reset.
   the core reset is released.
 - ``txd`` and ``tx_en`` are low. A frame being transmitted is cut off, and the
   PHY sees ``tx_en`` fall mid-frame.
-- Receive ports ignore the line until the initialization sweep has finished and
-  they have sampled ``crs_dv`` low. A frame in progress when the sweep ends is
-  ignored whole.
+- Receive ports ignore the line until they have sampled ``crs_dv`` low after
+  the release, and take up a frame only if its SFD comes after the
+  initialization sweep has finished. A frame whose SFD comes earlier is ignored
+  whole.
 - ``spi_miso`` is low. An SPI frame in progress is lost, and the SPI slave
   starts no request until the core has seen ``spi_cs_n`` high after the
   release. The remaining bits of an interrupted frame are therefore never taken
@@ -522,8 +523,9 @@ enabled and the sweep had finished. RX_CRC_ERRORS counts those that ended with
 a bad FCS, with ``rx_er``, or with a length outside 64 to 1,536 bytes. RX_DROPS
 counts those that no queue accepted, for whatever reason (no cells to reserve,
 no destination, a recovery discard, a blocked ring port, full queues).
-TX_FRAMES counts frames whose transmission ended, including those sent with
-an inverted last byte. A new PTP stamp replaces both words in one cycle.
+TX_FRAMES counts frames whose transmission ended, including errored frames
+sent with a changed last byte (Transmit). A new PTP stamp replaces both words
+in one cycle.
 
 Gate control of port p, 0x0200 + 8p + k
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -614,17 +616,20 @@ ones are truncated at 1,536 bytes. Frames are forwarded unmodified, FCS
 included.
 
 A port takes up a frame only if its SFD comes 64 dibits (1.28 us) or more
-after the SFD of the last frame that it took up. A frame whose SFD comes
-earlier is refused before it takes a cell, and so is a frame whose SFD comes
-while the port is still ending its previous frame, that is, until that frame's
-cells are handed on or returned and its counters are updated. A refused frame
-is counted in RX_FRAMES and RX_DROPS, and in RX_CRC_ERRORS if it is errored,
-but IRQ_STATUS bit 9 is not set, and it does not restart the interval. A frame
-that is taken up and then cannot reserve its cells (Buffer and queues) does
-restart it. Standard traffic never meets this rule, because a frame of 64 bytes
-or more, or a fragment followed by a 96-bit gap and a preamble of three bytes
-or more, puts the next SFD at least 64 dibits later. After a reset the first
-frame is taken up as soon as the initialization sweep has finished.
+after the SFD of the last frame that it took up. Standard traffic never meets
+this interval, because a frame of 64 bytes or more, or a fragment followed by
+a 96-bit gap and a preamble of three bytes or more, puts the next SFD at least
+64 dibits later. A frame whose SFD comes earlier is refused before it takes a
+cell, and so is a frame whose SFD comes while the port is still ending its
+previous frame, taken up or refused, that is, until that frame's cells are
+handed on or returned, any undo of it (Stream recovery) is served and its
+counters are updated. The ending takes at most 126 core cycles from the
+frame's first sampled ``crs_dv`` low, so a frame after a 96-bit gap and a
+preamble of three bytes is always taken up. A refused frame is counted in
+RX_FRAMES and RX_DROPS, and in RX_CRC_ERRORS if it is errored, but IRQ_STATUS
+bit 9 is not set, and it does not restart the interval. A frame that is taken
+up and then cannot reserve its cells (Buffer and queues) does restart it. The
+interval does not apply to the first frame after a reset (Resets).
 
 Fragments of any length, with any gap and any preamble that the receiver
 accepts (down to one 01 dibit before the SFD), are errored frames. One that
@@ -647,14 +652,19 @@ at byte 12, all in network byte order.
   edge that samples the last dibit of its SFD, and IRQ_STATUS bit p is set, if
   the frame ends without error. The stamp is so tied to the pins with no
   latency of its own: software adds only the PHY's and the board's delays.
+  Both words are loaded, and the bit is set, on the fourth core edge after
+  the edge that samples the frame's first ``crs_dv`` low.
 
 Forwarding
 ----------
 
-Lookup requests from the eight ports are served round-robin. Both ways are read
-at the frame's set index. A way hits when its entry is valid, its address
-equals the destination, and VLAN[vlan_index] is valid with a VID equal to the
-frame's. Way 0 wins when both hit. The destination mask is then:
+Lookup requests from the eight ports are served round-robin. Under any load,
+a frame's lookup and its recovery decision are complete at most 19 core edges
+after the edge that samples the last dibit of its tags (byte 13, 17 or 21), or
+69 for a frame with an R-tag. Both ways are read at the frame's set index. A
+way hits when its entry is valid, its address equals the destination, and
+VLAN[vlan_index] is valid with a VID equal to the frame's. Way 0 wins when both
+hit. The destination mask is then:
 
 - on a hit, the entry's port mask AND the members of VLAN[vlan_index],
 - on a miss, the members of the lowest-numbered valid VLAN entry whose VID
@@ -704,25 +714,37 @@ decision is taken in this order.
 
 Acceptance is provisional until the frame ends. If an accepted frame ends with
 a bad FCS or ``rx_er``, an undo request with the handle and s follows, served
-in the same serial order.
+in the same serial order. The undo starts at most 72 core cycles after the edge
+that samples the frame's first ``crs_dv`` low, and every lookup granted from
+then on reads the entry as the undo left it.
 
 1. If (handle, s) matches a rollback record that is marked used, the number
    has already been opened once. The history bit stays set, so that both
    damaged copies stop circulating, and the record is kept.
 2. Otherwise the record (handle, s, ingress port, now) is written over a
-   record of the same (handle, s), or else over the oldest of the four.
+   record of the same (handle, s), or else over the next of the four records
+   in turn, which is the one first written longest ago, expired or not.
 3. On a valid entry that is not in take-any, the history bit of s (rec_seq - s,
    when that lies from 0 to 31) is cleared, except in case 1.
-4. If no history bit is then left set, take_any is set. This also returns an
-   entry to take-any after a damaged first frame whose number was wrong.
+4. If no history bit other than that of s is then set, take_any is set. This
+   also returns an entry to take-any after a damaged first frame whose number
+   was wrong.
 
 An undo on an entry that is invalid or in take-any changes only the rollback
-memory. A record lives for the reset time and is then dropped. The intact copy
-from the other ring is accepted once, while the damaged copy returning on its
-own port is discarded. A copy whose request was served before the undo is
-still discarded. That window, from the frame's recovery decision to its end,
-is a limit of cut-through recovery. :doc:`stream_recovery` gives the reasons
-for these rules, which the recovery models check.
+memory. The intact copy from the other ring is accepted once, while the
+damaged copy returning on its own port is discarded. A copy whose request was
+served before the undo is still discarded. That window, from the frame's
+recovery decision to its end, is a limit of cut-through recovery.
+
+A record is dropped when it has lived for the reset time, or earlier once the
+window has moved past its number. When an accepted frame moves rec_seq forward
+by d (1 to 31), every record of the stream whose number then lies 32 to 31 + d
+behind the new rec_seq (inside the window before, outside after) is dropped in
+the same write-back, so no record outlives a wrap of the 16-bit numbers. A
+record whose number has not been inside the window since it was written (a
+corrupted number, or a number ahead after a take-any restart) keeps its effect
+until the window moves past it or it expires. :doc:`stream_recovery` gives the
+reasons for these rules, which the recovery models check.
 
 While no request is being served, a background scan visits every entry at
 least once per millisecond and sets take_any on valid entries whose age has
@@ -763,9 +785,14 @@ A frame is sent as seven bytes of 0x55, the SFD 0xD5, the frame unmodified,
 then at least 12 byte times with ``tx_en`` low. The output rate equals the
 input rate, and a frame being sent before it has been received whole never
 runs short of data. A frame received with a bad FCS, ``rx_er`` or a length
-error is sent with its last byte inverted, so the listener sees a bad FCS. A
-frame whose error is known before any port has started it may instead be
-dropped. No errored frame leaves with a good FCS.
+error is sent with its last byte inverted, so the listener sees a bad FCS.
+Where inverting that byte would give a good FCS, because the received FCS
+differs from the correct one by exactly that inversion, only bit 0 of the last
+byte is inverted instead. CRC-32 detects every error confined to one byte, so
+the two changes cannot both give a good FCS, and no errored frame leaves with a
+good FCS. For a frame truncated at 1,536 bytes the last byte is byte 1,535,
+and the choice is made on the 1,536 bytes sent. A frame whose error is known
+before any port has started it may instead be dropped.
 
 Gate control. With GCL_CTRL.enable clear, all gates of the port are open. After
 enable is set, all gates are closed until the time of day reaches the base
@@ -779,14 +806,19 @@ counted from the cycle that entry took effect. A gate that closes
 while its queue is sending takes effect at the end of that frame. A base time
 that is already past when the list is enabled makes the list restart at once,
 and the gate states are not specified until the restart times have caught up
-with the time of day.
+with the time of day. A load of the time of day while a list is enabled leaves
+that list's gate states unspecified until it is disabled and enabled again with
+a new base time.
 
 Cut-through latency. Cycle 0 is the first core cycle in which the lookup
 request of the port (``lk_req_valid`` of ``kowhai_core``) is high for the
-frame. A frame that meets no other lookup or recovery request, is headed to a
-port that is idle with its gate open and its queues empty, loads its first
-preamble dibit into the transmit register, and so raises ``tx_en``, on the core
-edge that ends cycle 12 at the latest.
+frame. It begins on the third core edge after the edge that samples the last
+dibit of the frame's last tag byte (byte 13, 17 or 21). A frame that meets
+no other lookup or recovery request, is headed to a port that is idle with its
+gate open and its queues empty, loads its first preamble dibit into the
+transmit register, and so raises ``tx_en``, on the core edge that ends cycle 12
+at the latest. At the pins, the first preamble dibit is therefore loaded at
+most 16 core edges after that sample edge.
 
 Time of day and PPS
 -------------------
@@ -795,8 +827,11 @@ The time of day is {seconds, nanoseconds}. Every core cycle it adds
 TOD_INCR nanoseconds, and the nanoseconds wrap at 10^9 into the seconds. A
 write to TOD_SET_NS loads it at once. Read TOD_NS first, then TOD_SEC, to get a
 consistent pair. ``pps`` is high while the nanoseconds are below 1,000,000,
-that is for the first millisecond of every second. IRQ_STATUS bit 11 is set at
-every rollover into a new second, but not by a load.
+that is for the first millisecond of every second. ``pps`` is registered from
+the time of day, so it follows the nanoseconds by one core cycle. IRQ_STATUS
+bit 11 is set at every rollover into a new second, on the core edge after the
+one at which the nanoseconds wrap (the edge on which ``pps`` rises), but not by
+a load.
 
 Interrupts
 ----------
@@ -831,9 +866,11 @@ A write to MDIO_CMD sends a clause 22 frame of 64 bit slots: 32 ones, start
 Each slot is 40 core cycles (400 ns). ``mdc`` falls at the start of a slot,
 where ``mdio`` changes, and rises in its middle. On a read, ``mdio`` is released
 from the turnaround on and sampled just before each rising edge of ``mdc`` in
-the data slots. MDIO_STATUS.busy is set from the write to the end of the frame,
-and IRQ_STATUS bit 10 is set when it ends. ``mdio`` is released between frames,
-so the board needs a pull-up.
+the data slots. MDIO_STATUS.busy is set from the write to the end of the frame.
+The frame ends when ``mdc`` falls at the end of the last slot, 20 core cycles
+after its last rising edge. Busy clears on that core edge, and IRQ_STATUS bit
+10 is set on the next. ``mdio`` is released between frames, so the board needs
+a pull-up.
 
 Concurrent requests
 -------------------

@@ -201,10 +201,15 @@ start raises nothing more. A writer requests the link entry of
 a cell from the cycle after it leaves the cell, whether or not a word of the
 next cell waits for its bank, because the bank write arbiter grants the left
 cell's last word by the edge that leaves it. The reference count goes ahead of
-a pending entry. The entry of a frame's last cell, which carries the byte
-count and the last and error flags, is loaded when the frame ends, and only
-once the pending entry is written, so it never replaces one. It has no
-deadline of its own and lengthens the frame end instead.
+a pending entry. The entry of a frame's last cell holds the byte count in bits
+15:12, the error flag in bit 11, the last cell flag in bit 10 and, in bit 9,
+whether inverting the frame's last byte gives a good FCS, while the entries of
+the other cells hold the next cell in bits 9:0. The receive CRC check sets
+that flag at each byte end when the remainder equals 0xF3B9CF6E, the value
+that inverting the last byte turns into the residue 0xDEBB20E3, and the port
+keeps the flag of the last stored byte. The entry is loaded when the frame
+ends, and only once the pending entry is written, so it never replaces one. It
+has no deadline of its own and lengthens the frame end instead.
 
 A frame reader reads the first cell's link entry before the cell's words. It
 reads each later cell's entry, named by the entry before it, while it reads
@@ -213,7 +218,9 @@ its entry. A unicast reader asks for a cell's release in the cycle after its
 last word is granted and reads on. It holds one release at a time, so the last
 word of the next full cell waits until that release is granted, and so does
 the release of the last cell, which follows the cell's last word. A reader of
-a frame with several queues releases nothing until FINISH.
+a frame with several queues releases nothing until FINISH. On an errored frame
+the reader XORs the last byte it sends with 0xFF, or with 0x01 when bit 9 of
+the last cell's entry is set (Interface, Transmit).
 
 Deadlines of a receive port. Cycle 0 is the cycle in which the SFD is taken,
 and the first cell request is raised in cycle 1. The kth byte after the SFD,

@@ -53,17 +53,29 @@ errored frame. It is served in the same serial order as lookups.
    already been opened once. The history bit is left set, so that the laps of
    both damaged copies stop, and the record is kept.
 2. Otherwise the record (handle, s, ingress port, now) is written over a record
-   of the same (handle, s), or else over the oldest of the four records.
+   of the same (handle, s), or else over the next of the four records in turn,
+   which is the one first written longest ago, expired or not.
 3. On a valid entry that is not in take-any, the bit of s (rec_seq - s, when
    that lies from 0 to 31) is cleared, except in case 1.
 4. If no history bit other than that of s is then set, take_any is set.
 
 An undo on an entry that is invalid or in take-any changes only the rollback
-memory. A record lives for the reset time. The four records are checked in
-turn, one in each cycle in which the table is free, and a record whose age
-has reached FRER_CTRL.reset_ms is dropped. The ``undo_takeany`` input of
-``fwd_lookup`` is not used, because rule 4 covers every case in which it would
-apply.
+memory. The ``undo_takeany`` input of ``fwd_lookup`` is not used, because rule
+4 covers every case in which it would apply.
+
+A record is dropped when it has lived for the reset time, or earlier once the
+window has moved past its number. For expiry the four records are checked in
+turn, one in each cycle in which the table is free, and a record whose age has
+reached FRER_CTRL.reset_ms is dropped. When an accepted frame moves rec_seq
+forward by d (1 to 31), its write-back also drops every record of the same
+handle whose number then lies 32 to 31 + d behind the new rec_seq, which are
+the numbers that were inside the window before and are outside it after. A
+fresh entry's restart moves no window and drops no record. A stream's window
+passes each number before the 16-bit numbers wrap, so a record never outlives
+a wrap, which at line rate can take less than the reset time. A record whose
+number has not been inside the window since it was written, such as a
+corrupted number or a number ahead of rec_seq after a take-any restart, keeps
+its effect until the window moves past it or it expires.
 
 Reset timer and background scan
 -------------------------------
@@ -150,11 +162,54 @@ undo                           20      both ports, one undo each
 =============================  ======  ==========================================
 
 The recovery table bound does not depend on the number of ports, because each
-turn admits one access. An undo can wait behind the undos of the other seven
-ports, with one lookup and one table access between each pair. A forwarding
-table access starts in the cycle after ``tbl_valid``, or one cycle later when a
-lookup reads in that cycle. A write is done one cycle after it starts and a
-read three cycles after.
+turn admits one access. A forwarding table access starts in the cycle after
+``tbl_valid``, or one cycle later when a lookup reads in that cycle. A write is
+done one cycle after it starts and a read three cycles after.
+
+With eight ports the lookup and undo bounds follow from the turn rules and
+from how often each requester can ask. A port has at most one lookup and one
+undo in any of the waits below, because it refuses a frame until the report
+and undo of its last frame are done, and asks for a lookup no earlier than 14
+bytes after the SFD. The SPI slave asks for at most one table access per frame,
+and the scan for one visit in 128 cycles. While an undo or table access waits,
+each start lets one R-tag request through. A start and that R-tag grant delay
+the next start by at most 8 cycles (a pair), since the grant comes two cycles
+after the start and its recovery access holds the table for the five cycles
+after the grant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Request
+     - Bound
+     - Longest wait
+   * - undo
+     - 61
+     - the last 2 cycles of a scan visit, seven pairs with the other ports'
+       undos, and a table read (3)
+   * - lookup with an R-tag
+     - 60
+     - the last 2 cycles of a scan visit, the first undo or table start (1),
+       seven pairs, and its own arbitration (1)
+   * - lookup without an R-tag
+     - 10
+     - the grants of the other seven ports, a forwarding table access (2), and
+       its own arbitration (1)
+   * - undo of a frame that ends before its lookup result
+     - 71
+     - seven pairs, its own arbitration (1), the 9 cycles from its grant to its
+       undo request, the last 2 cycles of a scan visit, and a table read (3)
+
+A bound counts the cycles from the request to the grant of the lookup or to the
+start of the undo, whose grant follows one cycle later, and in the last row
+from the lookup request. The bounds take each port's lookup and undo as
+independent, so they are not tight. At the pins they give the bounds in
+:doc:`interface` (Forwarding, Stream recovery), with the lookup request three
+cycles after the sample of the last tag dibit, the result six cycles after the
+grant, and the undo request three cycles after the first sampled ``crs_dv``
+low, or nine cycles after the grant when the frame has ended before its lookup
+result.
 
 Table access and sweep
 ----------------------
@@ -181,11 +236,13 @@ Limits
   the window moves rec_seq forward. The undo clears its bit but cannot move the
   window back, so copies more than 31 numbers behind the corrupted number are
   rogue. If the corrupted number equals a later frame's, that frame is
-  discarded on the damaged copy's port for the reset time and accepted from
-  the other ring.
-- The rollback memory holds four records. A fifth damaged frame within one
-  reset time replaces the oldest record, whose damaged copy can then be
-  accepted once more on its next lap.
+  discarded on the damaged copy's port until the window passes the number or
+  the reset time ends, whichever comes first, and accepted from the other ring.
+- The rollback memory holds four records, written in turn, and a record
+  written again for the same (handle, s) keeps its place. A record is
+  therefore replaced by the fourth new record after its first write, even
+  while another record is empty, and its damaged copy can then be accepted
+  once more on its next lap.
 - SPI writes to an entry leave the rollback memory unchanged.
 
 Protocol models
