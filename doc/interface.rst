@@ -741,9 +741,9 @@ window has moved past its number. When an accepted frame moves rec_seq forward
 by d (1 to 31), every record of the stream whose number then lies 32 to 31 + d
 behind the new rec_seq (inside the window before, outside after) is dropped in
 the same write-back, so no record outlives a wrap of the 16-bit numbers. A
-record whose number has not been inside the window since it was written (a
-corrupted number, or a number ahead after a take-any restart) keeps its effect
-until the window moves past it or it expires. :doc:`stream_recovery` gives the
+take-any restart drops no record, so a record whose number the restarted
+window does not hold (a corrupted number, or a number left ahead of rec_seq)
+keeps its effect until the window moves past it or it expires. :doc:`stream_recovery` gives the
 reasons for these rules, which the recovery models check.
 
 While no request is being served, a background scan visits every entry at

@@ -70,12 +70,11 @@ reached FRER_CTRL.reset_ms is dropped. When an accepted frame moves rec_seq
 forward by d (1 to 31), its write-back also drops every record of the same
 handle whose number then lies 32 to 31 + d behind the new rec_seq, which are
 the numbers that were inside the window before and are outside it after. A
-fresh entry's restart moves no window and drops no record. A stream's window
-passes each number before the 16-bit numbers wrap, so a record never outlives
-a wrap, which at line rate can take less than the reset time. A record whose
-number has not been inside the window since it was written, such as a
-corrupted number or a number ahead of rec_seq after a take-any restart, keeps
-its effect until the window moves past it or it expires.
+stream's window passes each number before the 16-bit numbers wrap, so a record
+never outlives a wrap, which at line rate can take less than the reset time. A
+take-any restart drops no record, so a record whose number the restarted
+window does not hold, such as a corrupted number or a number left ahead of
+rec_seq, keeps its effect until the window moves past it or it expires.
 
 Reset timer and background scan
 -------------------------------
@@ -236,8 +235,13 @@ Limits
   the window moves rec_seq forward. The undo clears its bit but cannot move the
   window back, so copies more than 31 numbers behind the corrupted number are
   rogue. If the corrupted number equals a later frame's, that frame is
-  discarded on the damaged copy's port until the window passes the number or
-  the reset time ends, whichever comes first, and accepted from the other ring.
+  discarded on the damaged copy's port, or on both ports when both copies were
+  damaged to that number, until the window passes the number or the reset time
+  ends, whichever comes first, and otherwise accepted from the other ring.
+- A record is dropped once the window has moved 32 numbers past it. A damaged
+  copy whose lap takes longer than 31 frames of its stream can therefore be
+  accepted once more on its return if the entry has gone to take-any in the
+  meantime.
 - The rollback memory holds four records, written in turn, and a record
   written again for the same (handle, s) keeps its place. A record is
   therefore replaced by the fourth new record after its first write, even
@@ -256,17 +260,24 @@ which must produce the named error. Unused fields are undefined, so that states
 differing only in them are merged.
 
 The message model (``frer_messages.m``) has one stream, one bridge and its two
-ring ports. Three frames are sent on both rings. A copy can arrive in any
-order, be lost, or arrive damaged with its own number, a far number or, as a
-separate case, a near number. A damaged accepted copy is undone after its end.
-Every copy the bridge forwards may come back on the same port after a lap. The
-talker may restart after the reset time, at its old number or a far one, and
-the millisecond count may advance between epochs. A frame without recovery
-enters from a ring port or a local port. The model checks:
+ring ports. The talker sends three frames on both rings and then up to five
+more, one at a time, each one to three numbers after the one before. A larger
+step stands for frames lost on both rings. Five steps of three take the numbers
+once round the 16 values of the model, so a new frame can carry the number of
+a rollback record from the previous lap while that record would still live. A
+copy can arrive in any order, be lost, or arrive damaged with its own number, a
+far number or, as a separate case, a near number. A damaged accepted copy is
+undone after its end. Every copy the bridge forwards may come back on the same
+port after a lap. Once the talker has stopped, the millisecond count may
+advance, and the talker may restart after the reset time at its old number or a
+far one. A frame without recovery enters from a ring port or a local port. The
+model checks:
 
 - no frame is delivered twice (data),
 - an intact first copy of an undelivered frame is accepted unless an accepted
   copy of it, or an accepted damaged copy, is still in flight (data, order),
+  which includes a new frame with the number of a record from the previous
+  lap,
 - no copy is forwarded on a second lap (data),
 - an undo finds the bit of its number set (a message the state does not
   expect),
@@ -290,16 +301,18 @@ entry value is a version number. It checks:
 Results
 -------
 
-=================  ==========  ========  ========
-Model              States      Time      Result
-=================  ==========  ========  ========
-frer_messages      7,253,618   37-58 s   no error
-frer_pipeline      1,051,703   35 s      no error
-=================  ==========  ========  ========
+=================  ==========  ==========  ========
+Model              States      Time        Result
+=================  ==========  ==========  ========
+frer_messages      15,811,638  128-131 s   no error
+frer_pipeline      1,051,703   36-38 s     no error
+=================  ==========  ==========  ========
 
-The times are with four threads. With two recovery entries instead of one the
-pipeline model explores 13,651,172 states in 783 s with no error. That is past
-the five-minute limit, so ``make model`` runs it with one entry.
+The times are with four threads. Each run with one rule switched off finds the
+error named in Testbench cases, the longest within 26 s. With two recovery
+entries instead of one the pipeline model explores 13,651,172 states in 783 s
+with no error. That is past the five-minute limit, so ``make model`` runs it
+with one entry.
 
 What the models found
 ---------------------
@@ -326,25 +339,57 @@ was found as a counterexample and the rule above was changed.
   going on, starves, and so does an undo behind repeated table accesses. The
   turns above were added.
 
+A record that lived for the reset time, whatever the window did, discarded a
+new frame of a stream that wraps its numbers within that time. Frame S on port
+0 is damaged, accepted and undone, the intact copy on port 7 is accepted and
+marks the record used, and frames 31 numbers apart follow until S comes round
+again within the reset time and is discarded. This case was found in the RTL by
+a test input and not by the models, because with numbers modulo 16, three
+frames and one restart the message model never wrapped the numbers within the
+life of a record. Its talker now sends enough frames to do so. A record is now
+also dropped once the window has moved past its number. With that rule
+switched off the model reports an intact copy of an undelivered frame
+discarded.
+
+With the window end in place, the message model still finds that a record
+whose number the window has not held since the window last started discards a
+later frame of that number on the record's port, as Undo and rollback memory
+gives. Such a record comes from a copy with a corrupted number, or its number
+was left ahead of the window by a take-any restart after more lost frames than
+the window holds. The talker of the model keeps such numbers out of its
+stream, and without that rule the model finds the case.
+
 The models also show each protection at work. Without provisional acceptance,
-without the rollback memory, without the ring block, without the scan, or
-without the R-tag spacing and the start rule for undo, table and scan accesses,
-the named error of the table below is found.
+without the rollback memory or its window end, without the ring block, without
+the scan, or without the R-tag spacing and the start rule for undo, table and
+scan accesses, the named error of the table below is found.
 
 What the models leave out
 -------------------------
 
 - Sizes are reduced: sequence numbers modulo 16, a 4-bit history, a stamp
-  modulo 4 ms with a reset time of 3 ms, two damaged copies, two rollback
-  records and one restart. The rollback memory never overflows.
-- The millisecond count advances only between epochs, so no tick falls inside a
-  frame.
+  modulo 4 ms with a reset time of 3 ms, eight frames from the talker with at
+  most three on the ring at once, one restart, two damaged copies and two
+  rollback records. The rollback memory never overflows.
+- The later frames go one at a time, so the window never moves more than three
+  numbers past a frame with a copy still on the ring. In the RTL this holds
+  while a lap takes less time than 31 frames of the stream.
+- While the window is live, no later frame is sent more than three numbers
+  past the newest accepted number. A longer run of lost frames makes the next
+  frames rogue until the reset time.
+- No later frame carries the number of a record that the window does not hold
+  (see What the models found). Each record of the model keeps a flag for this
+  alone.
+- The millisecond count advances only after the talker has stopped and no copy
+  is in flight, so no tick falls inside a frame and every wrap of the numbers
+  happens within the life of the records.
 - Tags, aliased streams and SPI writes to an entry are not in the message
   model. An aliased frame is represented by the frame without recovery.
-- The pipeline model computes no decision. Every lookup writes back, which is
-  the worst case for ownership, and an undo may follow any recovered result.
-  It has two of the eight ports, one entry, and sweeps shortened to two cycles
-  and one.
+- The pipeline model computes no decision and holds no rollback memory, whose
+  records change in the write-back cycle without a table access. Every lookup
+  writes back, which is the worst case for ownership, and an undo may follow
+  any recovered result. It has two of the eight ports, one entry, and sweeps
+  shortened to two cycles and one.
 - Other bridges of the ring are not modelled. A forwarded copy simply may come
   back on its ingress port.
 
@@ -381,6 +426,13 @@ stream with a window of 32 and a reset time of 1,000 ms is used, ring A is port
        and is undone. After 1,000 ms of silence the talker restarts at 30000
        on port 7.
      - The restarted frame is accepted in take-any.
+   * - intact copy discarded, rollback window end
+     - Frame S-1 on port 0, a copy of S on port 0 with a bad FCS, which is
+       accepted and undone, and the intact copy of S on port 7. Then 2,114
+       frames from S+31 to S-2, each 31 numbers after the one before, on the
+       ports in turn, and S again on port 3, all within the reset time.
+     - Every frame is accepted, the second S included, and FRER_DISCARDS is
+       unchanged.
    * - intact copy discarded, undo take-any
      - The first frame of a new stream arrives on port 0 damaged, its number
        12 corrupted to 30000, and is undone. Then frame 12 on port 7.
@@ -408,6 +460,11 @@ stream with a window of 32 and a reset time of 1,000 ms is used, ring A is port
      - Copy n on port 0 accepted, copy n on port 7 damaged to n+2 and undone,
        then frame n+2 on port 7 and on port 0.
      - n+2 from port 7 is discarded and n+2 from port 0 is accepted.
+   * - intact copy discarded, record outside the window (a stated limit)
+     - The first frame of a new stream, 10, arrives on port 0 damaged to 50
+       and is undone. Then frames 10 to 50 on ports 0 and 7, within the reset
+       time.
+     - 50 from port 0 is discarded and 50 from port 7 is accepted.
    * - read before write-back, R-tag spacing
      - Requests with R-tags for one stream on ports 0 and 7 in the same cycle,
        and on consecutive cycles.

@@ -5,6 +5,7 @@ const
   SEQ_RANGE : 16;
   HISTORY : 4;
   FRAMES : 3;
+  TALKER_FRAMES : 8;
   STAMP_RANGE : 4;
   RESET_TIME : 3;
   SILENCE_LIMIT : 5;
@@ -18,6 +19,7 @@ const
   ROLLBACK_MEMORY : true;
   ROLLBACK_ONCE : true;
   ROLLBACK_EXPIRY : true;
+  ROLLBACK_WINDOW_END : true;
   -- take-any after an undo: 0 never, 1 when the undone copy was taken in
   -- take-any, 2 when that copy was taken in take-any and the window is empty,
   -- 3 whenever the window is empty
@@ -25,8 +27,10 @@ const
   BACKGROUND_SCAN : true;
   PROVISIONAL_ACCEPT : true;
 
-  -- a damaged sequence number may land inside the window, a stated limit
+  -- stated limits: a damaged sequence number may land inside the window, and
+  -- a later frame may carry the number of a record the window does not hold
   NEAR_CORRUPTION : false;
+  RECORD_OUTSIDE_WINDOW : false;
 
 type
   seq_t : 0..SEQ_RANGE - 1;
@@ -61,6 +65,7 @@ type
     port : ring_t;
     used : boolean;
     age : 0..RESET_TIME - 1;
+    held : boolean;
   end;
 
   -- a frame that frer does not check (no R-tag after a bit error, an aliased
@@ -73,6 +78,8 @@ var
   entry : entry_t;
   rollback : array [slot_t] of rollback_t;
   rollback_next : slot_t;
+  last_seq : seq_t;
+  frames_left : 0..TALKER_FRAMES - FRAMES;
   base : seq_t;
   delivered : array [frame_t] of boolean;
   errors_left : 0..ERRORS;
@@ -116,6 +123,23 @@ begin
   undefine rollback[k].port;
   undefine rollback[k].used;
   undefine rollback[k].age;
+  undefine rollback[k].held;
+end;
+
+-- held is kept for the check alone. It tells that the record's number has
+-- lain in the window since the window last started, so the window end must
+-- drop the record before the number can come round again.
+procedure hold_records(restart : boolean);
+begin
+  for k : slot_t do
+    if rollback[k].valid then
+      if (entry.rec_seq - rollback[k].seq + SEQ_RANGE) % SEQ_RANGE < HISTORY then
+        rollback[k].held := true;
+      elsif restart then
+        rollback[k].held := false;
+      end;
+    end;
+  end;
 end;
 
 procedure enter_take_any();
@@ -135,6 +159,7 @@ begin
     entry.window[i] := (i = 0);
   end;
   entry.stamp := now;
+  hold_records(true);
 end;
 
 -- recovery decision for one copy, as the write-back cycle makes it
@@ -147,9 +172,12 @@ var
   aged : boolean;
   fresh : boolean;
   accept : boolean;
+  advance : boolean;
+  passed : 0..SEQ_RANGE - 1;
 begin
   seq := copies[f][r].seq;
   accept := false;
+  advance := false;
   aged := false;
   if entry.valid & !entry.take_any then
     aged := age() >= RESET_TIME;
@@ -184,6 +212,7 @@ begin
     entry.rec_seq := seq;
     entry.stamp := now;
     accept := true;
+    advance := true;
   elsif behind < HISTORY then
     if !entry.window[behind] then
       entry.window[behind] := true;
@@ -198,6 +227,21 @@ begin
     else
       clear_rollback(k);
     end;
+  end;
+
+  -- records the window has just moved past
+  if advance & ROLLBACK_WINDOW_END then
+    for j : slot_t do
+      if rollback[j].valid then
+        passed := (entry.rec_seq - rollback[j].seq + SEQ_RANGE) % SEQ_RANGE;
+        if passed >= HISTORY & passed < HISTORY + ahead then
+          clear_rollback(j);
+        end;
+      end;
+    end;
+  end;
+  if advance then
+    hold_records(false);
   end;
 
   copies[f][r].accepted := accept;
@@ -231,6 +275,7 @@ begin
       rollback[k].port := r;
       rollback[k].used := false;
       rollback[k].age := 0;
+      rollback[k].held := false;
     end;
   end;
 
@@ -252,6 +297,8 @@ begin
        | UNDO_TAKE_ANY = 2 & copies[f][r].take_any & empty
        | UNDO_TAKE_ANY = 3 & empty then
       enter_take_any();
+    else
+      hold_records(false);
     end;
   end;
 end;
@@ -285,6 +332,41 @@ begin
   end end;
 end;
 
+procedure leave_ring(f : frame_t; r : ring_t);
+begin
+  copies[f][r].state := GONE;
+  undefine copies[f][r].damaged;
+  undefine copies[f][r].seq;
+  undefine copies[f][r].lap;
+  undefine copies[f][r].accepted;
+  undefine copies[f][r].take_any;
+  if copies[f][1 - r].state = GONE then
+    delivered[f] := false;
+  end;
+end;
+
+function entry_live() : boolean;
+begin
+  return entry.valid & !entry.take_any & age() < RESET_TIME;
+end;
+
+function may_send(seq : seq_t) : boolean;
+begin
+  -- a gap of a window or more after the newest accepted number is rogue
+  if entry_live() & (seq - entry.rec_seq + SEQ_RANGE) % SEQ_RANGE >= HISTORY then
+    return false;
+  end;
+
+  -- stated limit
+  if !RECORD_OUTSIDE_WINDOW & exists k : slot_t do
+       rollback[k].valid & rollback[k].seq = seq
+       & !(rollback[k].held & entry_live())
+     end then
+    return false;
+  end;
+  return true;
+end;
+
 procedure arrive(f : frame_t; r : ring_t);
 var
   must_accept : boolean;
@@ -315,6 +397,8 @@ begin
     end;
     delivered[f] := false;
   end;
+  last_seq := FRAMES - 1;
+  frames_left := TALKER_FRAMES - FRAMES;
   for r : ring_t do
     port_busy[r] := false;
   end;
@@ -383,9 +467,7 @@ ruleset f : frame_t; r : ring_t do
     copies[f][r].state = READY & unchecked != AT_RING_PORT
   ==>
   begin
-    copies[f][r].state := GONE;
-    undefine copies[f][r].accepted;
-    undefine copies[f][r].take_any;
+    leave_ring(f, r);
   end;
 
   -- frame end
@@ -402,15 +484,15 @@ ruleset f : frame_t; r : ring_t do
         end;
         delivered[f] := true;
       end;
+      port_busy[r] := false;
       if copies[f][r].accepted & copies[f][r].lap < LAP_LIMIT then
         copies[f][r].state := READY;
         copies[f][r].lap := copies[f][r].lap + 1;
+        undefine copies[f][r].accepted;
+        undefine copies[f][r].take_any;
       else
-        copies[f][r].state := GONE;
+        leave_ring(f, r);
       end;
-      port_busy[r] := false;
-      undefine copies[f][r].accepted;
-      undefine copies[f][r].take_any;
     end;
   end;
 
@@ -419,21 +501,22 @@ ruleset f : frame_t; r : ring_t do
   ==>
   begin
     undo(f, r);
+    port_busy[r] := false;
     if copies[f][r].lap < LAP_LIMIT then
       copies[f][r].state := READY;
       copies[f][r].lap := copies[f][r].lap + 1;
+      undefine copies[f][r].accepted;
+      undefine copies[f][r].take_any;
     else
-      copies[f][r].state := GONE;
+      leave_ring(f, r);
     end;
-    port_busy[r] := false;
-    undefine copies[f][r].accepted;
-    undefine copies[f][r].take_any;
   end;
 end;
 
--- time passes only between epochs, so no frame is in flight across a tick
+-- time passes only after the talker has stopped and every copy has gone
 rule "millisecond tick"
-  epoch_over() & silence < SILENCE_LIMIT & (scanned | !BACKGROUND_SCAN)
+  epoch_over() & frames_left = 0 & silence < SILENCE_LIMIT
+  & (scanned | !BACKGROUND_SCAN)
 ==>
 begin
   now := (now + 1) % STAMP_RANGE;
@@ -464,8 +547,7 @@ begin
   scanned := true;
 end;
 
--- the talker restarts after the reset time, at the same or a far number,
--- and sends one frame
+-- the talker restarts after the reset time, at the same or a far number
 
 ruleset jump : 0..1 do
   rule "talker restarts"
@@ -474,17 +556,40 @@ ruleset jump : 0..1 do
   begin
     restarts_left := restarts_left - 1;
     base := (base + jump * SEQ_RANGE / 2) % SEQ_RANGE;
+    last_seq := base;
     for r : ring_t do
       copies[0][r].state := READY;
       copies[0][r].damaged := false;
       copies[0][r].seq := base;
       copies[0][r].lap := 0;
     end;
-    for f : frame_t do
-      delivered[f] := false;
-    end;
     silence := 0;
   end;
+end;
+
+-- later frames go one at a time, and a step of more than one stands for
+-- frames lost on both rings
+ruleset step : 1..HISTORY - 1 do
+  rule "talker sends the next frame"
+    epoch_over() & frames_left > 0 & may_send((last_seq + step) % SEQ_RANGE)
+  ==>
+  begin
+    frames_left := frames_left - 1;
+    last_seq := (last_seq + step) % SEQ_RANGE;
+    for r : ring_t do
+      copies[0][r].state := READY;
+      copies[0][r].damaged := false;
+      copies[0][r].seq := last_seq;
+      copies[0][r].lap := 0;
+    end;
+  end;
+end;
+
+rule "talker stops"
+  epoch_over() & frames_left > 0
+==>
+begin
+  frames_left := 0;
 end;
 
 -- unchecked frame, sent from a ring port or a local port
