@@ -93,10 +93,10 @@
     "plusargs": [
       "+test=workload",
       "+test=cutthrough",
-      "+test=resets",
+      "+test=resets,reset_midframe",
       "+test=spi",
-      "+test=recovery",
-      "+test=buffer",
+      "+test=recovery,rollback_wrap",
+      "+test=buffer,errored_fcs",
       "+test=egress",
       "+test=management",
       "+test=fragment_race",

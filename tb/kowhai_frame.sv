@@ -12,6 +12,8 @@ class kowhai_frame;
   int unsigned serial;
   bit          bad_fcs;
   int          receive_error_at = -1;
+  int          receive_error_dibit = 0;
+  int          receive_error_dibits = 4;
   int          truncate_at = -1;
   int          preamble_bytes = 7;
   int          gap_dibits = -1;
@@ -39,6 +41,8 @@ class kowhai_frame;
     twin.serial = serial;
     twin.bad_fcs = bad_fcs;
     twin.receive_error_at = receive_error_at;
+    twin.receive_error_dibit = receive_error_dibit;
+    twin.receive_error_dibits = receive_error_dibits;
     twin.truncate_at = truncate_at;
     twin.preamble_bytes = preamble_bytes;
     twin.gap_dibits = gap_dibits;
@@ -55,6 +59,18 @@ class kowhai_frame;
         crc = crc[0] ? ((crc >> 1) ^ 32'hEDB8_8320) : (crc >> 1);
     end
     return ~crc;
+  endfunction
+
+  // the last four bytes are the FCS of the bytes before them
+  static function bit fcs_good(const ref byte unsigned data[$]);
+    bit [31:0] fcs;
+    int count;
+
+    count = data.size();
+    if (count < 4)
+      return 1'b0;
+    fcs = crc32(data, count - 4);
+    return {data[count - 1], data[count - 2], data[count - 3], data[count - 4]} == fcs;
   endfunction
 
   function void push16(bit [15:0] value);
@@ -113,7 +129,7 @@ class kowhai_frame;
   endfunction
 
   function bit errored();
-    return bad_fcs || receive_error_at >= 0 || bytes.size() < 64 || bytes.size() > 1536;
+    return bad_fcs || receive_error_at >= 0 || bytes.size() < 64 || bytes.size() > 1536 || !fcs_good(bytes);
   endfunction
 
   function string describe();

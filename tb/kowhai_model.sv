@@ -44,6 +44,7 @@ class kowhai_model;
   realtime   period = 10.0;
   realtime   reset_release;
   bit        receiving;
+  bit        line_idle[8];
   bit        counted[8];
 
   // frame start holdoff, from the SFD of each frame
@@ -104,6 +105,7 @@ class kowhai_model;
     irq_status = '0;
     reset_release = released;
     receiving = 1'b0;
+    line_idle = '{default: 0};
     counted = '{default: 0};
     fate = '{default: START_TAKEN};
     holdoff_armed = '{default: 0};
@@ -342,6 +344,18 @@ class kowhai_model;
     rollback_used.delete(slot);
   endfunction
 
+  // Records lie from 32 to 31 + d behind the new rec_seq when the window has
+  // just moved past them by d.
+  function void drop_passed_records(int handle, bit [15:0] rec_seq, bit [15:0] advance);
+    bit [15:0] behind;
+
+    for (int i = rollback_handle.size() - 1; i >= 0; i--) begin
+      behind = rec_seq - 16'(rollback_sequence[i]);
+      if (rollback_handle[i] == handle && behind >= HISTORY && behind < HISTORY + advance)
+        drop_record(i);
+    end
+  endfunction
+
   // records live for the reset time
   function int find_record(int handle, bit [15:0] sequence_number, bit [11:0] now);
     for (int i = rollback_handle.size() - 1; i >= 0; i--)
@@ -398,6 +412,7 @@ class kowhai_model;
       if (ahead != 0 && ahead < HISTORY) begin
         entry[47:16] = (entry[47:16] << ahead) | 32'h1;
         entry[15:0] = frame.sequence_number;
+        drop_passed_records(handle, entry[15:0], ahead);
       end else if (back < HISTORY) begin
         if (entry[16 + int'(back)]) begin
           discard(decision);
@@ -457,11 +472,12 @@ class kowhai_model;
     return $rtoi((later - earlier) / period + 0.5);
   endfunction
 
-  // a frame counts if its SFD arrives while the port receives
+  // A frame counts if its SFD arrives while the port receives, and the port
+  // has sampled crs_dv low since the release of the reset.
   function void frame_start(int port, realtime when);
     bit finishing;
 
-    counted[port] = receiving && registers[16'h0004][port];
+    counted[port] = receiving && line_idle[port] && registers[16'h0004][port];
     sfd_cycles[port] = sfd_seen[port] ? cycles_between(last_sfd[port], when) : -1;
     sfd_seen[port] = 1'b1;
     last_sfd[port] = when;

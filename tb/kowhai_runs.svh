@@ -2479,3 +2479,268 @@ task recovery_undo_queue();
     check_recovery_entry(handle_of(stream(streams[i]), 20), $sformatf("stream %0d after undos met a table read",
                                                                       streams[i]));
 endtask
+
+// errored frames and the mark of their last byte
+
+// A frame whose four bytes from fcs_at hold the FCS of the bytes before them
+// with the last byte complemented, so that inverting that byte again would
+// make the FCS good.
+function kowhai_frame near_good_frame(bit [47:0] destination, int length, int fcs_at);
+  kowhai_frame frame;
+  bit [31:0] fcs;
+
+  frame = make_frame(1, destination, length, 1'b0, 1, 0);
+  fcs = kowhai_frame::crc32(frame.bytes, fcs_at);
+  for (int i = 0; i < 4; i++)
+    frame.bytes[fcs_at + i] = fcs[8*i +: 8];
+  frame.bytes[fcs_at + 3] = ~frame.bytes[fcs_at + 3];
+  frame.bad_fcs = 1'b1;
+  return frame;
+endfunction
+
+// The frame goes from port 1 to port 2 alone, and must leave once, as
+// received up to byte 1,535 with its last byte XOR mark and with a bad FCS.
+// The mark is the case's own, so the check does not rest on the model. A
+// frame whose error is known before the lookup may also be dropped whole.
+task send_errored(string name, kowhai_frame frame, bit [7:0] mark, bit droppable = 1'b0);
+  byte unsigned expected[$];
+  int earlier;
+  int sent;
+
+  expected = frame.bytes;
+  while (expected.size() > 1536)
+    void'(expected.pop_back());
+  expected[expected.size() - 1] = expected[expected.size() - 1] ^ 8'hFF;
+  if (kowhai_frame::fcs_good(expected) != (mark == 8'h01))
+    error($sformatf("bench: %s: the whole inversion %s a good FCS", name,
+                    mark == 8'h01 ? "does not give" : "gives"));
+  expected[expected.size() - 1] = expected[expected.size() - 1] ^ 8'hFF ^ mark;
+
+  earlier = scoreboard.sent_good_fcs[2] + scoreboard.sent_bad_fcs[2];
+  scoreboard.allow_drops = droppable;
+  send(1, frame);
+  drain();
+  scoreboard.allow_drops = 1'b0;
+  sent = scoreboard.sent_good_fcs[2] + scoreboard.sent_bad_fcs[2] - earlier;
+  if (sent == 0 && droppable)
+    $display("errored_fcs: %s: dropped", name);
+  else if (sent != 1)
+    error($sformatf("%s: port 2 sent %0d frames, expected one", name, sent));
+  else if (kowhai_frame::fcs_good(scoreboard.last_sent[2]))
+    error($sformatf("%s: port 2 sent it with a good FCS", name));
+  else if (scoreboard.last_sent[2] != expected)
+    error($sformatf("%s: port 2 sent %0d bytes ending in 0x%02x, expected %0d ending in 0x%02x (mark 0x%02x)", name,
+                    scoreboard.last_sent[2].size(), scoreboard.last_sent[2][scoreboard.last_sent[2].size() - 1],
+                    expected.size(), expected[expected.size() - 1], mark));
+endtask
+
+task run_errored_fcs();
+  bit [47:0] flood = 48'h02_00_00_00_E5_01;
+  kowhai_frame frame;
+
+  wait_sweep();
+  set_vlan(0, 1, 8'b0000_0110);
+  scoreboard.clear_statistics();
+
+  // received FCS one inversion of the last byte from good: bit 0 alone is inverted
+  send_errored("129 bytes, FCS one inversion from good", near_good_frame(flood, 129, 125), 8'h01);
+  send_errored("1,600 bytes, bytes 1,532 to 1,535 one inversion from good", near_good_frame(flood, 1600, 1532),
+               8'h01);
+  send_errored("40 bytes, FCS one inversion from good", near_good_frame(flood, 40, 36), 8'h01);
+  frame = near_good_frame(flood, 129, 125);
+  frame.receive_error_at = 2;
+  frame.receive_error_dibit = 1;
+  frame.receive_error_dibits = 1;
+  send_errored("129 bytes, rx_er in one dibit of byte 2, FCS one inversion from good", frame, 8'h01, 1'b1);
+
+  // ordinary errors: the whole byte is inverted
+  frame = make_frame(1, flood, 129, 1'b0, 1, 0);
+  frame.bad_fcs = 1'b1;
+  frame.build();
+  send_errored("129 bytes, bad FCS", frame, 8'hFF);
+  frame = make_frame(1, flood, 129, 1'b0, 1, 0);
+  frame.receive_error_at = 60;
+  send_errored("129 bytes, good FCS and rx_er", frame, 8'hFF);
+  send_errored("40 bytes, good FCS", make_frame(1, flood, 40, 1'b0, 1, 0), 8'hFF);
+  send_errored("1,600 bytes, FCS at its end", make_frame(1, flood, 1600, 1'b0, 1, 0), 8'hFF);
+
+  if (scoreboard.sent_good_fcs[2] != 0)
+    error($sformatf("port 2 sent %0d frames with a good FCS, every frame it was sent was errored",
+                    scoreboard.sent_good_fcs[2]));
+  final_checks(8'b0000_0110, 1'b1);
+endtask
+
+// rollback records across a wrap of the sequence numbers
+
+// a new port mask in the high word of a stream's forwarding entry
+task set_stream_mask(bit [47:0] mac, int vlan_index, bit [7:0] mask);
+  int set;
+  int way;
+
+  set = kowhai_model::hash(mac, model.vlan(vlan_index)[27:16]);
+  way = model.forwarding[0][set][61] && model.forwarding[0][set][47:0] == mac ? 0 : 1;
+  write_register((way == 0 ? FORWARDING_WAY0 : FORWARDING_WAY1) + 2 * set + 1,
+                 {2'b00, 1'b1, 1'b1, mask, 4'(vlan_index), mac[47:32]});
+endtask
+
+// S - 1 and a damaged S come on ring A, and S is undone. The intact S from
+// ring B marks the record used. Then 2,114 frames on ports 0 to 7 in turn
+// step 31 numbers at a time, but for one step of 2 at the end, through the
+// whole number space to S - 31, so that the window passes S early on. S on
+// port 3 is then a new frame and must be accepted.
+//
+// To keep the run short the wrap frames go to no port, so they count as
+// drops, and they carry a preamble of three bytes. Their lookups come 82
+// cycles apart, each served before the next, and every port still leaves a
+// gap of 96 bits and more.
+task run_rollback_wrap();
+  bit [15:0] first = 16'd40000;
+  int wrap_frames = 2114;
+  int spacing = 82;
+  int handle;
+  bit [15:0] number;
+  kowhai_frame frame;
+  realtime start;
+
+  wait_sweep();
+  set_vlan(2, 20, 8'hFF);
+  add_entry(stream(1), 2, 8'b0001_0000, 1'b1, 0);
+  handle = handle_of(stream(1), 20);
+
+  // the used record of S
+  send(0, make_stream_frame(0, 1, first - 1, 64));
+  wait_port_idle(0);
+  frame = make_stream_frame(0, 1, first, 64);
+  frame.bad_fcs = 1'b1;
+  frame.build();
+  send(0, frame);
+  wait_port_idle(0);
+  send(7, make_stream_frame(7, 1, first, 64));
+  wait_port_idle(7);
+  settle("used record");
+  check_recovery_entry(handle, "after the used record");
+  if (model.rollback_handle.size() != 1 || !model.rollback_used[0])
+    error("bench: the model holds no used record of S");
+
+  // once around the number space
+  set_stream_mask(stream(1), 2, 8'h00);
+  start = $realtime + 1000.0;
+  for (int k = 1; k <= wrap_frames; k++) begin
+    number = k < wrap_frames ? first + 16'(31 * k) : first - 16'd31;
+    frame = make_stream_frame((k - 1) % 8, 1, number, 64);
+    frame.preamble_bytes = 3;
+    send((k - 1) % 8, frame, start + (k - 1) * spacing * period);
+  end
+  #(start + wrap_frames * spacing * period - $realtime);
+  wait_idle();
+  settle("numbers once around");
+  $display("rollback_wrap: %0d frames in %0.1f us", wrap_frames, ($realtime - start) / 1000.0);
+  check_register(FRER_DISCARDS, "FRER_DISCARDS after the wrap");
+  check_recovery_entry(handle, "after the wrap");
+  if (model.rollback_handle.size() != 0)
+    error("bench: the model still holds the record of S after the window passed it");
+
+  // S again, 31 ahead of S - 31
+  set_stream_mask(stream(1), 2, 8'b0001_0000);
+  send(3, make_stream_frame(3, 1, first, 64));
+  wait_port_idle(3);
+  if (model.frer_discards != 0)
+    error($sformatf("bench: the model discarded %0d frames", model.frer_discards));
+  settle("S after the wrap");
+  check_recovery_entry(handle, "after S came again");
+  final_checks(8'b1001_1001, 1'b1, 1'b1);
+endtask
+
+// frames across a reset
+
+// Every port is receiving a frame when rst_n falls for 200 ns, and its PHY
+// goes on with crs_dv high after the release: zeros until about 3,000 cycles
+// after it, well past the sweep, then a preamble, an SFD and a 64-byte
+// broadcast frame with a good FCS. VLAN 0 is written during the sweep. No
+// port has sampled crs_dv low since the release, so none may take up the
+// broadcast. Ordinary frames after the line has been low are then forwarded.
+task run_reset_midframe();
+  kowhai_frame frame;
+  kowhai_frame inner;
+  realtime start;
+  realtime reset_at;
+  realtime sweep_seen;
+  realtime broadcast_sfd;
+  bit [31:0] value;
+  int received;
+  int tries;
+
+  wait_sweep();
+  start = $realtime + 1000.0;
+
+  // port p has 39 - 5p bytes after its SFD when the reset comes
+  reset_at = start + 7 * 400.0 + 8 * 80.0 + 4 * 80.0 + 40.0;
+  for (int p = 0; p < 8; p++) begin
+    inner = make_frame(p, 48'hFFFF_FFFF_FFFF, 64, 1'b0, 1, 0);
+    frame = make_frame(p, 48'h0, 64, 1'b0, 1, 0);
+    received = 39 - 5 * p;
+    frame.bytes.delete();
+    repeat (received + 362 + 2 * p)
+      frame.bytes.push_back(8'h00);
+    repeat (7)
+      frame.bytes.push_back(8'h55);
+    frame.bytes.push_back(8'hD5);
+    foreach (inner.bytes[i])
+      frame.bytes.push_back(inner.bytes[i]);
+    send(p, frame, start + 400.0 * p);
+  end
+
+  // The reset falls 5 ns after a falling reference edge, where every PHY
+  // already drives the dibit of the next rising edge, so that the first edge
+  // after the release samples crs_dv high.
+  #(reset_at - $realtime);
+  @(negedge refclk_w);
+  #(5.0);
+  for (int p = 0; p < 8; p++)
+    if (phy_idle(p))
+      error($sformatf("bench: port %0d is not receiving when rst_n falls", p));
+  apply_reset(200.0);
+
+  // VLAN 0 during the sweep, then the sweep seen done
+  spi.wait_until(released + 1000.0);
+  write_register(VLAN + 0, {1'b1, 3'b000, 12'd1, 8'h00, 8'hFF});
+  value = 0;
+  while (!value[0] && tries < 6) begin
+    read_register(STATUS, value);
+    tries++;
+  end
+  if (!value[0])
+    error("STATUS.sweep_done never rose");
+  sweeping = 1'b0;
+  model.receiving = 1'b1;
+  sweep_seen = $realtime;
+  for (int p = 0; p < 8; p++)
+    if (model.line_idle[p])
+      error($sformatf("bench: port %0d drove crs_dv low after the release", p));
+
+  wait_idle();
+  settle("frames across the reset");
+  for (int p = 0; p < 8; p++) begin
+    broadcast_sfd = model.last_end[p] - (4 * 64 + 1) * 2 * period;
+    if (broadcast_sfd < sweep_seen)
+      error($sformatf("bench: port %0d: the broadcast SFD came %0.0f ns before the sweep was seen done", p,
+                      sweep_seen - broadcast_sfd));
+    $display("reset_midframe: port %0d broadcast SFD %0d cycles after the release", p,
+             $rtoi((broadcast_sfd - released) / period));
+    if (model.rx_frames[p] != 0)
+      error($sformatf("bench: the model counted %0d frames on port %0d", model.rx_frames[p], p));
+  end
+  check_counters(8'hFF, 1'b1);
+
+  // ordinary frames after crs_dv has been low
+  for (int p = 0; p < 8; p++)
+    add_entry(station(p), 0, 8'(1 << p));
+  start = $realtime + 400.0;
+  for (int p = 0; p < 8; p++)
+    send(p, make_frame(p, station((p + 1) % 8), 64, 1'b0, 1, 0), start + 400.0 * p);
+  settle("frames after the line was low");
+  for (int p = 0; p < 8; p++)
+    if (model.rx_frames[p] != 1)
+      error($sformatf("bench: the model counted %0d frames on port %0d, expected one", model.rx_frames[p], p));
+  final_checks(8'hFF, 1'b1);
+endtask

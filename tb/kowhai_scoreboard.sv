@@ -26,6 +26,9 @@ class kowhai_scoreboard;
   longint             delivered_bytes[8];
   int                 lost[8];
   int                 lost_errored[8];
+  int                 sent_good_fcs[8];
+  int                 sent_bad_fcs[8];
+  byte unsigned       last_sent[8][$];
   kowhai_egress_record egress_log[$];
 
   function new(kowhai_model reference);
@@ -53,6 +56,8 @@ class kowhai_scoreboard;
   function void clear_statistics();
     delivered = '{default: 0};
     delivered_bytes = '{default: 0};
+    sent_good_fcs = '{default: 0};
+    sent_bad_fcs = '{default: 0};
     lost = '{default: 0};
     lost_errored = '{default: 0};
     egress_log.delete();
@@ -74,12 +79,20 @@ class kowhai_scoreboard;
     return count;
   endfunction
 
+  // An errored frame leaves with its last byte inverted, or with only bit 0 of
+  // it inverted where the whole inversion would give a good FCS.
   function void expected_bytes(kowhai_frame frame, ref byte unsigned bytes[$]);
+    int last;
+
     bytes = frame.bytes;
     while (bytes.size() > 1536)
       void'(bytes.pop_back());
-    if (frame.errored() && bytes.size() > 0)
-      bytes[bytes.size() - 1] = ~bytes[bytes.size() - 1];
+    if (!frame.errored() || bytes.size() == 0)
+      return;
+    last = bytes.size() - 1;
+    bytes[last] = ~bytes[last];
+    if (kowhai_frame::fcs_good(bytes))
+      bytes[last] = bytes[last] ^ 8'hFE;
   endfunction
 
   // another lookup or undo request shortly before or with this one
@@ -108,6 +121,10 @@ class kowhai_scoreboard;
     if (!item.frame.errored())
       return 1'b0;
     return !item.check_latency || lookup_contended(item.tag_time) || item.frame.bytes.size() < item.frame.tag_end() + 3;
+  endfunction
+
+  function void line_low(int port);
+    model.line_idle[port] = 1'b1;
   endfunction
 
   function void ingress_start(int port, kowhai_frame frame, realtime when);
@@ -179,6 +196,11 @@ class kowhai_scoreboard;
     if (!judging || reset_active)
       return;
     model.tx_frames[port]++;
+    last_sent[port] = bytes;
+    if (kowhai_frame::fcs_good(bytes))
+      sent_good_fcs[port]++;
+    else
+      sent_bad_fcs[port]++;
 
     found = -1;
     for (int i = 0; i < expected[port].size() && found < 0; i++)
@@ -191,6 +213,9 @@ class kowhai_scoreboard;
       return;
     end
     item = expected[port][found];
+    if (item.frame.errored() && kowhai_frame::fcs_good(bytes))
+      error($sformatf("port %0d sent errored %s from port %0d with a good FCS", port, item.frame.describe(),
+                      item.ingress));
     if (item.must_drop)
       error($sformatf("port %0d sent %s from port %0d, which its queue had to refuse", port, item.frame.describe(),
                       item.ingress));

@@ -637,11 +637,23 @@ module kowhai_tb;
   initial begin : main
     real requested;
     string name;
+    string names[$];
+    int from;
 
     if ($value$plusargs("period_ns=%f", requested))
       period = requested;
     if (!$value$plusargs("test=%s", name))
       name = "workload";
+
+    // An entry of the run list may chain runs with commas, each after a reset
+    // of its own, so that the list stays within the twelve runs of sign-off.
+    from = 0;
+    for (int i = 0; i <= name.len(); i++)
+      if (i == name.len() || name[i] == ",") begin
+        names.push_back(name.substr(from, i - 1));
+        from = i + 1;
+      end
+
     model = new();
     model.period = period;
     scoreboard = new(model);
@@ -656,7 +668,7 @@ module kowhai_tb;
     // possible cycle 0 makes the check strict.
     scoreboard.tag_stages = 1;
     scoreboard.latency_limit = 12;
-    test_name = name;
+    test_name = names[0];
     $display("run %s, clock period %0.2f ns", test_name, period);
 
     // random start: power-up state and reset release phase; the reset is asserted with an edge,
@@ -664,6 +676,28 @@ module kowhai_tb;
     #(20.0);
     bench.apply_reset(200.0 + ($urandom % 997) / 10.0);
 
+    foreach (names[k]) begin
+      if (k > 0) begin
+        bench.apply_reset(200.0);
+        test_name = names[k];
+        watchdog_ns = $realtime + 4_000_000.0;
+        $display("run %s at %0.1f us", test_name, $realtime / 1000.0);
+      end
+      dispatch_run();
+    end
+
+    report_link_waits();
+    $display("IRQ compared with the model in %0d cycles, %0d changes", irq_compared, irq_changes);
+    if (scoreboard.errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", scoreboard.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  task automatic dispatch_run();
     case (test_name)
       "workload": bench.run_workload();
       "cutthrough": bench.run_cutthrough();
@@ -681,6 +715,9 @@ module kowhai_tb;
       "reader_supply_storm": bench.run_reader_supply_storm();
       "link_entry_storm": bench.run_link_entry_storm();
       "cutthrough_aligned": bench.run_cutthrough_aligned();
+      "errored_fcs": bench.run_errored_fcs();
+      "rollback_wrap": bench.run_rollback_wrap();
+      "reset_midframe": bench.run_reset_midframe();
       "cutthrough_loaded": bench.run_cutthrough_loaded();
       "reservation_edge": bench.run_reservation_edge();
       "last_cell_load": bench.run_last_cell_load();
@@ -691,16 +728,6 @@ module kowhai_tb;
       "ending_sweep": bench.run_ending_sweep();
       default: scoreboard.error($sformatf("no run named %s", test_name));
     endcase
-
-    report_link_waits();
-    $display("IRQ compared with the model in %0d cycles, %0d changes", irq_compared, irq_changes);
-    if (scoreboard.errors == 0)
-      $display("BENCH PASS");
-    else begin
-      $display("%0d errors", scoreboard.errors);
-      $display("BENCH FAIL");
-    end
-    $finish;
-  end
+  endtask
 
 endmodule

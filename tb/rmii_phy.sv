@@ -30,6 +30,7 @@ module rmii_phy
   int          header_dibits = 32;
   int          error_first;
   int          low_edges = 1000;
+  bit          low_seen;
   logic [1:0]  next_rxd;
   logic        next_crs_dv;
   logic        next_rx_er;
@@ -49,15 +50,22 @@ module rmii_phy
     start_after.push_back(not_before);
   endfunction
 
+  // A reset stops the reference, so every edge after the flush comes after
+  // the release, and the first one that samples crs_dv low is reported.
   function automatic void flush();
     pending.delete();
     start_after.delete();
+    low_seen = 1'b0;
   endfunction
 
   // receive generator
   always @(posedge refclk) begin : generator
 
     // what this edge samples
+    if (crs_dv === 1'b0 && !low_seen && scoreboard != null) begin
+      low_seen = 1'b1;
+      scoreboard.line_low(PORT);
+    end
     if (position == header_dibits && scoreboard != null)
       scoreboard.ingress_start(PORT, current, $realtime);
     if (position > 0 && position - 1 == tag_dibit && scoreboard != null)
@@ -85,7 +93,8 @@ module rmii_phy
       total = 4 * stream.size();
       header_dibits = 4 * (current.preamble_bytes + 1);
       tag_dibit = current.tag_end() < current.bytes.size() ? header_dibits + 4 * current.tag_end() + 3 : -1;
-      error_first = current.receive_error_at >= 0 ? header_dibits + 4 * current.receive_error_at : total;
+      error_first = current.receive_error_at >= 0
+                    ? header_dibits + 4 * current.receive_error_at + current.receive_error_dibit : total;
       position = 0;
     end
 
@@ -93,7 +102,7 @@ module rmii_phy
       if (position < total) begin
         next_rxd = 2'(stream[position / 4] >> (2 * (position % 4)));
         next_crs_dv = 1'b1;
-        next_rx_er = position >= error_first && position < error_first + 4;
+        next_rx_er = position >= error_first && position < error_first + current.receive_error_dibits;
       end else begin
         next_rxd = 2'b00;
         next_crs_dv = 1'b0;
