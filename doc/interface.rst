@@ -854,8 +854,8 @@ low therefore sees it asserted from reset, and its host must mask the input
 until it has written IRQ_ENABLE with active_low set. Bits 30:12 must be
 written as 0. Releases 1.5 and earlier read bit 31 as 0 and ignore a write of
 it, so a driver of those releases that writes ones to the whole register
-inverts the pin of release 1.6, and must be changed. CHIP_ID is the same in
-both releases, so a driver tells them apart by writing IRQ_ENABLE with
+inverts the pin of release 1.6 and later, and must be changed. CHIP_ID is the
+same in these releases, so a driver tells them apart by writing IRQ_ENABLE with
 active_low set, with its interrupt input masked, and reading the bit back.
 
 MDIO

@@ -363,12 +363,12 @@ that loads it most is derived below and built by a run of ``make
 link-checks``. A checker bound to the core there prints the least margin of
 each need (``LINK NEED first``, ``cutthrough`` and ``ending``) and fails the
 run on a negative one. Sign-off's design check refuses a bind from the
-testbench, even one that connects only a module's own ports, so a miss shows in
-sign-off's runs of release 1.5 at the pins alone. A reader that runs short
-sends a stale byte in its frame, and a standard frame refused as still ending
-never leaves, and the testbench's frame checks fail on either. Release 1.6
-adds the needs to the RTL as assertions, which run in every testbench run,
-sign-off's included, and leave the synthesis netlist as it was: the frame
+testbench, even one that connects only a module's own ports. The needs are
+therefore held by assertions in the RTL, which run in every testbench run,
+sign-off's included, and leave the synthesis netlist as it would be without
+them. At the pins, a reader that runs short sends a stale byte in its frame,
+and a standard frame refused as still ending never leaves, and the
+testbench's frame checks fail on either. The frame
 reader holds a stored frame's first word to 57 cycles of waiting after the
 start (``a_first_word``) and the link read and first word of a cell read
 cut-through to 43 cycles of waiting after the writer's entry is written
@@ -1082,38 +1082,9 @@ Functional clock gates are the kit's latch-based gate (sg13g2_slgcp_1) behind a
 wrapper, with the core scan enable as test enable. ``rst_n`` bypasses its
 synchronizer in test mode, so capture can test the reset tree.
 
-Polarity flop of release 1.6. IRQ_ENABLE.active_low (:doc:`interface`) is
-held by a spare flop of the 1.5 layout, an sg13g2_dfrbpq_1 without a scan
-multiplexer, so it lies on no chain. It takes the IRQ_ENABLE register's gated
-clock (a leaf of ``u_regs.u_irq_enable_gate``, in g2) and its reset, and loads
-``req_wdata[31]``.
-
-- Shift. The gate's test enable holds it open, so the flop loads
-  ``req_wdata[31]`` at every g2 pulse. At the last pulse of a load it takes the
-  value that ``req_wdata[31]`` held before that pulse, which is the value that
-  the next flop of chain 5 (``u_spi_slave.hold_wdata[21]``, position 827)
-  takes at the same pulse. After a load the flop therefore equals that scan
-  flop.
-- Capture. The gate follows its functional enable, so the flop keeps its
-  value unless the loaded state writes IRQ_ENABLE, or ``rst_n`` is low in the
-  quiet window, which clears it. Its value reaches two scan flops: the ``irq``
-  register through the polarity XOR, and ``req_rdata[31]`` through the
-  read-back of bit 31.
-- Functional mode. The flop is a sink of the g2 clock tree like the
-  IRQ_ENABLE flops, and its paths are timed in every mode and corner with
-  the rest of the layout.
-
-A pattern generator that models the flop as a copy of
-``u_spi_slave.hold_wdata[21]`` after each load controls it fully and observes
-it through both scan flops. It then credits none of the stuck-at faults on
-the flop's D, clock and reset pins and on the branch of ``req_wdata[31]`` into
-it, eight faults, because the flop's next state is never unloaded, although a
-fault there can still change what the next load leaves in the flop. One that
-models the flop as unknown also loses the OR of the eight cells in front of
-the polarity XOR, about 60 more faults. The routed netlist has 259,456 pins
-on 73,385 logic cells, 518,912 uncollapsed stuck-at faults, so the cost is
-0.002% or 0.013%. These are counts from the netlist, since the project runs
-no pattern generator.
+IRQ_ENABLE.active_low (:doc:`interface`) is an ordinary scan flop on the
+IRQ_ENABLE register's gated clock, in g2, and lies on chain 5
+(:doc:`chains`).
 
 Power
 -----
