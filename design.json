@@ -95,7 +95,7 @@
       "+test=cutthrough",
       "+test=resets,reset_midframe",
       "+test=spi",
-      "+test=recovery,rollback_wrap",
+      "+test=recovery,rollback_wrap,rollback_records",
       "+test=buffer,errored_fcs",
       "+test=egress",
       "+test=management",

@@ -23,12 +23,14 @@ class kowhai_model;
   bit [63:0] recovery[512];
   bit [31:0] gate_list[8][128];
 
-  // rollback memory, oldest first
-  int        rollback_handle[$];
-  int        rollback_sequence[$];
-  int        rollback_port[$];
-  bit [11:0] rollback_stamp[$];
-  bit        rollback_used[$];
+  // rollback memory, four places written in turn
+  bit        rollback_valid[ROLLBACK_DEPTH];
+  int        rollback_handle[ROLLBACK_DEPTH];
+  int        rollback_sequence[ROLLBACK_DEPTH];
+  int        rollback_port[ROLLBACK_DEPTH];
+  bit [11:0] rollback_stamp[ROLLBACK_DEPTH];
+  bit        rollback_used[ROLLBACK_DEPTH];
+  int        rollback_turn;
 
   // counters and events
   int        rx_frames[8];
@@ -90,11 +92,8 @@ class kowhai_model;
     foreach (recovery[e])
       recovery[e] = '0;
 
-    rollback_handle.delete();
-    rollback_sequence.delete();
-    rollback_port.delete();
-    rollback_stamp.delete();
-    rollback_used.delete();
+    rollback_valid = '{default: 0};
+    rollback_turn = 0;
     rx_frames = '{default: 0};
     rx_crc_errors = '{default: 0};
     rx_drops = '{default: 0};
@@ -336,12 +335,11 @@ class kowhai_model;
     return decision;
   endfunction
 
-  function void drop_record(int slot);
-    rollback_handle.delete(slot);
-    rollback_sequence.delete(slot);
-    rollback_port.delete(slot);
-    rollback_stamp.delete(slot);
-    rollback_used.delete(slot);
+  function int rollback_records();
+    int count = 0;
+    foreach (rollback_valid[slot])
+      count += rollback_valid[slot];
+    return count;
   endfunction
 
   // Records lie from 32 to 31 + d behind the new rec_seq when the window has
@@ -349,21 +347,21 @@ class kowhai_model;
   function void drop_passed_records(int handle, bit [15:0] rec_seq, bit [15:0] advance);
     bit [15:0] behind;
 
-    for (int i = rollback_handle.size() - 1; i >= 0; i--) begin
-      behind = rec_seq - 16'(rollback_sequence[i]);
-      if (rollback_handle[i] == handle && behind >= HISTORY && behind < HISTORY + advance)
-        drop_record(i);
+    foreach (rollback_valid[slot]) begin
+      behind = rec_seq - 16'(rollback_sequence[slot]);
+      if (rollback_valid[slot] && rollback_handle[slot] == handle && behind >= HISTORY && behind < HISTORY + advance)
+        rollback_valid[slot] = 1'b0;
     end
   endfunction
 
   // records live for the reset time
   function int find_record(int handle, bit [15:0] sequence_number, bit [11:0] now);
-    for (int i = rollback_handle.size() - 1; i >= 0; i--)
-      if (12'(now - rollback_stamp[i]) >= frer_reset_ms())
-        drop_record(i);
-    foreach (rollback_handle[i])
-      if (rollback_handle[i] == handle && rollback_sequence[i] == sequence_number)
-        return i;
+    foreach (rollback_valid[slot])
+      if (rollback_valid[slot] && 12'(now - rollback_stamp[slot]) >= frer_reset_ms())
+        rollback_valid[slot] = 1'b0;
+    foreach (rollback_valid[slot])
+      if (rollback_valid[slot] && rollback_handle[slot] == handle && rollback_sequence[slot] == sequence_number)
+        return slot;
     return -1;
   endfunction
 
@@ -449,15 +447,20 @@ class kowhai_model;
     // a number opened once stays closed, so that both damaged copies stop
     if (slot >= 0 && rollback_used[slot])
       return;
-    if (slot >= 0)
-      drop_record(slot);
-    else if (rollback_handle.size() >= ROLLBACK_DEPTH)
-      drop_record(0);
-    rollback_handle.push_back(handle);
-    rollback_sequence.push_back(frame.sequence_number);
-    rollback_port.push_back(port);
-    rollback_stamp.push_back(now);
-    rollback_used.push_back(1'b0);
+
+    // A new record takes the place at the turn even when another place is
+    // empty, so it can replace a live record. A record written again for its
+    // own number keeps its place and leaves the turn where it is.
+    if (slot < 0) begin
+      slot = rollback_turn;
+      rollback_turn = (rollback_turn + 1) % ROLLBACK_DEPTH;
+    end
+    rollback_valid[slot] = 1'b1;
+    rollback_handle[slot] = handle;
+    rollback_sequence[slot] = frame.sequence_number;
+    rollback_port[slot] = port;
+    rollback_stamp[slot] = now;
+    rollback_used[slot] = 1'b0;
 
     if (recovery[handle][63] && !recovery[handle][48]) begin
       position = recovery[handle][15:0] - frame.sequence_number;

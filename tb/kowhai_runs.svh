@@ -2619,7 +2619,7 @@ task run_rollback_wrap();
   wait_port_idle(7);
   settle("used record");
   check_recovery_entry(handle, "after the used record");
-  if (model.rollback_handle.size() != 1 || !model.rollback_used[0])
+  if (model.rollback_records() != 1 || !model.rollback_used[0])
     error("bench: the model holds no used record of S");
 
   // once around the number space
@@ -2637,7 +2637,7 @@ task run_rollback_wrap();
   $display("rollback_wrap: %0d frames in %0.1f us", wrap_frames, ($realtime - start) / 1000.0);
   check_register(FRER_DISCARDS, "FRER_DISCARDS after the wrap");
   check_recovery_entry(handle, "after the wrap");
-  if (model.rollback_handle.size() != 0)
+  if (model.rollback_records() != 0)
     error("bench: the model still holds the record of S after the window passed it");
 
   // S again, 31 ahead of S - 31
@@ -2743,4 +2743,157 @@ task run_reset_midframe();
     if (model.rx_frames[p] != 1)
       error($sformatf("bench: the model counted %0d frames on port %0d, expected one", model.rx_frames[p], p));
   final_checks(8'hFF, 1'b1);
+endtask
+
+// rollback records: their places, a record outside the window, and the
+// window of another stream
+
+function bit holds_record(int handle, int number);
+  foreach (model.rollback_valid[slot])
+    if (model.rollback_valid[slot] && model.rollback_handle[slot] == handle
+        && model.rollback_sequence[slot] == number)
+      return 1'b1;
+  return 1'b0;
+endfunction
+
+// One frame alone, with the outcome the case expects from recovery. The
+// model must agree with the case, and FRER_DISCARDS with the model.
+task send_recovered(string name, int port, kowhai_frame frame, bit accepted);
+  int discards;
+
+  discards = model.frer_discards;
+  send(port, frame);
+  wait_port_idle(port);
+  if (model.frer_discards - discards != int'(!accepted))
+    error($sformatf("bench: %s: the model %s the frame", name, accepted ? "discarded" : "accepted"));
+  check_register(FRER_DISCARDS, $sformatf("FRER_DISCARDS after %s", name));
+endtask
+
+function kowhai_frame damaged_stream_frame(int source, int number, int sequence_number);
+  kowhai_frame frame;
+
+  frame = make_stream_frame(source, number, sequence_number, 64);
+  frame.bad_fcs = 1'b1;
+  frame.build();
+  return frame;
+endfunction
+
+// The first frame of stream 1, 10, comes on port 0 with its number corrupted
+// to 50, and is undone. Frames 10 to 49 then come on port 0 and, 1 us later,
+// on port 7. The restarted window never held 50, so the record keeps its
+// effect: 50 from port 0 is discarded and 50 from port 7 accepted.
+task record_outside_window();
+  int handle;
+  int discards;
+  realtime start;
+  kowhai_frame frame;
+
+  handle = handle_of(stream(1), 20);
+  frame = damaged_stream_frame(0, 1, 10);
+  frame.sequence_number = 16'd50;
+  frame.build();
+  send_recovered("frame 10 damaged to 50", 0, frame, 1'b1);
+  check_recovery_entry(handle, "after frame 10 damaged to 50");
+  if (!holds_record(handle, 50) || !model.recovery[handle][48])
+    error("bench: the model holds no record of 50, or its entry is not in take-any");
+
+  // each number once from ring A, then discarded from ring B
+  discards = model.frer_discards;
+  start = $realtime + 1000.0;
+  for (int number = 10; number < 50; number++) begin
+    send(0, make_stream_frame(0, 1, number, 64), start + (number - 10) * 8000.0);
+    send(7, make_stream_frame(7, 1, number, 64), start + (number - 10) * 8000.0 + 1000.0);
+  end
+  wait_port_idle(0);
+  wait_port_idle(7);
+  if (model.frer_discards - discards != 40)
+    error($sformatf("bench: frames 10 to 49: the model discarded %0d, expected the 40 from port 7",
+                    model.frer_discards - discards));
+  check_register(FRER_DISCARDS, "FRER_DISCARDS after frames 10 to 49");
+
+  send_recovered("50 from port 0", 0, make_stream_frame(0, 1, 50, 64), 1'b0);
+  send_recovered("50 from port 7", 7, make_stream_frame(7, 1, 50, 64), 1'b1);
+  settle("record outside the window");
+  check_recovery_entry(handle, "after 50 from both rings");
+endtask
+
+// Stream 3 keeps a record of 100 from port 0 and stream 2 one of 95 from
+// port 7. Stream 2 then moves its window from 120 to 140, past 89 to 108,
+// which drops its own record alone. The damaged 100 of stream 3 returning on
+// port 0 must still be discarded, and the intact 100 from port 7 accepted.
+task record_of_other_stream();
+  int moving;
+  int keeping;
+
+  moving = handle_of(stream(2), 20);
+  keeping = handle_of(stream(3), 20);
+  if (moving == keeping)
+    error("bench: streams 2 and 3 share a handle");
+
+  send_recovered("stream 3, 98", 0, make_stream_frame(0, 3, 98, 64), 1'b1);
+  send_recovered("stream 3, 99", 0, make_stream_frame(0, 3, 99, 64), 1'b1);
+  send_recovered("stream 3, damaged 100", 0, damaged_stream_frame(0, 3, 100), 1'b1);
+  send_recovered("stream 2, 90", 7, make_stream_frame(7, 2, 90, 64), 1'b1);
+  send_recovered("stream 2, damaged 95", 7, damaged_stream_frame(7, 2, 95), 1'b1);
+  if (!holds_record(keeping, 100) || !holds_record(moving, 95))
+    error("bench: the model lacks the records of stream 3 at 100 and stream 2 at 95");
+
+  // window of stream 2 past 100
+  send_recovered("stream 2, 120", 7, make_stream_frame(7, 2, 120, 64), 1'b1);
+  send_recovered("stream 2, 140", 7, make_stream_frame(7, 2, 140, 64), 1'b1);
+  if (!holds_record(keeping, 100) || holds_record(moving, 95))
+    error("bench: after stream 2 reached 140 the model should hold the record of stream 3 alone");
+
+  send_recovered("stream 3, damaged 100 returning on port 0", 0, damaged_stream_frame(0, 3, 100), 1'b0);
+  send_recovered("stream 3, intact 100 from port 7", 7, make_stream_frame(7, 3, 100, 64), 1'b1);
+  settle("window of another stream");
+  check_recovery_entry(moving, "stream 2 after its window moved");
+  check_recovery_entry(keeping, "stream 3 after its return");
+endtask
+
+// Damaged 110, 101, 102 and 103 of stream 4 on port 0 are undone and fill
+// the four places. 133 from port 7 moves the window past 101, whose place is
+// left empty. The damaged 120 then takes the place at the turn, that of 110,
+// and not the empty one. The damaged 110 returning on port 0 is therefore
+// accepted and undone again, the damaged 102 returning is discarded, and the
+// intact 120 and 110 from port 7 are each accepted once.
+task record_turn();
+  int handle;
+
+  handle = handle_of(stream(4), 20);
+  send_recovered("stream 4, 100", 0, make_stream_frame(0, 4, 100, 64), 1'b1);
+  send_recovered("stream 4, damaged 110", 0, damaged_stream_frame(0, 4, 110), 1'b1);
+  for (int number = 101; number <= 103; number++)
+    send_recovered($sformatf("stream 4, damaged %0d", number), 0, damaged_stream_frame(0, 4, number), 1'b1);
+  if (model.rollback_records() != 4)
+    error($sformatf("bench: the model holds %0d records, expected the four of stream 4", model.rollback_records()));
+
+  // 101 falls out of the window
+  send_recovered("stream 4, 133", 7, make_stream_frame(7, 4, 133, 64), 1'b1);
+  send_recovered("stream 4, damaged 120", 0, damaged_stream_frame(0, 4, 120), 1'b1);
+  if (model.rollback_records() != 3 || holds_record(handle, 110) || holds_record(handle, 101)
+      || !holds_record(handle, 120))
+    error("bench: the damaged 120 did not replace the record of 110, the first written, beside an empty place");
+  check_recovery_entry(handle, "stream 4 after the damaged 120");
+
+  // returns and the intact copies
+  send_recovered("stream 4, damaged 110 returning on port 0", 0, damaged_stream_frame(0, 4, 110), 1'b1);
+  send_recovered("stream 4, damaged 102 returning on port 0", 0, damaged_stream_frame(0, 4, 102), 1'b0);
+  send_recovered("stream 4, intact 120 from port 7", 7, make_stream_frame(7, 4, 120, 64), 1'b1);
+  send_recovered("stream 4, intact 110 from port 7", 7, make_stream_frame(7, 4, 110, 64), 1'b1);
+  send_recovered("stream 4, intact 110 again from port 0", 0, make_stream_frame(0, 4, 110, 64), 1'b0);
+  settle("records in turn");
+  check_recovery_entry(handle, "stream 4 after the returns");
+endtask
+
+task run_rollback_records();
+  wait_sweep();
+  set_vlan(2, 20, 8'b1000_1011);
+  for (int number = 1; number <= 4; number++)
+    add_entry(stream(number), 2, 8'b0000_1000, 1'b1, 0);
+
+  record_outside_window();
+  record_of_other_stream();
+  record_turn();
+  final_checks(8'b1000_1001, 1'b1, 1'b1);
 endtask

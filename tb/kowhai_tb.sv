@@ -717,6 +717,7 @@ module kowhai_tb;
       "cutthrough_aligned": bench.run_cutthrough_aligned();
       "errored_fcs": bench.run_errored_fcs();
       "rollback_wrap": bench.run_rollback_wrap();
+      "rollback_records": bench.run_rollback_records();
       "reset_midframe": bench.run_reset_midframe();
       "cutthrough_loaded": bench.run_cutthrough_loaded();
       "reservation_edge": bench.run_reservation_edge();
