@@ -6,21 +6,22 @@ ifndef synthesize
 include tools/tools.mk
 endif
 
-RTL ?= rtl/kowhai_pkg.sv $(filter-out rtl/kowhai_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 UNIT_PROOFS := build/unit_proofs
 UNIT_PROOF_LIST := tests/unit_proofs/units.txt
 UNIT_PROOF_SCRIPT := tools/unit_proof.py
 UNIT_PROOF_UNITS := $(shell awk '!/^\#/ && NF { print $$1 }' $(UNIT_PROOF_LIST))
 UNIT_PROOF_RESULTS := $(foreach unit,$(UNIT_PROOF_UNITS),$(UNIT_PROOFS)/$(unit)/result.txt)
 
-# release 1.4 RTL
+# release 1.4 RTL, and the release 1.5 RTL whose changed units are held to it
 BASE_COMMIT := 6f5c914
 BASE_RTL := $(UNIT_PROOFS)/rtl14/rtl
+CHANGED_COMMIT := 1637e8b
+CHANGED_RTL := $(UNIT_PROOFS)/rtl15/rtl
 
-$(BASE_RTL)/commit.txt:
+$(BASE_RTL)/commit.txt $(CHANGED_RTL)/commit.txt:
 	@rm -rf $(@D) && mkdir -p $(@D)/..
-	git archive $(BASE_COMMIT) rtl | tar -x -C $(@D)/..
-	@echo $(BASE_COMMIT) > $@
+	git archive $(if $(findstring rtl14,$@),$(BASE_COMMIT),$(CHANGED_COMMIT)) rtl | tar -x -C $(@D)/..
+	@echo $(if $(findstring rtl14,$@),$(BASE_COMMIT),$(CHANGED_COMMIT)) > $@
 
 # one proof a unit
 # A unit that cannot be synthesized or compared still gets a result line, so
@@ -29,14 +30,14 @@ $(BASE_RTL)/commit.txt:
 UNIT_PROOF_LIBS := $(STDCELL_SLOW_LIB) $(IO_SLOW_LIB) $(SRAM_SLOW_LIBS)
 UNIT_PROOF_BOX_SCRIPT := tools/synth_boxes.tcl
 
-$(UNIT_PROOFS)/%/result.txt: $(RTL) $(BASE_RTL)/commit.txt $(UNIT_PROOF_LIST) $(UNIT_PROOF_SCRIPT) \
+$(UNIT_PROOFS)/%/result.txt: $(CHANGED_RTL)/commit.txt $(BASE_RTL)/commit.txt $(UNIT_PROOF_LIST) $(UNIT_PROOF_SCRIPT) \
     tools/unit_proofs.mk tools/tools.mk $(SYNTH_SCRIPT) $(UNIT_PROOF_BOX_SCRIPT)
 	@rm -rf $(@D) && mkdir -p $(@D)/in $(@D)/rtl15 $(@D)/rtl14
 	@echo "unit proof of $*"
 	@result() { echo "$* $$1 $$2" > $@; }; \
 	field() { python3 $(UNIT_PROOF_SCRIPT) field --units $(UNIT_PROOF_LIST) --unit $* $$1; }; \
 	module=$$(field module) && clocks=$$(field clocks) && seconds=$$(field seconds) && boxes=$$(field boxes) || exit 1; \
-	python3 $(UNIT_PROOF_SCRIPT) sources --units $(UNIT_PROOF_LIST) --unit $* --out $(@D) --new-rtl "$(RTL)" \
+	python3 $(UNIT_PROOF_SCRIPT) sources --units $(UNIT_PROOF_LIST) --unit $* --out $(@D) --new-rtl "$(CHANGED_RTL)/kowhai_pkg.sv $$(ls $(CHANGED_RTL)/*.sv | grep -v '/kowhai_pkg.sv$$')" \
 	  --old-rtl "$(BASE_RTL)/kowhai_pkg.sv $$(ls $(BASE_RTL)/*.sv | grep -v '/kowhai_pkg.sv$$')" \
 	  || { result sources 0; exit 0; }; \
 	new_rtl=$$(cat $(@D)/rtl15.f); old_rtl=$$(cat $(@D)/rtl14.f); \
