@@ -28,13 +28,18 @@ the cycle that a status bit is set, a write of the bit with the enables, a
 reset while the bit is set, the spare flop in shift and in capture, its hold
 at the fast corner and the start-up of an active-low board through the
 changed sections, the RTL change and the edit list against the requirements
-alone, added DR-69 to DR-75. Its cases showed no fault of the logic.
+alone, added DR-69 to DR-75. Its cases showed no fault of the logic. The
+review of release 1.7, which worked the three mends, the rollback memory in
+turn and the bounds from an event at the pins through the RTL, the recovery
+model and the interface text, added DR-76 to DR-79. DR-76 is a fault of the
+logic that release 1.7 does not mend.
 
 Testbench runs are named by their plusarg (``test=NAME``). Every run named
 here passes on the RTL of release 1.5. The storm sweep is ``make
 storm-sweep``, and the runs outside sign-off's twelve are made by ``make
-link-checks``, with the link service checker and both need checkers bound. The runs named in DR-69 to DR-75 are those of the release 1.6
-bench in ``eco/``, and pass on the patched RTL.
+link-checks``, with the link service checker and both need checkers bound.
+The runs named in DR-69 to DR-75 were those of the release 1.6 bench in
+``eco/`` and are part of the testbench since release 1.7.
 
 .. list-table::
    :header-rows: 1
@@ -696,4 +701,46 @@ bench in ``eco/``, and pass on the patched RTL.
      - Text. ``irq`` is taken as a level, and the host reads IRQ_STATUS, so
        a pulse that the pin narrows loses no interrupt that stays pending.
      - ``management`` (a write of the bit on the edge of a pps rollover)
-
+   * - DR-76
+     - A frame that its port refuses while the undo of the frame before it
+       waits, and that ends before that undo is granted, writes its report
+       over the waiting undo, so the undo is lost. The bit of the damaged
+       copy stays set, and the intact copy from the other ring is discarded.
+       The interface says that an undo follows every accepted frame that
+       ends errored. Reaching it takes a gap far below the standard's, or a
+       runt after a recovered errored frame.
+     - high
+     - None in release 1.7, which mends three other faults only. Seen in one
+       simulation outside the project's runs (a recovered errored frame of
+       24 bytes, then a runt of 2 bytes after a gap of one dibit, with the
+       undo held off).
+     - none
+   * - DR-77
+     - The assertion ``a_ending`` lets a port be ready for a frame 127 cycles
+       after the stop, where a standard SFD can come after 126.
+     - low
+     - None in release 1.7. The least margin of that need in the link
+       checks is far above one cycle.
+     - ``make link-checks`` (least margin of the ending need)
+   * - DR-78
+     - A record is dropped once the window has moved past its number, so a
+       damaged copy whose lap takes longer than 31 frames of its stream is
+       accepted once more if the entry has gone to take-any in the
+       meantime, where the record of release 1.6 would have blocked it for
+       the reset time.
+     - low
+     - Text. Stream recovery, Limits. The message model leaves out laps of
+       that length.
+     -
+   * - DR-79
+     - The errored-frame rule did not say what "would give a good FCS" means
+       for a frame of fewer than four bytes. The text does not bound how long
+       past the reset time a record can still match (one record is checked
+       in each free cycle), nor whether the first reference edge after the
+       release counts as a sample of ``crs_dv``.
+     - low
+     - Text for the first: no frame of one to three bytes has a remainder
+       that the inversion would turn good (a search of all 16,843,008 such
+       frames outside the project's runs), so its last byte is inverted. The
+       other two stay open, and no run sits on either edge.
+     - none

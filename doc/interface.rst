@@ -791,7 +791,8 @@ differs from the correct one by exactly that inversion, only bit 0 of the last
 byte is inverted instead. CRC-32 detects every error confined to one byte, so
 the two changes cannot both give a good FCS, and no errored frame leaves with a
 good FCS. For a frame truncated at 1,536 bytes the last byte is byte 1,535,
-and the choice is made on the 1,536 bytes sent. A frame whose error is known
+and the choice is made on the 1,536 bytes sent. A frame of fewer than four
+bytes has its last byte inverted. A frame whose error is known
 before any port has started it may instead be dropped.
 
 Gate control. With GCL_CTRL.enable clear, all gates of the port are open. After
