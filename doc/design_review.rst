@@ -666,11 +666,11 @@ The runs named in DR-69 to DR-75 were those of the release 1.6 bench in
        scan. It could join chain 5 between ``req_wdata[31]`` and
        ``hold_wdata[21]`` by moving that flop's scan input onto it.
      - medium
-     - None. Release 1.6 is specified with a spare flop without scan, and a
-       second edit of a chain would change the chain table, the tester's
-       load length and the balance of the chains. The cost is 8 or about 68
-       of 518,912 stuck-at faults (plan, Test).
-     -
+     - None in release 1.6, which is specified with a spare flop without
+       scan. Release 1.7 is laid out from its RTL, and the flop lies on
+       chain 5.
+     - scan stitch and the floorplan and scan check (13,223 of 13,223 scan
+       flops on the chains, run 16)
    * - DR-73
      - The enable field's text called ``irq`` the OR of the status and
        enables, which is false with the bit set. The pin was said to stay low

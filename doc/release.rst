@@ -2,7 +2,58 @@ Releases
 ========
 
 Each release of ``kowhai_chip`` is named by its commit and judged by one
-``make signoff`` run in a clean checkout. Release 1.6 is the current one.
+``make signoff`` run in a clean checkout. Release 1.7 is the current one.
+
+Release 1.7
+-----------
+
+Release 1.7 mends three faults of release 1.6 on input that the interface
+allows, and is laid out afresh from its RTL in the frozen outline, with the
+pins, pad order, floorplan and flow of release 1.5. The function of 1.6,
+IRQ_ENABLE.active_low included, is part of the RTL. The layout is run 16
+(``runs/15_release_17.rst``).
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+- An errored frame whose FCS differs from the correct one by exactly an
+  inversion of its last byte left with a good FCS, because the last byte of
+  every errored frame was inverted. The receive CRC check now flags, at each
+  byte end, the remainder for which that inversion would give a good FCS. The
+  port keeps the flag of the last stored byte, the writer stores it in bit 9
+  of the last cell's link entry, and the reader then inverts bit 0 of the
+  last byte instead of the whole byte (:doc:`interface`, Transmit).
+- A rollback record lived for the reset time whatever the stream did, so a
+  stream that sent more than 65,536 frames within that time met a record of
+  the previous lap, and the first frame of the next lap with that number was
+  discarded. A record is now also dropped in the write-back of an accepted
+  frame that moves the window past its number (:doc:`stream_recovery`, Undo
+  and rollback memory).
+- A receive port left IDLE on the first sampled ``crs_dv`` high after reset,
+  so a frame on the line across a reset was taken up at an SFD pattern in its
+  payload once the sweep had finished. A port now leaves IDLE only after it
+  has sampled ``crs_dv`` low since the release (:doc:`interface`, Resets).
+- The polarity flop of IRQ_ENABLE is an ordinary scan flop, since the layout
+  is new. Test patterns of earlier releases are not valid for 1.7.
+
+The testbench has a run for each fault (``errored_fcs``, ``rollback_wrap``,
+``reset_midframe``), each failing on the 1.6 RTL and passing on 1.7, and the
+recovery message model wraps its numbers within a record's life.
+
+Verdict
+~~~~~~~
+
+Release 1.7 is judged by run 16, one ``make signoff SIGNOFF_FLAGS="--release
+-j 8"`` in a clean checkout at commit 911a28f (``runs/15_release_17.rst``). It
+ended SIGNOFF PASS (30 checks), and every project check of the layout passed
+in the same make run (exit 0). The kit's extra DRC rules passed on the same
+layout in a run of their own. Release 1.7 is named by commit 911a28f. The
+undo that a refused frame can overwrite (:doc:`design_review`, DR-76) is not
+mended in this release.
+
+The metal-only change of release 1.6 (``eco/``, ``eco/eco.mk``,
+``flow/eco_*.tcl``, ``scripts/eco_*.py``) is not part of the 1.7 build. Its
+scripts and patch run at commit cdc8643.
 
 Release 1.6
 -----------
@@ -32,6 +83,8 @@ What changed, and why
   Metal4. Metal5, TopMetal1, TopMetal2 and their vias, the base layers and
   every other wire are those of 1.5. The fill of Metal1 to Metal4 is drawn
   again, and every other layer's fill is that of 1.5.
+  ``doc/images/eco_change.png`` shows those nets and the cells on them in the
+  ECO layout of run 14.
 
 Verdict
 ~~~~~~~
@@ -51,8 +104,8 @@ change to it needs a failing test or report as its reason.
 How it is built
 ~~~~~~~~~~~~~~~
 
-On main, ``rtl/`` holds the frozen RTL of release 1.5, and make rebuilds the
-1.5 layout from it and its scripts. The change is the set of patches in
+At commit cdc8643, ``rtl/`` holds the frozen RTL of release 1.5, and make
+rebuilds the 1.5 layout from it and its scripts. The change is the set of patches in
 ``eco/`` (RTL, bench, reference model, assertions and the interface text),
 which make applies to a copy of the checkout in ``build/eco/src``. The steps
 of ``make eco-layout`` are:
@@ -75,29 +128,30 @@ of ``make eco-layout`` are:
    differ from 1.5.
 
 ``make eco-signoff`` judges the change with its own configuration,
-``signoff/kowhai_chip_eco.toml``, which has the same locked limits, a
+``signoff/kowhai_chip_eco.toml`` (now ``eco/kowhai_chip_eco.toml``), which has the same locked limits, a
 ``[frozen]`` table on the 1.5 DEF and its own goals, and runs the project's
 checks on the ECO layout. ``make signoff`` runs both.
 
 Rebuilding release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The 1.5 database is what make builds on main: ``make gds`` rebuilds it from
-the frozen RTL, and ``make base-signoff`` judges it. Release 1.5 stays named
+At commit cdc8643 the 1.5 database is what make builds: ``make gds``
+rebuilds it from the frozen RTL, and ``make base-signoff`` judges it. Release 1.5 stays named
 by commit 1637e8b as well.
 
 Next metal change
 ~~~~~~~~~~~~~~~~~
 
-A later metal change of the 1.5 base goes into ``eco/`` as one more patch,
-or replaces the 1.6 patches for a change of its own. ``make eco-layout`` then
-finds the changed endpoints, maps them onto the spares that are left (the
-spare check, ``make eco-spare-check``, lists them), and routes the changed
-nets only. A function that the spare mix lacks is expressed in nand2, nor2,
-inverter, a21oi, xor2, mux2 and buffer cells. The configuration's except list
-and its bound on rerouted nets follow the edit list, so both are set again
-from the new ``eco_summary.rpt``. A change that needs Metal5 states why in its
-run record and drops Metal5 and Via4 from the frozen layers.
+A metal change of the 1.7 layout reuses this flow: ``eco/eco.mk`` is
+included again, its patch goes into ``eco/`` against the 1.7 RTL, and the
+configuration's frozen DEF is that of 1.7. ``make eco-layout`` then finds the
+changed endpoints, maps them onto the spares of the 1.7 layout (the spare
+check lists them), and routes the changed nets only. A function that the
+spare mix lacks is expressed in nand2, nor2, inverter, a21oi, xor2, mux2 and
+buffer cells. The configuration's except list and its bound on rerouted nets
+follow the edit list, so both are set again from the new
+``eco_summary.rpt``. A change that needs Metal5 states why in its run record
+and drops Metal5 and Via4 from the frozen layers.
 
 Release 1.5
 -----------

@@ -152,3 +152,12 @@ area without fill.
      - 0 (kit deck)
      - as run 14
      - :doc:`14_release_16`
+   * - 16
+     - release 1.7, three RTL faults mended (errored-frame marking, rollback records across a wrap, receive after reset), laid out afresh from the RTL in the frozen outline, release run in a clean checkout
+     - +0.287
+     - 0
+     - +0.127
+     - 13 edges over adjusted capacity at global route (free tracks on each), 0 router violations
+     - 0 (kit deck; extra rules in their own run)
+     - 1.477 mm2, 51,553 cells after synthesis and 1,024 spare cells
+     - :doc:`15_release_17`
