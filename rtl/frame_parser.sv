@@ -3,6 +3,7 @@ module frame_parser (
   input  logic rst_n,
   input  logic scan_enable,
   input  logic start,
+  input  logic load_sequence,
   input  logic byte_valid,
   input  logic [7:0] byte_data,
   input  logic [11:0] default_vid,
@@ -110,7 +111,9 @@ module frame_parser (
                 ptp <= field == ETHERTYPE_PTP;
               end
             end else if (rtag) begin
-              sequence_number <= field;
+              if (load_sequence) begin
+                sequence_number <= field;
+              end
               tags_valid <= 1'b1;
             end
           end
@@ -123,7 +126,9 @@ module frame_parser (
 
           11'd21: begin
             if (vlan && rtag) begin
-              sequence_number <= field;
+              if (load_sequence) begin
+                sequence_number <= field;
+              end
               tags_valid <= 1'b1;
             end
           end

@@ -125,6 +125,7 @@ module rx_port
   logic report_ready;
   logic stop_error;
   logic stop_bad_fcs;
+  logic stop_dropped;
   logic undo_pending;
   logic late_stop;
   logic late_drain;
@@ -186,11 +187,14 @@ module rx_port
     end
   end
 
+  // only an admitted frame loads its sequence number, which a waiting undo
+  // still carries while a refused frame is parsed
   frame_parser u_parser (
     .clk(datapath_clk),
     .rst_n(rst_n),
     .scan_enable(scan_enable),
     .start(sfd),
+    .load_sequence(frame_live && !frame_dropped),
     .byte_valid(byte_valid),
     .byte_data(byte_data),
     .default_vid(default_vid),
@@ -307,6 +311,7 @@ module rx_port
       report_pending <= 1'b0;
       stop_error <= 1'b0;
       stop_bad_fcs <= 1'b0;
+      stop_dropped <= 1'b0;
       undo_pending <= 1'b0;
       late_frames <= 2'd0;
       late_errors <= 2'd0;
@@ -320,17 +325,23 @@ module rx_port
       ev_rx_drop <= 1'b0;
       ptp_valid <= 1'b0;
 
+      // A refused frame leaves the lookup outcome of the frame before it,
+      // whose report or undo may still wait, and its own report tells it by
+      // stop_dropped.
       if (sfd) begin
         frame_live <= rx_enable && sweep_done;
         frame_dropped <= !can_start;
-        lookup_used <= 1'b0;
-        recovered <= 1'b0;
+        if (can_start) begin
+          lookup_used <= 1'b0;
+          recovered <= 1'b0;
+        end
       end else if (frame_stop) begin
         frame_live <= 1'b0;
         if (!late_stop) begin
           report_pending <= 1'b1;
           stop_error <= frame_error;
           stop_bad_fcs <= receive_error || !crc_ok;
+          stop_dropped <= frame_dropped;
         end
       end
 
@@ -373,9 +384,11 @@ module rx_port
         lookup_state <= LOOKUP_IDLE;
         ev_rx_frame <= 1'b1;
         ev_rx_crc_error <= stop_error;
-        ev_rx_drop <= !lookup_used || accepted_latched == 4'd0;
+        ev_rx_drop <= stop_dropped || !lookup_used || accepted_latched == 4'd0;
         ptp_valid <= ptp && !stop_error;
-        undo_pending <= lookup_used && recovered && stop_bad_fcs;
+        // a waiting undo stays until it is granted, whatever frame reports
+        undo_pending <= (undo_pending && !undo_grant)
+                        || (!stop_dropped && lookup_used && recovered && stop_bad_fcs);
       end else if (undo_grant) begin
         undo_pending <= 1'b0;
       end
