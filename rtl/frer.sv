@@ -96,8 +96,7 @@ module frer (
   logic        update_accept;
   logic        update_aliased;
   logic        update_take_any;
-  logic        update_advance;
-  logic [4:0]  update_advance_steps;
+  logic        update_window_moved;
 
   logic        rollback_hit;
   logic [1:0]  rollback_slot;
@@ -358,8 +357,7 @@ module frer (
     .accept(update_accept),
     .aliased(update_aliased),
     .take_any(update_take_any),
-    .advance(update_advance),
-    .advance_steps(update_advance_steps)
+    .window_moved(update_window_moved)
   );
 
   frer_rollback u_rollback (
@@ -381,10 +379,9 @@ module frer (
     .record_handle(access_handle),
     .record_seq(access_seq),
     .record_port(access_port),
-    .advance(writing_lookup & update_advance),
-    .advance_handle(access_handle),
-    .advance_seq(access_seq),
-    .advance_steps(update_advance_steps),
+    .window_moved(writing_lookup & update_window_moved),
+    .window_handle(access_handle),
+    .window_seq(access_seq),
     .expire_enable(~reading_busy & ~writing_busy),
     .ms_now(now),
     .reset_ms(reset_ms)

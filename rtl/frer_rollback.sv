@@ -21,10 +21,9 @@ module frer_rollback (
   input  logic [15:0] record_seq,
   input  logic [2:0]  record_port,
 
-  input  logic        advance,
-  input  logic [8:0]  advance_handle,
-  input  logic [15:0] advance_seq,
-  input  logic [4:0]  advance_steps,
+  input  logic        window_moved,
+  input  logic [8:0]  window_handle,
+  input  logic [15:0] window_seq,
 
   input  logic        expire_enable,
   input  logic [11:0] ms_now,
@@ -63,15 +62,17 @@ module frer_rollback (
   assign block = hit & ((slot_port[hit_slot] == query_port) | slot_used[hit_slot]);
   assign again = hit & slot_used[hit_slot];
 
-  // A record ends once the window has moved past its number: an advance of
-  // d steps to advance_seq leaves behind the numbers that are now 32 to 31+d
-  // behind it, which were 0 to 31 behind before. So a record never outlives
-  // a wrap of the numbers.
+  // A record ends once the window has left its number behind: whenever an
+  // accepted frame sets rec_seq, by a take-any restart or by an advance of 1
+  // to 31, the write-back drops every record of the same handle whose number
+  // then lies 32 to 32,767 behind rec_seq. An advance passes every number on
+  // its way and a restart drops what it jumps over, so a record ends before
+  // the 16-bit numbers can come round to it.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      passed_distance[slot] = advance_seq - slot_seq[slot];
-      slot_passed[slot] = advance && slot_valid[slot] && slot_handle[slot] == advance_handle
-                          && passed_distance[slot][15:5] == 11'd1 && passed_distance[slot][4:0] < advance_steps;
+      passed_distance[slot] = window_seq - slot_seq[slot];
+      slot_passed[slot] = window_moved && slot_valid[slot] && slot_handle[slot] == window_handle
+                          && !passed_distance[slot][15] && passed_distance[slot][14:5] != 10'd0;
     end
   end
 

@@ -17,8 +17,7 @@ module frer_update (
   output logic        accept,
   output logic        aliased,
   output logic        take_any,
-  output logic        advance,
-  output logic [4:0]  advance_steps
+  output logic        window_moved
 );
 
   localparam logic [63:0] WINDOW_MASK = {16'h0000, 32'hFFFF_FFFF, 16'h0000};
@@ -87,10 +86,9 @@ module frer_update (
   assign accept = lookup & ~aliased & ~rollback_block & (fresh | ahead_in_window | (behind_in_window & ~seen));
   assign take_any = accept & fresh;
 
-  // an accepted frame ahead of a live window moves rec_seq forward by
-  // advance_steps (1 to 31)
-  assign advance = accept & ~fresh & ahead_in_window;
-  assign advance_steps = ahead;
+  // an accepted frame sets rec_seq = s when it restarts a fresh entry or lies
+  // ahead of a live window (1 to 31 numbers)
+  assign window_moved = accept & (fresh | ahead_in_window);
 
   always_comb begin
     if (fresh) begin
