@@ -242,6 +242,27 @@ foreach net [$block getNets] {
 }
 puts "cts: $resized_hops tree buffers on hops over $cts_hop_length um take $cts_hop_buffer"
 
+# buffers behind upper clock gates
+# The kit's clock gates come in one size. A gate that drives other gates and
+# the wire between them does so at a slow edge, which slows every gate below
+# it, so such a gate with more than one load gets a buffer of the hop size
+# behind it. Port 2's gate list gate drove three gates over 148 um and held
+# the latest sinks of the die without it (run 17).
+set gate_buffers {}
+foreach item $upper_gates {
+  set inst [lindex $item 0]
+  set clock_out [get_pins [$inst getName]/GCLK]
+  set loads [get_pins -of_objects [get_nets -of_objects $clock_out] -filter "direction == input"]
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend gate_buffers [insert_buffer -buffer_cell $cts_hop_buffer -load_pins $loads \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+    -buffer_name clock_gate_drive -net_name clock_gate_drive]
+}
+puts "cts: [llength $gate_buffers] of [llength $upper_gates] upper clock gates drive through $cts_hop_buffer"
+
 # even out the branches
 # The builder balances the branches behind clock gates only roughly, and
 # their arrivals spread over 0.3 ns. A branch starts at any buffer or
@@ -359,7 +380,7 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
     break
   }
 }
-foreach buffer $trim_cells {
+foreach buffer [concat $gate_buffers $trim_cells] {
   set_dont_touch $buffer
 }
 puts "cts: [llength $trim_cells] trim buffers"
