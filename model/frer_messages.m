@@ -20,6 +20,7 @@ const
   ROLLBACK_ONCE : true;
   ROLLBACK_EXPIRY : true;
   ROLLBACK_WINDOW_END : true;
+  ROLLBACK_RESTART_DROP : true;
   -- take-any after an undo: 0 never, 1 when the undone copy was taken in
   -- take-any, 2 when that copy was taken in take-any and the window is empty,
   -- 3 whenever the window is empty
@@ -28,9 +29,10 @@ const
   PROVISIONAL_ACCEPT : true;
 
   -- stated limits: a damaged sequence number may land inside the window, and
-  -- a later frame may carry the number of a record the window does not hold
+  -- a later frame may carry the number of a record that lies ahead of the
+  -- stream
   NEAR_CORRUPTION : false;
-  RECORD_OUTSIDE_WINDOW : false;
+  RECORD_AHEAD_OF_STREAM : false;
 
 type
   seq_t : 0..SEQ_RANGE - 1;
@@ -65,7 +67,7 @@ type
     port : ring_t;
     used : boolean;
     age : 0..RESET_TIME - 1;
-    held : boolean;
+    ahead : boolean;
   end;
 
   -- a frame that frer does not check (no R-tag after a bit error, an aliased
@@ -123,20 +125,29 @@ begin
   undefine rollback[k].port;
   undefine rollback[k].used;
   undefine rollback[k].age;
-  undefine rollback[k].held;
+  undefine rollback[k].ahead;
 end;
 
--- held is kept for the check alone. It tells that the record's number has
--- lain in the window since the window last started, so the window end must
--- drop the record before the number can come round again.
-procedure hold_records(restart : boolean);
+-- ahead is kept for the talker alone. It is set when the talker's newest
+-- number lies half the numbers or more past the record's, which is the case
+-- for a corrupted number, or for a real one once the stream has skipped that
+-- far while the entry was in take-any. Neither the window end nor the restart
+-- drop reaches such a record before its number comes round.
+function ahead_of_stream(seq : seq_t) : boolean;
+begin
+  return (last_seq - seq + SEQ_RANGE) % SEQ_RANGE >= SEQ_RANGE / 2;
+end;
+
+-- records the window has left behind
+procedure drop_records(last : seq_t);
+var
+  passed : seq_t;
 begin
   for k : slot_t do
     if rollback[k].valid then
-      if (entry.rec_seq - rollback[k].seq + SEQ_RANGE) % SEQ_RANGE < HISTORY then
-        rollback[k].held := true;
-      elsif restart then
-        rollback[k].held := false;
+      passed := (entry.rec_seq - rollback[k].seq + SEQ_RANGE) % SEQ_RANGE;
+      if passed >= HISTORY & passed <= last then
+        clear_rollback(k);
       end;
     end;
   end;
@@ -159,7 +170,6 @@ begin
     entry.window[i] := (i = 0);
   end;
   entry.stamp := now;
-  hold_records(true);
 end;
 
 -- recovery decision for one copy, as the write-back cycle makes it
@@ -173,7 +183,6 @@ var
   fresh : boolean;
   accept : boolean;
   advance : boolean;
-  passed : 0..SEQ_RANGE - 1;
 begin
   seq := copies[f][r].seq;
   accept := false;
@@ -229,19 +238,17 @@ begin
     end;
   end;
 
-  -- records the window has just moved past
+  -- records left behind. Without the restart drop an advance drops only the
+  -- numbers it has just passed, and a restart none.
   if advance & ROLLBACK_WINDOW_END then
-    for j : slot_t do
-      if rollback[j].valid then
-        passed := (entry.rec_seq - rollback[j].seq + SEQ_RANGE) % SEQ_RANGE;
-        if passed >= HISTORY & passed < HISTORY + ahead then
-          clear_rollback(j);
-        end;
-      end;
+    if ROLLBACK_RESTART_DROP then
+      drop_records(SEQ_RANGE / 2 - 1);
+    else
+      drop_records(HISTORY + ahead - 1);
     end;
   end;
-  if advance then
-    hold_records(false);
+  if accept & fresh & ROLLBACK_RESTART_DROP then
+    drop_records(SEQ_RANGE / 2 - 1);
   end;
 
   copies[f][r].accepted := accept;
@@ -275,7 +282,7 @@ begin
       rollback[k].port := r;
       rollback[k].used := false;
       rollback[k].age := 0;
-      rollback[k].held := false;
+      rollback[k].ahead := ahead_of_stream(seq);
     end;
   end;
 
@@ -297,8 +304,6 @@ begin
        | UNDO_TAKE_ANY = 2 & copies[f][r].take_any & empty
        | UNDO_TAKE_ANY = 3 & empty then
       enter_take_any();
-    else
-      hold_records(false);
     end;
   end;
 end;
@@ -358,9 +363,8 @@ begin
   end;
 
   -- stated limit
-  if !RECORD_OUTSIDE_WINDOW & exists k : slot_t do
-       rollback[k].valid & rollback[k].seq = seq
-       & !(rollback[k].held & entry_live())
+  if !RECORD_AHEAD_OF_STREAM & exists k : slot_t do
+       rollback[k].valid & rollback[k].seq = seq & rollback[k].ahead
      end then
     return false;
   end;
@@ -568,14 +572,26 @@ ruleset jump : 0..1 do
 end;
 
 -- later frames go one at a time, and a step of more than one stands for
--- frames lost on both rings
-ruleset step : 1..HISTORY - 1 do
+-- frames lost on both rings. A step past the window is rogue on a live entry,
+-- so the longer steps are taken only in take-any. They stay below half the
+-- numbers, so that no step passes a record's number before its flag is set.
+ruleset step : 1..SEQ_RANGE / 2 - 1 do
   rule "talker sends the next frame"
     epoch_over() & frames_left > 0 & may_send((last_seq + step) % SEQ_RANGE)
   ==>
   begin
     frames_left := frames_left - 1;
     last_seq := (last_seq + step) % SEQ_RANGE;
+
+    -- nothing drops a record in take-any
+    if !entry_live() then
+      for k : slot_t do
+        if rollback[k].valid & ahead_of_stream(rollback[k].seq) then
+          rollback[k].ahead := true;
+        end;
+      end;
+    end;
+
     for r : ring_t do
       copies[0][r].state := READY;
       copies[0][r].damaged := false;
