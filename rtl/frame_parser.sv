@@ -3,7 +3,7 @@ module frame_parser (
   input  logic rst_n,
   input  logic scan_enable,
   input  logic start,
-  input  logic load_sequence,
+  input  logic load_header,
   input  logic byte_valid,
   input  logic [7:0] byte_data,
   input  logic [11:0] default_vid,
@@ -76,13 +76,13 @@ module frame_parser (
       vlan <= 1'b0;
     end else begin
       tags_valid <= 1'b0;
-      if (start) begin
+      if (start && load_header) begin
         vlan <= 1'b0;
         rtag <= 1'b0;
         ptp <= 1'b0;
         vid <= default_vid;
         pcp <= default_pcp;
-      end else if (byte_valid) begin
+      end else if (byte_valid && load_header) begin
         case (byte_count)
           11'd13: begin
             if (field == ETHERTYPE_VLAN) begin
@@ -111,9 +111,7 @@ module frame_parser (
                 ptp <= field == ETHERTYPE_PTP;
               end
             end else if (rtag) begin
-              if (load_sequence) begin
-                sequence_number <= field;
-              end
+              sequence_number <= field;
               tags_valid <= 1'b1;
             end
           end
@@ -126,9 +124,7 @@ module frame_parser (
 
           11'd21: begin
             if (vlan && rtag) begin
-              if (load_sequence) begin
-                sequence_number <= field;
-              end
+              sequence_number <= field;
               tags_valid <= 1'b1;
             end
           end
@@ -149,7 +145,7 @@ module frame_parser (
   // destination address bytes shift in on a clock of their own
   kowhai_clock_gate u_address_gate (
     .clk(clk),
-    .enable(byte_valid && !start && byte_count < 11'd6),
+    .enable(byte_valid && !start && byte_count < 11'd6 && load_header),
     .test_enable(scan_enable),
     .gated_clk(address_clk)
   );

@@ -109,6 +109,7 @@ module rx_port
   logic writer_denied;
   logic frame_live;
   logic frame_dropped;
+  logic frame_refused;
   logic can_start;
   logic frame_start;
   logic truncate;
@@ -125,7 +126,7 @@ module rx_port
   logic report_ready;
   logic stop_error;
   logic stop_bad_fcs;
-  logic stop_dropped;
+  logic stop_refused;
   logic undo_pending;
   logic late_stop;
   logic late_drain;
@@ -187,14 +188,14 @@ module rx_port
     end
   end
 
-  // only an admitted frame loads its sequence number, which a waiting undo
-  // still carries while a refused frame is parsed
+  // A refused frame leaves the header fields as they are, since the lookup,
+  // the enqueue and the undo of the frame before it may still read them.
   frame_parser u_parser (
     .clk(datapath_clk),
     .rst_n(rst_n),
     .scan_enable(scan_enable),
     .start(sfd),
-    .load_sequence(frame_live && !frame_dropped),
+    .load_header(frame_start || (frame_live && !frame_refused)),
     .byte_valid(byte_valid),
     .byte_data(byte_data),
     .default_vid(default_vid),
@@ -305,13 +306,14 @@ module rx_port
     if (!rst_n) begin
       frame_live <= 1'b0;
       frame_dropped <= 1'b0;
+      frame_refused <= 1'b0;
       lookup_state <= LOOKUP_IDLE;
       lookup_used <= 1'b0;
       recovered <= 1'b0;
       report_pending <= 1'b0;
       stop_error <= 1'b0;
       stop_bad_fcs <= 1'b0;
-      stop_dropped <= 1'b0;
+      stop_refused <= 1'b0;
       undo_pending <= 1'b0;
       late_frames <= 2'd0;
       late_errors <= 2'd0;
@@ -327,10 +329,11 @@ module rx_port
 
       // A refused frame leaves the lookup outcome of the frame before it,
       // whose report or undo may still wait, and its own report tells it by
-      // stop_dropped.
+      // stop_refused.
       if (sfd) begin
         frame_live <= rx_enable && sweep_done;
         frame_dropped <= !can_start;
+        frame_refused <= !can_start;
         if (can_start) begin
           lookup_used <= 1'b0;
           recovered <= 1'b0;
@@ -341,7 +344,7 @@ module rx_port
           report_pending <= 1'b1;
           stop_error <= frame_error;
           stop_bad_fcs <= receive_error || !crc_ok;
-          stop_dropped <= frame_dropped;
+          stop_refused <= frame_refused;
         end
       end
 
@@ -384,11 +387,11 @@ module rx_port
         lookup_state <= LOOKUP_IDLE;
         ev_rx_frame <= 1'b1;
         ev_rx_crc_error <= stop_error;
-        ev_rx_drop <= stop_dropped || !lookup_used || accepted_latched == 4'd0;
-        ptp_valid <= ptp && !stop_error;
+        ev_rx_drop <= stop_refused || !lookup_used || accepted_latched == 4'd0;
+        ptp_valid <= ptp && !stop_error && !stop_refused;
         // a waiting undo stays until it is granted, whatever frame reports
         undo_pending <= (undo_pending && !undo_grant)
-                        || (!stop_dropped && lookup_used && recovered && stop_bad_fcs);
+                        || (!stop_refused && lookup_used && recovered && stop_bad_fcs);
       end else if (undo_grant) begin
         undo_pending <= 1'b0;
       end
