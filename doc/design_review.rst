@@ -32,10 +32,12 @@ alone, added DR-69 to DR-75. Its cases showed no fault of the logic. The
 review of release 1.7, which worked the three mends, the rollback memory in
 turn and the bounds from an event at the pins through the RTL, the recovery
 model and the interface text, added DR-76 to DR-79. DR-76 is a fault of the
-logic that release 1.7 does not mend.
+logic that release 1.7 does not mend and release 1.8 mends. Release 1.8 adds
+DR-80, a second fault of the rollback memory, and DR-81 and DR-82, two more
+places of DR-76's cause found while both were mended.
 
 Testbench runs are named by their plusarg (``test=NAME``). Every run named
-here passes on the RTL of release 1.5. The storm sweep is ``make
+here passes on the RTL of release 1.8. The storm sweep is ``make
 storm-sweep``, and the runs outside sign-off's twelve are made by ``make
 link-checks``, with the link service checker and both need checkers bound.
 The runs named in DR-69 to DR-75 were those of the release 1.6 bench in
@@ -710,11 +712,11 @@ The runs named in DR-69 to DR-75 were those of the release 1.6 bench in
        ends errored. Reaching it takes a gap far below the standard's, or a
        runt after a recovered errored frame.
      - high
-     - None in release 1.7, which mends three other faults only. Seen in one
-       simulation outside the project's runs (a recovered errored frame of
-       24 bytes, then a runt of 2 bytes after a gap of one dibit, with the
-       undo held off).
-     - none
+     - Release 1.8. A waiting undo stays raised until it is granted, and
+       the report of a refused frame tells it by its own flag and sets no
+       undo. The same cause acted in two more places, which are mended too
+       (DR-81, DR-82).
+     - ``undo_runt``
    * - DR-77
      - The assertion ``a_ending`` lets a port be ready for a frame 127 cycles
        after the stop, where a standard SFD can come after 126.
@@ -744,3 +746,38 @@ The runs named in DR-69 to DR-75 were those of the release 1.6 bench in
        frames outside the project's runs), so its last byte is inverted. The
        other two stay open, and no run sits on either edge.
      - none
+   * - DR-80
+     - A take-any restart more than 31 numbers past a rollback record dropped
+       nothing, and an advance dropped only the records that it moved out of
+       the window. A record that the restart jumped over therefore lived
+       until the numbers came round to it, and within the reset time it
+       discarded the only copy of that number from its port. A record that
+       an undo writes after its frame has fallen more than 31 numbers behind
+       the window was kept in the same way. The recovery message model left
+       out every number that the window does not hold.
+     - high
+     - Release 1.8. Every accepted frame that sets rec_seq drops the records
+       of its stream that then lie 32 to 32,767 behind it. The message model
+       lets a restart jump past a record, and finds the loss with that rule
+       switched off.
+     - ``rollback_restart``, ``make model``
+   * - DR-81
+     - The SFD of a refused frame cleared the lookup flags of the frame before
+       it, so an errored fragment whose lookup was still running lost its
+       undo as in DR-76.
+     - high
+     - Release 1.8. A refused frame clears no lookup flag.
+     - ``undo_runt`` (fragments)
+   * - DR-82
+     - The SFD of a refused frame restarted the parser's R-tag flag, VID, PCP
+       and destination, and its bytes shifted into the destination. A
+       fragment that ends a few bytes after its tags and whose lookup waits
+       for its grant was then looked up without its R-tag, so it got no
+       recovery decision, and one between grant and result was queued at the
+       default priority. A refused frame that reached the sequence number of
+       an R-tag would also have loaded the number that a waiting undo
+       carries.
+     - medium
+     - Release 1.8. A refused frame leaves every header field of the parser
+       as it is, and therefore takes no PTP stamp (Receive).
+     - ``undo_runt_grant``

@@ -627,7 +627,9 @@ counters are updated. The ending takes at most 126 core cycles from the
 frame's first sampled ``crs_dv`` low, so a frame after a 96-bit gap and a
 preamble of three bytes is always taken up. A refused frame is counted in
 RX_FRAMES and RX_DROPS, and in RX_CRC_ERRORS if it is errored, but IRQ_STATUS
-bit 9 is not set, and it does not restart the interval. A frame that is taken
+bit 9 is not set, and it does not restart the interval. It changes nothing of
+the frame before it: that frame's lookup, counts and undo are as they would be
+without the refused frame. A frame that is taken
 up and then cannot reserve its cells (Buffer and queues) does restart it. The
 interval does not apply to the first frame after a reset (Resets).
 
@@ -650,7 +652,7 @@ at byte 12, all in network byte order.
 - A frame whose final EtherType is 0x88F7 is a PTP frame. PTP_SEC and PTP_NS
   keep the time of day of the core cycle that begins on the rising reference
   edge that samples the last dibit of its SFD, and IRQ_STATUS bit p is set, if
-  the frame ends without error. The stamp is so tied to the pins with no
+  the frame is not refused (Receive) and ends without error. The stamp is so tied to the pins with no
   latency of its own: software adds only the PHY's and the board's delays.
   Both words are loaded, and the bit is set, on the fourth core edge after
   the edge that samples the frame's first ``crs_dv`` low.
@@ -714,9 +716,11 @@ decision is taken in this order.
 
 Acceptance is provisional until the frame ends. If an accepted frame ends with
 a bad FCS or ``rx_er``, an undo request with the handle and s follows, served
-in the same serial order. The undo starts at most 72 core cycles after the edge
-that samples the frame's first ``crs_dv`` low, and every lookup granted from
-then on reads the entry as the undo left it.
+in the same serial order. The request stays raised until it is served, and
+frames refused on the port meanwhile neither clear it nor change its handle or
+s. The undo starts at most 72 core cycles after the edge that samples the
+frame's first ``crs_dv`` low, and every lookup granted from then on reads the
+entry as the undo left it.
 
 1. If (handle, s) matches a rollback record that is marked used, the number
    has already been opened once. The history bit stays set, so that both
@@ -737,14 +741,17 @@ served before the undo is still discarded. That window, from the frame's
 recovery decision to its end, is a limit of cut-through recovery.
 
 A record is dropped when it has lived for the reset time, or earlier once the
-window has moved past its number. When an accepted frame moves rec_seq forward
-by d (1 to 31), every record of the stream whose number then lies 32 to 31 + d
-behind the new rec_seq (inside the window before, outside after) is dropped in
-the same write-back, so no record outlives a wrap of the 16-bit numbers. A
-take-any restart drops no record, so a record whose number the restarted
-window does not hold (a corrupted number, or a number left ahead of rec_seq)
-keeps its effect until the window moves past it or it expires. :doc:`stream_recovery` gives the
-reasons for these rules, which the recovery models check.
+window has left its number behind. Whenever an accepted frame sets rec_seq, by
+a take-any restart (step 3) or by an advance of 1 to 31 (step 4), every record
+of the stream whose number then lies 32 to 32,767 behind the new rec_seq is
+dropped in the same write-back. An advance passes every number on its way and
+a restart drops the records it leaves behind, so a record of a number that the
+stream has sent is dropped before the numbers come round to it, unless more
+than 32,767 frames of the stream are lost in a row while the entry is in
+take-any. A record whose number lies ahead of rec_seq (a corrupted number, or
+a number left ahead by a restart) keeps its effect until the window moves past
+it or it expires. :doc:`stream_recovery` gives the reasons for these
+rules, which the recovery models check.
 
 While no request is being served, a background scan visits every entry at
 least once per millisecond and sets take_any on valid entries whose age has
