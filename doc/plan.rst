@@ -753,7 +753,10 @@ is built with a skew bound of 0.3 ns. Held to no skew, the builder delayed
 every sink to match that logic and took the insertion over its cap. A tree
 buffer of the smallest size whose net spans more than 150 um takes the next
 size, since such hops took 0.2 to 0.33 ns each on the latest branches behind
-the functional gates. Trim buffers then raise early branches below the group
+the functional gates. A functional gate that drives other gates and more
+than one load gets a buffer of that size behind it, because the kit's clock
+gates come in one size and such a gate's slow edge delays every gate below
+it. Trim buffers then raise early branches below the group
 gates to 0.2 ns short of the 99th percentile of the sinks at the placement
 estimate, because trimmed branches came out up to 0.19 ns later once routed
 and then held the latest sinks of the die. The test clock controller's own
@@ -770,7 +773,10 @@ With the fenced transmit logic the own clock check read 3.293 ns (run 12).
 The 167 functional gates of release 1.5 deepen the tree under 5,131 sinks,
 and with the trims of run 12 the first 1.5 layout read 3.608 ns; with the
 hop sizing and the routing allowance the release layout reads 3.356 ns,
-with 0.384 ns of skew over every sink.
+with 0.384 ns of skew over every sink. The first layout of release 1.8 read
+3.522 ns at port 2's gate control, below two chained gates of which the upper
+drove three gates over 148 um (run 17), and the release 1.8 layout, with the
+buffers behind the upper gates, reads 3.310 ns with 0.413 ns of skew.
 The four gates stand together at the centre, so the subtrees start at one
 point and skew between groups comes from the subtrees alone.
 
