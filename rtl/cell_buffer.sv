@@ -9,6 +9,7 @@ module cell_buffer
   input  logic [NUM_PORTS-1:0] alloc_first,
   output logic [NUM_PORTS-1:0] alloc_grant,
   output logic [NUM_PORTS-1:0] alloc_deny,
+  output logic [NUM_PORTS-1:0] alloc_early,
   output logic [CELL_BITS-1:0] alloc_cell,
   // receive side word writes
   input  logic [NUM_PORTS-1:0] bank_write_req,
@@ -159,6 +160,7 @@ module cell_buffer
     .alloc_first(alloc_first),
     .alloc_grant(alloc_grant),
     .alloc_deny(alloc_deny),
+    .alloc_early(alloc_early),
     .alloc_cell(alloc_cell),
     .rx_link_req(rx_link_req),
     .rx_link_cell(rx_link_cell),

@@ -178,6 +178,7 @@ module kowhai_core
   logic [NUM_PORTS-1:0] alloc_first;
   logic [NUM_PORTS-1:0] alloc_grant;
   logic [NUM_PORTS-1:0] alloc_deny;
+  logic [NUM_PORTS-1:0] alloc_early;
   logic [CELL_BITS-1:0] alloc_cell;
   logic [NUM_PORTS-1:0] bank_write_req;
   logic [NUM_PORTS-1:0][1:0] bank_write_bank;
@@ -523,6 +524,7 @@ module kowhai_core
     .alloc_first(alloc_first),
     .alloc_grant(alloc_grant),
     .alloc_deny(alloc_deny),
+    .alloc_early(alloc_early),
     .alloc_cell(alloc_cell),
     .bank_write_req(bank_write_req),
     .bank_write_bank(bank_write_bank),
@@ -637,6 +639,7 @@ module kowhai_core
     .alloc_first(alloc_first[0]),
     .alloc_grant(alloc_grant[0]),
     .alloc_deny(alloc_deny[0]),
+    .alloc_early(alloc_early[0]),
     .alloc_cell(alloc_cell),
     .bank_req(bank_write_req[0]),
     .bank_index(bank_write_bank[0]),
@@ -701,6 +704,7 @@ module kowhai_core
     .alloc_first(alloc_first[1]),
     .alloc_grant(alloc_grant[1]),
     .alloc_deny(alloc_deny[1]),
+    .alloc_early(alloc_early[1]),
     .alloc_cell(alloc_cell),
     .bank_req(bank_write_req[1]),
     .bank_index(bank_write_bank[1]),
@@ -765,6 +769,7 @@ module kowhai_core
     .alloc_first(alloc_first[2]),
     .alloc_grant(alloc_grant[2]),
     .alloc_deny(alloc_deny[2]),
+    .alloc_early(alloc_early[2]),
     .alloc_cell(alloc_cell),
     .bank_req(bank_write_req[2]),
     .bank_index(bank_write_bank[2]),
@@ -829,6 +834,7 @@ module kowhai_core
     .alloc_first(alloc_first[3]),
     .alloc_grant(alloc_grant[3]),
     .alloc_deny(alloc_deny[3]),
+    .alloc_early(alloc_early[3]),
     .alloc_cell(alloc_cell),
     .bank_req(bank_write_req[3]),
     .bank_index(bank_write_bank[3]),
@@ -893,6 +899,7 @@ module kowhai_core
     .alloc_first(alloc_first[4]),
     .alloc_grant(alloc_grant[4]),
     .alloc_deny(alloc_deny[4]),
+    .alloc_early(alloc_early[4]),
     .alloc_cell(alloc_cell),
     .bank_req(bank_write_req[4]),
     .bank_index(bank_write_bank[4]),
@@ -957,6 +964,7 @@ module kowhai_core
     .alloc_first(alloc_first[5]),
     .alloc_grant(alloc_grant[5]),
     .alloc_deny(alloc_deny[5]),
+    .alloc_early(alloc_early[5]),
     .alloc_cell(alloc_cell),
     .bank_req(bank_write_req[5]),
     .bank_index(bank_write_bank[5]),
@@ -1021,6 +1029,7 @@ module kowhai_core
     .alloc_first(alloc_first[6]),
     .alloc_grant(alloc_grant[6]),
     .alloc_deny(alloc_deny[6]),
+    .alloc_early(alloc_early[6]),
     .alloc_cell(alloc_cell),
     .bank_req(bank_write_req[6]),
     .bank_index(bank_write_bank[6]),
@@ -1085,6 +1094,7 @@ module kowhai_core
     .alloc_first(alloc_first[7]),
     .alloc_grant(alloc_grant[7]),
     .alloc_deny(alloc_deny[7]),
+    .alloc_early(alloc_early[7]),
     .alloc_cell(alloc_cell),
     .bank_req(bank_write_req[7]),
     .bank_index(bank_write_bank[7]),

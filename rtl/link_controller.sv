@@ -9,6 +9,7 @@ module link_controller
   input  logic [NUM_PORTS-1:0] alloc_first,
   output logic [NUM_PORTS-1:0] alloc_grant,
   output logic [NUM_PORTS-1:0] alloc_deny,
+  output logic [NUM_PORTS-1:0] alloc_early,
   output logic [CELL_BITS-1:0] alloc_cell,
   // receive side link writes
   input  logic [NUM_PORTS-1:0] rx_link_req,
@@ -314,6 +315,7 @@ module link_controller
   assign alloc_grant = list_phase == LIST_DATA && !list_rmw ? pop_port : '0;
   assign alloc_cell = pop_cell;
   assign alloc_deny = (start_first && !reserve_ok ? first_grant : '0) | first_early;
+  assign alloc_early = first_early;
   assign release_grant = start_release ? release_choice[2*NUM_PORTS-1:NUM_PORTS] : '0;
   assign end_grant = start_release ? release_choice[NUM_PORTS-1:0] : '0;
 

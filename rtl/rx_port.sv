@@ -44,6 +44,7 @@ module rx_port
   output logic alloc_first,
   input  logic alloc_grant,
   input  logic alloc_deny,
+  input  logic alloc_early,
   input  logic [CELL_BITS-1:0] alloc_cell,
   output logic bank_req,
   output logic [1:0] bank_index,
@@ -350,6 +351,11 @@ module rx_port
 
       if (writer_denied) begin
         frame_dropped <= 1'b1;
+      end
+
+      // a first cell denied inside the start interval refuses the frame too
+      if (alloc_deny && alloc_early) begin
+        frame_refused <= 1'b1;
       end
 
       case (lookup_state)
