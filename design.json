@@ -96,11 +96,11 @@
       "+test=resets,reset_midframe",
       "+test=spi",
       "+test=recovery,rollback_wrap,rollback_records",
-      "+test=buffer,errored_fcs",
+      "+test=buffer,errored_fcs,undo_runt",
       "+test=egress",
-      "+test=management",
-      "+test=fragment_race",
-      "+test=underrun",
+      "+test=management,holdoff_ptp",
+      "+test=fragment_race,undo_runt_grant",
+      "+test=underrun,rollback_restart",
       "+test=release_wait",
       "+test=cutthrough_aligned"
     ]

@@ -62,6 +62,12 @@ class kowhai_model;
   int        sfd_cycles[8];
   int        held_off[8];
 
+  // PTP stamps, by the SFD of the stamped frame
+  bit        ptp_stamped[8];
+  realtime   ptp_sfd[8];
+  bit        ptp_open[8];
+  realtime   ptp_open_sfd[8];
+
   function new();
     reset(0.0);
   endfunction
@@ -112,6 +118,8 @@ class kowhai_model;
     ended = '{default: 0};
     sfd_seen = '{default: 0};
     sfd_cycles = '{default: -1};
+    ptp_stamped = '{default: 0};
+    ptp_open = '{default: 0};
   endfunction
 
   // address map
@@ -342,14 +350,13 @@ class kowhai_model;
     return count;
   endfunction
 
-  // Records lie from 32 to 31 + d behind the new rec_seq when the window has
-  // just moved past them by d.
-  function void drop_passed_records(int handle, bit [15:0] rec_seq, bit [15:0] advance);
+  // records that a new rec_seq leaves 32 to 32,767 behind
+  function void drop_passed_records(int handle, bit [15:0] rec_seq);
     bit [15:0] behind;
 
     foreach (rollback_valid[slot]) begin
       behind = rec_seq - 16'(rollback_sequence[slot]);
-      if (rollback_valid[slot] && rollback_handle[slot] == handle && behind >= HISTORY && behind < HISTORY + advance)
+      if (rollback_valid[slot] && rollback_handle[slot] == handle && behind >= HISTORY && behind <= 16'd32767)
         rollback_valid[slot] = 1'b0;
     end
   endfunction
@@ -404,13 +411,14 @@ class kowhai_model;
       entry[15:0] = frame.sequence_number;
       entry[16] = 1'b1;
       decision.take_any = 1'b1;
+      drop_passed_records(handle, entry[15:0]);
     end else begin
       ahead = frame.sequence_number - entry[15:0];
       back = entry[15:0] - frame.sequence_number;
       if (ahead != 0 && ahead < HISTORY) begin
         entry[47:16] = (entry[47:16] << ahead) | 32'h1;
         entry[15:0] = frame.sequence_number;
-        drop_passed_records(handle, entry[15:0], ahead);
+        drop_passed_records(handle, entry[15:0]);
       end else if (back < HISTORY) begin
         if (entry[16 + int'(back)]) begin
           discard(decision);
@@ -518,8 +526,30 @@ class kowhai_model;
       rx_drops[port]++;
     if (decision != null && decision.recovered && frame.errored())
       undo(port, frame, decision, when);
+
+    // A refused frame takes no stamp. A start left open may have been refused,
+    // so its stamp waits until the run tells from the frame's delivery.
     if (frame.ether_type == 16'h88F7 && !frame.errored())
-      irq_status[port] = 1'b1;
+      case (fate[port])
+        START_TAKEN: ptp_stamp(port, last_sfd[port]);
+        START_OPEN: begin
+          ptp_open[port] = 1'b1;
+          ptp_open_sfd[port] = last_sfd[port];
+        end
+        default: ;
+      endcase
+  endfunction
+
+  function void ptp_stamp(int port, realtime sfd);
+    irq_status[port] = 1'b1;
+    ptp_stamped[port] = 1'b1;
+    ptp_sfd[port] = sfd;
+  endfunction
+
+  function void settle_ptp(int port, bit taken);
+    if (ptp_open[port] && taken)
+      ptp_stamp(port, ptp_open_sfd[port]);
+    ptp_open[port] = 1'b0;
   endfunction
 
   // gate control list state in a given cycle after the list's first restart

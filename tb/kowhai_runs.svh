@@ -2897,3 +2897,395 @@ task run_rollback_records();
   record_turn();
   final_checks(8'b1000_1001, 1'b1, 1'b1);
 endtask
+
+// undos of frames followed by refused frames
+
+// A runt of 0 or 1 bytes whose only preamble is the SFD byte. Taken up or
+// refused, it counts as a frame in error and a drop.
+function kowhai_frame undo_runt_frame(int port, int bytes, int gap);
+  kowhai_frame runt = make_frame(port, station((port + 1) % 8), 64, 1'b0, 1, 0);
+  runt.truncate_at = bytes;
+  runt.preamble_bytes = 0;
+  runt.gap_dibits = gap;
+  runt.build();
+  return runt;
+endfunction
+
+// stream p + 1 from port p to port p + 1, untagged with an R-tag (VID 1)
+function int undo_runt_handle(int p);
+  return handle_of(stream(p + 1), 1);
+endfunction
+
+// untagged PTP frame without error
+function kowhai_frame ptp_frame(int port, bit [47:0] destination);
+  kowhai_frame frame = make_frame(port, destination, 64, 1'b0, 1, 0);
+  frame.ether_type = 16'h88F7;
+  frame.build();
+  return frame;
+endfunction
+
+// PTP stamps against one stamp read back
+realtime ptp_anchor_sfd;
+longint  ptp_anchor_ns;
+
+task ptp_anchor(int port, bit [47:0] destination);
+  bit [31:0] seconds;
+  bit [31:0] nanoseconds;
+
+  send(port, ptp_frame(port, destination));
+  wait_port_idle(port);
+  if (!model.ptp_stamped[port])
+    error($sformatf("bench: the model took no stamp of the PTP frame on port %0d", port));
+  read_register(PORT_BLOCK + 16 * port + 5, nanoseconds);
+  read_register(PORT_BLOCK + 16 * port + 4, seconds);
+  ptp_anchor_sfd = model.ptp_sfd[port];
+  ptp_anchor_ns = longint'(seconds) * 1_000_000_000 + longint'(nanoseconds);
+  check_register(IRQ_STATUS, $sformatf("IRQ_STATUS after a PTP frame on port %0d", port));
+endtask
+
+task check_ptp_stamp(int port, string name);
+  bit [31:0] seconds;
+  bit [31:0] nanoseconds;
+  longint expected;
+
+  expected = 0;
+  if (model.ptp_stamped[port])
+    expected = ptp_anchor_ns + longint'(model.cycles_between(ptp_anchor_sfd, model.ptp_sfd[port]))
+               * longint'(model.read(TOD_INCR, $realtime));
+  read_register(PORT_BLOCK + 16 * port + 5, nanoseconds);
+  read_register(PORT_BLOCK + 16 * port + 4, seconds);
+  if (seconds != expected / 1_000_000_000 || nanoseconds != expected % 1_000_000_000)
+    error($sformatf("%s: PTP stamp of port %0d reads %0d s %0d ns, expected %0d s %0d ns", name, port, seconds,
+                    nanoseconds, expected / 1_000_000_000, expected % 1_000_000_000));
+endtask
+
+function bit delivered(kowhai_frame frame, int port);
+  foreach (scoreboard.egress_log[i])
+    if (scoreboard.egress_log[i].serial == frame.serial && scoreboard.egress_log[i].ingress == port)
+      return 1'b1;
+  return 1'b0;
+endfunction
+
+// A PTP frame that a port takes up has a destination, so one that never
+// left was refused. The model left every start open and takes the stamps
+// from this. The outcome goes to the model as a constant, because Verilator
+// 5.046 read the count of this loop as zero after it when the loop also
+// passed a local to the model.
+function int settle_ptp_starts(string name, kowhai_frame frames[8]);
+  int refused = 0;
+
+  for (int p = 0; p < 8; p++) begin
+    if (!model.ptp_open[p])
+      error($sformatf("bench: %s: the model did not leave the start of the PTP frame on port %0d open", name, p));
+    if (delivered(frames[p], p)) begin
+      model.settle_ptp(p, 1'b1);
+    end else begin
+      model.settle_ptp(p, 1'b0);
+      refused++;
+    end
+  end
+  return refused;
+endfunction
+
+task check_ptp_starts(string name, kowhai_frame frames[8], int least_refused);
+  int refused;
+
+  refused = settle_ptp_starts(name, frames);
+  $display("%s: %0d of 8 PTP frames refused", name, refused);
+  if (refused < least_refused)
+    error($sformatf("bench: %s: %0d ports refused the PTP frame, the case needs %0d", name, refused,
+                    least_refused));
+  check_register(IRQ_STATUS, $sformatf("IRQ_STATUS after %s", name));
+  for (int p = 0; p < 8; p++)
+    check_ptp_stamp(p, name);
+  write_register(IRQ_STATUS, 32'h0000_00FF);
+endtask
+
+// On all eight ports at once a damaged copy of the stream's next number, all
+// of one length so that they end on one edge, then a follower after a gap of
+// gap_dibits: a runt of runt_bytes, or with ptp set a PTP frame without error.
+// Every damaged copy is accepted and must be undone, whether its port refuses
+// the follower or takes it up after the undo has started. The intact copy of
+// each number then comes alone on port p + 4 and must be accepted.
+task undo_runt_phase(string name, int damaged_bytes, int runt_bytes, int gap_dibits, bit ptp = 1'b0);
+  int numbers[8];
+  int handle;
+  int discards;
+  realtime start;
+  kowhai_frame frame;
+  kowhai_frame followers[8];
+
+  start = $realtime + 2000.0;
+  for (int p = 0; p < 8; p++) begin
+    handle = undo_runt_handle(p);
+    numbers[p] = model.recovery[handle][15:0] + 1;
+    if (!model.recovery[handle][63] || model.recovery[handle][48])
+      error($sformatf("bench: %s: the entry of stream %0d is not live before the damaged copies", name, p + 1));
+    frame = make_stream_frame(p, p + 1, numbers[p], 64, 1'b0);
+    if (damaged_bytes < 64)
+      frame.truncate_at = damaged_bytes;
+    else
+      frame.bad_fcs = 1'b1;
+    frame.build();
+    send(p, frame, start);
+    if (ptp) begin
+      followers[p] = ptp_frame(p, stream(p + 1));
+      followers[p].preamble_bytes = 0;
+      followers[p].gap_dibits = gap_dibits;
+    end else begin
+      followers[p] = undo_runt_frame(p, runt_bytes, gap_dibits);
+    end
+    send(p, followers[p]);
+  end
+  wait_idle();
+  wait_cycles(200);
+  for (int p = 0; p < 8; p++) begin
+    handle = undo_runt_handle(p);
+    if (model.recovery[handle][15:0] != numbers[p] || model.recovery[handle][16] || model.recovery[handle][48])
+      error($sformatf("bench: %s: the model did not accept and undo the damaged %0d of stream %0d", name,
+                      numbers[p], p + 1));
+    check_recovery_entry(handle, $sformatf("%s: stream %0d after the damaged %0d and its follower", name, p + 1,
+                                           numbers[p]));
+  end
+
+  // the intact copies, one at a time
+  discards = model.frer_discards;
+  for (int p = 0; p < 8; p++)
+    send_recovered($sformatf("%s: intact %0d of stream %0d on port %0d", name, numbers[p], p + 1, (p + 4) % 8),
+                   (p + 4) % 8, make_stream_frame((p + 4) % 8, p + 1, numbers[p], 64, 1'b0), 1'b1);
+  if (model.frer_discards != discards)
+    error($sformatf("bench: %s: the model discarded %0d intact copies", name, model.frer_discards - discards));
+  settle(name);
+  for (int p = 0; p < 8; p++)
+    check_recovery_entry(undo_runt_handle(p), $sformatf("%s: stream %0d after its intact copy", name, p + 1));
+  if (ptp)
+    check_ptp_starts(name, followers, 2);
+endtask
+
+// On all eight ports at once a PTP frame without error that carries the
+// stream's next number, all ending on one edge, then a second PTP frame after
+// a gap of gap_dibits. Where the second is refused, the first keeps its stamp.
+task ptp_pair_phase(string name, int gap_dibits);
+  realtime start;
+  kowhai_frame frame;
+  kowhai_frame followers[8];
+
+  start = $realtime + 2000.0;
+  for (int p = 0; p < 8; p++) begin
+    frame = make_stream_frame(p, p + 1, model.recovery[undo_runt_handle(p)][15:0] + 1, 64, 1'b0);
+    frame.ether_type = 16'h88F7;
+    frame.build();
+    send(p, frame, start);
+    followers[p] = ptp_frame(p, stream(p + 1));
+    followers[p].preamble_bytes = 0;
+    followers[p].gap_dibits = gap_dibits;
+    send(p, followers[p]);
+  end
+  wait_idle();
+  settle(name);
+  check_ptp_starts(name, followers, 1);
+  for (int p = 0; p < 8; p++)
+    check_recovery_entry(undo_runt_handle(p), $sformatf("%s: stream %0d", name, p + 1));
+endtask
+
+// Eight streams, one per port, each leaving on the next port, with one
+// intact frame each, so that every entry is live and not in take-any.
+task undo_runt_setup();
+  int handles[$];
+  int handle;
+  realtime start;
+
+  wait_sweep();
+  set_vlan(0, 1, 8'hFF);
+  for (int p = 0; p < 8; p++) begin
+    add_entry(stream(p + 1), 0, 8'(1 << (p + 1) % 8), 1'b1, 0);
+    handle = undo_runt_handle(p);
+    foreach (handles[i])
+      if (handles[i] == handle)
+        error($sformatf("bench: streams %0d and %0d share recovery entry %0d", i + 1, p + 1, handle));
+    handles.push_back(handle);
+  end
+  start = $realtime + 1000.0;
+  for (int p = 0; p < 8; p++)
+    send(p, make_stream_frame(p, p + 1, 1000 * (p + 1), 64, 1'b0), start);
+  settle("live entries");
+  for (int p = 0; p < 8; p++)
+    check_recovery_entry(undo_runt_handle(p), $sformatf("stream %0d live", p + 1));
+endtask
+
+// Runts after damaged 64-byte copies, whose undos wait their turn, then after
+// fragments that end two bytes after their tags. There the eight R-tag
+// lookups wait for their grants, three cycles apart, and a gap of seven
+// dibits puts the runts' SFDs after the last grant and before its result
+// (gaps of 5 to 8 dibits do so, shorter ones come before that grant).
+task run_undo_runt();
+  undo_runt_setup();
+  undo_runt_phase("runts of one byte", 64, 1, 2);
+  undo_runt_phase("runts of no byte", 64, 0, 1);
+  undo_runt_phase("fragments and runts", 20, 0, 7);
+  final_checks(8'hFF, 1'b1, 1'b1);
+endtask
+
+// The fragments end one byte after their tags, and the followers' SFDs come
+// 16 cycles after the eight R-tag lookup requests, which are raised together.
+// At most six of them can have been granted by then, so at least two ports
+// refuse the follower while their lookup waits. The refused frame must leave
+// that lookup as it is (R-tag, number, destination, VID), and a refused PTP
+// frame takes no stamp.
+task run_undo_runt_grant();
+  undo_runt_setup();
+  undo_runt_phase("fragments and runts before the grant", 19, 0, 1);
+  undo_runt_phase("fragments and runts of one byte before the grant", 19, 1, 1);
+  ptp_anchor(0, stream(1));
+  write_register(IRQ_STATUS, 32'h0000_00FF);
+  undo_runt_phase("fragments and PTP frames before the grant", 19, 0, 1, 1'b1);
+  ptp_pair_phase("PTP frames after PTP frames", 1);
+  final_checks(8'hFF, 1'b1, 1'b1);
+endtask
+
+// outside the sign-off runs: a PTP frame that the interval refuses takes no
+// stamp, and one at 64 dibits does
+task run_holdoff_ptp();
+  kowhai_frame frames[$];
+  int dibits[$];
+
+  wait_sweep();
+  configure_stations();
+  ptp_anchor(0, station(1));
+  write_register(IRQ_STATUS, 32'h0000_00FF);
+
+  frames.push_back(ptp_frame(0, station(1)));
+  dibits.push_back(63);
+  holdoff_case("PTP frame at 126 cycles", 0, frames, dibits, 1);
+  check_ptp_stamp(0, "PTP frame at 126 cycles");
+
+  frames[0] = ptp_frame(0, station(1));
+  dibits[0] = 64;
+  holdoff_case("PTP frame at 128 cycles", 0, frames, dibits, 0);
+  check_ptp_stamp(0, "PTP frame at 128 cycles");
+  final_checks(8'h03, 1'b1);
+endtask
+
+// rollback records left behind by a restart or by a late undo
+
+// Frames of a stream numbered from `from` in steps of 31 up to `last`, the
+// last step shorter where 31 does not divide the distance, on ports 0 to 7
+// in turn. As in rollback_wrap they go to no port and carry a preamble of
+// three bytes, and their lookups come 82 cycles apart, so that the numbers
+// come round in about 1.7 ms.
+task restart_laps(string name, int number, bit [15:0] from, bit [15:0] last);
+  int spacing = 82;
+  int count;
+  bit [15:0] sequence_number;
+  kowhai_frame frame;
+  realtime start;
+
+  count = (16'(last - from) + 30) / 31;
+  start = $realtime + 1000.0;
+  for (int k = 1; k <= count; k++) begin
+    sequence_number = k < count ? from + 16'(31 * k) : last;
+    frame = make_stream_frame((k - 1) % 8, number, sequence_number, 64);
+    frame.preamble_bytes = 3;
+    send((k - 1) % 8, frame, start + (k - 1) * spacing * period);
+  end
+  #(start + count * spacing * period - $realtime);
+  wait_idle();
+  settle(name);
+  $display("rollback_restart: %s: %0d frames from %0d to %0d in %0.1f us", name, count, from + 16'd31, last,
+           ($realtime - start) / 1000.0);
+endtask
+
+// S of a new stream comes damaged on port 0 and is undone, which leaves its
+// record and the entry in take-any. With S + 1 to S + 31 lost, S + 32
+// restarts the entry 32 numbers past the record, which no advance passes. The
+// stream runs on in steps of 31 to S - 31, and S then comes on port 0 alone
+// and must be accepted.
+task restart_record();
+  bit [15:0] first = 16'd20000;
+  int handle;
+  int discards;
+
+  handle = handle_of(stream(1), 20);
+  send_recovered("damaged S in take-any", 0, damaged_stream_frame(0, 1, first), 1'b1);
+  if (!holds_record(handle, first) || !model.recovery[handle][48])
+    error("bench: the model holds no record of S, or its entry is not in take-any");
+  check_recovery_entry(handle, "after the damaged S");
+
+  send_recovered("S + 32, a restart", 0, make_stream_frame(0, 1, first + 16'd32, 64), 1'b1);
+  if (model.recovery[handle][15:0] != first + 16'd32 || model.rollback_records() != 0)
+    error("bench: the restart at S + 32 did not drop the record of S in the model");
+  check_recovery_entry(handle, "after the restart at S + 32");
+
+  discards = model.frer_discards;
+  set_stream_mask(stream(1), 2, 8'h00);
+  restart_laps("stream 1 round the numbers", 1, first + 16'd32, first - 16'd31);
+  check_register(FRER_DISCARDS, "FRER_DISCARDS after stream 1 came round");
+  check_recovery_entry(handle, "stream 1 at S - 31");
+  set_stream_mask(stream(1), 2, 8'b0001_0000);
+  send_recovered("S on port 0, 31 ahead of S - 31", 0, make_stream_frame(0, 1, first, 64), 1'b1);
+  if (model.frer_discards != discards)
+    error($sformatf("bench: the model discarded %0d frames of stream 1", model.frer_discards - discards));
+  settle("S after the restart");
+  check_recovery_entry(handle, "after S came round");
+endtask
+
+// A 1,500-byte copy of S' with a bad FCS is accepted on port 0, and S' + 31
+// and S' + 62 are accepted on port 7 while it arrives, so its undo writes the
+// record 62 numbers behind rec_seq. The stream runs on in steps of 31 to
+// S' - 31, and S' then comes on port 0 and must be accepted.
+task late_record();
+  bit [15:0] first = 16'd50000;
+  int handle;
+  int discards;
+  kowhai_frame frame;
+  realtime start;
+
+  handle = handle_of(stream(2), 20);
+  send_recovered("S' - 1", 7, make_stream_frame(7, 2, first - 16'd1, 64), 1'b1);
+  check_recovery_entry(handle, "stream 2 live");
+
+  discards = model.frer_discards;
+  start = $realtime + 1000.0;
+  frame = make_stream_frame(0, 2, first, 1500);
+  frame.bad_fcs = 1'b1;
+  frame.build();
+  send(0, frame, start);
+  send(7, make_stream_frame(7, 2, first + 16'd31, 64), start + 2000.0);
+  send(7, make_stream_frame(7, 2, first + 16'd62, 64), start + 10_000.0);
+  wait_port_idle(7);
+  if (phy_idle(0) || model.recovery[handle][15:0] != first + 16'd62)
+    error("bench: S' + 62 was not accepted while the long copy of S' still arrived");
+  wait_port_idle(0);
+  if (!holds_record(handle, first) || model.recovery[handle][15:0] != first + 16'd62 || model.recovery[handle][48])
+    error("bench: the model holds no record of S' 62 behind a live window");
+  settle("the long copy of S' undone");
+  check_register(FRER_DISCARDS, "FRER_DISCARDS after the long copy of S'");
+  check_recovery_entry(handle, "after the long copy of S' was undone");
+
+  set_stream_mask(stream(2), 2, 8'h00);
+  restart_laps("stream 2 round the numbers", 2, first + 16'd62, first - 16'd31);
+  if (holds_record(handle, first))
+    error("bench: the model still holds the record of S' after the window moved on");
+  check_register(FRER_DISCARDS, "FRER_DISCARDS after stream 2 came round");
+  check_recovery_entry(handle, "stream 2 at S' - 31");
+  set_stream_mask(stream(2), 2, 8'b0001_0000);
+  send_recovered("S' on port 0, 31 ahead of S' - 31", 0, make_stream_frame(0, 2, first, 64), 1'b1);
+  if (model.frer_discards != discards)
+    error($sformatf("bench: the model discarded %0d frames of stream 2", model.frer_discards - discards));
+  settle("S' after the late record");
+  check_recovery_entry(handle, "after S' came round");
+endtask
+
+task run_rollback_restart();
+  watchdog_ns = $realtime + 8_000_000.0;
+  wait_sweep();
+  set_vlan(2, 20, 8'hFF);
+  add_entry(stream(1), 2, 8'b0001_0000, 1'b1, 0);
+  add_entry(stream(2), 2, 8'b0001_0000, 1'b1, 0);
+  if (handle_of(stream(1), 20) == handle_of(stream(2), 20))
+    error("bench: streams 1 and 2 share a recovery entry");
+
+  restart_record();
+  late_record();
+  final_checks(8'hFF, 1'b1, 1'b1);
+endtask

@@ -727,6 +727,10 @@ module kowhai_tb;
       "first_cell_storm": bench.run_first_cell_storm();
       "cutthrough_phase": bench.run_cutthrough_phase();
       "ending_sweep": bench.run_ending_sweep();
+      "undo_runt": bench.run_undo_runt();
+      "undo_runt_grant": bench.run_undo_runt_grant();
+      "rollback_restart": bench.run_rollback_restart();
+      "holdoff_ptp": bench.run_holdoff_ptp();
       default: scoreboard.error($sformatf("no run named %s", test_name));
     endcase
   endtask
