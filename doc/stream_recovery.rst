@@ -64,17 +64,23 @@ memory. The ``undo_takeany`` input of ``fwd_lookup`` is not used, because rule
 4 covers every case in which it would apply.
 
 A record is dropped when it has lived for the reset time, or earlier once the
-window has moved past its number. For expiry the four records are checked in
+window has left its number behind. For expiry the four records are checked in
 turn, one in each cycle in which the table is free, and a record whose age has
-reached FRER_CTRL.reset_ms is dropped. When an accepted frame moves rec_seq
-forward by d (1 to 31), its write-back also drops every record of the same
-handle whose number then lies 32 to 31 + d behind the new rec_seq, which are
-the numbers that were inside the window before and are outside it after. A
-stream's window passes each number before the 16-bit numbers wrap, so a record
-never outlives a wrap, which at line rate can take less than the reset time. A
-take-any restart drops no record, so a record whose number the restarted
-window does not hold, such as a corrupted number or a number left ahead of
-rec_seq, keeps its effect until the window moves past it or it expires.
+reached FRER_CTRL.reset_ms is dropped. Whenever an accepted frame sets rec_seq,
+by a take-any restart or by an advance of d (1 to 31), its write-back also
+drops every record of the same handle whose number then lies 32 to 32,767
+behind the new rec_seq. For an advance these are the numbers that were inside
+the window before and are outside it after. For a restart they are the numbers
+that it jumps over, and without this a record of such a number would stay
+until the numbers came round to it, which at line rate can take less than the
+reset time. A record that an undo writes after its frame has fallen more than
+31 numbers behind the window goes at the next frame that sets rec_seq. The
+window moves forward at most 31 numbers at a time, so a record of a number
+that the stream has sent is dropped before the numbers come round to it,
+unless the stream loses more than 32,767 frames in a row while the entry is
+in take-any (Limits). A record whose number lies ahead of rec_seq, such as a
+corrupted number or a number left ahead by a restart, keeps its effect until
+the window moves past it or it expires.
 
 Reset timer and background scan
 -------------------------------
@@ -238,10 +244,18 @@ Limits
   discarded on the damaged copy's port, or on both ports when both copies were
   damaged to that number, until the window passes the number or the reset time
   ends, whichever comes first, and otherwise accepted from the other ring.
-- A record is dropped once the window has moved 32 numbers past it. A damaged
-  copy whose lap takes longer than 31 frames of its stream can therefore be
-  accepted once more on its return if the entry has gone to take-any in the
-  meantime.
+- A record is dropped once the window has moved 32 numbers past it, or once a
+  take-any restart lies 32 to 32,767 numbers past it. A damaged copy whose lap
+  takes longer than 31 frames of its stream, or whose stream restarts more
+  than 31 numbers past it (also by a copy whose number was corrupted), can
+  therefore be accepted once more on its return if the entry has gone to
+  take-any in the meantime.
+- A restart 32,768 or more numbers past a record finds the record ahead of
+  rec_seq and keeps it. If a stream loses that many frames in a row while its
+  entry is in take-any (0.22 s at line rate), the frame that later carries
+  the record's number on the record's port is discarded, unless the record
+  has expired. A record likewise outlives a change of the stream on its
+  handle and an SPI write to the entry.
 - The rollback memory holds four records, written in turn, and a record
   written again for the same (handle, s) keeps its place. A record is
   therefore replaced by the fourth new record after its first write, even
@@ -261,17 +275,20 @@ differing only in them are merged.
 
 The message model (``frer_messages.m``) has one stream, one bridge and its two
 ring ports. The talker sends three frames on both rings and then up to five
-more, one at a time, each one to three numbers after the one before. A larger
-step stands for frames lost on both rings. Five steps of three take the numbers
-once round the 16 values of the model, so a new frame can carry the number of
-a rollback record from the previous lap while that record would still live. A
-copy can arrive in any order, be lost, or arrive damaged with its own number, a
-far number or, as a separate case, a near number. A damaged accepted copy is
-undone after its end. Every copy the bridge forwards may come back on the same
-port after a lap. Once the talker has stopped, the millisecond count may
-advance, and the talker may restart after the reset time at its old number or a
-far one. A frame without recovery enters from a ring port or a local port. The
-model checks:
+more, one at a time. Each is one to three numbers after the one before, or up
+to seven while the entry is invalid or in take-any. A step of more than one
+stands for frames lost on both rings, and a step of four to seven for a run
+longer than the window (32 to 32,767 numbers in the RTL), which a live entry
+would take as rogue. Five steps of three take the numbers once round the 16
+values of the model, so a new frame can carry the number of a rollback record
+from the previous lap while that record would still live, whether the window
+advanced past the record or restarted beyond it. A copy can arrive in any
+order, be lost, or arrive damaged with its own number, a far number or, as a
+separate case, a near number. A damaged accepted copy is undone after its end.
+Every copy the bridge forwards may come back on the same port after a lap. Once
+the talker has stopped, the millisecond count may advance, and the talker may
+restart after the reset time at its old number or a far one. A frame without
+recovery enters from a ring port or a local port. The model checks:
 
 - no frame is delivered twice (data),
 - an intact first copy of an undelivered frame is accepted unless an accepted
@@ -304,15 +321,15 @@ Results
 =================  ==========  ==========  ========
 Model              States      Time        Result
 =================  ==========  ==========  ========
-frer_messages      15,811,638  128-131 s   no error
-frer_pipeline      1,051,703   36-38 s     no error
+frer_messages      23,012,538  183-190 s   no error
+frer_pipeline      1,051,703   35-36 s     no error
 =================  ==========  ==========  ========
 
 The times are with four threads. Each run with one rule switched off finds the
-error named in Testbench cases, the longest within 26 s. With two recovery
-entries instead of one the pipeline model explores 13,651,172 states in 783 s
-with no error. That is past the five-minute limit, so ``make model`` runs it
-with one entry.
+error named for it in ``model/model.mk``, the longest within 31 s. With two
+recovery entries instead of one the pipeline model explores 13,651,172 states
+in 783 s with no error. That is past the five-minute limit, so ``make model``
+runs it with one entry.
 
 What the models found
 ---------------------
@@ -351,18 +368,47 @@ also dropped once the window has moved past its number. With that rule
 switched off the model reports an intact copy of an undelivered frame
 discarded.
 
-With the window end in place, the message model still finds that a record
-whose number the window has not held since the window last started discards a
-later frame of that number on the record's port, as Undo and rollback memory
-gives. Such a record comes from a copy with a corrupted number, or its number
-was left ahead of the window by a take-any restart after more lost frames than
-the window holds. The talker of the model keeps such numbers out of its
-stream, and without that rule the model finds the case.
+The window end alone kept a record that a take-any restart had left behind.
+Frame S on port 0 is damaged, accepted in take-any and undone, and the entry
+returns to take-any. Frames S+1 to S+31 are lost on both rings, and S+32
+restarts the window with the record 32 behind, where no advance drops it. The
+stream runs on round the numbers within the life of the record, and when S
+comes again, on port 0 alone, step 2 discards it. This case was found in the
+RTL and not by the models, because the talker of the message model never
+skipped more numbers than the window holds and kept out of its stream the
+number of any record that the window had not held since it last started. Its
+talker now takes the longer steps in take-any, and a restart now drops the
+records it leaves behind, as Undo and rollback memory gives. With the restart
+drop switched off, the model finds an intact copy of an undelivered frame
+discarded. In the shortest trace (26 steps, with one thread) frame 0 on port 0
+is damaged, accepted by the invalid entry and undone, and every other copy of
+frames 0 to 2 is lost, so the entry is in take-any with the record of 0. Frames
+3 to 6 are lost on both rings, and 7 restarts the window with the record seven
+numbers behind. Frames 10 and 13 follow, and the next frame 0 on port 0 is
+discarded.
+
+The restart drop leaves one case open, and the message model reaches it with no
+error. Frame 1 on port 0 is damaged, accepted by the invalid entry and undone.
+The copy of frame 0 on port 0, damaged to the far number 8, restarts the entry
+and drops the record of 1, which then lies seven numbers behind. After its undo
+the entry is in take-any again, so the damaged copy of 1 is accepted once more
+when it comes back. It is undone again and is not accepted on its next return,
+which the checks allow.
+
+With both drops in place, the message model still finds that a record whose
+number lies ahead of the stream discards a later frame of that number on the
+record's port. Such a record comes from a copy with a corrupted number, or the
+stream moved half the numbers or more past the record while the entry was in
+take-any, which in the RTL takes a run of at least 32,736 lost frames within
+the reset time. Neither drop reaches a record ahead of rec_seq. The talker of
+the model keeps such numbers out of its stream, and without that rule the model
+finds the case.
 
 The models also show each protection at work. Without provisional acceptance,
-without the rollback memory or its window end, without the ring block, without
-the scan, or without the R-tag spacing and the start rule for undo, table and
-scan accesses, the named error of the table below is found.
+without the rollback memory, its window end or its restart drop, without the
+ring block, without the scan, or without the R-tag spacing and the start rule
+for undo, table and scan accesses, the model finds the error named for that
+rule.
 
 What the models leave out
 -------------------------
@@ -371,15 +417,20 @@ What the models leave out
   modulo 4 ms with a reset time of 3 ms, eight frames from the talker with at
   most three on the ring at once, one restart, two damaged copies and two
   rollback records. The rollback memory never overflows.
-- The later frames go one at a time, so the window never moves more than three
-  numbers past a frame with a copy still on the ring. In the RTL this holds
-  while a lap takes less time than 31 frames of the stream.
+- The later frames go one at a time, so the window moves at most two numbers
+  past a frame with a copy still on the ring, unless a copy with a corrupted
+  number restarts it. In the RTL this holds while a lap takes less time than
+  31 frames of the stream.
 - While the window is live, no later frame is sent more than three numbers
   past the newest accepted number. A longer run of lost frames makes the next
   frames rogue until the reset time.
-- No later frame carries the number of a record that the window does not hold
-  (see What the models found). Each record of the model keeps a flag for this
-  alone.
+- No step of the talker reaches eight numbers, which in the RTL would be a run
+  of 32,768 or more lost frames.
+- No later frame carries the number of a record that lies ahead of the stream
+  (see What the models found). A record counts as ahead when the talker's
+  newest number lies eight or more numbers past the record's, modulo 16, as
+  the record is written or as a later frame is sent while the entry is in
+  take-any. Each record of the model keeps a flag for this alone.
 - The millisecond count advances only after the talker has stopped and no copy
   is in flight, so no tick falls inside a frame and every wrap of the numbers
   happens within the life of the records.
@@ -433,6 +484,16 @@ stream with a window of 32 and a reset time of 1,000 ms is used, ring A is port
        ports in turn, and S again on port 3, all within the reset time.
      - Every frame is accepted, the second S included, and FRER_DISCARDS is
        unchanged.
+   * - intact copy discarded, rollback restart drop
+     - A new stream's S on port 0 with a bad FCS, accepted in take-any and
+       undone. S+1 to S+31 are lost (ring B broken), S+32 restarts the entry,
+       2,113 frames follow, each 31 numbers after the one before, to S-31, and
+       S comes again on port 0, the only copy. A second stream: a 1,500-byte
+       copy of S' with a bad FCS on port 0, accepted on a live window, S'+31
+       and S'+62 from port 7 accepted while it arrives, so that its undo
+       writes a record 62 numbers behind, then frames 31 numbers apart to
+       S'-31 and S' on port 0. All within the reset time (``rollback_restart``).
+     - S and S' are accepted and forwarded, and FRER_DISCARDS is unchanged.
    * - intact copy discarded, undo take-any
      - The first frame of a new stream arrives on port 0 damaged, its number
        12 corrupted to 30000, and is undone. Then frame 12 on port 7.
@@ -460,7 +521,7 @@ stream with a window of 32 and a reset time of 1,000 ms is used, ring A is port
      - Copy n on port 0 accepted, copy n on port 7 damaged to n+2 and undone,
        then frame n+2 on port 7 and on port 0.
      - n+2 from port 7 is discarded and n+2 from port 0 is accepted.
-   * - intact copy discarded, record outside the window (a stated limit)
+   * - intact copy discarded, record ahead of the stream (a stated limit)
      - The first frame of a new stream, 10, arrives on port 0 damaged to 50
        and is undone. Then frames 10 to 50 on ports 0 and 7, within the reset
        time.
@@ -482,6 +543,25 @@ stream with a window of 32 and a reset time of 1,000 ms is used, ring A is port
    * - undo starved, undo turn
      - Recovery table reads issued back to back with an undo waiting.
      - The undo is served after at most one table read.
+   * - intact copy discarded, waiting undo (receive port, not modelled)
+     - Eight streams, one per port, each with a live entry. On all eight ports
+       at once a copy of n with a bad FCS, the copies ending on one edge, then
+       a runt that the port refuses while the undo waits: one byte after a gap
+       of two dibits, and in a second round no byte after a gap of one dibit.
+       In a third round the copies are fragments that end two bytes after
+       their tags, whose lookups wait for their grants, and the runts' SFDs
+       come between the last grant and its result. Later the intact copy of
+       each n alone on port p+4 (``undo_runt``). In ``undo_runt_grant`` the
+       fragments end one byte after their tags, so that the next SFD comes
+       while at least two lookups wait for their grants, and the next frame is
+       a runt or a 64-byte PTP frame without error. A last round sends a PTP
+       frame without error numbered n, then a second one after a gap of one
+       dibit.
+     - Every entry reads with the bit of n clear after the runts, and every
+       intact copy is accepted and forwarded with FRER_DISCARDS unchanged.
+       The runts count as received frames in error and as drops. A refused
+       PTP frame leaves IRQ_STATUS bit p, PTP_SEC and PTP_NS as they were, so
+       a PTP frame before it keeps its own stamp.
 
 A case for the scan itself raises an uncontended R-tag request in each cycle
 around a scan visit, and expects every grant in the cycle after the request and
