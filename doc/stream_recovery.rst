@@ -321,8 +321,8 @@ Results
 =================  ==========  ==========  ========
 Model              States      Time        Result
 =================  ==========  ==========  ========
-frer_messages      23,012,538  183-190 s   no error
-frer_pipeline      1,051,703   35-36 s     no error
+frer_messages      23,012,538  175-190 s   no error
+frer_pipeline      1,051,703   35-38 s     no error
 =================  ==========  ==========  ========
 
 The times are with four threads. Each run with one rule switched off finds the
