@@ -161,3 +161,21 @@ area without fill.
      - 0 (kit deck; extra rules in their own run)
      - 1.477 mm2, 51,553 cells after synthesis and 1,024 spare cells
      - :doc:`15_release_17`
+   * - 17
+     - release 1.8 RTL (0e853a4, d3a53cc), first layout in the work checkout, flow unchanged: sign-off's slack, electrical and clocks passed, the project's clock tree check failed (insertion 3.522 ns at port 2's gate control, limit 3.5 ns), which led to the buffer behind upper clock gates
+     - +0.191
+     - 0
+     - +0.078
+     - not kept
+     - not run
+     - 51,301 cells after synthesis (the synthesis log's count)
+     - :doc:`16_release_18`
+   * - 18
+     - release 1.8, two recovery faults mended (undo lost to a refused frame, record left behind by a take-any restart), laid out afresh from the RTL with the buffer behind upper clock gates, release run in a clean checkout
+     - +0.385
+     - 0
+     - +0.076
+     - 9 edges over adjusted capacity at global route (free tracks on each), 0 router violations
+     - 0 (kit deck; extra rules in their own run)
+     - 1.480 mm2, 51,358 cells after synthesis and 1,024 spare cells
+     - :doc:`16_release_18`
