@@ -2,7 +2,55 @@ Releases
 ========
 
 Each release of ``kowhai_chip`` is named by its commit and judged by one
-``make signoff`` run in a clean checkout. Release 1.7 is the current one.
+``make signoff`` run in a clean checkout. Release 1.8 is the current one.
+
+Release 1.8
+-----------
+
+Release 1.8 mends two faults of stream recovery on input that the interface
+allows, each at its cause and wherever the same cause acted, and is laid out
+afresh from its RTL in the frozen outline, with the pins, pad order and
+floorplan of release 1.5. The layout is run 18 (``runs/16_release_18.rst``).
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+- A frame that its port refused while the undo of the frame before it waited
+  cleared that undo at its report, so the bit of the damaged copy stayed set
+  and the intact copy from the other ring was discarded. A waiting undo now
+  stays raised until it is granted, and a refused frame changes nothing of
+  the frame before it: its SFD no longer clears the lookup flags or restarts
+  the parser's header fields, which that frame's lookup, enqueue and undo
+  may still read. A refused frame therefore takes no PTP stamp
+  (:doc:`interface`, Receive; :doc:`design_review`, DR-76, DR-81, DR-82).
+- A take-any restart dropped no rollback record, so a record that the restart
+  jumped over lived until the numbers came round to it and then discarded the
+  only copy of that number on its port. Every accepted frame that sets
+  rec_seq, a restart as well as an advance, now drops the records of its
+  stream that then lie 32 to 32,767 behind it (:doc:`stream_recovery`, Undo
+  and rollback memory; DR-80).
+- The clock tree puts a buffer behind every functional clock gate that drives
+  other gates and more than one load, since the kit's gates come in one size
+  and such a gate held the latest sinks of the first 1.8 layout.
+
+The testbench has a run for each fault (``undo_runt``, ``undo_runt_grant``,
+``rollback_restart``), and ``holdoff_ptp`` for a frame refused in the start
+interval, which takes no stamp either; each fails on the 1.7 RTL and passes on
+1.8, and the recovery message model lets a restart jump past a record and
+finds the loss with the new rule switched off.
+
+Verdict
+~~~~~~~
+
+Release 1.8 is commit 08347bb. One ``make signoff SIGNOFF_FLAGS="--release
+-j 8"`` in a clean checkout at that commit built the layout from the RTL,
+ended SIGNOFF PASS (30 checks) and passed every project check of the layout,
+with setup slack +0.385 ns, hold slack +0.076 ns, clock insertion 3.341 ns
+and 17.37 mW in the core at full line rate (run 18). Every run of the
+testbench passes, and the recovery models pass with a restart that jumps past
+a record. The cases that stay open are listed in the README and in run 18's
+record.
+
 
 Release 1.7
 -----------
