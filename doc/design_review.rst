@@ -721,7 +721,7 @@ The runs named in DR-69 to DR-75 were those of the release 1.6 bench in
      - The assertion ``a_ending`` lets a port be ready for a frame 127 cycles
        after the stop, where a standard SFD can come after 126.
      - low
-     - None in release 1.7. The least margin of that need in the link
+     - None up to release 1.8. The least margin of that need in the link
        checks is far above one cycle.
      - ``make link-checks`` (least margin of the ending need)
    * - DR-78
