@@ -380,6 +380,7 @@ module frer (
     .record_seq(access_seq),
     .record_port(access_port),
     .window_moved(writing_lookup & update_window_moved),
+    .window_restart(update_take_any),
     .window_handle(access_handle),
     .window_seq(access_seq),
     .expire_enable(~reading_busy & ~writing_busy),

@@ -22,6 +22,7 @@ module frer_rollback (
   input  logic [2:0]  record_port,
 
   input  logic        window_moved,
+  input  logic        window_restart,
   input  logic [8:0]  window_handle,
   input  logic [15:0] window_seq,
 
@@ -41,8 +42,12 @@ module frer_rollback (
   logic [1:0]             replace_slot;
   logic [1:0]             expire_slot;
 
-  logic [SLOTS-1:0]       slot_passed;
-  logic [SLOTS-1:0][15:0] passed_distance;
+  logic [SLOTS-1:0]       slot_pending;
+  logic [SLOTS-1:0]       slot_stream;
+  logic [SLOTS-1:0]       slot_behind;
+  logic [SLOTS-1:0]       slot_ahead;
+  logic [SLOTS-1:0]       slot_drop;
+  logic [SLOTS-1:0][15:0] window_distance;
   logic [1:0]  target_slot;
   logic [11:0] expire_age;
   logic        record_clk;
@@ -62,17 +67,23 @@ module frer_rollback (
   assign block = hit & ((slot_port[hit_slot] == query_port) | slot_used[hit_slot]);
   assign again = hit & slot_used[hit_slot];
 
-  // A record ends once the window has left its number behind: whenever an
-  // accepted frame sets rec_seq, by a take-any restart or by an advance of 1
-  // to 31, the write-back drops every record of the same handle whose number
-  // then lies 32 to 32,767 behind rec_seq. An advance passes every number on
-  // its way and a restart drops what it jumps over, so a record ends before
-  // the 16-bit numbers can come round to it.
+  // A record lives only while the window can take its number. Whenever an
+  // accepted frame sets rec_seq, the write-back drops the records of its
+  // handle that then lie 32 to 32,767 behind. An advance also drops those
+  // that lie more than 31 ahead. A restart only marks those as pending, and
+  // the next advance drops them, because the restarting copy may still be
+  // undone: two damaged copies of one frame, one with a corrupted number,
+  // would otherwise drop each other's record at every take-any restart and
+  // circulate for ever.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      passed_distance[slot] = window_seq - slot_seq[slot];
-      slot_passed[slot] = window_moved && slot_valid[slot] && slot_handle[slot] == window_handle
-                          && !passed_distance[slot][15] && passed_distance[slot][14:5] != 10'd0;
+      window_distance[slot] = window_seq - slot_seq[slot];
+      slot_stream[slot] = window_moved && slot_valid[slot] && slot_handle[slot] == window_handle;
+      slot_behind[slot] = !window_distance[slot][15] && window_distance[slot][14:5] != 10'd0;
+      slot_ahead[slot] = window_distance[slot][15]
+                         && !(window_distance[slot][15:5] == 11'h7ff && window_distance[slot][4:0] != 5'd0);
+      slot_drop[slot] = slot_stream[slot]
+                        && (slot_behind[slot] || (!window_restart && (slot_ahead[slot] || slot_pending[slot])));
     end
   end
 
@@ -109,12 +120,14 @@ module frer_rollback (
     if (!rst_n) begin
       slot_valid <= '0;
       slot_used <= '0;
+      slot_pending <= '0;
       replace_slot <= 2'd0;
       expire_slot <= 2'd0;
     end else begin
       if (record) begin
         slot_valid[target_slot] <= 1'b1;
         slot_used[target_slot] <= 1'b0;
+        slot_pending[target_slot] <= 1'b0;
         if (!record_hit) begin
           replace_slot <= replace_slot + 2'd1;
         end
@@ -125,8 +138,11 @@ module frer_rollback (
       end
 
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (slot_passed[slot]) begin
+        if (slot_drop[slot]) begin
           slot_valid[slot] <= 1'b0;
+        end
+        if (slot_stream[slot] && window_restart) begin
+          slot_pending[slot] <= slot_ahead[slot];
         end
       end
 
