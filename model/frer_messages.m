@@ -21,6 +21,8 @@ const
   ROLLBACK_EXPIRY : true;
   ROLLBACK_WINDOW_END : true;
   ROLLBACK_RESTART_DROP : true;
+  ROLLBACK_FAR_DROP : true;
+  RESTART_KEEPS_AHEAD : true;
   -- take-any after an undo: 0 never, 1 when the undone copy was taken in
   -- take-any, 2 when that copy was taken in take-any and the window is empty,
   -- 3 whenever the window is empty
@@ -29,10 +31,10 @@ const
   PROVISIONAL_ACCEPT : true;
 
   -- stated limits: a damaged sequence number may land inside the window, and
-  -- a later frame may carry the number of a record that lies ahead of the
-  -- stream
+  -- a later frame may carry the number of a record that no frame setting
+  -- rec_seq has left far from
   NEAR_CORRUPTION : false;
-  RECORD_AHEAD_OF_STREAM : false;
+  RECORD_WITHIN_REACH : false;
 
 type
   seq_t : 0..SEQ_RANGE - 1;
@@ -67,7 +69,8 @@ type
     port : ring_t;
     used : boolean;
     age : 0..RESET_TIME - 1;
-    ahead : boolean;
+    pending : boolean;
+    near : boolean;
   end;
 
   -- a frame that frer does not check (no R-tag after a bit error, an aliased
@@ -125,30 +128,61 @@ begin
   undefine rollback[k].port;
   undefine rollback[k].used;
   undefine rollback[k].age;
-  undefine rollback[k].ahead;
+  undefine rollback[k].pending;
+  undefine rollback[k].near;
 end;
 
--- ahead is kept for the talker alone. It is set when the talker's newest
--- number lies half the numbers or more past the record's, which is the case
--- for a corrupted number, or for a real one once the stream has skipped that
--- far while the entry was in take-any. Neither the window end nor the restart
--- drop reaches such a record before its number comes round.
-function ahead_of_stream(seq : seq_t) : boolean;
+-- distance of a record's number behind rec_seq, modulo the numbers
+function behind_window(k : slot_t) : seq_t;
 begin
-  return (last_seq - seq + SEQ_RANGE) % SEQ_RANGE >= SEQ_RANGE / 2;
+  return (entry.rec_seq - rollback[k].seq + SEQ_RANGE) % SEQ_RANGE;
 end;
 
--- records the window has left behind
-procedure drop_records(last : seq_t);
+-- near is kept for the talker alone. It is cleared once an intact frame
+-- sets rec_seq more than a window from the record's number, either way. A
+-- record that stays near is one of a corrupted number that the stream
+-- approaches, or one whose stream lost or damaged every frame for nearly a
+-- lap.
+procedure mark_far_records();
 var
   passed : seq_t;
 begin
   for k : slot_t do
     if rollback[k].valid then
-      passed := (entry.rec_seq - rollback[k].seq + SEQ_RANGE) % SEQ_RANGE;
-      if passed >= HISTORY & passed <= last then
+      passed := behind_window(k);
+      if passed >= HISTORY & passed <= SEQ_RANGE - HISTORY then
+        rollback[k].near := false;
+      end;
+    end;
+  end;
+end;
+
+-- records that lie HISTORY to last numbers behind rec_seq, and on an advance
+-- those that the restart before it left far ahead
+procedure drop_records(last : seq_t; advancing : boolean);
+var
+  passed : seq_t;
+begin
+  for k : slot_t do
+    if rollback[k].valid then
+      passed := behind_window(k);
+      if passed >= HISTORY & passed <= last | advancing & rollback[k].pending then
         clear_rollback(k);
       end;
+    end;
+  end;
+end;
+
+-- A restart keeps the records that it leaves far ahead, because its copy may
+-- still be undone, and marks them for the next advance.
+procedure mark_pending();
+var
+  passed : seq_t;
+begin
+  for k : slot_t do
+    if rollback[k].valid then
+      passed := behind_window(k);
+      rollback[k].pending := ROLLBACK_FAR_DROP & passed >= SEQ_RANGE / 2 & passed <= SEQ_RANGE - HISTORY;
     end;
   end;
 end;
@@ -170,6 +204,26 @@ begin
     entry.window[i] := (i = 0);
   end;
   entry.stamp := now;
+end;
+
+-- an advance drops the records out of its reach either way, a restart only
+-- those it leaves behind
+function advance_limit() : seq_t;
+begin
+  if ROLLBACK_FAR_DROP then
+    return SEQ_RANGE - HISTORY;
+  else
+    return SEQ_RANGE / 2 - 1;
+  end;
+end;
+
+function restart_limit() : seq_t;
+begin
+  if RESTART_KEEPS_AHEAD then
+    return SEQ_RANGE / 2 - 1;
+  else
+    return SEQ_RANGE - HISTORY;
+  end;
 end;
 
 -- recovery decision for one copy, as the write-back cycle makes it
@@ -238,17 +292,22 @@ begin
     end;
   end;
 
-  -- records left behind. Without the restart drop an advance drops only the
-  -- numbers it has just passed, and a restart none.
+  -- records out of reach. Without the far drop only the records behind rec_seq
+  -- go, without the restart drop an advance drops only the numbers it has
+  -- just passed, and a restart none.
+  if accept & (advance | fresh) & !copies[f][r].damaged then
+    mark_far_records();
+  end;
   if advance & ROLLBACK_WINDOW_END then
     if ROLLBACK_RESTART_DROP then
-      drop_records(SEQ_RANGE / 2 - 1);
+      drop_records(advance_limit(), true);
     else
-      drop_records(HISTORY + ahead - 1);
+      drop_records(HISTORY + ahead - 1, false);
     end;
   end;
   if accept & fresh & ROLLBACK_RESTART_DROP then
-    drop_records(SEQ_RANGE / 2 - 1);
+    drop_records(restart_limit(), false);
+    mark_pending();
   end;
 
   copies[f][r].accepted := accept;
@@ -282,7 +341,8 @@ begin
       rollback[k].port := r;
       rollback[k].used := false;
       rollback[k].age := 0;
-      rollback[k].ahead := ahead_of_stream(seq);
+      rollback[k].pending := false;
+      rollback[k].near := true;
     end;
   end;
 
@@ -357,14 +417,14 @@ end;
 
 function may_send(seq : seq_t) : boolean;
 begin
-  -- a gap of a window or more after the newest accepted number is rogue
-  if entry_live() & (seq - entry.rec_seq + SEQ_RANGE) % SEQ_RANGE >= HISTORY then
+  -- a live window takes only the next few numbers
+  if entry_live() & ((seq - entry.rec_seq + SEQ_RANGE) % SEQ_RANGE >= HISTORY | seq = entry.rec_seq) then
     return false;
   end;
 
   -- stated limit
-  if !RECORD_AHEAD_OF_STREAM & exists k : slot_t do
-       rollback[k].valid & rollback[k].seq = seq & rollback[k].ahead
+  if !RECORD_WITHIN_REACH & exists k : slot_t do
+       rollback[k].valid & rollback[k].seq = seq & rollback[k].near
      end then
     return false;
   end;
@@ -573,24 +633,14 @@ end;
 
 -- later frames go one at a time, and a step of more than one stands for
 -- frames lost on both rings. A step past the window is rogue on a live entry,
--- so the longer steps are taken only in take-any. They stay below half the
--- numbers, so that no step passes a record's number before its flag is set.
-ruleset step : 1..SEQ_RANGE / 2 - 1 do
+-- so the longer steps, up to a whole lap, are taken only in take-any.
+ruleset step : 1..SEQ_RANGE - 1 do
   rule "talker sends the next frame"
     epoch_over() & frames_left > 0 & may_send((last_seq + step) % SEQ_RANGE)
   ==>
   begin
     frames_left := frames_left - 1;
     last_seq := (last_seq + step) % SEQ_RANGE;
-
-    -- nothing drops a record in take-any
-    if !entry_live() then
-      for k : slot_t do
-        if rollback[k].valid & ahead_of_stream(rollback[k].seq) then
-          rollback[k].ahead := true;
-        end;
-      end;
-    end;
 
     for r : ring_t do
       copies[0][r].state := READY;

@@ -16,13 +16,15 @@ frer_messages ROLLBACK_ONCE false frame forwarded around the ring again
 frer_messages ROLLBACK_EXPIRY false intact copy of an undelivered frame discarded
 frer_messages ROLLBACK_WINDOW_END false intact copy of an undelivered frame discarded
 frer_messages ROLLBACK_RESTART_DROP false intact copy of an undelivered frame discarded
+frer_messages ROLLBACK_FAR_DROP false intact copy of an undelivered frame discarded
+frer_messages RESTART_KEEPS_AHEAD false frame forwarded around the ring again
 frer_messages UNDO_TAKE_ANY 0 intact copy of an undelivered frame discarded
 frer_messages UNDO_TAKE_ANY 1 frame delivered twice
 frer_messages UNDO_TAKE_ANY 2 intact copy of an undelivered frame discarded
 frer_messages BACKGROUND_SCAN false intact copy of an undelivered frame discarded
 frer_messages PROVISIONAL_ACCEPT false intact copy of an undelivered frame discarded
 frer_messages NEAR_CORRUPTION true intact copy of an undelivered frame discarded
-frer_messages RECORD_AHEAD_OF_STREAM true intact copy of an undelivered frame discarded
+frer_messages RECORD_WITHIN_REACH true intact copy of an undelivered frame discarded
 frer_pipeline RTAG_SPACING false lookup read before the previous write-back
 frer_pipeline INTERNAL_WAITS_FOR_FLIGHT false lookup read before the previous write-back
 frer_pipeline LOOKUP_TURN false lookup request starved
