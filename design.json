@@ -94,7 +94,7 @@
       "+test=workload",
       "+test=cutthrough",
       "+test=resets,reset_midframe",
-      "+test=spi",
+      "+test=spi,rollback_far_restart",
       "+test=recovery,rollback_wrap,rollback_records",
       "+test=buffer,errored_fcs,undo_runt",
       "+test=egress",

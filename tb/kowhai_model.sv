@@ -30,6 +30,7 @@ class kowhai_model;
   int        rollback_port[ROLLBACK_DEPTH];
   bit [11:0] rollback_stamp[ROLLBACK_DEPTH];
   bit        rollback_used[ROLLBACK_DEPTH];
+  bit        rollback_pending[ROLLBACK_DEPTH];
   int        rollback_turn;
 
   // counters and events
@@ -99,6 +100,7 @@ class kowhai_model;
       recovery[e] = '0;
 
     rollback_valid = '{default: 0};
+    rollback_pending = '{default: 0};
     rollback_turn = 0;
     rx_frames = '{default: 0};
     rx_crc_errors = '{default: 0};
@@ -350,14 +352,20 @@ class kowhai_model;
     return count;
   endfunction
 
-  // records that a new rec_seq leaves 32 to 32,767 behind
-  function void drop_passed_records(int handle, bit [15:0] rec_seq);
-    bit [15:0] behind;
+  // A restart drops the records it leaves 32 to 32,767 behind and marks
+  // those it leaves 32 or more ahead. An advance drops every record more
+  // than 31 away, either side, and every marked one.
+  function void drop_far_records(int handle, bit [15:0] rec_seq, bit restart);
+    shortint distance;
 
     foreach (rollback_valid[slot]) begin
-      behind = rec_seq - 16'(rollback_sequence[slot]);
-      if (rollback_valid[slot] && rollback_handle[slot] == handle && behind >= HISTORY && behind <= 16'd32767)
+      if (!rollback_valid[slot] || rollback_handle[slot] != handle)
+        continue;
+      distance = shortint'(rec_seq - 16'(rollback_sequence[slot]));
+      if (distance >= HISTORY || !restart && (distance <= -HISTORY || rollback_pending[slot]))
         rollback_valid[slot] = 1'b0;
+      if (restart)
+        rollback_pending[slot] = distance <= -HISTORY;
     end
   endfunction
 
@@ -411,14 +419,14 @@ class kowhai_model;
       entry[15:0] = frame.sequence_number;
       entry[16] = 1'b1;
       decision.take_any = 1'b1;
-      drop_passed_records(handle, entry[15:0]);
+      drop_far_records(handle, entry[15:0], 1'b1);
     end else begin
       ahead = frame.sequence_number - entry[15:0];
       back = entry[15:0] - frame.sequence_number;
       if (ahead != 0 && ahead < HISTORY) begin
         entry[47:16] = (entry[47:16] << ahead) | 32'h1;
         entry[15:0] = frame.sequence_number;
-        drop_passed_records(handle, entry[15:0]);
+        drop_far_records(handle, entry[15:0], 1'b0);
       end else if (back < HISTORY) begin
         if (entry[16 + int'(back)]) begin
           discard(decision);
@@ -469,6 +477,7 @@ class kowhai_model;
     rollback_port[slot] = port;
     rollback_stamp[slot] = now;
     rollback_used[slot] = 1'b0;
+    rollback_pending[slot] = 1'b0;
 
     if (recovery[handle][63] && !recovery[handle][48]) begin
       position = recovery[handle][15:0] - frame.sequence_number;

@@ -2745,8 +2745,8 @@ task run_reset_midframe();
   final_checks(8'hFF, 1'b1);
 endtask
 
-// rollback records: their places, a record outside the window, and the
-// window of another stream
+// rollback records: a corrupted first number far from the restart and near
+// it, their places, and the window of another stream
 
 function bit holds_record(int handle, int number);
   foreach (model.rollback_valid[slot])
@@ -2778,43 +2778,55 @@ function kowhai_frame damaged_stream_frame(int source, int number, int sequence_
   return frame;
 endfunction
 
-// The first frame of stream 1, 10, comes on port 0 with its number corrupted
-// to 50, and is undone. Frames 10 to 49 then come on port 0 and, 1 us later,
-// on port 7. The restarted window never held 50, so the record keeps its
-// effect: 50 from port 0 is discarded and 50 from port 7 accepted.
-task record_outside_window();
+// The first frame of a stream, 10, comes on port 0 with its number
+// corrupted and is undone. Frames 10 to the one before the corrupted number
+// then come on port 0 and, 1 us later, on port 7, so 10 restarts the entry
+// below the record. Stream 1 is corrupted to 50: the restart lands 40 short
+// of the record and marks it, and the advance to 11 drops it, so 50 is a new
+// frame, accepted from port 0 and then discarded from port 7 as a duplicate.
+// Stream 5 is corrupted to 35, 25 ahead of the restart, where the window can
+// still take it. That record is kept, so 35 from port 0 is discarded and 35
+// from port 7 accepted.
+task corrupted_first_frame(int number, int corrupted, bit kept);
   int handle;
   int discards;
+  string name;
   realtime start;
   kowhai_frame frame;
 
-  handle = handle_of(stream(1), 20);
-  frame = damaged_stream_frame(0, 1, 10);
-  frame.sequence_number = 16'd50;
+  handle = handle_of(stream(number), 20);
+  name = $sformatf("stream %0d, 10 damaged to %0d", number, corrupted);
+  frame = damaged_stream_frame(0, number, 10);
+  frame.sequence_number = 16'(corrupted);
   frame.build();
-  send_recovered("frame 10 damaged to 50", 0, frame, 1'b1);
-  check_recovery_entry(handle, "after frame 10 damaged to 50");
-  if (!holds_record(handle, 50) || !model.recovery[handle][48])
-    error("bench: the model holds no record of 50, or its entry is not in take-any");
+  send_recovered(name, 0, frame, 1'b1);
+  check_recovery_entry(handle, $sformatf("after %s", name));
+  if (!holds_record(handle, corrupted) || !model.recovery[handle][48])
+    error($sformatf("bench: %s: the model holds no record, or its entry is not in take-any", name));
 
   // each number once from ring A, then discarded from ring B
   discards = model.frer_discards;
   start = $realtime + 1000.0;
-  for (int number = 10; number < 50; number++) begin
-    send(0, make_stream_frame(0, 1, number, 64), start + (number - 10) * 8000.0);
-    send(7, make_stream_frame(7, 1, number, 64), start + (number - 10) * 8000.0 + 1000.0);
+  for (int k = 10; k < corrupted; k++) begin
+    send(0, make_stream_frame(0, number, k, 64), start + (k - 10) * 8000.0);
+    send(7, make_stream_frame(7, number, k, 64), start + (k - 10) * 8000.0 + 1000.0);
   end
   wait_port_idle(0);
   wait_port_idle(7);
-  if (model.frer_discards - discards != 40)
-    error($sformatf("bench: frames 10 to 49: the model discarded %0d, expected the 40 from port 7",
-                    model.frer_discards - discards));
-  check_register(FRER_DISCARDS, "FRER_DISCARDS after frames 10 to 49");
+  if (model.frer_discards - discards != corrupted - 10)
+    error($sformatf("bench: stream %0d, frames 10 to %0d: the model discarded %0d, expected the %0d from port 7",
+                    number, corrupted - 1, model.frer_discards - discards, corrupted - 10));
+  if (holds_record(handle, corrupted) != kept)
+    error($sformatf("bench: stream %0d: the restart at 10 %s the record of %0d in the model", number,
+                    kept ? "dropped" : "kept", corrupted));
+  check_register(FRER_DISCARDS, $sformatf("FRER_DISCARDS after stream %0d, frames 10 to %0d", number, corrupted - 1));
 
-  send_recovered("50 from port 0", 0, make_stream_frame(0, 1, 50, 64), 1'b0);
-  send_recovered("50 from port 7", 7, make_stream_frame(7, 1, 50, 64), 1'b1);
-  settle("record outside the window");
-  check_recovery_entry(handle, "after 50 from both rings");
+  send_recovered($sformatf("stream %0d, %0d from port 0", number, corrupted), 0,
+                 make_stream_frame(0, number, corrupted, 64), !kept);
+  send_recovered($sformatf("stream %0d, %0d from port 7", number, corrupted), 7,
+                 make_stream_frame(7, number, corrupted, 64), kept);
+  settle($sformatf("stream %0d, record of %0d", number, corrupted));
+  check_recovery_entry(handle, $sformatf("stream %0d after %0d from both rings", number, corrupted));
 endtask
 
 // Stream 3 keeps a record of 100 from port 0 and stream 2 one of 95 from
@@ -2889,10 +2901,11 @@ endtask
 task run_rollback_records();
   wait_sweep();
   set_vlan(2, 20, 8'b1000_1011);
-  for (int number = 1; number <= 4; number++)
+  for (int number = 1; number <= 5; number++)
     add_entry(stream(number), 2, 8'b0000_1000, 1'b1, 0);
 
-  record_outside_window();
+  corrupted_first_frame(1, 50, 1'b0);
+  corrupted_first_frame(5, 35, 1'b1);
   record_of_other_stream();
   record_turn();
   final_checks(8'b1000_1001, 1'b1, 1'b1);
@@ -3169,12 +3182,13 @@ endtask
 // rollback records left behind by a restart or by a late undo
 
 // Frames of a stream numbered from `from` in steps of 31 up to `last`, the
-// last step shorter where 31 does not divide the distance, on ports 0 to 7
-// in turn. As in rollback_wrap they go to no port and carry a preamble of
-// three bytes, and their lookups come 82 cycles apart, so that the numbers
-// come round in about 1.7 ms.
-task restart_laps(string name, int number, bit [15:0] from, bit [15:0] last);
-  int spacing = 82;
+// last step shorter where 31 does not divide the distance, on ports 0 to
+// ports - 1 in turn. As in rollback_wrap they go to no port and carry a
+// preamble of three bytes, and their lookups come `spacing` cycles apart, so
+// that on eight ports the numbers come round in about 1.7 ms. A port needs
+// about 640 cycles for one such frame and its gap, so fewer ports need a
+// wider spacing.
+task restart_laps(string name, int number, bit [15:0] from, bit [15:0] last, int ports = 8, int spacing = 82);
   int count;
   bit [15:0] sequence_number;
   kowhai_frame frame;
@@ -3184,15 +3198,15 @@ task restart_laps(string name, int number, bit [15:0] from, bit [15:0] last);
   start = $realtime + 1000.0;
   for (int k = 1; k <= count; k++) begin
     sequence_number = k < count ? from + 16'(31 * k) : last;
-    frame = make_stream_frame((k - 1) % 8, number, sequence_number, 64);
+    frame = make_stream_frame((k - 1) % ports, number, sequence_number, 64);
     frame.preamble_bytes = 3;
-    send((k - 1) % 8, frame, start + (k - 1) * spacing * period);
+    send((k - 1) % ports, frame, start + (k - 1) * spacing * period);
   end
   #(start + count * spacing * period - $realtime);
   wait_idle();
   settle(name);
-  $display("rollback_restart: %s: %0d frames from %0d to %0d in %0.1f us", name, count, from + 16'd31, last,
-           ($realtime - start) / 1000.0);
+  $display("%s: %s: %0d frames from %0d to %0d in %0.1f us", test_name, name, count,
+           count > 1 ? from + 16'd31 : last, last, ($realtime - start) / 1000.0);
 endtask
 
 // S of a new stream comes damaged on port 0 and is undone, which leaves its
@@ -3287,5 +3301,131 @@ task run_rollback_restart();
 
   restart_record();
   late_record();
+  final_checks(8'hFF, 1'b1, 1'b1);
+endtask
+
+// restarts far from a record of the first number
+
+// whether the model holds the record of a number with the restart mark
+function bit marked_record(int handle, int number);
+  foreach (model.rollback_valid[slot])
+    if (model.rollback_valid[slot] && model.rollback_handle[slot] == handle
+        && model.rollback_sequence[slot] == number)
+      return model.rollback_pending[slot];
+  return 1'b0;
+endfunction
+
+// S of a new stream comes damaged on port 0 and is undone, which leaves its
+// record and the entry in take-any. Ring B stays silent and the frames after
+// S are lost up to S + jump, which restarts the entry. A restart that leaves
+// the record 32 to 32,767 behind drops it, and one that leaves it 32 or more
+// ahead marks it for the first advance to drop. The stream runs on in steps
+// of 31 on ports 0 to 6 up to `last`, and S then comes on port 0 alone and
+// must be accepted and forwarded.
+task far_restart(string name, int number, bit [15:0] first, bit [15:0] jump, bit [15:0] last);
+  int handle;
+  int discards;
+  int sent;
+  bit ahead;
+
+  handle = handle_of(stream(number), 20);
+  ahead = jump >= 16'd32768;
+  send_recovered($sformatf("%s, damaged S in take-any", name), 0, damaged_stream_frame(0, number, first), 1'b1);
+  if (!holds_record(handle, first) || !model.recovery[handle][48])
+    error($sformatf("bench: %s: the model holds no record of S, or its entry is not in take-any", name));
+  check_recovery_entry(handle, $sformatf("%s after the damaged S", name));
+
+  send_recovered($sformatf("%s, S + %0d, a restart", name, jump), 0,
+                 make_stream_frame(0, number, first + jump, 64), 1'b1);
+  if (model.recovery[handle][15:0] != first + jump || holds_record(handle, first) != ahead
+      || marked_record(handle, first) != ahead)
+    error($sformatf("bench: %s: after the restart at S + %0d the model should %s", name, jump,
+                    ahead ? "hold the record of S marked" : "hold no record of S"));
+  check_recovery_entry(handle, $sformatf("%s after the restart", name));
+
+  // round to S with ring B silent
+  discards = model.frer_discards;
+  set_stream_mask(stream(number), 2, 8'h00);
+  restart_laps(name, number, first + jump, last, 7, 96);
+  if (holds_record(handle, first))
+    error($sformatf("bench: %s: the model still holds the record of S at %0d", name, last));
+  check_register(FRER_DISCARDS, $sformatf("FRER_DISCARDS after %s came round", name));
+  check_recovery_entry(handle, $sformatf("%s at %0d", name, last));
+
+  set_stream_mask(stream(number), 2, 8'b0001_0000);
+  sent = scoreboard.delivered[4];
+  send_recovered($sformatf("%s, S on port 0, %0d ahead of %0d", name, 16'(first - last), last), 0,
+                 make_stream_frame(0, number, first, 64), 1'b1);
+  if (model.frer_discards != discards)
+    error($sformatf("bench: %s: the model discarded %0d frames", name, model.frer_discards - discards));
+  settle($sformatf("%s, S after the restart", name));
+  if (scoreboard.delivered[4] != sent + 1)
+    error($sformatf("%s: port 4 sent %0d frames after S, expected S alone", name, scoreboard.delivered[4] - sent));
+  check_recovery_entry(handle, $sformatf("%s after S came round", name));
+endtask
+
+// Stream 5 sends 1000 damaged on port 0, and a copy of it damaged to 900 on
+// port 7, both accepted in take-any and undone. The restart at 900 leaves the
+// record of 1000 100 ahead and only marks it, so that the returning copies
+// are each discarded by the other's record and stop. An intact 990 from port
+// 7 then restarts the entry just below 1000, which drops the record of 900
+// and clears the mark, so after 995 the record still discards 1000 from port
+// 0, and 1000 from port 7 is accepted.
+task damaged_pair();
+  int handle;
+  bit [31:0] opening;
+  bit [31:0] closing;
+  kowhai_frame frame;
+
+  handle = handle_of(stream(5), 20);
+  read_register(FRER_DISCARDS, opening);
+  send_recovered("stream 5, damaged 1000 on port 0", 0, damaged_stream_frame(0, 5, 1000), 1'b1);
+  frame = damaged_stream_frame(7, 5, 1000);
+  frame.sequence_number = 16'd900;
+  frame.build();
+  send_recovered("stream 5, 1000 damaged to 900 on port 7", 7, frame, 1'b1);
+  if (!marked_record(handle, 1000) || !holds_record(handle, 900) || marked_record(handle, 900)
+      || !model.recovery[handle][48])
+    error("bench: stream 5: the model should hold the record of 1000 marked, that of 900 unmarked, in take-any");
+  check_recovery_entry(handle, "stream 5 after both damaged copies");
+
+  // each copy back on its own port
+  send_recovered("stream 5, damaged 1000 returning on port 0", 0, damaged_stream_frame(0, 5, 1000), 1'b0);
+  send_recovered("stream 5, 900 returning on port 7", 7, frame, 1'b0);
+
+  send_recovered("stream 5, 990 from port 7, a restart", 7, make_stream_frame(7, 5, 990, 64), 1'b1);
+  if (!holds_record(handle, 1000) || marked_record(handle, 1000) || holds_record(handle, 900))
+    error("bench: stream 5: after the restart at 990 the model should hold the record of 1000 alone, unmarked");
+  send_recovered("stream 5, 995 from port 7", 7, make_stream_frame(7, 5, 995, 64), 1'b1);
+  send_recovered("stream 5, 1000 from port 0", 0, make_stream_frame(0, 5, 1000, 64), 1'b0);
+  send_recovered("stream 5, 1000 from port 7", 7, make_stream_frame(7, 5, 1000, 64), 1'b1);
+  settle("stream 5, two damaged copies");
+  check_recovery_entry(handle, "stream 5 after 1000 from both rings");
+  read_register(FRER_DISCARDS, closing);
+  $display("%s: stream 5: 8 frames, %0d discarded, the two returns and 1000 from port 0 expected", test_name,
+           16'(closing - opening));
+endtask
+
+// Stream 1 restarts half the numbers past S, where the record reads as
+// lying ahead, and stream 2 one short of that. Stream 3 restarts at
+// S - 32, 32 ahead of the record, and sends S - 1 before S. Stream 4 restarts
+// 40,000 past S. S of stream 3 is 10, so that its restart and S - 1 lie
+// across the wrap of the numbers. Stream 5 carries the two damaged copies.
+task run_rollback_far_restart();
+  watchdog_ns = $realtime + 6_000_000.0;
+  wait_sweep();
+  set_vlan(2, 20, 8'hFF);
+  for (int number = 1; number <= 5; number++) begin
+    add_entry(stream(number), 2, 8'b0001_0000, 1'b1, 0);
+    for (int other = 1; other < number; other++)
+      if (handle_of(stream(number), 20) == handle_of(stream(other), 20))
+        error($sformatf("bench: streams %0d and %0d share a recovery entry", other, number));
+  end
+
+  far_restart("stream 1", 1, 16'd20000, 16'd32768, 16'd20000 - 16'd31);
+  far_restart("stream 2", 2, 16'd50000, 16'd32767, 16'd50000 - 16'd31);
+  far_restart("stream 3", 3, 16'd10, 16'd65504, 16'd9);
+  far_restart("stream 4", 4, 16'd7000, 16'd40000, 16'd7000 - 16'd31);
+  damaged_pair();
   final_checks(8'hFF, 1'b1, 1'b1);
 endtask

@@ -730,6 +730,7 @@ module kowhai_tb;
       "undo_runt": bench.run_undo_runt();
       "undo_runt_grant": bench.run_undo_runt_grant();
       "rollback_restart": bench.run_rollback_restart();
+      "rollback_far_restart": bench.run_rollback_far_restart();
       "holdoff_ptp": bench.run_holdoff_ptp();
       default: scoreboard.error($sformatf("no run named %s", test_name));
     endcase
