@@ -34,10 +34,11 @@ turn and the bounds from an event at the pins through the RTL, the recovery
 model and the interface text, added DR-76 to DR-79. DR-76 is a fault of the
 logic that release 1.7 does not mend and release 1.8 mends. Release 1.8 adds
 DR-80, a second fault of the rollback memory, and DR-81 and DR-82, two more
-places of DR-76's cause found while both were mended.
+places of DR-76's cause found while both were mended. Release 1.9 adds DR-83,
+the case of DR-80 that release 1.8 left as a limit.
 
 Testbench runs are named by their plusarg (``test=NAME``). Every run named
-here passes on the RTL of release 1.8. The storm sweep is ``make
+here passes on the RTL of release 1.9. The storm sweep is ``make
 storm-sweep``, and the runs outside sign-off's twelve are made by ``make
 link-checks``, with the link service checker and both need checkers bound.
 The runs named in DR-69 to DR-75 were those of the release 1.6 bench in
@@ -761,6 +762,23 @@ The runs named in DR-69 to DR-75 were those of the release 1.6 bench in
        lets a restart jump past a record, and finds the loss with that rule
        switched off.
      - ``rollback_restart``, ``make model``
+   * - DR-83
+     - A take-any restart 32,768 or more numbers past a rollback record read
+       the record as lying ahead of rec_seq and kept it, and no advance
+       dropped a record ahead. After a run of lost frames that long the
+       numbers came round to the record within the reset time, and it
+       discarded the only copy of that number from its port. The message
+       model's talker never stepped half the numbers past a record.
+     - high
+     - Release 1.9. An advance drops the records of its stream that lie more
+       than 31 numbers ahead of it, and those that the restart before it left
+       far ahead. A restart only marks the records it leaves far ahead,
+       because dropping them at once lets two damaged copies of one frame,
+       one with a far corrupted number, drop each other's record at every
+       restart and circulate. The message model's talker steps up to a whole
+       lap in take-any, and the model finds the loss with the advance's drop
+       switched off and the circulation with the restart's drop widened.
+     - ``rollback_far_restart``, ``make model``
    * - DR-81
      - The SFD of a refused frame cleared the lookup flags of the frame before
        it, so an errored fragment whose lookup was still running lost its

@@ -741,16 +741,28 @@ served before the undo is still discarded. That window, from the frame's
 recovery decision to its end, is a limit of cut-through recovery.
 
 A record is dropped when it has lived for the reset time, or earlier once the
-window has left its number behind. Whenever an accepted frame sets rec_seq, by
-a take-any restart (step 3) or by an advance of 1 to 31 (step 4), every record
-of the stream whose number then lies 32 to 32,767 behind the new rec_seq is
-dropped in the same write-back. An advance passes every number on its way and
-a restart drops the records it leaves behind, so a record of a number that the
-stream has sent is dropped before the numbers come round to it, unless more
-than 32,767 frames of the stream are lost in a row while the entry is in
-take-any. A record whose number lies ahead of rec_seq (a corrupted number, or
-a number left ahead by a restart) keeps its effect until the window moves past
-it or it expires. :doc:`stream_recovery` gives the reasons for these
+window can no longer take its number. Let d be (rec_seq - record) as a signed
+16-bit number, taken after an accepted frame has set rec_seq in the
+write-back, and take only the records of the frame's stream.
+
+- A take-any restart (step 3) drops every record with d from 32 to 32,767.
+  A record with d from -32,768 to -32, which lies far ahead, is marked
+  pending, and every other record is unmarked.
+- An advance of 1 to 31 (step 4) drops every record whose d lies outside -31
+  to 31, and every record marked pending.
+- An undo writes its record unmarked.
+
+A restart only marks the records it leaves far ahead, because the copy that
+restarted may still be undone: two damaged copies of one frame, one of them
+with a corrupted number, would otherwise drop each other's record at every
+restart and circulate around the ring. A record of a number that the stream
+has sent is therefore dropped before the numbers come round to it, unless no
+intact frame of the stream numbered more than 31 from the record is accepted
+for a whole lap of the numbers, which takes 65,473 frames in a row lost or
+damaged within the record's life. A record whose number lies 1 to 31 ahead of
+rec_seq (a corrupted number near the stream, or a real one that a restart
+just below it leaves ahead) keeps its effect until the window moves past it
+or it expires. :doc:`stream_recovery` gives the reasons for these
 rules, which the recovery models check.
 
 While no request is being served, a background scan visits every entry at

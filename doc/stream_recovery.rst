@@ -64,23 +64,40 @@ memory. The ``undo_takeany`` input of ``fwd_lookup`` is not used, because rule
 4 covers every case in which it would apply.
 
 A record is dropped when it has lived for the reset time, or earlier once the
-window has left its number behind. For expiry the four records are checked in
-turn, one in each cycle in which the table is free, and a record whose age has
-reached FRER_CTRL.reset_ms is dropped. Whenever an accepted frame sets rec_seq,
-by a take-any restart or by an advance of d (1 to 31), its write-back also
-drops every record of the same handle whose number then lies 32 to 32,767
-behind the new rec_seq. For an advance these are the numbers that were inside
-the window before and are outside it after. For a restart they are the numbers
-that it jumps over, and without this a record of such a number would stay
-until the numbers came round to it, which at line rate can take less than the
-reset time. A record that an undo writes after its frame has fallen more than
-31 numbers behind the window goes at the next frame that sets rec_seq. The
-window moves forward at most 31 numbers at a time, so a record of a number
-that the stream has sent is dropped before the numbers come round to it,
-unless the stream loses more than 32,767 frames in a row while the entry is
-in take-any (Limits). A record whose number lies ahead of rec_seq, such as a
-corrupted number or a number left ahead by a restart, keeps its effect until
-the window moves past it or it expires.
+window can no longer take its number. For expiry the four records are checked
+in turn, one in each cycle in which the table is free, and a record whose age
+has reached FRER_CTRL.reset_ms is dropped. The write-back of every accepted
+frame that sets rec_seq also compares each record of the same handle with the
+new rec_seq, as d = rec_seq - record (signed, 16 bits).
+
+===================  ====================================================
+Write-back           Records of the handle
+===================  ====================================================
+take-any restart     dropped for d from 32 to 32,767, marked pending for d
+                     from -32,768 to -32, unmarked otherwise
+advance of 1 to 31   dropped for d outside -31 to 31, and when pending
+===================  ====================================================
+
+An undo writes its record unmarked. For an advance, the records dropped are
+those that the window has just left behind by 32 numbers, a record that an
+undo wrote after its frame had fallen out of the window, and the records that
+the restart before it left far ahead. A restart drops what it leaves behind
+at once. It only marks what it leaves far ahead, because the copy that
+restarted may still be undone. Two damaged copies of one frame, one with its
+own number and one with a number corrupted far from it, would otherwise each
+drop the other's record when they restart the entry in turn, and both would
+be accepted again on every lap. With the mark, one of the two records always
+survives the other copy's restart. After an intact frame has restarted the
+entry, its bit keeps the entry live, so rec_seq next moves by an advance,
+which drops the marked records. Only the reset time can return the entry to
+take-any first, and by then the marked records have reached their own reset
+time.
+
+A record whose number the stream has sent therefore goes before the numbers
+come round to it, however far a restart jumps, unless no intact frame of the
+stream numbered more than 31 from the record sets rec_seq in a whole lap of
+the numbers (Limits). A record whose number lies 1 to 31 ahead of rec_seq
+keeps its effect until the window moves past it or it expires.
 
 Reset timer and background scan
 -------------------------------
@@ -244,18 +261,23 @@ Limits
   discarded on the damaged copy's port, or on both ports when both copies were
   damaged to that number, until the window passes the number or the reset time
   ends, whichever comes first, and otherwise accepted from the other ring.
-- A record is dropped once the window has moved 32 numbers past it, or once a
-  take-any restart lies 32 to 32,767 numbers past it. A damaged copy whose lap
-  takes longer than 31 frames of its stream, or whose stream restarts more
-  than 31 numbers past it (also by a copy whose number was corrupted), can
-  therefore be accepted once more on its return if the entry has gone to
-  take-any in the meantime.
-- A restart 32,768 or more numbers past a record finds the record ahead of
-  rec_seq and keeps it. If a stream loses that many frames in a row while its
-  entry is in take-any (0.22 s at line rate), the frame that later carries
-  the record's number on the record's port is discarded, unless the record
-  has expired. A record likewise outlives a change of the stream on its
-  handle and an SPI write to the entry.
+- A record is dropped once the window has moved 32 numbers past it, at once by
+  a restart that lands 32 to 32,767 numbers past it, and otherwise by the first
+  advance after a restart that leaves it more than 31 numbers away. A damaged
+  copy whose lap takes longer than 31 frames of its stream, or whose stream
+  restarts more than 31 numbers from it (also by a copy whose number was
+  corrupted), can therefore be accepted once more on its return if the entry
+  has gone to take-any in the meantime.
+- A record outlives a lap of the numbers only if no intact frame of its stream
+  numbered more than 31 from it sets rec_seq in that lap, which takes 65,473
+  frames in a row lost or damaged within the record's life (0.44 s at line
+  rate). The frame that then carries the record's number on the record's port
+  is discarded. A record of a corrupted number that lies 1 to 31 ahead of the
+  number at which the stream next restarts is kept in the same way, and the
+  frame of that number from the record's port is discarded until the window
+  passes it or the record expires. A record also outlives a change of the
+  stream on its handle and an SPI write to the entry, until the window of the
+  new stream lies more than 31 numbers from it.
 - The rollback memory holds four records, written in turn, and a record
   written again for the same (handle, s) keeps its place. A record is
   therefore replaced by the fourth new record after its first write, even
@@ -275,14 +297,15 @@ differing only in them are merged.
 
 The message model (``frer_messages.m``) has one stream, one bridge and its two
 ring ports. The talker sends three frames on both rings and then up to five
-more, one at a time. Each is one to three numbers after the one before, or up
-to seven while the entry is invalid or in take-any. A step of more than one
-stands for frames lost on both rings, and a step of four to seven for a run
-longer than the window (32 to 32,767 numbers in the RTL), which a live entry
-would take as rogue. Five steps of three take the numbers once round the 16
-values of the model, so a new frame can carry the number of a rollback record
-from the previous lap while that record would still live, whether the window
-advanced past the record or restarted beyond it. A copy can arrive in any
+more, one at a time. While the entry is live each is one to three numbers
+after rec_seq. While the entry is invalid or in take-any each is 1 to 15
+numbers after the one before. A step of more than one stands for frames lost
+on both rings, and a step of four or more for a run longer than the window (32
+to 65,535 numbers in the RTL), which a live entry would take as rogue. Five
+steps of three, or two long ones, take the numbers once round the 16 values of
+the model, so a new frame can carry the number of a rollback record from the
+previous lap while that record would still live, whether the window advanced
+past the record or restarted at any distance from it. A copy can arrive in any
 order, be lost, or arrive damaged with its own number, a far number or, as a
 separate case, a near number. A damaged accepted copy is undone after its end.
 Every copy the bridge forwards may come back on the same port after a lap. Once
@@ -321,12 +344,12 @@ Results
 =================  ==========  ==========  ========
 Model              States      Time        Result
 =================  ==========  ==========  ========
-frer_messages      23,012,538  175-190 s   no error
+frer_messages      16,575,410  134-142 s   no error
 frer_pipeline      1,051,703   35-38 s     no error
 =================  ==========  ==========  ========
 
 The times are with four threads. Each run with one rule switched off finds the
-error named for it in ``model/model.mk``, the longest within 31 s. With two
+error named for it in ``model/model.mk``, the longest within 19 s. With two
 recovery entries instead of one the pipeline model explores 13,651,172 states
 in 783 s with no error. That is past the five-minute limit, so ``make model``
 runs it with one entry.
@@ -334,81 +357,60 @@ runs it with one entry.
 What the models found
 ---------------------
 
-The models were written from the first form of the rules. Each of the following
-was found as a counterexample and the rule above was changed.
+Each rule of the undo and the rollback memory answers a counterexample of the
+message model, which the model finds again with that rule switched off
+(``model/model.mk``).
 
-- Setting take_any on the undo of a copy that was accepted in take-any lets a
-  duplicate through. Copy A of frame n is taken in take-any, copy B of frame
-  n+1 is accepted before A ends, A is undone, and A's frame n+1 is then taken in
-  take-any again. The undo now sets take_any only when no other bit is left.
-- Setting take_any only for copies taken in take-any blocks the stream. Two
-  damaged copies with far numbers are both accepted, one of them in take-any,
-  and after both undos rec_seq holds a corrupted number with an empty history.
-  The empty history alone now decides.
-- Dropping a rollback record when the other port's copy is accepted lets two
-  damaged copies of one frame circulate for ever, each accepted on the lap of
-  the other. The record is now marked used, and a second undo of the number
-  leaves its bit set.
-- A record that lives until it is replaced blocks a talker that restarts at the
-  corrupted number of an old damaged copy. Records now expire after the reset
-  time.
-- An undo or table access that waits for an idle table, with R-tag grants
-  going on, starves, and so does an undo behind repeated table accesses. The
-  turns above were added.
+- The undo sets take_any only when no other history bit is left. Setting it
+  on the undo of every copy that was taken in take-any lets a duplicate
+  through: copy A of frame n is taken in take-any, copy B of frame n+1 is
+  accepted before A ends, A is undone, and A's frame n+1 is then taken in
+  take-any again.
+- The empty history alone decides. Setting take_any only for copies taken in
+  take-any blocks the stream once two damaged copies with far numbers have
+  both been accepted and undone, leaving rec_seq at a corrupted number with an
+  empty history.
+- A second copy marks the record used instead of dropping it. Dropping it
+  lets two damaged copies of one frame circulate for ever, each accepted on
+  the lap of the other.
+- Records expire after the reset time. A record that lives until it is
+  replaced blocks a talker that restarts at the corrupted number of an old
+  damaged copy.
+- The window end drops a record that the window has passed. Without it a new
+  frame of a stream that wraps its numbers within the reset time is
+  discarded.
+- A restart drops the records it leaves 32 or more numbers behind. Without
+  it, a record that a restart jumps past stays until the numbers come round
+  to it.
+- An advance drops the records that lie far ahead of it, and those that the
+  restart before it left far ahead. Without it, a restart half the numbers or
+  more past a record of a real number finds the record ahead of rec_seq, and
+  the stream wraps round to it. In the trace that ``make model`` reported on
+  release 1.9 (29 steps, four threads) the entry holds the records of frames
+  1 and 4, each damaged and undone, and is in take-any. A step of seven
+  restarts the window at 11, which drops the record of 4 and reads the record
+  of 1 as ahead. Frames 14 and 1 follow, and frame 1 on the record's port is
+  discarded.
+- A restart only marks the records it leaves far ahead. Dropping them lets
+  the two damaged copies of one frame, one with its own number and one with a
+  far corrupted number, restart the entry in turn and drop each other's
+  record, so both are accepted on every lap (frame forwarded around the ring
+  again).
 
-A record that lived for the reset time, whatever the window did, discarded a
-new frame of a stream that wraps its numbers within that time. Frame S on port
-0 is damaged, accepted and undone, the intact copy on port 7 is accepted and
-marks the record used, and frames 31 numbers apart follow until S comes round
-again within the reset time and is discarded. This case was found in the RTL by
-a test input and not by the models, because with numbers modulo 16, three
-frames and one restart the message model never wrapped the numbers within the
-life of a record. Its talker now sends enough frames to do so. A record is now
-also dropped once the window has moved past its number. With that rule
-switched off the model reports an intact copy of an undelivered frame
-discarded.
-
-The window end alone kept a record that a take-any restart had left behind.
-Frame S on port 0 is damaged, accepted in take-any and undone, and the entry
-returns to take-any. Frames S+1 to S+31 are lost on both rings, and S+32
-restarts the window with the record 32 behind, where no advance drops it. The
-stream runs on round the numbers within the life of the record, and when S
-comes again, on port 0 alone, step 2 discards it. This case was found in the
-RTL and not by the models, because the talker of the message model never
-skipped more numbers than the window holds and kept out of its stream the
-number of any record that the window had not held since it last started. Its
-talker now takes the longer steps in take-any, and a restart now drops the
-records it leaves behind, as Undo and rollback memory gives. With the restart
-drop switched off, the model finds an intact copy of an undelivered frame
-discarded. In the shortest trace (26 steps, with one thread) frame 0 on port 0
-is damaged, accepted by the invalid entry and undone, and every other copy of
-frames 0 to 2 is lost, so the entry is in take-any with the record of 0. Frames
-3 to 6 are lost on both rings, and 7 restarts the window with the record seven
-numbers behind. Frames 10 and 13 follow, and the next frame 0 on port 0 is
-discarded.
-
-The restart drop leaves one case open, and the message model reaches it with no
-error. Frame 1 on port 0 is damaged, accepted by the invalid entry and undone.
-The copy of frame 0 on port 0, damaged to the far number 8, restarts the entry
-and drops the record of 1, which then lies seven numbers behind. After its undo
-the entry is in take-any again, so the damaged copy of 1 is accepted once more
-when it comes back. It is undone again and is not accepted on its next return,
-which the checks allow.
-
-With both drops in place, the message model still finds that a record whose
-number lies ahead of the stream discards a later frame of that number on the
-record's port. Such a record comes from a copy with a corrupted number, or the
-stream moved half the numbers or more past the record while the entry was in
-take-any, which in the RTL takes a run of at least 32,736 lost frames within
-the reset time. Neither drop reaches a record ahead of rec_seq. The talker of
-the model keeps such numbers out of its stream, and without that rule the model
-finds the case.
+A restart behind a record still leaves one case open, and the message model
+reaches it with no error. Frame 1 on port 0 is damaged, accepted by the
+invalid entry and undone. The copy of frame 0 on port 0, damaged to the far
+number 8, restarts the entry and drops the record of 1, which then lies seven
+numbers behind. After its undo the entry is in take-any again, so the damaged
+copy of 1 is accepted once more when it comes back. It is undone again and is
+not accepted on its next return, which the checks allow.
 
 The models also show each protection at work. Without provisional acceptance,
-without the rollback memory, its window end or its restart drop, without the
-ring block, without the scan, or without the R-tag spacing and the start rule
-for undo, table and scan accesses, the model finds the error named for that
-rule.
+without the rollback memory, without the ring block, without the scan, or
+without the R-tag spacing and the start rule for undo, table and scan
+accesses, the model finds the error named for that rule. An undo or table
+access that waits for an idle table, with R-tag grants going on, starves, and
+so does an undo behind repeated table accesses, which the turns above answer.
 
 What the models leave out
 -------------------------
@@ -422,15 +424,13 @@ What the models leave out
   number restarts it. In the RTL this holds while a lap takes less time than
   31 frames of the stream.
 - While the window is live, no later frame is sent more than three numbers
-  past the newest accepted number. A longer run of lost frames makes the next
-  frames rogue until the reset time.
-- No step of the talker reaches eight numbers, which in the RTL would be a run
-  of 32,768 or more lost frames.
-- No later frame carries the number of a record that lies ahead of the stream
-  (see What the models found). A record counts as ahead when the talker's
-  newest number lies eight or more numbers past the record's, modulo 16, as
-  the record is written or as a later frame is sent while the entry is in
-  take-any. Each record of the model keeps a flag for this alone.
+  past rec_seq. A longer run of lost frames makes the next frames rogue until
+  the reset time.
+- No later frame carries the number of a record that no intact frame has
+  left more than three numbers away since the record was written, which are
+  the records that Limits keeps within reach. Each record of the model keeps
+  a flag for this alone, and with the rule lifted (``RECORD_WITHIN_REACH``)
+  the model finds the discarded frame of that limit.
 - The millisecond count advances only after the talker has stopped and no copy
   is in flight, so no tick falls inside a frame and every wrap of the numbers
   happens within the life of the records.
@@ -521,11 +521,34 @@ stream with a window of 32 and a reset time of 1,000 ms is used, ring A is port
      - Copy n on port 0 accepted, copy n on port 7 damaged to n+2 and undone,
        then frame n+2 on port 7 and on port 0.
      - n+2 from port 7 is discarded and n+2 from port 0 is accepted.
-   * - intact copy discarded, record ahead of the stream (a stated limit)
+   * - intact copy discarded, far drop, corrupted number
      - The first frame of a new stream, 10, arrives on port 0 damaged to 50
        and is undone. Then frames 10 to 50 on ports 0 and 7, within the reset
-       time.
-     - 50 from port 0 is discarded and 50 from port 7 is accepted.
+       time (``rollback_records``).
+     - The restart at 10 marks the record of 50 and the advance to 11 drops
+       it. 50 from port 0 is accepted and 50 from port 7 discarded.
+   * - intact copy discarded, far drop
+     - A new stream's S on port 0 with a bad FCS, accepted in take-any and
+       undone, ring B silent. The frames after S are lost up to a restart at
+       S+32,768 (S+32,767 on a second stream, S-32 on a third and S+40,000 on
+       a fourth), frames 31 numbers apart follow on ports 0 to 6 round to
+       S-31 (S-1 on the third), and S comes again on port 0, the only copy
+       (``rollback_far_restart``).
+     - S is accepted and forwarded on every stream, and FRER_DISCARDS is
+       unchanged.
+   * - frame forwarded again, restart keeps the records ahead
+     - S on port 0 with a bad FCS and its copy on port 7 damaged to S-100,
+       both accepted in take-any and undone, then each returns on its own
+       port. Then S-10 and S-5 from port 7 and S from both rings
+       (``rollback_far_restart``).
+     - Both returns are discarded. S-10 restarts the entry just below the
+       record of S and clears its mark, so S from port 0 is discarded and S
+       from port 7 accepted.
+   * - intact copy discarded, record within reach (a stated limit)
+     - The first frame of a new stream, 10, arrives on port 0 damaged to 35
+       and is undone. Then frames 10 to 35 on ports 0 and 7
+       (``rollback_records``).
+     - 35 from port 0 is discarded and 35 from port 7 is accepted.
    * - read before write-back, R-tag spacing
      - Requests with R-tags for one stream on ports 0 and 7 in the same cycle,
        and on consecutive cycles.
