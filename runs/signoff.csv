@@ -4,21 +4,21 @@ kowhai_chip,bench_cycles_per_byte,8
 kowhai_chip,bench_load_end_ns,780985
 kowhai_chip,bench_load_start_ns,196213
 kowhai_chip,bench_start_after_tag_cycles,19
-kowhai_chip,cell_area_um2,1.47965e+06
+kowhai_chip,cell_area_um2,1.47973e+06
 kowhai_chip,core_area_um2,4.98624e+06
-kowhai_chip,core_power_mw,17.3686
+kowhai_chip,core_power_mw,17.4417
 kowhai_chip,die_area_um2,8.72612e+06
-kowhai_chip,excepted_endpoints,39782
+kowhai_chip,excepted_endpoints,39781
 kowhai_chip,exceptions,25
-kowhai_chip,hold_slack_ns,0.07632
+kowhai_chip,hold_slack_ns,0.070668
 kowhai_chip,max_delays_ns,72
 kowhai_chip,multicycles,10
 kowhai_chip,period_ns,10
-kowhai_chip,power_mw,56.9865
-kowhai_chip,setup_slack_ns,0.384979
-kowhai_chip,synth_cells,51358
-kowhai_chip,timed_endpoints,119566
-kowhai_chip,wire_length_um,6.44475e+06
+kowhai_chip,power_mw,57.06
+kowhai_chip,setup_slack_ns,0.221049
+kowhai_chip,synth_cells,51548
+kowhai_chip,timed_endpoints,119601
+kowhai_chip,wire_length_um,6.40205e+06
 kowhai_chip-eco,bench_cut_through_cycles,11
 kowhai_chip-eco,bench_cycles_per_byte,8
 kowhai_chip-eco,bench_load_end_ns,780985
