@@ -179,3 +179,12 @@ area without fill.
      - 0 (kit deck; extra rules in their own run)
      - 1.480 mm2, 51,358 cells after synthesis and 1,024 spare cells
      - :doc:`16_release_18`
+   * - 19
+     - release 1.9, the rollback record far ahead of a restart mended (an advance drops the records far ahead, a restart marks them), laid out afresh from the RTL with the flow of release 1.8, release run in a clean checkout
+     - +0.221
+     - 0
+     - +0.071
+     - 7 edges over adjusted capacity at global route (free tracks on each), 0 router violations
+     - 0 (kit deck; extra rules in their own run)
+     - 1.480 mm2, 51,548 cells after synthesis and 1,024 spare cells
+     - :doc:`17_release_19`
