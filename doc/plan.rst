@@ -776,7 +776,8 @@ hop sizing and the routing allowance the release layout reads 3.356 ns,
 with 0.384 ns of skew over every sink. The first layout of release 1.8 read
 3.522 ns at port 2's gate control, below two chained gates of which the upper
 drove three gates over 148 um (run 17), and the release 1.8 layout, with the
-buffers behind the upper gates, reads 3.341 ns with 0.430 ns of skew.
+buffers behind the upper gates, reads 3.341 ns with 0.430 ns of skew. The
+release 1.9 layout reads 3.405 ns with 0.449 ns (run 19).
 The four gates stand together at the centre, so the subtrees start at one
 point and skew between groups comes from the subtrees alone.
 

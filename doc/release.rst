@@ -2,7 +2,52 @@ Releases
 ========
 
 Each release of ``kowhai_chip`` is named by its commit and judged by one
-``make signoff`` run in a clean checkout. Release 1.8 is the current one.
+``make signoff`` run in a clean checkout. Release 1.9 is the current one.
+
+Release 1.9
+-----------
+
+Release 1.9 mends the case of a rollback record that release 1.8 stated as a
+limit, and is laid out afresh from its RTL in the frozen outline, with the
+pins, pad order, floorplan and flow of release 1.8. The layout is run 19
+(``runs/17_release_19.rst``).
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+- A take-any restart 32,768 or more numbers past a rollback record read the
+  record as lying ahead of rec_seq and kept it, and no advance dropped a
+  record ahead, so after that many lost frames the numbers came round to the
+  record within the reset time and it discarded the only copy of that number
+  on its port. An advance now drops the records of its stream that lie more
+  than 31 numbers ahead of it, and a restart marks those it leaves 32 or more
+  ahead, which the next advance drops. A restart does not drop them at once,
+  because the copy that restarted may still be undone, and two damaged copies
+  of one frame, one with a far corrupted number, would then drop each other's
+  record and circulate (:doc:`stream_recovery`, Undo and rollback memory and
+  Limits; :doc:`design_review`, DR-83). The cost is four flops.
+- A corrupted first number more than 31 above the restart no longer discards
+  the frame of that number later. One 1 to 31 above the restart still does,
+  a stated limit.
+
+The testbench run ``rollback_far_restart`` fails on the 1.8 RTL and passes on
+1.9, and ``rollback_records`` checks both corrupted numbers. The recovery
+message model lets the talker step up to a whole lap in take-any, finds the
+loss with the advance's drop switched off, and finds the circulating copies
+with the restart dropping the records ahead.
+
+Verdict
+~~~~~~~
+
+Release 1.9 is commit 94a8f64. One ``make signoff SIGNOFF_FLAGS="--release
+-j 8"`` in a clean checkout at that commit built the layout from the RTL,
+ended SIGNOFF PASS (30 checks) and passed every project check of the layout,
+with setup slack +0.221 ns, hold slack +0.071 ns, clock insertion 3.405 ns
+and 17.44 mW in the core at full line rate (run 19). Every run of the
+testbench passes, and the recovery models pass with restarts at any distance
+from a record. The cases that stay open are listed in the README and in run
+19's record.
+
 
 Release 1.8
 -----------
